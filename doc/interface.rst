@@ -101,7 +101,8 @@ Ports
      - 1
      -
      - north
-     - register clock, core_clk divided by two
+     - register clock, core_clk divided by two upstream (phase in the
+       integration notes)
    * - cfg_rst_n
      - in
      - 1

@@ -63,8 +63,9 @@ changes them in the middle of a cycle:
 * flops that drive the A_MEN and A_WEN pins of a macro, and the coefficient
   commit sequencer with its address and data registers.
 
-In scan shift (``test_mode`` = 1) every synchronizer is bypassed and the
-reset port drives the flops directly.
+In scan shift (``test_mode`` = 1) every reset synchronizer is bypassed and
+each reset port drives its flops directly. Data synchronizers stay in their
+scan chains.
 
 There are two modes. ``func`` runs the clocks above. ``shift`` is scan shift
 at 25 MHz: every clock port carries the tester clock, ``test_mode`` and
@@ -327,7 +328,7 @@ Motion
 For pixel p of output line L, with Y[i] the luma of the middle window line
 (j = 1) of field Fi:
 
-* d = max(|Y[0] - Y[2]|, |Y[1] - Y[3]|)
+* d = max(abs(Y[0] - Y[2]), abs(Y[1] - Y[3]))
 * q(p) = min(15, d >> 2)
 * s(p) = max(q(p-1), q(p), q(p+1)), where q(-1) = q(0) and q(N) = q(N-1)
 * m(p) = max(s(p), m_prev(p) - 1), where m_prev(p) - 1 stops at 0
@@ -546,10 +547,8 @@ register. Two paths are one cycle by construction:
 * the arbiter's grant state and ring fill level to the macro's enable and
   address.
 
-The core_clk tree is built with a schedule: macro clock pins about 0.7 ns
-early (about 1.9 ns), the flops driving macro address, enable and data pins
-up to 0.25 ns late, unscheduled sinks 2.30 to 2.85 ns, field-store port
-registers 2.50 to 2.85 ns. With the 5% late derate no sink exceeds 3.0 ns.
+The core_clk tree is built with a schedule, given with its derivation in
+the physical design document (:doc:`physical`).
 
 Throughput
 ~~~~~~~~~~
@@ -563,7 +562,7 @@ slots during a pass. Field-store traffic for 625 to 525 on both channels is
 about 22% of the port's 100 M beats/s.
 
 The fill ring of 256 words holds 16 chunks, over 380 pixels of fill at
-n = 2. The output FIFO holds 16 pixels, the input FIFO 8 pixels and the input
-write buffer two bursts of 24 pixels, so a stall of WREADY up to 2 us and of
-RVALID up to 0.5 us during an active line is ridden through without loss
-(see :doc:`integration`).
+n = 2. The output FIFO holds 16 pixels, the input FIFO 16 pixels and the
+input write buffer two bursts of 24 pixels. The WREADY and RVALID stalls
+that these ride through during an active line are derived in the
+integration notes (:doc:`integration`).

@@ -1,0 +1,229 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before any design work, by
+working concrete cases through it and recomputing its budgets. Each row below
+is a case that the plan as first written got wrong, the fix that the plan and
+the specification now carry, and the testbench run or flow run that must show
+it fixed. None of the runs exists yet, so every row still reads "not yet
+run".
+
+Findings on the plan
+--------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 15 10
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - status
+   * - R1
+     - In 625 to 525 each output line lies 1.19 input lines below the last,
+       so about 45 of 243 output lines must move a window down by two lines,
+       and every field start needs three new lines. A one-line insert falls
+       further behind with every such line.
+     - serious
+     - The line-insert multiplexer drops and appends n lines, n = 0, 1 or 2
+       in a pass. A priming pass with n = 3 fills every window during
+       vertical blanking.
+     - conv625, conv525 (two-line advances and priming passes counted)
+     - not yet run
+   * - R2
+     - In 525 to 625 the f0 window stays in place on 44 of 288 output lines.
+       Motion history kept in the pixel words was then never rewritten, and
+       line L used the history of line L-1.
+     - serious
+     - The previous motion line is staged in spare words of f0 and read by
+       every pass. Pixel words carry no motion.
+     - motion
+     - not yet run
+   * - R3
+     - With one read ID, a full fill buffer of one macro held back the data
+       of another macro that the same pass needed, and a channel waiting on
+       its full output held back the other channel's returns until its
+       output underflowed.
+     - serious
+     - Fill data is staged in the spare words of each line-buffer macro. A
+       read burst is issued only against room reserved in its ring, so every
+       beat is accepted as it arrives. The four macros of a channel advance
+       in lockstep.
+     - workload at the longest read latency of the integration notes,
+       disable
+     - not yet run
+   * - R4
+     - Issuing while the output FIFO is not full sends up to ten samples
+       against one free entry. Their words are already written back, so they
+       cannot be computed again, and one lost chroma sample swaps C and Y for
+       the rest of the line.
+     - serious
+     - A channel issues a pixel only while it holds two credits, counted as
+       the free entries seen through the Gray synchronizer less the samples
+       in flight.
+     - workload, with the assertion that credits never go negative
+     - not yet run
+   * - R5
+     - New taps could be loaded while the last pixels of a line were still
+       ahead of the multipliers. The three-pixel motion spread waited for a
+       pixel p+1 that never comes at the end of a line.
+     - minor
+     - Coefficient registers are reloaded only after the last pixel has
+       passed the multipliers. The motion detector releases p when p+1
+       arrives or p is the last pixel, and repeats the edge pixels.
+     - conv625, conv525
+     - not yet run
+   * - R6
+     - A core reset with a write burst half sent and reads outstanding left
+       the controller waiting for W beats, and old R beats met an empty tag
+       FIFO, so every later transfer was offset.
+     - serious
+     - core_rst_n is also the reset of the controller's side of the port.
+     - reset_core, with the field-store model reset with the block
+     - not yet run
+   * - R7
+     - A phase set written over eight register writes could be fetched with
+       some words old and some new.
+     - serious
+     - The host fills a staging register with a whole set. The commit
+       writes its four words back to back and counts as one access against
+       the fetch.
+     - coef_race
+     - not yet run
+   * - R8
+     - A cfg reset just before a core edge cleared strobe, address and data
+       inside the capture window and wrote a wrong set. A one-cycle core
+       event could be missed in cfg, and a one-cycle cfg strobe acted twice
+       in core.
+     - serious
+     - Flops read by another domain and flops driving A_MEN and A_WEN take
+       their reset with both edges synchronized. Commands cross as toggles
+       acted on once, events stay set until acknowledged, and shadows are
+       taken only at a field start after a commit.
+     - reset_cfg (several phases of core_clk, one during a commit), errors
+       (a single SLVERR beat reported)
+     - not yet run
+   * - R9
+     - RVALID held low for 2 us underflowed the output, and every later
+       sample came out late, with Y and C swapped after an odd count. A
+       WREADY stall overflowed the input FIFO and shortened a line.
+     - serious
+     - FIFO entries carry start-of-line and start-of-field flags. The
+       formatter blanks to the line end and realigns, the parser drops to the
+       next SAV and marks the field incomplete. The integration notes give
+       the stall limits.
+     - stalls
+     - not yet run
+   * - R10
+     - A crossing bounded by the destination period let a core-side Gray
+       pointer, which can step every 10 ns, skew by up to 37 ns, so the
+       27 MHz side could capture a code that is none of the pointer's
+       values.
+     - serious
+     - Pointer buses and the FIFO data behind them are bounded by the
+       shorter of the two periods (10 ns wherever core_clk is at one end),
+       each bound with its reason.
+     - sign-off timing (sdc and constrained checks), bounded paths in the
+       timing report
+     - not yet run
+   * - R11
+     - A mean insertion of 2.75 ns with 0.6 ns of skew allowed a sink at
+       3.05 ns, over the 3.0 ns cap even before the late derate.
+     - serious
+     - The cap is held with the 5% late derate, so no sink exceeds 2.85 ns
+       without it. The windows are given in the physical design document
+       (Clock tree).
+     - clock-tree latency and skew script, skew schedule report
+     - not yet run
+   * - R12
+     - The 52% utilization rested on an unstated halo, sign-off's own figure
+       counts the macros (76% here), and the centre band was to hold 16,000
+       to 21,000 cells at up to 70% local density where the column bus
+       converges.
+     - minor
+     - Utilization is defined in the physical design document and measured
+       by the project's script. Halos are 10 um, channels 90 um with a
+       partial blockage, field control and the return buffer sit in the
+       south band, csr and the coefficient store at the north end, and the
+       centre band is 500 um wide.
+     - floorplan check in CI, placement and trial global route
+     - not yet run
+   * - R13
+     - The macro access count per line left out two-line inserts and the
+       staging ring.
+     - minor
+     - Restated as about 2,400 accesses in 6,350 cycles a line, 83% of the
+       slots during a pass at full rate.
+     - conv625, conv525, workload
+     - not yet run
+
+Findings on the specification
+-----------------------------
+
+A second reading of the plan, case by case against the specification, found
+the following. The fixes are stated in the specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 15 10
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - status
+   * - S1
+     - Skipping one incomplete field shifted the older fields by one, so the
+       four-field set no longer alternated in parity and the line phase of
+       F1 and F3 no longer matched the coefficient set.
+     - serious
+     - The set alternates in parity. A lost field is replaced by the
+       previous complete field of the same parity.
+     - errors
+     - not yet run
+   * - S2
+     - An underflow that lasted past the end of a line moved every later
+       line of the field down, and nothing brought the picture back.
+     - serious
+     - The formatter counts lines at the FIFO head and discards lines that
+       are already late. A start-of-field entry waits for the first line of
+       the next field.
+     - stalls
+     - not yet run
+   * - S3
+     - A reset of cfg or core alone, after an odd number of commands, left
+       the two copies of the command toggle unequal, which core took as a
+       new command.
+     - serious
+     - Core's copy follows the toggle during either reset and in the cycle
+       after, without acting on it.
+     - reset_cfg and reset_core, each after an odd number of commands
+     - not yet run
+   * - S4
+     - Register writes made after a commit and before the field start were
+       taken at that field start without a commit of their own.
+     - serious
+     - A commit copies the registers into a committed copy in cfg, and core
+       takes that copy at the field start.
+     - directed case in errors
+     - test to be added
+   * - S5
+     - The next staging write could change the staging register while the
+       commit of the previous set still waited behind a fetch, so the macro
+       received a mixed set.
+     - serious
+     - Core returns the toggle as an acknowledge, and cfg answers BVALID for
+       the commit only after its fourth word is written.
+     - coef_race
+     - not yet run
+   * - S6
+     - A core reset during a commit stopped it part way, leaving a torn set,
+       and could clear the address in the middle of a write.
+     - serious
+     - The commit sequencer and its address and data registers take the
+       synchronized reset and finish a started commit first.
+     - reset_core during a commit
+     - not yet run

@@ -1,0 +1,365 @@
+Physical design
+===============
+
+The block is one flat level on a rectangular core. Its ten SRAM macros stand
+in two towers against the west and east edges, channel 0 west and channel 1
+east, with the interpolator in a centre band between them and the field-store
+port, field control and video front ends in a band along the south edge.
+Signals are routed on Metal1 to Metal5, the block grid ends on TopMetal1, and
+TopMetal2 is left to the chip. The sizes below are a first cut from the unit
+estimates, and are derived again from the first synthesis.
+
+Macros
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - instances
+     - macro
+     - size (um)
+     - place
+   * - ``u_lb_c0_f0`` to ``u_lb_c0_f3``
+     - RM_IHPSG13_1P_1024x64_c2_bm_bist
+     - 784.48 x 336.46
+     - west tower, R0
+   * - ``u_lb_c1_f0`` to ``u_lb_c1_f3``
+     - RM_IHPSG13_1P_1024x64_c2_bm_bist
+     - 784.48 x 336.46
+     - east tower, R0
+   * - ``u_coef_y``
+     - RM_IHPSG13_1P_512x64_c2_bm_bist
+     - 784.48 x 191.34
+     - top of the west tower, R0
+   * - ``u_coef_c``
+     - RM_IHPSG13_1P_512x64_c2_bm_bist
+     - 784.48 x 191.34
+     - top of the east tower, R0
+
+Both macros have every signal pin on the bottom edge, on Metal2 (address bits
+2, 3 and 8 also on Metal3). Data pins are spread from x = 3.3 to 781.2 um,
+and the clock, enables and address lie between x = 385 and 410 um, near the
+middle of the edge. The supply pins are upright Metal4 bars, 2.81 um wide at
+an 11.24 um pitch. VSS! runs the full height, VDD! covers the lowest 38.8 um
+(the periphery) and VDDARRAY! the rest from 45.5 um up. Obstructions stop at
+Metal4, so Metal5 and TopMetal1 are free over the macros.
+
+At R0 the pins of every macro face the channel below it. Each macro carries a
+10 um halo on its sides inside the core, and its outer side is flush with the
+core edge.
+
+Floorplan
+---------
+
+From the north edge down, each tower holds the coefficient macro and the
+line-buffer macros f0 to f3, each with a channel of 90 um below it, measured
+between macro edges. A channel keeps 70 um of rows between the halos and holds
+only its macro's read-data register, line-insert multiplexer and arbiter, the
+arbiter under the middle of the edge where the address pins are. A partial
+placement blockage keeps other logic out, so that the channel's routing stays
+free for the column bus, which runs along the channels to the centre band. The
+channel of f3 is the top of the south band.
+
+The tower reaches 191.34 + 4 x 336.46 + 4 x 90 = 1,897.18 um from the north
+edge to the bottom of f3. The core width is that of the two towers and the
+centre band, W = 2 x 784.48 + 500 = 2,068.96 um.
+
+Utilization is the standard-cell area, fill and decap aside, over the core
+area less the macros and their halos inside the core:
+
+.. math::
+
+   U = \frac{A_{cells}}{W H - A_{macros} - A_{halos}}
+
+The core height for U = 0.52 is therefore
+
+.. math::
+
+   H = \frac{A_{macros} + A_{halos} + A_{cells} / 0.52}{W}
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - first cut
+   * - A_macros, 8 x 263,948 + 2 x 150,103 um2
+     - 2.412 mm2
+   * - A_halos, three sides of each line-buffer macro and two of each
+       coefficient macro
+     - 0.174 mm2
+   * - A_cells, after scan, clock tree and repair
+     - 0.97 mm2
+   * - core area
+     - 4.451 mm2
+   * - core, W x H
+     - 2,069 x 2,151 um
+   * - aspect ratio (limit 1.5)
+     - 1.04
+   * - utilization counting the macros, as sign-off reports it
+     - 76%
+
+A_cells is replaced by the area of the first synthesis, with 18% added for
+scan, tree and repair, and H is computed again, rounded up to whole rows. W stays, because it is set by the
+macros and the centre band. The project's floorplan check measures U by the
+formula above, on the placed design in CI and on the routed design at
+sign-off.
+
+The cells are spread over the regions as follows, at 28.9 um2 a cell (the
+0.97 mm2 over the 33,600 cells of the unit estimates).
+
+.. list-table::
+   :header-rows: 1
+
+   * - region
+     - rows (mm2)
+     - units
+     - cells (est.)
+     - local density
+   * - centre band, 480 x 1,907 um between the halos
+     - 0.915
+     - asc_interp, asc_motion, column-bus registers, and asc_csr with
+       asc_coef_store at the north end
+     - 16,300
+     - 51%
+   * - line-buffer channel, 784 x 70 um (each of six)
+     - 0.055
+     - asc_lb_port of its macro
+     - 750
+     - 39%
+   * - south band, 2,069 x 244 um
+     - 0.504
+     - asc_fs_port with its return buffer, asc_field_ctrl, both asc_vin,
+       both asc_vout, the four FIFOs, and the f3 channels
+     - 12,800
+     - 73%
+
+The two coefficient channels hold the macro-side registers of
+asc_coef_store, which are counted with the centre band. The south band is the
+densest region at the first cut. The trial placement and global route show
+whether it needs more height, which moves only the south edge and lowers U.
+
+Pins
+~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - ports
+     - span
+   * - south
+     - ``fs_*``, core_clk (middle of the edge), core_rst_n
+     - whole edge
+   * - north
+     - ``csr_*``, cfg_clk, cfg_rst_n, test_mode, scan_en, scan_in, scan_out
+     - centre band, x = 784 to 1,285 um
+   * - west
+     - vin0_data, vin1_data, vin0_clk, vin1_clk, vin0_rst_n, vin1_rst_n
+     - south band
+   * - east
+     - vout0_data, vout1_data, vout_clk, vout_rst_n
+     - south band
+
+Clock tree
+----------
+
+The core_clk tree is built to a schedule. Latencies are read from the
+routed, extracted database at the slow corner and are given here without
+derate. An offset is counted from the mean of the unscheduled core_clk sinks,
+about 2.6 ns. The 3.0 ns cap holds with the 5% late derate, because
+2.85 x 1.05 = 2.99 ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - sinks
+     - latency (ns)
+     - offset (ns)
+     - reason
+   * - unscheduled core_clk sinks
+     - 2.30 to 2.85
+     -
+     - skew at most 0.55 against the 0.6 limit
+   * - ``fs_`` port registers
+     - 2.50 to 2.85
+     -
+     - match the field-store controller's 2.8 ns tree
+   * - A_CLK of the ten macros
+     - about 1.9
+     - -0.7, at most -0.8
+     - read access time, and hold at the macro inputs
+   * - flops driving A_ADDR, A_MEN, A_WEN, A_REN and A_DIN
+     - mean to 2.85
+     - 0 to +0.25
+     - hold at the macro inputs
+   * - cfg_clk sinks
+     - balanced to the core_clk mean, source latency included
+     -
+     - cfg to core paths are timed as synchronous 10 ns paths
+   * - vin0_clk, vin1_clk, vout_clk sinks
+     - under 1.5
+     -
+     - video ports are timed at the pins
+
+Read path
+~~~~~~~~~
+
+Read data is registered in the channel with no logic ahead of the register,
+so the read path is the macro's access time and the wire to the register.
+
+.. list-table::
+   :header-rows: 1
+
+   * - slow corner, 1024x64
+     - ns
+   * - capture edge, 10 + 2.60
+     - 12.60
+   * - launch at the macro clock pin
+     - -1.90
+   * - access time A_CLK to A_DOUT
+     - -7.33
+   * - wire to the read-data register
+     - -0.05
+   * - setup of sg13g2_sdfrbp_1
+     - -0.35
+   * - setup uncertainty
+     - -0.30
+   * - 5% late derate on launch clock and data (9.28 ns)
+     - -0.46
+   * - 5% early derate on the capture clock
+     - -0.13
+   * - pessimism removed on about 1.0 ns of shared tree
+     - +0.10
+   * - **margin**
+     - **2.18**
+
+With a balanced tree the margin would be 1.44 ns. A read-data register at
+the bottom of the unscheduled window (2.30 ns) leaves 1.89 ns, and the
+512x64 macro, at 6.47 ns, leaves 0.9 ns more.
+
+Hold at the macro inputs
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The macros hold their data pins for 1.05 ns and their address pins for
+0.85 ns at the slow corner, and for 0.41 and 0.34 ns at the fast corner. The
+table gives hold slack at the pins for a flop that drives the pin with no
+logic between, with a clock-to-output of 0.33 ns (slow) and 0.15 ns (fast),
+hold uncertainty 0.05 ns and the 5% derates. Tree latencies at the fast corner
+are taken as 0.48 of their slow values, the ratio of buffer delays between the
+two views, so the offsets shrink with them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - driver clock
+     - slow A_DIN
+     - slow A_ADDR
+     - fast A_DIN
+     - fast A_ADDR
+   * - balanced tree, macro at 2.60 ns
+     - -0.95
+     - -0.75
+     - -0.39
+     - -0.32
+   * - schedule, driver at +0.25 (2.85 ns)
+     - +0.03
+     - +0.23
+     - +0.07
+     - +0.14
+   * - schedule, driver at the mean (2.60 ns)
+     - -0.21
+     - -0.01
+     - -0.04
+     - +0.03
+   * - schedule, driver at 2.30 ns
+     - -0.50
+     - -0.30
+     - -0.18
+     - -0.11
+
+The schedule covers the macros' hold only at the late end of the driver
+window, with under 0.1 ns to spare on the data pins at either corner. Every
+driver that lands earlier gets delay cells (sg13g2_dlygate4sd1_1, 0.33 ns
+slow and 0.15 ns fast, 14.5 um2). Two cells on each of the 770 driven macro
+pins would take 22,300 um2, 2.3% of the cell area against the 8% limit for
+hold buffers. The cost falls on setup of the write side, where the one-cycle
+paths into A_MEN (setup 0.46 ns) and A_DIN (setup below zero) keep about 6.5 ns
+for logic after the 0.95 ns offset and two delay cells. Note that the late
+drivers also lose about 0.12 ns of hold on their own inputs at the fast
+corner, and those paths are repaired the same way.
+
+Power grid
+----------
+
+The grid has three levels, all on VDD and VSS.
+
+* Metal1 rails follow the cell rows (3.78 um row pitch) and stop at the
+  macro halos.
+* Horizontal Metal5 stripes, 2.2 um wide, cross each macro's Metal4 bars in
+  VDD and VSS pairs at a 20 um pitch, starting 5 um above the macro's bottom
+  edge. The two lowest pairs lie within the bottom 38.8 um, so that they
+  reach VDD!, and the others reach VDDARRAY!. Both join VDD, and VSS! joins
+  VSS.
+* Upright TopMetal1 straps, 2.2 um wide, run over the whole core in VDD and
+  VSS pairs at a 75.6 um pitch (20 rows). Via stacks join them to the Metal1
+  rails, and TopVia1 to the Metal5 stripes.
+
+The TopMetal1 straps are the block's supply pins. The static drop must stay
+under 3% of the supply on each rail. The IR run feeds each net only where the
+chip's TopMetal2 straps cross the block's straps, at the pitch given in the
+integration notes (:doc:`integration`).
+
+Scan
+----
+
+Every flop is replaced with sg13g2_sdfrbp before the power grid is built.
+There are twelve chains, eight on core_clk and one each on cfg_clk,
+vin0_clk, vin1_clk and vout_clk, stitched by placement and balanced in length
+within each domain. No chain crosses a domain, so no lockup latch is needed,
+and no chain ends on the first stage of a synchronizer. Clock gates are
+sg13g2_slgcp_1 with the test enable (SCE) on scan_en. The macros are not in
+the chains.
+
+Sources of the figures
+----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+     - source
+   * - macro sizes, pins and supply bars
+     - as above
+     - LEF abstracts of both macros
+   * - access time, 1024x64
+     - 7.33 ns
+     - RM_IHPSG13_1P_1024x64_c2_bm_bist, slow view (1.08 V, 125 C), at
+       0.11 ns clock transition and 10 fF
+   * - access time, 512x64
+     - 6.47 ns
+     - RM_IHPSG13_1P_512x64_c2_bm_bist, slow view, same conditions
+   * - hold of A_DIN and A_ADDR, slow
+     - 1.05 and 0.85 ns
+     - slow views of both macros, least transitions
+   * - hold of A_DIN and A_ADDR, fast
+     - 0.41 and 0.34 ns
+     - fast views of both macros (1.32 V, -55 C), least transitions
+   * - setup of A_MEN, slow
+     - 0.46 ns
+     - slow views of both macros, least transitions
+   * - setup of sg13g2_sdfrbp_1 D, slow
+     - 0.35 ns
+     - sg13g2_stdcell, slow view (1.08 V, 125 C)
+   * - clock-to-output of sg13g2_sdfrbp_1
+     - 0.33 and 0.15 ns
+     - sg13g2_stdcell, slow view and fast view (1.32 V, -40 C)
+   * - fast to slow delay ratio
+     - 0.48
+     - sg13g2_buf_8 in the same two views
+   * - sg13g2_dlygate4sd1_1 delay and area
+     - 0.33 and 0.15 ns, 14.5 um2
+     - sg13g2_stdcell, slow and fast views
+
+The macros' fast view is characterized at -55 C and the cells' at -40 C.
+The macro view is used at the fast corner as it stands.
