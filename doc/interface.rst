@@ -387,13 +387,16 @@ is disabled).
      - RO
      - 0 (at core reset)
      - 2:0: field phase; 4: set valid; 15:8: output fields started, modulo
-       256; 23:16: input fields started, modulo 256
+       256, black ones included; 23:16: input fields started (first active
+       line seen by core), complete or not, modulo 256. FIELD_STATUS and
+       bits 2:0 are undefined while bit 4 is 0.
    * - 0x30
      - ADVANCE_COUNT
      - RO
      - 0 (at core reset)
-     - 15:0: passes in which a window moved by two lines; 31:16: priming
-       passes; both wrap
+     - 15:0: passes in which the F0 or the F1 window moved by two lines,
+       counted once a pass; 31:16: priming passes (fields with a valid set
+       only); both wrap
 
 Where requests meet
 -------------------

@@ -238,7 +238,12 @@ change of F, starts a field. The first EAV with V = 1 after an active line
 ends the field.
 
 Core writes the pairs of field k of a channel to the next slot in
-round-robin order that is not used by the channel's current field set.
+round-robin order that is not used by the channel's current field set. The
+search starts one after the last slot written, and the first field after a
+channel enable or a core reset goes to slot 0. A slot is taken at the
+field's start, so the field it held stops being a candidate at that moment.
+Only the set chosen at the latest output field start is protected, and an
+invalid set protects nothing.
 Lines are counted from 0 at the start of the field. A field is complete when
 its end has arrived, every beat of it has been written and acknowledged with
 OKAY, and it had no error. A field that had any of these is incomplete and is
@@ -254,8 +259,10 @@ An overflow drops samples up to the next SAV. A line longer than
 ``LINE_PIXELS`` pixels is cut at ``LINE_PIXELS``, and lines beyond
 ``IN_LINES`` are dropped, so that a bad field never writes outside its slot.
 
-Core stamps the moment a field's completion is seen with a free-running
-24-bit count of core cycles, ``T_end``. Fields carry an 8-bit sequence number
+Core stamps the moment a field's end is seen, with all its writes
+acknowledged, with a free-running 24-bit count of core cycles, ``T_end``.
+Incomplete fields are stamped the same way, because the field period P
+below counts every field. Fields carry an 8-bit sequence number
 per channel, counted from 0 at the first field after the channel is enabled
 or core is reset, complete or not.
 
@@ -269,7 +276,8 @@ At each output field start core selects the channel's field set:
 * F2 is the newest complete field older than F1 with parity p.
 * F3 is the newest complete field older than F2 with parity not p.
 
-The set therefore always alternates in parity. A field lost to an error is
+Only complete fields whose slot still holds them are candidates. The set
+therefore always alternates in parity. A field lost to an error is
 replaced by the previous complete field of the same parity, never by a field
 of the other parity. If no such set exists among the slots, the set is not
 valid and the channel sends black for the whole output field.
@@ -300,7 +308,10 @@ F3's position is always the line phase plus 8, modulo 16, whichever parity F0
 has, and one coefficient set per line phase serves both parities.
 
 From one output line to the next, a window moves down by n = t(L) - t(L-1)
-lines, which is 0, 1 or 2 for any VSTEP below 2.0. F0 and F2 always share one
+lines, taken from the unclamped t, which is 0, 1 or 2 for any VSTEP below
+2.0. Line 0 has n = 0, because the priming pass has already filled its
+windows. The line phase for a negative y is taken from the two's-complement
+bits (y = -4096 gives t = -2 and line phase 8). F0 and F2 always share one
 window position and so do F1 and F3.
 
 Interpolation
@@ -350,7 +361,9 @@ blanking (V = 1, blanking samples in the active part), then ``OUT_LINES``
 active lines. Fields alternate F, and the first after a vout reset has F = 0.
 
 At the first EAV of each field the formatter toggles its output field start
-to core, and holds the field's F for the field. Core then selects the field
+to core, and holds the field's F for the field. An output field start that
+arrives while core is still producing the previous field ends that field:
+its remaining lines are never produced, and the formatter blanks them. Core then selects the field
 set and phase, primes the line buffers and produces the field's lines into
 the output FIFO. Each FIFO entry is one sample with a start-of-line flag and
 a start-of-field flag (set on the first sample of line 0).
