@@ -1,0 +1,1036 @@
+module asc_fs_port (
+    input  wire          core_clk,
+    input  wire          core_rst_n,
+
+    output reg  [31:0]   fs_awaddr,
+    output reg  [7:0]    fs_awlen,
+    output wire [2:0]    fs_awsize,
+    output wire [1:0]    fs_awburst,
+    output reg           fs_awvalid,
+    input  wire          fs_awready,
+    output reg  [127:0]  fs_wdata,
+    output wire [15:0]   fs_wstrb,
+    output reg           fs_wlast,
+    output reg           fs_wvalid,
+    input  wire          fs_wready,
+    input  wire [1:0]    fs_bresp,
+    input  wire          fs_bvalid,
+    output reg           fs_bready,
+    output reg  [31:0]   fs_araddr,
+    output reg  [7:0]    fs_arlen,
+    output wire [2:0]    fs_arsize,
+    output wire [1:0]    fs_arburst,
+    output reg           fs_arvalid,
+    input  wire          fs_arready,
+    input  wire [127:0]  fs_rdata,
+    input  wire [1:0]    fs_rresp,
+    input  wire          fs_rlast,
+    input  wire          fs_rvalid,
+    output reg           fs_rready,
+
+    output wire          vin_rd_en0,
+    output wire          vin_rd_en1,
+    input  wire [23:0]   vin_rd_data0,
+    input  wire [23:0]   vin_rd_data1,
+    input  wire          vin_empty0,
+    input  wire          vin_empty1,
+
+    input  wire [9:0]    sh_line_pixels0,
+    input  wire [9:0]    sh_line_pixels1,
+    input  wire [8:0]    sh_in_lines0,
+    input  wire [8:0]    sh_in_lines1,
+    input  wire [8:0]    sh_fs_base0,
+    input  wire [8:0]    sh_fs_base1,
+    input  wire [13:0]   sh_mo_base0,
+    input  wire [13:0]   sh_mo_base1,
+    input  wire          ch_active0,
+    input  wire          ch_active1,
+
+    output wire          in_field_start0,
+    output wire          in_field_start1,
+    output wire          in_field_end0,
+    output wire          in_field_end1,
+    output wire          in_field_good0,
+    output wire          in_field_good1,
+    output wire          in_field_f0,
+    output wire          in_field_f1,
+    input  wire [2:0]    in_wr_slot0,
+    input  wire [2:0]    in_wr_slot1,
+
+    input  wire          fj_valid0,
+    input  wire          fj_valid1,
+    input  wire          fj_valid2,
+    input  wire          fj_valid3,
+    input  wire          fj_valid4,
+    input  wire          fj_valid5,
+    input  wire          fj_valid6,
+    input  wire          fj_valid7,
+    output wire          fj_ready0,
+    output wire          fj_ready1,
+    output wire          fj_ready2,
+    output wire          fj_ready3,
+    output wire          fj_ready4,
+    output wire          fj_ready5,
+    output wire          fj_ready6,
+    output wire          fj_ready7,
+    input  wire [2:0]    fj_slot0,
+    input  wire [2:0]    fj_slot1,
+    input  wire [2:0]    fj_slot2,
+    input  wire [2:0]    fj_slot3,
+    input  wire [2:0]    fj_slot4,
+    input  wire [2:0]    fj_slot5,
+    input  wire [2:0]    fj_slot6,
+    input  wire [2:0]    fj_slot7,
+    input  wire [1:0]    fj_n0,
+    input  wire [1:0]    fj_n1,
+    input  wire [1:0]    fj_n2,
+    input  wire [1:0]    fj_n3,
+    input  wire [1:0]    fj_n4,
+    input  wire [1:0]    fj_n5,
+    input  wire [1:0]    fj_n6,
+    input  wire [1:0]    fj_n7,
+    input  wire [8:0]    fj_line00,
+    input  wire [8:0]    fj_line01,
+    input  wire [8:0]    fj_line02,
+    input  wire [8:0]    fj_line03,
+    input  wire [8:0]    fj_line04,
+    input  wire [8:0]    fj_line05,
+    input  wire [8:0]    fj_line06,
+    input  wire [8:0]    fj_line07,
+    input  wire [8:0]    fj_line10,
+    input  wire [8:0]    fj_line11,
+    input  wire [8:0]    fj_line12,
+    input  wire [8:0]    fj_line13,
+    input  wire [8:0]    fj_line14,
+    input  wire [8:0]    fj_line15,
+    input  wire [8:0]    fj_line16,
+    input  wire [8:0]    fj_line17,
+    input  wire [8:0]    fj_line20,
+    input  wire [8:0]    fj_line21,
+    input  wire [8:0]    fj_line22,
+    input  wire [8:0]    fj_line23,
+    input  wire [8:0]    fj_line24,
+    input  wire [8:0]    fj_line25,
+    input  wire [8:0]    fj_line26,
+    input  wire [8:0]    fj_line27,
+    input  wire [3:0]    fj_chunks0,
+    input  wire [3:0]    fj_chunks1,
+    input  wire [3:0]    fj_chunks2,
+    input  wire [3:0]    fj_chunks3,
+    input  wire [3:0]    fj_chunks4,
+    input  wire [3:0]    fj_chunks5,
+    input  wire [3:0]    fj_chunks6,
+    input  wire [3:0]    fj_chunks7,
+
+    input  wire          ring_room0,
+    input  wire          ring_room1,
+    input  wire          ring_room2,
+    input  wire          ring_room3,
+    input  wire          ring_room4,
+    input  wire          ring_room5,
+    input  wire          ring_room6,
+    input  wire          ring_room7,
+    output wire          ring_reserve0,
+    output wire          ring_reserve1,
+    output wire          ring_reserve2,
+    output wire          ring_reserve3,
+    output wire          ring_reserve4,
+    output wire          ring_reserve5,
+    output wire          ring_reserve6,
+    output wire          ring_reserve7,
+
+    output reg           st_valid,
+    input  wire          st_ready,
+    output reg  [2:0]    st_macro,
+    output reg           st_motion,
+    output reg  [5:0]    st_index,
+    output reg  [63:0]   st_data,
+
+    input  wire          mo_rd_req0,
+    input  wire          mo_rd_req1,
+    input  wire [8:0]    mo_rd_line0,
+    input  wire [8:0]    mo_rd_line1,
+    output wire          mo_rd_done0,
+    output wire          mo_rd_done1,
+    input  wire          mo_wr_field_start0,
+    input  wire          mo_wr_field_start1,
+    input  wire          mv_valid0,
+    input  wire          mv_valid1,
+    input  wire [3:0]    mv_value0,
+    input  wire [3:0]    mv_value1,
+    input  wire          mv_last0,
+    input  wire          mv_last1,
+
+    output wire          ev_overflow0,
+    output wire          ev_overflow1,
+    output wire          ev_line_err0,
+    output wire          ev_line_err1,
+    output reg           ev_fs_rd_err,
+    output reg           ev_fs_wr_err,
+    output reg  [31:0]   ev_fs_err_addr
+);
+
+    localparam RB_DEPTH = 16;
+
+    assign fs_awsize  = 3'd4;
+    assign fs_awburst = 2'd1;
+    assign fs_wstrb   = 16'hffff;
+    assign fs_arsize  = 3'd4;
+    assign fs_arburst = 2'd1;
+
+    // per-channel port views
+    wire        rd_empty    [0:1];
+    wire [23:0] rd_data     [0:1];
+    wire [9:0]  pixels      [0:1];
+    wire [8:0]  in_lines    [0:1];
+    wire [8:0]  fs_base     [0:1];
+    wire [13:0] mo_base     [0:1];
+    wire        active      [0:1];
+    wire [2:0]  wr_slot     [0:1];
+    wire        mo_req      [0:1];
+    wire [8:0]  mo_line     [0:1];
+    wire        mo_restart  [0:1];
+    wire        mv_valid    [0:1];
+    wire [3:0]  mv_value    [0:1];
+    wire        mv_last     [0:1];
+
+    assign rd_empty[0]   = vin_empty0;
+    assign rd_empty[1]   = vin_empty1;
+    assign rd_data[0]    = vin_rd_data0;
+    assign rd_data[1]    = vin_rd_data1;
+    assign pixels[0]     = sh_line_pixels0;
+    assign pixels[1]     = sh_line_pixels1;
+    assign in_lines[0]   = sh_in_lines0;
+    assign in_lines[1]   = sh_in_lines1;
+    assign fs_base[0]    = sh_fs_base0;
+    assign fs_base[1]    = sh_fs_base1;
+    assign mo_base[0]    = sh_mo_base0;
+    assign mo_base[1]    = sh_mo_base1;
+    assign active[0]     = ch_active0;
+    assign active[1]     = ch_active1;
+    assign wr_slot[0]    = in_wr_slot0;
+    assign wr_slot[1]    = in_wr_slot1;
+    assign mo_req[0]     = mo_rd_req0;
+    assign mo_req[1]     = mo_rd_req1;
+    assign mo_line[0]    = mo_rd_line0;
+    assign mo_line[1]    = mo_rd_line1;
+    assign mo_restart[0] = mo_wr_field_start0;
+    assign mo_restart[1] = mo_wr_field_start1;
+    assign mv_valid[0]   = mv_valid0;
+    assign mv_valid[1]   = mv_valid1;
+    assign mv_value[0]   = mv_value0;
+    assign mv_value[1]   = mv_value1;
+    assign mv_last[0]    = mv_last0;
+    assign mv_last[1]    = mv_last1;
+
+    wire [7:0] job_valid = {fj_valid7, fj_valid6, fj_valid5, fj_valid4, fj_valid3, fj_valid2, fj_valid1, fj_valid0};
+    wire [7:0] ring_room = {ring_room7, ring_room6, ring_room5, ring_room4, ring_room3, ring_room2, ring_room1, ring_room0};
+    wire [2:0] job_slot  [0:7];
+    wire [1:0] job_n     [0:7];
+    wire [8:0] job_line0 [0:7];
+    wire [8:0] job_line1 [0:7];
+    wire [8:0] job_line2 [0:7];
+    wire [3:0] job_chunks [0:7];
+
+    assign job_slot[0]   = fj_slot0;
+    assign job_slot[1]   = fj_slot1;
+    assign job_slot[2]   = fj_slot2;
+    assign job_slot[3]   = fj_slot3;
+    assign job_slot[4]   = fj_slot4;
+    assign job_slot[5]   = fj_slot5;
+    assign job_slot[6]   = fj_slot6;
+    assign job_slot[7]   = fj_slot7;
+    assign job_n[0]      = fj_n0;
+    assign job_n[1]      = fj_n1;
+    assign job_n[2]      = fj_n2;
+    assign job_n[3]      = fj_n3;
+    assign job_n[4]      = fj_n4;
+    assign job_n[5]      = fj_n5;
+    assign job_n[6]      = fj_n6;
+    assign job_n[7]      = fj_n7;
+    assign job_line0[0]  = fj_line00;
+    assign job_line0[1]  = fj_line01;
+    assign job_line0[2]  = fj_line02;
+    assign job_line0[3]  = fj_line03;
+    assign job_line0[4]  = fj_line04;
+    assign job_line0[5]  = fj_line05;
+    assign job_line0[6]  = fj_line06;
+    assign job_line0[7]  = fj_line07;
+    assign job_line1[0]  = fj_line10;
+    assign job_line1[1]  = fj_line11;
+    assign job_line1[2]  = fj_line12;
+    assign job_line1[3]  = fj_line13;
+    assign job_line1[4]  = fj_line14;
+    assign job_line1[5]  = fj_line15;
+    assign job_line1[6]  = fj_line16;
+    assign job_line1[7]  = fj_line17;
+    assign job_line2[0]  = fj_line20;
+    assign job_line2[1]  = fj_line21;
+    assign job_line2[2]  = fj_line22;
+    assign job_line2[3]  = fj_line23;
+    assign job_line2[4]  = fj_line24;
+    assign job_line2[5]  = fj_line25;
+    assign job_line2[6]  = fj_line26;
+    assign job_line2[7]  = fj_line27;
+    assign job_chunks[0] = fj_chunks0;
+    assign job_chunks[1] = fj_chunks1;
+    assign job_chunks[2] = fj_chunks2;
+    assign job_chunks[3] = fj_chunks3;
+    assign job_chunks[4] = fj_chunks4;
+    assign job_chunks[5] = fj_chunks5;
+    assign job_chunks[6] = fj_chunks6;
+    assign job_chunks[7] = fj_chunks7;
+
+    // port input registers
+    reg          r_valid_q;
+    reg [127:0]  r_data_q;
+    reg          r_err_q;
+    reg          r_last_q;
+    reg          b_valid_q;
+    reg          b_err_q;
+
+    always @(posedge core_clk or negedge core_rst_n) begin
+        if (!core_rst_n) begin
+            r_valid_q <= 1'b0;
+            r_data_q  <= 128'd0;
+            r_err_q   <= 1'b0;
+            r_last_q  <= 1'b0;
+            b_valid_q <= 1'b0;
+            b_err_q   <= 1'b0;
+        end else begin
+            r_valid_q <= fs_rvalid & fs_rready;
+            r_data_q  <= fs_rdata;
+            r_err_q   <= fs_rresp[1];
+            r_last_q  <= fs_rlast;
+            b_valid_q <= fs_bvalid & fs_bready;
+            b_err_q   <= fs_bresp[1];
+        end
+    end
+
+    // write engine state shared with the input paths
+    reg         w_busy;
+    reg [1:0]   w_src;
+    reg [1:0]   w_beat;
+    reg [1:0]   w_last_beat;
+    reg [1:0]   w_ptr;
+    wire        w_load = w_busy & (~fs_wvalid | fs_wready);
+    wire        w_final = w_load & (w_beat == w_last_beat);
+    reg         aw_issue;
+    reg [1:0]   aw_pick;
+
+    // write tag fifo, one entry per burst awaiting its response
+    reg [1:0]   wtag_src  [0:3];
+    reg [31:0]  wtag_addr [0:3];
+    reg [1:0]   wtag_wr;
+    reg [1:0]   wtag_rd;
+    reg [2:0]   wtag_count;
+    wire [1:0]  b_src = wtag_src[wtag_rd];
+
+    wire [119:0] in_beat      [0:1];
+    wire [31:0]  in_addr      [0:1];
+    wire         in_request   [0:1];
+    wire [127:0] mo_beat      [0:1];
+    wire [31:0]  mo_addr      [0:1];
+    wire         mo_request   [0:1];
+    wire         in_start_w   [0:1];
+    wire         in_end_w     [0:1];
+    wire         in_good_w    [0:1];
+    wire         in_f_w       [0:1];
+    wire         rd_en_w      [0:1];
+    wire         overflow_w   [0:1];
+    wire         line_err_w   [0:1];
+
+    genvar c;
+    generate
+        for (c = 0; c < 2; c = c + 1) begin : chan
+
+            // input line writes
+            reg [119:0] wbuf [0:7];
+            reg [1:0]   full;
+            reg [13:0]  full_place [0:1];
+            reg         fill_burst;
+            reg [1:0]   fill_beat;
+            reg [2:0]   fill_pair;
+            reg [4:0]   chunk;
+            reg         send_burst;
+            reg [2:0]   b_count;
+
+            reg         open;
+            reg         closing;
+            reg [2:0]   slot;
+            reg         field_f;
+            reg         bad;
+            reg [9:0]   lines;
+            reg [9:0]   count;
+            reg         drop;
+            reg         cut;
+            reg         start_q;
+            reg         end_q;
+            reg         good_q;
+            reg         overflow_q;
+            reg         line_err_q;
+
+            wire        head_valid = ~rd_empty[c];
+            wire        head_eof   = rd_data[c][23];
+            wire        head_sof   = rd_data[c][22];
+            wire        head_sol   = rd_data[c][21];
+            wire        drained    = (full == 2'b00) & (b_count == 3'd0);
+            wire        line_short = (lines != 10'd0) & (count != pixels[c]) & ~cut;
+            wire        count_bad  = (lines != {1'b0, in_lines[c]});
+
+            wire        do_close   = open & drained & (~active[c] | (head_valid & (head_sof | head_eof)));
+            wire        do_start   = active[c] & ~open & head_valid & head_sof & ~head_eof;
+            wire        do_pair    = active[c] & open & ~closing & head_valid & ~head_eof & ~head_sof;
+            wire        do_discard = head_valid & ~open & ~do_start;
+            wire        pop        = do_pair | do_start | do_discard | (do_close & head_valid & head_eof & active[c]);
+
+            // pair of the entry taken this cycle
+            wire        new_line   = do_start | (do_pair & head_sol);
+            wire [9:0]  pair_lines = do_start ? 10'd1 : (new_line ? lines + 10'd1 : lines);
+            wire [9:0]  pair_count = new_line ? 10'd0 : count;
+            wire        pair_drop  = new_line ? 1'b0 : drop;
+            wire        pair_keep  = (do_start | do_pair) & ~pair_drop & (pair_lines <= {1'b0, in_lines[c]}) &
+                                     (pair_count < pixels[c]);
+            wire        pair_long  = (do_start | do_pair) & ~pair_drop & (pair_lines <= {1'b0, in_lines[c]}) &
+                                     (pair_count >= pixels[c]) & ~cut;
+            wire [1:0]  pair_beat  = new_line ? 2'd0 : fill_beat;
+            wire [2:0]  pair_pos   = new_line ? 3'd0 : fill_pair;
+            wire        pair_full  = full[fill_burst];
+            wire        pair_store = pair_keep & ~pair_full;
+            wire        burst_done = pair_store & (pair_beat == 2'd3) & (pair_pos == 3'd5);
+            wire        released   = w_final & (w_src == c[1:0]);
+
+            integer i;
+            integer v;
+
+            always @(posedge core_clk or negedge core_rst_n) begin
+                if (!core_rst_n) begin
+                    for (i = 0; i < 8; i = i + 1)
+                        wbuf[i] <= 120'd0;
+                end else if (pair_store) begin
+                    for (i = 0; i < 6; i = i + 1)
+                        if (pair_pos == i[2:0])
+                            wbuf[{fill_burst, pair_beat}][20 * i +: 20] <= rd_data[c][19:0];
+                end
+            end
+
+            always @(posedge core_clk or negedge core_rst_n) begin
+                if (!core_rst_n) begin
+                    full          <= 2'b00;
+                    full_place[0] <= 14'd0;
+                    full_place[1] <= 14'd0;
+                    fill_burst    <= 1'b0;
+                    fill_beat     <= 2'd0;
+                    fill_pair     <= 3'd0;
+                    chunk         <= 5'd0;
+                    send_burst    <= 1'b0;
+                    b_count       <= 3'd0;
+                    open          <= 1'b0;
+                    closing       <= 1'b0;
+                    slot          <= 3'd0;
+                    field_f       <= 1'b0;
+                    bad           <= 1'b0;
+                    lines         <= 10'd0;
+                    count         <= 10'd0;
+                    drop          <= 1'b0;
+                    cut           <= 1'b0;
+                    start_q       <= 1'b0;
+                    end_q         <= 1'b0;
+                    good_q        <= 1'b0;
+                    overflow_q    <= 1'b0;
+                    line_err_q    <= 1'b0;
+                end else begin
+                    start_q    <= do_start;
+                    end_q      <= 1'b0;
+
+                    // sampled with the start pulse, as field control allocates it
+                    if (start_q)
+                        slot <= wr_slot[c];
+                    overflow_q <= 1'b0;
+                    line_err_q <= 1'b0;
+
+                    // field start
+                    if (do_start) begin
+                        open    <= 1'b1;
+                        closing <= 1'b0;
+                        field_f <= rd_data[c][20];
+                        bad     <= 1'b0;
+                    end
+
+                    // end of field after every write is acknowledged
+                    if (open && !closing && (!active[c] || (head_valid && (head_sof || head_eof)))) begin
+                        closing <= 1'b1;
+                        if (active[c] && head_eof && (line_short || count_bad)) begin
+                            bad        <= 1'b1;
+                            line_err_q <= 1'b1;
+                        end
+                    end
+
+                    if (do_close) begin
+                        open    <= 1'b0;
+                        closing <= 1'b0;
+                        end_q   <= 1'b1;
+                        good_q  <= active[c] & head_valid & head_eof & rd_data[c][0] & ~bad & ~line_short & ~count_bad;
+                    end
+
+                    // lines and pairs
+                    if (do_start || do_pair) begin
+                        if (do_pair && head_sol && line_short) begin
+                            bad        <= 1'b1;
+                            line_err_q <= 1'b1;
+                        end
+                        if (new_line) begin
+                            chunk <= 5'd0;
+                            cut   <= 1'b0;
+                        end
+                        lines <= pair_lines;
+                        drop  <= pair_drop;
+                        if (pair_count != 10'h3ff)
+                            count <= pair_count + 10'd1;
+                        else
+                            count <= pair_count;
+                        fill_beat <= pair_beat;
+                        fill_pair <= pair_pos;
+                        if (pair_long) begin
+                            cut        <= 1'b1;
+                            bad        <= 1'b1;
+                            line_err_q <= 1'b1;
+                        end
+                        // an occupied burst drops the rest of the line
+                        if (pair_keep && pair_full) begin
+                            drop       <= 1'b1;
+                            bad        <= 1'b1;
+                            overflow_q <= 1'b1;
+                        end
+                        if (pair_store) begin
+                            if (pair_pos == 3'd5) begin
+                                fill_pair <= 3'd0;
+                                fill_beat <= pair_beat + 2'd1;
+                            end else begin
+                                fill_pair <= pair_pos + 3'd1;
+                            end
+                        end
+                        if (burst_done) begin
+                            full[fill_burst]       <= 1'b1;
+                            full_place[fill_burst] <= {pair_lines[8:0] - 9'd1, chunk};
+                            fill_burst             <= ~fill_burst;
+                            chunk                  <= chunk + 5'd1;
+                        end
+                    end
+
+                    // bursts leave in order
+                    if (released) begin
+                        full[send_burst] <= 1'b0;
+                        send_burst       <= ~send_burst;
+                    end
+
+                    if (b_valid_q && b_src == c[1:0] && b_err_q)
+                        bad <= 1'b1;
+
+                    case ({aw_issue && aw_pick == c[1:0], b_valid_q && b_src == c[1:0]})
+                        2'b10:   b_count <= b_count + 3'd1;
+                        2'b01:   b_count <= b_count - 3'd1;
+                        default: b_count <= b_count;
+                    endcase
+                end
+            end
+
+            assign in_beat[c]    = wbuf[{send_burst, w_beat}];
+            assign in_addr[c]    = {fs_base[c], slot, full_place[send_burst], 6'd0};
+            assign in_request[c] = full[send_burst];
+            assign in_start_w[c] = start_q;
+            assign in_end_w[c]   = end_q;
+            assign in_good_w[c]  = good_q;
+            assign in_f_w[c]     = field_f;
+            assign rd_en_w[c]    = pop;
+            assign overflow_w[c] = overflow_q;
+            assign line_err_w[c] = line_err_q;
+
+            // motion write packing
+            reg [127:0] pack;
+            reg [4:0]   pack_count;
+            reg [127:0] pend;
+            reg         pend_valid;
+            reg [13:0]  pend_place;
+            reg [8:0]   mo_wr_line;
+            reg [4:0]   mo_wr_beat;
+
+            wire        pack_close = mv_valid[c] & ((pack_count == 5'd31) | mv_last[c]);
+            wire        mo_sent    = w_final & (w_src == {1'b1, c[0]});
+            reg [127:0] pack_next;
+
+            always @* begin
+                pack_next = pack;
+                for (v = 0; v < 32; v = v + 1)
+                    if (pack_count == v[4:0])
+                        pack_next[4 * v +: 4] = mv_value[c];
+            end
+
+            always @(posedge core_clk or negedge core_rst_n) begin
+                if (!core_rst_n) begin
+                    pack       <= 128'd0;
+                    pack_count <= 5'd0;
+                    pend       <= 128'd0;
+                    pend_valid <= 1'b0;
+                    pend_place <= 14'd0;
+                    mo_wr_line <= 9'd0;
+                    mo_wr_beat <= 5'd0;
+                end else begin
+                    if (mo_sent)
+                        pend_valid <= 1'b0;
+
+                    if (mo_restart[c]) begin
+                        pack       <= 128'd0;
+                        pack_count <= 5'd0;
+                        mo_wr_line <= 9'd0;
+                        mo_wr_beat <= 5'd0;
+                    end else if (mv_valid[c]) begin
+                        if (pack_close) begin
+                            pack       <= 128'd0;
+                            pack_count <= 5'd0;
+                            // a beat still waiting for the port is overwritten
+                            pend       <= pack_next;
+                            pend_valid <= 1'b1;
+                            pend_place <= {mo_wr_line, mo_wr_beat};
+                            if (mv_last[c]) begin
+                                mo_wr_line <= mo_wr_line + 9'd1;
+                                mo_wr_beat <= 5'd0;
+                            end else begin
+                                mo_wr_beat <= mo_wr_beat + 5'd1;
+                            end
+                        end else begin
+                            pack       <= pack_next;
+                            pack_count <= pack_count + 5'd1;
+                        end
+                    end
+                end
+            end
+
+            assign mo_beat[c]    = pend;
+            assign mo_addr[c]    = {mo_base[c], pend_place, 4'd0};
+            assign mo_request[c] = pend_valid;
+        end
+    endgenerate
+
+    // write arbitration, one burst at a time
+    wire [3:0] w_request = {mo_request[1], mo_request[0], in_request[1], in_request[0]};
+    wire       aw_free   = ~fs_awvalid | fs_awready;
+    reg  [1:0] w_probe;
+    integer    k;
+
+    always @* begin
+        aw_issue = 1'b0;
+        aw_pick  = w_ptr;
+        for (k = 4; k >= 1; k = k - 1) begin
+            w_probe = w_ptr + k[1:0];
+            if (!w_busy && aw_free && !wtag_count[2] && w_request[w_probe]) begin
+                aw_issue = 1'b1;
+                aw_pick  = w_probe;
+            end
+        end
+    end
+
+    wire [31:0] aw_addr = aw_pick[1] ? mo_addr[aw_pick[0]] : in_addr[aw_pick[0]];
+
+    always @(posedge core_clk or negedge core_rst_n) begin
+        if (!core_rst_n) begin
+            fs_awaddr   <= 32'd0;
+            fs_awlen    <= 8'd0;
+            fs_awvalid  <= 1'b0;
+            fs_wdata    <= 128'd0;
+            fs_wlast    <= 1'b0;
+            fs_wvalid   <= 1'b0;
+            w_busy      <= 1'b0;
+            w_src       <= 2'd0;
+            w_beat      <= 2'd0;
+            w_last_beat <= 2'd0;
+            w_ptr       <= 2'd3;
+        end else begin
+            if (aw_issue) begin
+                fs_awaddr   <= aw_addr;
+                fs_awlen    <= aw_pick[1] ? 8'd0 : 8'd3;
+                fs_awvalid  <= 1'b1;
+                w_busy      <= 1'b1;
+                w_src       <= aw_pick;
+                w_beat      <= 2'd0;
+                w_last_beat <= aw_pick[1] ? 2'd0 : 2'd3;
+                w_ptr       <= aw_pick;
+            end else if (fs_awready) begin
+                fs_awvalid <= 1'b0;
+            end
+
+            if (w_load) begin
+                fs_wdata  <= w_src[1] ? mo_beat[w_src[0]] : {8'd0, in_beat[w_src[0]]};
+                fs_wlast  <= (w_beat == w_last_beat);
+                fs_wvalid <= 1'b1;
+                w_beat    <= w_beat + 2'd1;
+                if (w_beat == w_last_beat)
+                    w_busy <= 1'b0;
+            end else if (fs_wready) begin
+                fs_wvalid <= 1'b0;
+            end
+        end
+    end
+
+    // write responses in issue order
+    integer t;
+    integer r;
+    integer e;
+
+    always @(posedge core_clk or negedge core_rst_n) begin
+        if (!core_rst_n) begin
+            for (t = 0; t < 4; t = t + 1) begin
+                wtag_src[t]  <= 2'd0;
+                wtag_addr[t] <= 32'd0;
+            end
+            wtag_wr    <= 2'd0;
+            wtag_rd    <= 2'd0;
+            wtag_count <= 3'd0;
+        end else begin
+            if (aw_issue) begin
+                wtag_src[wtag_wr]  <= aw_pick;
+                wtag_addr[wtag_wr] <= aw_addr;
+                wtag_wr            <= wtag_wr + 2'd1;
+            end
+            if (b_valid_q)
+                wtag_rd <= wtag_rd + 2'd1;
+            case ({aw_issue, b_valid_q})
+                2'b10:   wtag_count <= wtag_count + 3'd1;
+                2'b01:   wtag_count <= wtag_count - 3'd1;
+                default: wtag_count <= wtag_count;
+            endcase
+        end
+    end
+
+    // read side: return buffer credit and tag fifo
+    reg  [5:0]   rb_used;
+    reg          rtag_motion [0:3];
+    reg  [2:0]   rtag_macro  [0:3];
+    reg  [31:0]  rtag_addr   [0:3];
+    reg  [1:0]   rtag_wr;
+    reg  [1:0]   rtag_rd;
+    reg  [2:0]   rtag_count;
+    reg          ar_issue;
+    reg  [3:0]   ar_pick;
+    reg  [3:0]   ar_ptr;
+    wire         fill_credit = (rb_used <= RB_DEPTH - 8);
+    wire         ar_free     = (~fs_arvalid | fs_arready) & ~rtag_count[2];
+
+    wire [7:0]   fill_request;
+    wire [31:0]  fill_addr  [0:7];
+    wire [7:0]   fj_ready_w;
+    wire [7:0]   reserve_w;
+
+    genvar m;
+    generate
+        for (m = 0; m < 8; m = m + 1) begin : fill
+            reg       busy;
+            reg [2:0] slot;
+            reg [1:0] n;
+            reg [8:0] line0;
+            reg [8:0] line1;
+            reg [8:0] line2;
+            reg [3:0] chunks;
+            reg [3:0] chunk;
+            reg [1:0] line_index;
+            reg [1:0] settle;
+            reg       reserve_q;
+
+            wire grant = ar_issue & (ar_pick == m);
+            wire [8:0] line = (line_index == 2'd0) ? line0 : ((line_index == 2'd1) ? line1 : line2);
+
+            always @(posedge core_clk or negedge core_rst_n) begin
+                if (!core_rst_n) begin
+                    busy       <= 1'b0;
+                    slot       <= 3'd0;
+                    n          <= 2'd0;
+                    line0      <= 9'd0;
+                    line1      <= 9'd0;
+                    line2      <= 9'd0;
+                    chunks     <= 4'd0;
+                    chunk      <= 4'd0;
+                    line_index <= 2'd0;
+                    settle     <= 2'd0;
+                    reserve_q  <= 1'b0;
+                end else begin
+                    reserve_q <= grant;
+
+                    if (settle != 2'd0)
+                        settle <= settle - 2'd1;
+
+                    if (!busy && job_valid[m]) begin
+                        busy       <= 1'b1;
+                        slot       <= job_slot[m];
+                        n          <= job_n[m];
+                        line0      <= job_line0[m];
+                        line1      <= job_line1[m];
+                        line2      <= job_line2[m];
+                        chunks     <= job_chunks[m];
+                        chunk      <= 4'd0;
+                        line_index <= 2'd0;
+                    end
+
+                    // ring_room follows a reservation a few cycles late
+                    if (grant) begin
+                        settle <= 2'd3;
+                        if (line_index == n - 2'd1) begin
+                            line_index <= 2'd0;
+                            chunk      <= chunk + 4'd1;
+                            if (chunk == chunks - 4'd1)
+                                busy <= 1'b0;
+                        end else begin
+                            line_index <= line_index + 2'd1;
+                        end
+                    end
+                end
+            end
+
+            assign fill_request[m] = busy & ring_room[m] & (settle == 2'd0) & fill_credit;
+            assign fill_addr[m]    = {fs_base[m / 4], slot, line, chunk, 7'd0};
+            assign fj_ready_w[m]   = ~busy;
+            assign reserve_w[m]    = reserve_q;
+        end
+    endgenerate
+
+    // motion read requests
+    reg        mo_pending [0:1];
+    reg [8:0]  mo_rd_line [0:1];
+    wire [4:0] mo_beats   [0:1];
+    wire [1:0] mo_credit;
+
+    generate
+        for (c = 0; c < 2; c = c + 1) begin : motion_read
+            wire [9:0] beats_wide = pixels[c] + 10'd31;
+
+            assign mo_beats[c]  = beats_wide[9:5];
+
+            // a motion burst longer than the buffer goes only into an empty one, and relies on
+            // f0 taking a word every cycle while its own pass is idle
+            assign mo_credit[c] = ({1'b0, rb_used} + {2'b00, mo_beats[c]} <= RB_DEPTH) | (rb_used == 6'd0);
+
+            always @(posedge core_clk or negedge core_rst_n) begin
+                if (!core_rst_n) begin
+                    mo_pending[c] <= 1'b0;
+                    mo_rd_line[c] <= 9'd0;
+                end else if (mo_req[c]) begin
+                    mo_pending[c] <= 1'b1;
+                    mo_rd_line[c] <= mo_line[c];
+                end else if (ar_issue && ar_pick == 4'd8 + c) begin
+                    mo_pending[c] <= 1'b0;
+                end
+            end
+        end
+    endgenerate
+
+    // read arbitration over eight fill engines and two motion reads
+    wire [9:0] ar_request = {mo_pending[1] & mo_credit[1], mo_pending[0] & mo_credit[0], fill_request};
+    reg  [3:0] ar_probe;
+    integer    q;
+
+    always @* begin
+        ar_issue = 1'b0;
+        ar_pick  = ar_ptr;
+        for (q = 10; q >= 1; q = q - 1) begin
+            ar_probe = ar_ptr + q[3:0];
+            if (ar_probe >= 4'd10)
+                ar_probe = ar_probe - 4'd10;
+            if (ar_free && ar_request[ar_probe]) begin
+                ar_issue = 1'b1;
+                ar_pick  = ar_probe;
+            end
+        end
+    end
+
+    wire        ar_motion  = ar_pick[3];
+    wire [31:0] ar_addr    = ar_motion ? {mo_base[ar_pick[0]], mo_rd_line[ar_pick[0]], 9'd0} : fill_addr[ar_pick[2:0]];
+    wire [4:0]  ar_beats   = ar_motion ? mo_beats[ar_pick[0]] : 5'd8;
+    wire [2:0]  ar_macro   = ar_motion ? {ar_pick[0], 2'b00} : ar_pick[2:0];
+
+    // return buffer
+    reg [127:0] rb_data   [0:RB_DEPTH-1];
+    reg [2:0]   rb_macro  [0:RB_DEPTH-1];
+    reg         rb_motion [0:RB_DEPTH-1];
+    reg [4:0]   rb_beat   [0:RB_DEPTH-1];
+    reg         rb_last   [0:RB_DEPTH-1];
+    reg [3:0]   rb_wr;
+    reg [3:0]   rb_rd;
+    reg [4:0]   rb_count;
+    reg         rb_half;
+    reg [4:0]   r_beat;
+    reg         st_motion_last;
+    reg [1:0]   mo_done_q;
+
+    wire [127:0] head_data   = rb_data[rb_rd];
+    wire [2:0]   head_macro  = rb_macro[rb_rd];
+    wire         head_motion = rb_motion[rb_rd];
+    wire [4:0]   head_beat   = rb_beat[rb_rd];
+    wire         head_last   = rb_last[rb_rd];
+    wire [9:0]   head_pixels = pixels[head_macro[2]];
+    wire         head_second = ~head_motion | ({head_beat, 1'b1, 4'd0} < head_pixels);
+    wire         head_final  = rb_half | ~head_second;
+    wire         st_load     = (~st_valid | st_ready) & (rb_count != 5'd0);
+    wire         rb_pop      = st_load & head_final;
+
+    always @(posedge core_clk or negedge core_rst_n) begin
+        if (!core_rst_n) begin
+            fs_araddr  <= 32'd0;
+            fs_arlen   <= 8'd0;
+            fs_arvalid <= 1'b0;
+            ar_ptr     <= 4'd9;
+            rb_used    <= 6'd0;
+            rtag_wr    <= 2'd0;
+            rtag_rd    <= 2'd0;
+            rtag_count <= 3'd0;
+            for (r = 0; r < 4; r = r + 1) begin
+                rtag_motion[r] <= 1'b0;
+                rtag_macro[r]  <= 3'd0;
+                rtag_addr[r]   <= 32'd0;
+            end
+        end else begin
+            if (ar_issue) begin
+                fs_araddr            <= ar_addr;
+                fs_arlen             <= {3'd0, ar_beats - 5'd1};
+                fs_arvalid           <= 1'b1;
+                ar_ptr               <= ar_pick;
+                rtag_motion[rtag_wr] <= ar_motion;
+                rtag_macro[rtag_wr]  <= ar_macro;
+                rtag_addr[rtag_wr]   <= ar_addr;
+                rtag_wr              <= rtag_wr + 2'd1;
+            end else if (fs_arready) begin
+                fs_arvalid <= 1'b0;
+            end
+
+            if (r_valid_q && r_last_q)
+                rtag_rd <= rtag_rd + 2'd1;
+
+            case ({ar_issue, r_valid_q & r_last_q})
+                2'b10:   rtag_count <= rtag_count + 3'd1;
+                2'b01:   rtag_count <= rtag_count - 3'd1;
+                default: rtag_count <= rtag_count;
+            endcase
+
+            rb_used <= rb_used + (ar_issue ? {1'b0, ar_beats} : 6'd0) - (rb_pop ? 6'd1 : 6'd0);
+        end
+    end
+
+    always @(posedge core_clk or negedge core_rst_n) begin
+        if (!core_rst_n) begin
+            for (e = 0; e < RB_DEPTH; e = e + 1) begin
+                rb_data[e]   <= 128'd0;
+                rb_macro[e]  <= 3'd0;
+                rb_motion[e] <= 1'b0;
+                rb_beat[e]   <= 5'd0;
+                rb_last[e]   <= 1'b0;
+            end
+            rb_wr  <= 4'd0;
+            r_beat <= 5'd0;
+        end else if (r_valid_q) begin
+            rb_data[rb_wr]   <= r_data_q;
+            rb_macro[rb_wr]  <= rtag_macro[rtag_rd];
+            rb_motion[rb_wr] <= rtag_motion[rtag_rd];
+            rb_beat[rb_wr]   <= r_beat;
+            rb_last[rb_wr]   <= r_last_q;
+            rb_wr            <= rb_wr + 4'd1;
+            r_beat           <= r_last_q ? 5'd0 : r_beat + 5'd1;
+        end
+    end
+
+    // two ring or motion words a beat
+    always @(posedge core_clk or negedge core_rst_n) begin
+        if (!core_rst_n) begin
+            st_valid       <= 1'b0;
+            st_macro       <= 3'd0;
+            st_motion      <= 1'b0;
+            st_index       <= 6'd0;
+            st_data        <= 64'd0;
+            st_motion_last <= 1'b0;
+            rb_rd          <= 4'd0;
+            rb_count       <= 5'd0;
+            rb_half        <= 1'b0;
+            mo_done_q      <= 2'b00;
+        end else begin
+            mo_done_q[0] <= st_valid & st_ready & st_motion_last & ~st_macro[2];
+            mo_done_q[1] <= st_valid & st_ready & st_motion_last & st_macro[2];
+
+            if (st_load) begin
+                st_valid       <= 1'b1;
+                st_macro       <= head_macro;
+                st_motion      <= head_motion;
+                st_index       <= {head_beat, rb_half};
+                st_motion_last <= head_motion & head_last & head_final;
+                if (head_motion)
+                    st_data <= rb_half ? head_data[127:64] : head_data[63:0];
+                else
+                    st_data <= {4'd0, rb_half ? head_data[119:60] : head_data[59:0]};
+                rb_half <= ~head_final;
+            end else if (st_ready) begin
+                st_valid <= 1'b0;
+            end
+
+            if (rb_pop)
+                rb_rd <= rb_rd + 4'd1;
+
+            case ({r_valid_q, rb_pop})
+                2'b10:   rb_count <= rb_count + 5'd1;
+                2'b01:   rb_count <= rb_count - 5'd1;
+                default: rb_count <= rb_count;
+            endcase
+        end
+    end
+
+    // port readiness and error capture
+    always @(posedge core_clk or negedge core_rst_n) begin
+        if (!core_rst_n) begin
+            fs_bready      <= 1'b0;
+            fs_rready      <= 1'b0;
+            ev_fs_rd_err   <= 1'b0;
+            ev_fs_wr_err   <= 1'b0;
+            ev_fs_err_addr <= 32'd0;
+        end else begin
+            fs_bready    <= 1'b1;
+            fs_rready    <= 1'b1;
+            ev_fs_rd_err <= r_valid_q & r_err_q;
+            ev_fs_wr_err <= b_valid_q & b_err_q;
+            if (b_valid_q && b_err_q)
+                ev_fs_err_addr <= wtag_addr[wtag_rd];
+            else if (r_valid_q && r_err_q)
+                ev_fs_err_addr <= rtag_addr[rtag_rd];
+        end
+    end
+
+    assign vin_rd_en0      = rd_en_w[0];
+    assign vin_rd_en1      = rd_en_w[1];
+    assign in_field_start0 = in_start_w[0];
+    assign in_field_start1 = in_start_w[1];
+    assign in_field_end0   = in_end_w[0];
+    assign in_field_end1   = in_end_w[1];
+    assign in_field_good0  = in_good_w[0];
+    assign in_field_good1  = in_good_w[1];
+    assign in_field_f0     = in_f_w[0];
+    assign in_field_f1     = in_f_w[1];
+    assign ev_overflow0    = overflow_w[0];
+    assign ev_overflow1    = overflow_w[1];
+    assign ev_line_err0    = line_err_w[0];
+    assign ev_line_err1    = line_err_w[1];
+    assign mo_rd_done0     = mo_done_q[0];
+    assign mo_rd_done1     = mo_done_q[1];
+
+    assign fj_ready0 = fj_ready_w[0];
+    assign fj_ready1 = fj_ready_w[1];
+    assign fj_ready2 = fj_ready_w[2];
+    assign fj_ready3 = fj_ready_w[3];
+    assign fj_ready4 = fj_ready_w[4];
+    assign fj_ready5 = fj_ready_w[5];
+    assign fj_ready6 = fj_ready_w[6];
+    assign fj_ready7 = fj_ready_w[7];
+
+    assign ring_reserve0 = reserve_w[0];
+    assign ring_reserve1 = reserve_w[1];
+    assign ring_reserve2 = reserve_w[2];
+    assign ring_reserve3 = reserve_w[3];
+    assign ring_reserve4 = reserve_w[4];
+    assign ring_reserve5 = reserve_w[5];
+    assign ring_reserve6 = reserve_w[6];
+    assign ring_reserve7 = reserve_w[7];
+
+endmodule
