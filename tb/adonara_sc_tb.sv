@@ -1,0 +1,1495 @@
+module adonara_sc_tb;
+
+  import asc_tb_pkg::*;
+
+  // global registers
+  localparam logic [11:0] ID = 12'h000;
+  localparam logic [11:0] CTRL = 12'h004;
+  localparam logic [11:0] COMMIT = 12'h008;
+  localparam logic [11:0] STATUS = 12'h00c;
+  localparam logic [11:0] IRQ_STATUS = 12'h010;
+  localparam logic [11:0] IRQ_ENABLE = 12'h014;
+  localparam logic [11:0] FS_ERR_ADDR = 12'h018;
+  localparam logic [11:0] UNDERFLOW_COUNT = 12'h020;
+  localparam logic [11:0] PROT_COUNT = 12'h028;
+  localparam logic [11:0] COEF_STAGE = 12'h040;
+  localparam logic [11:0] COEF_COMMIT = 12'h060;
+
+  // channel registers
+  localparam logic [11:0] LINE_PIXELS = 12'h00;
+  localparam logic [11:0] FIELD_STATUS = 12'h28;
+  localparam logic [11:0] PHASE_STATUS = 12'h2c;
+  localparam logic [11:0] ADVANCE_COUNT = 12'h30;
+
+  localparam logic [1:0] OKAY = 2'b00;
+  localparam logic [1:0] SLVERR = 2'b10;
+
+  // global case words
+  localparam int P_FORMAT = 0;
+  localparam int P_CTRL = 1;
+  localparam int P_CORE_PERIOD_PS = 2;
+  localparam int P_VIN_PERIOD_PS = 4;
+  localparam int P_VOUT_PERIOD_PS = 5;
+  localparam int P_VOUT_RELEASE_NS = 6;
+  localparam int P_STATUS_READ_NS = 10;
+  localparam int P_COEF_REWRITE_NS = 11;
+  localparam int P_COEF_REWRITE = 12;
+  localparam int P_COEF_SETTLE_NS = 13;
+  localparam int P_IRQ_STATUS = 14;
+  localparam int P_RUN_END_NS = 15;
+
+  // channel case words
+  localparam int C_LINE_PIXELS = 0;
+  localparam int C_IN_LINES = 1;
+  localparam int C_OUT_LINES = 2;
+  localparam int C_FIELD_ORDER = 4;
+  localparam int C_FS_BASE = 5;
+  localparam int C_MO_BASE = 6;
+  localparam int C_OUT_HBLANK = 7;
+  localparam int C_OUT_VBLANK0 = 8;
+  localparam int C_OUT_VBLANK1 = 9;
+  localparam int C_IN_HBLANK = 10;
+  localparam int C_IN_VBLANK0 = 11;
+  localparam int C_IN_VBLANK1 = 12;
+  localparam int C_IN_FIRST_F = 13;
+  localparam int C_IN_FIELDS = 14;
+  localparam int C_VIN_START_NS = 15;
+  localparam int C_ERROR_FIELD = 16;
+  localparam int C_ERROR_LINE = 17;
+  localparam int C_OUT_FIELDS = 18;
+  localparam int C_FIRST_VALID = 19;
+  localparam int C_TWO_LINE_PASSES = 20;
+  localparam int C_PRIMING_PASSES = 21;
+  localparam int C_PROT_COUNT = 22;
+  localparam int C_UNDERFLOW_COUNT = 23;
+
+  // clocks and resets
+  logic          core_clk = 0;
+  logic          cfg_clk = 0;
+  logic          vin0_clk = 0;
+  logic          vin1_clk = 0;
+  logic          vout_clk = 0;
+  logic          core_rst_n = 0;
+  logic          cfg_rst_n = 0;
+  logic          vin0_rst_n = 0;
+  logic          vin1_rst_n = 0;
+  logic          vout_rst_n = 0;
+  real           core_period = 10.0;
+  real           vin_period = 37.037;
+  real           vout_period = 37.037;
+  longint        core_cycles;
+
+  // field-store port
+  logic [31:0]   fs_awaddr;
+  logic [7:0]    fs_awlen;
+  logic [2:0]    fs_awsize;
+  logic [1:0]    fs_awburst;
+  logic          fs_awvalid;
+  logic          fs_awready;
+  logic [127:0]  fs_wdata;
+  logic [15:0]   fs_wstrb;
+  logic          fs_wlast;
+  logic          fs_wvalid;
+  logic          fs_wready;
+  logic [1:0]    fs_bresp;
+  logic          fs_bvalid;
+  logic          fs_bready;
+  logic [31:0]   fs_araddr;
+  logic [7:0]    fs_arlen;
+  logic [2:0]    fs_arsize;
+  logic [1:0]    fs_arburst;
+  logic          fs_arvalid;
+  logic          fs_arready;
+  logic [127:0]  fs_rdata;
+  logic [1:0]    fs_rresp;
+  logic          fs_rlast;
+  logic          fs_rvalid;
+  logic          fs_rready;
+
+  // register port
+  logic [11:0]   csr_awaddr;
+  logic          csr_awvalid;
+  logic          csr_awready;
+  logic [31:0]   csr_wdata;
+  logic [3:0]    csr_wstrb;
+  logic          csr_wvalid;
+  logic          csr_wready;
+  logic [1:0]    csr_bresp;
+  logic          csr_bvalid;
+  logic          csr_bready;
+  logic [11:0]   csr_araddr;
+  logic          csr_arvalid;
+  logic          csr_arready;
+  logic [31:0]   csr_rdata;
+  logic [1:0]    csr_rresp;
+  logic          csr_rvalid;
+  logic          csr_rready;
+  logic          csr_irq;
+
+  // video and scan
+  logic [9:0]    vin0_data;
+  logic [9:0]    vin1_data;
+  logic [9:0]    vout0_data;
+  logic [9:0]    vout1_data;
+  logic          test_mode = 0;
+  logic          scan_en = 0;
+  logic [11:0]   scan_in = '0;
+  logic [11:0]   scan_out;
+
+  adonara_sc dut (
+    .core_clk    (core_clk),
+    .core_rst_n  (core_rst_n),
+    .fs_awaddr   (fs_awaddr),
+    .fs_awlen    (fs_awlen),
+    .fs_awsize   (fs_awsize),
+    .fs_awburst  (fs_awburst),
+    .fs_awvalid  (fs_awvalid),
+    .fs_awready  (fs_awready),
+    .fs_wdata    (fs_wdata),
+    .fs_wstrb    (fs_wstrb),
+    .fs_wlast    (fs_wlast),
+    .fs_wvalid   (fs_wvalid),
+    .fs_wready   (fs_wready),
+    .fs_bresp    (fs_bresp),
+    .fs_bvalid   (fs_bvalid),
+    .fs_bready   (fs_bready),
+    .fs_araddr   (fs_araddr),
+    .fs_arlen    (fs_arlen),
+    .fs_arsize   (fs_arsize),
+    .fs_arburst  (fs_arburst),
+    .fs_arvalid  (fs_arvalid),
+    .fs_arready  (fs_arready),
+    .fs_rdata    (fs_rdata),
+    .fs_rresp    (fs_rresp),
+    .fs_rlast    (fs_rlast),
+    .fs_rvalid   (fs_rvalid),
+    .fs_rready   (fs_rready),
+    .cfg_clk     (cfg_clk),
+    .cfg_rst_n   (cfg_rst_n),
+    .csr_awaddr  (csr_awaddr),
+    .csr_awvalid (csr_awvalid),
+    .csr_awready (csr_awready),
+    .csr_wdata   (csr_wdata),
+    .csr_wstrb   (csr_wstrb),
+    .csr_wvalid  (csr_wvalid),
+    .csr_wready  (csr_wready),
+    .csr_bresp   (csr_bresp),
+    .csr_bvalid  (csr_bvalid),
+    .csr_bready  (csr_bready),
+    .csr_araddr  (csr_araddr),
+    .csr_arvalid (csr_arvalid),
+    .csr_arready (csr_arready),
+    .csr_rdata   (csr_rdata),
+    .csr_rresp   (csr_rresp),
+    .csr_rvalid  (csr_rvalid),
+    .csr_rready  (csr_rready),
+    .csr_irq     (csr_irq),
+    .vin0_clk    (vin0_clk),
+    .vin0_rst_n  (vin0_rst_n),
+    .vin0_data   (vin0_data),
+    .vin1_clk    (vin1_clk),
+    .vin1_rst_n  (vin1_rst_n),
+    .vin1_data   (vin1_data),
+    .vout_clk    (vout_clk),
+    .vout_rst_n  (vout_rst_n),
+    .vout0_data  (vout0_data),
+    .vout1_data  (vout1_data),
+    .test_mode   (test_mode),
+    .scan_en     (scan_en),
+    .scan_in     (scan_in),
+    .scan_out    (scan_out)
+  );
+
+  asc_tb_field_store store (
+    .clk     (core_clk),
+    .rst_n   (core_rst_n),
+    .awaddr  (fs_awaddr),
+    .awlen   (fs_awlen),
+    .awsize  (fs_awsize),
+    .awburst (fs_awburst),
+    .awvalid (fs_awvalid),
+    .awready (fs_awready),
+    .wdata   (fs_wdata),
+    .wstrb   (fs_wstrb),
+    .wlast   (fs_wlast),
+    .wvalid  (fs_wvalid),
+    .wready  (fs_wready),
+    .bresp   (fs_bresp),
+    .bvalid  (fs_bvalid),
+    .bready  (fs_bready),
+    .araddr  (fs_araddr),
+    .arlen   (fs_arlen),
+    .arsize  (fs_arsize),
+    .arburst (fs_arburst),
+    .arvalid (fs_arvalid),
+    .arready (fs_arready),
+    .rdata   (fs_rdata),
+    .rresp   (fs_rresp),
+    .rlast   (fs_rlast),
+    .rvalid  (fs_rvalid),
+    .rready  (fs_rready)
+  );
+
+  asc_tb_csr_host host (
+    .clk     (cfg_clk),
+    .rst_n   (cfg_rst_n),
+    .awaddr  (csr_awaddr),
+    .awvalid (csr_awvalid),
+    .awready (csr_awready),
+    .wdata   (csr_wdata),
+    .wstrb   (csr_wstrb),
+    .wvalid  (csr_wvalid),
+    .wready  (csr_wready),
+    .bresp   (csr_bresp),
+    .bvalid  (csr_bvalid),
+    .bready  (csr_bready),
+    .araddr  (csr_araddr),
+    .arvalid (csr_arvalid),
+    .arready (csr_arready),
+    .rdata   (csr_rdata),
+    .rresp   (csr_rresp),
+    .rvalid  (csr_rvalid),
+    .rready  (csr_rready)
+  );
+
+  asc_tb_video_source source0 (
+    .clk  (vin0_clk),
+    .data (vin0_data)
+  );
+
+  asc_tb_video_source source1 (
+    .clk  (vin1_clk),
+    .data (vin1_data)
+  );
+
+  asc_tb_video_sink #(.CHANNEL(0)) sink0 (
+    .clk   (vout_clk),
+    .rst_n (vout_rst_n),
+    .data  (vout0_data)
+  );
+
+  asc_tb_video_sink #(.CHANNEL(1)) sink1 (
+    .clk   (vout_clk),
+    .rst_n (vout_rst_n),
+    .data  (vout1_data)
+  );
+
+  asc_tb_reference reference0 ();
+  asc_tb_reference reference1 ();
+
+  // case data
+  string         test;
+  string         case_name;
+  logic [31:0]   params [64];
+  logic [31:0]   coef_luma [1024];
+  logic [31:0]   coef_chroma [1024];
+  logic [31:0]   coef_new [8];
+  logic [31:0]   infield0 [1024];
+  logic [31:0]   infield1 [1024];
+  logic [31:0]   outfield0 [2048];
+  logic [31:0]   outfield1 [2048];
+  logic [127:0]  motion0 [1 << 15];
+  logic [127:0]  motion1 [1 << 15];
+
+  // run state
+  string         finding = "R1";
+  realtime       zero;
+  realtime       deadline = 5_000_000.0;
+  int            case_fields [2];
+  int            status_reads [2];
+  int            status_wrong [2];
+  int            motion_lines [2];
+  int            motion_wrong [2];
+  bit            measure [2];
+  logic [31:0]   advance_at [2][int];
+  int            case_until [2] = '{1 << 30, 1 << 30};
+  int            reference_from [2] = '{1 << 30, 1 << 30};
+  realtime       perturbed_at [2] = '{1.0e12, 1.0e12};
+  realtime       epoch [2];
+  realtime       count_epoch [2];
+  realtime       off_from [2] = '{1.0e12, 1.0e12};
+  realtime       off_until [2] = '{1.0e12, 1.0e12};
+  bit            channel_off [2];
+  bit            incomplete0 [int];
+  bit            incomplete1 [int];
+  int            reference_fields [2];
+  int            reference_valid [2];
+  int            reference_motion_lines [2];
+  bit            reference_motion_pending [2];
+  int            underflow_allowed [2];
+  bit            underflow_reported [2];
+
+  function automatic logic [31:0] channel_param(int c, int i);
+    return params[16 + 24 * c + i];
+  endfunction
+
+  function automatic logic [11:0] channel_register(int c, logic [11:0] offset);
+    return 12'h100 + 12'h40 * c + offset;
+  endfunction
+
+  function automatic logic [31:0] outfield(int c, int j, int w);
+    return c == 0 ? outfield0[8 * j + w] : outfield1[8 * j + w];
+  endfunction
+
+  function automatic logic [31:0] infield(int c, int k, int w);
+    return c == 0 ? infield0[4 * k + w] : infield1[4 * k + w];
+  endfunction
+
+  function automatic int motion_beats(int c);
+    return (channel_param(c, C_LINE_PIXELS) + 31) / 32;
+  endfunction
+
+  function automatic logic [127:0] expected_motion(int c, int index);
+    return c == 0 ? motion0[index] : motion1[index];
+  endfunction
+
+  function automatic int sink_field(int c);
+    return c == 0 ? sink0.field : sink1.field;
+  endfunction
+
+  function automatic realtime sink_start(int c, int k);
+    return c == 0 ? sink0.field_start_time[k] : sink1.field_start_time[k];
+  endfunction
+
+  function automatic void sink_follow(int c, int k, int j);
+    if (c == 0)
+      sink0.field_case[k] = j;
+    else
+      sink1.field_case[k] = j;
+  endfunction
+
+  function automatic void sink_measure(int c, bit on);
+    if (c == 0)
+      sink0.measuring = on;
+    else
+      sink1.measuring = on;
+  endfunction
+
+  function automatic bit file_exists(string name);
+    int descriptor;
+
+    descriptor = $fopen(name, "r");
+    if (descriptor == 0)
+      return 0;
+    $fclose(descriptor);
+    return 1;
+  endfunction
+
+  task automatic wait_until(realtime moment);
+    if (moment > $realtime)
+      #(moment - $realtime);
+  endtask
+
+  // clocks
+  initial begin
+    if (!$value$plusargs("period_ns=%f", core_period))
+      core_period = 10.0;
+    forever begin
+      #(core_period / 2.0);
+      core_clk = 1;
+      cfg_clk = ~cfg_clk;
+      core_cycles++;
+      #(core_period / 2.0);
+      core_clk = 0;
+    end
+  end
+
+  initial begin
+    #3.1;
+    forever begin
+      vin0_clk = 1;
+      #(vin_period / 2.0);
+      vin0_clk = 0;
+      #(vin_period - vin_period / 2.0);
+    end
+  end
+
+  initial begin
+    #11.7;
+    forever begin
+      vin1_clk = 1;
+      #(vin_period / 2.0);
+      vin1_clk = 0;
+      #(vin_period - vin_period / 2.0);
+    end
+  end
+
+  initial begin
+    #7.3;
+    forever begin
+      vout_clk = 1;
+      #(vout_period / 2.0);
+      vout_clk = 0;
+      #(vout_period - vout_period / 2.0);
+    end
+  end
+
+  // watchdog
+  initial begin
+    forever begin
+      #10_000;
+      if ($realtime > deadline) begin
+        fail("watchdog", $sformatf("run %s still going at %0.0f ns", test, $realtime));
+        finish_run();
+      end
+      if (host.timeouts > 3) begin
+        fail("watchdog", "the register port stopped answering");
+        finish_run();
+      end
+    end
+  end
+
+  // case files
+  task automatic load_case();
+    string folder;
+
+    folder = {"tests/cases/", case_name};
+    if (!file_exists({folder, "/params.hex"}) || !file_exists("tests/cases/coef_luma.hex")) begin
+      fail("bench", $sformatf("case %s is missing from tests/cases", case_name));
+      finish_run();
+    end
+    $readmemh({folder, "/params.hex"}, params);
+    $readmemh("tests/cases/coef_luma.hex", coef_luma);
+    $readmemh("tests/cases/coef_chroma.hex", coef_chroma);
+    $readmemh({folder, "/vin0.hex"}, source0.samples);
+    $readmemh({folder, "/vin1.hex"}, source1.samples);
+    $readmemh({folder, "/infield0.hex"}, infield0);
+    $readmemh({folder, "/infield1.hex"}, infield1);
+    $readmemh({folder, "/outfield0.hex"}, outfield0);
+    $readmemh({folder, "/outfield1.hex"}, outfield1);
+    $readmemh({folder, "/outline0.hex"}, sink0.line_record);
+    $readmemh({folder, "/outline1.hex"}, sink1.line_record);
+    $readmemh({folder, "/vout0.hex"}, sink0.expected_old);
+    $readmemh({folder, "/vout1.hex"}, sink1.expected_old);
+    $readmemh({folder, "/motion0.hex"}, motion0);
+    $readmemh({folder, "/motion1.hex"}, motion1);
+    $readmemh({folder, "/vin0.hex"}, reference0.samples);
+    $readmemh({folder, "/vin1.hex"}, reference1.samples);
+    $readmemh("tests/cases/coef_luma.hex", reference0.coef_luma);
+    $readmemh("tests/cases/coef_chroma.hex", reference0.coef_chroma);
+    $readmemh("tests/cases/coef_luma.hex", reference1.coef_luma);
+    $readmemh("tests/cases/coef_chroma.hex", reference1.coef_chroma);
+    if (params[P_FORMAT] != 32'had5c0001) begin
+      fail("bench", $sformatf("case %s has format %h", case_name, params[P_FORMAT]));
+      finish_run();
+    end
+    if (params[P_COEF_REWRITE][31]) begin
+      $readmemh({folder, "/coef_new.hex"}, coef_new);
+      $readmemh({folder, "/vout0_new.hex"}, sink0.expected_new);
+      $readmemh({folder, "/vout1_new.hex"}, sink1.expected_new);
+      sink0.new_loaded = 1;
+      sink1.new_loaded = 1;
+    end
+    vin_period = params[P_VIN_PERIOD_PS] / 1000.0;
+    vout_period = params[P_VOUT_PERIOD_PS] / 1000.0;
+    if (params[P_CORE_PERIOD_PS] != $rtoi(core_period * 1000.0 + 0.5))
+      note("bench", $sformatf("core_clk runs at %0.3f ns where the case assumed %0d ps", core_period,
+                              params[P_CORE_PERIOD_PS]));
+    for (int c = 0; c < 2; c++) begin
+      case_fields[c] = channel_param(c, C_OUT_FIELDS);
+      underflow_allowed[c] = channel_param(c, C_UNDERFLOW_COUNT);
+      for (int k = 0; k < channel_param(c, C_IN_FIELDS); k++)
+        if (!infield(c, k, 0)[2])
+          mark_incomplete(c, k);
+    end
+  endtask
+
+  // rasters and address map
+  task automatic configure_models();
+    for (int c = 0; c < 2; c++) begin
+      store.fs_base[c] = channel_param(c, C_FS_BASE) >> 23;
+      store.mo_base[c] = channel_param(c, C_MO_BASE) >> 18;
+      store.line_pixels[c] = channel_param(c, C_LINE_PIXELS);
+      store.in_lines[c] = channel_param(c, C_IN_LINES);
+      store.out_lines[c] = channel_param(c, C_OUT_LINES);
+    end
+    reference0.configure(channel_param(0, C_LINE_PIXELS), channel_param(0, C_IN_LINES),
+                         channel_param(0, C_OUT_LINES), channel_param(0, 3), channel_param(0, C_FIELD_ORDER));
+    reference1.configure(channel_param(1, C_LINE_PIXELS), channel_param(1, C_IN_LINES),
+                         channel_param(1, C_OUT_LINES), channel_param(1, 3), channel_param(1, C_FIELD_ORDER));
+    sink0.configure(channel_param(0, C_LINE_PIXELS), channel_param(0, C_OUT_HBLANK),
+                    channel_param(0, C_OUT_VBLANK0), channel_param(0, C_OUT_VBLANK1),
+                    channel_param(0, C_OUT_LINES), vout_period);
+    sink1.configure(channel_param(1, C_LINE_PIXELS), channel_param(1, C_OUT_HBLANK),
+                    channel_param(1, C_OUT_VBLANK0), channel_param(1, C_OUT_VBLANK1),
+                    channel_param(1, C_OUT_LINES), vout_period);
+  endtask
+
+  task automatic start_sources();
+    source0.configure(channel_param(0, C_LINE_PIXELS), channel_param(0, C_IN_LINES),
+                      channel_param(0, C_IN_VBLANK0), channel_param(0, C_IN_VBLANK1),
+                      channel_param(0, C_IN_HBLANK), channel_param(0, C_IN_FIRST_F),
+                      channel_param(0, C_IN_FIELDS), zero + channel_param(0, C_VIN_START_NS),
+                      int'(channel_param(0, C_ERROR_FIELD)), int'(channel_param(0, C_ERROR_LINE)), vin_period);
+    source1.configure(channel_param(1, C_LINE_PIXELS), channel_param(1, C_IN_LINES),
+                      channel_param(1, C_IN_VBLANK0), channel_param(1, C_IN_VBLANK1),
+                      channel_param(1, C_IN_HBLANK), channel_param(1, C_IN_FIRST_F),
+                      channel_param(1, C_IN_FIELDS), zero + channel_param(1, C_VIN_START_NS),
+                      int'(channel_param(1, C_ERROR_FIELD)), int'(channel_param(1, C_ERROR_LINE)), vin_period);
+  endtask
+
+  // registers
+  // load only the sets that the case's lines use, and the rest once a run leaves the case, to keep
+  // the set-up short
+  bit            set_loaded [128];
+  bit            remaining_requested;
+
+  function automatic void mark_case_sets();
+    int lines;
+
+    for (int c = 0; c < 2; c++) begin
+      lines = channel_param(c, C_OUT_LINES) * channel_param(c, C_OUT_FIELDS);
+      for (int i = 0; i < lines; i++)
+        set_loaded[c == 0 ? sink0.line_record[i][6:0] : sink1.line_record[i][6:0]] = 1;
+    end
+  endfunction
+
+  task automatic load_coefficients(bit remaining);
+    for (int set = 0; set < 128; set++) begin
+      if (set_loaded[set] == remaining)
+        continue;
+      set_loaded[set] = 1;
+      for (int w = 0; w < 8; w++)
+        host.write_ok(COEF_STAGE + 12'(4 * w), coef_luma[8 * set + w]);
+      host.write_ok(COEF_COMMIT, set);
+      for (int w = 0; w < 8; w++)
+        host.write_ok(COEF_STAGE + 12'(4 * w), coef_chroma[8 * set + w]);
+      host.write_ok(COEF_COMMIT, 32'h100 + set);
+    end
+  endtask
+
+  task automatic program_channel(int c);
+    logic [31:0] mask;
+
+    for (int i = 0; i < 10; i++) begin
+      host.write_ok(channel_register(c, 12'(4 * i)), channel_param(c, i));
+      mask = i == C_FS_BASE ? 32'hff800000 : i == C_MO_BASE ? 32'hfffc0000 : 32'hffffffff;
+      host.expect_value(channel_register(c, 12'(4 * i)), mask, channel_param(c, i), "R8");
+    end
+  endtask
+
+  // skip IRQ_STATUS after a cfg reset, because core events still held set it again at once
+  task automatic check_reset_values(bit with_events);
+    host.expect_value(ID, 32'hffffffff, 32'h41534301, "R8");
+    host.expect_value(CTRL, 32'hffffffff, 0, "R8");
+    if (with_events)
+      host.expect_value(IRQ_STATUS, 32'hffffffff, 0, "R8");
+    host.expect_value(channel_register(0, LINE_PIXELS), 32'hffffffff, 720, "R8");
+    host.expect_value(channel_register(1, 12'h08), 32'hffffffff, 243, "R8");
+    host.expect_value(channel_register(1, 12'h0c), 32'hffffffff, 32'h1301, "R8");
+  endtask
+
+  // unmapped addresses and partial strobes
+  task automatic check_port_rules();
+    logic [1:0] response;
+
+    host.expect_value(12'h0f0, 32'hffffffff, 0, "R8");
+    host.write(IRQ_ENABLE, 32'hfff, response, 4'h1);
+    expect_response(response, OKAY, "write with strobes clear", "R8");
+    host.expect_value(IRQ_ENABLE, 32'hffffffff, 0, "R8");
+    host.write(12'h0f4, 32'h5, response);
+    expect_response(response, OKAY, "write to an unmapped address", "R8");
+  endtask
+
+  task automatic set_up_scenario();
+    #(101.3);
+    core_rst_n = 1;
+    #(37.1);
+    vin0_rst_n = 1;
+    vin1_rst_n = 1;
+    #(23.9);
+    cfg_rst_n = 1;
+    #(200);
+
+    check_reset_values(1);
+    check_port_rules();
+    mark_case_sets();
+    load_coefficients(0);
+    for (int w = 0; w < 8; w++) begin
+      host.write_ok(COEF_STAGE + 12'(4 * w), 32'h01010101 << w);
+      host.expect_value(COEF_STAGE + 12'(4 * w), 32'hffffffff, 32'h01010101 << w, "R7");
+    end
+    for (int c = 0; c < 2; c++)
+      program_channel(c);
+    host.write_ok(COMMIT, 32'h1);
+    host.write_ok(COMMIT, 32'h2);
+    host.write_ok(IRQ_ENABLE, 32'hfff);
+    host.write_ok(CTRL, params[P_CTRL]);
+    zero = $realtime;
+    note("bench", $sformatf("scenario %s starts, %0d register writes after reset", case_name, host.writes));
+
+    configure_models();
+    start_sources();
+    deadline = zero + params[P_RUN_END_NS] + 3_000_000.0;
+  endtask
+
+  task automatic release_outputs();
+    wait_until(zero + params[P_VOUT_RELEASE_NS]);
+    vout_rst_n = 1;
+  endtask
+
+  // status and motion per field
+  task automatic compare_status(int c, int j, logic [11:0] offset, int word, string name);
+    logic [31:0] value;
+    logic [31:0] expected;
+    logic [31:0] mask;
+    logic [1:0] response;
+
+    host.read(channel_register(c, offset), value, response);
+    expected = outfield(c, j, word);
+    mask = word == 5 ? 32'hffffffff : outfield(c, j, word + 1);
+    if (response != OKAY || (value & mask) != (expected & mask)) begin
+      status_wrong[c]++;
+      fail(finding, $sformatf("channel %0d output field %0d: %s reads %h, the case expects %h under mask %h",
+                              c, j, name, value, expected, mask));
+    end
+    if (word == 5)
+      advance_at[c][j] = value;
+  endtask
+
+  task automatic compare_motion(int c, int j);
+    logic [31:0] base;
+    logic [31:0] address;
+    logic [127:0] seen;
+    logic [127:0] expected;
+    int lines;
+    int beats;
+    int wrong;
+
+    lines = channel_param(c, C_OUT_LINES);
+    beats = motion_beats(c);
+    base = channel_param(c, C_MO_BASE);
+    wrong = 0;
+    for (int l = 0; l < lines; l++) begin
+      for (int b = 0; b < beats; b++) begin
+        address = base + l * 512 + b * 16;
+        seen = store.peek(address);
+        expected = expected_motion(c, (j * lines + l) * beats + b);
+        if (seen != expected) begin
+          wrong++;
+          if (wrong <= 3)
+            fail("R2", $sformatf("channel %0d motion after output field %0d, line %0d beat %0d: %h, expected %h",
+                                 c, j, l, b, seen, expected));
+        end
+      end
+      motion_lines[c]++;
+    end
+    if (wrong != 0)
+      motion_wrong[c]++;
+  endtask
+
+  // underflow count so far
+  task automatic check_underflow(int c, int k);
+    logic [31:0] value;
+
+    host.read_ok(UNDERFLOW_COUNT + 12'(4 * c), value);
+    if (value[15:0] > underflow_allowed[c] && !underflow_reported[c]) begin
+      underflow_reported[c] = 1;
+      fail(finding, $sformatf("channel %0d counted %0d underflow events by output field %0d, expected at most %0d",
+                              c, value[15:0], k, underflow_allowed[c]));
+    end
+  endtask
+
+  // bench prediction after a disturbance
+  function automatic realtime source_start(int c, int n);
+    if (c == 0)
+      return source0.field_start_time.exists(n) ? source0.field_start_time[n] : -1.0;
+    return source1.field_start_time.exists(n) ? source1.field_start_time[n] : -1.0;
+  endfunction
+
+  function automatic realtime source_end(int c, int n);
+    if (c == 0)
+      return source0.field_end_time.exists(n) ? source0.field_end_time[n] : -1.0;
+    return source1.field_end_time.exists(n) ? source1.field_end_time[n] : -1.0;
+  endfunction
+
+  function automatic int source_picture(int c, int n);
+    return c == 0 ? source0.picture(n) : source1.picture(n);
+  endfunction
+
+  function automatic bit source_parity(int c, int n);
+    return (channel_param(c, C_IN_FIRST_F) ^ n[0]) ^ channel_param(c, C_FIELD_ORDER) & 1;
+  endfunction
+
+  function automatic bit field_incomplete(int c, int n);
+    if (c == 0)
+      return incomplete0.exists(n);
+    return incomplete1.exists(n);
+  endfunction
+
+  function automatic void mark_incomplete(int c, int n);
+    if (c == 0)
+      incomplete0[n] = 1;
+    else
+      incomplete1[n] = 1;
+  endfunction
+
+  // first field after enable or reset
+  function automatic int first_source_field(int c);
+    for (int n = 0; n < 1000; n++)
+      if (source_start(c, n) > epoch[c] + 500.0)
+        return n;
+    return 0;
+  endfunction
+
+  function automatic void set_motion_prev(int c, int k);
+    logic [31:0] base;
+    logic [31:0] address;
+    logic [127:0] beat;
+    bit reached;
+    realtime since;
+
+    base = channel_param(c, C_MO_BASE);
+    since = k > 0 ? sink_start(c, k - 1) : 0.0;
+    if (since < epoch[c])
+      since = epoch[c];
+    for (int l = 0; l < channel_param(c, C_OUT_LINES); l++) begin
+      reached = 1;
+      for (int b = 0; b < motion_beats(c); b++)
+        if (store.write_time(base + l * 512 + b * 16) < since)
+          reached = 0;
+      for (int p = 0; p < channel_param(c, C_LINE_PIXELS); p++) begin
+        address = base + l * 512 + (p / 32) * 16;
+        beat = store.peek(address);
+        if (c == 0)
+          reference0.motion_prev[l][p] = reached ? beat[4 * (p % 32) +: 4] : 4'd0;
+        else
+          reference1.motion_prev[l][p] = reached ? beat[4 * (p % 32) +: 4] : 4'd0;
+      end
+    end
+  endfunction
+
+  // motion of the last predicted field
+  function automatic void check_reference_motion(int c, int k);
+    logic [31:0] base;
+    logic [127:0] beat;
+    logic [3:0] expected;
+    int wrong;
+
+    base = channel_param(c, C_MO_BASE);
+    wrong = 0;
+    for (int l = 0; l < channel_param(c, C_OUT_LINES); l++) begin
+      if (store.write_time(base + l * 512) < sink_start(c, k))
+        continue;
+      for (int p = 0; p < channel_param(c, C_LINE_PIXELS); p++) begin
+        beat = store.peek(base + l * 512 + (p / 32) * 16);
+        expected = c == 0 ? reference0.motion_out[l][p] : reference1.motion_out[l][p];
+        if (beat[4 * (p % 32) +: 4] != expected) begin
+          wrong++;
+          if (wrong <= 3)
+            fail("R2", $sformatf("channel %0d motion of field %0d line %0d pixel %0d is %0d, expected %0d", c,
+                                 k, l, p, beat[4 * (p % 32) +: 4], expected));
+        end
+      end
+      reference_motion_lines[c]++;
+    end
+  endfunction
+
+  task automatic predict_field(int c, int k);
+    logic [31:0] field_status;
+    logic [31:0] phase_status;
+    logic [1:0] response;
+    int first;
+    int sequence_number [4];
+    int pictures [4];
+    bit parities [4];
+    bit valid;
+    int total;
+
+    host.read(channel_register(c, FIELD_STATUS), field_status, response);
+    host.read(channel_register(c, PHASE_STATUS), phase_status, response);
+    valid = phase_status[4] && !channel_off[c];
+    first = first_source_field(c);
+    for (int i = 0; i < 4; i++) begin
+      sequence_number[i] = field_status[8 * i +: 8];
+      pictures[i] = source_picture(c, first + sequence_number[i]);
+      parities[i] = source_parity(c, first + sequence_number[i]);
+    end
+
+    // input fields started
+    begin
+      int certain;
+      int possible;
+      int started;
+
+      certain = 0;
+      possible = 0;
+      started = 0;
+      // disabled channel ignores input
+      for (int n = 0; n < 1000 && source_start(c, n) >= 0; n++) begin
+        started = n + 1;
+        if (source_start(c, n) > count_epoch[c] + 500.0 && source_start(c, n) < $realtime - 1000.0
+            && !(source_start(c, n) > off_from[c] - 500.0 && source_start(c, n) < off_until[c] + 500.0))
+          certain++;
+        if (source_start(c, n) > count_epoch[c] - 500.0
+            && !(source_start(c, n) > off_from[c] + 500.0 && source_start(c, n) < off_until[c] - 500.0))
+          possible++;
+      end
+      if (!channel_off[c] && (phase_status[23:16] < certain % 256 || phase_status[23:16] > possible % 256))
+        fail(finding, $sformatf("channel %0d field %0d: PHASE_STATUS counts %0d input fields started, the inputs started %0d",
+                                c, k, phase_status[23:16], certain));
+      else if (started >= phase_status[23:16] && count_epoch[c] == epoch[c])
+        first = started - phase_status[23:16];
+    end
+
+    // field set rules
+    if (valid) begin
+      if (!(sequence_number[0] > sequence_number[1] && sequence_number[1] > sequence_number[2] && sequence_number[2] > sequence_number[3]))
+        fail(finding, $sformatf("channel %0d field %0d: FIELD_STATUS %h does not age from F0 to F3", c, k,
+                                field_status));
+      if (parities[1] == parities[0] || parities[2] != parities[0] || parities[3] == parities[0])
+        fail(finding, $sformatf("channel %0d field %0d: FIELD_STATUS %h does not alternate in parity", c, k,
+                                field_status));
+      for (int i = 0; i < 4; i++)
+        if (source_end(c, first + sequence_number[i]) < 0 || source_end(c, first + sequence_number[i]) > sink_start(c, k))
+          fail(finding, $sformatf("channel %0d field %0d: F%0d is input field %0d, which had not ended", c, k, i,
+                                  first + sequence_number[i]));
+      for (int i = 0; i < 4; i++)
+        if (field_incomplete(c, first + sequence_number[i]))
+          fail("R9", $sformatf("channel %0d field %0d uses incomplete input field %0d as F%0d", c, k,
+                               first + sequence_number[i], i));
+      if (reference_valid[c] == 0)
+        note(finding, $sformatf("channel %0d field %0d: first valid set after the %s, FIELD_STATUS %h, input fields %0d %0d %0d %0d, phase %0d",
+                                c, k, test, field_status, first + sequence_number[0], first + sequence_number[1],
+                                first + sequence_number[2], first + sequence_number[3], phase_status[2:0]));
+      reference_valid[c]++;
+    end
+
+    if (c == 0)
+      reference0.compute(sink0.field_f, pictures, parities, phase_status[2:0], valid);
+    else
+      reference1.compute(sink1.field_f, pictures, parities, phase_status[2:0], valid);
+    total = 2 * channel_param(c, C_LINE_PIXELS);
+    for (int l = 0; l < channel_param(c, C_OUT_LINES); l++)
+      for (int i = 0; i < total; i++)
+        if (c == 0)
+          sink0.computed[sink0.key(k, l, i)] = reference0.line_out[l][i];
+        else
+          sink1.computed[sink1.key(k, l, i)] = reference1.line_out[l][i];
+    if (c == 0)
+      sink0.field_computed[k] = 1;
+    else
+      sink1.field_computed[k] = 1;
+    reference_fields[c]++;
+    reference_motion_pending[c] = valid;
+  endtask
+
+  task automatic follow_channel(int c);
+    int k;
+
+    k = 0;
+    forever begin
+      while (sink_field(c) < k)
+        @(posedge vout_clk);
+
+      if (k >= reference_from[c]) begin
+        if (reference_motion_pending[c] && $realtime > perturbed_at[c] + 1000.0)
+          check_reference_motion(c, k - 1);
+        reference_motion_pending[c] = 0;
+        set_motion_prev(c, k);
+        wait_until(sink_start(c, k) + params[P_STATUS_READ_NS]);
+        predict_field(c, k);
+        k++;
+        continue;
+      end
+
+      if (k < case_fields[c] && k < case_until[c])
+        sink_follow(c, k, k);
+      sink_measure(c, measure[c] && k >= channel_param(c, C_FIRST_VALID) && k < case_fields[c]);
+      if (k <= case_fields[c]) begin
+        wait_until(sink_start(c, k) + params[P_STATUS_READ_NS]);
+        if ($realtime < perturbed_at[c]) begin
+          if (k > 0 && outfield(c, k - 1, 0)[8])
+            compare_motion(c, k - 1);
+          compare_status(c, k, FIELD_STATUS, 1, "FIELD_STATUS");
+          compare_status(c, k, PHASE_STATUS, 3, "PHASE_STATUS");
+          compare_status(c, k, ADVANCE_COUNT, 5, "ADVANCE_COUNT");
+          check_underflow(c, k);
+          status_reads[c]++;
+        end
+      end
+      k++;
+    end
+  endtask
+
+  // switch to the bench prediction
+  function automatic void leave_case(int c, bit blank_allowed);
+    if (!remaining_requested) begin
+      remaining_requested = 1;
+      fork
+        begin
+          wait_until($realtime + 10_000.0);
+          while (!core_rst_n || !cfg_rst_n)
+            #1000;
+          load_coefficients(1);
+        end
+      join_none
+    end
+    perturbed_at[c] = $realtime;
+    case_until[c] = sink_field(c) + 1;
+    reference_from[c] = sink_field(c) + 1;
+    if (c == 0) begin
+      sink0.allow_blank_lines |= blank_allowed;
+      sink0.allow_partial_lines |= blank_allowed;
+    end else begin
+      sink1.allow_blank_lines |= blank_allowed;
+      sink1.allow_partial_lines |= blank_allowed;
+    end
+  endfunction
+
+  task automatic run_scenario();
+    fork
+      release_outputs();
+      follow_channel(0);
+      follow_channel(1);
+    join_none
+  endtask
+
+  task automatic wait_for_scenario_end();
+    wait_until(zero + params[P_RUN_END_NS] + 1000.0);
+    while (status_reads[0] < case_fields[0] + 1 && perturbed_at[0] > 1.0e11
+           || status_reads[1] < case_fields[1] + 1 && perturbed_at[1] > 1.0e11)
+      #1000;
+  endtask
+
+  task automatic check_pass_counts();
+    for (int c = 0; c < 2; c++)
+      if (advance_at[c].exists(case_fields[c]) && advance_at[c].exists(case_fields[c] - 1)
+          && (advance_at[c][case_fields[c]][15:0] != channel_param(c, C_TWO_LINE_PASSES)
+              || advance_at[c][case_fields[c] - 1][31:16] != channel_param(c, C_PRIMING_PASSES)))
+        fail("R1", $sformatf("channel %0d made %0d two-line and %0d priming passes, the case expects %0d and %0d", c,
+                             advance_at[c][case_fields[c]][15:0], advance_at[c][case_fields[c] - 1][31:16],
+                             channel_param(c, C_TWO_LINE_PASSES), channel_param(c, C_PRIMING_PASSES)));
+  endtask
+
+  task automatic check_final_counts(logic [31:0] irq_mask = 32'hffffffff);
+    host.expect_value(IRQ_STATUS, irq_mask, params[P_IRQ_STATUS], finding);
+    for (int c = 0; c < 2; c++) begin
+      host.expect_value(PROT_COUNT + 12'(4 * c), 32'hffff, channel_param(c, C_PROT_COUNT), finding);
+      host.expect_value(UNDERFLOW_COUNT + 12'(4 * c), 32'hffff, channel_param(c, C_UNDERFLOW_COUNT), finding);
+    end
+  endtask
+
+  // summary
+  function automatic void report_channel(int c);
+    int checked;
+    int matched;
+    int matched_new;
+    int blank;
+    int partial;
+    int wrong;
+    int structure;
+
+    checked = c == 0 ? sink0.lines_checked : sink1.lines_checked;
+    matched = c == 0 ? sink0.lines_matched : sink1.lines_matched;
+    matched_new = c == 0 ? sink0.lines_matched_new : sink1.lines_matched_new;
+    blank = c == 0 ? sink0.lines_blank : sink1.lines_blank;
+    partial = c == 0 ? sink0.lines_partial : sink1.lines_partial;
+    wrong = c == 0 ? sink0.lines_wrong : sink1.lines_wrong;
+    structure = c == 0 ? sink0.structure_errors : sink1.structure_errors;
+    $display("%s channel %0d: %0d fields, %0d lines compared, %0d equal%s, %0d blank, %0d cut short, %0d wrong, %0d raster errors",
+             finding, c, sink_field(c) + 1, checked, matched,
+             matched_new > 0 ? $sformatf(" (%0d more with the rewritten set)", matched_new) : "",
+             blank, partial, wrong, structure);
+    $display("%s channel %0d: %0d status reads, %0d wrong; motion %0d lines compared, %0d fields wrong",
+             finding, c, status_reads[c], status_wrong[c], motion_lines[c], motion_wrong[c]);
+    if (reference_fields[c] > 0)
+      $display("%s channel %0d: %0d fields predicted by the bench after the %s, %0d with a valid set, %0d motion lines compared",
+               finding, c, reference_fields[c], test, reference_valid[c], reference_motion_lines[c]);
+    if (advance_at[c].exists(case_fields[c]) && advance_at[c].exists(case_fields[c] - 1))
+      $display("%s channel %0d: %0d two-line passes and %0d priming passes in %0d output fields by ADVANCE_COUNT, the case expects %0d and %0d",
+               finding, c, advance_at[c][case_fields[c]][15:0], advance_at[c][case_fields[c] - 1][31:16],
+               case_fields[c], channel_param(c, C_TWO_LINE_PASSES), channel_param(c, C_PRIMING_PASSES));
+  endfunction
+
+  task automatic finish_run();
+    if (store.unwritten_reads != 0)
+      fail("R9", $sformatf("%0d fill beats read that no input field wrote, the first at %h", store.unwritten_reads,
+                           store.first_unwritten_address));
+    $display("run %s: %0d core cycles, %0d field-store beats written and %0d read, at most %0d reads outstanding, %0d register accesses",
+             test, core_cycles, store.total_w_beats, store.total_r_beats, store.most_outstanding_reads,
+             host.writes + host.reads);
+    if (errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL (%0d errors)", errors);
+    $finish;
+  endtask
+
+  // runs
+  task automatic run_case(string name, string tag);
+    case_name = name;
+    finding = tag;
+    load_case();
+    set_up_scenario();
+    run_scenario();
+  endtask
+
+  task automatic finish_case();
+    wait_for_scenario_end();
+    check_final_counts();
+    check_pass_counts();
+    report_channel(0);
+    report_channel(1);
+  endtask
+
+  initial begin
+    if (!$value$plusargs("test=%s", test))
+      test = "workload";
+    case (test)
+      "workload": run_workload();
+      "conv625": begin
+        run_case("bars_moving", "R1");
+        finish_case();
+      end
+      "conv525": begin
+        store.read_latency = 50;
+        run_case("moving_bars", "R1");
+        finish_case();
+      end
+      "motion": begin
+        store.ready_percent = 60;
+        run_case("bars_moving", "R2");
+        finish_case();
+      end
+      "coef_race": run_coef_race();
+      "reset_core": run_reset_core();
+      "reset_cfg": run_reset_cfg();
+      "reset_vin": run_reset_vin();
+      "reset_vout": run_reset_vout();
+      "stalls": run_stalls();
+      "errors": run_errors();
+      "disable": run_disable();
+      default: begin
+        fail("bench", $sformatf("no run named %s", test));
+      end
+    endcase
+    finish_run();
+  end
+
+  task automatic run_workload();
+    measure = '{1, 1};
+    run_case("moving_bars", "R4");
+    finish_case();
+    begin
+      real rate;
+      rate = 0;
+      rate += sink0.active_samples == 0 ? 0 : 1000.0 * sink0.valid_samples / (sink0.active_samples * vout_period);
+      rate += sink1.active_samples == 0 ? 0 : 1000.0 * sink1.valid_samples / (sink1.active_samples * vout_period);
+      $display("R4 %0d and %0d valid samples in %0d and %0d active sample times", sink0.valid_samples,
+               sink1.valid_samples, sink0.active_samples, sink1.active_samples);
+      $display("FIGURE output_msps %0.3f", rate);
+      $display("FIGURE cycles %0d", core_cycles);
+      if (rate < 54.0)
+        fail("R4", $sformatf("both outputs carry %0.3f Msamples/s during active lines, below 54", rate));
+    end
+  endtask
+
+  task automatic run_coef_race();
+    logic [31:0] rewrite;
+    realtime settle;
+
+    run_case("coef_race", "R7");
+    rewrite = params[P_COEF_REWRITE];
+    wait_until(zero + params[P_COEF_REWRITE_NS]);
+    for (int w = 0; w < 8; w++)
+      host.write_ok(COEF_STAGE + 12'(4 * w), coef_new[w]);
+    host.write_ok(COEF_COMMIT, {23'h0, rewrite[8:0]});
+    settle = zero + params[P_COEF_REWRITE_NS] + params[P_COEF_SETTLE_NS];
+    if ($realtime > settle)
+      fail("R7", $sformatf("the coefficient commit completed at %0.0f ns, after %0.0f ns", $realtime - zero,
+                           settle - zero));
+    finish_case();
+    for (int c = 0; c < 2; c++)
+      if ((c == 0 ? sink0.lines_matched_new : sink1.lines_matched_new) == 0)
+        note("R7", $sformatf("channel %0d never showed a line with the rewritten set", c));
+  endtask
+
+  // perturbed runs
+  task automatic continue_input();
+    source0.restart_field = channel_param(0, C_IN_FIELDS);
+    source1.restart_field = channel_param(1, C_IN_FIELDS);
+  endtask
+
+  function automatic int source_field_now(int c);
+    return c == 0 ? source0.field : source1.field;
+  endfunction
+
+  task automatic run_until(realtime moment);
+    wait_until(moment);
+    report_channel(0);
+    report_channel(1);
+  endtask
+
+  task automatic at_core_phase(realtime offset, bit cfg_edge);
+    @(posedge core_clk);
+    if (cfg_edge != cfg_clk)
+      @(posedge core_clk);
+    #(core_period + offset);
+  endtask
+
+  task automatic expect_response(logic [1:0] response, logic [1:0] wanted, string what, string tag);
+    if (response != wanted)
+      fail(tag, $sformatf("%s answered %0d where %0d was due", what, response, wanted));
+  endtask
+
+  task automatic run_reset_core();
+    logic [31:0] value;
+    logic [1:0] response;
+    realtime release_time;
+    int beat;
+    int reads;
+
+    continue_input();
+    run_case("bars_moving", "R6");
+    wait_until(zero + 700_000.0);
+
+    // mid-burst with reads outstanding, made likely by a slow subordinate
+    store.ready_percent = 40;
+    store.read_latency = 40;
+    while (!(store.aw_queue.size() != 0 && store.w_beat >= 1 && store.ar_queue.size() >= 2)
+           && $realtime < zero + 760_000.0)
+      @(negedge core_clk);
+    beat = store.w_beat;
+    reads = store.ar_queue.size();
+    store.ready_percent = 100;
+    store.read_latency = 16;
+    #(1.3);
+    core_rst_n = 0;
+    leave_case(0, 1);
+    leave_case(1, 1);
+    note("R6", $sformatf("core reset with %0d beats of a write burst sent and %0d reads outstanding", beat, reads));
+
+    host.write(COEF_STAGE, 32'h5a5a5a5a, response);
+    expect_response(response, SLVERR, "staging write while core is in reset", "R6");
+    host.read(channel_register(0, FIELD_STATUS), value, response);
+    expect_response(response, SLVERR, "FIELD_STATUS read while core is in reset", "R6");
+    if (value != 0)
+      fail("R6", $sformatf("FIELD_STATUS reads %h while core is in reset", value));
+    host.expect_value(STATUS, 32'h2, 32'h2, "R6");
+    host.expect_value(CTRL, 32'h3, params[P_CTRL], "R6");
+    wait_until($realtime + 200.0);
+
+    // accesses in the first cycle after
+    release_time = $realtime;
+    core_rst_n = 1;
+    for (int c = 0; c < 2; c++) begin
+      automatic int channel = c;
+      automatic int field = sink_field(c);
+      fork
+        begin
+          while (sink_field(channel) == field)
+            @(negedge vout_clk);
+          epoch[channel] = sink_start(channel, sink_field(channel)) + 150.0;
+          count_epoch[channel] = epoch[channel];
+        end
+      join_none
+    end
+    host.write(COEF_STAGE + 12'h4, 32'h12345678, response, 4'hf, 1);
+    host.read(COEF_STAGE + 12'h4, value, response);
+    if (response == OKAY && value != 32'h12345678 && value != 0)
+      fail("R6", $sformatf("staging word written at the end of the core reset reads %h", value));
+    wait_until($realtime + 2000.0);
+    host.expect_value(STATUS, 32'h2, 32'h0, "R6");
+    if (store.resets_seen == 0)
+      fail("R6", "the field-store model was not reset with core");
+    run_until(release_time + 860_000.0);
+    if (reference_valid[0] == 0 || reference_valid[1] == 0)
+      fail("R6", "a channel did not interpolate again after the core reset");
+  endtask
+
+  task automatic run_reset_vout();
+    logic [31:0] value;
+    logic [1:0] response;
+
+    continue_input();
+    run_case("bars_moving", "R9");
+    wait_until(zero + 760_000.0);
+    while (!sink0.in_active)
+      @(negedge vout_clk);
+    #(3.7);
+    vout_rst_n = 0;
+    leave_case(0, 1);
+    leave_case(1, 1);
+    note("R9", $sformatf("output reset in line %0d of output field %0d", sink0.active_line, sink0.field));
+    wait_until($realtime + 150.0);
+    vout_rst_n = 1;
+    host.read(UNDERFLOW_COUNT, value, response, 1);
+    expect_response(response, OKAY, "register read at the end of the output reset", "R9");
+    run_until(zero + 1_250_000.0);
+    if (reference_valid[0] == 0 || reference_valid[1] == 0)
+      fail("R9", "a channel did not show a valid field after the output reset");
+  endtask
+
+  task automatic run_reset_vin();
+    logic [31:0] value;
+    logic [1:0] response;
+
+    run_case("parity_substitution", "R9");
+    fork
+      begin
+        while (!(source1.field == channel_param(1, C_ERROR_FIELD) && source1.line == 6 && source1.in_active))
+          @(negedge vin1_clk);
+        #(5.1);
+        vin1_rst_n = 0;
+        leave_case(1, 0);
+        note("R9", "input 1 reset in the active part of line 6 of its errored field");
+        #(160.0);
+        vin1_rst_n = 1;
+        host.read(PROT_COUNT + 12'h4, value, response, 1);
+        expect_response(response, OKAY, "register read at the end of the input 1 reset", "R9");
+      end
+      begin
+        while (!(source0.field == channel_param(0, C_ERROR_FIELD) && source0.line == 7 && source0.in_active))
+          @(negedge vin0_clk);
+        #(9.4);
+        vin0_rst_n = 0;
+        leave_case(0, 0);
+        note("R9", "input 0 reset in the active part of line 7 of its errored field");
+        #(160.0);
+        vin0_rst_n = 1;
+        host.read(PROT_COUNT, value, response, 1);
+        expect_response(response, OKAY, "register read at the end of the input 0 reset", "R9");
+      end
+    join
+
+    // skip LINE_ERROR, because an input reset ends its field before the line count is judged
+    wait_for_scenario_end();
+    check_final_counts(32'hfffff3ff);
+    report_channel(0);
+    report_channel(1);
+  endtask
+
+  task automatic run_disable();
+    logic [31:0] value;
+
+    continue_input();
+    run_case("bars_moving", "R3");
+    wait_until(zero + 760_000.0);
+    while (!sink0.in_active)
+      @(negedge vout_clk);
+    host.write_ok(CTRL, 32'h2);
+    channel_off[0] = 1;
+    off_from[0] = $realtime;
+    leave_case(0, 1);
+    note("R3", $sformatf("channel 0 disabled in line %0d of output field %0d", sink0.active_line, sink0.field));
+    host.read_ok(UNDERFLOW_COUNT, value);
+    wait_until(zero + 1_000_000.0);
+    host.expect_value(UNDERFLOW_COUNT, 32'hffff, value, "R3");
+    host.write_ok(CTRL, 32'h3);
+    epoch[0] = $realtime;
+    off_until[0] = $realtime;
+    channel_off[0] = 0;
+    note("R3", "channel 0 enabled again");
+    wait_for_scenario_end();
+    host.expect_value(UNDERFLOW_COUNT + 12'h4, 32'hffff, 0, "R3");
+    report_channel(0);
+    report_channel(1);
+  endtask
+
+  task automatic run_reset_cfg();
+    logic [31:0] value;
+    logic [1:0] response;
+    realtime offsets [4] = '{-0.2, 0.2, -0.2, 2.5};
+    bit cfg_edges [4] = '{1, 1, 0, 0};
+    int set;
+
+    continue_input();
+    run_case("bars_moving", "R8");
+    wait_until(zero + 600_000.0);
+
+    // recommit a set with its own taps, so that only a torn commit can change it
+    set = sink0.line_record[channel_param(0, C_OUT_LINES) * 5][6:0];
+    for (int w = 0; w < 8; w++)
+      host.write_ok(COEF_STAGE + 12'(4 * w), coef_luma[8 * set + w]);
+
+    remaining_requested = 1;
+    for (int r = 0; r < 4; r++) begin
+      if (r == 0) begin
+        fork
+          host.write(COEF_COMMIT, set, response);
+        join_none
+        #(50.0);
+      end
+      at_core_phase(offsets[r], cfg_edges[r]);
+      cfg_rst_n = 0;
+      if (r == 0) begin
+        leave_case(0, 1);
+        leave_case(1, 1);
+        sink0.hold = 1;
+        sink1.hold = 1;
+        note("R8", $sformatf("cfg reset during the commit of luma set %0d", set));
+      end
+      #(97.1);
+      cfg_rst_n = 1;
+      host.read(ID, value, response, 1);
+      if (response != OKAY || value != 32'h41534301)
+        fail("R8", $sformatf("ID read in the first cycle after cfg reset %0d gave %h, response %0d", r, value,
+                             response));
+      check_reset_values(0);
+      #(317.3);
+    end
+
+    for (int c = 0; c < 2; c++)
+      program_channel(c);
+    host.write_ok(COMMIT, 32'h1);
+    host.write_ok(COMMIT, 32'h2);
+    host.write_ok(IRQ_ENABLE, 32'hfff);
+    host.write_ok(CTRL, params[P_CTRL]);
+    epoch[0] = $realtime;
+    epoch[1] = $realtime;
+    note("R8", "registers restored after four cfg resets");
+    fork
+      load_coefficients(1);
+    join_none
+    wait_until($realtime + 200_000.0);
+    sink0.hold = 0;
+    sink1.hold = 0;
+    run_until(zero + 1_560_000.0);
+    if (reference_valid[0] == 0 || reference_valid[1] == 0)
+      fail("R8", "a channel did not interpolate again after the cfg resets");
+  endtask
+
+  task automatic run_stalls();
+    logic [31:0] value;
+    logic [31:0] status;
+    int underflows;
+    int expected;
+
+    continue_input();
+    run_case("bars_moving", "R9");
+
+    // read stall beyond the buffers
+    wait_until(zero + 760_000.0);
+    while (!sink0.in_active)
+      @(negedge vout_clk);
+    underflow_allowed = '{1000, 1000};
+    sink0.allow_blank_lines = 1;
+    sink0.allow_partial_lines = 1;
+    sink1.allow_blank_lines = 1;
+    sink1.allow_partial_lines = 1;
+    store.r_stall_from = $realtime;
+    store.r_stall_until = $realtime + 25_000.0;
+    note("R9", "RVALID held low for 25 us");
+    wait_until($realtime + 40_000.0);
+    expected = sink0.lines_blank + sink0.lines_partial + sink1.lines_blank + sink1.lines_partial;
+    host.read_ok(UNDERFLOW_COUNT, value);
+    underflows = value[15:0];
+    host.read_ok(UNDERFLOW_COUNT + 12'h4, value);
+    underflows += value[15:0];
+    if (underflows != expected || expected == 0)
+      fail("R9", $sformatf("%0d underflow events counted for %0d lines cut short or blank", underflows, expected));
+    else
+      note("R9", $sformatf("%0d lines lost to the read stall, each counted once, later lines in place", expected));
+
+    // write stall until both inputs overflow
+    while (!(source0.in_active && source1.in_active))
+      @(negedge vin0_clk);
+    mark_incomplete(0, source0.field);
+    mark_incomplete(1, source1.field);
+    leave_case(0, 1);
+    leave_case(1, 1);
+    store.w_stall_from = $realtime;
+    store.w_stall_until = $realtime + 30_000.0;
+    note("R9", $sformatf("WREADY held low for 30 us in input fields %0d and %0d", source0.field, source1.field));
+    wait_until($realtime + 40_000.0);
+    host.read_ok(IRQ_STATUS, status);
+    if (status[9:8] != 2'b11)
+      fail("R9", $sformatf("IRQ_STATUS %h after the write stall lacks OVERFLOW", status));
+    run_until(zero + 1_450_000.0);
+    host.read_ok(IRQ_STATUS, status);
+    if (status[1:0] != 2'b11)
+      fail("R9", $sformatf("IRQ_STATUS %h lacks INCOMPLETE for the fields cut by the write stall", status));
+  endtask
+
+  task automatic run_errors();
+    logic [31:0] value;
+    logic [31:0] status;
+    logic [31:0] address;
+
+    continue_input();
+    run_case("parity_substitution", "R9");
+
+    // single SLVERR read beat
+    wait_until(zero + 900_000.0);
+    store.read_error_beat = store.r_beats + 37;
+    while (!store.error_seen)
+      @(negedge core_clk);
+    address = store.first_error_address;
+    wait_until($realtime + 2000.0);
+    host.read_ok(IRQ_STATUS, status);
+    if (!status[4])
+      fail("R8", $sformatf("IRQ_STATUS %h misses FS_READ_ERROR after a single SLVERR beat", status));
+    host.expect_value(FS_ERR_ADDR, 32'hffffffff, address, "R8");
+    if (!csr_irq)
+      fail("R8", "csr_irq low with IRQ_STATUS and IRQ_ENABLE set");
+    host.write_ok(IRQ_STATUS, 32'h30);
+    host.expect_value(IRQ_STATUS, 32'h30, 0, "R8");
+
+    // write burst with SLVERR
+    store.error_seen = 0;
+    store.write_error_burst = store.aw_bursts + 3;
+    while (!store.error_seen)
+      @(negedge core_clk);
+    address = store.first_error_address;
+    if (store.region(address) inside {0, 1}) begin
+      mark_incomplete(store.region(address), source_field_now(store.region(address)));
+      leave_case(store.region(address), 0);
+    end
+    wait_until($realtime + 2000.0);
+    host.read_ok(IRQ_STATUS, status);
+    if (!status[5])
+      fail("R9", $sformatf("IRQ_STATUS %h misses FS_WRITE_ERROR", status));
+    host.expect_value(FS_ERR_ADDR, 32'hffffffff, address, "R9");
+
+    // read burst with SLVERR
+    host.write_ok(IRQ_STATUS, 32'h30);
+    store.error_seen = 0;
+    store.read_error_burst = store.ar_bursts + 4;
+    while (!store.error_seen)
+      @(negedge core_clk);
+    address = store.first_error_address;
+    wait_until($realtime + 2000.0);
+    host.read_ok(IRQ_STATUS, status);
+    if (!status[4])
+      fail("R8", $sformatf("IRQ_STATUS %h misses FS_READ_ERROR after a read burst with SLVERR", status));
+    host.expect_value(FS_ERR_ADDR, 32'hffffffff, address, "R8");
+
+    // wrong line length, lost input
+    source1.length_error_field = source1.field + 1;
+    source1.length_error_line = 2;
+    source1.length_error_pixels = channel_param(1, C_LINE_PIXELS) - 6;
+    mark_incomplete(1, source1.field + 1);
+    source1.lost_field = source1.field + 2;
+    source1.lost_after_line = 3;
+    source1.lost_samples = 3000;
+    mark_incomplete(1, source1.field + 2);
+    while (source1.field != source1.length_error_field)
+      @(negedge vin1_clk);
+    leave_case(1, 1);
+    while (source1.field != source1.lost_field + 1)
+      @(negedge vin1_clk);
+    host.read_ok(IRQ_STATUS, status);
+    if (!status[11] || !status[1])
+      fail("R9", $sformatf("IRQ_STATUS %h misses LINE_ERROR or INCOMPLETE of channel 1", status));
+
+    // underflow and recovery
+    sink0.allow_blank_lines = 1;
+    sink0.allow_partial_lines = 1;
+    sink1.allow_blank_lines = 1;
+    sink1.allow_partial_lines = 1;
+    underflow_allowed = '{1000, 1000};
+    while (!sink0.in_active)
+      @(negedge vout_clk);
+    store.r_stall_from = $realtime;
+    store.r_stall_until = $realtime + 25_000.0;
+    run_until(zero + params[P_RUN_END_NS]);
+    host.read_ok(IRQ_STATUS, status);
+    if (status[3:2] == 0)
+      fail("R9", $sformatf("IRQ_STATUS %h shows no underflow after the read stall", status));
+    note("R8", $sformatf("%0d error responses given since the last core reset", store.error_responses));
+    for (int c = 0; c < 2; c++)
+      host.expect_value(PROT_COUNT + 12'(4 * c), 32'hffff, channel_param(c, C_PROT_COUNT), "R9");
+  endtask
+
+endmodule
