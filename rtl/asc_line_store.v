@@ -235,7 +235,7 @@ module asc_line_store (
                         black   <= pass_black[c] && !pass_prime[c];
                         sof     <= pass_sof[c];
                         mprev   <= pass_mprev_en[c] && !pass_prime[c] && !pass_black[c];
-                        n       <= pass_prime[c] ? 8'hff : pass_black[c] ? 8'h00 : pass_n[8*c+7:8*c];
+                        n       <= (pass_black[c] && !pass_prime[c]) ? 8'h00 : pass_n[8*c+7:8*c];
                         pixels  <= pass_pixels[10*c+9:10*c];
                     end else if (pending && !motion_queued[c]) begin
                         pending <= 1'b0;
