@@ -256,10 +256,13 @@ Global registers. Reset values apply at cfg reset.
      - CTRL
      - RW
      - 0
-     - 0: CH0_EN, 1: CH1_EN. Live, not committed. Core stops a channel at the
-       end of its current output line and then ignores its input and output
-       field starts and forgets its field history. The parser drops input and
-       the formatter sends blanking without counting underflows.
+     - 0: CH0_EN, 1: CH1_EN. Not committed. Reads return the enables that
+       core holds, which follow the written value while cfg is out of reset
+       and are kept through a cfg reset until CTRL is written again. Core
+       stops a channel at the end of its current output line and then
+       ignores its input and output field starts and forgets its field
+       history. The parser drops input and the formatter sends blanking
+       without counting underflows.
    * - 0x008
      - COMMIT
      - WO, command

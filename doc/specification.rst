@@ -94,7 +94,8 @@ Reset of one domain alone
        fields before it interpolates again. Until then it sends black lines.
    * - cfg_rst_n
      - every register, committed copy, interrupt status and counter
-     - Core runs on with its shadows and its coefficient memories. The command
+     - Core runs on with its shadows, its coefficient memories and its
+       channel enables, which it keeps until the host writes CTRL again. The command
        toggles do not produce a command (see `Commands from cfg to core`_).
        The AXI4-Lite port accepts nothing while cfg is in reset.
    * - vinN_rst_n
@@ -263,8 +264,8 @@ Core stamps the moment a field's end is seen, with all its writes
 acknowledged, with a free-running 24-bit count of core cycles, ``T_end``.
 Incomplete fields are stamped the same way, because the field period P
 below counts every field. Fields carry an 8-bit sequence number
-per channel, counted from 0 at the first field after the channel is enabled
-or core is reset, complete or not.
+per channel, counted from 0 at the first field that core stores after the
+channel is enabled or core is reset, complete or not.
 
 The four fields
 ~~~~~~~~~~~~~~~
@@ -539,8 +540,15 @@ before it. A command write while core is in reset is answered with SLVERR.
 
 A register commit for a channel copies that channel's raster and base
 registers into its committed copy (in cfg). Core takes the committed copy into
-its shadow registers at the channel's next output field start, and after a
-core reset. A second commit before that field start replaces the first: the
+its shadow registers at the channel's next output field start. After a core
+reset it takes it at the first output field start, and input fields that
+arrive before that are not stored.
+
+Channel enables are held in core. Core takes them from CTRL in every cycle in
+which cfg is out of reset and CTRL has been written since the last cfg reset,
+and keeps them otherwise. CTRL reads back the enables that core holds. A cfg
+reset therefore never stops a channel, and a core reset (which clears core's
+copy) is followed by the enables that CTRL holds. A second commit before that field start replaces the first: the
 field start takes the newest committed copy. A committed copy is changed
 only by a commit, so a write after a commit is never taken without its own
 commit.
