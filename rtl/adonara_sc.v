@@ -922,6 +922,7 @@ module adonara_sc (
         .core_clk           (core_clk),
         .core_rst_n         (core_rst_sync_n),
         .core_srst_n        (core_srst_n),
+        .scan_en            (scan_en),
         .pass_start0        (pass_start0),
         .pass_start1        (pass_start1),
         .pass_prime0        (pass_prime0),

@@ -5,6 +5,7 @@ module asc_lb_port #(
     input             core_clk,
     input             core_rst_n,
     input             core_srst_n,
+    input             scan_en,
 
     input             start,
     input      [1:0]  start_n,
@@ -77,7 +78,9 @@ module asc_lb_port #(
     reg         ring_d2;
     reg  [1:0]  line_d2;
 
-    reg  [179:0] hold;
+    wire [179:0] hold;
+    wire [2:0]   hold_load;
+    wire         last_clk;
     reg  [59:0]  last_pairs;
     wire [59:0]  fresh;
     reg  [59:0]  inserted;
@@ -202,23 +205,43 @@ module asc_lb_port #(
     end
 
     // fill pairs
-    always @(posedge core_clk) begin
-        if (ring_d2) begin
-            case (line_d2)
-                2'd0: hold[59:0] <= rd_data[59:0];
-                2'd1: hold[119:60] <= rd_data[59:0];
-                default: hold[179:120] <= rd_data[59:0];
-            endcase
-        end
-    end
-
-    // pair 2 is kept apart so that the next group can be fetched during the third pixel
-    always @(posedge core_clk) begin
-        if (pass_d2 && phase == 2'd1)
-            last_pairs <= {hold[179:160], hold[119:100], hold[59:40]};
-    end
+    assign hold_load[0] = ring_d2 && (line_d2 == 2'd0);
+    assign hold_load[1] = ring_d2 && (line_d2 == 2'd1);
+    assign hold_load[2] = ring_d2 && line_d2[1];
 
     genvar j;
+    generate
+        for (j = 0; j < 3; j = j + 1) begin : g_hold
+            wire       gclk;
+            reg [59:0] pairs;
+
+            asc_clock_gate u_gate (
+                .clk     (core_clk),
+                .enable  (hold_load[j]),
+                .scan_en (scan_en),
+                .gclk    (gclk)
+            );
+
+            always @(posedge gclk) begin
+                pairs <= rd_data[59:0];
+            end
+
+            assign hold[60*j+59:60*j] = pairs;
+        end
+    endgenerate
+
+    // pair 2 is kept apart so that the next group can be fetched during the third pixel
+    asc_clock_gate u_last_gate (
+        .clk     (core_clk),
+        .enable  (pass_d2 && phase == 2'd1),
+        .scan_en (scan_en),
+        .gclk    (last_clk)
+    );
+
+    always @(posedge last_clk) begin
+        last_pairs <= {hold[179:160], hold[119:100], hold[59:40]};
+    end
+
     generate
         for (j = 0; j < 3; j = j + 1) begin : g_fresh
             assign fresh[20*j+19:20*j] = (phase == 2'd0) ? hold[60*j+19:60*j] :
@@ -304,6 +327,7 @@ module asc_lb_port #(
             reg         read_op;
             reg         read_d1;
             reg         read_d2;
+            wire        words_clk;
             reg  [63:0] words;
             reg  [3:0]  value;
 
@@ -343,9 +367,15 @@ module asc_lb_port #(
                 end
             end
 
-            always @(posedge core_clk) begin
-                if (read_d2)
-                    words <= rd_data;
+            asc_clock_gate u_words_gate (
+                .clk     (core_clk),
+                .enable  (read_d2),
+                .scan_en (scan_en),
+                .gclk    (words_clk)
+            );
+
+            always @(posedge words_clk) begin
+                words <= rd_data;
             end
 
             always @(posedge core_clk) begin

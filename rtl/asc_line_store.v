@@ -2,6 +2,7 @@ module asc_line_store (
     input          core_clk,
     input          core_rst_n,
     input          core_srst_n,
+    input          scan_en,
 
     input          pass_start0,
     input          pass_prime0,
@@ -94,8 +95,8 @@ module asc_line_store (
     reg  [1:0]  col_black;
 
     reg  [1:0]  start;
-    reg  [15:0] start_n;
-    reg  [1:0]  start_mprev;
+    wire [15:0] start_n;
+    wire [1:0]  start_mprev;
     reg  [1:0]  port_go;
     reg  [19:0] issue_pixel;
     reg  [3:0]  issue_phase;
@@ -113,9 +114,9 @@ module asc_line_store (
     end
 
     // staging buffer
-    reg  [63:0]      buf_data   [0:DEPTH-1];
-    reg  [2:0]       buf_port   [0:DEPTH-1];
-    reg  [5:0]       buf_index  [0:DEPTH-1];
+    wire [63:0]      buf_data   [0:DEPTH-1];
+    wire [2:0]       buf_port   [0:DEPTH-1];
+    wire [5:0]       buf_index  [0:DEPTH-1];
     reg  [DEPTH-1:0] buf_motion;
     reg  [DEPTH-1:0] buf_valid;
     reg  [1:0]       buf_wr;
@@ -133,13 +134,32 @@ module asc_line_store (
     wire [2:0]  count_next = buf_count + {2'b00, push} - {2'b00, pop};
     wire [7:0]  head_mine = head_valid ? (8'd1 << head_port) : 8'd0;
 
-    always @(posedge core_clk) begin
-        if (push) begin
-            buf_data[buf_wr]  <= st_data;
-            buf_port[buf_wr]  <= st_motion ? {st_macro[2], 2'b00} : st_macro;
-            buf_index[buf_wr] <= st_index;
+    genvar e;
+    generate
+        for (e = 0; e < DEPTH; e = e + 1) begin : g_entry
+            wire       gclk;
+            reg [63:0] data;
+            reg [2:0]  port;
+            reg [5:0]  index;
+
+            asc_clock_gate u_gate (
+                .clk     (core_clk),
+                .enable  (push && buf_wr == e),
+                .scan_en (scan_en),
+                .gclk    (gclk)
+            );
+
+            always @(posedge gclk) begin
+                data  <= st_data;
+                port  <= st_motion ? {st_macro[2], 2'b00} : st_macro;
+                index <= st_index;
+            end
+
+            assign buf_data[e]  = data;
+            assign buf_port[e]  = port;
+            assign buf_index[e] = index;
         end
-    end
+    endgenerate
 
     always @(posedge core_clk or negedge core_rst_n) begin
         if (!core_rst_n) begin
@@ -186,6 +206,7 @@ module asc_line_store (
     genvar c;
     generate
         for (c = 0; c < 2; c = c + 1) begin : g_seq
+            wire       start_clk;
             reg        pending;
             reg        running;
             reg        prime;
@@ -193,7 +214,6 @@ module asc_line_store (
             reg        sof;
             reg        mprev;
             reg  [7:0] n;
-            reg  [9:0] pixels;
             reg  [9:0] pixel;
             reg  [9:0] left;
             reg  [1:0] phase;
@@ -214,16 +234,39 @@ module asc_line_store (
             wire go = running && decide && !start[c] && (prime || credit_ok[c]) &&
                       ready_fill && ready_motion && (black || !write_stall);
 
+            // pass parameters
+            asc_clock_gate u_start_gate (
+                .clk     (core_clk),
+                .enable  (pass_start[c]),
+                .scan_en (scan_en),
+                .gclk    (start_clk)
+            );
+
+            always @(posedge start_clk or negedge core_rst_n) begin
+                if (!core_rst_n) begin
+                    prime <= 1'b0;
+                    black <= 1'b0;
+                    sof   <= 1'b0;
+                    mprev <= 1'b0;
+                    n     <= 8'd0;
+                end else begin
+                    prime <= pass_prime[c];
+                    black <= pass_black[c] && !pass_prime[c];
+                    sof   <= pass_sof[c];
+                    mprev <= pass_mprev_en[c] && !pass_prime[c] && !pass_black[c];
+                    n     <= (pass_black[c] && !pass_prime[c]) ? 8'h00 : pass_n[8*c+7:8*c];
+                end
+            end
+
+            // ports take the parameters with start, which never comes in the cycle after pass_start
+            assign start_n[8*c+7:8*c] = n;
+            assign start_mprev[c]     = mprev;
+
+            // left takes the pixel count at pass_start, since nothing reads it before the pass runs
             always @(posedge core_clk or negedge core_rst_n) begin
                 if (!core_rst_n) begin
                     pending <= 1'b0;
                     running <= 1'b0;
-                    prime   <= 1'b0;
-                    black   <= 1'b0;
-                    sof     <= 1'b0;
-                    mprev   <= 1'b0;
-                    n       <= 8'd0;
-                    pixels  <= 10'd0;
                     pixel   <= 10'd0;
                     left    <= 10'd0;
                     phase   <= 2'd0;
@@ -231,17 +274,11 @@ module asc_line_store (
                     assert (!(pass_start[c] && (pending || running)));
                     if (pass_start[c]) begin
                         pending <= 1'b1;
-                        prime   <= pass_prime[c];
-                        black   <= pass_black[c] && !pass_prime[c];
-                        sof     <= pass_sof[c];
-                        mprev   <= pass_mprev_en[c] && !pass_prime[c] && !pass_black[c];
-                        n       <= (pass_black[c] && !pass_prime[c]) ? 8'h00 : pass_n[8*c+7:8*c];
-                        pixels  <= pass_pixels[10*c+9:10*c];
+                        left    <= pass_pixels[10*c+9:10*c];
                     end else if (pending && !motion_queued[c]) begin
                         pending <= 1'b0;
                         running <= 1'b1;
                         pixel   <= 10'd0;
-                        left    <= pixels;
                         phase   <= 2'd0;
                     end else if (go) begin
                         running <= (left != 10'd1);
@@ -254,15 +291,10 @@ module asc_line_store (
 
             // ports start one cycle after the motion words are all written
             always @(posedge core_clk or negedge core_rst_n) begin
-                if (!core_rst_n) begin
-                    start[c]           <= 1'b0;
-                    start_n[8*c+7:8*c] <= 8'd0;
-                    start_mprev[c]     <= 1'b0;
-                end else begin
-                    start[c]           <= pending && !pass_start[c] && !motion_queued[c];
-                    start_n[8*c+7:8*c] <= n;
-                    start_mprev[c]     <= mprev;
-                end
+                if (!core_rst_n)
+                    start[c] <= 1'b0;
+                else
+                    start[c] <= pending && !pass_start[c] && !motion_queued[c];
             end
 
             // issued pixel, held until the next decision
@@ -324,6 +356,7 @@ module asc_line_store (
         .core_clk     (core_clk),
         .core_rst_n   (core_rst_n),
         .core_srst_n  (core_srst_n),
+        .scan_en      (scan_en),
         .start        (start[0]),
         .start_n      (start_n[1:0]),
         .start_mprev  (start_mprev[0]),
@@ -350,6 +383,7 @@ module asc_line_store (
         .core_clk     (core_clk),
         .core_rst_n   (core_rst_n),
         .core_srst_n  (core_srst_n),
+        .scan_en      (scan_en),
         .start        (start[0]),
         .start_n      (start_n[3:2]),
         .start_mprev  (start_mprev[0]),
@@ -376,6 +410,7 @@ module asc_line_store (
         .core_clk     (core_clk),
         .core_rst_n   (core_rst_n),
         .core_srst_n  (core_srst_n),
+        .scan_en      (scan_en),
         .start        (start[0]),
         .start_n      (start_n[5:4]),
         .start_mprev  (start_mprev[0]),
@@ -402,6 +437,7 @@ module asc_line_store (
         .core_clk     (core_clk),
         .core_rst_n   (core_rst_n),
         .core_srst_n  (core_srst_n),
+        .scan_en      (scan_en),
         .start        (start[0]),
         .start_n      (start_n[7:6]),
         .start_mprev  (start_mprev[0]),
@@ -428,6 +464,7 @@ module asc_line_store (
         .core_clk     (core_clk),
         .core_rst_n   (core_rst_n),
         .core_srst_n  (core_srst_n),
+        .scan_en      (scan_en),
         .start        (start[1]),
         .start_n      (start_n[9:8]),
         .start_mprev  (start_mprev[1]),
@@ -454,6 +491,7 @@ module asc_line_store (
         .core_clk     (core_clk),
         .core_rst_n   (core_rst_n),
         .core_srst_n  (core_srst_n),
+        .scan_en      (scan_en),
         .start        (start[1]),
         .start_n      (start_n[11:10]),
         .start_mprev  (start_mprev[1]),
@@ -480,6 +518,7 @@ module asc_line_store (
         .core_clk     (core_clk),
         .core_rst_n   (core_rst_n),
         .core_srst_n  (core_srst_n),
+        .scan_en      (scan_en),
         .start        (start[1]),
         .start_n      (start_n[13:12]),
         .start_mprev  (start_mprev[1]),
@@ -506,6 +545,7 @@ module asc_line_store (
         .core_clk     (core_clk),
         .core_rst_n   (core_rst_n),
         .core_srst_n  (core_srst_n),
+        .scan_en      (scan_en),
         .start        (start[1]),
         .start_n      (start_n[15:14]),
         .start_mprev  (start_mprev[1]),
