@@ -238,6 +238,8 @@ module adonara_sc (
     wire [11:0]  ofifo_wr_data1;
     wire [5:0]   ofifo_free0;
     wire [5:0]   ofifo_free1;
+    wire         ofifo_flush0;
+    wire         ofifo_flush1;
     wire         ofifo_rd_en0;
     wire         ofifo_rd_en1;
     wire [11:0]  ofifo_rd_data0;
@@ -553,6 +555,7 @@ module adonara_sc (
         .wr_data   (ififo_wr_data0),
         .wr_full   (ififo_full0),
         .wr_free   (),
+        .wr_flush  (),
         .rd_clk    (core_clk),
         .rd_rst_n  (core_rst_sync_n),
         .rd_en     (vin_rd_en0),
@@ -593,6 +596,7 @@ module adonara_sc (
         .wr_data   (ififo_wr_data1),
         .wr_full   (ififo_full1),
         .wr_free   (),
+        .wr_flush  (),
         .rd_clk    (core_clk),
         .rd_rst_n  (core_rst_sync_n),
         .rd_en     (vin_rd_en1),
@@ -1012,6 +1016,7 @@ module adonara_sc (
         .core_clk           (core_clk),
         .core_rst_n         (core_rst_sync_n),
         .core_srst_n        (core_srst_n),
+        .scan_en            (scan_en),
         .col_valid0         (col_valid0),
         .col_valid1         (col_valid1),
         .col_data0          (col_data0),
@@ -1039,7 +1044,9 @@ module adonara_sc (
         .ofifo_wr_data0     (ofifo_wr_data0),
         .ofifo_wr_data1     (ofifo_wr_data1),
         .ofifo_free0        (ofifo_free0),
+        .ofifo_flush0       (ofifo_flush0),
         .ofifo_free1        (ofifo_free1),
+        .ofifo_flush1       (ofifo_flush1),
         .line_mult_done0    (line_mult_done0),
         .line_mult_done1    (line_mult_done1),
         .mv_valid0          (mv_valid0),
@@ -1063,6 +1070,7 @@ module adonara_sc (
         .wr_data   (ofifo_wr_data0),
         .wr_full   (),
         .wr_free   (ofifo_free0),
+        .wr_flush  (ofifo_flush0),
         .rd_clk    (vout_clk),
         .rd_rst_n  (vout_rst_sync_n),
         .rd_en     (ofifo_rd_en0),
@@ -1082,6 +1090,7 @@ module adonara_sc (
         .wr_data   (ofifo_wr_data1),
         .wr_full   (),
         .wr_free   (ofifo_free1),
+        .wr_flush  (ofifo_flush1),
         .rd_clk    (vout_clk),
         .rd_rst_n  (vout_rst_sync_n),
         .rd_en     (ofifo_rd_en1),

@@ -11,6 +11,7 @@ module asc_async_fifo #(
     input  [WIDTH-1:0]     wr_data,
     output                 wr_full,
     output [ADDR_BITS:0]   wr_free,
+    output                 wr_flush,
 
     input                  rd_clk,
     input                  rd_rst_n,
@@ -84,6 +85,7 @@ module asc_async_fifo #(
     assign used = wr_binary - rd_binary_seen;
     assign wr_full = !wr_side_rst_n || used[ADDR_BITS];
     assign wr_free = wr_side_rst_n ? DEPTH - used : {(ADDR_BITS + 1){1'b0}};
+    assign wr_flush = !wr_side_rst_n;
     assign push = wr_en && !wr_full;
     assign wr_binary_next = wr_binary + {{ADDR_BITS{1'b0}}, push};
 

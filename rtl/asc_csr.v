@@ -253,7 +253,6 @@ module asc_csr (
     assign coef_chroma = cmd_data[8];
 
     // global registers
-    reg  [1:0]  ctrl_enable;
     reg  [11:0] irq_status;
     reg  [11:0] irq_enable;
     reg  [15:0] underflow_count [0:1];
@@ -261,15 +260,38 @@ module asc_csr (
     reg  [7:0]  ev_ack_toggle;
     reg         rearm_toggle;
 
+    // channel enables, held in core
+    reg  [1:0]  ctrl_enable;
+    reg         ctrl_written;
+    reg  [1:0]  core_enable;
+    wire        ctrl_write;
+
+    assign ctrl_write = register_write && write_global && (csr_awaddr[6:2] == 5'h01);
+
     always @(posedge cfg_clk) begin
-        if (!cfg_srst_n) begin
-            ctrl_enable <= 2'd0;
-        end else if (register_write && write_global && (csr_awaddr[6:2] == 5'h01)) begin
+        if (ctrl_write) begin
             ctrl_enable <= csr_wdata[1:0];
         end
     end
 
-    assign ch_enable = ctrl_enable;
+    always @(posedge cfg_clk) begin
+        if (!cfg_srst_n) begin
+            ctrl_written <= 1'b0;
+        end else if (ctrl_write) begin
+            ctrl_written <= 1'b1;
+        end
+    end
+
+    // core keeps its enables while cfg is in reset and until CTRL is written again
+    always @(posedge core_clk) begin
+        if (!core_srst_n) begin
+            core_enable <= 2'd0;
+        end else if (cfg_srst_n && ctrl_written) begin
+            core_enable <= ctrl_enable;
+        end
+    end
+
+    assign ch_enable = core_enable;
 
     // events from the video domains
     wire [5:0]  video_event_seen;
@@ -477,7 +499,7 @@ module asc_csr (
         if (csr_araddr[11:7] == 5'd0) begin
             case (read_word)
                 5'h00: read_value = 32'h41534301;
-                5'h01: read_value = {30'd0, ctrl_enable};
+                5'h01: read_value = {30'd0, core_enable};
                 5'h03: read_value = {30'd0, core_in_reset, (cmd_toggle != cmd_ack)};
                 5'h04: read_value = {20'd0, irq_status};
                 5'h05: read_value = {20'd0, irq_enable};

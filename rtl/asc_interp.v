@@ -6,6 +6,7 @@ module asc_interp #(
     // verilator lint_off UNUSEDSIGNAL
     input            core_srst_n,
     // verilator lint_on UNUSEDSIGNAL
+    input            scan_en,
 
     input            col_valid0,
     input  [239:0]   col_data0,
@@ -35,9 +36,11 @@ module asc_interp #(
     output           ofifo_wr_en0,
     output [11:0]    ofifo_wr_data0,
     input  [5:0]     ofifo_free0,
+    input            ofifo_flush0,
     output           ofifo_wr_en1,
     output [11:0]    ofifo_wr_data1,
     input  [5:0]     ofifo_free1,
+    input            ofifo_flush1,
 
     output           line_mult_done0,
     output           line_mult_done1,
@@ -115,28 +118,56 @@ module asc_interp #(
     wire [1:0]   col_sof = {col_sof1, col_sof0};
     wire [1:0]   col_black = {col_black1, col_black0};
 
+    genvar i;
+    genvar j;
+    genvar b;
+    genvar level;
+    genvar group;
+
     // column registers
-    reg  [479:0] column;
-    reg  [7:0]   column_mprev;
-    reg  [1:0]   column_first;
-    reg  [1:0]   column_last;
-    reg  [1:0]   column_sof;
-    reg  [1:0]   column_black;
+    wire [479:0] column;
+    wire [7:0]   column_mprev;
+    wire [1:0]   column_first;
+    wire [1:0]   column_last;
+    wire [1:0]   column_sof;
+    wire [1:0]   column_black;
     reg  [1:0]   fresh;
     reg  [7:0]   flush_delay;
 
-    always @(posedge core_clk) begin
-        for (c = 0; c < 2; c = c + 1) begin
-            if (col_valid[c]) begin
-                column[240*c +: 240] <= col_data[240*c +: 240];
-                column_mprev[4*c +: 4] <= col_mprev[4*c +: 4];
-                column_first[c] <= col_first[c];
-                column_last[c] <= col_last[c];
-                column_sof[c] <= col_sof[c];
-                column_black[c] <= col_black[c];
+    generate
+        for (i = 0; i < 2; i = i + 1) begin : column_channel
+            wire         gclk;
+            reg  [239:0] data;
+            reg  [3:0]   mprev;
+            reg          first;
+            reg          last;
+            reg          sof;
+            reg          black;
+
+            asc_clock_gate u_gate (
+                .clk     (core_clk),
+                .enable  (col_valid[i]),
+                .scan_en (scan_en),
+                .gclk    (gclk)
+            );
+
+            always @(posedge gclk) begin
+                data <= col_data[240*i +: 240];
+                mprev <= col_mprev[4*i +: 4];
+                first <= col_first[i];
+                last <= col_last[i];
+                sof <= col_sof[i];
+                black <= col_black[i];
             end
+
+            assign column[240*i +: 240] = data;
+            assign column_mprev[4*i +: 4] = mprev;
+            assign column_first[i] = first;
+            assign column_last[i] = last;
+            assign column_sof[i] = sof;
+            assign column_black[i] = black;
         end
-    end
+    endgenerate
 
     // a line's last pixel is released by a step four cycles later, in the channel's own slot
     always @(posedge core_clk or negedge core_rst_n) begin
@@ -154,12 +185,6 @@ module asc_interp #(
 
     // motion
     wire [79:0] middle_luma;
-
-    genvar i;
-    genvar j;
-    genvar b;
-    genvar level;
-    genvar group;
 
     generate
         for (i = 0; i < 8; i = i + 1) begin : middle
@@ -366,12 +391,12 @@ module asc_interp #(
     wire [VT_WIDTH-1:0] vt_sum = tree_vt[VT_WIDTH-1:0] + tree_vt[2*VT_WIDTH-1:VT_WIDTH];
     wire [V_WIDTH-1:0]  v_sum = tree_v[V_WIDTH-1:0] + tree_v[2*V_WIDTH-1:V_WIDTH];
 
-    reg  [VT_WIDTH-1:0] hold_vt [0:3];
-    reg  [V_WIDTH-1:0]  hold_v [0:3];
-    reg  [3:0]          hold_valid;
-    reg  [3:0]          hold_first;
-    reg  [3:0]          hold_sof;
-    reg  [3:0]          hold_black;
+    wire [VT_WIDTH-1:0] hold_vt [0:3];
+    wire [V_WIDTH-1:0]  hold_v [0:3];
+    wire [3:0]          hold_valid;
+    wire [3:0]          hold_first;
+    wire [3:0]          hold_sof;
+    wire [3:0]          hold_black;
 
     // blend operands
     reg  [VT_WIDTH-1:0] blend_vt;
@@ -388,34 +413,74 @@ module asc_interp #(
     wire [3:0] motion = tree_channel ? mv_value[7:4] : mv_value[3:0];
     wire [4:0] weight = {1'b0, motion} + {4'd0, motion[3]};
 
-    always @(posedge core_clk) begin
-        if (tree_step) begin
-            hold_vt[entry] <= vt_sum;
-            hold_v[entry] <= v_sum;
-            hold_first[entry] <= tree_first;
-            hold_sof[entry] <= tree_sof;
-            hold_black[entry] <= tree_black;
-            blend_vt <= hold_vt[entry];
-            blend_v <= hold_v[entry];
-            vt_weight <= 5'd16 - weight;
-            v_weight <= weight;
-            blend_luma <= tree_luma;
-            blend_channel <= tree_channel;
-            blend_first <= hold_first[entry];
-            blend_sof <= hold_sof[entry];
-            blend_black <= hold_black[entry];
+    // one hold entry per channel and component
+    generate
+        for (i = 0; i < 4; i = i + 1) begin : hold_entry
+            wire                gclk;
+            reg  [VT_WIDTH-1:0] vt;
+            reg  [V_WIDTH-1:0]  v;
+            reg                 valid;
+            reg                 first;
+            reg                 sof;
+            reg                 black;
+
+            asc_clock_gate u_gate (
+                .clk     (core_clk),
+                .enable  (tree_step && (entry == i)),
+                .scan_en (scan_en),
+                .gclk    (gclk)
+            );
+
+            always @(posedge gclk) begin
+                vt <= vt_sum;
+                v <= v_sum;
+                first <= tree_first;
+                sof <= tree_sof;
+                black <= tree_black;
+            end
+
+            always @(posedge gclk or negedge core_rst_n) begin
+                if (!core_rst_n)
+                    valid <= 1'b0;
+                else
+                    valid <= tree_valid;
+            end
+
+            assign hold_vt[i] = vt;
+            assign hold_v[i] = v;
+            assign hold_valid[i] = valid;
+            assign hold_first[i] = first;
+            assign hold_sof[i] = sof;
+            assign hold_black[i] = black;
         end
+    endgenerate
+
+    wire blend_clk;
+
+    asc_clock_gate u_blend_gate (
+        .clk     (core_clk),
+        .enable  (tree_step),
+        .scan_en (scan_en),
+        .gclk    (blend_clk)
+    );
+
+    always @(posedge blend_clk) begin
+        blend_vt <= hold_vt[entry];
+        blend_v <= hold_v[entry];
+        vt_weight <= 5'd16 - weight;
+        v_weight <= weight;
+        blend_luma <= tree_luma;
+        blend_channel <= tree_channel;
+        blend_first <= hold_first[entry];
+        blend_sof <= hold_sof[entry];
+        blend_black <= hold_black[entry];
     end
 
     always @(posedge core_clk or negedge core_rst_n) begin
-        if (!core_rst_n) begin
-            hold_valid <= 4'd0;
+        if (!core_rst_n)
             blend_valid <= 1'b0;
-        end else begin
-            if (tree_step)
-                hold_valid[entry] <= tree_valid;
+        else
             blend_valid <= tree_step & hold_valid[entry];
-        end
     end
 
     // blend rows
@@ -541,6 +606,7 @@ module asc_interp #(
     // credits
     wire [1:0]  issue = {issue1, issue0};
     wire [11:0] free = {ofifo_free1, ofifo_free0};
+    wire [1:0]  flush = {ofifo_flush1, ofifo_flush0};
 
     generate
         for (i = 0; i < 2; i = i + 1) begin : credit
@@ -561,9 +627,14 @@ module asc_interp #(
                 end
             end
 
+            // a flush shows no free entries and drops the writes, but the count keeps following issue
+            // and write, because a pixel held for its motion can reach the fifo after the flush ends
             always @(posedge core_clk) begin
-                if (core_rst_n)
-                    assert (free[6*i +: 6] >= count);
+                if (core_rst_n) begin
+                    assert (!(out_write[i] && (count_issued == 6'd0)));
+                    if (!flush[i])
+                        assert (free[6*i +: 6] >= count);
+                end
             end
         end
     endgenerate
