@@ -13,7 +13,7 @@ module asc_motion (
     output reg [1:0] mv_last
 );
 
-    function [3:0] level;
+    function automatic [3:0] level;
         input [9:0] a;
         input [9:0] b;
         reg   [9:0] difference;
@@ -23,7 +23,7 @@ module asc_motion (
         end
     endfunction
 
-    function [3:0] maximum;
+    function automatic [3:0] maximum;
         input [3:0] a;
         input [3:0] b;
         begin
@@ -31,7 +31,6 @@ module asc_motion (
         end
     endfunction
 
-    integer c;
 
     // same-parity differences
     reg [7:0] new_q;
@@ -42,7 +41,8 @@ module asc_motion (
     reg [1:0] new_last;
     reg [1:0] new_black;
 
-    always @(posedge core_clk) begin
+    always @(posedge core_clk) begin : sample_lanes
+        integer c;
         for (c = 0; c < 2; c = c + 1) begin
             new_q[4*c +: 4] <= maximum(level(luma[40*c +: 10], luma[40*c + 20 +: 10]),
                                        level(luma[40*c + 10 +: 10], luma[40*c + 30 +: 10]));
@@ -76,17 +76,19 @@ module asc_motion (
     reg [7:0] decayed;
     reg [7:0] motion;
 
-    always @(*) begin
-        for (c = 0; c < 2; c = c + 1) begin
-            spread[4*c +: 4] = maximum(held_q[4*c +: 4],
-                                       maximum(held_first[c] ? held_q[4*c +: 4] : previous_q[4*c +: 4],
-                                               held_last[c] ? held_q[4*c +: 4] : new_q[4*c +: 4]));
-            decayed[4*c +: 4] = (held_mprev[4*c +: 4] == 4'd0) ? 4'd0 : held_mprev[4*c +: 4] - 4'd1;
-            motion[4*c +: 4] = maximum(spread[4*c +: 4], decayed[4*c +: 4]);
+    always @(*) begin : spread_lanes
+        integer lane;
+        for (lane = 0; lane < 2; lane = lane + 1) begin
+            spread[4*lane +: 4] = maximum(held_q[4*lane +: 4],
+                                       maximum(held_first[lane] ? held_q[4*lane +: 4] : previous_q[4*lane +: 4],
+                                               held_last[lane] ? held_q[4*lane +: 4] : new_q[4*lane +: 4]));
+            decayed[4*lane +: 4] = (held_mprev[4*lane +: 4] == 4'd0) ? 4'd0 : held_mprev[4*lane +: 4] - 4'd1;
+            motion[4*lane +: 4] = maximum(spread[4*lane +: 4], decayed[4*lane +: 4]);
         end
     end
 
-    always @(posedge core_clk) begin
+    always @(posedge core_clk) begin : hold_lanes
+        integer c;
         for (c = 0; c < 2; c = c + 1) begin
             if (new_step[c]) begin
                 held_q[4*c +: 4] <= new_q[4*c +: 4];
@@ -101,7 +103,8 @@ module asc_motion (
         end
     end
 
-    always @(posedge core_clk or negedge core_rst_n) begin
+    always @(posedge core_clk or negedge core_rst_n) begin : flag_lanes
+        integer c;
         if (!core_rst_n) begin
             held_valid <= 2'b00;
             mv_valid <= 2'b00;
