@@ -445,7 +445,7 @@ module asc_field_ctrl (
             wire alloc       = in_start[c] & on;
             wire finish      = in_end[c] & on & in_open;
             wire ending      = start_pending | stop_req;
-            wire quiet       = (job_state == JOB_IDLE) & ~pend_valid & ~pass_busy & ~cf_busy & ~mo_busy;
+            wire quiet       = (job_state == JOB_IDLE) & ~pend_valid & ~pass_busy & ~cf_busy & ~mo_busy & ~mult_pending;
             wire stop_now    = (seq_state == SEQ_IDLE) & stop_req;
 
             // next input slot
@@ -675,8 +675,14 @@ module asc_field_ctrl (
                     if (pass_done[c])
                         pass_busy <= 1'b0;
 
-                    if (mult_done[c])
+                    // count a line as reached only when its last pixel leaves the multipliers
+                    // before the field ends, because a line cut off by the next field start
+                    // never has its motion written in time and must read as m_prev = 0
+                    if (mult_done[c]) begin
                         mult_pending <= 1'b0;
+                        if (mult_pending && !ending)
+                            reach <= reach + 10'd1;
+                    end
 
                     if (cf_done[c]) begin
                         cf_busy   <= 1'b0;
@@ -877,7 +883,6 @@ module asc_field_ctrl (
                                 cf_loaded     <= 1'b0;
                                 mo_loaded     <= 1'b0;
                                 mult_pending  <= 1'b1;
-                                reach         <= reach + 10'd1;
                                 ev_two        <= (pend_na == 2'd2) | (pend_nb == 2'd2);
                                 mo_wr_start_q <= (pend_line == 9'd0);
                             end

@@ -549,9 +549,11 @@ module asc_fs_port (
             // motion write packing
             reg [127:0] pack;
             reg [4:0]   pack_count;
-            reg [127:0] pend;
-            reg         pend_valid;
-            reg [13:0]  pend_place;
+            reg [127:0] beat_data  [0:1];
+            reg [13:0]  beat_place [0:1];
+            reg [1:0]   beat_valid;
+            reg         beat_wr;
+            reg         beat_rd;
             reg [8:0]   mo_wr_line;
             reg [4:0]   mo_wr_beat;
 
@@ -568,16 +570,22 @@ module asc_fs_port (
 
             always @(posedge core_clk or negedge core_rst_n) begin
                 if (!core_rst_n) begin
-                    pack       <= 128'd0;
-                    pack_count <= 5'd0;
-                    pend       <= 128'd0;
-                    pend_valid <= 1'b0;
-                    pend_place <= 14'd0;
-                    mo_wr_line <= 9'd0;
-                    mo_wr_beat <= 5'd0;
+                    pack          <= 128'd0;
+                    pack_count    <= 5'd0;
+                    beat_data[0]  <= 128'd0;
+                    beat_data[1]  <= 128'd0;
+                    beat_place[0] <= 14'd0;
+                    beat_place[1] <= 14'd0;
+                    beat_valid    <= 2'b00;
+                    beat_wr       <= 1'b0;
+                    beat_rd       <= 1'b0;
+                    mo_wr_line    <= 9'd0;
+                    mo_wr_beat    <= 5'd0;
                 end else begin
-                    if (mo_sent)
-                        pend_valid <= 1'b0;
+                    if (mo_sent) begin
+                        beat_valid[beat_rd] <= 1'b0;
+                        beat_rd             <= ~beat_rd;
+                    end
 
                     if (mo_restart[c]) begin
                         pack       <= 128'd0;
@@ -586,12 +594,12 @@ module asc_fs_port (
                         mo_wr_beat <= 5'd0;
                     end else if (mv_valid[c]) begin
                         if (pack_close) begin
-                            pack       <= 128'd0;
-                            pack_count <= 5'd0;
-                            // a beat still waiting for the port is overwritten
-                            pend       <= pack_next;
-                            pend_valid <= 1'b1;
-                            pend_place <= {mo_wr_line, mo_wr_beat};
+                            pack                <= 128'd0;
+                            pack_count          <= 5'd0;
+                            beat_data[beat_wr]  <= pack_next;
+                            beat_place[beat_wr] <= {mo_wr_line, mo_wr_beat};
+                            beat_valid[beat_wr] <= 1'b1;
+                            beat_wr             <= ~beat_wr;
                             if (mv_last[c]) begin
                                 mo_wr_line <= mo_wr_line + 9'd1;
                                 mo_wr_beat <= 5'd0;
@@ -606,9 +614,9 @@ module asc_fs_port (
                 end
             end
 
-            assign mo_beat[c]    = pend;
-            assign mo_addr[c]    = {mo_base[c], pend_place, 4'd0};
-            assign mo_request[c] = pend_valid;
+            assign mo_beat[c]    = beat_data[beat_rd];
+            assign mo_addr[c]    = {mo_base[c], beat_place[beat_rd], 4'd0};
+            assign mo_request[c] = beat_valid[beat_rd];
         end
     endgenerate
 
@@ -824,19 +832,20 @@ module asc_fs_port (
 
     // read arbitration over eight fill engines and two motion reads
     wire [9:0] ar_request = {mo_pending[1] & mo_credit[1], mo_pending[0] & mo_credit[0], fill_request};
-    reg  [3:0] ar_probe;
+    reg  [4:0] ar_probe;
     integer    q;
 
+    // the probe sum is one bit wider than the pointer, because ar_ptr + q reaches 19
     always @* begin
         ar_issue = 1'b0;
         ar_pick  = ar_ptr;
         for (q = 10; q >= 1; q = q - 1) begin
-            ar_probe = ar_ptr + q[3:0];
-            if (ar_probe >= 4'd10)
-                ar_probe = ar_probe - 4'd10;
+            ar_probe = {1'b0, ar_ptr} + q[4:0];
+            if (ar_probe >= 5'd10)
+                ar_probe = ar_probe - 5'd10;
             if (ar_free && ar_request[ar_probe]) begin
                 ar_issue = 1'b1;
-                ar_pick  = ar_probe;
+                ar_pick  = ar_probe[3:0];
             end
         end
     end
