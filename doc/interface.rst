@@ -216,9 +216,11 @@ The port is an AXI4 manager without ID signals, so every response returns in
 order. Write data never leads its address: a burst's first W beat is sent no
 earlier than its AW, and W beats follow AW order. Every burst is INCR of
 16-byte beats with all strobes set, and never crosses a 2 KiB boundary. The
-manager keeps ``fs_bready`` at 1 and accepts every read beat on arrival
-(``fs_rready`` is 1 whenever core is out of reset), because a read is issued
-only when its destination has room. An error response (SLVERR or DECERR) is
+manager keeps ``fs_bready`` at 1. ``fs_rready`` falls only while the return
+buffer is full, and never waits on a pass or on the other channel: every
+read is issued against reserved room in its line-buffer ring, and ring
+writes take priority in the macros while the line store's staging buffer
+fills, so the return buffer always drains within a few cycles. An error response (SLVERR or DECERR) is
 captured as described under IRQ_STATUS and FS_ERR_ADDR; the data of an
 errored read beat is used as returned.
 

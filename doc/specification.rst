@@ -474,9 +474,11 @@ Fill data for a pass are read in chunks of 48 pixels. For chunk k the fill
 reads pixels 48k to 48k+47 of each new line of the macro in window order, one
 8-beat burst a line, so that the ring holds the chunks in the order in which
 the pass needs them. A chunk of one line is 16 ring words. A burst is issued
-only when its ring has room for 16 words, and that room is reserved, so every
-returned beat is accepted as it arrives. Each 128-bit beat becomes two ring
-writes.
+only when its ring has room for 16 words, and that room is reserved, so a
+returned beat never waits for a pass or for the other channel. Each 128-bit
+beat becomes two ring writes. A return buffer of a few beats absorbs the
+difference between the port's rate and the macros' ring-write slots, and
+``fs_rready`` falls only while it is full.
 
 A macro has one port and serves four requests: pass read, write-back, ring
 write and ring read (the motion line too in f0). Accesses to the pixel words,
