@@ -1,0 +1,124 @@
+DESIGN := adonara_sc
+BUILD ?= build/$(DESIGN)
+DESIGN_JSON ?= design.json
+VTAPS ?=
+EARLY_OUT ?= build/signoff/$(DESIGN).early
+
+DESIGN_FILES := $(shell jq -r '.files[]' $(DESIGN_JSON))
+DESIGN_INCLUDES := $(shell jq -r '.inc[]?' $(DESIGN_JSON))
+FUNC_SDC := constraints/$(DESIGN)_func.sdc
+SDC_FILES := $(wildcard constraints/*.sdc)
+
+OPENROAD := openroad -no_init -exit -threads 4
+export TMPDIR := /tmp
+
+# stage fingerprints
+# a stage is redone only when the content of its scripts, its constraints or an earlier stage's inputs changes,
+# so each stamp is named by the hash of those contents, because a fresh checkout gives every file a new time
+fingerprint = $(shell (echo '$(1)'; sha256sum $(2)) | sha256sum | cut -c1-16)
+
+SYNTH_HASH := $(call fingerprint,$(VTAPS),flow/synth.tcl $(DESIGN_JSON) $(DESIGN_FILES))
+SCAN_HASH := $(call fingerprint,$(SYNTH_HASH),flow/scan.tcl flow/settings.tcl flow/views.tcl)
+FLOORPLAN_HASH := $(call fingerprint,$(SCAN_HASH),flow/floorplan.tcl flow/settings.tcl)
+PDN_HASH := $(call fingerprint,$(FLOORPLAN_HASH),flow/pdn.tcl)
+GLOBAL_PLACE_HASH := $(call fingerprint,$(PDN_HASH),flow/global_place.tcl flow/timing.tcl $(SDC_FILES))
+PLACE_HASH := $(call fingerprint,$(GLOBAL_PLACE_HASH),flow/place.tcl flow/report.tcl)
+REPAIR_HASH := $(call fingerprint,$(PLACE_HASH),flow/repair.tcl)
+GLOBAL_ROUTE_HASH := $(call fingerprint,$(REPAIR_HASH),flow/global_route.tcl)
+
+SYNTH := $(BUILD)/synth/stamp.$(SYNTH_HASH)
+SCAN := $(BUILD)/scan/stamp.$(SCAN_HASH)
+FLOORPLAN := $(BUILD)/floorplan/stamp.$(FLOORPLAN_HASH)
+PDN := $(BUILD)/pdn/stamp.$(PDN_HASH)
+GLOBAL_PLACE := $(BUILD)/global_place/stamp.$(GLOBAL_PLACE_HASH)
+PLACE := $(BUILD)/place/stamp.$(PLACE_HASH)
+REPAIR := $(BUILD)/repair/stamp.$(REPAIR_HASH)
+GLOBAL_ROUTE := $(BUILD)/global_route/stamp.$(GLOBAL_ROUTE_HASH)
+
+.PHONY: synth scan floorplan pdn global_place place repair global_route picture check-floorplan \
+	check-floorplan-selftest early ci clean-flow
+
+synth: $(SYNTH)
+scan: $(SCAN)
+floorplan: $(FLOORPLAN)
+pdn: $(PDN)
+global_place: $(GLOBAL_PLACE)
+place: $(PLACE)
+repair: $(REPAIR)
+global_route: $(GLOBAL_ROUTE)
+
+# stages
+$(SYNTH):
+	@rm -f $(@D)/stamp.* && mkdir -p $(@D)
+	STAGE_DIR=$(@D) DESIGN_FILES="$(DESIGN_FILES)" DESIGN_INCLUDES="$(DESIGN_INCLUDES)" VTAPS="$(VTAPS)" \
+		yosys -c flow/synth.tcl > $(@D)/synth.log 2>&1 || (tail -20 $(@D)/synth.log; false)
+	@grep -E " cells$$|Chip area" $(@D)/cells.txt
+	touch $@
+
+$(SCAN): $(SYNTH)
+	@rm -f $(@D)/stamp.* && mkdir -p $(@D)
+	STAGE_DIR=$(@D) SYNTH_NETLIST=$(BUILD)/synth/$(DESIGN).v \
+		$(OPENROAD) flow/scan.tcl > $(@D)/scan.log 2>&1 || (tail -20 $(@D)/scan.log; false)
+	touch $@
+
+$(FLOORPLAN): $(SCAN)
+	@rm -f $(@D)/stamp.* && mkdir -p $(@D)
+	STAGE_DIR=$(@D) SCAN_DB=$(BUILD)/scan/$(DESIGN).odb \
+		$(OPENROAD) flow/floorplan.tcl > $(@D)/floorplan.log 2>&1 || (tail -20 $(@D)/floorplan.log; false)
+	@grep "^floorplan:" $(@D)/floorplan.log
+	touch $@
+
+$(PDN): $(FLOORPLAN)
+	@rm -f $(@D)/stamp.* && mkdir -p $(@D)
+	STAGE_DIR=$(@D) FLOORPLAN_DB=$(BUILD)/floorplan/$(DESIGN).odb \
+		$(OPENROAD) flow/pdn.tcl > $(@D)/pdn.log 2>&1 || (tail -20 $(@D)/pdn.log; false)
+	touch $@
+
+$(GLOBAL_PLACE): $(PDN)
+	@rm -f $(@D)/stamp.* && mkdir -p $(@D)
+	STAGE_DIR=$(@D) PDN_DB=$(BUILD)/pdn/$(DESIGN).odb SDC=$(FUNC_SDC) \
+		$(OPENROAD) flow/global_place.tcl > $(@D)/global_place.log 2>&1 || (tail -20 $(@D)/global_place.log; false)
+	touch $@
+
+$(PLACE): $(GLOBAL_PLACE)
+	@rm -f $(@D)/stamp.* && mkdir -p $(@D)
+	STAGE_DIR=$(@D) GLOBAL_PLACE_DB=$(BUILD)/global_place/$(DESIGN).odb SDC=$(FUNC_SDC) \
+		$(OPENROAD) flow/place.tcl > $(@D)/place.log 2>&1 || (tail -20 $(@D)/place.log; false)
+	touch $@
+
+$(REPAIR): $(PLACE)
+	@rm -f $(@D)/stamp.* && mkdir -p $(@D)
+	STAGE_DIR=$(@D) PLACE_DB=$(BUILD)/place/$(DESIGN).odb SDC=$(FUNC_SDC) \
+		$(OPENROAD) flow/repair.tcl > $(@D)/repair.log 2>&1 || (tail -20 $(@D)/repair.log; false)
+	touch $@
+
+$(GLOBAL_ROUTE): $(REPAIR)
+	@rm -f $(@D)/stamp.* && mkdir -p $(@D)
+	STAGE_DIR=$(@D) REPAIR_DB=$(BUILD)/repair/$(DESIGN).odb SDC=$(FUNC_SDC) \
+		$(OPENROAD) flow/global_route.tcl > $(@D)/global_route.log 2>&1 || (tail -20 $(@D)/global_route.log; false)
+	touch $@
+
+# picture of the placed design
+picture: $(PLACE)
+	DB=$(BUILD)/place/$(DESIGN).odb DEF=$(BUILD)/place/$(DESIGN).def $(OPENROAD) flow/write_def.tcl > /dev/null
+	klayout -zz -r flow/picture.py -rd def_file=$(BUILD)/place/$(DESIGN).def -rd png_file=$(BUILD)/place/$(DESIGN).png
+
+# checks
+check-floorplan: $(PLACE)
+	DB=$(BUILD)/place/$(DESIGN).odb $(OPENROAD) flow/check_floorplan.tcl
+
+# the damaged copy has a macro turned, a pin on the wrong edge and a scan flop without its enable, so this
+# target must fail
+check-floorplan-selftest: $(PLACE)
+	mkdir -p $(BUILD)/selftest
+	DB=$(BUILD)/place/$(DESIGN).odb BAD_DB=$(BUILD)/selftest/$(DESIGN).odb $(OPENROAD) tests/cases/floorplan_damage.tcl
+	DB=$(BUILD)/selftest/$(DESIGN).odb $(OPENROAD) flow/check_floorplan.tcl
+
+early: $(PLACE)
+	signoff run signoff/$(DESIGN).toml -j 4 --early $(BUILD)/place/$(DESIGN).odb --out $(EARLY_OUT)
+
+ci: check-floorplan early
+
+clean-flow:
+	rm -rf $(BUILD)/synth $(BUILD)/scan $(BUILD)/floorplan $(BUILD)/pdn $(BUILD)/global_place $(BUILD)/place \
+		$(BUILD)/repair $(BUILD)/global_route $(BUILD)/selftest

@@ -1,0 +1,27 @@
+source flow/settings.tcl
+
+read_db $::env(GLOBAL_PLACE_DB)
+source flow/views.tcl
+source flow/timing.tcl
+
+# tie cells
+# synthesis leaves one tie cell per constant, and each macro's mask and test pins get their own tie cell nearby
+repair_tie_fanout -separation 2 sg13g2_tielo/L_LO
+repair_tie_fanout -separation 2 sg13g2_tiehi/L_HI
+
+# channel blockages
+# the detailed placer takes a partial blockage as a hard one and cannot legalize the port logic that global
+# placement left in the channels, so the blockages turn soft from here on
+foreach blockage [[ord::get_db_block] getBlockages] {
+    $blockage setSoft
+}
+
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+estimate_parasitics -placement
+set report_dir $::env(STAGE_DIR)
+source flow/report.tcl
+
+write_db $::env(STAGE_DIR)/adonara_sc.odb

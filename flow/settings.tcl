@@ -1,0 +1,33 @@
+# kit
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set sram $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+set line_macro RM_IHPSG13_1P_1024x64_c2_bm_bist
+set coef_macro RM_IHPSG13_1P_512x64_c2_bm_bist
+
+# floorplan
+# the core is sized for 52% after scan, tree and repair, and the tree and repair add 15 to 20% to the scan
+# netlist's area, so the floorplan reserves 18% on top of it
+set target_utilization 0.52
+set growth_allowance 1.18
+set macro_halo 10.0
+set macro_channel 90.0
+set centre_band 500.0
+set core_margin 10.0
+set min_south_band 150.0
+set max_aspect 1.5
+set channel_density 40
+
+# pins
+set pin_layer_horizontal Metal3
+set pin_layer_vertical Metal2
+
+# power grid
+set supply_pin_layer TopMetal1
+set strap_pitch 75.6
+
+# placement
+set placement_density 0.60
+
+# routing
+set signal_layers Metal2-Metal5
+set clock_layers Metal2-Metal5
