@@ -1,4 +1,6 @@
-module adonara_sc (
+module adonara_sc #(
+    parameter VTAPS = 3
+) (
     input          core_clk,
     input          core_rst_n,
 
@@ -1012,7 +1014,9 @@ module adonara_sc (
     );
 
     // interpolator and motion
-    asc_interp u_interp (
+    asc_interp #(
+        .VTAPS (VTAPS)
+    ) u_interp (
         .core_clk           (core_clk),
         .core_rst_n         (core_rst_sync_n),
         .core_srst_n        (core_srst_n),
