@@ -318,6 +318,8 @@ module adonara_sc_tb;
   bit            reference_motion_pending [2];
   int            underflow_allowed [2];
   bit            underflow_reported [2];
+  int            recommitted_set = -1;
+  int            recommitted_lines [2][int];
 
   function automatic logic [31:0] channel_param(int c, int i);
     return params[16 + 24 * c + i];
@@ -569,9 +571,9 @@ module adonara_sc_tb;
   endtask
 
   // skip IRQ_STATUS after a cfg reset, because core events still held set it again at once
-  task automatic check_reset_values(bit with_events);
+  task automatic check_reset_values(bit with_events, logic [31:0] enables);
     host.expect_value(ID, 32'hffffffff, 32'h41534301, "R8");
-    host.expect_value(CTRL, 32'hffffffff, 0, "R8");
+    host.expect_value(CTRL, 32'hffffffff, enables, "R8");
     if (with_events)
       host.expect_value(IRQ_STATUS, 32'hffffffff, 0, "R8");
     host.expect_value(channel_register(0, LINE_PIXELS), 32'hffffffff, 720, "R8");
@@ -601,7 +603,7 @@ module adonara_sc_tb;
     cfg_rst_n = 1;
     #(200);
 
-    check_reset_values(1);
+    check_reset_values(1, 0);
     check_port_rules();
     mark_case_sets();
     load_coefficients(0);
@@ -859,6 +861,10 @@ module adonara_sc_tb;
       reference0.compute(sink0.field_f, pictures, parities, phase_status[2:0], valid);
     else
       reference1.compute(sink1.field_f, pictures, parities, phase_status[2:0], valid);
+    recommitted_lines[c][k] = 0;
+    for (int l = 0; l < channel_param(c, C_OUT_LINES); l++)
+      if (valid && (c == 0 ? reference0.line_set[l] : reference1.line_set[l]) == recommitted_set)
+        recommitted_lines[c][k]++;
     total = 2 * channel_param(c, C_LINE_PIXELS);
     for (int l = 0; l < channel_param(c, C_OUT_LINES); l++)
       for (int i = 0; i < total; i++)
@@ -1167,7 +1173,7 @@ module adonara_sc_tb;
     if (value != 0)
       fail("R6", $sformatf("FIELD_STATUS reads %h while core is in reset", value));
     host.expect_value(STATUS, 32'h2, 32'h2, "R6");
-    host.expect_value(CTRL, 32'h3, params[P_CTRL], "R6");
+    host.expect_value(CTRL, 32'hffffffff, 0, "R6");
     wait_until($realtime + 200.0);
 
     // accesses in the first cycle after
@@ -1191,6 +1197,7 @@ module adonara_sc_tb;
       fail("R6", $sformatf("staging word written at the end of the core reset reads %h", value));
     wait_until($realtime + 2000.0);
     host.expect_value(STATUS, 32'h2, 32'h0, "R6");
+    host.expect_value(CTRL, 32'hffffffff, params[P_CTRL], "R6");
     if (store.resets_seen == 0)
       fail("R6", "the field-store model was not reset with core");
     run_until(release_time + 860_000.0);
@@ -1292,33 +1299,40 @@ module adonara_sc_tb;
     logic [1:0] response;
     realtime offsets [4] = '{-0.2, 0.2, -0.2, 2.5};
     bit cfg_edges [4] = '{1, 1, 0, 0};
-    int set;
+    int lines;
 
     continue_input();
     run_case("bars_moving", "R8");
+
+    // load every set first, because the channels run on through the resets and may use any of them after
+    remaining_requested = 1;
+    load_coefficients(1);
+    if ($realtime > zero + 600_000.0)
+      fail("bench", $sformatf("coefficient sets still loading at %0.0f ns", $realtime - zero));
     wait_until(zero + 600_000.0);
 
     // recommit a set with its own taps, so that only a torn commit can change it
-    set = sink0.line_record[channel_param(0, C_OUT_LINES) * 5][6:0];
+    recommitted_set = sink0.line_record[channel_param(0, C_OUT_LINES) * 5][6:0];
     for (int w = 0; w < 8; w++)
-      host.write_ok(COEF_STAGE + 12'(4 * w), coef_luma[8 * set + w]);
+      host.write_ok(COEF_STAGE + 12'(4 * w), coef_luma[8 * recommitted_set + w]);
 
-    remaining_requested = 1;
     for (int r = 0; r < 4; r++) begin
       if (r == 0) begin
         fork
-          host.write(COEF_COMMIT, set, response);
+          host.write(COEF_COMMIT, recommitted_set, response);
         join_none
         #(50.0);
       end
       at_core_phase(offsets[r], cfg_edges[r]);
       cfg_rst_n = 0;
+
+      // the reset clears the output raster registers, so the field in progress is not checked
       if (r == 0) begin
-        leave_case(0, 1);
-        leave_case(1, 1);
+        leave_case(0, 0);
+        leave_case(1, 0);
         sink0.hold = 1;
         sink1.hold = 1;
-        note("R8", $sformatf("cfg reset during the commit of luma set %0d", set));
+        note("R8", $sformatf("cfg reset during the commit of luma set %0d", recommitted_set));
       end
       #(97.1);
       cfg_rst_n = 1;
@@ -1326,28 +1340,37 @@ module adonara_sc_tb;
       if (response != OKAY || value != 32'h41534301)
         fail("R8", $sformatf("ID read in the first cycle after cfg reset %0d gave %h, response %0d", r, value,
                              response));
-      check_reset_values(0);
+      check_reset_values(0, params[P_CTRL]);
       #(317.3);
     end
 
+    // restore
     for (int c = 0; c < 2; c++)
       program_channel(c);
     host.write_ok(COMMIT, 32'h1);
     host.write_ok(COMMIT, 32'h2);
     host.write_ok(IRQ_ENABLE, 32'hfff);
+    host.expect_value(CTRL, 32'hffffffff, params[P_CTRL], "R8");
     host.write_ok(CTRL, params[P_CTRL]);
-    epoch[0] = $realtime;
-    epoch[1] = $realtime;
-    note("R8", "registers restored after four cfg resets");
-    fork
-      load_coefficients(1);
-    join_none
-    wait_until($realtime + 200_000.0);
     sink0.hold = 0;
     sink1.hold = 0;
+    note("R8", "registers restored after four cfg resets");
     run_until(zero + 1_560_000.0);
-    if (reference_valid[0] == 0 || reference_valid[1] == 0)
-      fail("R8", "a channel did not interpolate again after the cfg resets");
+
+    // channels that ran on have a valid set in every field
+    for (int c = 0; c < 2; c++)
+      if (reference_fields[c] == 0 || reference_valid[c] != reference_fields[c])
+        fail("R8", $sformatf("channel %0d sent %0d of %0d fields after the cfg resets without a valid set", c,
+                             reference_fields[c] - reference_valid[c], reference_fields[c]));
+    lines = 0;
+    for (int c = 0; c < 2; c++)
+      foreach (recommitted_lines[c][k])
+        if (k < sink_field(c))
+          lines += recommitted_lines[c][k];
+    if (lines == 0)
+      fail("R8", $sformatf("no line shown after the cfg resets used luma set %0d", recommitted_set));
+    else
+      note("R8", $sformatf("%0d lines shown after the cfg resets used luma set %0d", lines, recommitted_set));
   endtask
 
   task automatic run_stalls();

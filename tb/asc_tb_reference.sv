@@ -22,6 +22,7 @@ module asc_tb_reference #(
   logic [9:0]  line_out [MAX_LINES][2 * MAX_PIXELS];
   logic [3:0]  motion_out [MAX_LINES][MAX_PIXELS];
   logic [3:0]  motion_prev [MAX_LINES][MAX_PIXELS];
+  int          line_set [MAX_LINES];
 
   function automatic void configure(int pixels, int input_lines, int output_lines, int step, int order);
     line_pixels = pixels;
@@ -82,6 +83,7 @@ module asc_tb_reference #(
 
     q = f ^ out_f1_top;
     for (int l = 0; l < out_lines; l++) begin
+      line_set[l] = -1;
       if (!valid) begin
         for (int s = 0; s < 2 * line_pixels; s++)
           line_out[l][s] = s % 2 == 0 ? 10'd512 : 10'd64;
@@ -93,6 +95,7 @@ module asc_tb_reference #(
         top[i] = floor_divide(position - parities[i] * 4096, 8192) - 1;
       line_phase = ((position - parities[0] * 4096) >> 9) & 15;
       set = field_phase * 16 + line_phase;
+      line_set[l] = set;
 
       // motion
       for (int p = 0; p < line_pixels; p++) begin
