@@ -93,9 +93,12 @@ Reset of one domain alone
        each channel's next output field start, and needs four new complete
        fields before it interpolates again. Until then it sends black lines.
    * - cfg_rst_n
-     - every register, committed copy, interrupt status and counter
+     - every register, interrupt status and counter, and the committed
+       copy of each channel that core holds disabled
      - Core runs on with its shadows, its coefficient memories and its
-       channel enables, which it keeps until the host writes CTRL again. The command
+       channel enables, which it keeps until the host writes CTRL again.
+       The committed copy of a running channel is kept, so its formatter's
+       raster and its next shadow load are unchanged. The command
        toggles do not produce a command (see `Commands from cfg to core`_).
        The AXI4-Lite port accepts nothing while cfg is in reset.
    * - vinN_rst_n
