@@ -763,6 +763,7 @@ module adonara_sc #(
     asc_fs_port u_fs_port (
         .core_clk           (core_clk),
         .core_rst_n         (core_rst_sync_n),
+        .scan_en            (scan_en),
         .fs_awaddr          (fs_awaddr),
         .fs_awlen           (fs_awlen),
         .fs_awsize          (fs_awsize),

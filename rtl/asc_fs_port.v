@@ -1,6 +1,7 @@
 module asc_fs_port (
     input  wire          core_clk,
     input  wire          core_rst_n,
+    input  wire          scan_en,
 
     output reg  [31:0]   fs_awaddr,
     output reg  [7:0]    fs_awlen,
@@ -170,7 +171,7 @@ module asc_fs_port (
     output reg  [31:0]   ev_fs_err_addr
 );
 
-    localparam RB_DEPTH = 16;
+    localparam RB_DEPTH = 4;
 
     assign fs_awsize  = 3'd4;
     assign fs_awburst = 2'd1;
@@ -311,25 +312,26 @@ module asc_fs_port (
     reg         w_busy;
     reg [1:0]   w_src;
     reg [1:0]   w_beat;
-    reg [1:0]   w_last_beat;
     reg [1:0]   w_ptr;
+    wire [1:0]  w_last_beat = w_src[1] ? 2'd0 : 2'd3;
     wire        w_load = w_busy & (~fs_wvalid | fs_wready);
     wire        w_final = w_load & (w_beat == w_last_beat);
     reg         aw_issue;
     reg [1:0]   aw_pick;
 
     // write tag fifo, one entry per burst awaiting its response
-    reg [1:0]   wtag_src  [0:3];
-    reg [31:0]  wtag_addr [0:3];
+    wire [33:0] wtag [0:3];
+    reg         wtag_load;
     reg [1:0]   wtag_wr;
     reg [1:0]   wtag_rd;
     reg [2:0]   wtag_count;
-    wire [1:0]  b_src = wtag_src[wtag_rd];
+    wire [1:0]  b_src = wtag[wtag_rd][33:32];
 
     wire [119:0] in_beat      [0:1];
     wire [31:0]  in_addr      [0:1];
     wire         in_request   [0:1];
     wire [127:0] mo_beat      [0:1];
+    wire         mo_half      [0:1];
     wire [31:0]  mo_addr      [0:1];
     wire         mo_request   [0:1];
     wire         in_start_w   [0:1];
@@ -341,19 +343,26 @@ module asc_fs_port (
     wire         line_err_w   [0:1];
 
     genvar c;
+    genvar b;
+    genvar p;
+    genvar e;
     generate
         for (c = 0; c < 2; c = c + 1) begin : chan
 
             // input line writes
-            reg [119:0] wbuf [0:7];
-            reg [1:0]   full;
-            reg [13:0]  full_place [0:1];
-            reg         fill_burst;
-            reg [1:0]   fill_beat;
-            reg [2:0]   fill_pair;
-            reg [4:0]   chunk;
-            reg         send_burst;
-            reg [2:0]   b_count;
+            wire [959:0] wbuf;
+            wire [27:0]  burst_place;
+            reg [1:0]    full;
+            reg          fill_burst;
+            reg [1:0]    fill_beat;
+            reg [2:0]    fill_pair;
+            reg [4:0]    chunk;
+            reg          send_burst;
+            reg [2:0]    b_count;
+            reg          store_q;
+            reg [19:0]   pair_q;
+            reg [2:0]    store_beat_q;
+            reg [2:0]    store_pair_q;
 
             reg         open;
             reg         closing;
@@ -400,31 +409,54 @@ module asc_fs_port (
             wire        burst_done = pair_store & (pair_beat == 2'd3) & (pair_pos == 3'd5);
             wire        released   = w_final & (w_src == c[1:0]);
 
-            integer i;
-            integer v;
+            // A stored pair reaches the write buffer a cycle later, so that the gate enables come
+            // from flops. The last pair of a burst lands a cycle after the burst is marked full,
+            // which is still well before its beat is loaded for sending.
+            always @(posedge core_clk) begin
+                pair_q       <= rd_data[c][19:0];
+                store_beat_q <= {fill_burst, pair_beat};
+                store_pair_q <= pair_pos;
+            end
 
-            always @(posedge core_clk or negedge core_rst_n) begin
-                if (!core_rst_n) begin
-                    for (i = 0; i < 8; i = i + 1)
-                        wbuf[i] <= 120'd0;
-                end else if (pair_store) begin
-                    for (i = 0; i < 6; i = i + 1)
-                        if (pair_pos == i[2:0])
-                            wbuf[{fill_burst, pair_beat}][20 * i +: 20] <= rd_data[c][19:0];
+            for (b = 0; b < 8; b = b + 1) begin : beat
+                for (p = 0; p < 6; p = p + 1) begin : pair
+                    wire       gclk;
+                    reg [19:0] data;
+
+                    asc_clock_gate u_gate (
+                        .clk     (core_clk),
+                        .enable  (store_q && store_beat_q == b && store_pair_q == p),
+                        .scan_en (scan_en),
+                        .gclk    (gclk)
+                    );
+
+                    always @(posedge gclk)
+                        data <= pair_q;
+
+                    assign wbuf[120 * b + 20 * p +: 20] = data;
+
+                    // burst address, taken with its first pair
+                    if (p == 0 && b % 4 == 0) begin : first
+                        reg [13:0] place;
+
+                        always @(posedge gclk)
+                            place <= {lines[8:0] - 9'd1, chunk};
+
+                        assign burst_place[14 * (b / 4) +: 14] = place;
+                    end
                 end
             end
 
             always @(posedge core_clk or negedge core_rst_n) begin
                 if (!core_rst_n) begin
                     full          <= 2'b00;
-                    full_place[0] <= 14'd0;
-                    full_place[1] <= 14'd0;
                     fill_burst    <= 1'b0;
                     fill_beat     <= 2'd0;
                     fill_pair     <= 3'd0;
                     chunk         <= 5'd0;
                     send_burst    <= 1'b0;
                     b_count       <= 3'd0;
+                    store_q       <= 1'b0;
                     open          <= 1'b0;
                     closing       <= 1'b0;
                     slot          <= 3'd0;
@@ -442,6 +474,7 @@ module asc_fs_port (
                 end else begin
                     start_q    <= do_start;
                     end_q      <= 1'b0;
+                    store_q    <= pair_store;
 
                     // sampled with the start pulse, as field control allocates it
                     if (start_q)
@@ -511,10 +544,9 @@ module asc_fs_port (
                             end
                         end
                         if (burst_done) begin
-                            full[fill_burst]       <= 1'b1;
-                            full_place[fill_burst] <= {pair_lines[8:0] - 9'd1, chunk};
-                            fill_burst             <= ~fill_burst;
-                            chunk                  <= chunk + 5'd1;
+                            full[fill_burst] <= 1'b1;
+                            fill_burst       <= ~fill_burst;
+                            chunk            <= chunk + 5'd1;
                         end
                     end
 
@@ -535,8 +567,8 @@ module asc_fs_port (
                 end
             end
 
-            assign in_beat[c]    = wbuf[{send_burst, w_beat}];
-            assign in_addr[c]    = {fs_base[c], slot, full_place[send_burst], 6'd0};
+            assign in_beat[c]    = wbuf[120 * {send_burst, w_beat} +: 120];
+            assign in_addr[c]    = {fs_base[c], slot, burst_place[14 * send_burst +: 14], 6'd0};
             assign in_request[c] = full[send_burst];
             assign in_start_w[c] = start_q;
             assign in_end_w[c]   = end_q;
@@ -547,10 +579,15 @@ module asc_fs_port (
             assign line_err_w[c] = line_err_q;
 
             // motion write packing
+            wire        pack_clk;
             reg [127:0] pack;
             reg [4:0]   pack_count;
-            reg [127:0] beat_data  [0:1];
-            reg [13:0]  beat_place [0:1];
+            reg         close_q;
+            reg         close_last_q;
+            reg         close_half_q;
+            wire [127:0] beat_data  [0:1];
+            wire [13:0]  beat_place [0:1];
+            wire         beat_half  [0:1];
             reg [1:0]   beat_valid;
             reg         beat_wr;
             reg         beat_rd;
@@ -559,62 +596,93 @@ module asc_fs_port (
 
             wire        pack_close = mv_valid[c] & ((pack_count == 5'd31) | mv_last[c]);
             wire        mo_sent    = w_final & (w_src == {1'b1, c[0]});
-            reg [127:0] pack_next;
 
-            always @* begin
-                pack_next = pack;
-                for (v = 0; v < 32; v = v + 1)
-                    if (pack_count == v[4:0])
-                        pack_next[4 * v +: 4] = mv_value[c];
+            asc_clock_gate u_pack_gate (
+                .clk     (core_clk),
+                .enable  (mv_valid[c]),
+                .scan_en (scan_en),
+                .gclk    (pack_clk)
+            );
+
+            // Values shift in from the top, so a closing beat of sixteen values sits in the upper
+            // half. The write port moves it down and zeroes the rest.
+            always @(posedge pack_clk)
+                pack <= {mv_value[c], pack[127:4]};
+
+            // two-entry beat queue, loaded the cycle after a beat closes
+            for (e = 0; e < 2; e = e + 1) begin : queue
+                wire        gclk;
+                reg [127:0] data;
+                reg [13:0]  place;
+                reg         half;
+
+                asc_clock_gate u_gate (
+                    .clk     (core_clk),
+                    .enable  (close_q && beat_wr == e),
+                    .scan_en (scan_en),
+                    .gclk    (gclk)
+                );
+
+                always @(posedge gclk) begin
+                    data  <= pack;
+                    place <= {mo_wr_line, mo_wr_beat};
+                    half  <= close_half_q;
+                end
+
+                assign beat_data[e]  = data;
+                assign beat_place[e] = place;
+                assign beat_half[e]  = half;
             end
 
             always @(posedge core_clk or negedge core_rst_n) begin
                 if (!core_rst_n) begin
-                    pack          <= 128'd0;
-                    pack_count    <= 5'd0;
-                    beat_data[0]  <= 128'd0;
-                    beat_data[1]  <= 128'd0;
-                    beat_place[0] <= 14'd0;
-                    beat_place[1] <= 14'd0;
-                    beat_valid    <= 2'b00;
-                    beat_wr       <= 1'b0;
-                    beat_rd       <= 1'b0;
-                    mo_wr_line    <= 9'd0;
-                    mo_wr_beat    <= 5'd0;
+                    pack_count   <= 5'd0;
+                    close_q      <= 1'b0;
+                    close_last_q <= 1'b0;
+                    close_half_q <= 1'b0;
+                    beat_valid   <= 2'b00;
+                    beat_wr      <= 1'b0;
+                    beat_rd      <= 1'b0;
+                    mo_wr_line   <= 9'd0;
+                    mo_wr_beat   <= 5'd0;
                 end else begin
+                    close_q      <= pack_close & ~mo_restart[c];
+                    close_last_q <= mv_last[c];
+                    close_half_q <= ~pack_count[4];
+
+                    if (mo_restart[c])
+                        pack_count <= 5'd0;
+                    else if (pack_close)
+                        pack_count <= 5'd0;
+                    else if (mv_valid[c])
+                        pack_count <= pack_count + 5'd1;
+
                     if (mo_sent) begin
                         beat_valid[beat_rd] <= 1'b0;
                         beat_rd             <= ~beat_rd;
                     end
 
+                    if (close_q) begin
+                        beat_valid[beat_wr] <= 1'b1;
+                        beat_wr             <= ~beat_wr;
+                    end
+
                     if (mo_restart[c]) begin
-                        pack       <= 128'd0;
-                        pack_count <= 5'd0;
                         mo_wr_line <= 9'd0;
                         mo_wr_beat <= 5'd0;
-                    end else if (mv_valid[c]) begin
-                        if (pack_close) begin
-                            pack                <= 128'd0;
-                            pack_count          <= 5'd0;
-                            beat_data[beat_wr]  <= pack_next;
-                            beat_place[beat_wr] <= {mo_wr_line, mo_wr_beat};
-                            beat_valid[beat_wr] <= 1'b1;
-                            beat_wr             <= ~beat_wr;
-                            if (mv_last[c]) begin
-                                mo_wr_line <= mo_wr_line + 9'd1;
-                                mo_wr_beat <= 5'd0;
-                            end else begin
-                                mo_wr_beat <= mo_wr_beat + 5'd1;
-                            end
+                    end else if (close_q) begin
+                        if (close_last_q) begin
+                            mo_wr_line <= mo_wr_line + 9'd1;
+                            mo_wr_beat <= 5'd0;
                         end else begin
-                            pack       <= pack_next;
-                            pack_count <= pack_count + 5'd1;
+                            mo_wr_beat <= mo_wr_beat + 5'd1;
                         end
                     end
                 end
             end
 
             assign mo_beat[c]    = beat_data[beat_rd];
+            assign mo_half[c]    = beat_half[beat_rd];
             assign mo_addr[c]    = {mo_base[c], beat_place[beat_rd], 4'd0};
             assign mo_request[c] = beat_valid[beat_rd];
         end
@@ -638,38 +706,69 @@ module asc_fs_port (
         end
     end
 
-    wire [31:0] aw_addr = aw_pick[1] ? mo_addr[aw_pick[0]] : in_addr[aw_pick[0]];
+    wire [31:0]  aw_addr   = aw_pick[1] ? mo_addr[aw_pick[0]] : in_addr[aw_pick[0]];
+    wire [127:0] w_motion  = mo_beat[w_src[0]];
+    wire         w_half    = mo_half[w_src[0]];
+    wire [127:0] w_next    = w_src[1] ? {w_half ? 64'd0 : w_motion[127:64], w_half ? w_motion[127:64] : w_motion[63:0]} :
+                                        {8'd0, in_beat[w_src[0]]};
+    wire         aw_clk;
+    wire         w_clk;
+
+    // address and data registers
+    asc_clock_gate u_aw_gate (
+        .clk     (core_clk),
+        .enable  (aw_issue),
+        .scan_en (scan_en),
+        .gclk    (aw_clk)
+    );
+
+    asc_clock_gate u_w_gate (
+        .clk     (core_clk),
+        .enable  (w_load),
+        .scan_en (scan_en),
+        .gclk    (w_clk)
+    );
+
+    always @(posedge aw_clk or negedge core_rst_n) begin
+        if (!core_rst_n) begin
+            fs_awaddr <= 32'd0;
+            fs_awlen  <= 8'd0;
+        end else begin
+            fs_awaddr <= aw_addr;
+            fs_awlen  <= aw_pick[1] ? 8'd0 : 8'd3;
+        end
+    end
+
+    always @(posedge w_clk or negedge core_rst_n) begin
+        if (!core_rst_n) begin
+            fs_wdata <= 128'd0;
+            fs_wlast <= 1'b0;
+        end else begin
+            fs_wdata <= w_next;
+            fs_wlast <= (w_beat == w_last_beat);
+        end
+    end
 
     always @(posedge core_clk or negedge core_rst_n) begin
         if (!core_rst_n) begin
-            fs_awaddr   <= 32'd0;
-            fs_awlen    <= 8'd0;
             fs_awvalid  <= 1'b0;
-            fs_wdata    <= 128'd0;
-            fs_wlast    <= 1'b0;
             fs_wvalid   <= 1'b0;
             w_busy      <= 1'b0;
             w_src       <= 2'd0;
             w_beat      <= 2'd0;
-            w_last_beat <= 2'd0;
             w_ptr       <= 2'd3;
         end else begin
             if (aw_issue) begin
-                fs_awaddr   <= aw_addr;
-                fs_awlen    <= aw_pick[1] ? 8'd0 : 8'd3;
                 fs_awvalid  <= 1'b1;
                 w_busy      <= 1'b1;
                 w_src       <= aw_pick;
                 w_beat      <= 2'd0;
-                w_last_beat <= aw_pick[1] ? 2'd0 : 2'd3;
                 w_ptr       <= aw_pick;
             end else if (fs_awready) begin
                 fs_awvalid <= 1'b0;
             end
 
             if (w_load) begin
-                fs_wdata  <= w_src[1] ? mo_beat[w_src[0]] : {8'd0, in_beat[w_src[0]]};
-                fs_wlast  <= (w_beat == w_last_beat);
                 fs_wvalid <= 1'b1;
                 w_beat    <= w_beat + 2'd1;
                 if (w_beat == w_last_beat)
@@ -680,26 +779,37 @@ module asc_fs_port (
         end
     end
 
-    // write responses in issue order
-    integer t;
-    integer r;
-    integer e;
+    // write tags, loaded from the address register a cycle after issue
+    genvar t;
+    generate
+        for (t = 0; t < 4; t = t + 1) begin : write_tag
+            wire        gclk;
+            reg  [33:0] entry;
+
+            asc_clock_gate u_gate (
+                .clk     (core_clk),
+                .enable  (wtag_load && wtag_wr == t),
+                .scan_en (scan_en),
+                .gclk    (gclk)
+            );
+
+            always @(posedge gclk)
+                entry <= {w_src, fs_awaddr};
+
+            assign wtag[t] = entry;
+        end
+    endgenerate
 
     always @(posedge core_clk or negedge core_rst_n) begin
         if (!core_rst_n) begin
-            for (t = 0; t < 4; t = t + 1) begin
-                wtag_src[t]  <= 2'd0;
-                wtag_addr[t] <= 32'd0;
-            end
+            wtag_load  <= 1'b0;
             wtag_wr    <= 2'd0;
             wtag_rd    <= 2'd0;
             wtag_count <= 3'd0;
         end else begin
-            if (aw_issue) begin
-                wtag_src[wtag_wr]  <= aw_pick;
-                wtag_addr[wtag_wr] <= aw_addr;
-                wtag_wr            <= wtag_wr + 2'd1;
-            end
+            wtag_load <= aw_issue;
+            if (wtag_load)
+                wtag_wr <= wtag_wr + 2'd1;
             if (b_valid_q)
                 wtag_rd <= wtag_rd + 2'd1;
             case ({aw_issue, b_valid_q})
@@ -710,18 +820,18 @@ module asc_fs_port (
         end
     end
 
-    // read side: return buffer credit and tag fifo
-    reg  [5:0]   rb_used;
-    reg          rtag_motion [0:3];
-    reg  [2:0]   rtag_macro  [0:3];
-    reg  [31:0]  rtag_addr   [0:3];
+    // read side: tag fifo, freed when the burst's last beat leaves the return buffer
+    wire [35:0]  rtag [0:3];
+    reg          rtag_load;
     reg  [1:0]   rtag_wr;
     reg  [1:0]   rtag_rd;
+    reg  [1:0]   rtag_head;
     reg  [2:0]   rtag_count;
     reg          ar_issue;
     reg  [3:0]   ar_pick;
     reg  [3:0]   ar_ptr;
-    wire         fill_credit = (rb_used <= RB_DEPTH - 8);
+    reg          ar_motion_q;
+    reg  [2:0]   ar_macro_q;
     wire         ar_free     = (~fs_arvalid | fs_arready) & ~rtag_count[2];
 
     wire [7:0]   fill_request;
@@ -732,6 +842,7 @@ module asc_fs_port (
     genvar m;
     generate
         for (m = 0; m < 8; m = m + 1) begin : fill
+            wire      job_clk;
             reg       busy;
             reg [2:0] slot;
             reg [1:0] n;
@@ -745,17 +856,29 @@ module asc_fs_port (
             reg       reserve_q;
 
             wire grant = ar_issue & (ar_pick == m);
+            wire take  = ~busy & job_valid[m];
             wire [8:0] line = (line_index == 2'd0) ? line0 : ((line_index == 2'd1) ? line1 : line2);
+
+            // job registers
+            asc_clock_gate u_job_gate (
+                .clk     (core_clk),
+                .enable  (take),
+                .scan_en (scan_en),
+                .gclk    (job_clk)
+            );
+
+            always @(posedge job_clk) begin
+                slot   <= job_slot[m];
+                n      <= job_n[m];
+                line0  <= job_line0[m];
+                line1  <= job_line1[m];
+                line2  <= job_line2[m];
+                chunks <= job_chunks[m];
+            end
 
             always @(posedge core_clk or negedge core_rst_n) begin
                 if (!core_rst_n) begin
                     busy       <= 1'b0;
-                    slot       <= 3'd0;
-                    n          <= 2'd0;
-                    line0      <= 9'd0;
-                    line1      <= 9'd0;
-                    line2      <= 9'd0;
-                    chunks     <= 4'd0;
                     chunk      <= 4'd0;
                     line_index <= 2'd0;
                     settle     <= 2'd0;
@@ -766,14 +889,8 @@ module asc_fs_port (
                     if (settle != 2'd0)
                         settle <= settle - 2'd1;
 
-                    if (!busy && job_valid[m]) begin
+                    if (take) begin
                         busy       <= 1'b1;
-                        slot       <= job_slot[m];
-                        n          <= job_n[m];
-                        line0      <= job_line0[m];
-                        line1      <= job_line1[m];
-                        line2      <= job_line2[m];
-                        chunks     <= job_chunks[m];
                         chunk      <= 4'd0;
                         line_index <= 2'd0;
                     end
@@ -793,7 +910,7 @@ module asc_fs_port (
                 end
             end
 
-            assign fill_request[m] = busy & ring_room[m] & (settle == 2'd0) & fill_credit;
+            assign fill_request[m] = busy & ring_room[m] & (settle == 2'd0);
             assign fill_addr[m]    = {fs_base[m / 4], slot, line, chunk, 7'd0};
             assign fj_ready_w[m]   = ~busy;
             assign reserve_w[m]    = reserve_q;
@@ -802,36 +919,42 @@ module asc_fs_port (
 
     // motion read requests
     reg        mo_pending [0:1];
-    reg [8:0]  mo_rd_line [0:1];
+    wire [8:0] mo_rd_line [0:1];
     wire [4:0] mo_beats   [0:1];
-    wire [1:0] mo_credit;
 
     generate
         for (c = 0; c < 2; c = c + 1) begin : motion_read
+            wire       gclk;
+            reg  [8:0] line;
             wire [9:0] beats_wide = pixels[c] + 10'd31;
 
-            assign mo_beats[c]  = beats_wide[9:5];
+            assign mo_beats[c] = beats_wide[9:5];
 
-            // a motion burst longer than the buffer goes only into an empty one, and relies on
-            // f0 taking a word every cycle while its own pass is idle
-            assign mo_credit[c] = ({1'b0, rb_used} + {2'b00, mo_beats[c]} <= RB_DEPTH) | (rb_used == 6'd0);
+            asc_clock_gate u_gate (
+                .clk     (core_clk),
+                .enable  (mo_req[c]),
+                .scan_en (scan_en),
+                .gclk    (gclk)
+            );
+
+            always @(posedge gclk)
+                line <= mo_line[c];
+
+            assign mo_rd_line[c] = line;
 
             always @(posedge core_clk or negedge core_rst_n) begin
-                if (!core_rst_n) begin
+                if (!core_rst_n)
                     mo_pending[c] <= 1'b0;
-                    mo_rd_line[c] <= 9'd0;
-                end else if (mo_req[c]) begin
+                else if (mo_req[c])
                     mo_pending[c] <= 1'b1;
-                    mo_rd_line[c] <= mo_line[c];
-                end else if (ar_issue && ar_pick == 4'd8 + c) begin
+                else if (ar_issue && ar_pick == 4'd8 + c)
                     mo_pending[c] <= 1'b0;
-                end
             end
         end
     endgenerate
 
     // read arbitration over eight fill engines and two motion reads
-    wire [9:0] ar_request = {mo_pending[1] & mo_credit[1], mo_pending[0] & mo_credit[0], fill_request};
+    wire [9:0] ar_request = {mo_pending[1], mo_pending[0], fill_request};
     reg  [4:0] ar_probe;
     integer    q;
 
@@ -854,156 +977,220 @@ module asc_fs_port (
     wire [31:0] ar_addr    = ar_motion ? {mo_base[ar_pick[0]], mo_rd_line[ar_pick[0]], 9'd0} : fill_addr[ar_pick[2:0]];
     wire [4:0]  ar_beats   = ar_motion ? mo_beats[ar_pick[0]] : 5'd8;
     wire [2:0]  ar_macro   = ar_motion ? {ar_pick[0], 2'b00} : ar_pick[2:0];
+    wire        ar_clk;
+
+    // read address register, with the burst's target for its tag
+    asc_clock_gate u_ar_gate (
+        .clk     (core_clk),
+        .enable  (ar_issue),
+        .scan_en (scan_en),
+        .gclk    (ar_clk)
+    );
+
+    always @(posedge ar_clk or negedge core_rst_n) begin
+        if (!core_rst_n) begin
+            fs_araddr   <= 32'd0;
+            fs_arlen    <= 8'd0;
+            ar_motion_q <= 1'b0;
+            ar_macro_q  <= 3'd0;
+        end else begin
+            fs_araddr   <= ar_addr;
+            fs_arlen    <= {3'd0, ar_beats - 5'd1};
+            ar_motion_q <= ar_motion;
+            ar_macro_q  <= ar_macro;
+        end
+    end
+
+    generate
+        for (t = 0; t < 4; t = t + 1) begin : read_tag
+            wire        gclk;
+            reg  [35:0] entry;
+
+            asc_clock_gate u_gate (
+                .clk     (core_clk),
+                .enable  (rtag_load && rtag_wr == t),
+                .scan_en (scan_en),
+                .gclk    (gclk)
+            );
+
+            always @(posedge gclk)
+                entry <= {ar_motion_q, ar_macro_q, fs_araddr};
+
+            assign rtag[t] = entry;
+        end
+    endgenerate
 
     // return buffer
-    reg [127:0] rb_data   [0:RB_DEPTH-1];
-    reg [2:0]   rb_macro  [0:RB_DEPTH-1];
-    reg         rb_motion [0:RB_DEPTH-1];
-    reg [4:0]   rb_beat   [0:RB_DEPTH-1];
-    reg         rb_last   [0:RB_DEPTH-1];
-    reg [3:0]   rb_wr;
-    reg [3:0]   rb_rd;
-    reg [4:0]   rb_count;
-    reg         rb_half;
-    reg [4:0]   r_beat;
-    reg         st_motion_last;
-    reg [1:0]   mo_done_q;
+    wire [128:0] rb_entry [0:RB_DEPTH-1];
+    reg  [1:0]   rb_wr;
+    reg  [1:0]   rb_rd;
+    reg  [2:0]   rb_count;
+    reg          rb_half;
+    reg  [4:0]   st_beat;
+    reg          st_motion_last;
+    reg  [1:0]   mo_done_q;
 
-    wire [127:0] head_data   = rb_data[rb_rd];
-    wire [2:0]   head_macro  = rb_macro[rb_rd];
-    wire         head_motion = rb_motion[rb_rd];
-    wire [4:0]   head_beat   = rb_beat[rb_rd];
-    wire         head_last   = rb_last[rb_rd];
+    generate
+        for (e = 0; e < RB_DEPTH; e = e + 1) begin : return_entry
+            wire        gclk;
+            reg [128:0] entry;
+
+            asc_clock_gate u_gate (
+                .clk     (core_clk),
+                .enable  (r_valid_q && rb_wr == e),
+                .scan_en (scan_en),
+                .gclk    (gclk)
+            );
+
+            always @(posedge gclk)
+                entry <= {r_last_q, r_data_q};
+
+            assign rb_entry[e] = entry;
+        end
+    endgenerate
+
+    wire [127:0] head_data   = rb_entry[rb_rd][127:0];
+    wire         head_last   = rb_entry[rb_rd][128];
+    wire [2:0]   head_macro  = rtag[rtag_head][34:32];
+    wire         head_motion = rtag[rtag_head][35];
     wire [9:0]   head_pixels = pixels[head_macro[2]];
-    wire         head_second = ~head_motion | ({head_beat, 1'b1, 4'd0} < head_pixels);
+    wire         head_second = ~head_motion | ({st_beat, 1'b1, 4'd0} < head_pixels);
     wire         head_final  = rb_half | ~head_second;
-    wire         st_load     = (~st_valid | st_ready) & (rb_count != 5'd0);
+    wire         st_load     = (~st_valid | st_ready) & (rb_count != 3'd0);
     wire         rb_pop      = st_load & head_final;
+    wire [2:0]   rb_next     = rb_count + {2'b00, r_valid_q} - {2'b00, rb_pop};
+
+    // fs_rready is a flop, so it counts the beat that may be accepted in this cycle as well
+    wire [2:0]   rb_claimed  = rb_next + {2'b00, fs_rvalid & fs_rready};
 
     always @(posedge core_clk or negedge core_rst_n) begin
         if (!core_rst_n) begin
-            fs_araddr  <= 32'd0;
-            fs_arlen   <= 8'd0;
             fs_arvalid <= 1'b0;
+            fs_rready  <= 1'b0;
             ar_ptr     <= 4'd9;
-            rb_used    <= 6'd0;
+            rtag_load  <= 1'b0;
             rtag_wr    <= 2'd0;
             rtag_rd    <= 2'd0;
+            rtag_head  <= 2'd0;
             rtag_count <= 3'd0;
-            for (r = 0; r < 4; r = r + 1) begin
-                rtag_motion[r] <= 1'b0;
-                rtag_macro[r]  <= 3'd0;
-                rtag_addr[r]   <= 32'd0;
-            end
+            rb_wr      <= 2'd0;
+            rb_count   <= 3'd0;
         end else begin
             if (ar_issue) begin
-                fs_araddr            <= ar_addr;
-                fs_arlen             <= {3'd0, ar_beats - 5'd1};
-                fs_arvalid           <= 1'b1;
-                ar_ptr               <= ar_pick;
-                rtag_motion[rtag_wr] <= ar_motion;
-                rtag_macro[rtag_wr]  <= ar_macro;
-                rtag_addr[rtag_wr]   <= ar_addr;
-                rtag_wr              <= rtag_wr + 2'd1;
+                fs_arvalid <= 1'b1;
+                ar_ptr     <= ar_pick;
             end else if (fs_arready) begin
                 fs_arvalid <= 1'b0;
             end
 
+            rtag_load <= ar_issue;
+            if (rtag_load)
+                rtag_wr <= rtag_wr + 2'd1;
+
             if (r_valid_q && r_last_q)
                 rtag_rd <= rtag_rd + 2'd1;
 
-            case ({ar_issue, r_valid_q & r_last_q})
+            if (rb_pop && head_last)
+                rtag_head <= rtag_head + 2'd1;
+
+            case ({ar_issue, rb_pop & head_last})
                 2'b10:   rtag_count <= rtag_count + 3'd1;
                 2'b01:   rtag_count <= rtag_count - 3'd1;
                 default: rtag_count <= rtag_count;
             endcase
 
-            rb_used <= rb_used + (ar_issue ? {1'b0, ar_beats} : 6'd0) - (rb_pop ? 6'd1 : 6'd0);
-        end
-    end
+            if (r_valid_q)
+                rb_wr <= rb_wr + 2'd1;
 
-    always @(posedge core_clk or negedge core_rst_n) begin
-        if (!core_rst_n) begin
-            for (e = 0; e < RB_DEPTH; e = e + 1) begin
-                rb_data[e]   <= 128'd0;
-                rb_macro[e]  <= 3'd0;
-                rb_motion[e] <= 1'b0;
-                rb_beat[e]   <= 5'd0;
-                rb_last[e]   <= 1'b0;
-            end
-            rb_wr  <= 4'd0;
-            r_beat <= 5'd0;
-        end else if (r_valid_q) begin
-            rb_data[rb_wr]   <= r_data_q;
-            rb_macro[rb_wr]  <= rtag_macro[rtag_rd];
-            rb_motion[rb_wr] <= rtag_motion[rtag_rd];
-            rb_beat[rb_wr]   <= r_beat;
-            rb_last[rb_wr]   <= r_last_q;
-            rb_wr            <= rb_wr + 4'd1;
-            r_beat           <= r_last_q ? 5'd0 : r_beat + 5'd1;
+            rb_count  <= rb_next;
+            fs_rready <= (rb_claimed < RB_DEPTH);
+            assert (!(r_valid_q && rb_count == RB_DEPTH));
         end
     end
 
     // two ring or motion words a beat
-    always @(posedge core_clk or negedge core_rst_n) begin
+    wire st_clk;
+
+    asc_clock_gate u_st_gate (
+        .clk     (core_clk),
+        .enable  (st_load),
+        .scan_en (scan_en),
+        .gclk    (st_clk)
+    );
+
+    always @(posedge st_clk or negedge core_rst_n) begin
         if (!core_rst_n) begin
-            st_valid       <= 1'b0;
             st_macro       <= 3'd0;
             st_motion      <= 1'b0;
             st_index       <= 6'd0;
             st_data        <= 64'd0;
             st_motion_last <= 1'b0;
-            rb_rd          <= 4'd0;
-            rb_count       <= 5'd0;
-            rb_half        <= 1'b0;
-            mo_done_q      <= 2'b00;
+        end else begin
+            st_macro       <= head_macro;
+            st_motion      <= head_motion;
+            st_index       <= {st_beat, rb_half};
+            st_motion_last <= head_motion & head_last & head_final;
+            if (head_motion)
+                st_data <= rb_half ? head_data[127:64] : head_data[63:0];
+            else
+                st_data <= {4'd0, rb_half ? head_data[119:60] : head_data[59:0]};
+        end
+    end
+
+    always @(posedge core_clk or negedge core_rst_n) begin
+        if (!core_rst_n) begin
+            st_valid  <= 1'b0;
+            st_beat   <= 5'd0;
+            rb_rd     <= 2'd0;
+            rb_half   <= 1'b0;
+            mo_done_q <= 2'b00;
         end else begin
             mo_done_q[0] <= st_valid & st_ready & st_motion_last & ~st_macro[2];
             mo_done_q[1] <= st_valid & st_ready & st_motion_last & st_macro[2];
 
             if (st_load) begin
-                st_valid       <= 1'b1;
-                st_macro       <= head_macro;
-                st_motion      <= head_motion;
-                st_index       <= {head_beat, rb_half};
-                st_motion_last <= head_motion & head_last & head_final;
-                if (head_motion)
-                    st_data <= rb_half ? head_data[127:64] : head_data[63:0];
-                else
-                    st_data <= {4'd0, rb_half ? head_data[119:60] : head_data[59:0]};
-                rb_half <= ~head_final;
+                st_valid <= 1'b1;
+                rb_half  <= ~head_final;
             end else if (st_ready) begin
                 st_valid <= 1'b0;
             end
 
-            if (rb_pop)
-                rb_rd <= rb_rd + 4'd1;
-
-            case ({r_valid_q, rb_pop})
-                2'b10:   rb_count <= rb_count + 5'd1;
-                2'b01:   rb_count <= rb_count - 5'd1;
-                default: rb_count <= rb_count;
-            endcase
+            if (rb_pop) begin
+                rb_rd   <= rb_rd + 2'd1;
+                st_beat <= head_last ? 5'd0 : st_beat + 5'd1;
+            end
         end
     end
 
     // port readiness and error capture
+    wire error_load = (b_valid_q & b_err_q) | (r_valid_q & r_err_q);
+    wire error_clk;
+
+    asc_clock_gate u_error_gate (
+        .clk     (core_clk),
+        .enable  (error_load),
+        .scan_en (scan_en),
+        .gclk    (error_clk)
+    );
+
+    always @(posedge error_clk or negedge core_rst_n) begin
+        if (!core_rst_n)
+            ev_fs_err_addr <= 32'd0;
+        else if (b_valid_q && b_err_q)
+            ev_fs_err_addr <= wtag[wtag_rd][31:0];
+        else
+            ev_fs_err_addr <= rtag[rtag_rd][31:0];
+    end
+
     always @(posedge core_clk or negedge core_rst_n) begin
         if (!core_rst_n) begin
-            fs_bready      <= 1'b0;
-            fs_rready      <= 1'b0;
-            ev_fs_rd_err   <= 1'b0;
-            ev_fs_wr_err   <= 1'b0;
-            ev_fs_err_addr <= 32'd0;
+            fs_bready    <= 1'b0;
+            ev_fs_rd_err <= 1'b0;
+            ev_fs_wr_err <= 1'b0;
         end else begin
             fs_bready    <= 1'b1;
-            fs_rready    <= 1'b1;
             ev_fs_rd_err <= r_valid_q & r_err_q;
             ev_fs_wr_err <= b_valid_q & b_err_q;
-            if (b_valid_q && b_err_q)
-                ev_fs_err_addr <= wtag_addr[wtag_rd];
-            else if (r_valid_q && r_err_q)
-                ev_fs_err_addr <= rtag_addr[rtag_rd];
         end
     end
 

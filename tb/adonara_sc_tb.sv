@@ -1012,8 +1012,8 @@ module adonara_sc_tb;
     if (store.unwritten_reads != 0)
       fail("R9", $sformatf("%0d fill beats read that no input field wrote, the first at %h", store.unwritten_reads,
                            store.first_unwritten_address));
-    $display("run %s: %0d core cycles, %0d field-store beats written and %0d read, at most %0d reads outstanding, %0d register accesses",
-             test, core_cycles, store.total_w_beats, store.total_r_beats, store.most_outstanding_reads,
+    $display("run %s: %0d core cycles, %0d field-store beats written and %0d read, at most %0d reads outstanding, RREADY low at most %0d cycles, %0d register accesses",
+             test, core_cycles, store.total_w_beats, store.total_r_beats, store.most_outstanding_reads, store.longest_r_hold,
              host.writes + host.reads);
     if (errors == 0)
       $display("BENCH PASS");

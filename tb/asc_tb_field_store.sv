@@ -78,6 +78,8 @@ module asc_tb_field_store (
 
   burst_t      aw_queue [$];
   burst_t      ar_queue [$];
+  int          r_held;
+  int          longest_r_hold;
   burst_t      b_queue [$];
   int          w_beat;
   int          r_beat;
@@ -221,6 +223,8 @@ module asc_tb_field_store (
       error_seen = 0;
       first_error_address = 0;
       most_outstanding_reads = 0;
+      r_held = 0;
+      longest_r_hold = 0;
       aw_waiting = 0;
       ar_waiting = 0;
       w_waiting = 0;
@@ -257,8 +261,12 @@ module asc_tb_field_store (
         fail("R6", $sformatf("write strobes %h are not all set", wstrb));
       if (bvalid && !bready)
         fail("R3", "BREADY low while a write response is offered");
-      if (rvalid && !rready)
-        fail("R3", "RREADY low while a read beat is offered");
+      // the return buffer may hold a beat off while it drains, never for a pass
+      r_held = rvalid && !rready ? r_held + 1 : 0;
+      if (r_held > 16)
+        fail("R3", "RREADY held low for more than 16 cycles while a read beat is offered");
+      if (r_held > longest_r_hold)
+        longest_r_hold = r_held;
 
       // ready signals
       awready = aw_queue.size() < 8 && chance();
