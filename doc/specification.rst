@@ -5,7 +5,7 @@ Adonara-SC converts two SD video channels between 625/50 and 525/59.94. Each
 channel takes a 10-bit BT.656 stream, writes its active samples to an
 external field store over a 128-bit AXI4 manager port, reads lines of its four
 newest complete fields back into four 1024x64 line-buffer macros, and forms
-every output sample as a blend of a 12-tap vertical-temporal sum and a 3-tap
+every output sample as a blend of an 8-tap vertical-temporal sum and a 3-tap
 vertical-only sum, weighted per pixel by a recursive 4-bit motion value. Two
 output formatters clip the result to the coding range, insert the timing
 reference codes and drive 10-bit BT.656 outputs. One interpolator, shared by
@@ -326,13 +326,22 @@ same component at pixel p of window line j of field Fi, and c[0] to c[14]
 the taps of the phase set of that component (luma or chroma) at index
 field phase x 16 + line phase:
 
-* VT = sum over i = 0..3 and j = 0..2 of c[3i + j] x s[i][j]
+* VT = sum over i = 0..3 and j = 1..2 of c[3i + j] x s[i][j]
 * V = sum over j = 0..2 of c[12 + j] x s[0][j]
 * w = m + (m >> 3), for the pixel's motion value m (0 to 15, so w is 0 to 16)
 * B = VT x (16 - w) + V x w
 * out = (B + 2^13) >> 14, arithmetic, then limited to 0 .. 1023
 
 Taps are signed 12-bit numbers with unity at 1024. The sums are exact.
+
+The vertical-temporal sum takes two taps a field (top-level parameter
+``VTAPS`` = 2). Window lines 1 and 2 lie either side of the output position
+in every field, because that position lies between lines t + 1 and t + 2 of
+the field. The coefficient layout still holds three taps a field, and c[3i],
+the tap of window line 0, is stored but ignored. The vertical-only sum keeps
+its three taps on F0. With ``VTAPS`` = 3 the vertical-temporal sum also
+takes j = 0 with c[3i], and the interpolator has 15 multipliers instead of
+11.
 
 A channel that sends black sends luma 64 and chroma 512 for every pixel of
 the field, and neither reads nor writes its motion field.
@@ -429,7 +438,7 @@ Units
        each channel's coefficient registers
    * - asc_interp
      - core
-     - column registers, 15 multipliers, sums, blend, rounding, credits,
+     - column registers, 11 multipliers, sums, blend, rounding, credits,
        output FIFO writes
    * - asc_motion
      - core

@@ -1,5 +1,6 @@
 UNITY = 1024
 TAPS = 15
+VTAPS = 2
 PHASE_SETS = 128
 LUMA_BLACK = 64
 CHROMA_BLACK = 512
@@ -82,8 +83,9 @@ def set_index(phase_of_field, phase_of_line):
 
 # interpolation
 
-def vertical_temporal_sum(taps, samples):
-    return sum(taps[3 * i + j] * samples[i][j] for i in range(4) for j in range(3))
+def vertical_temporal_sum(taps, samples, vtaps=VTAPS):
+    # with two taps a field the top window line and its tap c[3i] are left out
+    return sum(taps[3 * i + j] * samples[i][j] for i in range(4) for j in range(3 - vtaps, 3))
 
 
 def vertical_sum(taps, samples):
@@ -103,8 +105,8 @@ def round_blend(blended):
     return (blended + (1 << 13)) >> 14
 
 
-def interpolate(taps, samples, motion):
-    blended = blend(vertical_temporal_sum(taps, samples), vertical_sum(taps, samples), motion)
+def interpolate(taps, samples, motion, vtaps=VTAPS):
+    blended = blend(vertical_temporal_sum(taps, samples, vtaps), vertical_sum(taps, samples), motion)
     return clamp(round_blend(blended), 0, 1023)
 
 
@@ -124,7 +126,7 @@ def motion_line(middle_lumas, previous):
 
 # output line
 
-def convert_line(field_lines, coef_luma, coef_chroma, previous_motion):
+def convert_line(field_lines, coef_luma, coef_chroma, previous_motion, vtaps=VTAPS):
     pixels = len(field_lines[0][0])
     middle = [[field_lines[i][1][p][0] for p in range(pixels)] for i in range(4)]
     motion = motion_line(middle, previous_motion)
@@ -132,7 +134,8 @@ def convert_line(field_lines, coef_luma, coef_chroma, previous_motion):
     for p in range(pixels):
         luma = [[field_lines[i][j][p][0] for j in range(3)] for i in range(4)]
         chroma = [[field_lines[i][j][p][1] for j in range(3)] for i in range(4)]
-        pairs.append((interpolate(coef_luma, luma, motion[p]), interpolate(coef_chroma, chroma, motion[p])))
+        pairs.append((interpolate(coef_luma, luma, motion[p], vtaps),
+                      interpolate(coef_chroma, chroma, motion[p], vtaps)))
     return pairs, motion
 
 

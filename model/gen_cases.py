@@ -205,8 +205,18 @@ def summary_line(name, c, setup, result):
                result.out_fields, result.first_valid, result.two_line_passes, result.priming_passes, phases))
 
 
+def marked_lines(result):
+    lines = {}
+    for record in result.outputs[:result.out_fields]:
+        for line in record.lines:
+            if not line.black and line.index in patterns.MARKED_SETS and min(line.motion) < 15:
+                lines[line.index] = lines.get(line.index, 0) + 1
+    return lines
+
+
 def main():
     banks = patterns.coefficient_bank()
+    coverage = {index: [] for index in patterns.MARKED_SETS}
     write_hex(os.path.join(CASES, "coef_luma.hex"),
               [word for taps in banks[0] for word in converter.staging_words(taps)], 8)
     write_hex(os.path.join(CASES, "coef_chroma.hex"),
@@ -215,7 +225,15 @@ def main():
         results, run_end = write_case(name, scenario, banks)
         for c, (setup, result) in enumerate(zip(scenario.channels, results)):
             print(summary_line(name, c, setup, result))
+            for index, count in sorted(marked_lines(result).items()):
+                coverage[index].append("%s ch%d %d lines" % (name, c, count))
         print("%-20s run end %.1f us" % (name, run_end / 1e6))
+
+    # a marked set tests c[3i] only where motion leaves the VT sum some weight
+    for index, uses in coverage.items():
+        if not uses:
+            raise ScenarioError("marked set %d is not used by a line with motion below 15" % index)
+        print("marked set %d: %s" % (index, ", ".join(uses)))
 
 
 if __name__ == "__main__":

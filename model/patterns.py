@@ -43,6 +43,10 @@ def moving_box(line_pixels, frame_lines, speed=3, stop_field=6):
 
 # coefficient bank
 
+MARKED_SETS = (113, 115)
+MARKER_TAP = 64
+
+
 def quadratic_weights(fraction):
     x = 1 + fraction
     return [(x - 1) * (x - 2) / 2, -x * (x - 2), x * (x - 1) / 2]
@@ -63,13 +67,13 @@ def quantize(weights, total=converter.UNITY):
     return taps
 
 
-def phase_set(phase_of_field, phase_of_line, interpolation, side=Fraction(1, 16)):
+def phase_set(phase_of_field, phase_of_line, vertical_only, side):
     fractions = [Fraction(phase_of_line, 16), Fraction((phase_of_line + 8) % 16, 16)]
     newer = Fraction(phase_of_field + 1, 8)
     field_weights = [newer + side, 1 - newer + side, -side, -side]
-    vertical = [interpolation(fractions[i % 2]) for i in range(4)]
+    vertical = [linear_weights(fractions[i % 2]) for i in range(4)]
     temporal = quantize([field_weights[i] * vertical[i][j] for i in range(4) for j in range(3)])
-    return temporal + quantize(vertical[0])
+    return temporal + quantize(vertical_only(fractions[0]))
 
 
 def field_only_set(phase_of_line, interpolation):
@@ -81,6 +85,12 @@ def coefficient_bank():
     luma = []
     chroma = []
     for index in range(converter.PHASE_SETS):
-        luma.append(phase_set(index // 16, index % 16, quadratic_weights))
-        chroma.append(phase_set(index // 16, index % 16, linear_weights))
+        luma.append(phase_set(index // 16, index % 16, quadratic_weights, Fraction(1, 16)))
+        chroma.append(phase_set(index // 16, index % 16, linear_weights, Fraction(1, 32)))
+
+    # taps c[3i] of two sets are not zero, so that a design reading window line 0 in the VT sum fails
+    for bank in (luma, chroma):
+        for index in MARKED_SETS:
+            for i in range(4):
+                bank[index][3 * i] = MARKER_TAP
     return luma, chroma

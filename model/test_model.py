@@ -1,6 +1,7 @@
 import os
 import sys
 from collections import namedtuple
+from fractions import Fraction
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
@@ -94,14 +95,32 @@ def test_slot_round_robin():
 # arithmetic
 
 def test_blend_rounding_with_negative_total():
-    taps = [-1024] + [0] * 11 + [1024, 0, 0]
-    samples = [[100, 0, 0]] + [[0, 0, 0]] * 3
+    taps = [0, -1024] + [0] * 11 + [1024, 0]
+    samples = [[0, 100, 0]] + [[0, 0, 0]] * 3
     assert converter.vertical_temporal_sum(taps, samples) == -102400
     assert converter.vertical_sum(taps, samples) == 102400
     blended = converter.blend(-102400, 102400, 4)
     assert blended == -819200
     assert converter.round_blend(blended) == -50
     assert converter.interpolate(taps, samples, 4) == 0
+
+
+def test_two_taps_a_field_ignore_window_line_0():
+    taps = [300, 512, 512, -200, 256, 256, 100, -128, -128, 50, -128, -128, 0, 1024, 0]
+    samples = [[400, 600, 800], [500, 700, 900], [100, 300, 500], [1000, 1000, 1000]]
+    assert converter.VTAPS == 2
+    assert converter.vertical_temporal_sum(taps, samples) == 768000
+    assert converter.vertical_sum(taps, samples) == 614400
+    assert converter.blend(768000, 614400, 4) == 11673600
+    assert converter.interpolate(taps, samples, 4) == 713
+
+
+def test_three_taps_a_field_add_window_line_0():
+    taps = [300, 512, 512, -200, 256, 256, 100, -128, -128, 50, -128, -128, 0, 1024, 0]
+    samples = [[400, 600, 800], [500, 700, 900], [100, 300, 500], [1000, 1000, 1000]]
+    assert converter.vertical_temporal_sum(taps, samples, 3) == 848000
+    assert converter.interpolate(taps, samples, 4, 3) == 771
+    assert converter.interpolate(taps, samples, 15, 3) == converter.interpolate(taps, samples, 15, 2)
 
 
 def test_rounding_halves_go_up():
@@ -117,15 +136,15 @@ def test_motion_weight():
 
 
 def test_full_motion_takes_vertical_sum_only():
-    taps = [1024] + [0] * 11 + [0, 0, 1024]
+    taps = [0, 1024] + [0] * 10 + [0, 0, 1024]
     samples = [[500, 600, 700]] + [[0, 0, 0]] * 3
     assert converter.interpolate(taps, samples, 15) == 700
-    assert converter.interpolate(taps, samples, 0) == 500
+    assert converter.interpolate(taps, samples, 0) == 600
 
 
 def test_output_limited_before_clipping():
-    taps = [2047] + [0] * 14
-    samples = [[1000, 0, 0]] + [[0, 0, 0]] * 3
+    taps = [0, 2047] + [0] * 13
+    samples = [[0, 1000, 0]] + [[0, 0, 0]] * 3
     assert converter.interpolate(taps, samples, 0) == 1023
     assert converter.clip_pair((1023, 1023)) == (940, 960)
     assert converter.clip_pair((10, 20)) == (64, 64)
@@ -198,11 +217,27 @@ def test_beats():
 
 def test_bank_has_unity_gain():
     luma, chroma = patterns.coefficient_bank()
-    for taps in luma + chroma:
+    for index, taps in enumerate(luma + chroma):
+        top_line = [taps[3 * i] for i in range(4)]
         assert len(taps) == converter.TAPS
-        assert sum(taps[:12]) == converter.UNITY
+        assert sum(taps[3 * i + j] for i in range(4) for j in (1, 2)) == converter.UNITY
         assert sum(taps[12:]) == converter.UNITY
         assert all(-2048 <= tap <= 2047 for tap in taps)
+        if index % converter.PHASE_SETS in patterns.MARKED_SETS:
+            assert min(top_line) > 0
+        else:
+            assert top_line == [0] * 4
+
+
+def test_bank_follows_a_static_ramp():
+    # a ramp of 64 a frame line, output position at frame line 10
+    luma, chroma = patterns.coefficient_bank()
+    for index in range(converter.PHASE_SETS):
+        fractions = [Fraction(index % 16, 16), Fraction((index + 8) % 16, 16)]
+        samples = [[64 * (10 - 2 * fractions[i % 2] + 2 * (j - 1)) for j in range(3)] for i in range(4)]
+        for taps in (luma[index], chroma[index]):
+            assert converter.vertical_temporal_sum(taps, samples) == 640 * converter.UNITY
+            assert converter.vertical_sum(taps, samples) == 640 * converter.UNITY
 
 
 def test_colour_bars_values():

@@ -1,5 +1,5 @@
 module adonara_sc #(
-    parameter VTAPS = 3
+    parameter VTAPS = 2
 ) (
     input          core_clk,
     input          core_rst_n,

@@ -5,6 +5,9 @@ module asc_tb_reference #(
   localparam int MAX_LINES = 288;
   localparam int MAX_PIXELS = 720;
 
+  // follows the design's default, which the bench cannot override
+  localparam int VTAPS = 2;
+
   // case input and coefficients
   logic [9:0]  samples [SAMPLES];
   logic [31:0] coef_luma [1024];
@@ -120,7 +123,7 @@ module asc_tb_reference #(
         component = s % 2;
         vt = 0;
         for (int i = 0; i < 4; i++)
-          for (int j = 0; j < 3; j++)
+          for (int j = 3 - VTAPS; j < 3; j++)
             vt += tap(set, component == 0, 3 * i + j) * sample(pictures[i], top[i] + j, s);
         v = 0;
         for (int j = 0; j < 3; j++)
