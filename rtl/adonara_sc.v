@@ -242,6 +242,8 @@ module adonara_sc #(
     wire [5:0]   ofifo_free1;
     wire         ofifo_flush0;
     wire         ofifo_flush1;
+    wire         ofifo_flush_sync0;
+    wire         ofifo_flush_sync1;
     wire         ofifo_rd_en0;
     wire         ofifo_rd_en1;
     wire [11:0]  ofifo_rd_data0;
@@ -419,8 +421,12 @@ module adonara_sc #(
     wire [9:0]   pass_pixels1;
     wire [7:0]   pass_n0;
     wire [7:0]   pass_n1;
+    wire         pass_abort0;
+    wire         pass_abort1;
     wire         pass_done0;
     wire         pass_done1;
+    wire         pass_cut0;
+    wire         pass_cut1;
     wire         line_mult_done0;
     wire         line_mult_done1;
 
@@ -611,6 +617,7 @@ module adonara_sc #(
         .core_clk           (core_clk),
         .core_rst_n         (core_rst_sync_n),
         .core_srst_n        (core_srst_n),
+        .scan_en            (scan_en),
         .ch_enable0         (ch_enable[0]),
         .ch_enable1         (ch_enable[1]),
         .cm_line_pixels0    (cm_line_pixels0),
@@ -633,6 +640,8 @@ module adonara_sc #(
         .fstart_toggle1     (fstart_toggle1),
         .fstart_f0          (fstart_f0),
         .fstart_f1          (fstart_f1),
+        .ofifo_flush0       (ofifo_flush_sync0),
+        .ofifo_flush1       (ofifo_flush_sync1),
         .sh_line_pixels0    (sh_line_pixels0),
         .sh_line_pixels1    (sh_line_pixels1),
         .sh_in_lines0       (sh_in_lines0),
@@ -747,8 +756,12 @@ module adonara_sc #(
         .pass_pixels1       (pass_pixels1),
         .pass_n0            (pass_n0),
         .pass_n1            (pass_n1),
+        .pass_abort0        (pass_abort0),
+        .pass_abort1        (pass_abort1),
         .pass_done0         (pass_done0),
         .pass_done1         (pass_done1),
+        .pass_cut0          (pass_cut0),
+        .pass_cut1          (pass_cut1),
         .field_status0      (field_status0),
         .field_status1      (field_status1),
         .phase_status0      (phase_status0),
@@ -944,8 +957,12 @@ module adonara_sc #(
         .pass_pixels1       (pass_pixels1),
         .pass_n0            (pass_n0),
         .pass_n1            (pass_n1),
+        .pass_abort0        (pass_abort0),
+        .pass_abort1        (pass_abort1),
         .pass_done0         (pass_done0),
         .pass_done1         (pass_done1),
+        .pass_cut0          (pass_cut0),
+        .pass_cut1          (pass_cut1),
         .ring_room0 (ring_room0),
         .ring_room1 (ring_room1),
         .ring_room2 (ring_room2),
@@ -1128,6 +1145,16 @@ module adonara_sc #(
         .rst_n (core_rst_sync_n),
         .d     ({vout_field_f1, vout_field_toggle1}),
         .q     ({fstart_f1, fstart_toggle1})
+    );
+
+    // the flush follows the vout reset asynchronously, so field control sees it through a synchronizer
+    asc_sync #(
+        .WIDTH (2)
+    ) u_sync_flush (
+        .clk   (core_clk),
+        .rst_n (core_rst_sync_n),
+        .d     ({ofifo_flush1, ofifo_flush0}),
+        .q     ({ofifo_flush_sync1, ofifo_flush_sync0})
     );
 
     // output formatters

@@ -2,6 +2,7 @@ module asc_field_ctrl (
     input  wire         core_clk,
     input  wire         core_rst_n,
     input  wire         core_srst_n,
+    input  wire         scan_en,
 
     input  wire         ch_enable0,
     input  wire         ch_enable1,
@@ -25,6 +26,8 @@ module asc_field_ctrl (
     input  wire         fstart_toggle1,
     input  wire         fstart_f0,
     input  wire         fstart_f1,
+    input  wire         ofifo_flush0,
+    input  wire         ofifo_flush1,
 
     output wire [9:0]   sh_line_pixels0,
     output wire [9:0]   sh_line_pixels1,
@@ -146,8 +149,12 @@ module asc_field_ctrl (
     output wire [9:0]   pass_pixels1,
     output wire [7:0]   pass_n0,
     output wire [7:0]   pass_n1,
+    output wire         pass_abort0,
+    output wire         pass_abort1,
     input  wire         pass_done0,
     input  wire         pass_done1,
+    input  wire         pass_cut0,
+    input  wire         pass_cut1,
 
     output wire [31:0]  field_status0,
     output wire [31:0]  field_status1,
@@ -211,6 +218,7 @@ module asc_field_ctrl (
     wire        commit        [0:1];
     wire        fstart_toggle [0:1];
     wire        fstart_f      [0:1];
+    wire        flush         [0:1];
     wire        in_start      [0:1];
     wire        in_end        [0:1];
     wire        in_good       [0:1];
@@ -219,6 +227,7 @@ module asc_field_ctrl (
     wire        cf_done       [0:1];
     wire        mult_done     [0:1];
     wire        pass_done     [0:1];
+    wire        pass_cut      [0:1];
     wire [7:0]  fj_ready;
 
     assign enable[0]        = ch_enable0;
@@ -243,6 +252,8 @@ module asc_field_ctrl (
     assign fstart_toggle[1] = fstart_toggle1;
     assign fstart_f[0]      = fstart_f0;
     assign fstart_f[1]      = fstart_f1;
+    assign flush[0]         = ofifo_flush0;
+    assign flush[1]         = ofifo_flush1;
     assign in_start[0]      = in_field_start0;
     assign in_start[1]      = in_field_start1;
     assign in_end[0]        = in_field_end0;
@@ -259,6 +270,8 @@ module asc_field_ctrl (
     assign mult_done[1]     = line_mult_done1;
     assign pass_done[0]     = pass_done0;
     assign pass_done[1]     = pass_done1;
+    assign pass_cut[0]      = pass_cut0;
+    assign pass_cut[1]      = pass_cut1;
     assign fj_ready         = {fj_ready7, fj_ready6, fj_ready5, fj_ready4, fj_ready3, fj_ready2, fj_ready1, fj_ready0};
 
     wire [9:0]  sh_pixels_w     [0:1];
@@ -279,6 +292,7 @@ module asc_field_ctrl (
     wire        pass_mprev_w    [0:1];
     wire [9:0]  pass_pixels_w   [0:1];
     wire [7:0]  pass_n_w        [0:1];
+    wire        pass_abort_w    [0:1];
     wire [31:0] field_status_w  [0:1];
     wire [23:0] phase_status_w  [0:1];
     wire [31:0] advance_w       [0:1];
@@ -314,14 +328,15 @@ module asc_field_ctrl (
             reg        start_f;
             reg [23:0] start_time;
             reg        active;
+            reg        abandon;
 
             // slot table
-            reg [1:0]  slot_state  [0:7];
-            reg        slot_parity [0:7];
-            reg [23:0] slot_end    [0:7];
-            reg [23:0] slot_period [0:7];
-            reg [7:0]  slot_seq    [0:7];
-            reg [2:0]  slot_rank   [0:7];
+            reg  [1:0]  slot_state  [0:7];
+            wire        slot_parity [0:7];
+            wire [23:0] slot_end    [0:7];
+            wire [23:0] slot_period [0:7];
+            wire [7:0]  slot_seq    [0:7];
+            reg  [2:0]  slot_rank   [0:7];
             reg [2:0]  rr_last;
             reg        in_open;
             reg [2:0]  in_slot;
@@ -389,6 +404,7 @@ module asc_field_ctrl (
             reg        cf_req_q;
             reg [6:0]  cf_index_q;
             reg        mult_pending;
+            reg        line_cut;
             reg        mo_busy;
             reg        mo_loaded;
             reg        mo_req_q;
@@ -416,6 +432,7 @@ module asc_field_ctrl (
             integer k;
             integer j;
             integer r;
+            integer m;
 
             // window arithmetic
             wire [14:0] y_a = {1'b0, ypos[22:9]} - (set_parity ? 15'd8 : 15'd0);
@@ -425,6 +442,7 @@ module asc_field_ctrl (
             wire [1:0] new_na = job_prime ? 2'd3 : (black ? 2'd0 : calc_delta_a);
             wire [1:0] new_nb = job_prime ? 2'd3 : (black ? 2'd0 : calc_delta_b);
             wire job_issue = (job_state == JOB_ISSUE);
+            wire job_offered = (job_state == JOB_OFFER) & (job_valid == 4'd0);
             wire need_motion = ({1'b0, pend_line} < prev_reach);
 
             wire [1:0] new_n [0:3];
@@ -444,7 +462,7 @@ module asc_field_ctrl (
             wire toggle_edge = fstart_toggle[c] ^ toggle_q;
             wire alloc       = in_start[c] & on;
             wire finish      = in_end[c] & on & in_open;
-            wire ending      = start_pending | stop_req;
+            wire ending      = start_pending | stop_req | abandon;
             wire quiet       = (job_state == JOB_IDLE) & ~pend_valid & ~pass_busy & ~cf_busy & ~mo_busy & ~mult_pending;
             wire stop_now    = (seq_state == SEQ_IDLE) & stop_req;
 
@@ -475,24 +493,67 @@ module asc_field_ctrl (
             wire scan_take = (slot_state[scan_slot] == SLOT_GOOD) & ~found[2] &
                              ((found == 3'd0) | (slot_parity[scan_slot] == (scan_parity ^ found[0])));
 
-            // shadows, enable and field start
+            // shadow registers
+            wire shadow_clk;
+            wire shadow_load = (seq_state == SEQ_IDLE) & start_pending & ~stop_req & load_pending;
+
+            asc_clock_gate u_shadow_gate (
+                .clk     (core_clk),
+                .enable  (shadow_load),
+                .scan_en (scan_en),
+                .gclk    (shadow_clk)
+            );
+
+            always @(posedge shadow_clk or negedge core_rst_n) begin
+                if (!core_rst_n) begin
+                    sh_pixels    <= 10'd0;
+                    sh_in_lines  <= 9'd0;
+                    sh_out_lines <= 9'd0;
+                    sh_vstep     <= 13'd0;
+                    sh_order     <= 2'd0;
+                    sh_fs_base   <= 9'd0;
+                    sh_mo_base   <= 14'd0;
+                end else begin
+                    sh_pixels    <= cm_pixels[c];
+                    sh_in_lines  <= cm_in_lines[c];
+                    sh_out_lines <= cm_out_lines[c];
+                    sh_vstep     <= cm_vstep[c];
+                    sh_order     <= cm_order[c];
+                    sh_fs_base   <= cm_fs_base[c];
+                    sh_mo_base   <= cm_mo_base[c];
+                end
+            end
+
+            // field start time
+            wire start_clk;
+            wire field_start = toggle_edge & on & enable[c] & ~stop_req;
+
+            asc_clock_gate u_start_gate (
+                .clk     (core_clk),
+                .enable  (field_start),
+                .scan_en (scan_en),
+                .gclk    (start_clk)
+            );
+
+            always @(posedge start_clk or negedge core_rst_n) begin
+                if (!core_rst_n) begin
+                    start_f    <= 1'b0;
+                    start_time <= 24'd0;
+                end else begin
+                    start_f    <= fstart_f[c];
+                    start_time <= cycle_count;
+                end
+            end
+
+            // enable and field start
             always @(posedge core_clk or negedge core_rst_n) begin
                 if (!core_rst_n) begin
-                    sh_pixels     <= 10'd0;
-                    sh_in_lines   <= 9'd0;
-                    sh_out_lines  <= 9'd0;
-                    sh_vstep      <= 13'd0;
-                    sh_order      <= 2'd0;
-                    sh_fs_base    <= 9'd0;
-                    sh_mo_base    <= 14'd0;
                     load_pending  <= 1'b1;
                     loaded        <= 1'b0;
                     on            <= 1'b0;
                     stop_req      <= 1'b0;
                     toggle_q      <= 1'b0;
                     start_pending <= 1'b0;
-                    start_f       <= 1'b0;
-                    start_time    <= 24'd0;
                     active        <= 1'b0;
                 end else begin
                     toggle_q <= fstart_toggle[c];
@@ -506,22 +567,16 @@ module asc_field_ctrl (
                     if (on && !enable[c])
                         stop_req <= 1'b1;
 
-                    if (toggle_edge && on && enable[c] && !stop_req) begin
+                    if (field_start)
                         start_pending <= 1'b1;
-                        start_f       <= fstart_f[c];
-                        start_time    <= cycle_count;
-                    end
+
+                    // a field start seen before an output reset belongs to a field the formatter dropped
+                    if (flush[c])
+                        start_pending <= 1'b0;
 
                     if (seq_state == SEQ_IDLE && start_pending && !stop_req) begin
                         start_pending <= 1'b0;
                         if (load_pending) begin
-                            sh_pixels    <= cm_pixels[c];
-                            sh_in_lines  <= cm_in_lines[c];
-                            sh_out_lines <= cm_out_lines[c];
-                            sh_vstep     <= cm_vstep[c];
-                            sh_order     <= cm_order[c];
-                            sh_fs_base   <= cm_fs_base[c];
-                            sh_mo_base   <= cm_mo_base[c];
                             loaded       <= 1'b1;
                             load_pending <= commit[c];
                         end
@@ -537,34 +592,91 @@ module asc_field_ctrl (
                 end
             end
 
+            // slot entries, stamped at the field's start and end
+            genvar s;
+            for (s = 0; s < 8; s = s + 1) begin : slot
+                wire       open_clk;
+                wire       close_clk;
+                reg [7:0]  number;
+                reg        parity;
+                reg [23:0] end_time;
+                reg [23:0] period;
+
+                asc_clock_gate u_open_gate (
+                    .clk     (core_clk),
+                    .enable  (alloc && next_slot == s),
+                    .scan_en (scan_en),
+                    .gclk    (open_clk)
+                );
+
+                asc_clock_gate u_close_gate (
+                    .clk     (core_clk),
+                    .enable  (finish && in_slot == s),
+                    .scan_en (scan_en),
+                    .gclk    (close_clk)
+                );
+
+                always @(posedge open_clk or negedge core_rst_n) begin
+                    if (!core_rst_n)
+                        number <= 8'd0;
+                    else
+                        number <= in_seq;
+                end
+
+                always @(posedge close_clk or negedge core_rst_n) begin
+                    if (!core_rst_n) begin
+                        parity   <= 1'b0;
+                        end_time <= 24'd0;
+                        period   <= 24'd0;
+                    end else begin
+                        parity   <= in_f[c] ^ sh_order[0];
+                        end_time <= cycle_count;
+                        period   <= cycle_count - last_end;
+                    end
+                end
+
+                assign slot_seq[s]    = number;
+                assign slot_parity[s] = parity;
+                assign slot_end[s]    = end_time;
+                assign slot_period[s] = period;
+            end
+
+            // last end stamp
+            wire finish_clk;
+
+            asc_clock_gate u_finish_gate (
+                .clk     (core_clk),
+                .enable  (finish),
+                .scan_en (scan_en),
+                .gclk    (finish_clk)
+            );
+
+            always @(posedge finish_clk or negedge core_rst_n) begin
+                if (!core_rst_n)
+                    last_end <= 24'd0;
+                else
+                    last_end <= cycle_count;
+            end
+
             // slot table
             always @(posedge core_clk or negedge core_rst_n) begin
                 if (!core_rst_n) begin
                     for (r = 0; r < 8; r = r + 1) begin
-                        slot_state[r]  <= SLOT_EMPTY;
-                        slot_parity[r] <= 1'b0;
-                        slot_end[r]    <= 24'd0;
-                        slot_period[r] <= 24'd0;
-                        slot_seq[r]    <= 8'd0;
-                        slot_rank[r]   <= r[2:0];
+                        slot_state[r] <= SLOT_EMPTY;
+                        slot_rank[r]  <= r[2:0];
                     end
                     rr_last    <= 3'd7;
                     in_open    <= 1'b0;
                     in_slot    <= 3'd0;
                     in_seq     <= 8'd0;
-                    last_end   <= 24'd0;
                     incomplete <= 1'b0;
                 end else begin
                     incomplete <= 1'b0;
 
                     if (finish) begin
-                        slot_state[in_slot]  <= in_good[c] ? SLOT_GOOD : SLOT_BAD;
-                        slot_parity[in_slot] <= in_f[c] ^ sh_order[0];
-                        slot_end[in_slot]    <= cycle_count;
-                        slot_period[in_slot] <= cycle_count - last_end;
-                        last_end             <= cycle_count;
-                        in_open              <= 1'b0;
-                        incomplete           <= ~in_good[c];
+                        slot_state[in_slot] <= in_good[c] ? SLOT_GOOD : SLOT_BAD;
+                        in_open             <= 1'b0;
+                        incomplete          <= ~in_good[c];
                     end
 
                     // a start without an end leaves the open field unusable
@@ -576,7 +688,6 @@ module asc_field_ctrl (
                                 slot_rank[r] <= slot_rank[r] + 3'd1;
                         slot_rank[next_slot]  <= 3'd0;
                         slot_state[next_slot] <= SLOT_WRITING;
-                        slot_seq[next_slot]   <= in_seq;
                         in_seq                <= in_seq + 8'd1;
                         rr_last               <= next_slot;
                         in_slot               <= next_slot;
@@ -589,6 +700,107 @@ module asc_field_ctrl (
                         in_open <= 1'b0;
                         in_seq  <= 8'd0;
                     end
+                end
+            end
+
+            // field setup values
+            wire setup_clk;
+
+            asc_clock_gate u_setup_gate (
+                .clk     (core_clk),
+                .enable  (seq_state == SEQ_SETUP),
+                .scan_en (scan_en),
+                .gclk    (setup_clk)
+            );
+
+            always @(posedge setup_clk or negedge core_rst_n) begin
+                if (!core_rst_n) begin
+                    phase_period <= 24'd0;
+                    phase_e8     <= 27'd0;
+                    chunks       <= 4'd0;
+                end else begin
+                    phase_period <= slot_period[found_slot[0]];
+                    phase_e8     <= {start_time - slot_end[found_slot[0]], 3'b000};
+                    // divide by 48, exact for multiples of 48 up to 720
+                    chunks       <= chunk_product[8:5];
+                end
+            end
+
+            // window tops
+            wire calc_clk;
+
+            asc_clock_gate u_calc_gate (
+                .clk     (core_clk),
+                .enable  (job_state == JOB_CALC),
+                .scan_en (scan_en),
+                .gclk    (calc_clk)
+            );
+
+            always @(posedge calc_clk or negedge core_rst_n) begin
+                if (!core_rst_n) begin
+                    calc_top_a <= 11'sd0;
+                    calc_top_b <= 11'sd0;
+                    calc_phase <= 4'd0;
+                end else begin
+                    calc_top_a <= $signed(y_a[14:4]) - 11'sd1;
+                    calc_top_b <= $signed(y_b[14:4]) - 11'sd1;
+                    calc_phase <= y_a[3:0];
+                end
+            end
+
+            // fill jobs
+            wire job_clk;
+
+            asc_clock_gate u_job_gate (
+                .clk     (core_clk),
+                .enable  (job_issue),
+                .scan_en (scan_en),
+                .gclk    (job_clk)
+            );
+
+            always @(posedge job_clk or negedge core_rst_n) begin
+                if (!core_rst_n) begin
+                    for (m = 0; m < 4; m = m + 1) begin
+                        job_n[m]     <= 2'd0;
+                        job_line0[m] <= 9'd0;
+                        job_line1[m] <= 9'd0;
+                        job_line2[m] <= 9'd0;
+                    end
+                end else begin
+                    for (m = 0; m < 4; m = m + 1) begin
+                        job_n[m]     <= new_n[m];
+                        job_line0[m] <= clamp_line(new_first[m], sh_in_lines);
+                        job_line1[m] <= clamp_line(new_first[m] + 11'sd1, sh_in_lines);
+                        job_line2[m] <= clamp_line(new_first[m] + 11'sd2, sh_in_lines);
+                    end
+                end
+            end
+
+            // pending line
+            wire pend_clk;
+
+            asc_clock_gate u_pend_gate (
+                .clk     (core_clk),
+                .enable  (job_offered),
+                .scan_en (scan_en),
+                .gclk    (pend_clk)
+            );
+
+            always @(posedge pend_clk or negedge core_rst_n) begin
+                if (!core_rst_n) begin
+                    pend_na    <= 2'd0;
+                    pend_nb    <= 2'd0;
+                    pend_phase <= 4'd0;
+                    pend_line  <= 9'd0;
+                    top_a      <= 2'd0;
+                    top_b      <= 2'd0;
+                end else begin
+                    pend_na    <= new_na;
+                    pend_nb    <= new_nb;
+                    pend_phase <= calc_phase;
+                    pend_line  <= plan_line;
+                    top_a      <= calc_top_a[1:0];
+                    top_b      <= calc_top_b[1:0];
                 end
             end
 
@@ -606,27 +818,15 @@ module asc_field_ctrl (
                     black         <= 1'b1;
                     phase_step    <= 3'd0;
                     phase_acc     <= 27'd0;
-                    phase_e8      <= 27'd0;
-                    phase_period  <= 24'd0;
                     field_phase   <= 3'd0;
                     job_state     <= JOB_IDLE;
                     job_prime     <= 1'b0;
                     plan_more     <= 1'b0;
                     plan_line     <= 9'd0;
                     ypos          <= 23'd0;
-                    chunks        <= 4'd0;
-                    top_a         <= 2'd0;
-                    top_b         <= 2'd0;
-                    calc_top_a    <= 11'sd0;
-                    calc_top_b    <= 11'sd0;
-                    calc_phase    <= 4'd0;
                     job_valid     <= 4'd0;
                     pend_valid    <= 1'b0;
                     pend_prime    <= 1'b0;
-                    pend_na       <= 2'd0;
-                    pend_nb       <= 2'd0;
-                    pend_phase    <= 4'd0;
-                    pend_line     <= 9'd0;
                     pass_busy     <= 1'b0;
                     pass_start_q  <= 1'b0;
                     pass_prime_q  <= 1'b0;
@@ -640,6 +840,8 @@ module asc_field_ctrl (
                     cf_req_q      <= 1'b0;
                     cf_index_q    <= 7'd0;
                     mult_pending  <= 1'b0;
+                    line_cut      <= 1'b0;
+                    abandon       <= 1'b0;
                     mo_busy       <= 1'b0;
                     mo_loaded     <= 1'b0;
                     mo_req_q      <= 1'b0;
@@ -656,10 +858,6 @@ module asc_field_ctrl (
                     for (i = 0; i < 4; i = i + 1) begin
                         found_slot[i] <= 3'd0;
                         set_slot[i]   <= 3'd0;
-                        job_n[i]      <= 2'd0;
-                        job_line0[i]  <= 9'd0;
-                        job_line1[i]  <= 9'd0;
-                        job_line2[i]  <= 9'd0;
                     end
                 end else begin
                     pass_start_q  <= 1'b0;
@@ -676,13 +874,22 @@ module asc_field_ctrl (
                         pass_busy <= 1'b0;
 
                     // count a line as reached only when its last pixel leaves the multipliers
-                    // before the field ends, because a line cut off by the next field start
-                    // never has its motion written in time and must read as m_prev = 0
+                    // before the next field start, because a later line never has its motion
+                    // written in time and must read as m_prev = 0. A line cut short by an output
+                    // reset writes no whole motion line at all.
                     if (mult_done[c]) begin
                         mult_pending <= 1'b0;
-                        if (mult_pending && !ending)
+                        line_cut     <= 1'b0;
+                        if (mult_pending && !line_cut && !start_pending && !stop_req)
                             reach <= reach + 10'd1;
                     end
+
+                    if (pass_cut[c])
+                        line_cut <= 1'b1;
+
+                    // output reset
+                    if (flush[c] && seq_state != SEQ_IDLE)
+                        abandon <= 1'b1;
 
                     if (cf_done[c]) begin
                         cf_busy   <= 1'b0;
@@ -745,8 +952,6 @@ module asc_field_ctrl (
                             black        <= ~(found[2] & loaded);
                             for (i = 0; i < 4; i = i + 1)
                                 set_slot[i] <= found_slot[i];
-                            phase_period <= slot_period[found_slot[0]];
-                            phase_e8     <= {start_time - slot_end[found_slot[0]], 3'b000};
                             phase_acc    <= 27'd0;
                             phase_step   <= 3'd1;
                             field_phase  <= 3'd0;
@@ -770,6 +975,7 @@ module asc_field_ctrl (
                             if (quiet && (ending || !plan_more)) begin
                                 seq_state <= SEQ_IDLE;
                                 plan_more <= 1'b0;
+                                abandon   <= 1'b0;
                             end
                         end
                     endcase
@@ -781,8 +987,6 @@ module asc_field_ctrl (
                         job_prime <= found[2] & loaded;
                         plan_line <= 9'd0;
                         plan_more <= 1'b1;
-                        // divide by 48, exact for multiples of 48 up to 720
-                        chunks    <= chunk_product[8:5];
                     end
 
                     // line plan: window tops of both parities
@@ -793,10 +997,7 @@ module asc_field_ctrl (
                         end
 
                         JOB_CALC: begin
-                            calc_top_a <= $signed(y_a[14:4]) - 11'sd1;
-                            calc_top_b <= $signed(y_b[14:4]) - 11'sd1;
-                            calc_phase <= y_a[3:0];
-                            job_state  <= JOB_ISSUE;
+                            job_state <= JOB_ISSUE;
                         end
 
                         JOB_ISSUE: begin
@@ -808,12 +1009,6 @@ module asc_field_ctrl (
                                 job_state  <= JOB_IDLE;
                                 pend_valid <= 1'b1;
                                 pend_prime <= job_prime;
-                                pend_na    <= new_na;
-                                pend_nb    <= new_nb;
-                                pend_phase <= calc_phase;
-                                pend_line  <= plan_line;
-                                top_a      <= calc_top_a[1:0];
-                                top_b      <= calc_top_b[1:0];
                                 if (job_prime) begin
                                     job_prime <= 1'b0;
                                 end else begin
@@ -828,13 +1023,8 @@ module asc_field_ctrl (
 
                     // fill jobs go out once per planned line
                     if (job_issue) begin
-                        for (i = 0; i < 4; i = i + 1) begin
+                        for (i = 0; i < 4; i = i + 1)
                             job_valid[i] <= ~black & (new_n[i] != 2'd0);
-                            job_n[i]     <= new_n[i];
-                            job_line0[i] <= clamp_line(new_first[i], sh_in_lines);
-                            job_line1[i] <= clamp_line(new_first[i] + 11'sd1, sh_in_lines);
-                            job_line2[i] <= clamp_line(new_first[i] + 11'sd2, sh_in_lines);
-                        end
                     end
 
                     // coefficient fetch for the pending line
@@ -941,6 +1131,7 @@ module asc_field_ctrl (
             assign pass_mprev_w[c]   = pass_mprev_q;
             assign pass_pixels_w[c]  = pass_pixels_q;
             assign pass_n_w[c]       = pass_n_q;
+            assign pass_abort_w[c]   = abandon;
             assign field_status_w[c] = status_fields;
             assign phase_status_w[c] = {status_in_count, status_out_count, 3'b000, status_valid, 1'b0, status_phase};
             assign advance_w[c]      = {status_prime_count, status_two_count};
@@ -995,6 +1186,8 @@ module asc_field_ctrl (
     assign pass_pixels1       = pass_pixels_w[1];
     assign pass_n0            = pass_n_w[0];
     assign pass_n1            = pass_n_w[1];
+    assign pass_abort0        = pass_abort_w[0];
+    assign pass_abort1        = pass_abort_w[1];
     assign field_status0      = field_status_w[0];
     assign field_status1      = field_status_w[1];
     assign phase_status0      = phase_status_w[0];

@@ -11,7 +11,9 @@ module asc_line_store (
     input          pass_mprev_en0,
     input  [9:0]   pass_pixels0,
     input  [7:0]   pass_n0,
+    input          pass_abort0,
     output         pass_done0,
+    output         pass_cut0,
     input          pass_start1,
     input          pass_prime1,
     input          pass_black1,
@@ -19,7 +21,9 @@ module asc_line_store (
     input          pass_mprev_en1,
     input  [9:0]   pass_pixels1,
     input  [7:0]   pass_n1,
+    input          pass_abort1,
     output         pass_done1,
+    output         pass_cut1,
 
     output         ring_room0,
     output         ring_room1,
@@ -75,6 +79,7 @@ module asc_line_store (
     wire [1:0]  pass_mprev_en = {pass_mprev_en1, pass_mprev_en0};
     wire [19:0] pass_pixels   = {pass_pixels1, pass_pixels0};
     wire [15:0] pass_n        = {pass_n1, pass_n0};
+    wire [1:0]  pass_abort    = {pass_abort1, pass_abort0};
     wire [1:0]  credit_ok     = {credit_ok1, credit_ok0};
     wire [7:0]  ring_reserve  = {ring_reserve7, ring_reserve6, ring_reserve5, ring_reserve4,
                                  ring_reserve3, ring_reserve2, ring_reserve1, ring_reserve0};
@@ -87,6 +92,7 @@ module asc_line_store (
     wire [7:0]   port_mprev;
 
     reg  [1:0]  pass_done;
+    reg  [1:0]  pass_cut;
     reg  [1:0]  issue;
     reg  [1:0]  col_valid;
     reg  [1:0]  col_first;
@@ -223,6 +229,10 @@ module asc_line_store (
             reg        go_d4;
             reg        first;
             reg        last;
+            reg        cut;
+            reg        close;
+            reg        shown;
+            reg        closing;
 
             // each channel decides one cycle ahead of its issue slot
             wire decide = (frame == (c == 0 ? 2'd3 : 2'd1));
@@ -231,8 +241,15 @@ module asc_line_store (
             // The pass gives up its slots while the staging buffer is more than half full with
             // this channel's words, so that the field-store port is never held off for long.
             wire write_stall = over_half && head_port[2] == c;
-            wire go = running && decide && !start[c] && (prime || credit_ok[c]) &&
+            wire go = running && decide && !start[c] && (prime || cut || credit_ok[c]) &&
                       ready_fill && ready_motion && (black || !write_stall);
+            wire show = !prime && (!cut || close);
+
+            // An abort cuts a pass that still has pixels to issue. The next pixel closes the line in
+            // the interpolator as a black last column, and the rest only drain the rings, so that the
+            // windows and ring pointers stay in step for the next priming pass.
+            wire cut_now = pass_abort[c] && !prime && !cut &&
+                           (pending || (running && !(go && left == 10'd1)));
 
             // pass parameters
             asc_clock_gate u_start_gate (
@@ -289,6 +306,26 @@ module asc_line_store (
                 end
             end
 
+            // cut
+            always @(posedge core_clk or negedge core_rst_n) begin
+                if (!core_rst_n) begin
+                    cut         <= 1'b0;
+                    close       <= 1'b0;
+                    pass_cut[c] <= 1'b0;
+                end else begin
+                    pass_cut[c] <= cut_now;
+                    if (pass_start[c]) begin
+                        cut   <= 1'b0;
+                        close <= 1'b0;
+                    end else if (cut_now) begin
+                        cut   <= 1'b1;
+                        close <= 1'b1;
+                    end else if (go) begin
+                        close <= 1'b0;
+                    end
+                end
+            end
+
             // ports start one cycle after the motion words are all written
             always @(posedge core_clk or negedge core_rst_n) begin
                 if (!core_rst_n)
@@ -308,13 +345,15 @@ module asc_line_store (
                     open_motion[c]           <= 1'b0;
                     first                    <= 1'b0;
                     last                     <= 1'b0;
+                    shown                    <= 1'b0;
+                    closing                  <= 1'b0;
                     go_d1                    <= 1'b0;
                     go_d2                    <= 1'b0;
                     go_d3                    <= 1'b0;
                     go_d4                    <= 1'b0;
                 end else begin
                     port_go[c] <= go && !black;
-                    issue[c]   <= go && !prime;
+                    issue[c]   <= go && show;
                     go_d1      <= go;
                     go_d2      <= go_d1;
                     go_d3      <= go_d2;
@@ -326,6 +365,8 @@ module asc_line_store (
                         open_motion[c]           <= (pixel[3:0] == 4'd15) && (left >= 10'd2);
                         first                    <= (pixel == 10'd0);
                         last                     <= (left == 10'd1);
+                        shown                    <= show;
+                        closing                  <= close;
                     end
                 end
             end
@@ -340,11 +381,11 @@ module asc_line_store (
                     col_black[c] <= 1'b0;
                     pass_done[c] <= 1'b0;
                 end else begin
-                    col_valid[c] <= go_d4 && !prime;
-                    col_first[c] <= go_d4 && !prime && first;
-                    col_last[c]  <= go_d4 && !prime && last;
-                    col_sof[c]   <= go_d4 && !prime && first && sof;
-                    col_black[c] <= go_d4 && black;
+                    col_valid[c] <= go_d4 && shown;
+                    col_first[c] <= go_d4 && shown && first;
+                    col_last[c]  <= go_d4 && shown && (last || closing);
+                    col_sof[c]   <= go_d4 && shown && first && sof && !closing;
+                    col_black[c] <= go_d4 && (black || closing);
                     pass_done[c] <= go_d4 && last;
                 end
             end
@@ -580,6 +621,8 @@ module asc_line_store (
 
     assign pass_done0 = pass_done[0];
     assign pass_done1 = pass_done[1];
+    assign pass_cut0  = pass_cut[0];
+    assign pass_cut1  = pass_cut[1];
     assign issue0     = issue[0];
     assign issue1     = issue[1];
 

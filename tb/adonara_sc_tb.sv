@@ -1211,6 +1211,12 @@ module adonara_sc_tb;
 
     continue_input();
     run_case("bars_moving", "R9");
+
+    // load every set first, because the first field after the reset may use any of them
+    remaining_requested = 1;
+    load_coefficients(1);
+    if ($realtime > zero + 760_000.0)
+      fail("bench", $sformatf("coefficient sets still loading at %0.0f ns", $realtime - zero));
     wait_until(zero + 760_000.0);
     while (!sink0.in_active)
       @(negedge vout_clk);
