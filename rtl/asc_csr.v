@@ -436,19 +436,23 @@ module asc_csr (
     reg  [7:0]  cm_vblank0 [0:1];
     reg  [7:0]  cm_vblank1 [0:1];
 
+    // a cfg reset clears only the copy of a channel that core holds disabled, because a running
+    // channel's formatter and next shadow load take their raster from it
     always @(posedge cfg_clk) begin
         for (c = 0; c < 2; c = c + 1) begin
             if (!cfg_srst_n) begin
-                cm_line_pixels[c] <= 10'd720;
-                cm_in_lines[c] <= 9'd288;
-                cm_out_lines[c] <= 9'd243;
-                cm_vstep[c] <= 13'h1301;
-                cm_field_order[c] <= 2'd0;
-                cm_fs_base[c] <= 9'd0;
-                cm_mo_base[c] <= 14'd0;
-                cm_hblank[c] <= 11'd268;
-                cm_vblank0[c] <= 8'd19;
-                cm_vblank1[c] <= 8'd20;
+                if (!core_enable[c]) begin
+                    cm_line_pixels[c] <= 10'd720;
+                    cm_in_lines[c] <= 9'd288;
+                    cm_out_lines[c] <= 9'd243;
+                    cm_vstep[c] <= 13'h1301;
+                    cm_field_order[c] <= 2'd0;
+                    cm_fs_base[c] <= 9'd0;
+                    cm_mo_base[c] <= 14'd0;
+                    cm_hblank[c] <= 11'd268;
+                    cm_vblank0[c] <= 8'd19;
+                    cm_vblank1[c] <= 8'd20;
+                end
             end else if (command_issue && (cmd_kind == CMD_REG) && cmd_data[c]) begin
                 cm_line_pixels[c] <= line_pixels[c];
                 cm_in_lines[c] <= in_lines[c];

@@ -349,6 +349,10 @@ module adonara_sc_tb;
     return c == 0 ? sink0.field : sink1.field;
   endfunction
 
+  function automatic int sink_lines_equal(int c);
+    return c == 0 ? sink0.lines_matched + sink0.lines_matched_new : sink1.lines_matched + sink1.lines_matched_new;
+  endfunction
+
   function automatic realtime sink_start(int c, int k);
     return c == 0 ? sink0.field_start_time[k] : sink1.field_start_time[k];
   endfunction
@@ -1306,6 +1310,8 @@ module adonara_sc_tb;
     realtime offsets [4] = '{-0.2, 0.2, -0.2, 2.5};
     bit cfg_edges [4] = '{1, 1, 0, 0};
     int lines;
+    int lines_due [2];
+    int lines_equal [2] = '{-1, -1};
 
     continue_input();
     run_case("bars_moving", "R8");
@@ -1332,12 +1338,24 @@ module adonara_sc_tb;
       at_core_phase(offsets[r], cfg_edges[r]);
       cfg_rst_n = 0;
 
-      // the reset clears the output raster registers, so the field in progress is not checked
+      // the channels run on, so the field in progress is compared to its last line
       if (r == 0) begin
+        for (int c = 0; c < 2; c++) begin
+          automatic int channel = c;
+          automatic int field = sink_field(c);
+          automatic int equal = sink_lines_equal(c);
+
+          lines_due[c] = channel_param(c, C_OUT_LINES) - (c == 0 ? sink0.active_line : sink1.active_line);
+          fork
+            begin
+              while (sink_field(channel) == field)
+                @(negedge vout_clk);
+              lines_equal[channel] = sink_lines_equal(channel) - equal;
+            end
+          join_none
+        end
         leave_case(0, 0);
         leave_case(1, 0);
-        sink0.hold = 1;
-        sink1.hold = 1;
         note("R8", $sformatf("cfg reset during the commit of luma set %0d", recommitted_set));
       end
       #(97.1);
@@ -1358,10 +1376,18 @@ module adonara_sc_tb;
     host.write_ok(IRQ_ENABLE, 32'hfff);
     host.expect_value(CTRL, 32'hffffffff, params[P_CTRL], "R8");
     host.write_ok(CTRL, params[P_CTRL]);
-    sink0.hold = 0;
-    sink1.hold = 0;
     note("R8", "registers restored after four cfg resets");
     run_until(zero + 1_560_000.0);
+
+    for (int c = 0; c < 2; c++)
+      if (lines_equal[c] < 0)
+        fail("R8", $sformatf("channel %0d never ended the output field in progress at the first cfg reset", c));
+      else if (lines_equal[c] != lines_due[c])
+        fail("R8", $sformatf("channel %0d showed %0d of the %0d lines due after the first cfg reset as expected", c,
+                             lines_equal[c], lines_due[c]));
+      else
+        note("R8", $sformatf("channel %0d showed all %0d lines due after the first cfg reset as expected", c,
+                             lines_due[c]));
 
     // channels that ran on have a valid set in every field
     for (int c = 0; c < 2; c++)
