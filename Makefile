@@ -2,7 +2,8 @@ DESIGN := adonara_sc
 BUILD ?= build/$(DESIGN)
 DESIGN_JSON ?= design.json
 VTAPS ?=
-EARLY_OUT ?= build/signoff/$(DESIGN).early
+SIGNOFF_OUT ?= build/signoff
+EARLY_OUT ?= $(SIGNOFF_OUT)/$(DESIGN).early
 
 DESIGN_FILES := $(shell jq -r '.files[]' $(DESIGN_JSON))
 DESIGN_INCLUDES := $(shell jq -r '.inc[]?' $(DESIGN_JSON))
@@ -36,7 +37,7 @@ REPAIR := $(BUILD)/repair/stamp.$(REPAIR_HASH)
 GLOBAL_ROUTE := $(BUILD)/global_route/stamp.$(GLOBAL_ROUTE_HASH)
 
 .PHONY: synth scan floorplan pdn global_place place repair global_route picture check-floorplan \
-	check-floorplan-selftest early ci clean-flow
+	check-floorplan-selftest ci-selftest early model-test ci-bench ci clean-flow
 
 synth: $(SYNTH)
 scan: $(SCAN)
@@ -114,10 +115,33 @@ check-floorplan-selftest: $(PLACE)
 	DB=$(BUILD)/place/$(DESIGN).odb BAD_DB=$(BUILD)/selftest/$(DESIGN).odb $(OPENROAD) tests/cases/floorplan_damage.tcl
 	DB=$(BUILD)/selftest/$(DESIGN).odb $(OPENROAD) flow/check_floorplan.tcl
 
+# the self-test passes only when the check fails on each of the three faults, so that a crash counts as a failure
+ci-selftest: $(PLACE)
+	mkdir -p $(BUILD)/selftest
+	if $(MAKE) --no-print-directory check-floorplan-selftest > $(BUILD)/selftest/selftest.log 2>&1; then \
+		echo "floorplan check passed a damaged design"; exit 1; fi
+	grep -q "^FAIL macro .*u_coef_y.* is MX, not R0" $(BUILD)/selftest/selftest.log
+	grep -q "^FAIL pin scan_en on the south edge, not north" $(BUILD)/selftest/selftest.log
+	grep -q "^FAIL scan flop .* has no test enable from scan_en" $(BUILD)/selftest/selftest.log
+	@echo "floorplan check failed the damaged design on all three faults"
+
 early: $(PLACE)
 	signoff run signoff/$(DESIGN).toml -j 4 --early $(BUILD)/place/$(DESIGN).odb --out $(EARLY_OUT)
 
-ci: check-floorplan early
+model-test:
+	python3 model/test_model.py
+
+ci-bench:
+	signoff run signoff/$(DESIGN).toml -j 4 --only lock,design,bench --out $(SIGNOFF_OUT)/ci-bench
+
+# one step after the other, so that the first failure stops the run
+ci:
+	$(MAKE) --no-print-directory model-test
+	$(MAKE) --no-print-directory ci-bench
+	$(MAKE) --no-print-directory place
+	$(MAKE) --no-print-directory check-floorplan
+	$(MAKE) --no-print-directory ci-selftest
+	$(MAKE) --no-print-directory early
 
 clean-flow:
 	rm -rf $(BUILD)/synth $(BUILD)/scan $(BUILD)/floorplan $(BUILD)/pdn $(BUILD)/global_place $(BUILD)/place \

@@ -6,8 +6,8 @@ in two towers against the west and east edges, channel 0 west and channel 1
 east, with the interpolator in a centre band between them and the field-store
 port, field control and video front ends in a band along the south edge.
 Signals are routed on Metal1 to Metal5, the block grid ends on TopMetal1, and
-TopMetal2 is left to the chip. The sizes below are a first cut from the unit
-estimates, and are derived again from the first synthesis.
+TopMetal2 is left to the chip. The sizes below are derived from the synthesized
+netlist.
 
 Macros
 ------
@@ -61,8 +61,7 @@ free for the column bus, which runs along the channels to the centre band. The
 channel of f3 is the top of the south band.
 
 The tower reaches 191.34 + 4 x 336.46 + 4 x 90 = 1,897.18 um from the north
-edge to the bottom of f3. The core width is that of the two towers and the
-centre band, W = 2 x 784.48 + 500 = 2,068.96 um.
+edge to the bottom of f3.
 
 Utilization is the standard-cell area, fill and decap aside, over the core
 area less the macros and their halos inside the core:
@@ -71,72 +70,77 @@ area less the macros and their halos inside the core:
 
    U = \frac{A_{cells}}{W H - A_{macros} - A_{halos}}
 
-The core height for U = 0.52 is therefore
+The core is square, so for U = 0.52
 
 .. math::
 
-   H = \frac{A_{macros} + A_{halos} + A_{cells} / 0.52}{W}
+   W = H = \sqrt{A_{macros} + A_{halos} + A_{cells} / 0.52}
+
+rounded up to whole sites and rows, as long as the centre band keeps at least
+500 um between the towers and the south band at least 150 um below the
+towers. A square core gives the centre band all the width that the towers
+leave, and that band carries every vertical wire between the channels and the
+bands, because no vertical layer is free over a macro. It also keeps the south
+band short, since its longest wires run up the towers. A core only as wide as
+the towers and a 500 um centre band would need a south band over 1 mm tall for
+the same area.
+
+A_cells is the cell area of the scan netlist with 18% added for the tree and
+repair. The figures below are those of the synthesis at VTAPS = 2 (63,675
+cells, 15,258 of them flops).
 
 .. list-table::
    :header-rows: 1
 
    * - quantity
-     - first cut
-   * - A_macros, 8 x 263,948 + 2 x 150,103 um2
+     - value
+   * - A_macros, 8 x 263,946 + 2 x 150,102 um2
      - 2.412 mm2
    * - A_halos, three sides of each line-buffer macro and two of each
        coefficient macro
      - 0.174 mm2
-   * - A_cells, after scan, clock tree and repair
-     - 0.97 mm2
-   * - core area
-     - 4.451 mm2
+   * - A_cells, 1.391 mm2 of scan netlist plus 18%
+     - 1.641 mm2
    * - core, W x H
-     - 2,069 x 2,151 um
+     - 2,397 x 2,397 um
+   * - centre band between the towers
+     - 827 um
+   * - south band below f3
+     - 495 um
    * - aspect ratio (limit 1.5)
-     - 1.04
+     - 1.00
    * - utilization counting the macros, as sign-off reports it
-     - 76%
+     - 71%
 
-A_cells is replaced by the area of the first synthesis, with 18% added for
-scan, tree and repair, and H is computed again, rounded up to whole rows. W stays, because it is set by the
-macros and the centre band. The project's floorplan check measures U by the
-formula above, on the placed design in CI and on the routed design at
-sign-off.
+The project's floorplan check measures U by the formula above, on the placed
+design in CI and on the routed design at sign-off. It read 50.0% on the
+placed design and 50.6% after repair, before the tree.
 
-The cells are spread over the regions as follows, at 28.9 um2 a cell (the
-0.97 mm2 over the 33,600 cells of the unit estimates).
+The cells fell over the regions as follows, measured after placement and
+repair.
 
 .. list-table::
    :header-rows: 1
 
    * - region
-     - rows (mm2)
+     - cells (mm2)
      - units
-     - cells (est.)
      - local density
-   * - centre band, 480 x 1,907 um between the halos
-     - 0.915
+   * - centre band, 807 x 1,991 um between the halos
+     - 0.860
      - asc_interp, asc_motion, column-bus registers, and asc_csr with
        asc_coef_store at the north end
-     - 16,300
-     - 51%
-   * - line-buffer channel, 784 x 70 um (each of six)
-     - 0.055
-     - asc_lb_port of its macro
-     - 750
-     - 39%
-   * - south band, 2,069 x 244 um
-     - 0.504
+     - 54%
+   * - channels, 784 x 70 um (ten)
+     - 0.119
+     - asc_lb_port of each macro, and the macro-side registers of
+       asc_coef_store
+     - 22%
+   * - south band, 2,397 x 405 um below the f3 channels
+     - 0.618
      - asc_fs_port with its return buffer, asc_field_ctrl, both asc_vin,
-       both asc_vout, the four FIFOs, and the f3 channels
-     - 12,800
-     - 73%
-
-The two coefficient channels hold the macro-side registers of
-asc_coef_store, which are counted with the centre band. The south band is the
-densest region at the first cut. The trial placement and global route show
-whether it needs more height, which moves only the south edge and lowers U.
+       both asc_vout and the four FIFOs
+     - 64%
 
 Pins
 ~~~~
@@ -152,13 +156,16 @@ Pins
      - whole edge
    * - north
      - ``csr_*``, cfg_clk, cfg_rst_n, test_mode, scan_en, scan_in, scan_out
-     - centre band, x = 784 to 1,285 um
+     - centre band between the halos, x = 805 to 1,612 um
    * - west
      - vin0_data, vin1_data, vin0_clk, vin1_clk, vin0_rst_n, vin1_rst_n
-     - south band
+     - south band below the f3 channel, y = 0 to 417 um
    * - east
      - vout0_data, vout1_data, vout_clk, vout_rst_n
-     - south band
+     - south band below the f3 channel, y = 0 to 417 um
+
+A pin beside a macro could be reached only across the tower, so the north pins
+stay within the centre band and the west and east pins below the towers.
 
 Clock tree
 ----------
@@ -200,6 +207,38 @@ about 2.6 ns. The 3.0 ns cap holds with the 5% late derate, because
      - under 1.5
      -
      - video ports are timed at the pins
+
+Before the tree
+~~~~~~~~~~~~~~~
+
+Until the tree is built, the flow times ideal clocks that carry the schedule,
+so that placement and repair see its offsets. The latencies are set in the
+flow's timing setup and never in the sign-off constraints.
+
+.. list-table::
+   :header-rows: 1
+
+   * - sinks
+     - ideal latency (ns)
+   * - core_clk sinks
+     - 2.60
+   * - A_CLK of the ten macros
+     - 1.90
+   * - flops with a combinational path to A_ADDR, A_DIN, A_MEN, A_WEN or
+       A_REN (about 2,200)
+     - 2.85
+   * - cfg_clk sinks, the core mean less the 0.30 ns divider ahead of the pin
+     - 2.30
+   * - video clocks
+     - 0
+
+An ideal latency also moves the port delays of its clock, which matches the
+budgets counted from the mean clock arrival. The video ports are timed at the
+pins, where a latency would move the port delay with it, so the video clocks
+keep none. The latencies are those of the slow corner and do not shrink at the
+fast corner as the tree's will (to 0.48 of their slow values), so hold at the
+macro inputs reads about 0.5 ns better there than the tree will give it. Hold
+is repaired again once the tree is built.
 
 Read path
 ~~~~~~~~~
@@ -296,10 +335,12 @@ The grid has three levels, all on VDD and VSS.
 * Metal1 rails follow the cell rows (3.78 um row pitch) and stop at the
   macro halos.
 * Horizontal Metal5 stripes, 2.2 um wide, cross each macro's Metal4 bars in
-  VDD and VSS pairs at a 20 um pitch, starting 5 um above the macro's bottom
-  edge. The two lowest pairs lie within the bottom 38.8 um, so that they
-  reach VDD!, and the others reach VDDARRAY!. Both join VDD, and VSS! joins
-  VSS.
+  VDD and VSS pairs. Two pairs, 20 um apart from 4 um above the macro's
+  bottom edge, lie within the bottom 38.8 um, so that their VDD stripes reach
+  VDD!. Above them a pair every 60 um from 49 um up reaches VDDARRAY! (five
+  pairs on a line-buffer macro, three on a coefficient macro). Both join VDD, and VSS! joins VSS.
+  Metal5 is the only signal layer left over a macro, so the stripes are kept
+  this sparse. The static drop of this grid has not been run yet.
 * Upright TopMetal1 straps, 2.2 um wide, run over the whole core in VDD and
   VSS pairs at a 75.6 um pitch (20 rows). Via stacks join them to the Metal1
   rails, and TopVia1 to the Metal5 stripes.

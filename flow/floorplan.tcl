@@ -32,9 +32,8 @@ foreach key {lb00 lb01 lb02 lb03 lb10 lb11 lb12 lb13 coefy coefc} {
 }
 
 # core size
-# the two towers and the centre band fix the width, the utilization formula gives the area, and the south band
-# takes the height that the towers leave
-# where that height would pass the aspect limit, the centre band widens instead
+# the utilization formula gives the area, and the core is made square so that the centre band widens and the
+# south band stays short, since the longest wires run from the south band up the towers
 set line_width [expr {[[[dict get $macros lb00] getMaster] getWidth] / double($dbu)}]
 set line_height [expr {[[[dict get $macros lb00] getMaster] getHeight] / double($dbu)}]
 set coef_height [expr {[[[dict get $macros coefy] getMaster] getHeight] / double($dbu)}]
@@ -45,7 +44,7 @@ set tower_height [expr {4 * $line_height + $coef_height + 5 * $macro_channel}]
 
 set site_width 0.48
 set row_height 3.78
-set core_width [expr {max(2 * $line_width + $centre_band, sqrt($core_area / ($max_aspect - 0.01)))}]
+set core_width [expr {max(2 * $line_width + $min_centre_band, sqrt($core_area))}]
 set core_width [expr {ceil($core_width / $site_width) * $site_width}]
 set core_height [expr {max($core_area / $core_width, $tower_height + $min_south_band)}]
 set core_height [expr {ceil($core_height / $row_height) * $row_height}]
@@ -131,6 +130,8 @@ set die_height [expr {[$die dy] / double($dbu)}]
 place_pin -pin_name core_clk -layer $pin_layer_vertical -location [list [expr {$die_width / 2}] 0] -pin_size {0.2 1.0} -force_to_die_boundary
 place_pin -pin_name cfg_clk -layer $pin_layer_vertical -location [list [expr {$die_width / 2}] $die_height] -pin_size {0.2 1.0} -force_to_die_boundary
 
+# the north pins stay within the centre band and the west and east pins within the south band, because no
+# vertical layer is left over the macros to reach a pin beside them
 set south [ports_matching $ports {core_rst_n fs_aw* fs_w* fs_b* fs_ar* fs_r*}]
 set north [ports_matching $ports {csr_aw* csr_w* csr_b* csr_ar* csr_r* csr_irq cfg_rst_n test_mode scan_en scan_in* scan_out*}]
 set west_pins [ports_matching $ports {vin0_* vin1_*}]
@@ -141,10 +142,13 @@ foreach port $ports {
         error "port $port has no side"
     }
 }
+set band_west [expr {$west + $line_width + $macro_halo}]
+set band_east [expr {$east - $macro_halo}]
+set band_top [expr {[[[dict get $macros lb03] getBBox] yMin] / double($dbu) - $macro_channel}]
 set_io_pin_constraint -pin_names $south -region bottom:* -group -order
-set_io_pin_constraint -pin_names $north -region top:* -group -order
-set_io_pin_constraint -pin_names $west_pins -region left:* -group -order
-set_io_pin_constraint -pin_names $east_pins -region right:* -group -order
+set_io_pin_constraint -pin_names $north -region top:$band_west-$band_east -group -order
+set_io_pin_constraint -pin_names $west_pins -region left:0-$band_top -group -order
+set_io_pin_constraint -pin_names $east_pins -region right:0-$band_top -group -order
 place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -corner_avoidance 20 -min_distance 1
 
 write_db $::env(STAGE_DIR)/adonara_sc.odb

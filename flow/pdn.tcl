@@ -22,8 +22,11 @@ add_pdn_connect -grid core -layers [list Metal1 $supply_pin_layer]
 # macro grid
 # the macros' VDD!, VDDARRAY! and VSS! pins run upright on Metal4, and Metal5 stripes across each macro catch
 # them and reach the TopMetal1 straps above
+# Metal5 is the only signal layer left over a macro, so the stripes are sparse: two pairs in the lowest 38.8 um,
+# where VDD! lies, and a pair every 60 um over VDDARRAY!
 define_pdn_grid -name macros -macro -cells [list $line_macro $coef_macro] -voltage_domains CORE
-add_pdn_stripe -grid macros -layer Metal5 -width 2.2 -spacing 2.0 -pitch 20.0 -offset 5.0
+add_pdn_stripe -grid macros -layer Metal5 -width 2.2 -spacing 2.0 -pitch 20.0 -offset 5.0 -number_of_straps 2
+add_pdn_stripe -grid macros -layer Metal5 -width 2.2 -spacing 2.0 -pitch 60.0 -offset 50.0
 add_pdn_connect -grid macros -layers {Metal4 Metal5}
 add_pdn_connect -grid macros -layers [list Metal5 $supply_pin_layer]
 

@@ -12,13 +12,24 @@ repair_tie_fanout -separation 2 sg13g2_tiehi/L_HI
 # channel blockages
 # the detailed placer takes a partial blockage as a hard one and cannot legalize the port logic that global
 # placement left in the channels, so the blockages turn soft from here on
-foreach blockage [[ord::get_db_block] getBlockages] {
+set block [ord::get_db_block]
+foreach blockage [$block getBlockages] {
     $blockage setSoft
 }
 
 detailed_placement
 optimize_mirroring
 check_placement -verbose
+
+# supply pins of the cells added since the grid
+global_connect
+foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+            error "supply pin [$inst getName]/[[$iterm getMTerm] getName] is not connected"
+        }
+    }
+}
 
 estimate_parasitics -placement
 set report_dir $::env(STAGE_DIR)

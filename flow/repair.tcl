@@ -9,12 +9,13 @@ estimate_parasitics -placement
 repair_design -slew_margin 20 -cap_margin 20
 
 # setup, then hold at both corners
-# clocks are still ideal here, so hold repair covers only what no tree will change, such as the macro data pins
+# the ideal clocks carry the slow corner's schedule, so hold at the fast corner is repaired again after the tree
 repair_timing -setup -skip_last_gasp -repair_tns 100
 repair_timing -hold -hold_margin 0.05 -max_buffer_percent 8
 
 detailed_placement
 check_placement -verbose
+global_connect
 
 estimate_parasitics -placement
 set report_dir $::env(STAGE_DIR)

@@ -11,7 +11,7 @@ set target_utilization 0.52
 set growth_allowance 1.18
 set macro_halo 10.0
 set macro_channel 90.0
-set centre_band 500.0
+set min_centre_band 500.0
 set core_margin 10.0
 set min_south_band 150.0
 set max_aspect 1.5
