@@ -37,7 +37,7 @@ REPAIR := $(BUILD)/repair/stamp.$(REPAIR_HASH)
 GLOBAL_ROUTE := $(BUILD)/global_route/stamp.$(GLOBAL_ROUTE_HASH)
 
 .PHONY: synth scan floorplan pdn global_place place repair global_route picture check-floorplan \
-	check-floorplan-selftest ci-selftest early model-test ci-bench ci clean-flow
+	check-floorplan-selftest ci-selftest early model-test ci-signoff ci-flow ci clean-flow
 
 synth: $(SYNTH)
 scan: $(SCAN)
@@ -131,17 +131,20 @@ early: $(PLACE)
 model-test:
 	python3 model/test_model.py
 
-ci-bench:
-	signoff run signoff/$(DESIGN).toml -j 4 --only lock,design,bench --out $(SIGNOFF_OUT)/ci-bench
+# mutants and coverage repeat the bench many times, so they take most of the machine while the flow runs beside
+ci-signoff:
+	signoff run signoff/$(DESIGN).toml -j 8 --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/ci-function
 
-# one step after the other, so that the first failure stops the run
-ci:
-	$(MAKE) --no-print-directory model-test
-	$(MAKE) --no-print-directory ci-bench
+ci-flow:
 	$(MAKE) --no-print-directory place
 	$(MAKE) --no-print-directory check-floorplan
 	$(MAKE) --no-print-directory ci-selftest
 	$(MAKE) --no-print-directory early
+
+# the model first, then sign-off's function checks and the flow side by side; any failure stops the run
+ci:
+	$(MAKE) --no-print-directory model-test
+	$(MAKE) --no-print-directory -j 2 ci-signoff ci-flow
 
 clean-flow:
 	rm -rf $(BUILD)/synth $(BUILD)/scan $(BUILD)/floorplan $(BUILD)/pdn $(BUILD)/global_place $(BUILD)/place \

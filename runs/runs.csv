@@ -1,4 +1,5 @@
 run,date,commit,stage,wns_ns,tns_ns,hold_wns_ns,overflow,drc,cell_area_um2
+first_synthesis,2026-12-20,d983ecc (patched),synth,,,,,,1414908
 trial_route_1,2026-12-20,working copy,global_route,-3.331,-3680.6,-0.197,3355,,1955323
 trial_route_2,2026-12-20,working copy,global_route,-3.325,-280.4,-0.189,6657,,1980602
 square_core,2026-12-20,f5dbfb1,global_route,-9.395,-37.1,0.034,57,,1603353
