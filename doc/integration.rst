@@ -43,10 +43,14 @@ adds between the two clock inputs comes out of the 4.0 ns port budgets.
 cfg_clk is timed as a clock divided by two from core_clk, so that the cfg to
 core paths are ordinary synchronous paths of 10 ns. The delay of the upstream
 divider, from the core_clk edge at the block's pin to the cfg_clk edge at the
-block's pin, is taken as 0.30 ns. The SDC gives it as the source latency of
-cfg_clk, 0.15 ns early and 0.45 ns late, at every corner, and the block's
-cfg_clk tree is balanced to the core_clk sinks for the nominal 0.30 ns. The
-chip must keep the divider delay between 0.15 and 0.45 ns at every corner.
+block's pin, is taken as 0.30 ns, and the chip must keep it between 0.15
+and 0.45 ns at every corner. cfg_clk is a generated clock in the SDC, and
+sign-off takes a generated clock's latency only as measured through the
+block, which cannot see an upstream divider. The window is therefore
+carried as clock uncertainty between the two clocks: 0.45 ns more on cfg to
+core setup and on core to cfg hold, where a late cfg_clk edge takes time
+away. The block's cfg_clk tree is balanced to the core_clk sinks less the
+nominal 0.30 ns.
 
 The video clocks are timed at the pins, and the block keeps their trees under
 1.5 ns.
@@ -105,8 +109,10 @@ Field-store controller
 
 The port has no ID, LOCK, CACHE, PROT, QOS, REGION or USER signals. The
 controller side ties them to their defaults and returns every response in
-order. It may return read beats back to back, after a stall too, and the
-block accepts each one as it arrives.
+order. It may return read beats back to back, after a stall too. The block
+holds RREADY low only while its four-beat return buffer is full, for a few
+cycles at a time (at most two in the testbench's runs), and never while it
+waits for a pass or for the other channel.
 
 The block is specified for a read latency of up to 1.0 us, from the AR
 handshake to the last beat of an 8-beat fill burst. Reads average 17.3 M
