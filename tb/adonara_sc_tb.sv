@@ -77,6 +77,7 @@ module adonara_sc_tb;
   real           core_period = 10.0;
   real           vin_period = 37.037;
   real           vout_period = 37.037;
+  bit            vout_clock_held;
   longint        core_cycles;
 
   // field-store port
@@ -423,6 +424,7 @@ module adonara_sc_tb;
   initial begin
     #7.3;
     forever begin
+      wait (!vout_clock_held);
       vout_clk = 1;
       #(vout_period / 2.0);
       vout_clk = 0;
@@ -1049,11 +1051,14 @@ module adonara_sc_tb;
     case (test)
       "workload": run_workload();
       "conv625": begin
+        // late write responses keep more than two bursts waiting for theirs
+        store.write_latency = 300;
         run_case("bars_moving", "R1");
         finish_case();
       end
       "conv525": begin
-        store.read_latency = 50;
+        // the longest read latency that the integration notes allow
+        store.read_latency = 100;
         run_case("moving_bars", "R1");
         finish_case();
       end
@@ -1233,9 +1238,52 @@ module adonara_sc_tb;
     vout_rst_n = 1;
     host.read(UNDERFLOW_COUNT, value, response, 1);
     expect_response(response, OKAY, "register read at the end of the output reset", "R9");
+    wait_until(zero + 960_000.0);
+    reset_vout_at_move_change(1);
     run_until(zero + 1_250_000.0);
     if (reference_valid[0] == 0 || reference_valid[1] == 0)
       fail("R9", "a channel did not show a valid field after the output reset");
+  endtask
+
+  // window moves of both parities for an output line, parity 1 in bits 3:2
+  function automatic int window_moves(int c, bit f, int line);
+    int step;
+    int q;
+    int moves;
+
+    if (line == 0)
+      return 0;
+    step = channel_param(c, 3);
+    q = f ^ channel_param(c, C_FIELD_ORDER) >> 1 & 1;
+    moves = 0;
+    for (int p = 0; p < 2; p++)
+      moves |= (reference0.floor_divide((2 * line + q) * step - p * 4096, 8192)
+                - reference0.floor_divide((2 * line - 2 + q) * step - p * 4096, 8192)) << (2 * p);
+    return moves;
+  endfunction
+
+  // reset the outputs at the SAV of a line whose successor moves its windows differently, because core
+  // then drops a pending line with fill data in the rings, and that data must leave with the line's own moves
+  task automatic reset_vout_at_move_change(int c);
+    int line;
+    bit f;
+
+    forever begin
+      @(negedge vout_clk);
+      line = c == 0 ? sink0.active_line : sink1.active_line;
+      f = c == 0 ? sink0.field_f : sink1.field_f;
+      if ((c == 0 ? sink0.in_active && !sink0.line_v : sink1.in_active && !sink1.line_v)
+          && line + 1 < channel_param(c, C_OUT_LINES) && window_moves(c, f, line + 1) != 0
+          && window_moves(c, f, line + 1) != window_moves(c, f, line))
+        break;
+    end
+    #(3.7);
+    vout_rst_n = 0;
+    perturbed_at = '{$realtime, $realtime};
+    note("R9", $sformatf("output reset in line %0d of output field %0d of channel %0d, window moves %h then %h", line,
+                         sink_field(c), c, window_moves(c, f, line), window_moves(c, f, line + 1)));
+    wait_until($realtime + 150.0);
+    vout_rst_n = 1;
   endtask
 
   task automatic run_reset_vin();
@@ -1436,6 +1484,7 @@ module adonara_sc_tb;
       fail("R9", $sformatf("%0d underflow events counted for %0d lines cut short or blank", underflows, expected));
     else
       note("R9", $sformatf("%0d lines lost to the read stall, each counted once, later lines in place", expected));
+    reset_cfg_with_vout_held();
 
     // write stall until both inputs overflow
     while (!(source0.in_active && source1.in_active))
@@ -1455,6 +1504,34 @@ module adonara_sc_tb;
     host.read_ok(IRQ_STATUS, status);
     if (status[1:0] != 2'b11)
       fail("R9", $sformatf("IRQ_STATUS %h lacks INCOMPLETE for the fields cut by the write stall", status));
+  endtask
+
+  // the output clock stands through this cfg reset, so that only the asynchronous reset can clear the
+  // underflow toggles before cfg samples them again
+  task automatic reset_cfg_with_vout_held();
+    logic [31:0] counts [2];
+
+    for (int c = 0; c < 2; c++)
+      host.read_ok(UNDERFLOW_COUNT + 12'(4 * c), counts[c]);
+    if (counts[0][0] == 0 && counts[1][0] == 0)
+      note("R8", "no underflow toggle is set before the cfg reset with the output clock held");
+    host.acquire();
+    @(negedge vout_clk);
+    vout_clock_held = 1;
+    #(3.0);
+    cfg_rst_n = 0;
+    #(61.3);
+    cfg_rst_n = 1;
+    #(120.0);
+    vout_clock_held = 0;
+    host.release_port();
+    wait_until($realtime + 300.0);
+    for (int c = 0; c < 2; c++)
+      host.expect_value(UNDERFLOW_COUNT + 12'(4 * c), 32'hffff, 0, "R8");
+    host.expect_value(IRQ_STATUS, 32'hc, 0, "R8");
+    host.write_ok(IRQ_ENABLE, 32'hfff);
+    note("R8", $sformatf("cfg reset with the output clock held after %0d and %0d underflows", counts[0][15:0],
+                         counts[1][15:0]));
   endtask
 
   task automatic run_errors();

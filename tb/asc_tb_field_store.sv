@@ -42,6 +42,7 @@ module asc_tb_field_store (
 
   // settings
   int          read_latency = 16;
+  int          write_latency = 2;
   int          ready_percent = 100;
   realtime     r_stall_from = 0;
   realtime     r_stall_until = 0;
@@ -297,7 +298,7 @@ module asc_tb_field_store (
         w_beat++;
         if (w_beat == aw_queue[0].beats) begin
           burst = aw_queue.pop_front();
-          burst.due = cycle + 2;
+          burst.due = cycle + write_latency;
           b_queue.push_back(burst);
           w_beat = 0;
         end
