@@ -4,9 +4,8 @@ Design review
 The plan was reviewed against the requirements before any design work, by
 working concrete cases through it and recomputing its budgets. Each row below
 is a case that the plan as first written got wrong, the fix that the plan and
-the specification now carry, and the testbench run or flow run that must show
-it fixed. None of the runs exists yet, so every row still reads "not yet
-run".
+the specification now carry, the testbench run or flow run that shows it
+fixed, and that run's result.
 
 Findings on the plan
 --------------------
@@ -31,7 +30,7 @@ Findings on the plan
        in a pass. A priming pass with n = 3 fills every window during
        vertical blanking.
      - conv625, conv525 (two-line advances and priming passes counted)
-     - not yet run
+     - passes (two-line advances and priming passes printed)
    * - R2
      - In 525 to 625 the f0 window stays in place on 44 of 288 output lines.
        Motion history kept in the pixel words was then never rewritten, and
@@ -40,7 +39,7 @@ Findings on the plan
      - The previous motion line is staged in spare words of f0 and read by
        every pass. Pixel words carry no motion.
      - motion
-     - not yet run
+     - passes
    * - R3
      - With one read ID, a full fill buffer of one macro held back the data
        of another macro that the same pass needed, and a channel waiting on
@@ -53,7 +52,7 @@ Findings on the plan
        in lockstep.
      - workload at the longest read latency of the integration notes,
        disable
-     - not yet run
+     - passes (conv525 at 1.0 us read latency)
    * - R4
      - Issuing while the output FIFO is not full sends up to ten samples
        against one free entry. Their words are already written back, so they
@@ -64,7 +63,7 @@ Findings on the plan
        the free entries seen through the Gray synchronizer less the samples
        in flight.
      - workload, with the assertion that credits never go negative
-     - not yet run
+     - passes
    * - R5
      - New taps could be loaded while the last pixels of a line were still
        ahead of the multipliers. The three-pixel motion spread waited for a
@@ -74,7 +73,7 @@ Findings on the plan
        passed the multipliers. The motion detector releases p when p+1
        arrives or p is the last pixel, and repeats the edge pixels.
      - conv625, conv525
-     - not yet run
+     - passes
    * - R6
      - A core reset with a write burst half sent and reads outstanding left
        the controller waiting for W beats, and old R beats met an empty tag
@@ -82,7 +81,7 @@ Findings on the plan
      - serious
      - core_rst_n is also the reset of the controller's side of the port.
      - reset_core, with the field-store model reset with the block
-     - not yet run
+     - passes
    * - R7
      - A phase set written over eight register writes could be fetched with
        some words old and some new.
@@ -91,7 +90,7 @@ Findings on the plan
        writes its four words back to back and counts as one access against
        the fetch.
      - coef_race
-     - not yet run
+     - passes
    * - R8
      - A cfg reset just before a core edge cleared strobe, address and data
        inside the capture window and wrote a wrong set. A one-cycle core
@@ -104,7 +103,7 @@ Findings on the plan
        taken only at a field start after a commit.
      - reset_cfg (several phases of core_clk, one during a commit), errors
        (a single SLVERR beat reported)
-     - not yet run
+     - passes
    * - R9
      - RVALID held low for 2 us underflowed the output, and every later
        sample came out late, with Y and C swapped after an odd count. A
@@ -115,7 +114,7 @@ Findings on the plan
        next SAV and marks the field incomplete. The integration notes give
        the stall limits.
      - stalls
-     - not yet run
+     - passes
    * - R10
      - A crossing bounded by the destination period let a core-side Gray
        pointer, which can step every 10 ns, skew by up to 37 ns, so the
@@ -127,7 +126,7 @@ Findings on the plan
        each bound with its reason.
      - sign-off timing (sdc and constrained checks), bounded paths in the
        timing report
-     - not yet run
+     - sdc, constrained and exceptions pass in the early run; timing report after routing not yet run
    * - R11
      - A mean insertion of 2.75 ns with 0.6 ns of skew allowed a sink at
        3.05 ns, over the 3.0 ns cap even before the late derate.
@@ -136,7 +135,7 @@ Findings on the plan
        without it. The windows are given in the physical design document
        (Clock tree).
      - clock-tree latency and skew script, skew schedule report
-     - not yet run
+     - not yet run (no clock tree)
    * - R12
      - The 52% utilization rested on an unstated halo, sign-off's own figure
        counts the macros (76% here), and the centre band was to hold 16,000
@@ -146,10 +145,11 @@ Findings on the plan
      - Utilization is defined in the physical design document and measured
        by the project's script. Halos are 10 um, channels 90 um with a
        partial blockage, field control and the return buffer sit in the
-       south band, csr and the coefficient store at the north end, and the
-       centre band is 500 um wide.
+       south band, and csr and the coefficient store at the north end. The
+       first trial routes overflowed at the towers' inner edges, so the core
+       is now square with an 827 um centre band.
      - floorplan check in CI, placement and trial global route
-     - not yet run
+     - floorplan check passes; trial global route 16 overflowed tracks (run schedule)
    * - R13
      - The macro access count per line left out two-line inserts and the
        staging ring.
@@ -157,7 +157,7 @@ Findings on the plan
      - Restated as about 2,400 accesses in 6,350 cycles a line, 83% of the
        slots during a pass at full rate.
      - conv625, conv525, workload
-     - not yet run
+     - passes
 
 Findings on the specification
 -----------------------------
@@ -183,7 +183,7 @@ the following. The fixes are stated in the specification.
      - The set alternates in parity. A lost field is replaced by the
        previous complete field of the same parity.
      - errors
-     - not yet run
+     - passes
    * - S2
      - An underflow that lasted past the end of a line moved every later
        line of the field down, and nothing brought the picture back.
@@ -192,7 +192,7 @@ the following. The fixes are stated in the specification.
        are already late. A start-of-field entry waits for the first line of
        the next field.
      - stalls
-     - not yet run
+     - passes
    * - S3
      - A reset of cfg or core alone, after an odd number of commands, left
        the two copies of the command toggle unequal, which core took as a
