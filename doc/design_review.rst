@@ -192,7 +192,8 @@ the following. The fixes are stated in the specification.
        are already late. A start-of-field entry waits for the first line of
        the next field.
      - stalls
-     - passes
+     - passes, with the first lost line blank rather than cut mid-line:
+       the bench could not make the FIFO run dry within a line
    * - S3
      - A reset of cfg or core alone, after an odd number of commands, left
        the two copies of the command toggle unequal, which core took as a
@@ -201,15 +202,15 @@ the following. The fixes are stated in the specification.
      - Core's copy follows the toggle during either reset and in the cycle
        after, without acting on it.
      - reset_cfg and reset_core, each after an odd number of commands
-     - not yet run
+     - passes
    * - S4
      - Register writes made after a commit and before the field start were
        taken at that field start without a commit of their own.
      - serious
      - A commit copies the registers into a committed copy in cfg, and core
        takes that copy at the field start.
-     - directed case in errors
-     - test to be added
+     - errors (a commit, then writes before the field start)
+     - passes
    * - S5
      - The next staging write could change the staging register while the
        commit of the previous set still waited behind a fetch, so the macro
@@ -218,12 +219,12 @@ the following. The fixes are stated in the specification.
      - Core returns the toggle as an acknowledge, and cfg answers BVALID for
        the commit only after its fourth word is written.
      - coef_race
-     - not yet run
+     - passes
    * - S6
      - A core reset during a commit stopped it part way, leaving a torn set,
        and could clear the address in the middle of a write.
      - serious
      - The commit sequencer and its address and data registers take the
        synchronized reset and finish a started commit first.
-     - reset_core during a commit
-     - not yet run
+     - reset_core (core reset nine cycles into a commit)
+     - passes (the reset falls inside the commit before the channels run; the mid-traffic core reset is R6)

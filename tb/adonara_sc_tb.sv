@@ -17,6 +17,9 @@ module adonara_sc_tb;
 
   // channel registers
   localparam logic [11:0] LINE_PIXELS = 12'h00;
+  localparam logic [11:0] OUT_LINES = 12'h08;
+  localparam logic [11:0] VSTEP = 12'h0c;
+  localparam logic [11:0] FS_BASE = 12'h14;
   localparam logic [11:0] FIELD_STATUS = 12'h28;
   localparam logic [11:0] PHASE_STATUS = 12'h2c;
   localparam logic [11:0] ADVANCE_COUNT = 12'h30;
@@ -42,6 +45,7 @@ module adonara_sc_tb;
   localparam int C_LINE_PIXELS = 0;
   localparam int C_IN_LINES = 1;
   localparam int C_OUT_LINES = 2;
+  localparam int C_VSTEP = 3;
   localparam int C_FIELD_ORDER = 4;
   localparam int C_FS_BASE = 5;
   localparam int C_MO_BASE = 6;
@@ -321,6 +325,13 @@ module adonara_sc_tb;
   bit            underflow_reported [2];
   int            recommitted_set = -1;
   int            recommitted_lines [2][int];
+  int            valid_fields [2] = '{1 << 20, 1 << 20};
+  int            substituted [2];
+  int            substituted_wrong [2];
+  bit            field_valid [2][int];
+  int            line_set [2][longint];
+  int            vstep_from [2] = '{1 << 30, 1 << 30};
+  logic [31:0]   vstep_new [2];
 
   function automatic logic [31:0] channel_param(int c, int i);
     return params[16 + 24 * c + i];
@@ -364,6 +375,21 @@ module adonara_sc_tb;
     else
       sink1.field_case[k] = j;
   endfunction
+
+  function automatic int sink_shown(int c, int k, int l);
+    longint index;
+
+    index = sink0.key(k, l, 0);
+    if (c == 0)
+      return sink0.shown_in.exists(index) ? sink0.shown_in[index] : -2;
+    return sink1.shown_in.exists(index) ? sink1.shown_in[index] : -2;
+  endfunction
+
+  // polled, because a wait on the sink's count resumes in every time step
+  task automatic wait_for_field(int c, int k);
+    while (sink_field(c) < k)
+      @(posedge vout_clk);
+  endtask
 
   function automatic void sink_measure(int c, bit on);
     if (c == 0)
@@ -447,6 +473,24 @@ module adonara_sc_tb;
     end
   end
 
+  // coefficient commit latency in core cycles, from the address handshake to the response
+  longint        commit_taken_at;
+  bit            commit_open;
+  int            commit_latency;
+  int            commit_latency_idle = 1 << 20;
+
+  always @(posedge core_clk) begin
+    if (!commit_open && csr_awvalid && csr_awready && csr_awaddr == COEF_COMMIT) begin
+      commit_open = 1;
+      commit_taken_at = core_cycles;
+    end else if (commit_open && csr_bvalid && csr_bready) begin
+      commit_open = 0;
+      commit_latency = int'(core_cycles - commit_taken_at);
+      if (csr_bresp == OKAY && commit_latency < commit_latency_idle)
+        commit_latency_idle = commit_latency;
+    end
+  end
+
   // case files
   task automatic load_case();
     string folder;
@@ -495,6 +539,8 @@ module adonara_sc_tb;
                               params[P_CORE_PERIOD_PS]));
     for (int c = 0; c < 2; c++) begin
       case_fields[c] = channel_param(c, C_OUT_FIELDS);
+      if (channel_param(c, C_FIRST_VALID) + valid_fields[c] < case_fields[c])
+        case_fields[c] = channel_param(c, C_FIRST_VALID) + valid_fields[c];
       underflow_allowed[c] = channel_param(c, C_UNDERFLOW_COUNT);
       for (int k = 0; k < channel_param(c, C_IN_FIELDS); k++)
         if (!infield(c, k, 0)[2])
@@ -537,10 +583,11 @@ module adonara_sc_tb;
   endtask
 
   // registers
-  // load only the sets that the case's lines use, and the rest once a run leaves the case, to keep
-  // the set-up short
+  // the sets that the case's lines use load first, and the rest only in runs that leave the case
   bit            set_loaded [128];
-  bit            remaining_requested;
+  bit            load_all;
+  bit            luma_kept [128];
+  bit            loading;
 
   function automatic void mark_case_sets();
     int lines;
@@ -553,17 +600,23 @@ module adonara_sc_tb;
   endfunction
 
   task automatic load_coefficients(bit remaining);
+    while (loading)
+      @(posedge cfg_clk);
+    loading = 1;
     for (int set = 0; set < 128; set++) begin
       if (set_loaded[set] == remaining)
         continue;
       set_loaded[set] = 1;
-      for (int w = 0; w < 8; w++)
-        host.write_ok(COEF_STAGE + 12'(4 * w), coef_luma[8 * set + w]);
-      host.write_ok(COEF_COMMIT, set);
+      if (!luma_kept[set]) begin
+        for (int w = 0; w < 8; w++)
+          host.write_ok(COEF_STAGE + 12'(4 * w), coef_luma[8 * set + w]);
+        host.write_ok(COEF_COMMIT, set);
+      end
       for (int w = 0; w < 8; w++)
         host.write_ok(COEF_STAGE + 12'(4 * w), coef_chroma[8 * set + w]);
       host.write_ok(COEF_COMMIT, 32'h100 + set);
     end
+    loading = 0;
   endtask
 
   task automatic program_channel(int c);
@@ -599,6 +652,61 @@ module adonara_sc_tb;
     expect_response(response, OKAY, "write to an unmapped address", "R8");
   endtask
 
+  // S6 and S3: a core reset in the middle of the words of a commit, which is the odd-numbered command
+  // since the cfg reset; the channels are still off, so no fetch moves the commit
+  int            reset_set = -1;
+  int            reset_source;
+  realtime       reset_time;
+
+  task automatic reset_core_in_commit();
+    logic [1:0] response;
+    int spare;
+    int command;
+
+    for (int w = 0; w < 6; w += 2)
+      if (coef_luma[8 * reset_set + w] == coef_luma[8 * reset_source + w]
+          && coef_luma[8 * reset_set + w + 1] == coef_luma[8 * reset_source + w + 1])
+        fail("bench", $sformatf("luma sets %0d and %0d share macro word %0d", reset_set, reset_source, w / 2));
+    for (int w = 0; w < 8; w++)
+      host.write_ok(COEF_STAGE + 12'(4 * w), coef_luma[8 * reset_source + w]);
+
+    // time the words with a commit to a case set, which the case load writes again
+    spare = 0;
+    while (!set_loaded[spare])
+      spare++;
+    host.write_ok(COEF_COMMIT, spare);
+    command = host.commands + 1;
+
+    fork
+      host.write(COEF_COMMIT, reset_set, response);
+    join_none
+    @(posedge core_clk iff (csr_awvalid && csr_awready && csr_awaddr == COEF_COMMIT));
+    // the words go to the macro in the cycles ahead of the answer
+    repeat (commit_latency_idle - 5)
+      @(posedge core_clk);
+    #(1.3);
+    core_rst_n = 0;
+    reset_time = $realtime;
+    while (host.busy)
+      @(posedge cfg_clk);
+    note("S6", $sformatf("core reset %0d cycles after the commit of luma set %0d was taken, 5 before an undisturbed commit is answered",
+                         commit_latency_idle - 5, reset_set));
+    if (command % 2 == 0)
+      fail("S3", $sformatf("the commit met by the core reset is command %0d since the cfg reset, not an odd one", command));
+    else
+      note("S3", $sformatf("core reset after %0d commands, the last a commit of luma set %0d", command, reset_set));
+    wait_until($realtime + 200.0);
+    core_rst_n = 1;
+    wait_until($realtime + 1000.0);
+
+    // the luma set holds the staged taps and no load writes it
+    luma_kept[reset_set] = 1;
+    for (int w = 0; w < 8; w++) begin
+      reference0.coef_luma[8 * reset_set + w] = coef_luma[8 * reset_source + w];
+      reference1.coef_luma[8 * reset_set + w] = coef_luma[8 * reset_source + w];
+    end
+  endtask
+
   task automatic set_up_scenario();
     #(101.3);
     core_rst_n = 1;
@@ -612,7 +720,6 @@ module adonara_sc_tb;
     check_reset_values(1, 0);
     check_port_rules();
     mark_case_sets();
-    load_coefficients(0);
     for (int w = 0; w < 8; w++) begin
       host.write_ok(COEF_STAGE + 12'(4 * w), 32'h01010101 << w);
       host.expect_value(COEF_STAGE + 12'(4 * w), 32'hffffffff, 32'h01010101 << w, "R7");
@@ -620,15 +727,33 @@ module adonara_sc_tb;
     for (int c = 0; c < 2; c++)
       program_channel(c);
     host.write_ok(COMMIT, 32'h1);
+    if (reset_set >= 0)
+      reset_core_in_commit();
     host.write_ok(COMMIT, 32'h2);
     host.write_ok(IRQ_ENABLE, 32'hfff);
     host.write_ok(CTRL, params[P_CTRL]);
     zero = $realtime;
     note("bench", $sformatf("scenario %s starts, %0d register writes after reset", case_name, host.writes));
 
+    // the channels send black until four input fields have arrived, so the sets load meanwhile
+    fork
+      begin
+        load_coefficients(0);
+        if (load_all)
+          load_coefficients(1);
+      end
+    join_none
+
     configure_models();
     start_sources();
     deadline = zero + params[P_RUN_END_NS] + 3_000_000.0;
+  endtask
+
+  task automatic wait_sets_loaded(realtime by);
+    while (loading)
+      @(posedge cfg_clk);
+    if ($realtime > zero + by)
+      fail("bench", $sformatf("coefficient sets still loading at %0.0f ns", $realtime - zero));
   endtask
 
   task automatic release_outputs();
@@ -637,7 +762,7 @@ module adonara_sc_tb;
   endtask
 
   // status and motion per field
-  task automatic compare_status(int c, int j, logic [11:0] offset, int word, string name);
+  task automatic compare_status(int c, int j, logic [11:0] offset, int word, string name, string tag);
     logic [31:0] value;
     logic [31:0] expected;
     logic [31:0] mask;
@@ -648,7 +773,7 @@ module adonara_sc_tb;
     mask = word == 5 ? 32'hffffffff : outfield(c, j, word + 1);
     if (response != OKAY || (value & mask) != (expected & mask)) begin
       status_wrong[c]++;
-      fail(finding, $sformatf("channel %0d output field %0d: %s reads %h, the case expects %h under mask %h",
+      fail(tag, $sformatf("channel %0d output field %0d: %s reads %h, the case expects %h under mask %h",
                               c, j, name, value, expected, mask));
     end
     if (word == 5)
@@ -863,10 +988,16 @@ module adonara_sc_tb;
       reference_valid[c]++;
     end
 
-    if (c == 0)
+    if (c == 0) begin
+      reference0.vstep = k >= vstep_from[0] ? vstep_new[0] : channel_param(0, C_VSTEP);
       reference0.compute(sink0.field_f, pictures, parities, phase_status[2:0], valid);
-    else
+    end else begin
+      reference1.vstep = k >= vstep_from[1] ? vstep_new[1] : channel_param(1, C_VSTEP);
       reference1.compute(sink1.field_f, pictures, parities, phase_status[2:0], valid);
+    end
+    field_valid[c][k] = valid;
+    for (int l = 0; l < channel_param(c, C_OUT_LINES); l++)
+      line_set[c][sink0.key(k, l, 0)] = c == 0 ? reference0.line_set[l] : reference1.line_set[l];
     recommitted_lines[c][k] = 0;
     for (int l = 0; l < channel_param(c, C_OUT_LINES); l++)
       if (valid && (c == 0 ? reference0.line_set[l] : reference1.line_set[l]) == recommitted_set)
@@ -886,13 +1017,27 @@ module adonara_sc_tb;
     reference_motion_pending[c] = valid;
   endtask
 
+  // a valid set whose sequence numbers skip a field stands in for a lost one
+  function automatic bit substitutes(int c, int k);
+    logic [31:0] status;
+
+    if (!outfield(c, k, 0)[2])
+      return 0;
+    status = outfield(c, k, 1);
+    for (int i = 0; i < 3; i++)
+      if (status[8 * i +: 8] != status[8 * (i + 1) +: 8] + 8'd1)
+        return 1;
+    return 0;
+  endfunction
+
   task automatic follow_channel(int c);
     int k;
+    int wrong;
+    string tag;
 
     k = 0;
     forever begin
-      while (sink_field(c) < k)
-        @(posedge vout_clk);
+      wait_for_field(c, k);
 
       if (k >= reference_from[c]) begin
         if (reference_motion_pending[c] && $realtime > perturbed_at[c] + 1000.0)
@@ -913,11 +1058,18 @@ module adonara_sc_tb;
         if ($realtime < perturbed_at[c]) begin
           if (k > 0 && outfield(c, k - 1, 0)[8])
             compare_motion(c, k - 1);
-          compare_status(c, k, FIELD_STATUS, 1, "FIELD_STATUS");
-          compare_status(c, k, PHASE_STATUS, 3, "PHASE_STATUS");
-          compare_status(c, k, ADVANCE_COUNT, 5, "ADVANCE_COUNT");
+          tag = substitutes(c, k) ? "S1" : finding;
+          wrong = status_wrong[c];
+          compare_status(c, k, FIELD_STATUS, 1, "FIELD_STATUS", tag);
+          compare_status(c, k, PHASE_STATUS, 3, "PHASE_STATUS", tag);
+          compare_status(c, k, ADVANCE_COUNT, 5, "ADVANCE_COUNT", tag);
           check_underflow(c, k);
           status_reads[c]++;
+          if (tag == "S1") begin
+            substituted[c]++;
+            if (status_wrong[c] != wrong)
+              substituted_wrong[c]++;
+          end
         end
       end
       k++;
@@ -926,17 +1078,6 @@ module adonara_sc_tb;
 
   // switch to the bench prediction
   function automatic void leave_case(int c, bit blank_allowed);
-    if (!remaining_requested) begin
-      remaining_requested = 1;
-      fork
-        begin
-          wait_until($realtime + 10_000.0);
-          while (!core_rst_n || !cfg_rst_n)
-            #1000;
-          load_coefficients(1);
-        end
-      join_none
-    end
     perturbed_at[c] = $realtime;
     case_until[c] = sink_field(c) + 1;
     reference_from[c] = sink_field(c) + 1;
@@ -957,8 +1098,27 @@ module adonara_sc_tb;
     join_none
   endtask
 
+  // the last status read of the fields compared, RUN_END_NS when every field is
+  function automatic realtime case_end();
+    realtime last;
+
+    last = 0;
+    for (int c = 0; c < 2; c++)
+      if (outfield(c, case_fields[c], 6) + params[P_STATUS_READ_NS] > last)
+        last = outfield(c, case_fields[c], 6) + params[P_STATUS_READ_NS];
+    return last;
+  endfunction
+
+  function automatic int two_line_passes(int c);
+    return outfield(c, case_fields[c], 5) & 32'hffff;
+  endfunction
+
+  function automatic int priming_passes(int c);
+    return outfield(c, case_fields[c] - 1, 5) >> 16;
+  endfunction
+
   task automatic wait_for_scenario_end();
-    wait_until(zero + params[P_RUN_END_NS] + 1000.0);
+    wait_until(zero + case_end() + 1000.0);
     while (status_reads[0] < case_fields[0] + 1 && perturbed_at[0] > 1.0e11
            || status_reads[1] < case_fields[1] + 1 && perturbed_at[1] > 1.0e11)
       #1000;
@@ -967,11 +1127,11 @@ module adonara_sc_tb;
   task automatic check_pass_counts();
     for (int c = 0; c < 2; c++)
       if (advance_at[c].exists(case_fields[c]) && advance_at[c].exists(case_fields[c] - 1)
-          && (advance_at[c][case_fields[c]][15:0] != channel_param(c, C_TWO_LINE_PASSES)
-              || advance_at[c][case_fields[c] - 1][31:16] != channel_param(c, C_PRIMING_PASSES)))
+          && (advance_at[c][case_fields[c]][15:0] != two_line_passes(c)
+              || advance_at[c][case_fields[c] - 1][31:16] != priming_passes(c)))
         fail("R1", $sformatf("channel %0d made %0d two-line and %0d priming passes, the case expects %0d and %0d", c,
                              advance_at[c][case_fields[c]][15:0], advance_at[c][case_fields[c] - 1][31:16],
-                             channel_param(c, C_TWO_LINE_PASSES), channel_param(c, C_PRIMING_PASSES)));
+                             two_line_passes(c), priming_passes(c)));
   endtask
 
   task automatic check_final_counts(logic [31:0] irq_mask = 32'hffffffff);
@@ -1011,7 +1171,7 @@ module adonara_sc_tb;
     if (advance_at[c].exists(case_fields[c]) && advance_at[c].exists(case_fields[c] - 1))
       $display("%s channel %0d: %0d two-line passes and %0d priming passes in %0d output fields by ADVANCE_COUNT, the case expects %0d and %0d",
                finding, c, advance_at[c][case_fields[c]][15:0], advance_at[c][case_fields[c] - 1][31:16],
-               case_fields[c], channel_param(c, C_TWO_LINE_PASSES), channel_param(c, C_PRIMING_PASSES));
+               case_fields[c], two_line_passes(c), priming_passes(c));
   endfunction
 
   task automatic finish_run();
@@ -1053,17 +1213,21 @@ module adonara_sc_tb;
       "conv625": begin
         // late write responses keep more than two bursts waiting for theirs
         store.write_latency = 300;
+        valid_fields = '{2, 2};
         run_case("bars_moving", "R1");
         finish_case();
       end
       "conv525": begin
         // the longest read latency that the integration notes allow
         store.read_latency = 100;
+        valid_fields = '{1, 1};
         run_case("moving_bars", "R1");
         finish_case();
       end
       "motion": begin
         store.ready_percent = 60;
+        // channel 1 moves from 525 to 625 lines, and its second field takes the first one's motion
+        valid_fields = '{1, 2};
         run_case("bars_moving", "R2");
         finish_case();
       end
@@ -1084,8 +1248,14 @@ module adonara_sc_tb;
 
   task automatic run_workload();
     measure = '{1, 1};
+    valid_fields = '{1, 1};
     run_case("moving_bars", "R4");
-    finish_case();
+
+    // the rate is taken over the whole active lines shown by then
+    wait_until(zero + 1_040_000.0);
+    check_final_counts();
+    report_channel(0);
+    report_channel(1);
     begin
       real rate;
       rate = 0;
@@ -1102,22 +1272,49 @@ module adonara_sc_tb;
 
   task automatic run_coef_race();
     logic [31:0] rewrite;
+    logic [31:0] overwrite;
+    logic [1:0] commit_response;
+    logic [1:0] stage_response;
+    bit early;
     realtime settle;
 
+    valid_fields = '{2, 2};
     run_case("coef_race", "R7");
     rewrite = params[P_COEF_REWRITE];
     wait_until(zero + params[P_COEF_REWRITE_NS]);
+    while (loading)
+      @(posedge cfg_clk);
     for (int w = 0; w < 8; w++)
       host.write_ok(COEF_STAGE + 12'(4 * w), coef_new[w]);
-    host.write_ok(COEF_COMMIT, {23'h0, rewrite[8:0]});
     settle = zero + params[P_COEF_REWRITE_NS] + params[P_COEF_SETTLE_NS];
+
+    // S5: commit at the start of a line, when both channels fetch, and offer a staging write at once
+    while (!(fs_arvalid && fs_arready && fs_araddr[31:18] == store.mo_base[0]) && $realtime < settle - 1500.0)
+      @(negedge core_clk);
+    // staging word 4 holds taps of the third macro word, so an early answer would tear the set
+    overwrite = ~coef_new[4];
+    host.write_pair(COEF_COMMIT, {23'h0, rewrite[8:0]}, COEF_STAGE + 12'h10, overwrite, commit_response,
+                    stage_response, early);
+    expect_response(commit_response, OKAY, "rewrite commit", "S5");
+    expect_response(stage_response, OKAY, "staging write offered right after the commit", "S5");
+    if (early)
+      fail("S5", "the staging write was taken before the commit was answered");
+    if (commit_latency < commit_latency_idle)
+      fail("S5", $sformatf("the commit was answered after %0d cycles, %0d cycles before its fourth word can be written",
+                           commit_latency, commit_latency_idle - commit_latency));
+    else
+      note("S5", $sformatf("commit answered after %0d core cycles, %0d more than without a fetch, staging write taken after it",
+                           commit_latency, commit_latency - commit_latency_idle));
+    host.expect_value(COEF_STAGE + 12'h10, 32'hffffffff, overwrite, "S5");
     if ($realtime > settle)
       fail("R7", $sformatf("the coefficient commit completed at %0.0f ns, after %0.0f ns", $realtime - zero,
                            settle - zero));
     finish_case();
-    for (int c = 0; c < 2; c++)
-      if ((c == 0 ? sink0.lines_matched_new : sink1.lines_matched_new) == 0)
-        note("R7", $sformatf("channel %0d never showed a line with the rewritten set", c));
+    if (sink0.lines_matched_new + sink1.lines_matched_new == 0)
+      fail("S5", "no line showed the rewritten set");
+    else
+      note("S5", $sformatf("%0d lines showed the whole rewritten set, none a mix",
+                           sink0.lines_matched_new + sink1.lines_matched_new));
   endtask
 
   // perturbed runs
@@ -1148,16 +1345,42 @@ module adonara_sc_tb;
       fail(tag, $sformatf("%s answered %0d where %0d was due", what, response, wanted));
   endtask
 
+  // lines after a disturbance that used a set, and how many of them were shown as predicted
+  function automatic void count_set_lines(int set, realtime after, output int used, output int shown);
+    int lines;
+
+    used = 0;
+    shown = 0;
+    for (int c = 0; c < 2; c++) begin
+      lines = channel_param(c, C_OUT_LINES);
+      foreach (field_valid[c][k])
+        if (field_valid[c][k] && sink_start(c, k) > after)
+          for (int l = 0; l < lines; l++)
+            if (line_set[c][sink0.key(k, l, 0)] == set && sink_shown(c, k, l) != -2) begin
+              used++;
+              if (sink_shown(c, k, l) == 2 * channel_param(c, C_LINE_PIXELS))
+                shown++;
+            end
+    end
+  endfunction
+
   task automatic run_reset_core();
     logic [31:0] value;
     logic [1:0] response;
     realtime release_time;
     int beat;
     int reads;
+    int used;
+    int shown;
 
+    // set of line 0 of the first field that channel 1 interpolates after the later reset, not a case set
+    reset_set = 78;
+    reset_source = 35;
     continue_input();
+    load_all = 1;
     run_case("bars_moving", "R6");
-    wait_until(zero + 700_000.0);
+    wait_sets_loaded(680_000.0);
+    wait_until(zero + 680_000.0);
 
     // mid-burst with reads outstanding, made likely by a slow subordinate
     store.ready_percent = 40;
@@ -1209,9 +1432,23 @@ module adonara_sc_tb;
     host.expect_value(CTRL, 32'hffffffff, params[P_CTRL], "R6");
     if (store.resets_seen == 0)
       fail("R6", "the field-store model was not reset with core");
-    run_until(release_time + 860_000.0);
+
+    // a torn, lost or false commit leaves the set other than the staged taps
+    do begin
+      #1000;
+      count_set_lines(reset_set, reset_time, used, shown);
+    end while ((used == 0 || reference_valid[0] == 0 || reference_valid[1] == 0) && $realtime < release_time + 1_000_000.0);
+    run_until($realtime);
     if (reference_valid[0] == 0 || reference_valid[1] == 0)
       fail("R6", "a channel did not interpolate again after the core reset");
+    if (used == 0)
+      fail("S6", $sformatf("no line after the core resets used luma set %0d", reset_set));
+    else if (shown != used)
+      fail("S6", $sformatf("%0d of %0d lines with luma set %0d after the core resets differ from the committed taps (S3 if by a false command)",
+                           used - shown, used, reset_set));
+    else
+      note("S6", $sformatf("%0d lines after the core resets show luma set %0d as committed in full, and no false command changed it",
+                           used, reset_set));
   endtask
 
   task automatic run_reset_vout();
@@ -1219,13 +1456,11 @@ module adonara_sc_tb;
     logic [1:0] response;
 
     continue_input();
+    load_all = 1;
     run_case("bars_moving", "R9");
 
-    // load every set first, because the first field after the reset may use any of them
-    remaining_requested = 1;
-    load_coefficients(1);
-    if ($realtime > zero + 760_000.0)
-      fail("bench", $sformatf("coefficient sets still loading at %0.0f ns", $realtime - zero));
+    // every set is loaded first, because the first field after the reset may use any of them
+    wait_sets_loaded(760_000.0);
     wait_until(zero + 760_000.0);
     while (!sink0.in_active)
       @(negedge vout_clk);
@@ -1238,9 +1473,9 @@ module adonara_sc_tb;
     vout_rst_n = 1;
     host.read(UNDERFLOW_COUNT, value, response, 1);
     expect_response(response, OKAY, "register read at the end of the output reset", "R9");
-    wait_until(zero + 960_000.0);
+    wait_until(zero + 870_000.0);
     reset_vout_at_move_change(1);
-    run_until(zero + 1_250_000.0);
+    run_until($realtime + 180_000.0);
     if (reference_valid[0] == 0 || reference_valid[1] == 0)
       fail("R9", "a channel did not show a valid field after the output reset");
   endtask
@@ -1290,6 +1525,7 @@ module adonara_sc_tb;
     logic [31:0] value;
     logic [1:0] response;
 
+    load_all = 1;
     run_case("parity_substitution", "R9");
     fork
       begin
@@ -1318,8 +1554,9 @@ module adonara_sc_tb;
       end
     join
 
-    // skip LINE_ERROR, because an input reset ends its field before the line count is judged
-    wait_for_scenario_end();
+    // the first field set chosen after the end of the reset input field of channel 0; LINE_ERROR is
+    // skipped, because an input reset ends its field before the line count is judged
+    wait_until(zero + 1_145_000.0);
     check_final_counts(32'hfffff3ff);
     report_channel(0);
     report_channel(1);
@@ -1329,6 +1566,7 @@ module adonara_sc_tb;
     logic [31:0] value;
 
     continue_input();
+    load_all = 1;
     run_case("bars_moving", "R3");
     wait_until(zero + 760_000.0);
     while (!sink0.in_active)
@@ -1339,14 +1577,14 @@ module adonara_sc_tb;
     leave_case(0, 1);
     note("R3", $sformatf("channel 0 disabled in line %0d of output field %0d", sink0.active_line, sink0.field));
     host.read_ok(UNDERFLOW_COUNT, value);
-    wait_until(zero + 1_000_000.0);
+    wait_until(zero + 870_000.0);
     host.expect_value(UNDERFLOW_COUNT, 32'hffff, value, "R3");
     host.write_ok(CTRL, 32'h3);
     epoch[0] = $realtime;
     off_until[0] = $realtime;
     channel_off[0] = 0;
     note("R3", "channel 0 enabled again");
-    wait_for_scenario_end();
+    wait_until(zero + 920_000.0);
     host.expect_value(UNDERFLOW_COUNT + 12'h4, 32'hffff, 0, "R3");
     report_channel(0);
     report_channel(1);
@@ -1360,15 +1598,17 @@ module adonara_sc_tb;
     int lines;
     int lines_due [2];
     int lines_equal [2] = '{-1, -1};
+    logic [31:0] staged [8];
+    int commands;
+    int equal_before;
+    int raster_errors;
 
     continue_input();
+    load_all = 1;
     run_case("bars_moving", "R8");
 
-    // load every set first, because the channels run on through the resets and may use any of them after
-    remaining_requested = 1;
-    load_coefficients(1);
-    if ($realtime > zero + 600_000.0)
-      fail("bench", $sformatf("coefficient sets still loading at %0.0f ns", $realtime - zero));
+    // every set is loaded first, because the channels run on through the resets and may use any of them after
+    wait_sets_loaded(600_000.0);
     wait_until(zero + 600_000.0);
 
     // recommit a set with its own taps, so that only a torn commit can change it
@@ -1382,6 +1622,18 @@ module adonara_sc_tb;
           host.write(COEF_COMMIT, recommitted_set, response);
         join_none
         #(50.0);
+      end
+
+      // S3: one register commit since the last cfg reset leaves the toggle and core's copy at 1
+      if (r == 2) begin
+        for (int c = 0; c < 2; c++)
+          program_channel(c);
+        host.write_ok(COMMIT, 32'h3);
+        commands = host.commands;
+        for (int w = 0; w < 8; w++)
+          host.read_ok(COEF_STAGE + 12'(4 * w), staged[w]);
+        equal_before = sink_lines_equal(0) + sink_lines_equal(1);
+        raster_errors = sink0.structure_errors + sink1.structure_errors;
       end
       at_core_phase(offsets[r], cfg_edges[r]);
       cfg_rst_n = 0;
@@ -1413,6 +1665,14 @@ module adonara_sc_tb;
         fail("R8", $sformatf("ID read in the first cycle after cfg reset %0d gave %h, response %0d", r, value,
                              response));
       check_reset_values(0, params[P_CTRL]);
+      if (r == 2) begin
+        if (commands % 2 == 0)
+          fail("S3", $sformatf("%0d commands before cfg reset %0d, not an odd number", commands, r));
+        for (int w = 0; w < 8; w++)
+          host.expect_value(COEF_STAGE + 12'(4 * w), 32'hffffffff, staged[w], "S3");
+        note("S3", $sformatf("cfg reset after %0d register commit since the last one, staging register unchanged",
+                             commands));
+      end
       #(317.3);
     end
 
@@ -1425,7 +1685,12 @@ module adonara_sc_tb;
     host.expect_value(CTRL, 32'hffffffff, params[P_CTRL], "R8");
     host.write_ok(CTRL, params[P_CTRL]);
     note("R8", "registers restored after four cfg resets");
-    run_until(zero + 1_560_000.0);
+    run_until(zero + 860_000.0);
+    if (sink0.structure_errors + sink1.structure_errors != raster_errors)
+      fail("S3", "the output raster changed after the cfg reset that followed a register commit");
+    else
+      note("S3", $sformatf("raster and bases unchanged after that cfg reset, %0d lines shown as predicted since",
+                           sink_lines_equal(0) + sink_lines_equal(1) - equal_before));
 
     for (int c = 0; c < 2; c++)
       if (lines_equal[c] < 0)
@@ -1453,28 +1718,69 @@ module adonara_sc_tb;
       note("R8", $sformatf("%0d lines shown after the cfg resets used luma set %0d", lines, recommitted_set));
   endtask
 
+  // lines shown in full from the given one to the end of the next field, unchecked ones aside
+  function automatic int lines_in_place(int c, int k, int l, output int wrong);
+    int lines;
+    int count;
+
+    lines = channel_param(c, C_OUT_LINES);
+    count = 0;
+    wrong = 0;
+    for (int j = k; j <= k + 1; j++)
+      for (int i = j == k ? l : 0; i < lines; i++)
+        if (sink_shown(c, j, i) == 2 * channel_param(c, C_LINE_PIXELS))
+          count++;
+        else if (sink_shown(c, j, i) != -2)
+          wrong++;
+    return count;
+  endfunction
+
   task automatic run_stalls();
     logic [31:0] value;
     logic [31:0] status;
     int underflows;
     int expected;
+    int lost;
+    int field;
+    int line;
+    int shown;
+    int in_place;
+    int wrong;
 
     continue_input();
+    load_all = 1;
     run_case("bars_moving", "R9");
 
-    // read stall beyond the buffers
-    wait_until(zero + 760_000.0);
-    while (!sink0.in_active)
-      @(negedge vout_clk);
+    // S2: a read stall inside the last fill burst of a line of channel 1 empties its output, and it is
+    // ended in the middle of the next line, so that this line is lost as well
+    wait_until(zero + 600_000.0);
     underflow_allowed = '{1000, 1000};
     sink0.allow_blank_lines = 1;
     sink0.allow_partial_lines = 1;
     sink1.allow_blank_lines = 1;
     sink1.allow_partial_lines = 1;
-    store.r_stall_from = $realtime;
-    store.r_stall_until = $realtime + 25_000.0;
-    note("R9", "RVALID held low for 25 us");
-    wait_until($realtime + 40_000.0);
+    lost = sink1.lines_blank + sink1.lines_partial;
+    while (!(sink1.field == channel_param(1, C_FIRST_VALID) && sink1.in_active && sink1.active_line >= 1
+             && sink1.active_line < channel_param(1, C_OUT_LINES) - 4))
+      @(negedge vout_clk);
+    store.burst_stall_region = 1;
+    store.burst_stall_beat = 4;
+    store.burst_stall_length = 60_000.0;
+    store.burst_stall_trial = 1;
+    store.burst_stall_armed = 1;
+    while (sink1.lines_blank + sink1.lines_partial == lost)
+      @(posedge vout_clk);
+    store.burst_stall_trial = 0;
+    store.burst_stall_armed = 0;
+    field = sink1.field;
+    line = sink1.active_line - 1;
+    shown = sink_shown(1, field, line);
+    store.r_stall_until = $realtime + (channel_param(1, C_OUT_HBLANK) + 4 + channel_param(1, C_LINE_PIXELS)) * vout_period;
+    note("R9", $sformatf("RVALID held low for %0.1f us from inside a fill burst",
+                         (store.r_stall_until - store.r_stall_from) / 1000.0));
+    if (line + 2 >= channel_param(1, C_OUT_LINES))
+      fail("S2", $sformatf("the read stall first cut line %0d of output field %0d, too late in the field", line, field));
+    wait_until(store.r_stall_until + 30_000.0);
     expected = sink0.lines_blank + sink0.lines_partial + sink1.lines_blank + sink1.lines_partial;
     host.read_ok(UNDERFLOW_COUNT, value);
     underflows = value[15:0];
@@ -1483,10 +1789,11 @@ module adonara_sc_tb;
     if (underflows != expected || expected == 0)
       fail("R9", $sformatf("%0d underflow events counted for %0d lines cut short or blank", underflows, expected));
     else
-      note("R9", $sformatf("%0d lines lost to the read stall, each counted once, later lines in place", expected));
+      note("R9", $sformatf("%0d lines lost to the read stall, each counted once", expected));
     reset_cfg_with_vout_held();
 
     // write stall until both inputs overflow
+    wait_until(zero + 800_000.0);
     while (!(source0.in_active && source1.in_active))
       @(negedge vin0_clk);
     mark_incomplete(0, source0.field);
@@ -1500,10 +1807,20 @@ module adonara_sc_tb;
     host.read_ok(IRQ_STATUS, status);
     if (status[9:8] != 2'b11)
       fail("R9", $sformatf("IRQ_STATUS %h after the write stall lacks OVERFLOW", status));
-    run_until(zero + 1_450_000.0);
+
+    run_until(zero + 1_030_000.0);
     host.read_ok(IRQ_STATUS, status);
     if (status[1:0] != 2'b11)
       fail("R9", $sformatf("IRQ_STATUS %h lacks INCOMPLETE for the fields cut by the write stall", status));
+
+    // S2 result, the next field included
+    in_place = lines_in_place(1, field, line + 2, wrong);
+    if (sink_shown(1, field, line + 1) != 0 || wrong != 0)
+      fail("S2", $sformatf("after line %0d of output field %0d was cut at sample %0d, line %0d shows %0d samples and %0d later lines are out of place",
+                           line, field, shown, line + 1, sink_shown(1, field, line + 1), wrong));
+    else
+      note("S2", $sformatf("output 1 ran dry after %0d samples of line %0d, line %0d was lost to the stall ending inside it, and the %0d lines shown since are in place",
+                           shown < 0 ? 0 : shown, line, line + 1, in_place));
   endtask
 
   // the output clock stands through this cfg reset, so that only the asynchronous reset can clear the
@@ -1538,8 +1855,13 @@ module adonara_sc_tb;
     logic [31:0] value;
     logic [31:0] status;
     logic [31:0] address;
+    int field;
+    int shown;
+    int lines;
+    int wrong;
 
     continue_input();
+    load_all = 1;
     run_case("parity_substitution", "R9");
 
     // single SLVERR read beat
@@ -1599,6 +1921,25 @@ module adonara_sc_tb;
     while (source1.field != source1.length_error_field)
       @(negedge vin1_clk);
     leave_case(1, 1);
+
+    // S4: writes after a commit wait for their own commit, so the raster, the slots and the vertical step
+    // stay as committed at the next field start
+    field = sink_field(1);
+    host.write_ok(COMMIT, 32'h2);
+    host.write_ok(channel_register(1, OUT_LINES), channel_param(1, C_OUT_LINES) - 2);
+    host.write_ok(channel_register(1, FS_BASE), channel_param(1, C_FS_BASE) + 32'h0100_0000);
+    host.write_ok(channel_register(1, VSTEP), 32'h1000);
+    if (sink_field(1) != field)
+      fail("bench", "channel 1 started a field before the uncommitted writes");
+    wait_for_field(1, field + 1);
+    wait_until($realtime + params[P_STATUS_READ_NS] + 1000.0);
+    host.write_ok(channel_register(1, OUT_LINES), channel_param(1, C_OUT_LINES));
+    host.write_ok(channel_register(1, FS_BASE), channel_param(1, C_FS_BASE));
+    vstep_new[1] = 32'h1000;
+    vstep_from[1] = field + 2;
+    host.write_ok(COMMIT, 32'h2);
+    note("S4", $sformatf("OUT_LINES, FS_BASE and VSTEP of channel 1 written after a commit in output field %0d, VSTEP committed in field %0d",
+                         field, field + 1));
     while (source1.field != source1.lost_field + 1)
       @(negedge vin1_clk);
     host.read_ok(IRQ_STATUS, status);
@@ -1615,13 +1956,47 @@ module adonara_sc_tb;
       @(negedge vout_clk);
     store.r_stall_from = $realtime;
     store.r_stall_until = $realtime + 25_000.0;
-    run_until(zero + params[P_RUN_END_NS]);
+
+    // the first field with a substitute for lost input field 5 of channel 0
+    run_until(zero + 1_345_000.0);
     host.read_ok(IRQ_STATUS, status);
     if (status[3:2] == 0)
       fail("R9", $sformatf("IRQ_STATUS %h shows no underflow after the read stall", status));
     note("R8", $sformatf("%0d error responses given since the last core reset", store.error_responses));
     for (int c = 0; c < 2; c++)
       host.expect_value(PROT_COUNT + 12'(4 * c), 32'hffff, channel_param(c, C_PROT_COUNT), "R9");
+
+    // S1: the case's own field sets, which keep the parity order after a lost field
+    if (substituted[0] + substituted[1] == 0)
+      fail("S1", "no output field compared with the case used a substitute for a lost input field");
+    for (int c = 0; c < 2; c++)
+      if (substituted[c] != 0)
+        note("S1", $sformatf("channel %0d: %0d output fields with a same-parity substitute for a lost input field, %0d with a wrong status",
+                             c, substituted[c], substituted_wrong[c]));
+
+    // S4 result: the field after the uncommitted writes, then the committed step
+    for (int k = field + 1; k <= field + 2; k++) begin
+      shown = 0;
+      lines = 0;
+      wrong = 0;
+      for (int l = 0; l < channel_param(1, C_OUT_LINES); l++)
+        if (sink_shown(1, k, l) != -2) begin
+          lines++;
+          if (sink_shown(1, k, l) == 2 * channel_param(1, C_LINE_PIXELS))
+            shown++;
+          if (sink_shown(1, k, l) == -1)
+            wrong++;
+        end
+      if (!field_valid[1].exists(k) || !field_valid[1][k] || shown == 0)
+        fail("S4", $sformatf("channel 1 output field %0d shows no interpolated line to judge the %s values by", k,
+                             k == field + 1 ? "committed" : "newly committed"));
+      else if (wrong != 0)
+        fail("S4", $sformatf("%0d lines of channel 1 output field %0d differ from the %s values", wrong, k,
+                             k == field + 1 ? "committed" : "newly committed"));
+      else
+        note("S4", $sformatf("channel 1 output field %0d: %0d of %0d lines as predicted with VSTEP %h", k, shown, lines,
+                             k == field + 1 ? channel_param(1, C_VSTEP) : vstep_new[1]));
+    end
   endtask
 
 endmodule

@@ -32,6 +32,7 @@ module asc_tb_csr_host (
   bit  busy;
   int  writes;
   int  reads;
+  int  commands;
 
   initial begin
     awvalid = 0;
@@ -61,6 +62,7 @@ module asc_tb_csr_host (
       responses = 0;
       reads_taken = 0;
       read_responses = 0;
+      commands = 0;
     end else begin
       if (bvalid && (addresses_taken <= responses || data_taken <= responses))
         fail("R8", "write response with no write taken");
@@ -96,6 +98,11 @@ module asc_tb_csr_host (
   function automatic void release_port();
     busy = 0;
     serving++;
+  endfunction
+
+  // commands since the last cfg reset, the parity of the command toggle
+  function automatic bit is_command(logic [11:0] address);
+    return address == 12'h008 || address inside {[12'h040:12'h05c]} || address == 12'h060;
   endfunction
 
   // drive 5 ns after the rising edge, so that no core or cfg edge sees a change
@@ -159,6 +166,76 @@ module asc_tb_csr_host (
     wvalid = 0;
     bready = 0;
     writes++;
+    if (response == OKAY && is_command(address))
+      commands++;
+    release_port();
+  endtask
+
+  // the second write is offered in the cycle after the first one is taken, before its response
+  task automatic write_pair(input logic [11:0] first_address, input logic [31:0] first_value,
+                            input logic [11:0] second_address, input logic [31:0] second_value,
+                            output logic [1:0] first_response, output logic [1:0] second_response,
+                            output bit second_taken_early);
+    int taken;
+    int answered;
+    int cycles;
+    bit address_take;
+    bit data_take;
+    bit response_take;
+
+    acquire();
+    step();
+    awaddr = first_address;
+    wdata = first_value;
+    wstrb = 4'hf;
+    awvalid = 1;
+    wvalid = 1;
+    bready = 1;
+    taken = 0;
+    answered = 0;
+    cycles = 0;
+    first_response = ABORTED;
+    second_response = ABORTED;
+    second_taken_early = 0;
+    while (answered < 2) begin
+      address_take = awvalid && awready;
+      data_take = wvalid && wready;
+      response_take = bvalid && bready;
+      if (response_take) begin
+        if (answered == 0)
+          first_response = bresp;
+        else
+          second_response = bresp;
+      end
+      step();
+      cycles++;
+      if (!rst_n || cycles > timeout_cycles) begin
+        if (rst_n) begin
+          fail("R8", $sformatf("write pair to %h and %h never answered", first_address, second_address));
+          timeouts++;
+        end
+        break;
+      end
+      if (response_take)
+        answered++;
+      if (address_take && data_take) begin
+        taken++;
+        if (taken == 2 && answered == 0)
+          second_taken_early = 1;
+        awvalid = taken == 1;
+        wvalid = taken == 1;
+        awaddr = second_address;
+        wdata = second_value;
+      end
+    end
+    awvalid = 0;
+    wvalid = 0;
+    bready = 0;
+    writes += 2;
+    if (first_response == OKAY && is_command(first_address))
+      commands++;
+    if (second_response == OKAY && is_command(second_address))
+      commands++;
     release_port();
   endtask
 

@@ -48,6 +48,11 @@ module asc_tb_field_store (
   realtime     r_stall_until = 0;
   realtime     w_stall_from = 0;
   realtime     w_stall_until = 0;
+  bit          burst_stall_armed;
+  bit          burst_stall_trial;
+  int          burst_stall_region;
+  int          burst_stall_beat;
+  realtime     burst_stall_length;
   int          read_error_burst = -1;
   int          read_error_beat = -1;
   int          write_error_burst = -1;
@@ -274,6 +279,13 @@ module asc_tb_field_store (
       arready = ar_queue.size() < 32 && chance();
       wready = !w_stalled && (aw_queue.size() != 0 || awvalid && awready) && chance();
 
+      // a later read of the same region ends the trial stall, so that it stops the last burst of a line
+      if (burst_stall_trial && arvalid && arready && region(araddr) == burst_stall_region
+          && in_stall(r_stall_from, r_stall_until)) begin
+        r_stall_until = $realtime;
+        burst_stall_armed = 1;
+      end
+
       // write address
       if (awvalid && awready) begin
         check_burst("write", 1, awaddr, awlen, awsize, awburst);
@@ -357,6 +369,13 @@ module asc_tb_field_store (
           r_beats++;
           total_r_beats++;
           r_beat++;
+          // stall inside a burst, so that a pass stops inside a line
+          if (burst_stall_armed && region(ar_queue[0].address) == burst_stall_region && r_beat == burst_stall_beat
+              && r_beat < ar_queue[0].beats) begin
+            burst_stall_armed = 0;
+            r_stall_from = $realtime;
+            r_stall_until = $realtime + burst_stall_length;
+          end
           if (r_beat == ar_queue[0].beats) begin
             void'(ar_queue.pop_front());
             r_beat = 0;

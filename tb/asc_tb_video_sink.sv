@@ -29,7 +29,6 @@ module asc_tb_video_sink #(
   int          field_case [int];
   logic [9:0]  computed [longint];
   bit          field_computed [int];
-  bit          hold;
   bit          allow_blank_lines;
   bit          allow_partial_lines;
   bit          measuring;
@@ -44,7 +43,6 @@ module asc_tb_video_sink #(
   bit          line_v;
   bit          in_active;
   bit          synced;
-  bit          resync;
   logic [9:0]  recent [3];
   logic [9:0]  samples [$];
   realtime     field_start_time [int];
@@ -63,6 +61,9 @@ module asc_tb_video_sink #(
   longint      valid_samples;
   longint      active_samples;
   bit          new_seen;
+
+  // samples shown in each checked line: all of them, a prefix, or -1 for a wrong line
+  int          shown_in [longint];
 
   function automatic void configure(int pixels, int blanking, int vblank0, int vblank1, int lines,
                                     realtime clock_period);
@@ -128,6 +129,7 @@ module asc_tb_video_sink #(
     int length_old;
     int length_new;
     int shown;
+    int source;
     string origin;
 
     total = 2 * line_pixels;
@@ -171,11 +173,13 @@ module asc_tb_video_sink #(
       end
       if (measuring)
         valid_samples += total;
+      shown_in[key(field, active_line, 0)] = total;
       return;
     end
 
     if (blank_from(0)) begin
       lines_blank++;
+      shown_in[key(field, active_line, 0)] = 0;
       if (!allow_blank_lines)
         fail("R9", $sformatf("channel %0d field %0d line %0d (%s) is blank where samples were due", CHANNEL,
                              field, active_line, origin));
@@ -185,6 +189,7 @@ module asc_tb_video_sink #(
     shown = length_old > length_new ? length_old : length_new;
     if (blank_from(shown)) begin
       lines_partial++;
+      shown_in[key(field, active_line, 0)] = shown;
       if (measuring)
         valid_samples += shown;
       if (!allow_partial_lines)
@@ -194,11 +199,13 @@ module asc_tb_video_sink #(
     end
 
     lines_wrong++;
+    shown_in[key(field, active_line, 0)] = -1;
+    source = length_new > length_old ? NEW : field_case.exists(field) ? OLD : COMPUTED;
     fail(record[7] ? "R7" : "R5",
-         $sformatf("channel %0d field %0d line %0d (%s) sample %0d is %h, expected %h%s", CHANNEL, field,
-                   active_line, origin, shown, samples[shown],
-                   expected_sample(length_new > length_old ? NEW : field_case.exists(field) ? OLD : COMPUTED,
-                                   base, shown),
+         $sformatf("channel %0d field %0d line %0d (%s) samples from %0d are %h %h %h %h, expected %h %h %h %h%s",
+                   CHANNEL, field, active_line, origin, shown, samples[shown], samples[shown + 1], samples[shown + 2],
+                   samples[shown + 3], expected_sample(source, base, shown), expected_sample(source, base, shown + 1),
+                   expected_sample(source, base, shown + 2), expected_sample(source, base, shown + 3),
                    use_set_text(record)));
   endfunction
 
@@ -262,22 +269,6 @@ module asc_tb_video_sink #(
       return;
     end
 
-    if (hold) begin
-      synced = 0;
-      resync = 1;
-      return;
-    end
-    if (resync) begin
-      if (h && !v)
-        line_v = 0;
-      if (!(h && v && !line_v))
-        return;
-      resync = 0;
-      synced = 0;
-      fields_since_reset = 1;
-      field_f = !f;
-      active_line = out_lines;
-    end
     if (!synced && !(h && v))
       structure("the formatter did not start at the first line of a field");
 
@@ -323,7 +314,6 @@ module asc_tb_video_sink #(
   always @(negedge clk or negedge rst_n) begin
     if (!rst_n) begin
       synced = 0;
-      resync = 0;
       in_active = 0;
       fields_since_reset = 0;
       recent = '{default: 10'h0};
@@ -331,7 +321,7 @@ module asc_tb_video_sink #(
     end else begin
       if (recent[0] == 10'h3ff && recent[1] == 10'h000 && recent[2] == 10'h000)
         code(data);
-      else if (synced && !hold)
+      else if (synced)
         samples.push_back(data);
       recent[0] = recent[1];
       recent[1] = recent[2];
