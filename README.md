@@ -39,7 +39,10 @@ the stage that measures the figure has not been run yet.
 | pin sides | field store south, video in west, out east, AXI4-Lite north | floorplan check passes | CI |
 | layers | Metal1 to Metal5 signals, TopMetal1 grid | set in the flow; floorplan check passes; routing not run | CI |
 | static IR drop | under 3% per rail | not run | |
-| throughput | 54 Msamples/s or more | 54.000 (`FIGURE output_msps`, workload run) | CI bench |
+| throughput | 54 Msamples/s or more | 54.000 (`FIGURE output_msps`, workload run) | CI run, d1fdd27 |
+| testbench | every run passes, all runs under 40 s | 12 of 12 pass; 42 s together in the CI run, 38.8 to 41 s in others | CI run, d1fdd27 |
+| coverage | 90% of lines and branches | 98.7% of lines, 97.8% of branches | CI run, d1fdd27 |
+| mutants | 85% of 30 over all modules, 70% of 20 in control logic | 83% (25 of 30), 90% (18 of 20) | CI run, d1fdd27 |
 | size | about 32,000 cells | 63,675 cells at VTAPS 2 after synthesis (86,419 at the first synthesis) | schedule, 0c3263b; first_synthesis |
 | trial global route | no overflow | 16 overflowed tracks | schedule, 0c3263b |
 
@@ -50,8 +53,7 @@ Closed in this state of the design:
 * specification, interface, physical plan, integration notes and the review
   table in `doc/`;
 * the reference model and its cases; the whole RTL at full size, VTAPS 2;
-* the testbench: all twelve runs pass, and coverage passes (90% of lines
-  and branches);
+* the testbench: all twelve runs pass, and coverage passes;
 * constraints for both modes; the flow through placement, repair and a trial
   global route, with placed timing within the target above.
 
@@ -60,6 +62,10 @@ Open:
 * mutants: 25 of 30 caught in the all-module draw (85% needed), 18 of 20 in
   control logic; the five survivors and their causes are in
   `signoff/pending`;
+* the twelve bench runs take 39 to 42 s together in sign-off's measurement,
+  over the 40 s limit when the machine is loaded; each run spends about
+  0.7 ms of simulated time before four input fields exist, and reset_core
+  waits for four more after its reset;
 * the design is twice the planned size (see `runs/first_synthesis.rst`);
 * scan chains are not stitched, and clock tree, routing, GDS, views and the
   full sign-off run are not done;
@@ -69,8 +75,10 @@ Open:
   select are the longest paths, and the field-store port's motion writes can
   still lose a value under a WREADY stall far beyond the buffers' limit.
 
-Figures come from the runs named in the table; `runs/runs.csv` lists every
-run that decided something.
+Figures come from the runs named in the table: `schedule` is a flow run
+recorded in `runs/schedule.rst`, and "CI run, d1fdd27" is `make ci` on a
+clean clone of that commit with an empty HOME, which passed in 14 minutes.
+`runs/runs.csv` lists every run that decided something.
 
 ## Use
 
