@@ -31,7 +31,6 @@ module asc_motion (
         end
     endfunction
 
-
     // same-parity differences
     reg [7:0] new_q;
     reg [7:0] new_mprev;
@@ -80,8 +79,8 @@ module asc_motion (
         integer lane;
         for (lane = 0; lane < 2; lane = lane + 1) begin
             spread[4*lane +: 4] = maximum(held_q[4*lane +: 4],
-                                       maximum(held_first[lane] ? held_q[4*lane +: 4] : previous_q[4*lane +: 4],
-                                               held_last[lane] ? held_q[4*lane +: 4] : new_q[4*lane +: 4]));
+                                          maximum(held_first[lane] ? held_q[4*lane +: 4] : previous_q[4*lane +: 4],
+                                                  held_last[lane] ? held_q[4*lane +: 4] : new_q[4*lane +: 4]));
             decayed[4*lane +: 4] = (held_mprev[4*lane +: 4] == 4'd0) ? 4'd0 : held_mprev[4*lane +: 4] - 4'd1;
             motion[4*lane +: 4] = maximum(spread[4*lane +: 4], decayed[4*lane +: 4]);
         end
