@@ -30,14 +30,14 @@ the stage that measures the figure has not been run yet.
 | core_clk setup at placement, with scan, clock gates, 5% OCV, 0.30 ns uncertainty and the planned macro clock offset | WNS at least -0.5 ns (5% of 10 ns) | -0.417 ns placed, -0.017 ns after repair, -0.714 ns with global-route parasitics | schedule, 0c3263b |
 | other clocks, setup and hold, both corners, before the tree | met | met (cfg_clk +1.534 ns, video clocks over +18 ns, hold +0.054 ns fast) | schedule, 0c3263b |
 | core_clk setup and hold at sign-off, extracted, both modes | met | not run (no clock tree or routing yet) | |
-| port budgets: field store 4.0 ns, AXI4-Lite 10 ns, BT.656 15/3 ns in, 17 ns out | in the SDC as the limits give them | sign-off `sdc`, `constrained`, `exceptions` pass in the early run | CI early run |
+| port budgets: field store 4.0 ns, AXI4-Lite 10 ns, BT.656 15/3 ns in, 17 ns out | in the SDC as the limits give them | sign-off `sdc`, `constrained`, `exceptions` pass in the early run | CI run, d1fdd27 |
 | core_clk insertion at most 3.0 ns, port registers 2.5 to 3.0 ns | met | not run (no clock tree) | |
 | skew 0.6 ns, scheduled offsets at most 0.8 ns | met | not run; the schedule is modelled before the tree | |
 | hold buffers | under 8% of standard-cell area | 736 hold buffers before the tree, about 0.3% of area (not final) | schedule, 0c3263b |
 | utilization by the plan's formula | 52% | 50.0% placed, 50.6% after repair | schedule, 0c3263b |
 | outline | rectangular, aspect at most 1.5 | core 2,396.64 x 2,396.52 um, aspect 1.000 | schedule, 0c3263b |
-| pin sides | field store south, video in west, out east, AXI4-Lite north | floorplan check passes | CI |
-| layers | Metal1 to Metal5 signals, TopMetal1 grid | set in the flow; floorplan check passes; routing not run | CI |
+| pin sides | field store south, video in west, out east, AXI4-Lite north | floorplan check passes | CI run, d1fdd27 |
+| layers | Metal1 to Metal5 signals, TopMetal1 grid | set in the flow; floorplan check passes; routing not run | CI run, d1fdd27 |
 | static IR drop | under 3% per rail | not run | |
 | throughput | 54 Msamples/s or more | 54.000 (`FIGURE output_msps`, workload run) | CI run, d1fdd27 |
 | testbench | every run passes, all runs under 40 s | 12 of 12 pass; 42 s together in the CI run, 38.8 to 41 s in others | CI run, d1fdd27 |
