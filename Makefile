@@ -33,7 +33,7 @@ REPAIR_HASH := $(call fingerprint,$(PLACE_HASH),flow/repair.tcl)
 CTS_HASH := $(call fingerprint,$(REPAIR_HASH),flow/cts.tcl flow/schedule.tcl flow/tree_timing.tcl)
 GLOBAL_ROUTE_HASH := $(call fingerprint,$(CTS_HASH),flow/global_route.tcl)
 DETAIL_ROUTE_HASH := $(call fingerprint,$(GLOBAL_ROUTE_HASH),flow/detail_route.tcl)
-ECO_HASH := $(call fingerprint,$(DETAIL_ROUTE_HASH),flow/extract.tcl flow/eco.tcl)
+ECO_HASH := $(call fingerprint,$(DETAIL_ROUTE_HASH),flow/extract.tcl flow/eco.tcl flow/eco_route.tcl)
 ECO_SHIFT_HASH := $(call fingerprint,$(ECO_HASH),flow/extract.tcl flow/eco_shift.tcl flow/eco_route.tcl)
 FINAL_HASH := $(call fingerprint,$(ECO_SHIFT_HASH),flow/final.tcl)
 VIEWS_HASH := $(call fingerprint,$(FINAL_HASH),flow/abstract.tcl flow/timing_model.tcl)
@@ -163,7 +163,7 @@ $(ECO): $(DETAIL_ROUTE)
 		$(OPENROAD) flow/extract.tcl > $(@D)/extract.log 2>&1 || (tail -20 $(@D)/extract.log; false)
 	STAGE_DIR=$(@D) DETAIL_ROUTE_DB=$(BUILD)/detail_route/$(DESIGN).odb SPEF_PREFIX=$(@D)/routed SDC=$(FUNC_SDC) \
 		$(OPENROAD) flow/eco.tcl > $(@D)/eco.log 2>&1 || (tail -20 $(@D)/eco.log; false)
-	@grep -E "^clock ECO: [0-9]|^ECO:|^antenna|^worst slack|DRT-0199" $(@D)/eco.log | tail -12
+	@grep -E "^clock ECO: [0-9]|^clock drivers|^macro pins|^ECO:|^antenna|^worst slack|DRT-0199" $(@D)/eco.log | tail -16
 	touch $@
 
 # the same repair in the shift mode, on the functional round's routed design
@@ -173,7 +173,7 @@ $(ECO_SHIFT): $(ECO)
 		$(OPENROAD) flow/extract.tcl > $(@D)/extract.log 2>&1 || (tail -20 $(@D)/extract.log; false)
 	STAGE_DIR=$(@D) ECO_DB=$(BUILD)/eco/$(DESIGN).odb SPEF_PREFIX=$(@D)/routed SDC=$(SHIFT_SDC) \
 		$(OPENROAD) flow/eco_shift.tcl > $(@D)/eco_shift.log 2>&1 || (tail -20 $(@D)/eco_shift.log; false)
-	@grep -E "^ECO:|^worst slack|DRT-0199" $(@D)/eco_shift.log | tail -8
+	@grep -E "^clock drivers|^macro pins|^ECO:|^antenna|^worst slack|DRT-0199" $(@D)/eco_shift.log | tail -12
 	touch $@
 
 # the layout is streamed from the final DEF by the flow's merge script, with a technology file whose LEF paths

@@ -291,18 +291,31 @@ later once routed. Two ECO stages work on the routed design before the final
 stage, each on parasitics extracted in a session of its own with the final
 stage's rules and corner scales.
 
-The functional round first trims the schedule. A delay buffer of the tree
+The functional round first mends the clock drivers. A clock gate whose
+output wire to the root of its gated tree spans more than 100 um gets an
+sg13g2_buf_16 beside it, since sg13g2_slgcp_1 drove such a wire in 0.62 ns
+with 0.66 ns of slew. A clock buffer whose loads see more than 0.15 ns of
+slew at the slow corner goes up a size, up to sg13g2_buf_16; the limit of
+150 ps at the typical corner is about 0.2 ns there. It then trims the
+schedule. A delay buffer of the tree
 (the builder's balancing buffers and the tree stage's own) is taken out of
 the path when every sink below it stays inside its window without it, the
 buffer that brings the most late sinks into their windows first. A buffer
 high in the tree also moves the core mean and with it the windows of the
 macros and of the flops that drive them, which the choice allows for. A sink
 left early gets a pad on its own net. Slew, capacitance and fanout are then
-repaired, then setup, then hold at both corners with a 0.05 ns margin. The
-shift round repairs setup and hold with the shift constraints, because the
-shift clocks have no divider between core_clk and cfg_clk. In both rounds
-only new and resized cells move, every net whose pins changed or moved loses
-its wires, and the incremental global and detailed route draws them again.
+repaired with a 30% margin, since the repair sees the extracted wires of the
+nets that exist but not those of the nets it makes. The repair does not
+buffer a macro output, and left macro data pins over their limits of
+0.595 ns of slew and 64 fF of load, so a macro pin within a quarter of its
+limit gets a buffer just below the macro's edge. Setup is repaired next,
+then hold at both corners with a 0.05 ns margin. The shift round mends the
+clock drivers and repairs slew, capacitance and fanout again, then setup and
+hold with the shift constraints, because the shift clocks have no divider
+between core_clk and cfg_clk. In both rounds only new and resized cells
+move, every net whose pins changed or moved loses its wires, and the
+incremental global and detailed route draws them again. Antennas are
+checked after that route and after each of up to three repairs.
 
 Read path
 ~~~~~~~~~

@@ -18,6 +18,7 @@ set before [connection_snapshot]
 set hold_buffers_before [llength [get_cells -quiet hold*]]
 
 global_route -start_incremental
+repair_clock_drivers
 
 # clock schedule on the routed wires
 # the tree stage balanced the trees on placement estimates, and on the routed wires the sinks behind long,
@@ -232,7 +233,7 @@ puts [format "clock ECO: %d delay buffers bypassed, %d pads on %d nets, %d sinks
     $bypassed $pads [dict size $groups] $still_late $mean]
 
 # slew, capacitance and fanout, then setup, then hold at both corners
-repair_design
+repair_electrical
 repair_timing -setup -skip_last_gasp -repair_tns 100
 repair_timing -hold -hold_margin 0.05 -max_buffer_percent 8
 

@@ -86,10 +86,137 @@ proc reroute_changes {before stage_dir added} {
     set_thread_count 8
     set_routing_layers -signal $signal_layers -clock $clock_layers
     detailed_route -output_drc $stage_dir/route_drc.rpt -verbose 1
-    set violations [check_antennas -report_file $stage_dir/antenna.rpt]
-    if {$violations > 0} {
+
+    # antennas
+    # checked again after each repair, since the diodes' reroute can leave a net over its ratio
+    for {set round 1} {$round <= 3} {incr round} {
+        set violations [check_antennas -report_file $stage_dir/antenna_$round.rpt]
+        puts "antenna round $round: $violations nets"
+        if {$violations == 0} {
+            break
+        }
         repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 10
-        detailed_route -output_drc $stage_dir/route_drc_antenna.rpt -verbose 1
+        detailed_route -output_drc $stage_dir/route_drc_antenna_$round.rpt -verbose 1
+    }
+    if {$violations > 0 && [check_antennas -report_file $stage_dir/antenna_last.rpt] > 0} {
+        puts "antenna: nets still over their ratio after three rounds"
     }
     set_thread_count 4
+}
+
+# clock drivers
+# a clock gate that drives a long wire to the root of its gated tree gets a strong buffer beside it. then each
+# clock buffer whose loads see more than 0.15 ns of slew at the slow corner, about 115 ps at the typical corner
+# against the limit of 150 ps there, goes up a size; sizing keeps the extracted wires of its net valid
+proc repair_clock_drivers {} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set gate_buffers 0
+    foreach inst [$block getInsts] {
+        if {![string match sg13g2_slgcp* [[$inst getMaster] getName]]} {
+            continue
+        }
+        set net [[$inst findITerm GCLK] getNet]
+        if {$net eq "NULL"} {
+            continue
+        }
+        set box [$net getTermBBox]
+        if {[$box dx] + [$box dy] < 100 * $dbu} {
+            continue
+        }
+        set loads [get_pins -of_objects [get_nets [$net getName]] -filter "direction == input"]
+        lassign [$inst getLocation] x y
+        insert_buffer -buffer_cell sg13g2_buf_16 -net [$net getName] -load_pins $loads \
+            -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+            -buffer_name clock_gate_buffer -net_name clock_gate_net
+        incr gate_buffers
+    }
+
+    set larger {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_8 sg13g2_buf_16}
+    set resized 0
+    set left 0
+    for {set round 0} {$round < 3} {incr round} {
+        set changed 0
+        set left 0
+        foreach inst [$block getInsts] {
+            set master [[$inst getMaster] getName]
+            if {![string match sg13g2_buf_* $master]} {
+                continue
+            }
+            set output [get_pins [$inst getName]/X]
+            if {![sta::is_clock $output]} {
+                continue
+            }
+            set worst 0.0
+            foreach pin [get_pins -of_objects [get_nets -of_objects $output] -filter "direction == input"] {
+                set worst [expr {max($worst, [get_property $pin slew_max])}]
+            }
+            if {$worst <= 0.15} {
+                continue
+            }
+            if {![dict exists $larger $master]} {
+                incr left
+                continue
+            }
+            $inst swapMaster [[ord::get_db] findMaster [dict get $larger $master]]
+            incr changed
+        }
+        incr resized $changed
+        if {$changed == 0} {
+            break
+        }
+    }
+    puts "clock drivers: $gate_buffers clock gate buffers, $resized buffers sized up, $left sg13g2_buf_16 still over 0.15 ns"
+}
+
+# macro pins
+# long nets at a macro's data pins break its limits of 0.595 ns of slew (slow corner) and 64 fF of load (fast
+# corner) after routing, where repair_design does not buffer a macro output, so a buffer just below the pin's
+# edge takes over the wire once a pin is within a quarter of its limit
+proc repair_macro_pins {} {
+    global macro_halo
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set inputs 0
+    set outputs 0
+    foreach pin [get_pins -of_objects [macro_cells] -filter "name =~ A_DIN* || name =~ A_ADDR* || name =~ A_DOUT* || name == A_MEN || name == A_WEN || name == A_REN"] {
+        set net [get_nets -quiet -of_objects $pin]
+        if {$net eq ""} {
+            continue
+        }
+        set iterm [sta::sta_to_db_pin $pin]
+        set location [list [expr {[lindex [$iterm getAvgXY] 1] / double($dbu)}] \
+            [expr {[[[$iterm getInst] getBBox] yMin] / double($dbu) - $macro_halo - 5.0}]]
+        if {[get_property $pin direction] eq "input"} {
+            if {[get_property $pin slew_max] > 0.75 * 0.5952} {
+                insert_buffer -buffer_cell sg13g2_buf_4 -net [get_full_name $net] -load_pins $pin -location $location \
+                    -buffer_name macro_pin_buffer -net_name macro_pin_net
+                incr inputs
+            }
+            continue
+        }
+        sta::redirect_string_begin
+        report_net -digits 4 [get_full_name $net]
+        set text [sta::redirect_string_end]
+        if {![regexp {Total capacitance: ([0-9.]+)(?:-([0-9.]+))?} $text -> low high]} {
+            error "macro pins: no load capacitance for [get_full_name $net]"
+        }
+        if {$high eq ""} {
+            set high $low
+        }
+        if {$high > 0.75 * 0.064} {
+            insert_buffer -buffer_cell sg13g2_buf_8 -net [get_full_name $net] \
+                -load_pins [get_pins -of_objects $net -filter "direction == input"] -location $location \
+                -buffer_name macro_pin_buffer -net_name macro_pin_net
+            incr outputs
+        }
+    }
+    puts "macro pins: $inputs input and $outputs output buffers"
+}
+
+# slew, capacitance and fanout
+# repair_design sees the extracted wires of the nets that exist, not those of the nets that it makes, which
+# routing then lengthens, hence the margins
+proc repair_electrical {} {
+    repair_design -slew_margin 30 -cap_margin 30
+    repair_macro_pins
 }

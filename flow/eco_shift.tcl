@@ -15,6 +15,8 @@ set cells_before [llength [[ord::get_db_block] getInsts]]
 # the shift clocks have no divider between core_clk and cfg_clk, so cfg_clk launches up to 0.45 ns earlier
 # against core_clk than in the functional mode, and the data pins behind the scan muxes are still timed
 global_route -start_incremental
+repair_clock_drivers
+repair_electrical
 repair_timing -setup -skip_last_gasp
 repair_timing -hold -hold_margin 0.05 -max_buffer_percent 8
 
