@@ -150,3 +150,18 @@ mutants left out) on the final database of the third pass:
 The run ended ``SIGNOFF FAIL adonara_sc (not signed off): 17 passed; failed:
 antenna, clocks, electrical``. The chain flush on the third pass's netlist passed (12 chains, 3,486 shift
 cycles).
+
+Full sign-off run on the third pass
+-----------------------------------
+
+``signoff run signoff/adonara_sc.toml -j 6 --record`` on the same final
+database (checkout of commit ``dbe9534``, whose ECO scripts differ from
+``034ed9b`` only in layout; the functional round gave a byte-identical
+database), 2 h 16 min, figures in ``runs/signoff.csv``. It ended ``SIGNOFF
+OPEN adonara_sc (not signed off): 26 passed; open: antenna, clocks,
+electrical``, the three open checks failing only under their rows in
+``signoff/pending``. DRC passed (862 KLayout rules, 0 shapes missing from the
+GDS), as did LVS (239,149 instances, 84,971 nets), IR drop (0.140% VDD,
+0.080% VSS), power (43.34 mW), slack (39 of 39 items; setup +0.018 ns, hold
++0.032 ns), gatesim (24 of 24), bench (19 of 19), coverage (98.7% of lines,
+97.8% of branches) and mutants (27 of 30, 18 of 20).
