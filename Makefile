@@ -35,7 +35,8 @@ GLOBAL_ROUTE_HASH := $(call fingerprint,$(CTS_HASH),flow/global_route.tcl)
 DETAIL_ROUTE_HASH := $(call fingerprint,$(GLOBAL_ROUTE_HASH),flow/detail_route.tcl)
 ECO_HASH := $(call fingerprint,$(DETAIL_ROUTE_HASH),flow/extract.tcl flow/eco.tcl flow/eco_route.tcl)
 ECO_SHIFT_HASH := $(call fingerprint,$(ECO_HASH),flow/extract.tcl flow/eco_shift.tcl flow/eco_route.tcl)
-FINAL_HASH := $(call fingerprint,$(ECO_SHIFT_HASH),flow/final.tcl)
+ECO_CLOSE_HASH := $(call fingerprint,$(ECO_SHIFT_HASH),flow/extract.tcl flow/eco_close.tcl flow/eco_route.tcl)
+FINAL_HASH := $(call fingerprint,$(ECO_CLOSE_HASH),flow/final.tcl)
 VIEWS_HASH := $(call fingerprint,$(FINAL_HASH),flow/abstract.tcl flow/timing_model.tcl)
 
 SYNTH := $(BUILD)/synth/stamp.$(SYNTH_HASH)
@@ -51,6 +52,7 @@ GLOBAL_ROUTE := $(BUILD)/global_route/stamp.$(GLOBAL_ROUTE_HASH)
 DETAIL_ROUTE := $(BUILD)/detail_route/stamp.$(DETAIL_ROUTE_HASH)
 ECO := $(BUILD)/eco/stamp.$(ECO_HASH)
 ECO_SHIFT := $(BUILD)/eco_shift/stamp.$(ECO_SHIFT_HASH)
+ECO_CLOSE := $(BUILD)/eco_close/stamp.$(ECO_CLOSE_HASH)
 FINAL := $(BUILD)/final/stamp.$(FINAL_HASH)
 VIEWS := $(BUILD)/views/stamp.$(VIEWS_HASH)
 
@@ -80,6 +82,7 @@ global_route: $(GLOBAL_ROUTE)
 detail_route: $(DETAIL_ROUTE)
 eco: $(ECO)
 eco_shift: $(ECO_SHIFT)
+eco_close: $(ECO_CLOSE)
 final: $(FINAL)
 views: $(VIEWS)
 
@@ -176,13 +179,23 @@ $(ECO_SHIFT): $(ECO)
 	@grep -E "^clock drivers|^macro pins|^ECO:|^antenna|^worst slack|DRT-0199" $(@D)/eco_shift.log | tail -12
 	touch $@
 
+# the functional mode once more, on the shift round's routed design
+$(ECO_CLOSE): $(ECO_SHIFT)
+	@rm -f $(@D)/stamp.* && mkdir -p $(@D)
+	DB=$(BUILD)/eco_shift/$(DESIGN).odb SPEF_PREFIX=$(@D)/routed \
+		$(OPENROAD) flow/extract.tcl > $(@D)/extract.log 2>&1 || (tail -20 $(@D)/extract.log; false)
+	STAGE_DIR=$(@D) ECO_DB=$(BUILD)/eco_shift/$(DESIGN).odb SPEF_PREFIX=$(@D)/routed SDC=$(FUNC_SDC) \
+		$(OPENROAD) flow/eco_close.tcl > $(@D)/eco_close.log 2>&1 || (tail -20 $(@D)/eco_close.log; false)
+	@grep -E "^clock drivers|^macro pins|^ECO:|^antenna|^worst slack|DRT-0199" $(@D)/eco_close.log | tail -12
+	touch $@
+
 # the layout is streamed from the final DEF by the flow's merge script, with a technology file whose LEF paths
 # count from the DEF's folder, as KLayout reads them
 # a LEF that is not found costs the vias or a macro with a warning only, so any warning but the ignored
 # placement blockages stops the stage
-$(FINAL): $(ECO_SHIFT)
+$(FINAL): $(ECO_CLOSE)
 	@rm -f $(@D)/stamp.* && mkdir -p $(@D)
-	STAGE_DIR=$(@D) ROUTED_DB=$(BUILD)/eco_shift/$(DESIGN).odb SDC=$(FUNC_SDC) \
+	STAGE_DIR=$(@D) ROUTED_DB=$(BUILD)/eco_close/$(DESIGN).odb SDC=$(FUNC_SDC) \
 		$(OPENROAD) flow/final.tcl > $(@D)/final.log 2>&1 || (tail -20 $(@D)/final.log; false)
 	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/sg13g2.lyt \
 		--output $(@D)/$(DESIGN).lyt --lef-files $(STREAM_LEFS) --reference-dir $(@D) \
@@ -376,5 +389,5 @@ ci:
 
 clean-flow:
 	rm -rf $(BUILD)/synth $(BUILD)/scan $(BUILD)/floorplan $(BUILD)/pdn $(BUILD)/global_place $(BUILD)/stitch \
-		$(BUILD)/place $(BUILD)/repair $(BUILD)/cts $(BUILD)/global_route $(BUILD)/detail_route $(BUILD)/eco $(BUILD)/eco_shift $(BUILD)/final $(BUILD)/views $(BUILD)/selftest $(BUILD)/flush $(BUILD)/four_state \
+		$(BUILD)/place $(BUILD)/repair $(BUILD)/cts $(BUILD)/global_route $(BUILD)/detail_route $(BUILD)/eco $(BUILD)/eco_shift $(BUILD)/eco_close $(BUILD)/final $(BUILD)/views $(BUILD)/selftest $(BUILD)/flush $(BUILD)/four_state \
 		$(BUILD)/four_state_selftest

@@ -317,6 +317,14 @@ move, every net whose pins changed or moved loses its wires, and the
 incremental global and detailed route draws them again. Antennas are
 checked after that route and after each of up to three repairs.
 
+The repairs size the buffers they add on nets that have no wires yet. On the
+fourth pass the shift round's fanout buffers (sg13g2_buf_1) drove up to
+204 fF once routed and broke functional setup by 0.11 ns, so a closing round
+repairs the functional mode once more on the shift round's extracted result,
+with the same steps as the functional round but without the schedule trim,
+and with no new or resized cell smaller than sg13g2_buf_4 outside hold
+repair.
+
 Read path
 ~~~~~~~~~
 
