@@ -16,8 +16,9 @@ commit that it was made from.
    * - first routed database
      - routed and extracted database with the clock schedule, and the
        hand-off views
-     - flow of ``034ed9b`` on the RTL of ``95e056c`` (third pass), made by
-       ``make views``; the skew schedule is reported and not yet met
+     - flow of ``80db23a`` on the RTL of ``95e056c`` (fourth pass), made by
+       ``make views``; first made from the flow of ``034ed9b`` (third pass).
+       The skew schedule is reported and misses its 2.85 ns cap by 27 ps
    * - signed-off GDS
      - GDS, abstract, timing models and port clock latencies that pass
        sign-off

@@ -12,56 +12,59 @@ AXI4-Lite port sets the raster and the coefficient sets.
 
 ![routed layout](runs/routed.png)
 
-The picture is the routed design of the third pass (frozen RTL of commit
-`95e056c`, flow of commit `034ed9b`), drawn by `make routed-picture`: the
+The picture is the routed design of the fourth pass (frozen RTL of commit
+`95e056c`, flow of commit `80db23a`), drawn by `make routed-picture`: the
 two macro towers with Metal5 (green) along the line-buffer channels, the
 centre band with its Metal4 (orange), and the field-store port and video
 front ends in the south band.
 
 **The block is not signed off.** The RTL is frozen (commit `95e056c`). The
-second full pass (flow of `519a481`) went to GDS and through the first full
-sign-off run, which ended SIGNOFF FAIL with 25 checks passed, DRC, LVS, IR
-drop and power among them, and slack, electrical, clocks and gatesim failed
-(record `runs/second_full_pass.rst`). The ECO stages added since then
-(`034ed9b`, record `runs/routed_repair.rst`) repair timing and trim the
-clock schedule on the extracted wires; on the resulting third pass sign-off's
-slack check passes in both modes at every corner, while electrical, clocks,
-one antenna net and the skew schedule's late tail remain open. The figures
-below name the run and commit that made them.
-
-Commit `6878448` moved the ECO stages' shared code into one file, so `make`
-on a later commit runs both ECO stages again; the functional round then gave
-a byte-identical database.
+last full sign-off run (`signoff run -j 6 --record`, figures in
+`runs/signoff.csv`) was made on the third pass (flow of `034ed9b`, checkout
+of `dbe9534`): SIGNOFF OPEN with 26 checks passed, DRC, LVS, IR drop, power,
+slack, gatesim, bench, coverage and mutants among them, and electrical,
+clocks and one antenna net open under `signoff/pending` (record
+`runs/routed_repair.rst`). The fourth pass (flow of `80db23a`, record
+`runs/fourth_pass.rst`) reran the ECO stages with clock-driver, macro-pin
+and margin repairs, antenna rechecks and a closing functional round. On a
+sign-off run of 23 checks it passes slack in both modes at every corner and
+the antenna check, and leaves one load miss (electrical) and 6 clock pins
+over 150 ps at the typical corner (clocks); the skew schedule misses its
+2.85 ns cap by 27 ps and the derated 3.0 ns cap by 21 ps, and utilization
+reads 53.1% against 52%. DRC and the function checks were not rerun on the
+fourth pass. The figures below name the run and commit that made them.
 
 ## Targets
 
 Figures at the slow corner (1.08 V, 125 C) unless stated, each with the run
-that made it. Runs are described in `runs/`. "Full run" is the first full
-sign-off run (`signoff run -j 6 --record`, figures in `runs/signoff.csv`) on
-the second pass; "third pass" is the same routed design after the ECO
-stages; "CI run" is `make ci` on a clean clone with an empty HOME.
+that made it. Runs are described in `runs/`. "Full run" is the full sign-off
+run (`signoff run -j 6 --record`, figures in `runs/signoff.csv`) on the
+third pass; "fourth pass" is the same detailed route through the ECO stages
+of `80db23a`, signed off by a run of 23 checks (DRC, bench, coverage,
+mutants and rtl left out); "CI run" is `make ci` on a clean clone with an
+empty HOME.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| setup and hold, extracted, both modes, every corner | met | met on the third pass: sign-off `slack` passes 39 of 39 items; the flow's own report (func mode) reads setup +0.018 ns, hold +0.154 ns slow and +0.047 ns fast (core_clk), +0.015 ns fast (cfg_clk). Full run on the second pass: func setup -0.250 ns, hold -0.143 ns; shift setup -0.957 ns (core_rst_n through the bypassed synchronizers), shift hold -0.163 ns | third pass, 034ed9b; full run, 519a481 |
-| sign-off of the third pass | SIGNOFF PASS | SIGNOFF FAIL on a run of 20 checks (DRC and the function checks left out): slack (39 of 39 items, both modes, every corner), LVS, IR drop (0.140% VDD, 0.080% VSS at 43.3 mW), equiv, structure, crossings, gatesim, routing, placement, grid, macros, power, sdc, constrained, exceptions, parasitics, corners pass; electrical, clocks and antenna fail | third pass, 034ed9b |
-| port budgets: field store 4.0 ns, AXI4-Lite 10 ns, BT.656 15/3 ns in, 17 ns out | in the SDC as the limits give them | sign-off `sdc`, `constrained`, `exceptions` pass | full run, 519a481 |
-| core_clk insertion at most 3.0 ns with derate, port registers 2.5 to 3.0 ns | met | missed: unscheduled sinks 2.305 to 3.269 ns, 3.432 ns derated; port registers 2.50 to 2.85 ns met | skew schedule, third pass, 034ed9b |
-| skew 0.6 ns, scheduled offsets at most 0.8 ns | met | missed: skew 0.964 ns, the latest sinks behind the two interpolator column clock gates; macros 10 of 10 met, 64 of 2,181 flops that drive the macros missed (1,449 before the ECO) | skew schedule, third pass, 034ed9b |
-| hold buffers | under 8% of standard-cell area | 2.67% (44,792 um2) | third pass, 034ed9b |
-| utilization by the plan's formula | 52% | 52.8% | third pass, 034ed9b |
+| setup and hold, extracted, both modes, every corner | met | met: sign-off `slack` passes 39 of 39 items on the fourth pass; the flow's own report (func mode) reads setup +0.220 ns, hold +0.189 ns slow and +0.051 ns fast (core_clk), +0.057 ns fast (cfg_clk). Full run on the third pass: setup +0.018 ns, hold +0.032 ns | fourth pass, 80db23a; full run, 034ed9b |
+| sign-off | SIGNOFF PASS | not reached. Fourth pass, 23 checks: electrical (one pin at 336.4 fF against 300 fF) and clocks (6 pins up to 236.6 ps against 150 ps, typical corner) open under `signoff/pending`, the rest pass, LVS (11 of 11) and IR drop (0.144% VDD, 0.082% VSS at 43.66 mW) among them. Full run on the third pass: SIGNOFF OPEN, 26 passed, electrical, clocks and antenna open | fourth pass, 80db23a; full run, 034ed9b |
+| port budgets: field store 4.0 ns, AXI4-Lite 10 ns, BT.656 15/3 ns in, 17 ns out | in the SDC as the limits give them | sign-off `sdc`, `constrained`, `exceptions` pass | fourth pass, 80db23a |
+| core_clk insertion at most 3.0 ns with derate, port registers 2.5 to 3.0 ns | met | missed by 21 ps: unscheduled sinks 2.309 to 2.877 ns (target 2.30 to 2.85), 3.021 ns derated; port registers 2.50 to 2.85 ns met (third pass: 3.269 ns, 3.432 ns derated) | skew schedule, fourth pass, 80db23a |
+| skew 0.6 ns, scheduled offsets at most 0.8 ns | met | skew 0.568 ns met (third pass 0.964 ns); macros 10 of 10 met; 3 of 2,181 flops that drive the macros 11 to 14 ps past their window (64 on the third pass) | skew schedule, fourth pass, 80db23a |
+| hold buffers | under 8% of standard-cell area | 2.60% (43,747 um2) | fourth pass, 80db23a |
+| utilization by the plan's formula | 52% | missed: 53.1% (52.8% on the third pass); the floorplan check allows one point | fourth pass, 80db23a |
 | outline | rectangular, aspect at most 1.5 | die 2,420.64 x 2,422.98 um, core 2,400.48 x 2,400.30 um, aspect 1.000 | frozen at f095b2b |
-| pin sides | field store south, video in west, out east, AXI4-Lite north | floorplan check passes | CI run, 034ed9b |
-| layers | Metal1 to Metal5 signals, TopMetal1 grid | set in the flow; floorplan check and sign-off `routing` pass | CI run, 034ed9b; full run, 519a481 |
-| DRC, LVS | kit's decks, no waiver | pass (DRC 3 of 3, LVS 11 of 11) | full run, 519a481 |
-| static IR drop | under 3% per rail, fed at the chip's TopMetal2 crossings | 0.139% VDD, 0.085% VSS at 43.9 mW (workload, typical corner) | full run, 519a481 |
-| global route, detailed route | no overflow, no violation | 0 overflow; detailed route 0 violations; one net over the antenna ratio after the shift round (214.8 against 200) | third pass, 034ed9b |
-| chain flush on the final netlist | every chain shifts | 12 chains pass, 3,486 shift cycles, on the final netlists of both passes | second pass, 519a481; third pass, 034ed9b |
-| throughput | 54 Msamples/s or more | 54.000 (`FIGURE output_msps`, workload run) | full run, 519a481 |
-| testbench | every run passes, all runs under 40 s | 19 of 19 bench items pass; the runs took 46 s in the full run and in the CI run, both on a loaded machine (34.1 s at e4b4b04) | full run, 519a481; CI run, 034ed9b |
-| gate-level simulation | every run on both netlists | 24 of 24 pass on both netlists of the third pass; on the second pass reset_core and reset_vin had failed from every start, through two testbench faults fixed in 693e9da | third pass, 034ed9b and 693e9da; full run, 519a481 |
-| coverage | 90% of lines and branches | 98.7% of lines, 97.8% of branches | full run, 519a481 |
-| mutants | 85% of 30 over all modules, 70% of 20 in control logic | 90% (27 of 30), 90% (18 of 20) | full run, 519a481 |
+| pin sides | field store south, video in west, out east, AXI4-Lite north | floorplan check passes | CI run, 80db23a |
+| layers | Metal1 to Metal5 signals, TopMetal1 grid | set in the flow; floorplan check and sign-off `routing` pass | CI run, 80db23a; fourth pass, 80db23a |
+| DRC, LVS | kit's decks, no waiver | LVS 11 of 11 pass on the fourth pass; DRC 3 of 3 (862 KLayout rules) and LVS pass on the third pass; DRC not run on the fourth pass | fourth pass, 80db23a; full run, 034ed9b |
+| static IR drop | under 3% per rail, fed at the chip's TopMetal2 crossings | 0.144% VDD, 0.082% VSS at 43.66 mW (workload, typical corner); 0.140% and 0.080% at 43.34 mW on the third pass | fourth pass, 80db23a; full run, 034ed9b |
+| global route, detailed route | no overflow, no violation | 0 overflow; detailed route 0 violations; no antenna violation (sign-off `antenna` finds no net) | fourth pass, 80db23a |
+| chain flush on the final netlist | every chain shifts | 12 chains pass, 3,486 shift cycles | fourth pass, 80db23a |
+| throughput | 54 Msamples/s or more | 54.000 (`FIGURE output_msps`, workload run) | full run, 034ed9b |
+| testbench | every run passes, all runs under 40 s | 19 of 19 bench items pass; the runs took 46 s in earlier full and CI runs on a loaded machine (34.1 s at e4b4b04) | full run, 034ed9b; CI run, 034ed9b |
+| gate-level simulation | every run on both netlists | 24 of 24 pass | fourth pass, 80db23a; full run, 034ed9b |
+| coverage | 90% of lines and branches | 98.7% of lines, 97.8% of branches | full run, 034ed9b |
+| mutants | 85% of 30 over all modules, 70% of 20 in control logic | 90% (27 of 30), 90% (18 of 20) | full run, 034ed9b |
 | size | about 32,000 cells, at most 64,000 | 63,725 cells after synthesis | full run, RTL of 95e056c |
 
 ## Status
@@ -77,20 +80,33 @@ Closed:
 * constraints for both modes, with cfg_clk's divider as source latency;
 * scan: twelve chains stitched by placement, none crossing a domain or
   ending on a synchronizer's first stage;
-* the full flow to GDS with ECO stages on the routed design, the views,
-  and the first full sign-off run: DRC, LVS, IR drop, power, routing,
-  crossings, equivalence and the function checks pass.
+* the full flow to GDS with ECO stages on the routed design (functional,
+  shift and closing rounds), the views, and a full sign-off run on the
+  third pass: DRC, LVS, IR drop, power, slack, routing, crossings,
+  equivalence and the function checks pass;
+* on the fourth pass: setup and hold in both modes at every corner, every
+  slew limit, antennas, skew (0.568 ns) and the hold-buffer share.
 
-Open (each with its figure in `signoff/pending`):
+Open (the sign-off items with their figures in `signoff/pending`):
 
-* the clock tree's late tail: the interpolator's column clock gates
-  (sg13g2_slgcp_1) drive a long wire to the root of their gated trees, so
-  those registers sit 0.3 to 0.4 ns past the 2.85 ns cap; the next tree
-  stage puts a strong buffer beside each gate's output;
-* on the third pass: 46 slew and 28 capacitance misses at the slow corner
-  and macro read-data outputs over their load at the fast corner
-  (electrical), clock-pin slew over 150 ps at the typical corner on 5 pins
-  (clocks), and one antenna net; DRC has not been run on the third pass;
+* electrical: one pin over its load on the fourth pass (fanout48295/X,
+  336.4 fF against 300 fF), a fanout buffer that a hold repair resized into
+  sg13g2_dlygate4sd3_1; the ECO rounds check no loads after hold repair;
+* clocks: 6 clock pins over 150 ps at the typical corner (worst 236.6 ps),
+  on long branch nets of the core_clk tree that sg13g2_buf_16 already
+  drives; no stage splits such nets yet;
+* skew schedule: the latest unscheduled sink at 2.877 ns (cap 2.85 ns,
+  3.021 ns derated against 3.0 ns) and 3 flops that drive the macros 11 to
+  14 ps past their window;
+* utilization 53.1% against 52% (one point allowed), from the ECO rounds'
+  buffers and resizes;
+* DRC and the function checks have not been run on the fourth pass (DRC
+  passed on the third, whose route the fourth pass changed only in its ECO
+  nets);
+* the shift mode leaves the reset ports free, so the shift round repairs
+  core_rst_n paths through the bypassed synchronizers that the tester never
+  exercises; holding the resets inactive in the shift constraints rebuilds
+  from global placement and was not done;
 * the bench's runs take 46 s under load, over the 40 s the bench is held to;
 * the design is twice the planned size (see `runs/first_synthesis.rst`);
 * the field-store port's motion writes can lose a value under a WREADY stall
