@@ -85,7 +85,9 @@ the path runs through fanout48180, an sg13g2_buf_1 that the shift round
 added and that drives 204 fF at 1.2 ns once routed. Electrical had 10 slew
 and 4 capacitance misses left, among them a macro write enable at 0.851 ns.
 The antenna check passed. Clocks had 6 pins over 150 ps (236.6 ps at
-u_interp.tree_v[9]).
+u_interp.tree_v[9]). ``signoff run --only drc`` on this database passed (3
+of 3 items, 1 h 52 min); DRC was not run on the database of the closing
+round below, which reroutes 48 nets and adds 20 cells.
 
 Closing round
 -------------

@@ -31,8 +31,10 @@ sign-off run of 23 checks it passes slack in both modes at every corner and
 the antenna check, and leaves one load miss (electrical) and 6 clock pins
 over 150 ps at the typical corner (clocks); the skew schedule misses its
 2.85 ns cap by 27 ps and the derated 3.0 ns cap by 21 ps, and utilization
-reads 53.1% against 52%. DRC and the function checks were not rerun on the
-fourth pass. The figures below name the run and commit that made them.
+reads 53.1% against 52%. DRC was not rerun after the fourth pass's closing
+round (it passed before it), and the RTL-only checks (bench, coverage,
+mutants, rtl) last ran in the full run. The figures below name the run and
+commit that made them.
 
 ## Targets
 
@@ -56,7 +58,7 @@ empty HOME.
 | outline | rectangular, aspect at most 1.5 | die 2,420.64 x 2,422.98 um, core 2,400.48 x 2,400.30 um, aspect 1.000 | frozen at f095b2b |
 | pin sides | field store south, video in west, out east, AXI4-Lite north | floorplan check passes | CI run, 80db23a |
 | layers | Metal1 to Metal5 signals, TopMetal1 grid | set in the flow; floorplan check and sign-off `routing` pass | CI run, 80db23a; fourth pass, 80db23a |
-| DRC, LVS | kit's decks, no waiver | LVS 11 of 11 pass on the fourth pass; DRC 3 of 3 (862 KLayout rules) and LVS pass on the third pass; DRC not run on the fourth pass | fourth pass, 80db23a; full run, 034ed9b |
+| DRC, LVS | kit's decks, no waiver | LVS 11 of 11 pass on the fourth pass; DRC 3 of 3 passes on the fourth pass before its closing round (flow of 4e5d147) and, with LVS, on the third pass (862 KLayout rules); DRC not run after the closing round | fourth pass, 80db23a and 4e5d147; full run, 034ed9b |
 | static IR drop | under 3% per rail, fed at the chip's TopMetal2 crossings | 0.144% VDD, 0.082% VSS at 43.66 mW (workload, typical corner); 0.140% and 0.080% at 43.34 mW on the third pass | fourth pass, 80db23a; full run, 034ed9b |
 | global route, detailed route | no overflow, no violation | 0 overflow; detailed route 0 violations; no antenna violation (sign-off `antenna` finds no net) | fourth pass, 80db23a |
 | chain flush on the final netlist | every chain shifts | 12 chains pass, 3,486 shift cycles | fourth pass, 80db23a |
@@ -100,9 +102,10 @@ Open (the sign-off items with their figures in `signoff/pending`):
   14 ps past their window;
 * utilization 53.1% against 52% (one point allowed), from the ECO rounds'
   buffers and resizes;
-* DRC and the function checks have not been run on the fourth pass (DRC
-  passed on the third, whose route the fourth pass changed only in its ECO
-  nets);
+* DRC has not been run after the fourth pass's closing round (48 nets
+  rerouted, 20 cells added); it passed on the fourth pass before that round
+  and on the third pass. The function checks (bench, coverage, mutants,
+  rtl) last ran in the full run on the same RTL;
 * the shift mode leaves the reset ports free, so the shift round repairs
   core_rst_n paths through the bypassed synchronizers that the tester never
   exercises; holding the resets inactive in the shift constraints rebuilds
