@@ -287,8 +287,8 @@ Routed repair
 
 The placement estimate falls short of the routed clock wires, most on trunks
 that detour round the macros, so the core mean and the latest sinks come out
-later once routed. Two ECO stages work on the routed design before the final
-stage, each on parasitics extracted in a session of its own with the final
+later once routed. Three ECO stages work on the routed design before the
+final stage, each on parasitics extracted in a session of its own with the final
 stage's rules and corner scales.
 
 The functional round first mends the clock drivers. A clock gate whose
@@ -312,7 +312,7 @@ limit gets a buffer just below the macro's edge. Setup is repaired next,
 then hold at both corners with a 0.05 ns margin. The shift round mends the
 clock drivers and repairs slew, capacitance and fanout again, then setup and
 hold with the shift constraints, because the shift clocks have no divider
-between core_clk and cfg_clk. In both rounds only new and resized cells
+between core_clk and cfg_clk. In every round only new and resized cells
 move, every net whose pins changed or moved loses its wires, and the
 incremental global and detailed route draws them again. Antennas are
 checked after that route and after each of up to three repairs.
