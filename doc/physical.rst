@@ -287,7 +287,7 @@ Routed repair
 
 The placement estimate falls short of the routed clock wires, most on trunks
 that detour round the macros, so the core mean and the latest sinks come out
-later once routed. Three ECO stages work on the routed design before the
+later once routed. Four ECO stages work on the routed design before the
 final stage, each on parasitics extracted in a session of its own with the final
 stage's rules and corner scales.
 
@@ -324,6 +324,38 @@ repairs the functional mode once more on the shift round's extracted result,
 with the same steps as the functional round but without the schedule trim,
 and with no new or resized cell smaller than sg13g2_buf_4 outside hold
 repair.
+
+A clock round follows on the closing round's extracted result. On the fourth
+pass six flops still saw up to 0.29 ns of clock slew at the slow corner
+(0.24 ns at the typical corner, limit 0.15 ns): the tree builder had hung
+them straight on branch nets, 400 to 900 um from a branch buffer that was
+already sg13g2_buf_16, and the long wire loaded that buffer with about
+0.3 pF. Each such flop (over 0.16 ns at the slow corner) moves to the
+nearest net of the same gated tree with room under the fanout limit of 8,
+and so takes the latency of the flops there. A net whose buffer lies within
+150 um takes the flop where it stands; otherwise, when the flop's paths have
+over 1.5 ns of setup slack, the flop itself moves beside the nearest such
+net's flops and the repair and reroute take up its longer data wires;
+otherwise an sg13g2_buf_4 beside the flop drives it. The antenna diodes of
+the nets that lose a flop, which hold the old wire out to the flop's place,
+are taken off before the incremental route starts (taken off after it, they
+crashed the antenna repair); the antenna loop after the route puts back
+those that are needed. Electrical, setup and hold repair follow as in the
+closing round, with the delay cells barred outside hold repair too, because
+a hold repair had made a fanout buffer on a 1,657 um net into
+sg13g2_dlygate4sd3_1, whose load limit is half that of the buffer. The
+antenna repair then counts against the fanout limit: a net over 8 pins
+after it gets a buffer for the farther half of its gates, and the changed
+nets are routed once more.
+
+Two other ways were tried on the fifth pass and dropped (record of the
+fifth pass): a copy of the branch buffer beside the far flops lengthens the
+branch's input net by the same distance, which every sink below that net
+pays for; and a buffer halfway along the wire landed inside a macro, so the
+legaliser put it back beside the branch buffer, and the flops came out up
+to 0.16 ns later with 0.20 ns of slew. Sizing up the buffers above the
+latest sinks loaded the column clock tree's 811 um root net further and
+made those sinks 14 ps later, so it was dropped as well.
 
 Read path
 ~~~~~~~~~

@@ -139,7 +139,7 @@ must fail), and `signoff run --early` on the placed database. Other targets:
 |---|---|
 | `make synth` ... `make place` | one flow stage and every stage before it that changed |
 | `make repair`, `make cts`, `make global_route`, `make detail_route` | placement repair, clock tree with the schedule, routing |
-| `make eco`, `make eco_shift`, `make eco_close` | repair on the extracted routed design: clock drivers, the clock schedule, electrical, setup and hold in the functional mode, then electrical, setup and hold in the shift mode, then the functional mode once more |
+| `make eco`, `make eco_shift`, `make eco_close`, `make eco_clock` | repair on the extracted routed design: clock drivers, the clock schedule, electrical, setup and hold in the functional mode, then electrical, setup and hold in the shift mode, then the functional mode once more, then flops far from their clock buffer and late clock paths, with the functional mode repaired again |
 | `make final` | fill, the final database with its SPEF and GDS |
 | `make views` | LEF abstract, netlists, Liberty per corner, SPEF, SDC and the port clock latency tables |
 | `make skew-schedule` | the skew schedule report (`PARASITICS=` a SPEF for the routed design) |
