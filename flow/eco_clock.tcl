@@ -60,9 +60,10 @@ proc is_flop {inst} {
 # - otherwise an sg13g2_buf_4 beside the flop drives it, at the cost of that buffer's delay.
 # a buffer halfway along the wire was tried first, but halfway lay inside a macro and the legaliser put it back
 # beside the branch buffer; a copy of the branch buffer beside the flop lengthens the branch's input net by the
-# same distance, which every sink below that net then pays for. the antenna diodes of the nets that lose a flop
-# hold the old wire out to the flop's place, so they go before the incremental route starts (taken off after it,
-# they crashed the antenna repair); the antenna loop after the route puts back what is needed
+# same distance, which every sink below that net then pays for. the antenna diodes that the old net has beside
+# the flop stay, and hold its wire out there: with any of them taken off, inside or before the incremental
+# session, the antenna repair after the route crashed twice in its diode placement (segmentation fault). it names
+# new diodes ANTENNA_<n> by a running number, and a name already in use is the likely cause, not confirmed
 proc plan_far_clock_sinks {} {
     set block [ord::get_db_block]
     # clock nets driven by a buffer, with their root, driver place, loads and the centre of their flops
@@ -141,24 +142,6 @@ proc plan_far_clock_sinks {} {
         lappend plan [list $action $pin [$net getName] $best $best_distance $slack]
     }
     return [list $plan $nets]
-}
-
-proc take_off_diodes {plan} {
-    set block [ord::get_db_block]
-    set found {}
-    foreach step $plan {
-        set net [$block findNet [lindex $step 2]]
-        foreach iterm [$net getITerms] {
-            set inst [$iterm getInst]
-            if {[string match sg13g2_antenna* [[$inst getMaster] getName]]} {
-                dict set found [$inst getName] $inst
-            }
-        }
-    }
-    dict for {name inst} $found {
-        odb::dbInst_destroy $inst
-    }
-    puts "far clock sinks: [dict size $found] antenna diodes taken off the nets that lose a flop"
 }
 
 proc rehang_far_clock_sinks {plan nets} {
@@ -271,9 +254,8 @@ set cells_before [llength [[ord::get_db_block] getInsts]]
 # functional mode once more, with the scan enable free so that the shift paths keep their hold repair. delay
 # cells and the weakest buffers serve only hold here: a hold repair had turned a fanout buffer on a 1,657 um net
 # into sg13g2_dlygate4sd3_1, whose load limit is half that of the buffer, and loads are checked again after hold
-lassign [plan_far_clock_sinks] plan nets
-take_off_diodes $plan
 global_route -start_incremental
+lassign [plan_far_clock_sinks] plan nets
 set_dont_use {sg13g2_buf_1 sg13g2_buf_2 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
 rehang_far_clock_sinks $plan $nets
 repair_electrical
