@@ -336,11 +336,10 @@ and so takes the latency of the flops there. A net whose buffer lies within
 150 um takes the flop where it stands; otherwise, when the flop's paths have
 over 1.5 ns of setup slack, the flop itself moves beside the nearest such
 net's flops and the repair and reroute take up its longer data wires;
-otherwise an sg13g2_buf_4 beside the flop drives it. The antenna diodes of
-the nets that lose a flop, which hold the old wire out to the flop's place,
-are taken off before the incremental route starts (taken off after it, they
-crashed the antenna repair); the antenna loop after the route puts back
-those that are needed. Electrical, setup and hold repair follow as in the
+otherwise an sg13g2_buf_4 beside the flop drives it. The antenna diodes
+that the old net has beside the flop stay and hold its wire out there: with
+any of them taken off, before or inside the incremental session, the
+antenna repair after the route crashed in its diode placement. Electrical, setup and hold repair follow as in the
 closing round, with the delay cells barred outside hold repair too, because
 a hold repair had made a fanout buffer on a 1,657 um net into
 sg13g2_dlygate4sd3_1, whose load limit is half that of the buffer. The
