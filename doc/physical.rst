@@ -343,9 +343,12 @@ antenna repair after the route crashed in its diode placement. Electrical, setup
 closing round, with the delay cells barred outside hold repair too, because
 a hold repair had made a fanout buffer on a 1,657 um net into
 sg13g2_dlygate4sd3_1, whose load limit is half that of the buffer. The
-antenna repair then counts against the fanout limit: a net over 8 pins
-after it gets a buffer for the farther half of its gates, and the changed
-nets are routed once more.
+antenna repair then counts against the fanout limit, as the flow's STA
+reads it: a net over 8 pins after it gets a buffer for the farther half of
+its gates, and the changed nets are routed once more. Sign-off counts
+antenna diodes as load and not as fanout, so this step splits nets that
+sign-off would pass; on the fifth pass it split three, and two of them
+still read 10 and 11 pins in the flow's report, most of them diodes.
 
 Two other ways were tried on the fifth pass and dropped (record of the
 fifth pass): a copy of the branch buffer beside the far flops lengthens the

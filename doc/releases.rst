@@ -16,9 +16,10 @@ commit that it was made from.
    * - first routed database
      - routed and extracted database with the clock schedule, and the
        hand-off views
-     - flow of ``80db23a`` on the RTL of ``95e056c`` (fourth pass), made by
-       ``make views``; first made from the flow of ``034ed9b`` (third pass).
-       The skew schedule is reported and misses its 2.85 ns cap by 27 ps
+     - flow of ``0893c1f`` on the RTL of ``95e056c`` (fifth pass), made by
+       ``make views``; first made from the flow of ``034ed9b`` (third pass),
+       then ``80db23a`` (fourth pass). The skew schedule is reported and
+       misses its 2.85 ns cap by 27 ps
    * - signed-off GDS
      - GDS, abstract, timing models and port clock latencies that pass
        sign-off

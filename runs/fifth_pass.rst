@@ -121,3 +121,104 @@ place as before (segmentation fault in its diode placement). The repair
 names new diodes ANTENNA_<n> by a running number; a name already in use is
 the likely cause, not confirmed. The diodes now stay, as in the second try,
 which ran through.
+
+Third try, the stage's run
+--------------------------
+
+The stage (``make eco_clock``, flow of ``0893c1f``) ran through in about an
+hour with its extraction, most of it in the two incremental routes:
+
+::
+
+   far clock sinks: 3 joined a nearer net of their tree, 3 moved beside one, 0 buffered
+   [INFO RSZ-0034] Found 54 slew violations.
+   [INFO RSZ-0036] Found 66 capacitance violations.
+   [INFO RSZ-0038] Inserted 7 buffers in 120 nets.
+   macro pins: 2 input and 0 output buffers
+   [INFO RSZ-0098] No setup violations found
+   [INFO RSZ-0033] No hold violations found.
+   ECO: 35 nets to reroute, 9 cells added
+   antenna round 1: 7 nets
+   antenna round 2: 0 nets
+   fanout: 3 nets over 8 pins after the antenna repair
+   ECO: 6 nets to reroute, 3 cells added
+   antenna round 1: 2 nets
+   antenna round 2: 0 nets
+   fanout: 3 nets over 8 pins after the second route
+
+The legaliser moved one of the two flops that went to the same place by
+up to 145 um. The fanout split did not bring the three nets under 9 pins,
+since most of their pins are antenna diodes: fanout48314 drives 2 gates, a
+buffer and 8 diodes, and hold44468, the hold buffer in front of the moved
+last_pairs[3], drives a buffer and 8 diodes over the 550 um that the move
+added to its D wire. The final stage's report (OpenSTA, which counts the
+diodes as fanout) lists two of them:
+
+::
+
+   fanout48314/X                             8     11     -3 (VIOLATED)
+   hold44468/X                               8     10     -2 (VIOLATED)
+
+and setup +0.219 ns, hold +0.197 ns slow and +0.051 ns fast (core_clk),
++0.057 ns fast (cfg_clk).
+
+Sign-off
+--------
+
+A full run (``signoff run -j 8 --record``, checkout of ``0893c1f``) was
+stopped 26 minutes in, after its timing checks, because the pending rows of
+the fourth pass for electrical and clocks no longer failed:
+
+::
+
+   PASS  slack        39 of 39 items passed, 1385 s
+   FAIL  electrical   19 of 20 items passed, 1343 s
+           fail pending/*: nothing fails under the pending row adonara_sc:electrical: remove the row
+           note: antenna diodes count as capacitance, and not as fanout
+   PASS  corners      12 of 12 items passed, 1383 s
+   PASS  crossings    12 of 12 items passed, 1481 s
+   PASS  grid         7 of 7 items passed, 1524 s
+
+Structure, equiv, placement, antenna, bench (19 of 19, "the runs took 40 s
+in all") and parasitics had passed as well. Clocks had not reported yet,
+but its typical-corner table listed no register clock pin over 0.12 ns
+(the fourth pass had six over 0.15 ns). The rows came off in ``71910e8``
+and the full run started again from that checkout.
+
+Own checks
+----------
+
+``make own-checks`` on the fifth pass: chain flush passes (12 chains, 3,486
+shift cycles), the four-state simulation passes, every self-test fails its
+damaged copy; the floorplan check fails on utilization alone (53.1%,
+1,684,288 um2 of cells; hold buffers 2.60%), and the skew schedule fails:
+
+::
+
+   u_lbp_c0_f1.g_hold[2].pairs[19]  late  2.843  2.985  +0.264  MISSED
+   u_lbp_c0_f1.g_hold[2].pairs[36]  late  2.846  2.988  +0.267  MISSED
+   u_lbp_c0_f1.g_hold[2].pairs[39]  late  2.842  2.985  +0.264  MISSED
+   core_clk   11503   2.300   2.579   2.877   0.577       3.021  MISSED
+
+The moved flops are within their windows now; the latest unscheduled sinks
+are the column flops below the column clock gate of channel 1, as on the
+fourth pass.
+
+The late column flops' clock path on the final database (slow corner,
+without derate) shows where the time goes below the column clock gate of
+channel 1:
+
+::
+
+     1    0.017    0.122    0.254   11.836 ^ u_interp.column_channel[1].u_gate.u_cell/GCLK (sg13g2_slgcp_1)
+     1    0.110    0.063    0.162   11.998 ^ clock_gate_buffer47480/X (sg13g2_buf_16)
+     4    0.217    0.100    0.175   12.173 ^ clkbuf_0_u_interp.column_channel[1].gclk/X (sg13g2_buf_16)
+     2    0.083    0.087    0.264   12.437 ^ clkbuf_2_1_0_u_interp.column_channel[1].gclk/X (sg13g2_buf_8)
+     4    0.130    0.122    0.206   12.644 ^ clkbuf_3_2_0_u_interp.column_channel[1].gclk/X (sg13g2_buf_8)
+     6    0.175    0.088    0.190   12.833 ^ clkbuf_5_10__f_u_interp.column_channel[1].gclk/X (sg13g2_buf_16)
+                   0.124    0.044   12.877 ^ u_interp.column[460]$_DFF_P_/CLK (sg13g2_sdfrbpq_1)
+
+The functional round's clock-gate buffer (clock_gate_buffer47480), added
+because the gate drove 287 um of wire to its tree's root buffer, costs this
+whole gated tree 0.16 ns. Placing the gate beside its root buffer instead
+would take that stage out; it was not tried on this pass.
