@@ -48,28 +48,28 @@ a clean clone with an empty HOME.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| setup and hold, extracted, both modes, every corner | met | met: sign-off `slack` passes 39 of 39 items (stopped run); the flow's own report (func mode) reads setup +0.219 ns, hold +0.197 ns slow and +0.051 ns fast (core_clk), +0.057 ns fast (cfg_clk) | full run, 0893c1f |
-| sign-off | SIGNOFF PASS | not reached yet: the full run on the fifth pass had not ended at this commit; the stopped run failed only on the two stale pending rows. Third pass: SIGNOFF OPEN, 26 passed | full run, 0893c1f |
-| electrical: slew, load, fanout | Liberty limits | 19 of 20 items pass, the twentieth the stale pending row (stopped run) (stopped run: every limit met; the flow's own STA also counts antenna diodes as fanout and lists two nets at 10 and 11 pins, which sign-off does not count) | full run, 0893c1f |
-| clock-pin slew | 150 ps at the typical corner | not reported by the stopped run (stopped run: no register clock pin over 0.12 ns; fourth pass: 6 pins up to 236.6 ps) | full run, 0893c1f |
-| port budgets: field store 4.0 ns, AXI4-Lite 10 ns, BT.656 15/3 ns in, 17 ns out | in the SDC as the limits give them | sign-off `sdc`, `constrained`, `exceptions` passed on the fourth pass (same constraints) | full run, 0893c1f |
+| setup and hold, extracted, both modes, every corner | met | met: sign-off `slack` passes 39 of 39 items (stopped run); the flow's own report (func mode) reads setup +0.219 ns, hold +0.197 ns slow and +0.051 ns fast (core_clk), +0.057 ns fast (cfg_clk) | stopped run, 0893c1f |
+| sign-off | SIGNOFF PASS | not reached yet: the full run on the fifth pass had not ended at this commit; the stopped run failed only on the two stale pending rows. Third pass: SIGNOFF OPEN, 26 passed | stopped run, 0893c1f |
+| electrical: slew, load, fanout | Liberty limits | 19 of 20 items pass, the twentieth the stale pending row (stopped run: every limit met; the flow's own STA also counts antenna diodes as fanout and lists two nets at 10 and 11 pins, which sign-off does not count) | stopped run, 0893c1f |
+| clock-pin slew | 150 ps at the typical corner | not reported by the stopped run; its typical-corner table lists no register clock pin over 0.12 ns (fourth pass: 6 pins up to 236.6 ps) | stopped run, 0893c1f |
+| port budgets: field store 4.0 ns, AXI4-Lite 10 ns, BT.656 15/3 ns in, 17 ns out | in the SDC as the limits give them | sign-off `sdc`, `constrained`, `exceptions` passed on the fourth pass (same constraints) | fourth pass, 80db23a |
 | core_clk insertion at most 3.0 ns with derate, port registers 2.5 to 3.0 ns | met | missed by 21 ps: unscheduled sinks 2.300 to 2.877 ns (target 2.30 to 2.85), 3.021 ns derated; port registers 2.50 to 2.85 ns met | own checks, 0893c1f |
 | skew 0.6 ns, scheduled offsets at most 0.8 ns | met | skew 0.577 ns met; macros 10 of 10 met; 3 of 2,181 flops that drive the macros 12 to 17 ps past their window | own checks, 0893c1f |
 | hold buffers | under 8% of standard-cell area | 2.60% (43,747 um2) | own checks, 0893c1f |
 | utilization by the plan's formula | 52% | missed: 53.1% (1,684,288 um2 of cells); the floorplan check allows one point | own checks, 0893c1f |
 | outline | rectangular, aspect at most 1.5 | die 2,420.64 x 2,422.98 um, core 2,400.48 x 2,400.30 um, aspect 1.000 | frozen at f095b2b |
 | pin sides | field store south, video in west, out east, AXI4-Lite north | floorplan check passes | CI run, 56d876f |
-| layers | Metal1 to Metal5 signals, TopMetal1 grid | set in the flow; floorplan check and sign-off `routing` pass | CI run, 56d876f; full run, 0893c1f |
-| DRC, LVS | kit's decks, no waiver | not yet run on the fifth pass; DRC and LVS passed on the third pass, LVS 11 of 11 on the fourth pass | full run, 0893c1f |
-| static IR drop | under 3% per rail, fed at the chip's TopMetal2 crossings | not yet run on the fifth pass; 0.144% VDD, 0.082% VSS at 43.66 mW on the fourth pass | full run, 0893c1f |
+| layers | Metal1 to Metal5 signals, TopMetal1 grid | set in the flow; floorplan check and sign-off `routing` pass | CI run, 56d876f; fourth pass, 80db23a |
+| DRC, LVS | kit's decks, no waiver | not yet run on the fifth pass; DRC and LVS passed on the third pass, LVS 11 of 11 on the fourth pass | third pass, 034ed9b; fourth pass, 80db23a |
+| static IR drop | under 3% per rail, fed at the chip's TopMetal2 crossings | not yet run on the fifth pass; 0.144% VDD, 0.082% VSS at 43.66 mW on the fourth pass | fourth pass, 80db23a |
 | global route, detailed route | no overflow, no violation | 0 overflow; detailed route 0 violations after each ECO round; sign-off `antenna` passes (stopped run) | fifth pass, 0893c1f |
 | chain flush on the final netlist | every chain shifts | 12 chains pass, 3,486 shift cycles | own checks, 0893c1f |
-| throughput | 54 Msamples/s or more | 54.000 on the third pass | full run, 0893c1f |
-| testbench | every run passes, all runs under 40 s | 19 of 19 pass, "the runs took 40 s in all" (stopped run) | full run, 0893c1f |
-| gate-level simulation | every run on both netlists | not yet run on the fifth pass; 24 of 24 on the fourth pass | full run, 0893c1f |
-| coverage | 90% of lines and branches | 98.7% of lines, 97.8% of branches on the third pass (same RTL) | full run, 0893c1f |
-| mutants | 85% of 30 over all modules, 70% of 20 in control logic | 90% (27 of 30), 90% (18 of 20) on the third pass and in CI | full run, 0893c1f |
-| size | about 32,000 cells, at most 64,000 | 63,725 cells after synthesis | full run, RTL of 95e056c |
+| throughput | 54 Msamples/s or more | 54.000 on the third pass | third pass, 034ed9b |
+| testbench | every run passes, all runs under 40 s | 19 of 19 pass, "the runs took 40 s in all" (stopped run) | stopped run, 0893c1f |
+| gate-level simulation | every run on both netlists | not yet run on the fifth pass; 24 of 24 on the fourth pass | fourth pass, 80db23a |
+| coverage | 90% of lines and branches | 98.7% of lines, 97.8% of branches on the third pass (same RTL) | third pass, 034ed9b |
+| mutants | 85% of 30 over all modules, 70% of 20 in control logic | 90% (27 of 30), 90% (18 of 20) on the third pass and in CI | third pass, 034ed9b |
+| size | about 32,000 cells, at most 64,000 | 63,725 cells after synthesis | third pass (`size` check), RTL of 95e056c |
 
 ## Status
 
