@@ -14,7 +14,8 @@ FUNC_SDC := constraints/$(DESIGN)_func.sdc
 SHIFT_SDC := constraints/$(DESIGN)_shift.sdc
 SDC_FILES := $(wildcard constraints/*.sdc)
 
-OPENROAD := openroad -no_init -exit -threads 4
+THREADS ?= 4
+OPENROAD := openroad -no_init -exit -threads $(THREADS)
 export TMPDIR := /tmp
 
 # stage fingerprints
