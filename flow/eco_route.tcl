@@ -83,7 +83,9 @@ proc reroute_changes {before stage_dir added} {
     }
     global_route -end_incremental
 
-    set_thread_count 8
+    # the router's passes are most of an ECO round; at 12 threads they leave room on a 15-core machine for one
+    # small job beside the flow. the count is fixed, so that a rerun repeats the route
+    set_thread_count 12
     set_routing_layers -signal $signal_layers -clock $clock_layers
     detailed_route -output_drc $stage_dir/route_drc.rpt -verbose 1
 
