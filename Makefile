@@ -200,7 +200,7 @@ $(ECO_CLOCK): $(ECO_CLOSE)
 		$(OPENROAD) flow/extract.tcl > $(@D)/extract.log 2>&1 || (tail -20 $(@D)/extract.log; false)
 	STAGE_DIR=$(@D) ECO_DB=$(BUILD)/eco_close/$(DESIGN).odb SPEF_PREFIX=$(@D)/routed SDC=$(FUNC_SDC) \
 		$(OPENROAD) flow/eco_clock.tcl > $(@D)/eco_clock.log 2>&1 || (tail -20 $(@D)/eco_clock.log; false)
-	@grep -E "^clock clone|^late clock|^clock drivers|^macro pins|^ECO:|^antenna|^worst slack|DRT-0199" $(@D)/eco_clock.log | tail -30
+	@grep -E "^far clock|^clock gate|^late clock|^clock drivers|^macro pins|^ECO:|^antenna|^fanout|^worst slack|DRT-0199" $(@D)/eco_clock.log | tail -30
 	touch $@
 
 # the layout is streamed from the final DEF by the flow's merge script, with a technology file whose LEF paths

@@ -244,6 +244,275 @@ proc split_fanout {drivers} {
     }
 }
 
+# schedule tail
+# the skew schedule caps unscheduled core_clk sinks at 2.85 ns and puts the flops that drive the macros 0 to
+# 0.25 ns after the mean of the unscheduled sinks. on the fifth pass the latest unscheduled sinks (2.877 ns) were
+# the interpolator's column flops of channel 1, below a clock gate whose tree root lies 287 um away: the
+# functional round gave the gate a sg13g2_buf_16 beside it to drive that wire, and the buffer cost the whole
+# gated tree 0.16 ns. three flops that drive the macros, below one line-buffer hold gate, were 14 to 17 ps past
+# their window. both are taken up here from the latencies on the extracted wires, without derate
+proc nominal_sink_latencies {} {
+    return [dict map {pin entry} [sink_latencies [clock_sinks]] {list [lindex $entry 0] [expr {[lindex $entry 1] / 1.05}]}]
+}
+
+proc schedule_classes {latencies} {
+    set late {}
+    foreach pin [late_driver_clock_pins] {
+        dict set late [get_full_name $pin] 1
+    }
+    set port {}
+    foreach pin [port_register_clock_pins] {
+        dict set port [get_full_name $pin] 1
+    }
+    set macro {}
+    foreach pin [macro_clock_pins] {
+        dict set macro [get_full_name $pin] 1
+    }
+    set classes {}
+    dict for {pin entry} $latencies {
+        set name [get_full_name $pin]
+        if {[lindex $entry 0] ne "core_clk"} {
+            continue
+        }
+        if {[dict exists $macro $name]} {
+            dict set classes $name macro
+        } elseif {[dict exists $late $name]} {
+            dict set classes $name late
+        } elseif {[dict exists $port $name]} {
+            dict set classes $name port
+        } else {
+            dict set classes $name core
+        }
+    }
+    return $classes
+}
+
+# a clock gate whose tree holds an unscheduled sink over 2.80 ns (the rounds' window, 50 ps inside the cap), and
+# which drives its tree's root buffer only through the functional round's gate buffer, moves beside that root
+# buffer, and the gate buffer goes. the gate's clock input joins the nearest net of its own tree within 150 um
+# that has room and whose flops are no later than those of its old net; its enable must have 1.5 ns of setup
+# slack for the longer wire
+proc pull_clock_gates {latencies classes} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set gates {}
+    dict for {pin entry} $latencies {
+        set name [get_full_name $pin]
+        if {![dict exists $classes $name] || [dict get $classes $name] ni {core port} || [lindex $entry 1] <= 2.80} {
+            continue
+        }
+        set root [clock_root [[sta::sta_to_db_pin $pin] getNet]]
+        if {[regexp {^(.*)/GCLK$} $root -> gate_name]} {
+            dict set gates $gate_name 1
+        }
+    }
+    # latest flop latency on each clock net
+    set net_latest {}
+    dict for {pin entry} $latencies {
+        set net [[sta::sta_to_db_pin $pin] getNet]
+        set net_name [$net getName]
+        if {![dict exists $net_latest $net_name] || [lindex $entry 1] > [dict get $net_latest $net_name]} {
+            dict set net_latest $net_name [lindex $entry 1]
+        }
+    }
+    set pulled 0
+    foreach gate_name [dict keys $gates] {
+        set gate [$block findInst $gate_name]
+        if {$gate eq "NULL" || ![string match sg13g2_slgcp* [[$gate getMaster] getName]]} {
+            continue
+        }
+        set gclk_net [[$gate findITerm GCLK] getNet]
+        set buffer NULL
+        set others 0
+        foreach iterm [$gclk_net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            if {[string match clock_gate_buffer* [[$iterm getInst] getName]]} {
+                set buffer [$iterm getInst]
+            } elseif {![string match sg13g2_antenna* [[[$iterm getInst] getMaster] getName]]} {
+                incr others
+            }
+        }
+        if {$buffer eq "NULL" || $others > 0} {
+            puts "clock gate $gate_name: no gate buffer of its own, left alone"
+            continue
+        }
+        set enable_slack [get_property [get_pins $gate_name/GATE] slack_max]
+        if {![string is double -strict $enable_slack] || $enable_slack <= 1.5} {
+            puts "clock gate $gate_name: enable slack $enable_slack ns, left alone"
+            continue
+        }
+        set buffer_net [[$buffer findITerm X] getNet]
+        set root_buffer NULL
+        foreach iterm [$buffer_net getITerms] {
+            if {[$iterm isInputSignal] && [string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} {
+                set root_buffer [$iterm getInst]
+            }
+        }
+        if {$root_buffer eq "NULL"} {
+            puts "clock gate $gate_name: no root buffer below its gate buffer, left alone"
+            continue
+        }
+        lassign [pin_location [$root_buffer findITerm A]] x y
+        lassign [pin_location [$gate findITerm GCLK]] old_x old_y
+
+        # the gate buffer goes: its loads and diodes join the gate's own net
+        set buffer_name [$buffer getName]
+        [$buffer findITerm A] disconnect
+        [$buffer findITerm X] disconnect
+        foreach iterm [$buffer_net getITerms] {
+            $iterm disconnect
+            $iterm connect $gclk_net
+        }
+        odb::dbInst_destroy $buffer
+        odb::dbNet_destroy $buffer_net
+        # the gate and the diodes of its own net move beside the root buffer
+        $gate setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+        foreach iterm [$gclk_net getITerms] {
+            set inst [$iterm getInst]
+            if {[string match sg13g2_antenna* [[$inst getMaster] getName]]} {
+                $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+            }
+        }
+
+        # the gate's clock input
+        set clk_iterm [$gate findITerm CLK]
+        set clk_net [$clk_iterm getNet]
+        set clk_root [clock_root $clk_net]
+        set old_latest [expr {[dict exists $net_latest [$clk_net getName]] ? [dict get $net_latest [$clk_net getName]] : 1e9}]
+        set best NULL
+        set best_distance 150.0
+        foreach inst [$block getInsts] {
+            if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+                continue
+            }
+            set net [[$inst findITerm X] getNet]
+            if {$net eq "NULL" || $net eq $clk_net || ![dict exists $net_latest [$net getName]]
+                || [dict get $net_latest [$net getName]] > $old_latest || [clock_root $net] ne $clk_root} {
+                continue
+            }
+            set loads 0
+            foreach iterm [$net getITerms] {
+                if {[$iterm isInputSignal] && ![string match sg13g2_antenna* [[[$iterm getInst] getMaster] getName]]} {
+                    incr loads
+                }
+            }
+            if {$loads >= 8} {
+                continue
+            }
+            lassign [pin_location [$inst findITerm X]] driver_x driver_y
+            set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
+            if {$distance < $best_distance} {
+                set best $net
+                set best_distance $distance
+            }
+        }
+        set clock_input "stays on [$clk_net getName]"
+        if {$best ne "NULL"} {
+            $clk_iterm disconnect
+            $clk_iterm connect $best
+            set clock_input [format "joins %s, %.0f um from its buffer" [$best getName] $best_distance]
+        }
+        puts [format "clock gate %s: moved %.0f um to its root buffer %s, %s dropped, enable slack %.3f ns, clock input %s" \
+            $gate_name [expr {abs($x - $old_x) + abs($y - $old_y)}] [$root_buffer getName] $buffer_name $enable_slack $clock_input]
+        incr pulled
+    }
+    puts "clock gates: $pulled moved beside their root buffer"
+}
+
+# a flop that drives a macro and is clocked more than 0.23 ns after the core mean (20 ps inside its window, of
+# which the gate move above takes about 5 ps by making the mean earlier) joins the nearest net of its gated tree whose buffer lies within 150 um, that has room
+# under the fanout limit, and whose flops sit 0.05 to 0.18 ns after the mean
+proc rehang_late_sinks {latencies classes} {
+    set block [ord::get_db_block]
+    set sum 0.0
+    set count 0
+    dict for {pin entry} $latencies {
+        set name [get_full_name $pin]
+        if {[dict exists $classes $name] && [dict get $classes $name] eq "core"} {
+            set sum [expr {$sum + [lindex $entry 1]}]
+            incr count
+        }
+    }
+    set mean [expr {$sum / $count}]
+    # flop latencies on each clock net
+    set net_range {}
+    dict for {pin entry} $latencies {
+        set net_name [[[sta::sta_to_db_pin $pin] getNet] getName]
+        set time [lindex $entry 1]
+        if {[dict exists $net_range $net_name]} {
+            lassign [dict get $net_range $net_name] low high
+            dict set net_range $net_name [list [expr {min($low, $time)}] [expr {max($high, $time)}]]
+        } else {
+            dict set net_range $net_name [list $time $time]
+        }
+    }
+    set candidates {}
+    foreach inst [$block getInsts] {
+        if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+            continue
+        }
+        set net [[$inst findITerm X] getNet]
+        if {$net eq "NULL" || ![dict exists $net_range [$net getName]]} {
+            continue
+        }
+        lassign [dict get $net_range [$net getName]] low high
+        if {$low < $mean + 0.05 || $high > $mean + 0.18} {
+            continue
+        }
+        set loads 0
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal] && ![string match sg13g2_antenna* [[[$iterm getInst] getMaster] getName]]} {
+                incr loads
+            }
+        }
+        lassign [pin_location [$inst findITerm X]] x y
+        dict set candidates [$net getName] [list [clock_root $net] $x $y $loads]
+    }
+    set joined 0
+    set left 0
+    dict for {pin entry} $latencies {
+        set name [get_full_name $pin]
+        if {![dict exists $classes $name] || [dict get $classes $name] ne "late" || [lindex $entry 1] <= $mean + 0.23} {
+            continue
+        }
+        set iterm [sta::sta_to_db_pin $pin]
+        set net [$iterm getNet]
+        set root [clock_root $net]
+        lassign [pin_location $iterm] x y
+        set best ""
+        set best_distance 150.0
+        dict for {net_name candidate} $candidates {
+            lassign $candidate other_root driver_x driver_y loads
+            if {$other_root ne $root || $net_name eq [$net getName] || $loads >= 8} {
+                continue
+            }
+            set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
+            if {$distance < $best_distance} {
+                set best $net_name
+                set best_distance $distance
+            }
+        }
+        if {$best eq ""} {
+            puts [format "late clock sink: %s at %+.3f ns from the mean, no net of its tree in reach" $name \
+                [expr {[lindex $entry 1] - $mean}]]
+            incr left
+            continue
+        }
+        set candidate [dict get $candidates $best]
+        dict set candidates $best [lreplace $candidate 3 3 [expr {[lindex $candidate 3] + 1}]]
+        $iterm disconnect
+        $iterm connect [$block findNet $best]
+        puts [format "late clock sink: %s at %+.3f ns from the mean, from %s to %s (%+.3f to %+.3f), %.0f um from its buffer" \
+            $name [expr {[lindex $entry 1] - $mean}] [$net getName] $best \
+            [expr {[lindex [dict get $net_range $best] 0] - $mean}] [expr {[lindex [dict get $net_range $best] 1] - $mean}] \
+            $best_distance]
+        incr joined
+    }
+    puts [format "late clock sinks: %d joined an earlier net of their tree, %d left (core mean %.3f ns)" $joined $left $mean]
+}
+
 puts "functional mode before the clock round"
 open_routed_design $::env(SPEF_PREFIX)
 set before [connection_snapshot]
@@ -255,9 +524,13 @@ set cells_before [llength [[ord::get_db_block] getInsts]]
 # cells and the weakest buffers serve only hold here: a hold repair had turned a fanout buffer on a 1,657 um net
 # into sg13g2_dlygate4sd3_1, whose load limit is half that of the buffer, and loads are checked again after hold
 global_route -start_incremental
+set latencies [nominal_sink_latencies]
+set classes [schedule_classes $latencies]
 lassign [plan_far_clock_sinks] plan nets
 set_dont_use {sg13g2_buf_1 sg13g2_buf_2 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
 rehang_far_clock_sinks $plan $nets
+pull_clock_gates $latencies $classes
+rehang_late_sinks $latencies $classes
 repair_electrical
 repair_timing -setup -skip_last_gasp -repair_tns 100
 unset_dont_use {sg13g2_buf_1 sg13g2_buf_2 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
