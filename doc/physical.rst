@@ -339,7 +339,25 @@ net's flops and the repair and reroute take up its longer data wires;
 otherwise an sg13g2_buf_4 beside the flop drives it. The antenna diodes
 that the old net has beside the flop stay and hold its wire out there: with
 any of them taken off, before or inside the incremental session, the
-antenna repair after the route crashed in its diode placement. Electrical, setup and hold repair follow as in the
+antenna repair after the route crashed in its diode placement.
+
+The clock round then takes up the skew schedule's tail, from the latencies
+on the closing round's extracted wires. A clock gate whose tree holds an
+unscheduled core_clk sink over 2.80 ns, and that reaches its tree's root
+buffer only through the functional round's gate buffer, moves beside the
+root buffer, and the gate buffer goes: on the fifth pass that buffer cost
+the column clock tree of channel 1 0.16 ns, and its latest sinks came to
+2.877 ns against the cap of 2.85 ns. The gate's clock input joins the
+nearest net of its own tree within 150 um that has room and whose flops are
+no later than those of its old net, and the gate's enable must have 1.5 ns
+of setup slack for its longer wire. A flop that drives a macro and is
+clocked over 0.23 ns after the core mean (its window ends at 0.25 ns)
+joins the nearest net of its gated tree within 150 um that has room and
+whose flops sit 0.05 to 0.18 ns after the mean. This step has run only in a
+scratch session on a functional-round database, not yet as part of the
+stage (record of the rebuild).
+
+Electrical, setup and hold repair follow as in the
 closing round, with the delay cells barred outside hold repair too, because
 a hold repair had made a fanout buffer on a 1,657 um net into
 sg13g2_dlygate4sd3_1, whose load limit is half that of the buffer. The

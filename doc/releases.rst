@@ -19,7 +19,10 @@ commit that it was made from.
      - flow of ``0893c1f`` on the RTL of ``95e056c`` (fifth pass), made by
        ``make views``; first made from the flow of ``034ed9b`` (third pass),
        then ``80db23a`` (fourth pass). The skew schedule is reported and
-       misses its 2.85 ns cap by 27 ps
+       misses its 2.85 ns cap by 27 ps. The fifth pass's database was lost
+       with the machine it was built on; a rebuild from the same files
+       routes differently (record of the rebuild), and the flow has changed
+       since in its clock round and its ECO route threads
    * - signed-off GDS
      - GDS, abstract, timing models and port clock latencies that pass
        sign-off

@@ -1,0 +1,148 @@
+Rebuild on a new machine
+========================
+
+The fifth pass's database (record of the fifth pass) was lost with the
+machine it was built on, before its full sign-off run had ended; the run had
+passed every check but DRC, which was still running. This record covers
+the rebuild from the committed files, on a machine of the same kind
+(15 cores, 48 GB), with ``build/`` empty. The RTL is the frozen one of
+``95e056c``; the stages up to the closing round are those of the fifth pass.
+
+Two builds side by side
+-----------------------
+
+``make views`` started from ``71b866e`` (the fifth pass's flow; the Makefile
+takes the OpenROAD thread count as ``THREADS``, 4 by default). A second
+build, ``make views BUILD=build/t10 THREADS=10``, ran beside it to learn
+whether the thread count changes the result. Through the repair stage the
+two databases were byte for byte the same; after the tree stage the
+databases differed in bytes, but the DEF written from each was the same, as
+were every report of the stage. Both detailed routes run at the 8 threads
+that ``flow/detail_route.tcl`` fixes, and they differed from the first
+iteration on:
+
+::
+
+   build/adonara_sc   Completing 60% with 8197 violations.   Completing 80% with 12186 violations.
+   build/t10          Completing 60% with 8199 violations.   Completing 80% with 12182 violations.
+
+The global-route databases differ in bytes as well; their guides were not
+compared, so whether the global route's thread count or the router itself
+made the difference is not known. The rebuild is therefore not the fifth
+pass's database, and the figures of the fifth pass stand for that pass
+only. The second build was stopped during its detailed route, since the
+two routers together asked for 16 threads on 15 cores (each took about
+7 cores).
+
+Stage times
+-----------
+
+From the stage stamps and logs of this rebuild (``build/adonara_sc``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - stages
+     - start
+     - end
+     - time
+   * - synth to global route
+     - 11:32
+     - 12:08
+     - 36 min
+   * - detailed route (8 threads; antenna rounds 56, 7, 0 nets)
+     - 12:08
+     - 13:22
+     - 74 min
+   * - functional round ``eco`` (12 threads; antenna rounds 40, 6, 0 nets)
+     - 13:22
+     - 14:12
+     - 50 min
+   * - shift round ``eco_shift`` (antenna rounds 9, 0 nets)
+     - 14:12
+     - 14:38
+     - 26 min
+   * - closing round ``eco_close``
+     - 14:38
+     - running when this record was written
+     - 
+
+Each ECO round is an extraction (about a minute), 10 to 15 minutes of
+repair, and an incremental detailed route that repeats the router's pin
+access and first passes (about 13 minutes at 12 threads), then one more
+route for each antenna round that finds a net (about 7 to 10 minutes).
+With the clock round, the final stage and the views still to come, the
+whole flow takes about 5 to 6 hours here, and the full sign-off run about
+2 h 15 min more (its DRC alone took 1 h 50 min on the fifth pass), so a
+rebuild and its sign-off do not fit one working session of 8 hours.
+
+From the functional round on, the ECO rounds route at 12 threads instead of
+8 (``aa5234c``): make was stopped after the detailed route and started
+again, so the rounds of this rebuild ran with the new count.
+
+Functional round
+----------------
+
+::
+
+   worst slack max -0.280
+   worst slack min -0.179
+   clock drivers: 1 clock gate buffers, 33 buffers sized up, 12 sg13g2_buf_16 still over 0.15 ns
+   [INFO RSZ-0034] Found 329 slew violations.
+   [INFO RSZ-0036] Found 191 capacitance violations.
+   [INFO RSZ-0038] Inserted 197 buffers in 489 nets.
+   [INFO RSZ-0032] Inserted 380 hold buffers.
+   ECO: 1814 nets to reroute, 380 hold buffers added
+   antenna round 1: 40 nets
+   antenna round 2: 6 nets
+   antenna round 3: 0 nets
+
+The fourth pass's functional round, on the route of that pass, had inserted
+193 buffers in 491 nets and 296 hold buffers, and rerouted 1,630 nets.
+
+The schedule's tail in the clock round
+--------------------------------------
+
+The fifth pass missed the skew schedule in two places (``signoff/pending``):
+the column flops of channel 1 at 2.877 ns against the cap of 2.85 ns, and
+three flops that drive the macros 14 to 17 ps past their window. The column
+flops' clock path (record of the fifth pass) shows the functional round's
+gate buffer, clock_gate_buffer47480, costing the whole gated tree 0.16 ns;
+the gate drove 287 um of wire to its root buffer, which is why the buffer
+was there. The clock round now moves such a gate beside its root buffer and
+takes the gate buffer out, and hangs a macro-driving flop that is clocked
+more than 0.23 ns after the core mean on a nearer, earlier net of its own
+gated tree (``754c171``, described under the clock round in the physical
+design document).
+
+It has not run as a stage yet. A scratch session on this rebuild's
+functional-round database, with its extracted SPEF (from the shift round's
+extraction), ran the new step with the far-sink step before it, then the
+round's electrical, setup and hold repair and a legalisation, without a
+route:
+
+::
+
+   far clock sinks: 7 joined a nearer net of their tree, 3 moved beside one, 0 buffered
+   clock gate u_interp.column_channel\[1\].u_gate.u_cell: moved 287 um to its root buffer clkbuf_0_u_interp.column_channel\[1\].gclk, clock_gate_buffer47480 dropped, enable slack 7.604 ns, clock input joins clock_delay_net46267, 111 um from its buffer
+   clock gates: 1 moved beside their root buffer
+   late clock sinks: 18 joined an earlier net of their tree, 83 left (core mean 2.590 ns)
+   [INFO RSZ-0038] Inserted 40 buffers in 184 nets.
+   [INFO RSZ-0032] Inserted 224 hold buffers.
+   Total Placement Failures:          0
+   max displacement           87.1 u
+
+A first version took every macro-driving flop over 0.20 ns after the mean
+and moved 188 of them on that database; the threshold is 0.23 ns, 20 ps
+inside the window, since the gate move makes the core mean about 5 ps
+earlier (470 of 11,503 sinks, 0.12 ns). The functional-round database is
+not the one the clock round reads: two more rounds come between, and its
+hold misses (262 endpoints) are those that the shift and closing rounds
+repair. What the step gives on the routed and extracted clock round is not
+known yet.
+
+Sign-off
+--------
+
+Not run on this rebuild: the database did not reach the final stage within
+the session.

@@ -22,34 +22,50 @@ front ends in the south band.
 The fifth pass (flow of `0893c1f`, record `runs/fifth_pass.rst`) adds a
 clock round after the ECO stages of the fourth pass: flops that the tree
 builder hung on branch nets far from their buffer join or move beside a
-nearer net of their gated tree. A full sign-off run on it
-(`signoff run -j 8 --record`, checkout of `71910e8`) was stopped after its
-timing checks because two pending rows no longer failed: on it, electrical
-passed all its limits (19 of 20 items, the twentieth being the stale row),
-slack 39 of 39, and no register clock pin was over 0.12 ns at the typical
-corner; structure, equiv, placement, antenna, bench, parasitics, corners,
-crossings and grid passed. The full run from `71910e8` was still running when this README was written; its figures are not in it. The project's own checks on
-the fifth pass: the skew schedule misses its 2.85 ns cap by 27 ps (derated
-3.021 ns against 3.0 ns) and 3 flops that drive the macros are 12 to 17 ps
-past their window; utilization reads 53.1% against 52%. The third pass's
-full run (flow of `034ed9b`) is the earlier record. The figures below name
-the run and commit that made them.
+nearer net of their gated tree. Its full sign-off run
+(`signoff run -j 8 --record`, checkout of `71910e8`) was cut off during
+DRC, the last check still running, when the machine it ran on was lost;
+its log, read while it ran, showed every other check passed, but the log
+and its report went with the machine, so none of its figures is recorded
+and `runs/signoff.csv` still holds the third pass's. An earlier run on the
+same database, stopped after its timing checks because two pending rows no
+longer failed, is the record for the fifth pass's timing: electrical passed
+all its limits, slack 39 of 39, no register clock pin over 0.12 ns at the
+typical corner; structure, equiv, placement, antenna, bench, parasitics,
+corners, crossings and grid passed. The project's own checks on the fifth
+pass: the skew schedule misses its 2.85 ns cap by 27 ps (derated 3.021 ns
+against 3.0 ns) and 3 flops that drive the macros are 12 to 17 ps past
+their window; utilization reads 53.1% against 52%.
+
+The rebuild from the committed files on the new machine (record
+`runs/rebuild.rst`) is not the fifth pass's database: two builds from the
+same files routed differently from the first router iteration. From
+`754c171` on, the flow differs from the fifth pass's in two ways: the ECO
+rounds route at 12 threads (`aa5234c`; the rebuild's rounds ran so), and
+the clock round takes up the skew schedule's tail (`754c171`, not yet run
+as a stage): it moves the column clock gate of channel 1 beside its root
+buffer in place of the 0.16 ns gate buffer, and hangs macro-driving flops
+clocked over 0.23 ns after the core mean on an earlier net of their tree.
+When this README was written the rebuild had reached the closing round
+(stage times in its record). A rebuild and its full sign-off run take about 8 hours here
+(about 5 to 6 hours of flow, 2 h 15 min of sign-off), more than one working
+session. The figures below name the run and commit that made them.
 
 ## Targets
 
 Figures at the slow corner (1.08 V, 125 C) unless stated, each with the run
-that made it. Runs are described in `runs/`. "Full run" is the full sign-off
-run (`signoff run -j 8 --record`, figures in `runs/signoff.csv`) on the
-fifth pass, checkout of `71910e8`, flow of `0893c1f`; "stopped run" is the
-first full run on the same database, stopped after its timing checks (stale
-pending rows); "own checks" is `make own-checks` on the fifth pass; "third
-pass" is the earlier full run (flow of `034ed9b`); "CI run" is `make ci` on
-a clean clone with an empty HOME.
+that made it. Runs are described in `runs/`. "Stopped run" is the first
+full sign-off run (`signoff run -j 8 --record`) on the fifth pass, flow of
+`0893c1f`, stopped after its timing checks (stale pending rows); the second
+full run on that database was cut off with the machine and left no
+figures; "own checks" is `make own-checks` on the fifth pass; "third pass"
+is the last full run that ended (flow of `034ed9b`, figures in
+`runs/signoff.csv`); "CI run" is `make ci` on a clean clone with an empty HOME.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
 | setup and hold, extracted, both modes, every corner | met | met: sign-off `slack` passes 39 of 39 items (stopped run); the flow's own report (func mode) reads setup +0.219 ns, hold +0.197 ns slow and +0.051 ns fast (core_clk), +0.057 ns fast (cfg_clk) | stopped run, 0893c1f |
-| sign-off | SIGNOFF PASS | not reached yet: the full run on the fifth pass had not ended at this commit; the stopped run failed only on the two stale pending rows. Third pass: SIGNOFF OPEN, 26 passed | stopped run, 0893c1f |
+| sign-off | SIGNOFF PASS | not reached: the full run on the fifth pass was cut off during DRC with the machine, and nothing of it is recorded; the stopped run failed only on the two stale pending rows. Third pass: SIGNOFF OPEN, 26 passed | stopped run, 0893c1f |
 | electrical: slew, load, fanout | Liberty limits | 19 of 20 items pass, the twentieth the stale pending row (stopped run: every limit met; the flow's own STA also counts antenna diodes as fanout and lists two nets at 10 and 11 pins, which sign-off does not count) | stopped run, 0893c1f |
 | clock-pin slew | 150 ps at the typical corner | not reported by the stopped run; its typical-corner table lists no register clock pin over 0.12 ns (fourth pass: 6 pins up to 236.6 ps) | stopped run, 0893c1f |
 | port budgets: field store 4.0 ns, AXI4-Lite 10 ns, BT.656 15/3 ns in, 17 ns out | in the SDC as the limits give them | sign-off `sdc`, `constrained`, `exceptions` passed on the fourth pass (same constraints) | fourth pass, 80db23a |
@@ -92,7 +108,13 @@ Closed:
 
 Open (the items with their figures in `signoff/pending`):
 
-* the full sign-off run on the fifth pass (started from `71910e8`) had not ended at this commit;
+* the full sign-off run: the fifth pass's was cut off during DRC with the
+  machine and nothing of it is recorded; the rebuild (`runs/rebuild.rst`)
+  has not been signed off;
+* a rebuild from the committed files and its full sign-off run take about
+  8 hours on this machine, more than a working session;
+* the clock round's schedule-tail step (`754c171`) has run only in a scratch
+  session, not as a stage on a routed result;
 * skew schedule: the latest unscheduled sinks at 2.877 ns (cap 2.85 ns,
   3.021 ns derated against 3.0 ns), u_interp.column[440..479] below the
   column clock gate of channel 1, whose gated tree has an 811 um root net
