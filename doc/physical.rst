@@ -347,15 +347,17 @@ unscheduled core_clk sink over 2.80 ns, and that reaches its tree's root
 buffer only through the functional round's gate buffer, moves beside the
 root buffer, and the gate buffer goes: on the fifth pass that buffer cost
 the column clock tree of channel 1 0.16 ns, and its latest sinks came to
-2.877 ns against the cap of 2.85 ns. The gate's clock input joins the
-nearest net of its own tree within 150 um that has room and whose flops are
-no later than those of its old net, and the gate's enable must have 1.5 ns
-of setup slack for its longer wire. A flop that drives a macro and is
+2.877 ns against the cap of 2.85 ns. The gate's clock input stays on its
+own net, and the gate's enable must have 1.5 ns of setup slack for its
+longer wire. A first version moved the clock input to the nearest net of
+its tree whose flops were no later than those of the old net; the old net
+drove clock gates only, so every net passed, and the gate went behind two
+pad buffers, 1.25 ns later. A flop that drives a macro and is
 clocked over 0.23 ns after the core mean (its window ends at 0.25 ns)
 joins the nearest net of its gated tree within 150 um that has room and
-whose flops sit 0.05 to 0.18 ns after the mean. This step has run only in a
-scratch session on a functional-round database, not yet as part of the
-stage (record of the rebuild).
+whose flops sit 0.05 to 0.18 ns after the mean. The step as it stands has
+run only in a scratch session on a functional-round database, not yet as
+part of the stage (record of the rebuild).
 
 Electrical, setup and hold repair follow as in the
 closing round, with the delay cells barred outside hold repair too, because

@@ -289,9 +289,8 @@ proc schedule_classes {latencies} {
 
 # a clock gate whose tree holds an unscheduled sink over 2.80 ns (the rounds' window, 50 ps inside the cap), and
 # which drives its tree's root buffer only through the functional round's gate buffer, moves beside that root
-# buffer, and the gate buffer goes. the gate's clock input joins the nearest net of its own tree within 150 um
-# that has room and whose flops are no later than those of its old net; its enable must have 1.5 ns of setup
-# slack for the longer wire
+# buffer, and the gate buffer goes. the gate's clock input stays on its net, and its enable must have 1.5 ns of
+# setup slack, for their longer wires
 proc pull_clock_gates {latencies classes} {
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
@@ -304,15 +303,6 @@ proc pull_clock_gates {latencies classes} {
         set root [clock_root [[sta::sta_to_db_pin $pin] getNet]]
         if {[regexp {^(.*)/GCLK$} $root -> gate_name]} {
             dict set gates $gate_name 1
-        }
-    }
-    # latest flop latency on each clock net
-    set net_latest {}
-    dict for {pin entry} $latencies {
-        set net [[sta::sta_to_db_pin $pin] getNet]
-        set net_name [$net getName]
-        if {![dict exists $net_latest $net_name] || [lindex $entry 1] > [dict get $net_latest $net_name]} {
-            dict set net_latest $net_name [lindex $entry 1]
         }
     }
     set pulled 0
@@ -376,44 +366,10 @@ proc pull_clock_gates {latencies classes} {
             }
         }
 
-        # the gate's clock input
-        set clk_iterm [$gate findITerm CLK]
-        set clk_net [$clk_iterm getNet]
-        set clk_root [clock_root $clk_net]
-        set old_latest [expr {[dict exists $net_latest [$clk_net getName]] ? [dict get $net_latest [$clk_net getName]] : 1e9}]
-        set best NULL
-        set best_distance 150.0
-        foreach inst [$block getInsts] {
-            if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} {
-                continue
-            }
-            set net [[$inst findITerm X] getNet]
-            if {$net eq "NULL" || $net eq $clk_net || ![dict exists $net_latest [$net getName]]
-                || [dict get $net_latest [$net getName]] > $old_latest || [clock_root $net] ne $clk_root} {
-                continue
-            }
-            set loads 0
-            foreach iterm [$net getITerms] {
-                if {[$iterm isInputSignal] && ![string match sg13g2_antenna* [[[$iterm getInst] getMaster] getName]]} {
-                    incr loads
-                }
-            }
-            if {$loads >= 8} {
-                continue
-            }
-            lassign [pin_location [$inst findITerm X]] driver_x driver_y
-            set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
-            if {$distance < $best_distance} {
-                set best $net
-                set best_distance $distance
-            }
-        }
-        set clock_input "stays on [$clk_net getName]"
-        if {$best ne "NULL"} {
-            $clk_iterm disconnect
-            $clk_iterm connect $best
-            set clock_input [format "joins %s, %.0f um from its buffer" [$best getName] $best_distance]
-        }
+        # the gate's clock input stays on its own net, whose wire the move lengthens. the first version joined the
+        # nearest net of the same tree whose flops were no later than those of the old net; the old net drove
+        # clock gates only, so any net passed, and the gate went behind two pad buffers, 1.25 ns later
+        set clock_input "stays on [[[$gate findITerm CLK] getNet] getName]"
         puts [format "clock gate %s: moved %.0f um to its root buffer %s, %s dropped, enable slack %.3f ns, clock input %s" \
             $gate_name [expr {abs($x - $old_x) + abs($y - $old_y)}] [$root_buffer getName] $buffer_name $enable_slack $clock_input]
         incr pulled

@@ -60,21 +60,30 @@ From the stage stamps and logs of this rebuild (``build/adonara_sc``):
      - 50 min
    * - shift round ``eco_shift`` (antenna rounds 9, 0 nets)
      - 14:12
-     - 14:38
-     - 26 min
-   * - closing round ``eco_close``
-     - 14:38
-     - running when this record was written
-     - 
+     - 14:39
+     - 27 min
+   * - closing round ``eco_close`` (42 nets rerouted)
+     - 14:39
+     - 15:11
+     - 32 min
+   * - clock round ``eco_clock`` of ``754c171`` (450 nets, then 4; antenna rounds 7, 1, 0 and 1, 1, 0 nets)
+     - 15:11
+     - 16:31
+     - 80 min
+   * - final stage
+     - 16:31
+     - 16:39
+     - 8 min
 
 Each ECO round is an extraction (about a minute), 10 to 15 minutes of
 repair, and an incremental detailed route that repeats the router's pin
 access and first passes (about 13 minutes at 12 threads), then one more
 route for each antenna round that finds a net (about 7 to 10 minutes).
-With the clock round, the final stage and the views still to come, the
-whole flow takes about 5 to 6 hours here, and the full sign-off run about
-2 h 15 min more (its DRC alone took 1 h 50 min on the fifth pass), so a
-rebuild and its sign-off do not fit one working session of 8 hours.
+The views were stopped unfinished (see below). From an empty build/ to the
+final stage took 5 h 7 min here, the views take some 15 minutes more, and
+the full sign-off run about 2 h 15 min (its DRC alone took 1 h 50 min on
+the fifth pass), so a rebuild and its sign-off do not fit one working
+session of 8 hours with time left to record them.
 
 From the functional round on, the ECO rounds route at 12 threads instead of
 8 (``aa5234c``): make was stopped after the detailed route and started
@@ -138,11 +147,65 @@ inside the window, since the gate move makes the core mean about 5 ps
 earlier (470 of 11,503 sinks, 0.12 ns). The functional-round database is
 not the one the clock round reads: two more rounds come between, and its
 hold misses (262 endpoints) are those that the shift and closing rounds
-repair. What the step gives on the routed and extracted clock round is not
-known yet.
+repair. The stage's run
+---------------
 
+``make views`` ran the clock round of ``754c171`` on the closing round's
+result (worst slack +0.019 ns setup, +0.051 ns hold on entry):
+
+::
+
+   far clock sinks: 3 joined a nearer net of their tree, 3 moved beside one, 0 buffered
+   clock gate u_interp.column_channel\[1\].u_gate.u_cell: moved 287 um to its root buffer clkbuf_0_u_interp.column_channel\[1\].gclk, clock_gate_buffer47480 dropped, enable slack 7.598 ns, clock input joins clock_delay_net46267, 111 um from its buffer
+   clock gates: 1 moved beside their root buffer
+   late clock sinks: 12 joined an earlier net of their tree, 87 left (core mean 2.589 ns)
+   [INFO RSZ-0098] No setup violations found
+   [INFO RSZ-0032] Inserted 206 hold buffers.
+   ECO: 450 nets to reroute, 206 cells added
+
+The final stage's own report: setup +0.015 ns, hold +0.149 ns slow and
++0.027 ns fast (core_clk), +0.055 ns fast (cfg_clk), and one load over its
+limit (place27020/X, 0.31 pF against 0.30). The skew schedule on its slow
+SPEF (``make skew-schedule``) failed:
+
+::
+
+   core_clk   11503   2.307   2.606   3.817   1.511       4.008  MISSED
+   scheduled sinks, late, missed: 37
+   FAIL core_clk unscheduled sinks span 2.307 to 3.817 ns, outside 2.30 to 2.85
+
+The 200 sinks over 2.85 ns are the column flops of channel 1. Their clock
+path on the final database shows why:
+
+::
+
+     1    0.004    0.026    0.115    2.566 ^ clkbuf_leaf_428_core_clk_regs/X (sg13g2_buf_8)
+     1    0.005    0.036    0.123    2.689 ^ clock_delay46273/X (sg13g2_buf_4)
+     3    0.033    0.075    0.165    2.854 ^ clock_delay46274/X (sg13g2_buf_4)
+     1    0.017    0.126    0.232    3.086 ^ u_interp.column_channel[1].u_gate.u_cell/GCLK (sg13g2_slgcp_1)
+     4    0.228    0.106    0.184    3.270 ^ clkbuf_0_u_interp.column_channel[1].gclk/X (sg13g2_buf_16)
+
+The gate itself now drives its root buffer in 0.232 ns, as intended, and
+the gate buffer's 0.16 ns is gone; but the gate's clock input had joined a
+net behind two of the functional round's pad buffers, whose sinks are
+early flops padded later, and the gate's clock arrived 1.25 ns later than
+before. The rule was to join a net whose flops are no later than those of
+the gate's old net, and the old net drove clock gates only, with no flop to
+compare with, so every net passed. The 206 hold buffers, the lower setup
+slack and the 37 late sinks over their cap follow from the column tree
+being about 0.9 ns later (the core mean rose by 27 ps).
+
+The fix (the commit after ``6b04873``): the gate's clock input stays on
+its own net, whose wire the move lengthens by about 287 um. The step was
+run again in a scratch session on the functional-round database, to the
+legalisation, without error; it has not run as a stage. The views and a
+partial sign-off run (slack, electrical, clocks) were stopped, since this
+database is not one to hand off. The fifth pass remains the best result
+for the skew schedule (``signoff/pending``).
 Sign-off
 --------
 
-Not run on this rebuild: the database did not reach the final stage within
-the session.
+No full sign-off run on the rebuild: the database of the clock round of
+``754c171`` misses the skew schedule by 0.97 ns, and there was no time in
+the session to run the fixed clock round, the final stage, the views and a
+full run of 2 h 15 min.

@@ -42,14 +42,17 @@ The rebuild from the committed files on the new machine (record
 same files routed differently from the first router iteration. From
 `754c171` on, the flow differs from the fifth pass's in two ways: the ECO
 rounds route at 12 threads (`aa5234c`; the rebuild's rounds ran so), and
-the clock round takes up the skew schedule's tail (`754c171`, not yet run
-as a stage): it moves the column clock gate of channel 1 beside its root
-buffer in place of the 0.16 ns gate buffer, and hangs macro-driving flops
-clocked over 0.23 ns after the core mean on an earlier net of their tree.
-When this README was written the rebuild had reached the closing round
-(stage times in its record). A rebuild and its full sign-off run take about 8 hours here
-(about 5 to 6 hours of flow, 2 h 15 min of sign-off), more than one working
-session. The figures below name the run and commit that made them.
+the clock round takes up the skew schedule's tail: it moves the column
+clock gate of channel 1 beside its root buffer in place of the 0.16 ns gate
+buffer, and hangs macro-driving flops clocked over 0.23 ns after the core
+mean on an earlier net of their tree. The rebuild ran that clock round as
+first written, and its final database missed the schedule by 0.97 ns
+(column flops at 3.817 ns): the rule also moved the gate's clock input to a
+net behind two pad buffers, 1.25 ns later. The clock input now stays on its
+own net; that version has run only in a scratch session, not as a stage,
+so no routed database of the current flow exists. A rebuild took 5 h 7 min
+to the final stage here, and a full sign-off run takes about 2 h 15 min
+more, longer than a working session leaves. The figures below name the run and commit that made them.
 
 ## Targets
 
@@ -111,10 +114,11 @@ Open (the items with their figures in `signoff/pending`):
 * the full sign-off run: the fifth pass's was cut off during DRC with the
   machine and nothing of it is recorded; the rebuild (`runs/rebuild.rst`)
   has not been signed off;
-* a rebuild from the committed files and its full sign-off run take about
-  8 hours on this machine, more than a working session;
-* the clock round's schedule-tail step (`754c171`) has run only in a scratch
-  session, not as a stage on a routed result;
+* a rebuild from the committed files (5 h 7 min to the final stage) and its
+  full sign-off run (about 2 h 15 min) take more than a working session;
+* the clock round's schedule-tail step with its fix (after `6b04873`) has
+  run only in a scratch session, not as a stage on a routed result; its
+  first version made the column tree 0.9 ns later (`runs/rebuild.rst`);
 * skew schedule: the latest unscheduled sinks at 2.877 ns (cap 2.85 ns,
   3.021 ns derated against 3.0 ns), u_interp.column[440..479] below the
   column clock gate of channel 1, whose gated tree has an 811 um root net
