@@ -165,7 +165,8 @@ result (worst slack +0.019 ns setup, +0.051 ns hold on entry):
 
 The final stage's own report: setup +0.015 ns, hold +0.149 ns slow and
 +0.027 ns fast (core_clk), +0.055 ns fast (cfg_clk), and one load over its
-limit (place27020/X, 0.31 pF against 0.30). The skew schedule on its slow
+limit (place27020/X, 0.31 pF against 0.30); row ``rebuild`` in
+``runs/runs.csv`` (the standard-cell area was not measured on it). The skew schedule on its slow
 SPEF (``make skew-schedule``) failed:
 
 ::
@@ -195,7 +196,7 @@ compare with, so every net passed. The 206 hold buffers, the lower setup
 slack and the 37 late sinks over their cap follow from the column tree
 being about 0.9 ns later (the core mean rose by 27 ps).
 
-The fix (the commit after ``6b04873``): the gate's clock input stays on
+The fix (``a443a79``): the gate's clock input stays on
 its own net, whose wire the move lengthens by about 287 um. The step was
 run again in a scratch session on the functional-round database, to the
 legalisation, without error; it has not run as a stage. The views and a

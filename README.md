@@ -116,7 +116,7 @@ Open (the items with their figures in `signoff/pending`):
   has not been signed off;
 * a rebuild from the committed files (5 h 7 min to the final stage) and its
   full sign-off run (about 2 h 15 min) take more than a working session;
-* the clock round's schedule-tail step with its fix (after `6b04873`) has
+* the clock round's schedule-tail step with its fix (`a443a79`) has
   run only in a scratch session, not as a stage on a routed result; its
   first version made the column tree 0.9 ns later (`runs/rebuild.rst`);
 * skew schedule: the latest unscheduled sinks at 2.877 ns (cap 2.85 ns,
