@@ -64,6 +64,26 @@ proc is_flop {inst} {
 # the flop stay, and hold its wire out there: with any of them taken off, inside or before the incremental
 # session, the antenna repair after the route crashed twice in its diode placement (segmentation fault). it names
 # new diodes ANTENNA_<n> by a running number, and a name already in use is the likely cause, not confirmed
+# {name distance}: the clock net nearest to (x, y) among nets, a dict whose entries start {root driver_x driver_y
+# loads}, that has the given root, is not the net own, has room under the fanout limit of 8, and whose driver is
+# nearer than limit; {"" limit} when there is none
+proc nearest_tree_net {nets root own x y limit} {
+    set best ""
+    set best_distance $limit
+    dict for {name entry} $nets {
+        lassign $entry other_root driver_x driver_y loads
+        if {$other_root ne $root || $name eq $own || $loads >= 8} {
+            continue
+        }
+        set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
+        if {$distance < $best_distance} {
+            set best $name
+            set best_distance $distance
+        }
+    }
+    return [list $best $best_distance]
+}
+
 proc plan_far_clock_sinks {} {
     set block [ord::get_db_block]
     # clock nets driven by a buffer, with their root, driver place, loads and the centre of their flops
@@ -105,19 +125,7 @@ proc plan_far_clock_sinks {} {
         set net [$iterm getNet]
         set root [clock_root $net]
         lassign [pin_location $iterm] x y
-        set best ""
-        set best_distance 1e9
-        dict for {name entry} $nets {
-            lassign $entry other_root driver_x driver_y loads
-            if {$other_root ne $root || $name eq [$net getName] || $loads >= 8} {
-                continue
-            }
-            set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
-            if {$distance < $best_distance} {
-                set best $name
-                set best_distance $distance
-            }
-        }
+        lassign [nearest_tree_net $nets $root [$net getName] $x $y 1e9] best best_distance
         set inst [$iterm getInst]
         set slack 1e9
         foreach other [get_pins -of_objects [$pin instance]] {
@@ -378,8 +386,9 @@ proc pull_clock_gates {latencies classes} {
 }
 
 # a flop that drives a macro and is clocked more than 0.23 ns after the core mean (20 ps inside its window, of
-# which the gate move above takes about 5 ps by making the mean earlier) joins the nearest net of its gated tree whose buffer lies within 150 um, that has room
-# under the fanout limit, and whose flops sit 0.05 to 0.18 ns after the mean
+# which the gate move above takes about 5 ps by making the mean earlier) joins the nearest net of its gated tree
+# whose buffer lies within 150 um, that has room under the fanout limit, and whose flops sit 0.05 to 0.18 ns
+# after the mean
 proc rehang_late_sinks {latencies classes} {
     set block [ord::get_db_block]
     set sum 0.0
@@ -437,19 +446,7 @@ proc rehang_late_sinks {latencies classes} {
         set net [$iterm getNet]
         set root [clock_root $net]
         lassign [pin_location $iterm] x y
-        set best ""
-        set best_distance 150.0
-        dict for {net_name candidate} $candidates {
-            lassign $candidate other_root driver_x driver_y loads
-            if {$other_root ne $root || $net_name eq [$net getName] || $loads >= 8} {
-                continue
-            }
-            set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
-            if {$distance < $best_distance} {
-                set best $net_name
-                set best_distance $distance
-            }
-        }
+        lassign [nearest_tree_net $candidates $root [$net getName] $x $y 150.0] best best_distance
         if {$best eq ""} {
             puts [format "late clock sink: %s at %+.3f ns from the mean, no net of its tree in reach" $name \
                 [expr {[lindex $entry 1] - $mean}]]
