@@ -196,6 +196,12 @@ compare with, so every net passed. The 206 hold buffers, the lower setup
 slack and the 37 late sinks over their cap follow from the column tree
 being about 0.9 ns later (the core mean rose by 27 ps).
 
+The rebuild's routed layout (``runs/rebuild_routed.png``, drawn by
+``flow/picture.py`` from the final DEF with the command of ``make
+routed-picture``, run by hand because the target would now rebuild the
+changed clock round first) shows the same floorplan and routing as the
+fifth pass's picture; the column gate's move is not visible at this scale.
+
 The fix (``a443a79``): the gate's clock input stays on
 its own net, whose wire the move lengthens by about 287 um. The step was
 run again in a scratch session on the functional-round database, to the
