@@ -70,7 +70,7 @@ STREAM_GDS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.
 
 .PHONY: synth scan floorplan pdn global_place stitch place repair cts global_route detail_route eco eco_shift eco_close eco_clock final views picture routed-picture pin-order power-sources \
 	check-floorplan check-floorplan-selftest skew-schedule skew-schedule-selftest ci-selftest scan-flush scan-flush-selftest early model-test four-state \
-	four-state-selftest own-checks signoff ci-signoff ci-flow ci clean-flow
+	four-state-selftest four-state-channel four-state-channel-selftest own-checks signoff ci-signoff ci-flow ci clean-flow
 
 synth: $(SYNTH)
 scan: $(SCAN)
@@ -324,6 +324,7 @@ CELL_MODELS := $(addprefix $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilo
 FOUR_STATE_RTL ?= $(DESIGN_FILES)
 FOUR_STATE_OUT ?= $(BUILD)/four_state
 FOUR_STATE_SELFTEST := $(BUILD)/four_state_selftest
+FOUR_STATE_PLUSARGS ?=
 
 # the cell library is read with -l, so only the clock gate is elaborated. Its specify paths still print one
 # sorry line each, so the compile log is shown only when the compile fails.
@@ -332,8 +333,11 @@ four-state:
 	iverilog -g2012 -DFUNCTIONAL -s adonara_sc_x_tb -o $(FOUR_STATE_OUT)/adonara_sc_x_tb.vvp \
 		tb/adonara_sc_x_tb.v $(FOUR_STATE_RTL) $(SRAM_MODELS) $(addprefix -l ,$(CELL_MODELS)) \
 		> $(FOUR_STATE_OUT)/compile.log 2>&1 || (grep -v "sorry: ifnone" $(FOUR_STATE_OUT)/compile.log; false)
-	vvp -n $(FOUR_STATE_OUT)/adonara_sc_x_tb.vvp > $(FOUR_STATE_OUT)/sim.log 2>&1 || (cat $(FOUR_STATE_OUT)/sim.log; false)
-	@cat $(FOUR_STATE_OUT)/sim.log
+	vvp -n $(FOUR_STATE_OUT)/adonara_sc_x_tb.vvp $(FOUR_STATE_PLUSARGS) > $(FOUR_STATE_OUT)/sim.log 2>&1 \
+		|| (head -100 $(FOUR_STATE_OUT)/sim.log; false)
+	@grep -v -E "^(ERROR|  +Time: )" $(FOUR_STATE_OUT)/sim.log | head -100
+	@if grep -q "^ERROR" $(FOUR_STATE_OUT)/sim.log; then grep -m 5 "^ERROR" $(FOUR_STATE_OUT)/sim.log; \
+		echo "$$(grep -c "^ERROR" $(FOUR_STATE_OUT)/sim.log) ERROR lines in $(FOUR_STATE_OUT)/sim.log"; fi
 	@! grep -q -E "^(FAIL|ERROR)" $(FOUR_STATE_OUT)/sim.log
 	@grep -q "^four-state: PASS" $(FOUR_STATE_OUT)/sim.log
 
@@ -349,6 +353,24 @@ four-state-selftest:
 	grep -q "^FAIL csr_bvalid unknown" $(FOUR_STATE_SELFTEST)/run/sim.log
 	grep -q "^four-state: FAIL" $(FOUR_STATE_SELFTEST)/run/sim.log
 	@echo "four-state bench failed the copy without the csr_bvalid reset"
+
+# channel 0 through a short raster after the reset check, with the field store and a BT.656 source answered by the
+# bench
+four-state-channel:
+	@$(MAKE) --no-print-directory four-state FOUR_STATE_OUT=$(BUILD)/four_state_channel FOUR_STATE_PLUSARGS=+channel
+
+# the copy of the register block never enables a channel, so the channel run must miss its samples
+four-state-channel-selftest:
+	@rm -rf $(FOUR_STATE_SELFTEST)_channel && mkdir -p $(FOUR_STATE_SELFTEST)_channel/rtl
+	cp $(DESIGN_FILES) $(FOUR_STATE_SELFTEST)_channel/rtl/
+	sed -i "s/assign ch_enable = core_enable;/assign ch_enable = 2'd0;/" $(FOUR_STATE_SELFTEST)_channel/rtl/asc_csr.v
+	! cmp -s rtl/asc_csr.v $(FOUR_STATE_SELFTEST)_channel/rtl/asc_csr.v
+	if $(MAKE) --no-print-directory four-state FOUR_STATE_OUT=$(FOUR_STATE_SELFTEST)_channel/run FOUR_STATE_PLUSARGS=+channel \
+		FOUR_STATE_RTL="$(addprefix $(FOUR_STATE_SELFTEST)_channel/,$(DESIGN_FILES))" \
+		> $(FOUR_STATE_SELFTEST)_channel/selftest.log 2>&1; then \
+		echo "channel run passed a design that enables no channel"; exit 1; fi
+	grep -q "^FAIL vout0_data showed 0 of" $(FOUR_STATE_SELFTEST)_channel/run/sim.log
+	@echo "channel run failed the copy that enables no channel"
 
 early: $(PLACE)
 	signoff run signoff/$(DESIGN).toml -j 4 --early $(BUILD)/place/$(DESIGN).odb --out $(EARLY_OUT)
@@ -383,6 +405,8 @@ own-checks: $(VIEWS)
 		|| failed="$$failed scan-flush"; \
 	$(MAKE) --no-print-directory scan-flush-selftest || failed="$$failed scan-flush-selftest"; \
 	$(MAKE) --no-print-directory four-state four-state-selftest || failed="$$failed four-state"; \
+	$(MAKE) --no-print-directory four-state-channel || failed="$$failed four-state-channel"; \
+	$(MAKE) --no-print-directory four-state-channel-selftest || failed="$$failed four-state-channel-selftest"; \
 	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi; \
 	echo "own checks passed"
 
@@ -404,4 +428,5 @@ ci:
 clean-flow:
 	rm -rf $(BUILD)/synth $(BUILD)/scan $(BUILD)/floorplan $(BUILD)/pdn $(BUILD)/global_place $(BUILD)/stitch \
 		$(BUILD)/place $(BUILD)/repair $(BUILD)/cts $(BUILD)/global_route $(BUILD)/detail_route $(BUILD)/eco $(BUILD)/eco_shift $(BUILD)/eco_close $(BUILD)/eco_clock $(BUILD)/final $(BUILD)/views $(BUILD)/selftest $(BUILD)/flush $(BUILD)/four_state \
-		$(BUILD)/four_state_selftest
+		$(BUILD)/four_state_selftest $(BUILD)/four_state_channel \
+		$(BUILD)/four_state_selftest_channel

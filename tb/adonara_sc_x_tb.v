@@ -8,6 +8,36 @@ module adonara_sc_x_tb;
     localparam integer REPORT_LIMIT = 20;
     localparam [31:0] ID_VALUE = 32'h41534301;
 
+    // registers
+    localparam [11:0] CTRL = 12'h004;
+    localparam [11:0] COMMIT = 12'h008;
+    localparam [11:0] STATUS = 12'h00c;
+    localparam [11:0] IRQ_STATUS = 12'h010;
+    localparam [11:0] IRQ_ENABLE = 12'h014;
+    localparam [11:0] COEF_STAGE = 12'h040;
+    localparam [11:0] COEF_COMMIT = 12'h060;
+    localparam [11:0] CHANNEL0 = 12'h100;
+    localparam [11:0] FIELD_STATUS = 12'h028;
+    localparam [11:0] PHASE_STATUS = 12'h02c;
+    localparam [11:0] ADVANCE_COUNT = 12'h030;
+
+    // short raster of channel 0, 625 to 525 step
+    localparam integer LINE_PIXELS = 48;
+    localparam integer IN_LINES = 6;
+    localparam integer OUT_LINES = 5;
+    localparam [12:0] VSTEP = 13'h1301;
+    localparam [31:0] MO_BASE = 32'h01000000;
+    localparam integer OUT_HBLANK = 12;
+    localparam integer OUT_VBLANK = 2;
+    localparam integer IN_HBLANK = 16;
+    localparam integer IN_VBLANK = 1;
+
+    // every read beat carries six copies of one pair, which unity taps pass to the output unchanged
+    localparam [9:0] READ_LUMA = 10'h1e0;
+    localparam [9:0] READ_CHROMA = 10'h150;
+    localparam integer SHOWN_FIELDS = 2;
+    localparam real CHANNEL_NS = 600000.0;
+
     reg          core_clk = 1'b0;
     reg          cfg_clk = 1'b0;
     reg          vin0_clk = 1'b0;
@@ -235,8 +265,110 @@ module adonara_sc_x_tb;
         end
     end
 
+    // field-store responses
+    // writes are answered OKAY after their last beat and reads in order, every beat the same pair
+    localparam integer READ_QUEUE = 256;
+
+    reg  [7:0]   read_length [0:READ_QUEUE-1];
+    integer      read_head = 0;
+    integer      read_tail = 0;
+    integer      read_beat = 0;
+    integer      write_bursts = 0;
+    integer      write_responses = 0;
+    integer      read_bursts = 0;
+
+    always @(posedge core_clk) begin
+        if (fs_awvalid === 1'b1 && fs_awready)
+            write_bursts = write_bursts + 1;
+        if (fs_bvalid && fs_bready === 1'b1)
+            write_responses = write_responses + 1;
+        fs_bvalid <= (write_bursts != write_responses);
+    end
+
+    always @(posedge core_clk) begin
+        if (fs_arvalid === 1'b1 && fs_arready) begin
+            if (read_tail - read_head >= READ_QUEUE) begin
+                errors = errors + 1;
+                $display("FAIL more than %0d reads outstanding at %0.3f ns", READ_QUEUE, $realtime);
+            end
+            read_length[read_tail % READ_QUEUE] = fs_arlen;
+            read_tail = read_tail + 1;
+            read_bursts = read_bursts + 1;
+        end
+        if (fs_rvalid && fs_rready === 1'b1) begin
+            if (fs_rlast) begin
+                read_head = read_head + 1;
+                read_beat = 0;
+            end else begin
+                read_beat = read_beat + 1;
+            end
+        end
+        fs_rvalid <= (read_head != read_tail);
+        fs_rlast <= (read_head != read_tail) && (read_beat == read_length[read_head % READ_QUEUE]);
+        fs_rdata <= {8'd0, {6{READ_LUMA, READ_CHROMA}}};
+    end
+
+    // BT.656 source on vin0
+    reg          video_on = 1'b0;
+    integer      video_fields = 0;
+    integer      video_line;
+
+    task put_sample(input [9:0] value);
+        begin
+            @(negedge vin0_clk);
+            vin0_data = value;
+        end
+    endtask
+
+    task put_code(input f, input v, input h);
+        begin
+            put_sample(10'h3ff);
+            put_sample(10'h000);
+            put_sample(10'h000);
+            put_sample({1'b1, f, v, h, v ^ h, f ^ h, f ^ v, f ^ v ^ h, 2'b00});
+        end
+    endtask
+
+    task put_line(input f, input v, input integer line);
+        integer i;
+        begin
+            put_code(f, v, 1'b1);
+            for (i = 0; i < IN_HBLANK; i = i + 1)
+                put_sample(i[0] ? 10'h040 : 10'h200);
+            put_code(f, v, 1'b0);
+            for (i = 0; i < 2 * LINE_PIXELS; i = i + 1) begin
+                if (v)
+                    put_sample(i[0] ? 10'h040 : 10'h200);
+                else if (i[0])
+                    put_sample(10'h100 + 10'd8 * (i / 2) + line);
+                else
+                    put_sample(i[1] ? 10'h2c0 : 10'h140);
+            end
+        end
+    endtask
+
+    initial begin
+        wait (video_on);
+        forever begin
+            for (video_line = 0; video_line < IN_VBLANK; video_line = video_line + 1)
+                put_line(video_fields[0], 1'b1, video_line);
+            for (video_line = 0; video_line < IN_LINES; video_line = video_line + 1)
+                put_line(video_fields[0], 1'b0, video_line);
+            video_fields = video_fields + 1;
+        end
+    end
+
+    // shown samples of channel 0
+    integer      shown_luma = 0;
+
+    always @(posedge vout_clk) begin
+        if (checking && vout0_data === READ_LUMA)
+            shown_luma = shown_luma + 1;
+    end
+
     // register access
     integer      timeouts = 0;
+    reg          quiet = 1'b0;
     reg  [1:0]   response;
     reg  [31:0]  read_data;
     integer      wait_cycles;
@@ -270,13 +402,13 @@ module adonara_sc_x_tb;
             end else if (response !== 2'b00) begin
                 errors = errors + 1;
                 $display("FAIL write of 0x%03h answered with BRESP %b", address, response);
-            end else begin
+            end else if (!quiet) begin
                 $display("write 0x%03h = 0x%08h, BRESP %b", address, data, response);
             end
         end
     endtask
 
-    task csr_read(input [11:0] address, input [31:0] expected);
+    task csr_read(input [11:0] address, input [31:0] mask, input [31:0] expected);
         begin
             @(posedge cfg_clk);
             #1;
@@ -300,12 +432,79 @@ module adonara_sc_x_tb;
             if (wait_cycles >= 100) begin
                 timeouts = timeouts + 1;
                 $display("FAIL read of 0x%03h not answered", address);
-            end else if (response !== 2'b00 || read_data !== expected) begin
+            end else if (response !== 2'b00 || (read_data & mask) !== expected) begin
                 errors = errors + 1;
                 $display("FAIL read of 0x%03h gave 0x%08h with RRESP %b, expected 0x%08h with OKAY",
                          address, read_data, response, expected);
             end else begin
                 $display("read 0x%03h = 0x%08h, RRESP %b", address, read_data, response);
+            end
+        end
+    endtask
+
+    // one channel running
+    reg  [255:0] taps;
+    integer      set;
+    integer      word;
+    realtime     deadline;
+
+    task run_channel;
+        begin
+            csr_write(CHANNEL0 + 12'h00, LINE_PIXELS);
+            csr_write(CHANNEL0 + 12'h04, IN_LINES);
+            csr_write(CHANNEL0 + 12'h08, OUT_LINES);
+            csr_write(CHANNEL0 + 12'h0c, VSTEP);
+            csr_write(CHANNEL0 + 12'h10, 32'd0);
+            csr_write(CHANNEL0 + 12'h14, 32'd0);
+            csr_write(CHANNEL0 + 12'h18, MO_BASE);
+            csr_write(CHANNEL0 + 12'h1c, OUT_HBLANK);
+            csr_write(CHANNEL0 + 12'h20, OUT_VBLANK);
+            csr_write(CHANNEL0 + 12'h24, OUT_VBLANK);
+            csr_write(COMMIT, 32'h1);
+            csr_write(IRQ_ENABLE, 32'hfff);
+            csr_write(CTRL, 32'h1);
+            video_on = 1'b1;
+            $display("channel 0 enabled at %0.3f ns", $realtime);
+
+            // the sets load while the channel sends black for its first fields
+            taps = 256'd0;
+            taps[12 * 1 +: 12] = 12'd512;
+            taps[12 * 2 +: 12] = 12'd512;
+            taps[12 * 12 +: 12] = 12'd256;
+            taps[12 * 13 +: 12] = 12'd512;
+            taps[12 * 14 +: 12] = 12'd256;
+            quiet = 1'b1;
+            for (word = 0; word < 8; word = word + 1)
+                csr_write(COEF_STAGE + 4 * word, taps[32 * word +: 32]);
+            for (set = 0; set < 128; set = set + 1) begin
+                csr_write(COEF_COMMIT, set);
+                csr_write(COEF_COMMIT, 32'h100 + set);
+            end
+            quiet = 1'b0;
+            csr_read(CHANNEL0 + PHASE_STATUS, 32'h0, 32'd0);
+            $display("coefficient sets loaded at %0.3f ns", $realtime);
+            if (read_data[4] !== 1'b0) begin
+                errors = errors + 1;
+                $display("FAIL channel 0 had a valid field set before the coefficient sets were loaded");
+            end
+
+            deadline = $realtime + CHANNEL_NS;
+            while (shown_luma < SHOWN_FIELDS * OUT_LINES * LINE_PIXELS && $realtime < deadline)
+                #1000.0;
+
+            // status of a running channel
+            csr_read(STATUS, 32'hffffffff, 32'd0);
+            csr_read(CTRL, 32'hffffffff, 32'h1);
+            csr_read(IRQ_STATUS, 32'h0, 32'd0);
+            csr_read(CHANNEL0 + FIELD_STATUS, 32'h0, 32'd0);
+            csr_read(CHANNEL0 + PHASE_STATUS, 32'h10, 32'h10);
+            csr_read(CHANNEL0 + ADVANCE_COUNT, 32'h0, 32'd0);
+            $display("channel 0: %0d input fields, %0d write bursts, %0d read bursts, %0d luma samples shown by %0.3f ns",
+                     video_fields, write_bursts, read_bursts, shown_luma, $realtime);
+            if (shown_luma < SHOWN_FIELDS * OUT_LINES * LINE_PIXELS) begin
+                errors = errors + 1;
+                $display("FAIL vout0_data showed %0d of %0d interpolated luma samples", shown_luma,
+                         SHOWN_FIELDS * OUT_LINES * LINE_PIXELS);
             end
         end
     endtask
@@ -331,8 +530,8 @@ module adonara_sc_x_tb;
 
         #1000.0;
         csr_write(12'h004, 32'd0);
-        csr_read(12'h000, ID_VALUE);
-        csr_read(12'h00c, 32'd0);
+        csr_read(12'h000, 32'hffffffff, ID_VALUE);
+        csr_read(12'h00c, 32'hffffffff, 32'd0);
 
         #(RESET_NS + RUN_NS - $realtime);
         check_outputs;
@@ -341,6 +540,10 @@ module adonara_sc_x_tb;
             $display("FAIL vout0_data and vout1_data did not both show 0x3ff, 0x200 and 0x040 (seen %b, %b)",
                      vout0_codes, vout1_codes);
         end
+
+        // +channel runs channel 0 after the reset check
+        if (errors == 0 && timeouts == 0 && $test$plusargs("channel"))
+            run_channel;
 
         if (errors == 0 && timeouts == 0 && edges > 1000) begin
             $display("four-state: PASS, %0d clock edges checked up to %0.3f ns, no unknown output", edges,

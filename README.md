@@ -144,9 +144,18 @@ Open (the items with their figures in `signoff/pending`):
 * synthesis re-encodes some state registers one-hot (u_csr.state,
   u_csr.cmd_kind, the field control's job state), and the recoded logic has
   no path back from an illegal code;
+* the four-state simulation's channel run (`make four-state-channel`: channel
+  0 through a short raster, BT.656 in and the field store answered by the
+  bench) keeps every output known, but fails on the interpolator's
+  operand-tap assertion: during the black fields after enable, the
+  coefficient registers have not yet been fetched (fetches are made only
+  for lines that are not black), so both sides of the comparison are
+  unknown (26,400 ERROR lines, 36 to 185 us). The frozen RTL keeps it; the
+  fix (compare only on passes that are not black) rebuilds from synthesis;
 * the four-state simulation does not see a missing reset on a register that
-  only feeds conditions (csr state and ctrl_written were not caught), and it
-  enables no channel.
+  only feeds conditions (csr state and ctrl_written, also with the channel
+  running), because Icarus takes an unknown condition as false and an
+  unknown case selector as the default branch.
 
 ## Use
 
