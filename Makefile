@@ -38,7 +38,8 @@ ECO_HASH := $(call fingerprint,$(DETAIL_ROUTE_HASH),flow/extract.tcl flow/eco.tc
 ECO_SHIFT_HASH := $(call fingerprint,$(ECO_HASH),flow/extract.tcl flow/eco_shift.tcl flow/eco_route.tcl)
 ECO_CLOSE_HASH := $(call fingerprint,$(ECO_SHIFT_HASH),flow/extract.tcl flow/eco_close.tcl flow/eco_route.tcl)
 ECO_CLOCK_HASH := $(call fingerprint,$(ECO_CLOSE_HASH),flow/extract.tcl flow/eco_clock.tcl flow/eco_route.tcl)
-FINAL_HASH := $(call fingerprint,$(ECO_CLOCK_HASH),flow/final.tcl)
+ECO_HOLD_HASH := $(call fingerprint,$(ECO_CLOCK_HASH),flow/extract.tcl flow/eco_hold.tcl flow/eco_route.tcl)
+FINAL_HASH := $(call fingerprint,$(ECO_HOLD_HASH),flow/final.tcl)
 VIEWS_HASH := $(call fingerprint,$(FINAL_HASH),flow/abstract.tcl flow/timing_model.tcl)
 
 SYNTH := $(BUILD)/synth/stamp.$(SYNTH_HASH)
@@ -56,6 +57,7 @@ ECO := $(BUILD)/eco/stamp.$(ECO_HASH)
 ECO_SHIFT := $(BUILD)/eco_shift/stamp.$(ECO_SHIFT_HASH)
 ECO_CLOSE := $(BUILD)/eco_close/stamp.$(ECO_CLOSE_HASH)
 ECO_CLOCK := $(BUILD)/eco_clock/stamp.$(ECO_CLOCK_HASH)
+ECO_HOLD := $(BUILD)/eco_hold/stamp.$(ECO_HOLD_HASH)
 FINAL := $(BUILD)/final/stamp.$(FINAL_HASH)
 VIEWS := $(BUILD)/views/stamp.$(VIEWS_HASH)
 
@@ -68,7 +70,7 @@ STREAM_LEFS := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_st
 STREAM_GDS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
 	$(foreach macro,$(MACROS),$(SRAM_DIR)/gds/$(macro).gds)
 
-.PHONY: synth scan floorplan pdn global_place stitch place repair cts global_route detail_route eco eco_shift eco_close eco_clock final views picture routed-picture pin-order power-sources \
+.PHONY: synth scan floorplan pdn global_place stitch place repair cts global_route detail_route eco eco_shift eco_close eco_clock eco_hold final views picture routed-picture pin-order power-sources \
 	check-floorplan check-floorplan-selftest skew-schedule skew-schedule-selftest ci-selftest scan-flush scan-flush-selftest early model-test four-state \
 	four-state-selftest four-state-channel four-state-channel-selftest own-checks signoff ci-signoff ci-flow ci clean-flow
 
@@ -87,6 +89,7 @@ eco: $(ECO)
 eco_shift: $(ECO_SHIFT)
 eco_close: $(ECO_CLOSE)
 eco_clock: $(ECO_CLOCK)
+eco_hold: $(ECO_HOLD)
 final: $(FINAL)
 views: $(VIEWS)
 
@@ -203,13 +206,23 @@ $(ECO_CLOCK): $(ECO_CLOSE)
 	@grep -E "^far clock|^clock gate|^late clock|^clock drivers|^macro pins|^ECO:|^antenna|^fanout|^worst slack|DRT-0199" $(@D)/eco_clock.log | tail -30
 	touch $@
 
+# shift-mode hold once more, on the clock round's routed design
+$(ECO_HOLD): $(ECO_CLOCK)
+	@rm -f $(@D)/stamp.* && mkdir -p $(@D)
+	DB=$(BUILD)/eco_clock/$(DESIGN).odb SPEF_PREFIX=$(@D)/routed \
+		$(OPENROAD) flow/extract.tcl > $(@D)/extract.log 2>&1 || (tail -20 $(@D)/extract.log; false)
+	STAGE_DIR=$(@D) ECO_DB=$(BUILD)/eco_clock/$(DESIGN).odb SPEF_PREFIX=$(@D)/routed SDC=$(SHIFT_SDC) \
+		$(OPENROAD) flow/eco_hold.tcl > $(@D)/eco_hold.log 2>&1 || (tail -20 $(@D)/eco_hold.log; false)
+	@grep -E "^ECO:|^antenna|^worst slack|RSZ-00|DRT-0199" $(@D)/eco_hold.log | tail -12
+	touch $@
+
 # the layout is streamed from the final DEF by the flow's merge script, with a technology file whose LEF paths
 # count from the DEF's folder, as KLayout reads them
 # a LEF that is not found costs the vias or a macro with a warning only, so any warning but the ignored
 # placement blockages stops the stage
-$(FINAL): $(ECO_CLOCK)
+$(FINAL): $(ECO_HOLD)
 	@rm -f $(@D)/stamp.* && mkdir -p $(@D)
-	STAGE_DIR=$(@D) ROUTED_DB=$(BUILD)/eco_clock/$(DESIGN).odb SDC=$(FUNC_SDC) \
+	STAGE_DIR=$(@D) ROUTED_DB=$(BUILD)/eco_hold/$(DESIGN).odb SDC=$(FUNC_SDC) \
 		$(OPENROAD) flow/final.tcl > $(@D)/final.log 2>&1 || (tail -20 $(@D)/final.log; false)
 	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/sg13g2.lyt \
 		--output $(@D)/$(DESIGN).lyt --lef-files $(STREAM_LEFS) --reference-dir $(@D) \
@@ -427,6 +440,6 @@ ci:
 
 clean-flow:
 	rm -rf $(BUILD)/synth $(BUILD)/scan $(BUILD)/floorplan $(BUILD)/pdn $(BUILD)/global_place $(BUILD)/stitch \
-		$(BUILD)/place $(BUILD)/repair $(BUILD)/cts $(BUILD)/global_route $(BUILD)/detail_route $(BUILD)/eco $(BUILD)/eco_shift $(BUILD)/eco_close $(BUILD)/eco_clock $(BUILD)/final $(BUILD)/views $(BUILD)/selftest $(BUILD)/flush $(BUILD)/four_state \
+		$(BUILD)/place $(BUILD)/repair $(BUILD)/cts $(BUILD)/global_route $(BUILD)/detail_route $(BUILD)/eco $(BUILD)/eco_shift $(BUILD)/eco_close $(BUILD)/eco_clock $(BUILD)/eco_hold $(BUILD)/final $(BUILD)/views $(BUILD)/selftest $(BUILD)/flush $(BUILD)/four_state \
 		$(BUILD)/four_state_selftest $(BUILD)/four_state_channel \
 		$(BUILD)/four_state_selftest_channel
