@@ -209,10 +209,159 @@ legalisation, without error; it has not run as a stage. The views and a
 partial sign-off run (slack, electrical, clocks) were stopped, since this
 database is not one to hand off. The fifth pass remains the best result
 for the skew schedule (``signoff/pending``).
-Sign-off
---------
+The fixed clock round as a stage
+--------------------------------
 
-No full sign-off run on the rebuild: the database of the clock round of
-``754c171`` misses the skew schedule by 0.97 ns, and there was no time in
-the session to run the fixed clock round, the final stage, the views and a
-full run of 2 h 15 min.
+On a later session the rebuild's ``build/`` was still there, so ``make
+views`` (checkout of ``fcbac95``, whose flow is that of ``5ff7093``) reran
+only the clock round, the final stage and the views on the closing round's
+result. The clock round took 71 min (17:47 to 18:58), the final stage
+7 min and the views 16 min.
+
+::
+
+   far clock sinks: 3 joined a nearer net of their tree, 3 moved beside one, 0 buffered
+   clock gate u_interp.column_channel\[1\].u_gate.u_cell: moved 287 um to its root buffer clkbuf_0_u_interp.column_channel\[1\].gclk, clock_gate_buffer47480 dropped, enable slack 7.598 ns, clock input stays on clknet_leaf_25_core_clk
+   late clock sinks: 12 joined an earlier net of their tree, 87 left (core mean 2.589 ns)
+   [INFO RSZ-0038] Inserted 1 buffers in 106 nets.
+   [INFO RSZ-0098] No setup violations found
+   [INFO RSZ-0033] No hold violations found.
+   ECO: 38 nets to reroute, 0 cells added
+   antenna round 1: 6 nets
+   antenna round 2: 1 nets
+   antenna round 3: 0 nets
+   fanout: 3 nets over 8 pins after the antenna repair
+   ECO: 6 nets to reroute, 3 cells added
+   fanout: 0 nets over 8 pins after the second route
+
+The final stage's own report (``flow/final.tcl``, func mode): setup
++0.019 ns, hold +0.158 ns slow and +0.034 ns fast (core_clk), +0.055 ns
+fast (cfg_clk), no electrical violation. ``make own-checks`` on it:
+
+::
+
+   core 2400.48 x 2400.30 um, aspect 1.000, cells 1685940 um2, macros with halos 2588333 um2, utilization 53.1%
+   hold buffers: 45413 um2, 2.69% of the standard-cell area
+   FAIL utilization 53.1%, more than 1 points from 52.0%
+   FLUSH PASS 12 chains, 3486 shift cycles
+
+   clock      sinks     min    mean     max    skew derated_max  result
+   core_clk   11503   2.307   2.586   2.837   0.530       2.989  met
+   cfg_clk      578   2.177   2.318   2.348   0.172       2.443  met
+   vin0_clk     478   0.984   1.026   1.057   0.074       1.110  met
+   vin1_clk     478   0.987   1.016   1.042   0.055       1.094  met
+   vout_clk     172   0.707   0.751   0.833   0.126       0.875  met
+   cfg_clk mean with the 0.30 ns divider against the core_clk mean: +0.032 ns (limit 0.15)
+   scheduled sinks, late, met: 2145
+   scheduled sinks, late, missed: 36
+   scheduled sinks, macro, met: 10
+   scheduled sinks, port, met: 445
+   FAIL 36 late sinks miss their targets
+
+The column tree of channel 1 now ends at 2.837 ns, inside the 2.85 ns cap
+(2.989 ns derated against 3.0), so the unscheduled sinks, the skew, the
+macros and the port registers all meet the schedule for the first time.
+The late class misses in two ways:
+
+* 28 flops are 0 to 11 ps past +0.25 ns (latest +0.261 ns, 2.847 ns): the
+  last_pairs and g_hold[1] flops of line-buffer port c0_f1 and the address
+  and enable flops of c1_f1 and c1_f2. The clock round's log names most of
+  them with "no net of its tree in reach": every net of their gated tree
+  is about as late, because the gate's clock input hangs on a late core
+  leaf. The core mean also fell by 3 ps with the column move, which pushed
+  more flops over the line.
+* 8 flops (g_hold[1] of c1_f1, g_hold[0] of c1_f2) are 0 to 58 ps before
+  the mean, under the schedule's lower bound of 0, which the physical
+  design document sets for hold at the macro inputs.
+
+Compared with the fifth pass (3 late misses of 12 to 17 ps, unscheduled
+maximum 2.877 ns), the unscheduled cap is now met and the late misses are
+more but no larger.
+
+A scratch session on the final database tried the next step for the late
+class: move a line-buffer hold or last-pair gate's clock input to another
+core_clk net within 200 um whose arrival shifts the whole gated tree into
+the window (late sinks 0.02 to 0.22 ns after the mean, the tree's other
+sinks inside 2.32 to 2.83 ns). It estimated latencies from the extracted
+wires of the unchanged nets, with no route, and is not part of the flow:
+
+::
+
+   before: core mean 2.584 max 2.837, late over +0.25: 41 (worst +0.263), under 0: 5 (worst -0.056)
+   gate u_line_store.u_lbp_c0_f1.g_hold\[1\].u_gate.u_cell: ... clock input 2.035 ns on clknet_leaf_14_core_clk, shift -0.171 to -0.033
+     clock input to delaynet_21_core_clk, 103 um, shift -0.057 ns
+   gate u_line_store.u_lbp_c0_f1.u_last_gate.u_cell: ... clock input 2.053 ns on clknet_leaf_14_core_clk, shift -0.205 to -0.038
+     no net in reach
+   gate u_line_store.u_lbp_c1_f1.g_hold\[1\].u_gate.u_cell: ... shift +0.076 to +0.122
+     clock input to delaynet_50_core_clk, 42 um, shift +0.105 ns
+   gate u_line_store.u_lbp_c1_f2.g_hold\[0\].u_gate.u_cell: ... shift +0.020 to +0.119
+     no net in reach
+   after: core mean 2.584 max 2.817, late over +0.25: 39 (worst +0.263), under 0: 3 (worst -0.000)
+
+(The session's own count differs from the skew schedule report's, which
+reads the same SPEF with its own mean; the changes are what it shows.)
+Two of four gates found a net, and the late sinks over the window fell
+only from 41 to 39, because the last-pair gate of c0_f1 holds most of
+them and has no earlier net in reach, and the address flops of c1_f1 and
+c1_f2 hang on the ungated tree. This step alone would not close the late
+class, so it was not put into the flow.
+
+Full sign-off run on the clock round's database
+-----------------------------------------------
+
+``signoff run signoff/adonara_sc.toml -j 8 --record`` (checkout of
+``fcbac95``) ran in full, 2 h 17 min, DRC last:
+
+::
+
+   FAIL  slack        38 of 39 items passed, 2310 s
+           fail hold/shift/fast_1p32V_m40C: -0.016908 ns (at least 0), coef_set[3]$_SDFFE_PN0P_/Q to u_coef_store.commit_set_q[3]$_DFFE_PP_/D; 1 of 31801 endpoints miss, by 0.01691 ns in all
+   PASS  lvs          11 of 11 items passed, 3122 s
+   PASS  drc          3 of 3 items passed, 8210 s
+   SIGNOFF FAIL adonara_sc (not signed off): 28 passed; failed: slack; not applicable: frozen, rebuilt, levels, faults, record
+
+Every other check passed: structure, equivalence, antennas, placement,
+bench, grid, crossings, coverage, power, routing, parasitics, electrical,
+corners, macros, gate-level simulation, IR drop, exceptions, constraints,
+clocks, SDC, LVS, mutants, RTL and DRC. Its figures: setup +0.0185 ns,
+hold -0.0169 ns, 43.68 mW, 1,685,940 um2 of cells (commit of its
+``runs/signoff.csv``).
+
+The one miss is in the shift mode, from cfg_clk to core_clk. In shift mode
+cfg_clk has no divider, so it launches about 0.34 ns earlier against
+core_clk than in the functional mode:
+
+::
+
+     0.7825 ^ coef_set[3]$_SDFFE_PN0P_/CLK (sg13g2_sdfrbpq_1)
+     1.0622 v u_coef_store.commit_set_q[3]$_DFFE_PP_/D (sg13g2_sdfrbpq_1)
+     1.1256 ^ u_coef_store.commit_set_q[3]$_DFFE_PP_/CLK (sg13g2_sdfrbpq_1)
+     0.0500    clock uncertainty, -0.0964 library hold time
+    -0.0169   slack (VIOLATED)
+
+The shift round repairs hold in this mode, but the closing and clock rounds
+after it repair only the functional mode, where the path has room, and
+their edits had left it 17 ps short. The fix (``1872d95``) is a last ECO
+round, ``eco_hold``, that repairs hold in the shift mode only and routes
+the changed nets.
+
+Shift-hold round and the second full run
+----------------------------------------
+
+The new round ran on the clock round's database in a second build folder
+(the first run was still reading the old final database), 23 min:
+
+::
+
+   worst slack max 0.260
+   worst slack min -0.013
+   [INFO RSZ-0046] Found 5 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 5 hold buffers.
+   ECO: 10 nets to reroute, 5 cells added
+   antenna round 1: 0 nets
+
+The final stage's own report (func mode): setup +0.018 ns, hold +0.165 ns
+slow and +0.051 ns fast (core_clk), +0.055 ns fast (cfg_clk), no electrical
+violation. ``make own-checks``: utilization 53.1% (1,686,022 um2 of cells),
+hold buffers 2.70% of the standard-cell area (45,494 um2), the same skew
+schedule figures as above (36 late sinks missed), chain flush passed.
