@@ -355,9 +355,10 @@ drove clock gates only, so every net passed, and the gate went behind two
 pad buffers, 1.25 ns later. A flop that drives a macro and is
 clocked over 0.23 ns after the core mean (its window ends at 0.25 ns)
 joins the nearest net of its gated tree within 150 um that has room and
-whose flops sit 0.05 to 0.18 ns after the mean. The step as it stands has
-run only in a scratch session on a functional-round database, not yet as
-part of the stage (record of the rebuild).
+whose flops sit 0.05 to 0.18 ns after the mean. On the rebuild the gate
+move brought the column flops of channel 1 from 2.877 to 2.837 ns, while
+28 macro-driving flops stayed up to 11 ps past their window (record of the
+rebuild).
 
 Electrical, setup and hold repair follow as in the
 closing round, with the delay cells barred outside hold repair too, because
@@ -369,6 +370,13 @@ its gates, and the changed nets are routed once more. Sign-off counts
 antenna diodes as load and not as fanout, so this step splits nets that
 sign-off would pass; on the fifth pass it split three, and two of them
 still read 10 and 11 pins in the flow's report, most of them diodes.
+
+A shift-hold round ends the ECO stages. The closing and clock rounds
+repair the functional mode, in which cfg_clk carries its divider's source
+latency, and in shift mode cfg_clk launches up to 0.45 ns earlier against
+core_clk. On the rebuild the clock round's edits left one cfg to core path
+17 ps short of hold at the fast corner in shift mode, so the last round
+repairs hold only, in the shift mode, and routes the changed nets.
 
 Two other ways were tried on the fifth pass and dropped (record of the
 fifth pass): a copy of the branch buffer beside the far flops lengthens the
