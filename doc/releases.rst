@@ -16,17 +16,22 @@ commit that it was made from.
    * - first routed database
      - routed and extracted database with the clock schedule, and the
        hand-off views
-     - flow of ``0893c1f`` on the RTL of ``95e056c`` (fifth pass), made by
-       ``make views``; first made from the flow of ``034ed9b`` (third pass),
-       then ``80db23a`` (fourth pass). The skew schedule is reported and
-       misses its 2.85 ns cap by 27 ps. The fifth pass's database was lost
-       with the machine it was built on; a rebuild from the same files
-       routes differently (record of the rebuild), and the flow has changed
-       since in its clock round and its ECO route threads
+     - flow of ``1872d95`` on the RTL of ``95e056c`` (the rebuild with the
+       shift-hold round), made by ``make views``. Earlier: the flows of
+       ``034ed9b`` (third pass), ``80db23a`` (fourth pass) and ``0893c1f``
+       (fifth pass, lost with its machine). The skew schedule is reported;
+       its late window is missed by up to 11 ps (``signoff/pending``). Two
+       builds from the same files route differently (record of the
+       rebuild), so a rebuild is not this database byte for byte
    * - signed-off GDS
      - GDS, abstract, timing models and port clock latencies that pass
        sign-off
-     - not yet released
+     - flow of ``1872d95`` on the RTL of ``95e056c``, the same database as
+       the routed release: its full sign-off run gives SIGNOFF PASS. The
+       project's own checks still miss the skew schedule's late window,
+       utilization and the four-state channel run (``signoff/pending``), so
+       the block is released from its best routed database and is not yet
+       signed off in full
 
 RTL freeze
 ----------

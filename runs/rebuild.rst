@@ -365,3 +365,73 @@ slow and +0.051 ns fast (core_clk), +0.055 ns fast (cfg_clk), no electrical
 violation. ``make own-checks``: utilization 53.1% (1,686,022 um2 of cells),
 hold buffers 2.70% of the standard-cell area (45,494 um2), the same skew
 schedule figures as above (36 late sinks missed), chain flush passed.
+
+The second full sign-off run (checkout ``1872d95``, 2 h 0 min) passed:
+
+::
+
+   PASS  slack        39 of 39 items passed, 1357 s
+   PASS  lvs          11 of 11 items passed, 2799 s
+   PASS  ir           2 of 2 items passed, 2809 s
+   PASS  drc          3 of 3 items passed, 7208 s
+   figures: ... cell_area_um2=1.686e+06 wire_length_um=6.1343e+06 power_mw=43.677 period_ns=10 setup_slack_ns=0.018338 hold_slack_ns=0.039515 timed_endpoints=72444 ...
+   SIGNOFF PASS adonara_sc: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+Worst paths of that run, from its timing tables:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode, corner, check
+     - slack (ns)
+     - path
+   * - func, slow, setup
+     - +0.018
+     - u_line_store.u_lbp_c1_f1.n[0] to ring_room5
+   * - func, fast, hold
+     - +0.040
+     - u_line_store.u_lbp_c1_f1.g_hold[1].pairs[10] to g_hold[0].pairs[10] (SCD)
+   * - shift, slow, setup
+     - +0.260
+     - core_rst_n to vout0_data[6]
+   * - shift, fast, hold
+     - +0.040
+     - the same scan path as in func
+
+Before and after the shift-hold round:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - full run 1 (``fcbac95``)
+     - full run 2 (``1872d95``)
+   * - sign-off
+     - SIGNOFF FAIL, 28 passed
+     - SIGNOFF PASS, 29 passed
+   * - worst setup
+     - +0.0185 ns
+     - +0.0183 ns
+   * - worst hold
+     - -0.0169 ns (shift, fast)
+     - +0.0395 ns
+   * - cells (sign-off)
+     - 1,685,940 um2
+     - 1,686,020 um2
+   * - power
+     - 43.677 mW
+     - 43.677 mW
+
+Utilization stays at 53.1%, about 4,000 um2 of cells over the one-point
+allowance. A scratch session on this final database ran ``repair_timing
+-recover_power 100`` to see whether downsizing on paths with slack would
+recover that area. It changed nothing in 1,500 passes (the library has one
+threshold voltage, and the worst path stayed at +0.018 ns) and then stopped
+with signal 11, so it is no way to the target here (the area line is the
+session's own sum over core cells, not the floorplan check's count):
+
+::
+
+   area before: 1676143 um2
+         1500 |     +0.0% |        0 |    0.018 | ring_room5$_DFF_PN0_/D
+   Signal 11 received

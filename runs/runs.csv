@@ -16,3 +16,4 @@ fourth_pass,2026-12-21,80db23a,final,0.220,0.000,0.051,0,0,1683975
 fifth_pass,2026-12-21,0893c1f,final,0.219,0.000,0.051,0,,1684288
 rebuild,2026-12-21,754c171,final,0.015,0.000,0.027,0,,
 rebuild_clock,2026-12-21,fcbac95,final,0.019,0.000,0.034,0,0,1685940
+rebuild_hold,2026-12-21,1872d95,final,0.018,0.000,0.051,0,0,1686022
