@@ -176,45 +176,33 @@ $(ECO): $(DETAIL_ROUTE)
 	@grep -E "^clock ECO: [0-9]|^clock drivers|^macro pins|^ECO:|^antenna|^worst slack|DRT-0199" $(@D)/eco.log | tail -16
 	touch $@
 
+# a later ECO round on the previous round's routed design: extraction, then flow/<stage>.tcl, whose log lines that
+# match the pattern are shown. $(1) previous stage, $(2) SDC, $(3) pattern, $(4) lines shown
+define eco_round
+	@rm -f $(@D)/stamp.* && mkdir -p $(@D)
+	DB=$(BUILD)/$(1)/$(DESIGN).odb SPEF_PREFIX=$(@D)/routed \
+		$(OPENROAD) flow/extract.tcl > $(@D)/extract.log 2>&1 || (tail -20 $(@D)/extract.log; false)
+	STAGE_DIR=$(@D) ECO_DB=$(BUILD)/$(1)/$(DESIGN).odb SPEF_PREFIX=$(@D)/routed SDC=$(2) \
+		$(OPENROAD) flow/$(notdir $(@D)).tcl > $(@D)/$(notdir $(@D)).log 2>&1 || (tail -20 $(@D)/$(notdir $(@D)).log; false)
+	@grep -E "$(3)" $(@D)/$(notdir $(@D)).log | tail -$(4)
+	touch $@
+endef
+
 # the same repair in the shift mode, on the functional round's routed design
 $(ECO_SHIFT): $(ECO)
-	@rm -f $(@D)/stamp.* && mkdir -p $(@D)
-	DB=$(BUILD)/eco/$(DESIGN).odb SPEF_PREFIX=$(@D)/routed \
-		$(OPENROAD) flow/extract.tcl > $(@D)/extract.log 2>&1 || (tail -20 $(@D)/extract.log; false)
-	STAGE_DIR=$(@D) ECO_DB=$(BUILD)/eco/$(DESIGN).odb SPEF_PREFIX=$(@D)/routed SDC=$(SHIFT_SDC) \
-		$(OPENROAD) flow/eco_shift.tcl > $(@D)/eco_shift.log 2>&1 || (tail -20 $(@D)/eco_shift.log; false)
-	@grep -E "^clock drivers|^macro pins|^ECO:|^antenna|^worst slack|DRT-0199" $(@D)/eco_shift.log | tail -12
-	touch $@
+	$(call eco_round,eco,$(SHIFT_SDC),^clock drivers|^macro pins|^ECO:|^antenna|^worst slack|DRT-0199,12)
 
 # the functional mode once more, on the shift round's routed design
 $(ECO_CLOSE): $(ECO_SHIFT)
-	@rm -f $(@D)/stamp.* && mkdir -p $(@D)
-	DB=$(BUILD)/eco_shift/$(DESIGN).odb SPEF_PREFIX=$(@D)/routed \
-		$(OPENROAD) flow/extract.tcl > $(@D)/extract.log 2>&1 || (tail -20 $(@D)/extract.log; false)
-	STAGE_DIR=$(@D) ECO_DB=$(BUILD)/eco_shift/$(DESIGN).odb SPEF_PREFIX=$(@D)/routed SDC=$(FUNC_SDC) \
-		$(OPENROAD) flow/eco_close.tcl > $(@D)/eco_close.log 2>&1 || (tail -20 $(@D)/eco_close.log; false)
-	@grep -E "^clock drivers|^macro pins|^ECO:|^antenna|^worst slack|DRT-0199" $(@D)/eco_close.log | tail -12
-	touch $@
+	$(call eco_round,eco_shift,$(FUNC_SDC),^clock drivers|^macro pins|^ECO:|^antenna|^worst slack|DRT-0199,12)
 
 # the clock-pin slew and the schedule's late sinks, then the functional mode once more
 $(ECO_CLOCK): $(ECO_CLOSE)
-	@rm -f $(@D)/stamp.* && mkdir -p $(@D)
-	DB=$(BUILD)/eco_close/$(DESIGN).odb SPEF_PREFIX=$(@D)/routed \
-		$(OPENROAD) flow/extract.tcl > $(@D)/extract.log 2>&1 || (tail -20 $(@D)/extract.log; false)
-	STAGE_DIR=$(@D) ECO_DB=$(BUILD)/eco_close/$(DESIGN).odb SPEF_PREFIX=$(@D)/routed SDC=$(FUNC_SDC) \
-		$(OPENROAD) flow/eco_clock.tcl > $(@D)/eco_clock.log 2>&1 || (tail -20 $(@D)/eco_clock.log; false)
-	@grep -E "^far clock|^clock gate|^late clock|^clock drivers|^macro pins|^ECO:|^antenna|^fanout|^worst slack|DRT-0199" $(@D)/eco_clock.log | tail -30
-	touch $@
+	$(call eco_round,eco_close,$(FUNC_SDC),^far clock|^clock gate|^late clock|^clock drivers|^macro pins|^ECO:|^antenna|^fanout|^worst slack|DRT-0199,30)
 
 # shift-mode hold once more, on the clock round's routed design
 $(ECO_HOLD): $(ECO_CLOCK)
-	@rm -f $(@D)/stamp.* && mkdir -p $(@D)
-	DB=$(BUILD)/eco_clock/$(DESIGN).odb SPEF_PREFIX=$(@D)/routed \
-		$(OPENROAD) flow/extract.tcl > $(@D)/extract.log 2>&1 || (tail -20 $(@D)/extract.log; false)
-	STAGE_DIR=$(@D) ECO_DB=$(BUILD)/eco_clock/$(DESIGN).odb SPEF_PREFIX=$(@D)/routed SDC=$(SHIFT_SDC) \
-		$(OPENROAD) flow/eco_hold.tcl > $(@D)/eco_hold.log 2>&1 || (tail -20 $(@D)/eco_hold.log; false)
-	@grep -E "^ECO:|^antenna|^worst slack|RSZ-00|DRT-0199" $(@D)/eco_hold.log | tail -12
-	touch $@
+	$(call eco_round,eco_clock,$(SHIFT_SDC),^ECO:|^antenna|^worst slack|RSZ-00|DRT-0199,12)
 
 # the layout is streamed from the final DEF by the flow's merge script, with a technology file whose LEF paths
 # count from the DEF's folder, as KLayout reads them
