@@ -15,6 +15,11 @@ set_clock_uncertainty -hold 0.05 [all_clocks]
 set_case_analysis 1 [get_ports test_mode]
 set_case_analysis 1 [get_ports scan_en]
 
+# resets
+# the tester holds every reset inactive through the shift, and with the synchronizers bypassed the reset ports
+# would otherwise time as data into every flop
+set_case_analysis 1 [get_ports {core_rst_n cfg_rst_n vin0_rst_n vin1_rst_n vout_rst_n}]
+
 source constraints/adonara_sc_common.sdc
 
 # tester budgets

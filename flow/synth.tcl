@@ -22,7 +22,9 @@ read_slang {*}$slang_args {*}$::env(DESIGN_FILES)
 hierarchy -check -top adonara_sc
 
 # generic synthesis
-synth -top adonara_sc -flatten -run :fine
+# no FSM recoding, so that every state register keeps the RTL's encoding, its recovery from an unused code
+# and its name
+synth -top adonara_sc -flatten -nofsm -run :fine
 synth -top adonara_sc -run fine:check -noabc
 opt_clean -purge
 

@@ -280,10 +280,11 @@ module asc_interp #(
     end
 
     // operand taps match the coefficient registers
+    // black passes are left out, since they run before the first coefficient fetch and both sides are unknown then
     wire [179:0] current_taps = op_luma ? (op_channel ? coef_y1 : coef_y0) : (op_channel ? coef_c1 : coef_c0);
 
     always @(posedge core_clk) begin
-        if (core_rst_n && op_valid) begin
+        if (core_rst_n && op_valid && !op_black) begin
             for (n = 0; n < 15; n = n + 1)
                 if (n >= 12 || n % 3 >= FIRST_LINE)
                     assert (op_taps[12*n +: 12] == current_taps[12*n +: 12]);
