@@ -14,7 +14,9 @@ FUNC_SDC := constraints/$(DESIGN)_func.sdc
 SHIFT_SDC := constraints/$(DESIGN)_shift.sdc
 SDC_FILES := $(wildcard constraints/*.sdc)
 
-THREADS ?= 4
+# one OpenROAD thread count for every stage, routing and the ECO round included, so that a rebuild repeats the
+# databases; 12 leaves room on a 15-core machine for a small job beside the flow
+THREADS := 12
 OPENROAD := openroad -no_init -exit -threads $(THREADS)
 export TMPDIR := /tmp
 
@@ -32,14 +34,11 @@ STITCH_HASH := $(call fingerprint,$(GLOBAL_PLACE_HASH),flow/stitch.tcl)
 PLACE_HASH := $(call fingerprint,$(STITCH_HASH),flow/place.tcl flow/report.tcl)
 REPAIR_HASH := $(call fingerprint,$(PLACE_HASH),flow/repair.tcl)
 CTS_HASH := $(call fingerprint,$(REPAIR_HASH),flow/cts.tcl flow/schedule.tcl flow/tree_timing.tcl)
-GLOBAL_ROUTE_HASH := $(call fingerprint,$(CTS_HASH),flow/global_route.tcl)
-DETAIL_ROUTE_HASH := $(call fingerprint,$(GLOBAL_ROUTE_HASH),flow/detail_route.tcl)
-ECO_HASH := $(call fingerprint,$(DETAIL_ROUTE_HASH),flow/extract.tcl flow/eco.tcl flow/eco_route.tcl)
-ECO_SHIFT_HASH := $(call fingerprint,$(ECO_HASH),flow/extract.tcl flow/eco_shift.tcl flow/eco_route.tcl)
-ECO_CLOSE_HASH := $(call fingerprint,$(ECO_SHIFT_HASH),flow/extract.tcl flow/eco_close.tcl flow/eco_route.tcl)
-ECO_CLOCK_HASH := $(call fingerprint,$(ECO_CLOSE_HASH),flow/extract.tcl flow/eco_clock.tcl flow/eco_route.tcl)
-ECO_HOLD_HASH := $(call fingerprint,$(ECO_CLOCK_HASH),flow/extract.tcl flow/eco_hold.tcl flow/eco_route.tcl)
-FINAL_HASH := $(call fingerprint,$(ECO_HOLD_HASH),flow/final.tcl)
+GLOBAL_ROUTE_HASH := $(call fingerprint,$(CTS_HASH),flow/global_route.tcl flow/eco_route.tcl flow/clock_schedule.tcl)
+SHIFT_HOLD_HASH := $(call fingerprint,$(GLOBAL_ROUTE_HASH),flow/shift_hold.tcl)
+DETAIL_ROUTE_HASH := $(call fingerprint,$(SHIFT_HOLD_HASH),flow/detail_route.tcl)
+ECO_HASH := $(call fingerprint,$(DETAIL_ROUTE_HASH),flow/extract.tcl flow/eco.tcl flow/eco_route.tcl flow/clock_schedule.tcl)
+FINAL_HASH := $(call fingerprint,$(ECO_HASH),flow/final.tcl flow/mode_report.tcl)
 VIEWS_HASH := $(call fingerprint,$(FINAL_HASH),flow/abstract.tcl flow/timing_model.tcl)
 
 SYNTH := $(BUILD)/synth/stamp.$(SYNTH_HASH)
@@ -52,12 +51,9 @@ PLACE := $(BUILD)/place/stamp.$(PLACE_HASH)
 REPAIR := $(BUILD)/repair/stamp.$(REPAIR_HASH)
 CTS := $(BUILD)/cts/stamp.$(CTS_HASH)
 GLOBAL_ROUTE := $(BUILD)/global_route/stamp.$(GLOBAL_ROUTE_HASH)
+SHIFT_HOLD := $(BUILD)/shift_hold/stamp.$(SHIFT_HOLD_HASH)
 DETAIL_ROUTE := $(BUILD)/detail_route/stamp.$(DETAIL_ROUTE_HASH)
 ECO := $(BUILD)/eco/stamp.$(ECO_HASH)
-ECO_SHIFT := $(BUILD)/eco_shift/stamp.$(ECO_SHIFT_HASH)
-ECO_CLOSE := $(BUILD)/eco_close/stamp.$(ECO_CLOSE_HASH)
-ECO_CLOCK := $(BUILD)/eco_clock/stamp.$(ECO_CLOCK_HASH)
-ECO_HOLD := $(BUILD)/eco_hold/stamp.$(ECO_HOLD_HASH)
 FINAL := $(BUILD)/final/stamp.$(FINAL_HASH)
 VIEWS := $(BUILD)/views/stamp.$(VIEWS_HASH)
 
@@ -70,7 +66,7 @@ STREAM_LEFS := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_st
 STREAM_GDS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
 	$(foreach macro,$(MACROS),$(SRAM_DIR)/gds/$(macro).gds)
 
-.PHONY: synth scan floorplan pdn global_place stitch place repair cts global_route detail_route eco eco_shift eco_close eco_clock eco_hold final views picture routed-picture pin-order power-sources \
+.PHONY: synth scan floorplan pdn global_place stitch place repair cts global_route shift_hold detail_route eco final views picture routed-picture pin-order power-sources \
 	check-floorplan check-floorplan-selftest skew-schedule skew-schedule-selftest ci-selftest scan-flush scan-flush-selftest early model-test four-state \
 	four-state-selftest four-state-channel four-state-channel-selftest own-checks signoff ci-signoff ci-flow ci clean-flow
 
@@ -84,12 +80,9 @@ place: $(PLACE)
 repair: $(REPAIR)
 cts: $(CTS)
 global_route: $(GLOBAL_ROUTE)
+shift_hold: $(SHIFT_HOLD)
 detail_route: $(DETAIL_ROUTE)
 eco: $(ECO)
-eco_shift: $(ECO_SHIFT)
-eco_close: $(ECO_CLOSE)
-eco_clock: $(ECO_CLOCK)
-eco_hold: $(ECO_HOLD)
 final: $(FINAL)
 views: $(VIEWS)
 
@@ -156,12 +149,19 @@ $(GLOBAL_ROUTE): $(CTS)
 	@rm -f $(@D)/stamp.* && mkdir -p $(@D)
 	STAGE_DIR=$(@D) CTS_DB=$(BUILD)/cts/$(DESIGN).odb SDC=$(FUNC_SDC) \
 		$(OPENROAD) flow/global_route.tcl > $(@D)/global_route.log 2>&1 || (tail -20 $(@D)/global_route.log; false)
-	@grep -E "^Total|GRT-0303|^antenna cells" $(@D)/global_route.log
+	@grep -E "^Total|GRT-0303|^antenna cells|^clock ECO: [0-9]|^clock drivers|^macro pins|^worst slack|RSZ-00(3[2-8]|98)" $(@D)/global_route.log
 	touch $@
 
-$(DETAIL_ROUTE): $(GLOBAL_ROUTE)
+$(SHIFT_HOLD): $(GLOBAL_ROUTE)
 	@rm -f $(@D)/stamp.* && mkdir -p $(@D)
-	STAGE_DIR=$(@D) GLOBAL_ROUTE_DB=$(BUILD)/global_route/$(DESIGN).odb \
+	STAGE_DIR=$(@D) GLOBAL_ROUTE_DB=$(BUILD)/global_route/$(DESIGN).odb SDC=$(SHIFT_SDC) \
+		$(OPENROAD) flow/shift_hold.tcl > $(@D)/shift_hold.log 2>&1 || (tail -20 $(@D)/shift_hold.log; false)
+	@grep -E "^Total|GRT-0303|^worst slack|RSZ-00(3[2-8]|98)" $(@D)/shift_hold.log
+	touch $@
+
+$(DETAIL_ROUTE): $(SHIFT_HOLD)
+	@rm -f $(@D)/stamp.* && mkdir -p $(@D)
+	STAGE_DIR=$(@D) GLOBAL_ROUTE_DB=$(BUILD)/shift_hold/$(DESIGN).odb \
 		$(OPENROAD) flow/detail_route.tcl > $(@D)/detail_route.log 2>&1 || (tail -20 $(@D)/detail_route.log; false)
 	@grep -E "DRT-0199|^antenna round" $(@D)/detail_route.log
 	touch $@
@@ -176,41 +176,13 @@ $(ECO): $(DETAIL_ROUTE)
 	@grep -E "^clock ECO: [0-9]|^clock drivers|^macro pins|^ECO:|^antenna|^worst slack|DRT-0199" $(@D)/eco.log | tail -16
 	touch $@
 
-# a later ECO round on the previous round's routed design: extraction, then flow/<stage>.tcl, whose log lines that
-# match the pattern are shown. $(1) previous stage, $(2) SDC, $(3) pattern, $(4) lines shown
-define eco_round
-	@rm -f $(@D)/stamp.* && mkdir -p $(@D)
-	DB=$(BUILD)/$(1)/$(DESIGN).odb SPEF_PREFIX=$(@D)/routed \
-		$(OPENROAD) flow/extract.tcl > $(@D)/extract.log 2>&1 || (tail -20 $(@D)/extract.log; false)
-	STAGE_DIR=$(@D) ECO_DB=$(BUILD)/$(1)/$(DESIGN).odb SPEF_PREFIX=$(@D)/routed SDC=$(2) \
-		$(OPENROAD) flow/$(notdir $(@D)).tcl > $(@D)/$(notdir $(@D)).log 2>&1 || (tail -20 $(@D)/$(notdir $(@D)).log; false)
-	@grep -E "$(3)" $(@D)/$(notdir $(@D)).log | tail -$(4)
-	touch $@
-endef
-
-# the same repair in the shift mode, on the functional round's routed design
-$(ECO_SHIFT): $(ECO)
-	$(call eco_round,eco,$(SHIFT_SDC),^clock drivers|^macro pins|^ECO:|^antenna|^worst slack|DRT-0199,12)
-
-# the functional mode once more, on the shift round's routed design
-$(ECO_CLOSE): $(ECO_SHIFT)
-	$(call eco_round,eco_shift,$(FUNC_SDC),^clock drivers|^macro pins|^ECO:|^antenna|^worst slack|DRT-0199,12)
-
-# the clock-pin slew and the schedule's late sinks, then the functional mode once more
-$(ECO_CLOCK): $(ECO_CLOSE)
-	$(call eco_round,eco_close,$(FUNC_SDC),^far clock|^clock gate|^late clock|^clock drivers|^macro pins|^ECO:|^antenna|^fanout|^worst slack|DRT-0199,30)
-
-# shift-mode hold once more, on the clock round's routed design
-$(ECO_HOLD): $(ECO_CLOCK)
-	$(call eco_round,eco_clock,$(SHIFT_SDC),^ECO:|^antenna|^worst slack|RSZ-00|DRT-0199,12)
-
 # the layout is streamed from the final DEF by the flow's merge script, with a technology file whose LEF paths
 # count from the DEF's folder, as KLayout reads them
 # a LEF that is not found costs the vias or a macro with a warning only, so any warning but the ignored
 # placement blockages stops the stage
-$(FINAL): $(ECO_HOLD)
+$(FINAL): $(ECO)
 	@rm -f $(@D)/stamp.* && mkdir -p $(@D)
-	STAGE_DIR=$(@D) ROUTED_DB=$(BUILD)/eco_hold/$(DESIGN).odb SDC=$(FUNC_SDC) \
+	STAGE_DIR=$(@D) ROUTED_DB=$(BUILD)/eco/$(DESIGN).odb SDC=$(FUNC_SDC) \
 		$(OPENROAD) flow/final.tcl > $(@D)/final.log 2>&1 || (tail -20 $(@D)/final.log; false)
 	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/sg13g2.lyt \
 		--output $(@D)/$(DESIGN).lyt --lef-files $(STREAM_LEFS) --reference-dir $(@D) \
@@ -221,6 +193,10 @@ $(FINAL): $(ECO_HOLD)
 		-r $(FLOW_HOME)/util/def2stream.py > $(@D)/stream.log 2>&1 || (tail -20 $(@D)/stream.log; false)
 	@if grep -E "^Warning|^\[ERROR\]" $(@D)/stream.log | grep -v "purpose 'BLOCKAGE'"; then \
 		echo "streaming left warnings"; false; fi
+	mkdir -p $(@D)/shift
+	DB=$(@D)/$(DESIGN).odb SPEF_PREFIX=$(@D)/$(DESIGN) SDC=$(SHIFT_SDC) REPORT_DIR=$(@D)/shift \
+		$(OPENROAD) flow/mode_report.tcl > $(@D)/shift/mode_report.log 2>&1 || (tail -20 $(@D)/shift/mode_report.log; false)
+	@grep -E "^(slow|fast) +min" $(@D)/shift/slack.txt
 	touch $@
 
 $(VIEWS): $(FINAL)
@@ -428,6 +404,6 @@ ci:
 
 clean-flow:
 	rm -rf $(BUILD)/synth $(BUILD)/scan $(BUILD)/floorplan $(BUILD)/pdn $(BUILD)/global_place $(BUILD)/stitch \
-		$(BUILD)/place $(BUILD)/repair $(BUILD)/cts $(BUILD)/global_route $(BUILD)/detail_route $(BUILD)/eco $(BUILD)/eco_shift $(BUILD)/eco_close $(BUILD)/eco_clock $(BUILD)/eco_hold $(BUILD)/final $(BUILD)/views $(BUILD)/selftest $(BUILD)/flush $(BUILD)/four_state \
+		$(BUILD)/place $(BUILD)/repair $(BUILD)/cts $(BUILD)/global_route $(BUILD)/shift_hold $(BUILD)/detail_route $(BUILD)/eco $(BUILD)/final $(BUILD)/views $(BUILD)/selftest $(BUILD)/flush $(BUILD)/four_state \
 		$(BUILD)/four_state_selftest $(BUILD)/four_state_channel \
 		$(BUILD)/four_state_selftest_channel

@@ -133,17 +133,17 @@ if {$intruders > 5} {
 set core_area [expr {[$core dx] * double([$core dy])}]
 set utilization [expr {$cell_area / ($core_area - $blocked)}]
 
-# a routed design (ROUTED=1) is held to the target, and a placed one to the target less the growth that the
-# floorplan leaves for the tree and repair
+# a routed design (ROUTED=1) is held to the target as it rounds to a whole percent, and a placed one to the target
+# less the growth that the floorplan leaves for the tree and repair
 if {[info exists ::env(ROUTED)] && $::env(ROUTED)} {
     set expected $target_utilization
-    set tolerance 0.01
+    set tolerance 0.005
 } else {
     set expected [expr {$target_utilization / $growth_allowance}]
     set tolerance 0.04
 }
 if {abs($utilization - $expected) > $tolerance} {
-    lappend failures [format "utilization %.1f%%, more than %.0f points from %.1f%%" \
+    lappend failures [format "utilization %.1f%%, more than %.1f points from %.1f%%" \
         [expr {100 * $utilization}] [expr {100 * $tolerance}] [expr {100 * $expected}]]
 }
 

@@ -34,6 +34,51 @@ foreach inst [$block getInsts] {
     }
 }
 
+# clock gates
+# the tree builder roots a gated tree at the centre of its flops and leaves the gate where placement put it. one
+# gate stood 287 um from its root buffer, and the buffer that the wire then needed cost the whole gated tree
+# 0.16 ns after routing. so each gate whose enable has 1.5 ns of setup slack moves to the centre of its sinks
+# before the trees are built, and its clock input is built to it there
+set moved_gates 0
+foreach inst [$block getInsts] {
+    if {![string match sg13g2_slgcp* [[$inst getMaster] getName]]} {
+        continue
+    }
+    set net [[$inst findITerm GCLK] getNet]
+    if {$net eq "NULL"} {
+        continue
+    }
+    set sum_x 0.0
+    set sum_y 0.0
+    set sinks 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lassign [$iterm getAvgXY] found x y
+            set sum_x [expr {$sum_x + $x}]
+            set sum_y [expr {$sum_y + $y}]
+            incr sinks
+        }
+    }
+    if {$sinks == 0} {
+        continue
+    }
+    set centre_x [expr {round($sum_x / $sinks)}]
+    set centre_y [expr {round($sum_y / $sinks)}]
+    lassign [$inst getLocation] gate_x gate_y
+    if {abs($centre_x - $gate_x) + abs($centre_y - $gate_y) < 50 * $dbu} {
+        continue
+    }
+    set slack [get_property [get_pins [$inst getName]/GATE] slack_max]
+    if {![string is double -strict $slack] || $slack < 1.5} {
+        continue
+    }
+    $inst setLocation $centre_x $centre_y
+    incr moved_gates
+}
+puts "clock gates: $moved_gates moved to the centre of their sinks"
+detailed_placement
+estimate_parasitics -placement
+
 # trees
 # at 400 um between buffers on Metal4 and Metal5 the tree reached a 2.74 ns mean before the port buffer, against
 # 3.24 ns at 200 um, and a leaf buffer drives 8 sinks at most, as IHP's fanout limit requires

@@ -4,9 +4,6 @@ read_db $::env(GLOBAL_ROUTE_DB)
 source flow/views.tcl
 
 # route
-# the thread count is fixed here, so that a rerun repeats the route
-set route_threads 8
-set_thread_count $route_threads
 set_routing_layers -signal $signal_layers -clock $clock_layers
 detailed_route \
     -output_drc $::env(STAGE_DIR)/route_drc.rpt -verbose 1
@@ -24,6 +21,4 @@ for {set round 1} {$round <= 3} {incr round} {
     detailed_route \
         -output_drc $::env(STAGE_DIR)/route_drc_$round.rpt -verbose 1
 }
-set_thread_count 4
-
 write_db $::env(STAGE_DIR)/adonara_sc.odb

@@ -83,9 +83,6 @@ proc reroute_changes {before stage_dir added} {
     }
     global_route -end_incremental
 
-    # the router's passes are most of an ECO round; at 12 threads they leave room on a 15-core machine for one
-    # small job beside the flow. the count is fixed, so that a rerun repeats the route
-    set_thread_count 12
     set_routing_layers -signal $signal_layers -clock $clock_layers
     detailed_route -output_drc $stage_dir/route_drc.rpt -verbose 1
 
@@ -103,7 +100,6 @@ proc reroute_changes {before stage_dir added} {
     if {$violations > 0 && [check_antennas -report_file $stage_dir/antenna_last.rpt] > 0} {
         puts "antenna: nets still over their ratio after three rounds"
     }
-    set_thread_count 4
 }
 
 # clock drivers

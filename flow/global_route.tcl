@@ -65,15 +65,30 @@ set_global_routing_layer_adjustment Metal3 0.3
 set_global_routing_layer_adjustment Metal4-Metal5 0.15
 global_route -congestion_report_file $::env(STAGE_DIR)/congestion.rpt -verbose -critical_nets_percentage 0
 
-# no repair here
-# setup read 0.25 ns short on the routed estimate, which runs about 0.6 ns pessimistic before extraction, and
-# repair_timing in the incremental route legalized after every buffer, a few cells a minute at this size
+# repair on the global route
+# the first extraction after detailed routing used to find the clock schedule off by up to 0.5 ns behind detoured
+# trunks, and the slew, capacitance and hold misses that follow from it, so the schedule, electrical and timing
+# repairs run here on the routed estimate, and only what is left goes to the round after detailed routing
+source flow/eco_route.tcl
+source flow/clock_schedule.tcl
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+balance_clock_schedule
+repair_clock_drivers
+repair_electrical
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $::env(STAGE_DIR)/congestion_electrical.rpt
 
-# antennas
-# one round here, because each round reroutes the repaired nets through the overflow passes, and five rounds had
-# not ended after 36 minutes on a congested route; the router's stage repairs what is left on the real wires
-repair_antennas $antenna_cell -ratio_margin 20
-check_antennas -report_file $::env(STAGE_DIR)/antenna.rpt
+estimate_parasitics -global_routing
+repair_timing -setup -skip_last_gasp -repair_tns 100
+repair_timing -hold -hold_margin 0.08 -max_buffer_percent 8
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $::env(STAGE_DIR)/congestion_timing.rpt
+check_placement -verbose
+global_connect
 
 estimate_parasitics -global_routing
 set report_dir $::env(STAGE_DIR)

@@ -5,10 +5,10 @@ set line_macro RM_IHPSG13_1P_1024x64_c2_bm_bist
 set coef_macro RM_IHPSG13_1P_512x64_c2_bm_bist
 
 # floorplan
-# the core is sized for 52% after scan, tree and repair, and the tree and repair add 15 to 20% to the scan
-# netlist's area, so the floorplan reserves 18% on top of it
+# the core is sized for 52% after scan, tree and repair. on the routed rebuild the cells grew 20.4% from the
+# scan netlist (1,399,742 to 1,686,022 um2), so the floorplan reserves that on top of it
 set target_utilization 0.52
-set growth_allowance 1.18
+set growth_allowance 1.205
 set macro_halo 10.0
 set macro_channel 90.0
 set min_centre_band 500.0
@@ -18,8 +18,9 @@ set max_aspect 1.5
 set channel_density 40
 
 # outline
-# fixed at RTL freeze from the first full run, so later netlists keep the core that the chip has planned for
-set frozen_core {2400.48 2400.30}
+# fixed so that later netlists keep the core that the chip has planned for. revised at closure from the measured
+# growth, and the rows are rounded down (638, not 639) to keep the die within the outline's 5,935,000 um2
+set frozen_core {2414.40 2411.64}
 
 # pins
 set pin_layer_horizontal Metal3

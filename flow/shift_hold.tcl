@@ -1,0 +1,37 @@
+source flow/settings.tcl
+
+read_db $::env(GLOBAL_ROUTE_DB)
+source flow/views.tcl
+source flow/tree_timing.tcl
+
+# shift hold on the global route
+# in scan shift cfg_clk has no divider latency and launches up to 0.45 ns earlier against core_clk, so the
+# functional repair can leave cfg to core paths short there. only hold is repaired, and its buffers land on paths
+# whose functional setup has nanoseconds to spare
+set_global_routing_layer_adjustment Metal2 0.5
+set_global_routing_layer_adjustment Metal3 0.3
+set_global_routing_layer_adjustment Metal4-Metal5 0.15
+global_route -congestion_report_file $::env(STAGE_DIR)/congestion.rpt -critical_nets_percentage 0
+estimate_parasitics -global_routing
+report_worst_slack -min -digits 3
+repair_timing -hold -hold_margin 0.08 -max_buffer_percent 8
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $::env(STAGE_DIR)/congestion_hold.rpt
+check_placement -verbose
+global_connect
+
+# antennas
+# one round here, because each round reroutes the repaired nets through the overflow passes; the router's stage
+# repairs what is left on the real wires
+repair_antennas sg13g2_antennanp -ratio_margin 20
+check_antennas -report_file $::env(STAGE_DIR)/antenna.rpt
+
+estimate_parasitics -global_routing
+set report_dir $::env(STAGE_DIR)
+source flow/report.tcl
+
+# the placement and the guides that detailed routing starts from, for comparing two builds
+write_def $::env(STAGE_DIR)/adonara_sc.def
+write_guides $::env(STAGE_DIR)/adonara_sc.guide
+write_db $::env(STAGE_DIR)/adonara_sc.odb
