@@ -74,8 +74,16 @@ source flow/clock_schedule.tcl
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
+
+# the schedule and the clock drivers edit the database directly, which leaves the estimate stale (EST-0104), so
+# their nets are routed again and the estimate is made anew before the repairs
+global_route -start_incremental
 balance_clock_schedule
 repair_clock_drivers
+detailed_placement
+global_route -end_incremental -congestion_report_file $::env(STAGE_DIR)/congestion_clock.rpt
+
+estimate_parasitics -global_routing
 repair_electrical
 global_route -start_incremental
 detailed_placement
