@@ -34,7 +34,7 @@ STITCH_HASH := $(call fingerprint,$(GLOBAL_PLACE_HASH),flow/stitch.tcl)
 PLACE_HASH := $(call fingerprint,$(STITCH_HASH),flow/place.tcl flow/report.tcl)
 REPAIR_HASH := $(call fingerprint,$(PLACE_HASH),flow/repair.tcl)
 CTS_HASH := $(call fingerprint,$(REPAIR_HASH),flow/cts.tcl flow/schedule.tcl flow/tree_timing.tcl)
-GLOBAL_ROUTE_HASH := $(call fingerprint,$(CTS_HASH),flow/global_route.tcl flow/eco_route.tcl flow/clock_schedule.tcl)
+GLOBAL_ROUTE_HASH := $(call fingerprint,$(CTS_HASH),flow/global_route.tcl flow/route_repair.tcl flow/eco_route.tcl flow/clock_schedule.tcl)
 SHIFT_HOLD_HASH := $(call fingerprint,$(GLOBAL_ROUTE_HASH),flow/shift_hold.tcl)
 DETAIL_ROUTE_HASH := $(call fingerprint,$(SHIFT_HOLD_HASH),flow/detail_route.tcl)
 ECO_HASH := $(call fingerprint,$(DETAIL_ROUTE_HASH),flow/extract.tcl flow/eco.tcl flow/eco_route.tcl flow/clock_schedule.tcl)
@@ -149,7 +149,10 @@ $(GLOBAL_ROUTE): $(CTS)
 	@rm -f $(@D)/stamp.* && mkdir -p $(@D)
 	STAGE_DIR=$(@D) CTS_DB=$(BUILD)/cts/$(DESIGN).odb SDC=$(FUNC_SDC) \
 		$(OPENROAD) flow/global_route.tcl > $(@D)/global_route.log 2>&1 || (tail -20 $(@D)/global_route.log; false)
-	@grep -E "^Total|GRT-0303|^antenna cells|^clock ECO: [0-9]|^clock drivers|^macro pins|^worst slack|RSZ-00(3[2-8]|98)" $(@D)/global_route.log
+	STAGE_DIR=$(@D) CLOCK_DB=$(@D)/$(DESIGN)_clock.odb SDC=$(FUNC_SDC) \
+		$(OPENROAD) flow/route_repair.tcl > $(@D)/route_repair.log 2>&1 || (tail -20 $(@D)/route_repair.log; false)
+	@grep -E "^antenna cells|^clock ECO: [0-9]|^clock drivers" $(@D)/global_route.log
+	@grep -E "^Total|GRT-0303|^macro pins|^worst slack|RSZ-00(3[2-8]|98)" $(@D)/route_repair.log
 	touch $@
 
 $(SHIFT_HOLD): $(GLOBAL_ROUTE)

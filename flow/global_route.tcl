@@ -65,41 +65,20 @@ set_global_routing_layer_adjustment Metal3 0.3
 set_global_routing_layer_adjustment Metal4-Metal5 0.15
 global_route -congestion_report_file $::env(STAGE_DIR)/congestion.rpt -verbose -critical_nets_percentage 0
 
-# repair on the global route
-# the first extraction after detailed routing used to find the clock schedule off by up to 0.5 ns behind detoured
-# trunks, and the slew, capacitance and hold misses that follow from it, so the schedule, electrical and timing
-# repairs run here on the routed estimate, and only what is left goes to the round after detailed routing
+# clock schedule on the global route
+# the first extraction after detailed routing used to find the schedule off by up to 0.5 ns behind detoured
+# trunks, so the schedule and the clock drivers are trimmed here on the routed estimate. they edit the database
+# directly, which leaves the estimate of this session stale for repair_design (EST-0104), so the repairs run in
+# a session of their own
 source flow/eco_route.tcl
 source flow/clock_schedule.tcl
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
-
-# the schedule and the clock drivers edit the database directly, which leaves the estimate stale (EST-0104), so
-# their nets are routed again and the estimate is made anew before the repairs
-global_route -start_incremental
 balance_clock_schedule
 repair_clock_drivers
 detailed_placement
-global_route -end_incremental -congestion_report_file $::env(STAGE_DIR)/congestion_clock.rpt
-
-estimate_parasitics -global_routing
-repair_electrical
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -congestion_report_file $::env(STAGE_DIR)/congestion_electrical.rpt
-
-estimate_parasitics -global_routing
-repair_timing -setup -skip_last_gasp -repair_tns 100
-repair_timing -hold -hold_margin 0.08 -max_buffer_percent 8
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -congestion_report_file $::env(STAGE_DIR)/congestion_timing.rpt
 check_placement -verbose
 global_connect
 
-estimate_parasitics -global_routing
-set report_dir $::env(STAGE_DIR)
-source flow/report.tcl
-
-write_db $::env(STAGE_DIR)/adonara_sc.odb
+write_db $::env(STAGE_DIR)/adonara_sc_clock.odb
