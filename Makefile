@@ -149,7 +149,8 @@ $(GLOBAL_ROUTE): $(CTS)
 	@rm -f $(@D)/stamp.* && mkdir -p $(@D)
 	STAGE_DIR=$(@D) CTS_DB=$(BUILD)/cts/$(DESIGN).odb SDC=$(FUNC_SDC) \
 		$(OPENROAD) flow/global_route.tcl > $(@D)/global_route.log 2>&1 || (tail -20 $(@D)/global_route.log; false)
-	STAGE_DIR=$(@D) CLOCK_DB=$(@D)/$(DESIGN)_clock.odb SDC=$(FUNC_SDC) \
+	STAGE_DIR=$(@D) CLOCK_DB=$(@D)/$(DESIGN)_clock.odb SPEF_SLOW=$(@D)/estimate_slow.spef \
+		SPEF_FAST=$(@D)/estimate_fast.spef SDC=$(FUNC_SDC) \
 		$(OPENROAD) flow/route_repair.tcl > $(@D)/route_repair.log 2>&1 || (tail -20 $(@D)/route_repair.log; false)
 	@grep -E "^antenna cells|^clock ECO: [0-9]|^clock drivers" $(@D)/global_route.log
 	@grep -E "^Total|GRT-0303|^macro pins|^worst slack|RSZ-00(3[2-8]|98)" $(@D)/route_repair.log

@@ -67,9 +67,7 @@ global_route -congestion_report_file $::env(STAGE_DIR)/congestion.rpt -verbose -
 
 # clock schedule on the global route
 # the first extraction after detailed routing used to find the schedule off by up to 0.5 ns behind detoured
-# trunks, so the schedule and the clock drivers are trimmed here on the routed estimate. they edit the database
-# directly, which leaves the estimate of this session stale for repair_design (EST-0104), so the repairs run in
-# a session of their own
+# trunks, so the schedule and the clock drivers are trimmed here on the routed estimate
 source flow/eco_route.tcl
 source flow/clock_schedule.tcl
 estimate_parasitics -global_routing
@@ -80,5 +78,14 @@ repair_clock_drivers
 detailed_placement
 check_placement -verbose
 global_connect
+
+# estimate for the repairs
+# with the global route as the source of parasitics, repair_design legalized the whole design after every buffer,
+# a cell every minute or two at this size. so the estimate of a fresh route is written as SPEF, and the repairs
+# read it in a session of their own as the ECO round reads extracted wires
+global_route -critical_nets_percentage 0
+estimate_parasitics -global_routing -spef_file $::env(STAGE_DIR)/estimate.spef
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
 
 write_db $::env(STAGE_DIR)/adonara_sc_clock.odb
