@@ -35,7 +35,7 @@ PLACE_HASH := $(call fingerprint,$(STITCH_HASH),flow/place.tcl flow/report.tcl)
 REPAIR_HASH := $(call fingerprint,$(PLACE_HASH),flow/repair.tcl)
 CTS_HASH := $(call fingerprint,$(REPAIR_HASH),flow/cts.tcl flow/schedule.tcl flow/tree_timing.tcl)
 GLOBAL_ROUTE_HASH := $(call fingerprint,$(CTS_HASH),flow/global_route.tcl flow/route_repair.tcl flow/eco_route.tcl flow/clock_schedule.tcl)
-SHIFT_HOLD_HASH := $(call fingerprint,$(GLOBAL_ROUTE_HASH),flow/shift_hold.tcl)
+SHIFT_HOLD_HASH := $(call fingerprint,$(GLOBAL_ROUTE_HASH),flow/route_estimate.tcl flow/shift_hold.tcl)
 DETAIL_ROUTE_HASH := $(call fingerprint,$(SHIFT_HOLD_HASH),flow/detail_route.tcl)
 ECO_HASH := $(call fingerprint,$(DETAIL_ROUTE_HASH),flow/extract.tcl flow/eco.tcl flow/eco_route.tcl flow/clock_schedule.tcl)
 FINAL_HASH := $(call fingerprint,$(ECO_HASH),flow/final.tcl flow/mode_report.tcl)
@@ -158,7 +158,10 @@ $(GLOBAL_ROUTE): $(CTS)
 
 $(SHIFT_HOLD): $(GLOBAL_ROUTE)
 	@rm -f $(@D)/stamp.* && mkdir -p $(@D)
+	DB=$(BUILD)/global_route/$(DESIGN).odb SPEF_PREFIX=$(@D)/estimate SDC=$(SHIFT_SDC) \
+		$(OPENROAD) flow/route_estimate.tcl > $(@D)/route_estimate.log 2>&1 || (tail -20 $(@D)/route_estimate.log; false)
 	STAGE_DIR=$(@D) GLOBAL_ROUTE_DB=$(BUILD)/global_route/$(DESIGN).odb SDC=$(SHIFT_SDC) \
+		SPEF_SLOW=$(@D)/estimate_slow.spef SPEF_FAST=$(@D)/estimate_fast.spef \
 		$(OPENROAD) flow/shift_hold.tcl > $(@D)/shift_hold.log 2>&1 || (tail -20 $(@D)/shift_hold.log; false)
 	@grep -E "^Total|GRT-0303|^worst slack|RSZ-00(3[2-8]|98)" $(@D)/shift_hold.log
 	touch $@

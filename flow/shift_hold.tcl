@@ -6,20 +6,21 @@ source flow/tree_timing.tcl
 
 # shift hold on the global route
 # in scan shift cfg_clk has no divider latency and launches up to 0.45 ns earlier against core_clk, so the
-# functional repair can leave cfg to core paths short there. only hold is repaired, and its buffers land on paths
-# whose functional setup has nanoseconds to spare
+# functional repair can leave cfg to core paths short there. only hold is repaired, on the global route's estimate,
+# and its buffers land on paths whose functional setup has nanoseconds to spare
+read_spef -corner slow $::env(SPEF_SLOW)
+read_spef -corner fast $::env(SPEF_FAST)
+report_worst_slack -min -digits 3
+repair_timing -hold -hold_margin 0.08 -max_buffer_percent 8
+detailed_placement
+check_placement -verbose
+global_connect
+
+# route for the router
 set_global_routing_layer_adjustment Metal2 0.5
 set_global_routing_layer_adjustment Metal3 0.3
 set_global_routing_layer_adjustment Metal4-Metal5 0.15
 global_route -congestion_report_file $::env(STAGE_DIR)/congestion.rpt -critical_nets_percentage 0
-estimate_parasitics -global_routing
-report_worst_slack -min -digits 3
-repair_timing -hold -hold_margin 0.08 -max_buffer_percent 8
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -congestion_report_file $::env(STAGE_DIR)/congestion_hold.rpt
-check_placement -verbose
-global_connect
 
 # antennas
 # one round here, because each round reroutes the repaired nets through the overflow passes; the router's stage
