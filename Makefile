@@ -39,7 +39,7 @@ SHIFT_HOLD_HASH := $(call fingerprint,$(GLOBAL_ROUTE_HASH),flow/route_estimate.t
 DETAIL_ROUTE_HASH := $(call fingerprint,$(SHIFT_HOLD_HASH),flow/detail_route.tcl)
 ECO_HASH := $(call fingerprint,$(DETAIL_ROUTE_HASH),flow/extract.tcl flow/eco.tcl flow/eco_route.tcl flow/clock_schedule.tcl)
 FINAL_HASH := $(call fingerprint,$(ECO_HASH),flow/final.tcl flow/mode_report.tcl)
-VIEWS_HASH := $(call fingerprint,$(FINAL_HASH),flow/abstract.tcl flow/timing_model.tcl)
+VIEWS_HASH := $(call fingerprint,$(FINAL_HASH),flow/abstract.tcl flow/handoff_sdc.tcl flow/timing_model.tcl flow/corners.tcl)
 
 SYNTH := $(BUILD)/synth/stamp.$(SYNTH_HASH)
 SCAN := $(BUILD)/scan/stamp.$(SCAN_HASH)
@@ -67,8 +67,9 @@ STREAM_GDS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.
 	$(foreach macro,$(MACROS),$(SRAM_DIR)/gds/$(macro).gds)
 
 .PHONY: synth scan floorplan pdn global_place stitch place repair cts global_route shift_hold detail_route eco final views picture routed-picture pin-order power-sources \
-	check-floorplan check-floorplan-selftest skew-schedule skew-schedule-selftest ci-selftest scan-flush scan-flush-selftest early model-test four-state \
-	four-state-selftest four-state-channel four-state-channel-selftest own-checks signoff ci-signoff ci-flow ci clean-flow
+	check-floorplan check-floorplan-selftest skew-schedule skew-schedule-selftest hold-share hold-share-selftest model-check model-check-selftest ci-selftest scan-flush scan-flush-selftest early model-test four-state \
+	four-state-selftest four-state-register-selftest four-state-channel four-state-channel-selftest own-checks signoff ci-bench ci-signoff \
+	ci-flow ci clean-flow
 
 synth: $(SYNTH)
 scan: $(SCAN)
@@ -206,17 +207,23 @@ $(FINAL): $(ECO)
 	@grep -E "^(slow|fast) +min" $(@D)/shift/slack.txt
 	touch $@
 
+# the hand-off constraints resolve sign-off's mean arrivals on the final database, and the timing models are
+# written from them, one corner a session
 $(VIEWS): $(FINAL)
 	@rm -f $(@D)/stamp.* && mkdir -p $(@D)
 	STAGE_DIR=$(@D) FINAL_DB=$(BUILD)/final/$(DESIGN).odb \
 		$(OPENROAD) flow/abstract.tcl > $(@D)/abstract.log 2>&1 || (tail -20 $(@D)/abstract.log; false)
+	@grep "^abstract:" $(@D)/abstract.log
+	STAGE_DIR=$(@D) FINAL_DB=$(BUILD)/final/$(DESIGN).odb SPEF_PREFIX=$(BUILD)/final/$(DESIGN) FUNC_SDC=$(FUNC_SDC) \
+		SHIFT_SDC=$(SHIFT_SDC) $(OPENROAD) flow/handoff_sdc.tcl > $(@D)/handoff_sdc.log 2>&1 \
+		|| (tail -20 $(@D)/handoff_sdc.log; false)
 	for corner in slow typical fast; do \
-		STAGE_DIR=$(@D) FINAL_DB=$(BUILD)/final/$(DESIGN).odb SDC=$(FUNC_SDC) CORNER=$$corner \
+		STAGE_DIR=$(@D) FINAL_DB=$(BUILD)/final/$(DESIGN).odb SDC=$(@D)/$(DESIGN)_func.sdc CORNER=$$corner \
 			SPEF=$(BUILD)/final/$(DESIGN)_$$corner.spef $(OPENROAD) flow/timing_model.tcl \
 			> $(@D)/timing_model_$$corner.log 2>&1 || (tail -20 $(@D)/timing_model_$$corner.log; false) || exit 1; \
 		cp $(BUILD)/final/$(DESIGN)_$$corner.spef $(@D)/; \
 	done
-	cp $(BUILD)/final/$(DESIGN).gds $(SDC_FILES) $(@D)/
+	cp $(BUILD)/final/$(DESIGN).gds $(@D)/
 	cat $(@D)/clock_latency_*.txt
 	touch $@
 
@@ -278,28 +285,78 @@ scan-flush-selftest: $(STITCH)
 	grep -q "^FLUSH FAIL 2 of" $(FLUSH_OUT)/selftest.log
 	@echo "scan flush failed the damaged netlist on chains 0 and 1"
 
-# skew schedule of the tree, by default on the tree stage's database with parasitics from the placement
+# skew schedule of the tree, by default on the tree stage's database with parasitics from the placement. a slow
+# corner SPEF in PARASITICS brings the fast one of the same name
 SCHEDULE_DB ?= $(BUILD)/cts/$(DESIGN).odb
 PARASITICS ?= placement
+FAST_PARASITICS ?= $(subst _slow.spef,_fast.spef,$(PARASITICS))
 SCHEDULE_REPORT ?= $(BUILD)/cts/skew_schedule.rpt
 
 skew-schedule: $(CTS)
-	DB=$(SCHEDULE_DB) PARASITICS=$(PARASITICS) SDC=$(FUNC_SDC) REPORT=$(SCHEDULE_REPORT) \
-		$(OPENROAD) flow/skew_schedule.tcl
+	DB=$(SCHEDULE_DB) PARASITICS=$(PARASITICS) FAST_PARASITICS=$(FAST_PARASITICS) SDC=$(FUNC_SDC) \
+		REPORT=$(SCHEDULE_REPORT) $(OPENROAD) flow/skew_schedule.tcl
 
-# the damaged copy has a macro clocked with the flops and a port register ten buffers late, and the self-test
-# passes only when the report fails on both
+# the damaged copy has a macro clocked from the root buffer at the clock pin and a port register ten buffers late,
+# and the self-test passes only when the report fails on both
 skew-schedule-selftest: $(CTS)
 	mkdir -p $(BUILD)/selftest
 	DB=$(BUILD)/cts/$(DESIGN).odb BAD_DB=$(BUILD)/selftest/$(DESIGN)_schedule.odb SDC=$(FUNC_SDC) \
 		$(OPENROAD) tests/cases/schedule_damage.tcl > $(BUILD)/selftest/schedule_damage.log 2>&1
-	if DB=$(BUILD)/selftest/$(DESIGN)_schedule.odb PARASITICS=placement SDC=$(FUNC_SDC) \
+	if DB=$(BUILD)/selftest/$(DESIGN)_schedule.odb PARASITICS=placement FAST_PARASITICS=placement SDC=$(FUNC_SDC) \
 			REPORT=$(BUILD)/selftest/skew_schedule.rpt $(OPENROAD) flow/skew_schedule.tcl \
 			> $(BUILD)/selftest/skew_schedule.log 2>&1; then \
 		echo "skew schedule passed a damaged design"; exit 1; fi
-	grep -q "^FAIL [0-9]* macro sinks miss their targets" $(BUILD)/selftest/skew_schedule.log
-	grep -q "^FAIL core_clk unscheduled sinks span" $(BUILD)/selftest/skew_schedule.log
+	grep -q "^FAIL scheduled offset over 0.8 ns from the core_clk mean: [0-9]* of" $(BUILD)/selftest/skew_schedule.log
+	grep -q "^FAIL field-store port registers outside 2.5 to 3.0 ns: [0-9]* of" $(BUILD)/selftest/skew_schedule.log
 	@echo "skew schedule failed the damaged design on both faults"
+
+# hold buffers as a share of the standard-cell area
+HOLD_DB ?= $(BUILD)/final/$(DESIGN).odb
+
+hold-share: $(FINAL)
+	DB=$(HOLD_DB) $(OPENROAD) flow/hold_share.tcl
+
+# the damaged copy has a tenth of the standard-cell area added as delay cells named as the hold repair names
+# its buffers, so the share must fail
+hold-share-selftest: $(FINAL)
+	mkdir -p $(BUILD)/selftest
+	DB=$(HOLD_DB) BAD_DB=$(BUILD)/selftest/$(DESIGN)_hold.odb $(OPENROAD) tests/cases/hold_damage.tcl \
+		> $(BUILD)/selftest/hold_damage.log 2>&1
+	if DB=$(BUILD)/selftest/$(DESIGN)_hold.odb $(OPENROAD) flow/hold_share.tcl > $(BUILD)/selftest/hold_share.log 2>&1; then \
+		echo "hold share passed a damaged design"; exit 1; fi
+	grep -q "^FAIL hold buffers take" $(BUILD)/selftest/hold_share.log
+	@echo "hold share failed the damaged design"
+
+# timing models against the block's own timing at the field-store and register ports, at the slow and fast corners.
+# the block side runs the committed constraints on the final database without port drivers and derates, as the
+# models are written, and the model side times the same constraints at the model's pins in sta
+MODEL_CHECK := $(BUILD)/model_check
+
+model-check: $(VIEWS)
+	@rm -rf $(MODEL_CHECK) && mkdir -p $(MODEL_CHECK)
+	@failed=0; for corner in slow fast; do \
+		CORNER=$$corner CHECK_DIR=$(MODEL_CHECK) FINAL_DB=$(BUILD)/final/$(DESIGN).odb SDC=$(FUNC_SDC) \
+			SPEF=$(BUILD)/final/$(DESIGN)_$$corner.spef HANDOFF_SDC=$(BUILD)/views/$(DESIGN)_func.sdc \
+			$(OPENROAD) flow/block_timing.tcl > $(MODEL_CHECK)/block_$$corner.log 2>&1 \
+			|| { tail -20 $(MODEL_CHECK)/block_$$corner.log; failed=1; }; \
+		grep -E "reference at|^FAIL" $(MODEL_CHECK)/block_$$corner.log; \
+		CORNER=$$corner CHECK_DIR=$(MODEL_CHECK) MODEL=$(BUILD)/views/$(DESIGN)_$$corner.lib \
+			sta -no_init -exit flow/model_check.tcl > $(MODEL_CHECK)/model_$$corner.log 2>&1 || failed=1; \
+		grep -E "^(model|ports|fs_|csr_|FAIL|Error)" $(MODEL_CHECK)/model_$$corner.log; \
+	done; exit $$failed
+
+# the damaged copy of the slow model has fs_awvalid's rising clock-to-output at 9 ns, so the comparison with the
+# block timing of the last model-check must fail on that port
+model-check-selftest:
+	@test -f $(MODEL_CHECK)/block_slow.tcl || (echo "no block timing in $(MODEL_CHECK): run make model-check"; false)
+	sed '/pin("fs_awvalid")/,/pin(/{/cell_rise/,/values/s/values("[^"]*")/values("9.0,9.0,9.0,9.0,9.0,9.0,9.0")/}' \
+		$(BUILD)/views/$(DESIGN)_slow.lib > $(MODEL_CHECK)/damaged_slow.lib
+	! cmp -s $(BUILD)/views/$(DESIGN)_slow.lib $(MODEL_CHECK)/damaged_slow.lib
+	if CORNER=slow CHECK_DIR=$(MODEL_CHECK) MODEL=$(MODEL_CHECK)/damaged_slow.lib sta -no_init -exit flow/model_check.tcl \
+			> $(MODEL_CHECK)/selftest.log 2>&1; then \
+		echo "model check passed a damaged model"; exit 1; fi
+	grep -q "^FAIL fs_awvalid setup: model" $(MODEL_CHECK)/selftest.log
+	@echo "model check failed the damaged model on fs_awvalid"
 
 # four-state simulation
 SRAM_MODELS := $(addprefix $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/,RM_IHPSG13_1P_core_behavioral_bm_bist.v \
@@ -310,11 +367,17 @@ FOUR_STATE_OUT ?= $(BUILD)/four_state
 FOUR_STATE_SELFTEST := $(BUILD)/four_state_selftest
 FOUR_STATE_PLUSARGS ?=
 
-# the cell library is read with -l, so only the clock gate is elaborated. Its specify paths still print one
-# sorry line each, so the compile log is shown only when the compile fails.
+# The bench checks every register by name, from a list written from the RTL as Yosys reads it, less those that
+# the datapath list lets stay unknown. The cell library is read with -l, so only the clock gate is elaborated. Its
+# specify paths still print one sorry line each, so the compile log is shown only when the compile fails.
 four-state:
 	@rm -rf $(FOUR_STATE_OUT) && mkdir -p $(FOUR_STATE_OUT)
-	iverilog -g2012 -DFUNCTIONAL -s adonara_sc_x_tb -o $(FOUR_STATE_OUT)/adonara_sc_x_tb.vvp \
+	OUT_DIR=$(FOUR_STATE_OUT) DESIGN_FILES="$(FOUR_STATE_RTL)" yosys -c tests/four_state_registers.tcl \
+		> $(FOUR_STATE_OUT)/registers.log 2>&1 || (tail -20 $(FOUR_STATE_OUT)/registers.log; false)
+	python3 tests/four_state_registers.py --registers $(FOUR_STATE_OUT)/registers.json \
+		--resets $(FOUR_STATE_OUT)/resets.json --datapath tests/cases/four_state_datapath.txt \
+		--out $(FOUR_STATE_OUT)/four_state_registers.vh
+	iverilog -g2012 -DFUNCTIONAL -I $(FOUR_STATE_OUT) -s adonara_sc_x_tb -o $(FOUR_STATE_OUT)/adonara_sc_x_tb.vvp \
 		tb/adonara_sc_x_tb.v $(FOUR_STATE_RTL) $(SRAM_MODELS) $(addprefix -l ,$(CELL_MODELS)) \
 		> $(FOUR_STATE_OUT)/compile.log 2>&1 || (grep -v "sorry: ifnone" $(FOUR_STATE_OUT)/compile.log; false)
 	vvp -n $(FOUR_STATE_OUT)/adonara_sc_x_tb.vvp $(FOUR_STATE_PLUSARGS) > $(FOUR_STATE_OUT)/sim.log 2>&1 \
@@ -323,6 +386,7 @@ four-state:
 	@if grep -q "^ERROR" $(FOUR_STATE_OUT)/sim.log; then grep -m 5 "^ERROR" $(FOUR_STATE_OUT)/sim.log; \
 		echo "$$(grep -c "^ERROR" $(FOUR_STATE_OUT)/sim.log) ERROR lines in $(FOUR_STATE_OUT)/sim.log"; fi
 	@! grep -q -E "^(FAIL|ERROR)" $(FOUR_STATE_OUT)/sim.log
+	@grep -q "^registers: [1-9][0-9]*, [1-9][0-9]* checked .*, 0 unknown$$" $(FOUR_STATE_OUT)/sim.log
 	@grep -q "^four-state: PASS" $(FOUR_STATE_OUT)/sim.log
 
 # the copy of the register block loses the reset of csr_bvalid, so the bench must report it unknown
@@ -337,6 +401,22 @@ four-state-selftest:
 	grep -q "^FAIL csr_bvalid unknown" $(FOUR_STATE_SELFTEST)/run/sim.log
 	grep -q "^four-state: FAIL" $(FOUR_STATE_SELFTEST)/run/sim.log
 	@echo "four-state bench failed the copy without the csr_bvalid reset"
+
+# the copy of the register block loses the reset of ctrl_written, which feeds only the condition of the core
+# enables, so the outputs stay known and only the register check can fail
+four-state-register-selftest:
+	@rm -rf $(FOUR_STATE_SELFTEST)_register && mkdir -p $(FOUR_STATE_SELFTEST)_register/rtl
+	cp $(DESIGN_FILES) $(FOUR_STATE_SELFTEST)_register/rtl/
+	sed -i "/if (!cfg_srst_n) begin/,/end else if (ctrl_write) begin/{/ctrl_written <= 1'b0;/d}" \
+		$(FOUR_STATE_SELFTEST)_register/rtl/asc_csr.v
+	! cmp -s rtl/asc_csr.v $(FOUR_STATE_SELFTEST)_register/rtl/asc_csr.v
+	if $(MAKE) --no-print-directory four-state FOUR_STATE_OUT=$(FOUR_STATE_SELFTEST)_register/run \
+		FOUR_STATE_RTL="$(addprefix $(FOUR_STATE_SELFTEST)_register/,$(DESIGN_FILES))" \
+		> $(FOUR_STATE_SELFTEST)_register/selftest.log 2>&1; then \
+		echo "four-state bench passed a register without reset"; exit 1; fi
+	grep -q "^FAIL register u_csr.ctrl_written unknown at .*, it has no reset" $(FOUR_STATE_SELFTEST)_register/run/sim.log
+	! grep -q -E "^FAIL (fs|csr|vout|scan)_" $(FOUR_STATE_SELFTEST)_register/run/sim.log
+	@echo "four-state bench failed the copy without the ctrl_written reset, with every output known"
 
 # channel 0 through a short raster after the reset check, with the field store and a BT.656 source answered by the
 # bench
@@ -362,19 +442,27 @@ early: $(PLACE)
 model-test:
 	python3 model/test_model.py
 
-# mutants and coverage repeat the bench many times, so they take most of the machine while the flow runs beside
+# the bench's runs are held to 40 s together, so in CI the bench keeps four cores at normal priority, while
+# coverage, mutants and the flow run at the lowest priority and take those cores only when the bench leaves them
+# idle
+CI_BENCH_CORES := 0-3
+
+ci-bench:
+	taskset -c $(CI_BENCH_CORES) signoff run signoff/$(DESIGN).toml -j 4 --only lock,design,bench \
+		--out $(SIGNOFF_OUT)/ci-bench
+
 ci-signoff:
-	signoff run signoff/$(DESIGN).toml -j 8 --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/ci-function
+	nice -n 19 signoff run signoff/$(DESIGN).toml -j 8 --only coverage,mutants --out $(SIGNOFF_OUT)/ci-function
 
 ci-flow:
-	$(MAKE) --no-print-directory place
-	$(MAKE) --no-print-directory check-floorplan
-	$(MAKE) --no-print-directory ci-selftest
-	$(MAKE) --no-print-directory early
+	nice -n 19 $(MAKE) --no-print-directory place
+	nice -n 19 $(MAKE) --no-print-directory check-floorplan
+	nice -n 19 $(MAKE) --no-print-directory ci-selftest
+	nice -n 19 $(MAKE) --no-print-directory early
 
-# the project's own checks on the routed design: floorplan, utilization and hold-buffer share, the skew schedule
-# with extracted parasitics, the chain flush on the final netlist and the four-state simulation, each with the
-# self-test that shows it failing
+# the project's own checks on the routed design: floorplan and utilization, the hold-buffer share, the skew
+# schedule with extracted parasitics, the timing models against the block, the chain flush on the final netlist
+# and the four-state simulation, each with the self-test that shows it failing
 FINAL_DB := $(BUILD)/final/$(DESIGN).odb
 own-checks: $(VIEWS)
 	@failed=""; \
@@ -385,10 +473,15 @@ own-checks: $(VIEWS)
 	$(MAKE) --no-print-directory skew-schedule SCHEDULE_DB=$(FINAL_DB) PARASITICS=$(BUILD)/final/$(DESIGN)_slow.spef \
 		SCHEDULE_REPORT=$(BUILD)/final/skew_schedule.rpt || failed="$$failed skew-schedule"; \
 	$(MAKE) --no-print-directory skew-schedule-selftest || failed="$$failed skew-schedule-selftest"; \
+	$(MAKE) --no-print-directory hold-share || failed="$$failed hold-share"; \
+	$(MAKE) --no-print-directory hold-share-selftest || failed="$$failed hold-share-selftest"; \
+	$(MAKE) --no-print-directory model-check || failed="$$failed model-check"; \
+	$(MAKE) --no-print-directory model-check-selftest || failed="$$failed model-check-selftest"; \
 	$(MAKE) --no-print-directory scan-flush NETLIST=$(BUILD)/views/$(DESIGN).v FLUSH_OUT=$(BUILD)/final/flush \
 		|| failed="$$failed scan-flush"; \
 	$(MAKE) --no-print-directory scan-flush-selftest || failed="$$failed scan-flush-selftest"; \
 	$(MAKE) --no-print-directory four-state four-state-selftest || failed="$$failed four-state"; \
+	$(MAKE) --no-print-directory four-state-register-selftest || failed="$$failed four-state-register-selftest"; \
 	$(MAKE) --no-print-directory four-state-channel || failed="$$failed four-state-channel"; \
 	$(MAKE) --no-print-directory four-state-channel-selftest || failed="$$failed four-state-channel-selftest"; \
 	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi; \
@@ -403,14 +496,18 @@ signoff: $(VIEWS)
 	signoff run signoff/$(DESIGN).toml -j 8 --record --out $(SIGNOFF_OUT)/$(DESIGN) || status=1; \
 	exit $$status
 
-# the model first, then sign-off's function checks and the flow side by side; any failure stops the run
+# the model and the four-state runs first, then the bench, coverage and mutants, and the flow side by side; any
+# failure stops the run
+FOUR_STATE_RUNS := four-state four-state-selftest four-state-register-selftest four-state-channel \
+	four-state-channel-selftest
+
 ci:
 	$(MAKE) --no-print-directory model-test
-	$(MAKE) --no-print-directory four-state four-state-selftest
-	$(MAKE) --no-print-directory -j 2 ci-signoff ci-flow
+	$(MAKE) --no-print-directory -j 5 --output-sync=target $(FOUR_STATE_RUNS)
+	$(MAKE) --no-print-directory -j 3 ci-bench ci-signoff ci-flow
 
 clean-flow:
 	rm -rf $(BUILD)/synth $(BUILD)/scan $(BUILD)/floorplan $(BUILD)/pdn $(BUILD)/global_place $(BUILD)/stitch \
 		$(BUILD)/place $(BUILD)/repair $(BUILD)/cts $(BUILD)/global_route $(BUILD)/shift_hold $(BUILD)/detail_route $(BUILD)/eco $(BUILD)/final $(BUILD)/views $(BUILD)/selftest $(BUILD)/flush $(BUILD)/four_state \
 		$(BUILD)/four_state_selftest $(BUILD)/four_state_channel \
-		$(BUILD)/four_state_selftest_channel
+		$(BUILD)/four_state_selftest_channel $(BUILD)/four_state_selftest_register

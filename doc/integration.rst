@@ -3,11 +3,27 @@ Integration notes
 
 ``adonara_sc`` is delivered as one hard block. It sits between the video I/O
 block, which forwards each video clock with its data, and the DDR field-store
-controller, which shares core_clk and the block's core reset. These notes give
-what the chip must provide at the block's pins and what is handed over with
-the block. Port names are those of the interface document (:doc:`interface`),
-and floorplan, clock tree and grid are described in the physical design
-document (:doc:`physical`).
+controller, which shares core_clk and the block's core reset. Port names are
+those of the interface document (:doc:`interface`), and floorplan, clock tree
+and grid are described in the physical design document (:doc:`physical`).
+
+Figures come from the final database of flow commit 1872d95, on which the full
+sign-off run 2 passed, unless a figure names another run. The views of that
+database were written by ``make views`` and checked by ``make model-check``
+with the scripts of this revision. A later build changes them, and its own
+views then hold.
+
+Outline and pins
+----------------
+
+The abstract gives an outline of 2,420.64 x 2,422.98 um, as the final
+database has it. Signal pins stand on the edges, 515 on Metal2 and 46 on
+Metal3, in the order of the pin order document (:doc:`pin_order`): the
+field-store port and core_clk on the south edge, the register port, cfg_clk
+and scan on the north edge, the video inputs west and the video outputs
+east. The abstract obstructs Metal1 to Metal5 over the whole block. TopMetal1
+holds only the block's supply straps, which are its VDD and VSS pins, and
+TopMetal2 is the chip's.
 
 Clocks
 ------
@@ -34,20 +50,65 @@ Clocks
      - locked to the station reference, the same clock that the video I/O
        block takes both outputs with
 
-Inside the block the field-store port registers are clocked 2.50 to 2.85 ns
-after the core_clk pin at the slow corner (1.08 V, 125 C). The controller's
-tree is 2.8 ns, so with both clock inputs driven at the same time the two ends
-of the port are clocked within 0.3 ns of each other. Any skew that the chip
-adds between the two clock inputs comes out of the 4.0 ns port budgets.
+The block's clock latencies to its port registers are listed below, from
+each clock pin driven by sg13g2_buf_2 as in the constraints, without derate.
+They come from the port clock latency tables of the views. The timing models
+count from an ideal edge at the pin, so there the chip's own driver and wire
+to the pin come on top.
+
+.. list-table::
+   :header-rows: 1
+
+   * - registers
+     - clock
+     - slow (ns)
+     - typical (ns)
+     - fast (ns)
+   * - ``fs_*`` port registers (445)
+     - core_clk
+     - 2.554 to 2.713, mean 2.637
+     - 1.616 to 1.725, mean 1.677
+     - 1.072 to 1.157, mean 1.116
+   * - all core_clk flops (13,684)
+     - core_clk
+     - 2.307 to 2.847, mean 2.611
+     - 1.461 to 1.823, mean 1.668
+     - 0.967 to 1.217, mean 1.110
+   * - ``csr_*`` port registers (361)
+     - cfg_clk
+     - 1.727 to 1.896, mean 1.865
+     - 1.112 to 1.216, mean 1.198
+     - 0.756 to 0.828, mean 0.812
+   * - vin0_data, vin1_data port registers (10 each)
+     - vin0_clk, vin1_clk
+     - 0.988 to 1.005
+     - 0.630 to 0.642
+     - 0.432 to 0.440
+   * - vout0_data, vout1_data port registers (20)
+     - vout_clk
+     - 0.711 to 0.754
+     - 0.457 to 0.483
+     - 0.307 to 0.323
+
+The specification places the field-store port registers at 2.5 to 3.0 ns to
+match the controller's 2.8 ns tree. With both clock inputs driven at the same
+time, the two ends of the port are therefore clocked within 0.25 ns of each
+other at the slow corner. Any skew that the chip adds between the two clock
+inputs comes out of the 4.0 ns port budgets.
 
 cfg_clk is timed as a clock of 20 ns whose rising edges fall on core_clk's
 rising edges, so that the cfg to core paths are ordinary synchronous paths of
-10 ns. The delay of the upstream divider, from the core_clk edge at the
-block's pin to the cfg_clk edge at the block's pin, must stay between 0.15 and
-0.45 ns at every corner. The SDC gives it as cfg_clk's source latency, early
-0.15 ns and late 0.45 ns, so every cfg to core path is timed against the worse
-end of that window. The block's cfg_clk tree is balanced to the core_clk sinks
-less the nominal 0.30 ns.
+10 ns. Which of the two core_clk edges starts a cfg_clk period is free. The
+delay of the upstream divider, from the core_clk edge at this block's
+core_clk pin to the cfg_clk edge at its cfg_clk pin, must stay between 0.15
+and 0.45 ns at every corner. The constraints give it as cfg_clk's source
+latency, early 0.15 ns and late 0.45 ns, and every cfg to core path is signed
+off against both ends of that window. The cfg_clk registers are clocked
+1.87 ns after the cfg_clk pin on average at the slow corner against 2.61 ns
+for the core_clk flops, so with the divider at 0.30 ns they take their edge
+0.44 ns ahead of the core_clk mean. The models hold that offset. The divider's
+delay is left to the chip, because the models' cfg_clk arcs count from the
+cfg_clk pin.
 
 The video clocks are timed at the pins, and the block keeps their trees under
 1.5 ns.
@@ -60,7 +121,8 @@ any time. core_rst_n must also reset the controller's side of the field-store
 port, because an AXI4 interface has one reset. The chip therefore drives the
 controller's AXI reset from the same net, so that neither side of the port is
 ever reset alone. While core is in reset the block issues and accepts no
-field-store transfer.
+field-store transfer. What a reset of each domain alone does is given in the
+specification (:doc:`specification`), under Reset of one domain alone.
 
 test_mode and scan_en must be held at 0 in operation.
 
@@ -84,12 +146,12 @@ Every input is driven as by sg13g2_buf_2, and every output is loaded with
      - core_clk
      - 4.0 / 0.0
      - 4.0 / 0.0
-     - mean clock arrival at the port registers
+     - mean clock arrival at the block's registers
    * - ``csr_*``
      - cfg_clk
      - 10.0 / 0.0
      - 10.0 / 0.0
-     - mean clock arrival at the port registers
+     - mean clock arrival at the block's registers
    * - vin0_data, vin1_data
      - vin0_clk, vin1_clk
      - 15.0 / 3.0
@@ -100,6 +162,29 @@ Every input is driven as by sg13g2_buf_2, and every output is loaded with
      -
      - 17.0 / 0.0
      - clock pin
+
+The mean clock arrival is the mean of the early and late arrival over the
+clock's registers, with the 5% derates and, for cfg_clk, the divider's source
+latency. The hand-off constraints name the register nearest that mean at every
+corner. On the final database that register lies within 1 ps of the mean for
+core_clk and cfg_clk, and within 1 ps of the register that sign-off picks at
+the slow and at the fast corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - slow (ns)
+     - typical (ns)
+     - fast (ns)
+   * - core_clk
+     - 2.611
+     - 1.668
+     - 1.110
+   * - cfg_clk
+     - 2.168
+     - 1.500
+     - 1.114
 
 Field-store controller
 ----------------------
@@ -126,7 +211,9 @@ Stalls
 
 A stall is RVALID or WREADY held low by the controller. The buffers ride
 through a stall during an active line without loss up to the following
-limits, derived per channel at 13.5 Mpixels/s and 27 Msamples/s.
+limits, derived per channel at 13.5 Mpixels/s and 27 Msamples/s. The
+controller must hold WREADY low for no longer than the W stall limit during
+an active line.
 
 .. list-table::
    :header-rows: 1
@@ -158,26 +245,76 @@ limits, derived per channel at 13.5 Mpixels/s and 27 Msamples/s.
      - **10 us**
 
 For other rasters the R stall limit is the smaller of 13.4 us and
-(40 + ``OUT_HBLANK``) / 27 MHz - 1.0 us. A longer stall costs the lines that it
-covers on the output and the field in progress on the input, as the
-specification describes.
+(40 + ``OUT_HBLANK``) / 27 MHz - 1.0 us. A longer R stall costs the output
+lines that it covers, as the specification describes under Underflow and
+realignment. A longer W stall overflows the input side, which drops samples
+up to the next SAV and marks the field in progress incomplete (specification,
+under Input fields), and a W stall far beyond the limit can also lose a
+motion write.
+
+Host
+----
+
+The host reaches the block through the AXI4-Lite port, one transaction at a
+time, and must keep two rules.
+
+The channel registers at offsets 0x00 to 0x24 (``LINE_PIXELS`` to
+``OUT_VBLANK1``) take effect through COMMIT, in core at the channel's next
+output field start and in the output formatter at once. The formatter reads
+its committed raster without a synchronizer, because the specification keeps
+that crossing static (specification, under Crossings). The host must
+therefore write and commit these registers only while the channel is
+disabled in CTRL (interface document, under Registers).
+
+A coefficient set is written into COEF_STAGE0 to COEF_STAGE7 and committed by
+a write to COEF_COMMIT with the set's index and macro. These are command
+writes, answered only when core has acted on them, and the commit writes its
+four words back to back, so that a line uses the old set or the new one and
+never a mix (specification, under Coefficient store and Commands from cfg to
+core). The set is committed when the COEF_COMMIT write is answered with OKAY.
+A command written while core is in reset is answered with SLVERR and has no
+effect, so the host must check each command's response and write the set
+again once STATUS shows core out of reset (interface document, under
+Register port and Where requests meet).
 
 Supply
 ------
 
-The block's supply pins are its upright TopMetal1 straps, VDD and VSS in
-pairs across the whole block, macros included. TopMetal2 belongs to the chip.
+The block's supply pins are its upright TopMetal1 straps, 2.2 um wide, VDD
+and VSS in pairs at a pitch of 75.6 um across the whole block, macros
+included, 32 of each on the final database. TopMetal2 belongs to the chip.
 The chip runs horizontal TopMetal2 power straps every 100 um, alternating VDD
 and VSS, so that each net has a strap every 200 um, and connects them with
 TopVia2 arrays wherever they cross a block strap of the same net. The block
 is placed so that the VDD straps' centres lie 50 um, 250 um, 450 um and so on
-above its lower edge and the VSS straps' centres 150 um, 350 um and so on. The block's
-IR-drop run feeds each net only at those crossings.
+above its lower edge and the VSS straps' centres 150 um, 350 um and so on.
+That gives 384 feed points on each net, and the block's IR-drop run feeds
+each net only there.
 
 The static drop limit of 3% per rail is shared between the levels, because
-their drops add. The block's 3% is counted from the crossings down to its
-cells. The chip's drop from its supply pads to the crossings comes on top, so
-the chip must keep that part within its own total budget less 3%.
+their drops add. The block's part is the drop from the crossings down to its
+cells, and the chip's the drop from its supply pads to the crossings. The
+table gives the block's part from full sign-off run 2, with the power of the
+testbench's workload (43.7 mW), and what is left for the chip.
+
+.. list-table::
+   :header-rows: 1
+
+   * - rail
+     - block's drop
+     - limit
+     - left for the chip
+   * - VDD
+     - 0.138% (1.65 mV)
+     - 3%
+     - 2.86% (34.3 mV)
+   * - VSS
+     - 0.079% (0.95 mV)
+     - 3%
+     - 2.92% (35.1 mV)
+
+The largest drop on both rails lies at the core_clk tree's buffer
+clkbuf_4_8__f_core_clk, near (811, 651) um.
 
 Scan
 ----
@@ -205,26 +342,153 @@ test_mode and scan_en are 1, and the reset synchronizers are bypassed.
 Hand-off views
 --------------
 
+``make views`` writes every view from the final database into the build's
+``views`` folder. On the final database of flow 1872d95 it took 9 min 20 s
+with 4 threads.
+
 .. list-table::
    :header-rows: 1
 
    * - view
-     - content
+     - files
+     - made by
+     - used at the top for
    * - GDS
-     - final layout with fill
-   * - LEF
-     - abstract with outline, pins and obstructions, supply pins on
-       TopMetal1
+     - ``adonara_sc.gds``
+     - the final stage, which streams the routed DEF with the kit's cell and
+       SRAM layouts
+     - the chip's layout, DRC and LVS
+   * - LEF abstract
+     - ``adonara_sc.lef``
+     - ``flow/abstract.tcl``: write_abstract_lef, then the TopMetal1
+       obstruction taken off and the abstract checked against the database
+       (outline, every pin on its layer, one pin shape for each supply strap)
+     - floorplanning, placement and routing of the chip
    * - Liberty
-     - timing model for each corner (slow 1.08 V 125 C, typical 1.20 V 25 C,
-       fast 1.32 V -40 C), each written with only its own corner loaded
+     - ``adonara_sc_slow.lib``, ``adonara_sc_typical.lib``,
+       ``adonara_sc_fast.lib``
+     - ``flow/timing_model.tcl``: write_timing_model in a session of its own
+       for each corner, from the hand-off func constraints without the port
+       drivers, with the extracted parasitics of that corner. The arcs count
+       from the clock pins, without cfg_clk's source latency
+     - the chip's static timing
    * - netlist
-     - final Verilog netlist, scan included
+     - ``adonara_sc.v``, ``adonara_sc_supplies.v``
+     - ``flow/abstract.tcl``: write_verilog, without fill cells, and with
+       supplies and every cell
+     - flat timing and gate-level simulation of the chip, and its LVS
    * - SPEF
-     - parasitics for each corner
+     - ``adonara_sc_slow.spef``, ``adonara_sc_typical.spef``,
+       ``adonara_sc_fast.spef``
+     - the final stage's extraction with the kit's rules, capacitance 12% up
+       at the slow corner and 12% down at the fast corner
+     - flat timing of the chip with the netlist
    * - SDC
-     - constraints of the func and shift modes, with the cfg_clk source
-       latency above
+     - ``adonara_sc_func.sdc``, ``adonara_sc_shift.sdc``
+     - ``flow/handoff_sdc.tcl``: the committed constraints of each mode with
+       the common file in line and the mean clock arrivals resolved on the
+       final database, so that they stand alone
+     - timing the block on its own, and the port budgets
    * - port clock latencies
-     - routed latency from each clock pin to its port registers (least, mean
-       and greatest) at each corner, with the skew schedule report
+     - ``clock_latency_slow.txt``, ``clock_latency_typical.txt``,
+       ``clock_latency_fast.txt``
+     - ``flow/handoff_sdc.tcl``, with all three corners loaded
+     - balancing the chip's clock tree against the block's
+   * - skew schedule report
+     - ``skew_schedule.rpt`` beside the final database
+     - ``make skew-schedule`` in the own checks
+     - the latency of every scheduled sink against its target
+
+The models are written with ideal edges at the block's pins, because
+write_timing_model counts a port's driving cell into every arc and the chip
+brings its own drivers. Their setup and hold arcs are single values and their
+clock-to-output arcs depend on the load alone, so no arc follows the slew at
+the block's pins.
+
+Model accuracy
+~~~~~~~~~~~~~~
+
+``make model-check`` times the field-store and register ports twice at the
+slow and the fast corner: on the final database with the committed
+constraints, and in sta with the model and the same constraints moved to the
+model's pins. Both are without port drivers and without derates, as the
+models are written. The check fails where a port
+differs by more than 5 ps, or where the model times a port that the block
+leaves untimed. Its self-test damages one clock-to-output table of the slow
+model and sees the check fail on that port.
+
+The table gives the worst slack of each group of ports, on the block without
+port drivers, with the 5% derates and without them. At every port the model
+gave the slack without derate within 1 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - check
+     - slow, derated (ns)
+     - slow (ns)
+     - fast, derated (ns)
+     - fast (ns)
+   * - ``fs_*`` inputs
+     - setup
+     - 1.408
+     - 1.830
+     - 4.225
+     - 4.388
+   * - ``fs_*`` inputs
+     - hold
+     - 0.218
+     - 0.476
+     - 0.041
+     - 0.150
+   * - ``fs_*`` outputs
+     - setup
+     - 4.082
+     - 4.159
+     - 5.151
+     - 5.177
+   * - ``fs_*`` outputs
+     - hold
+     - 0.479
+     - 0.507
+     - 0.142
+     - 0.152
+   * - ``csr_*`` inputs
+     - setup
+     - 0.430
+     - 1.000
+     - 6.114
+     - 6.327
+   * - ``csr_*`` inputs
+     - hold
+     - 0.708
+     - 0.941
+     - 0.048
+     - 0.148
+   * - ``csr_*`` outputs
+     - setup
+     - 6.708
+     - 6.822
+     - 8.255
+     - 8.295
+   * - ``csr_*`` outputs
+     - hold
+     - 0.716
+     - 0.772
+     - 0.086
+     - 0.109
+
+The 5% derates are not in the models, because write_timing_model sets them
+aside. The derated columns show what they cost inside the block, up to
+0.57 ns of setup at the ``csr_*`` inputs at the slow corner and 0.11 ns of
+hold at the ``fs_*`` inputs at the fast corner, and the chip's timing must
+allow for that.
+
+The port drivers matter at the pins. With sg13g2_buf_2 driving every pin, as
+signed off, the model differed from the block by up to 0.093 ns at the slow
+corner (setup at ``csr_araddr[6]``, and at most 0.064 ns at the ``fs_*``
+ports), because a driver's slew at the clock and data pins changes the
+delays behind them, which the model's arcs do not follow. That figure comes
+from one run of the check with the constraints' drivers on both sides, on the
+same database, at the slow corner only.

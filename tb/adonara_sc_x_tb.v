@@ -36,7 +36,7 @@ module adonara_sc_x_tb;
     localparam [9:0] READ_LUMA = 10'h1e0;
     localparam [9:0] READ_CHROMA = 10'h150;
     localparam integer SHOWN_FIELDS = 2;
-    localparam real CHANNEL_NS = 600000.0;
+    localparam real CHANNEL_NS = 400000.0;
 
     reg          core_clk = 1'b0;
     reg          cfg_clk = 1'b0;
@@ -253,6 +253,28 @@ module adonara_sc_x_tb;
         if (checking)
             check_outputs;
     end
+
+    // registers after reset
+    // Icarus takes an unknown condition as false, so a register that feeds only conditions never shows at an
+    // output. Every register is therefore checked by name, from a list that tests/four_state_registers.py writes
+    // from the RTL.
+    localparam real REGISTER_NS = 500.0;
+
+    integer      register_errors = 0;
+
+    task check_register(input [8*128-1:0] name, input value, input has_reset);
+        begin
+            if (value === 1'bx) begin
+                errors = errors + 1;
+                register_errors = register_errors + 1;
+                if (register_errors <= REPORT_LIMIT)
+                    $display("FAIL register %0s unknown at %0.3f ns%0s", name, $realtime,
+                             has_reset ? "" : ", it has no reset");
+            end
+        end
+    endtask
+
+    `include "four_state_registers.vh"
 
     // idle outputs: EAV preamble and blanking
     reg  [2:0]   vout0_codes = 3'b000;
@@ -519,7 +541,10 @@ module adonara_sc_x_tb;
         vin1_rst_n = 1'b0;
         vout_rst_n = 1'b0;
 
-        #(RESET_NS - 1.0);
+        #(RESET_NS - 2.0);
+        check_registers_in_reset;
+
+        #1.0;
         core_rst_n = 1'b1;
         cfg_rst_n = 1'b1;
         vin0_rst_n = 1'b1;
@@ -528,7 +553,15 @@ module adonara_sc_x_tb;
         checking = 1'b1;
         $display("resets released at %0.3f ns", $realtime);
 
-        #1000.0;
+        // the first CTRL write sets ctrl_written, so the registers are sampled again before it
+        #(REGISTER_NS);
+        check_registers_released;
+        if (register_errors > REPORT_LIMIT)
+            $display("%0d further unknown registers not listed", register_errors - REPORT_LIMIT);
+        $display("registers: %0d, %0d checked 1 ns before the release, %0d %0.0f ns after it, %0d datapath, %0d unknown",
+                 REGISTERS, REGISTERS_IN_RESET, REGISTERS_RELEASED, REGISTER_NS, REGISTERS_LISTED, register_errors);
+
+        #(1000.0 - REGISTER_NS);
         csr_write(12'h004, 32'd0);
         csr_read(12'h000, 32'hffffffff, ID_VALUE);
         csr_read(12'h00c, 32'hffffffff, 32'd0);
