@@ -232,7 +232,7 @@ foreach net [$block getNets] {
 }
 
 # scan flops
-# the test enable may come through the buffer tree that repair builds on scan_en
+# the test enable may come through the buffer tree that repair builds on scan_en, hold delay cells included
 set from_scan_enable [dict create scan_en 1]
 set plain_flops 0
 set loose_flops 0
@@ -257,7 +257,7 @@ foreach inst $cells {
                 set driver [$iterm getInst]
             }
         }
-        if {$driver eq "NULL" || ![string match sg13g2_buf_* [[$driver getMaster] getName]]} {
+        if {$driver eq "NULL" || ![regexp {^sg13g2_(buf|dlygate)} [[$driver getMaster] getName]]} {
             set net NULL
             break
         }
