@@ -127,7 +127,9 @@ Findings on the plan
        each bound with its reason.
      - sign-off timing (sdc and constrained checks), bounded paths in the
        timing report
-     - sdc, constrained and exceptions pass in the early run; timing report after routing not yet run
+     - passes: sign-off sdc, constrained, exceptions and slack (39 of 39
+       items, worst setup +0.018 ns) on the routed design, full run 2 of
+       flow 1872d95
    * - R11
      - A mean insertion of 2.75 ns with 0.6 ns of skew allowed a sink at
        3.05 ns, over the 3.0 ns cap even before the late derate.
@@ -136,7 +138,9 @@ Findings on the plan
        without it. The windows are given in the physical design document
        (Clock tree).
      - clock-tree latency and skew script, skew schedule report
-     - not yet run (no clock tree)
+     - passes: 2.989 ns with the late derate at the latest core_clk sink,
+       unscheduled sinks 2.307 to 2.837 ns, skew schedule report on the
+       routed design of flow 1872d95
    * - R12
      - The 52% utilization rested on an unstated halo, sign-off's own figure
        counts the macros (76% here), and the centre band was to hold 16,000

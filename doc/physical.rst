@@ -85,9 +85,12 @@ band short, since its longest wires run up the towers. A core only as wide as
 the towers and a 500 um centre band would need a south band over 1 mm tall for
 the same area.
 
-A_cells is the cell area of the scan netlist with 18% added for the tree and
-repair. The figures below are those of the synthesis at VTAPS = 2 (63,675
-cells, 15,258 of them flops).
+A_cells is the cell area of the scan netlist with 20.5% added for the tree
+and repair, the growth measured from the scan netlist to the routed design
+of the rebuild (1,399,742 to 1,686,022 um2). The outline was first sized with
+18%, and that routed design came to 53.1%. The figures below are those of the
+synthesis at VTAPS = 2 with the RTL's own state encoding (63,086 cells, 15,381
+flops).
 
 .. list-table::
    :header-rows: 1
@@ -99,23 +102,29 @@ cells, 15,258 of them flops).
    * - A_halos, three sides of each line-buffer macro and two of each
        coefficient macro
      - 0.174 mm2
-   * - A_cells, 1.391 mm2 of scan netlist plus 18%
-     - 1.641 mm2
-   * - core, W x H
-     - 2,397 x 2,397 um
-   * - centre band between the towers
-     - 827 um
+   * - A_cells, 1.396 mm2 of scan netlist plus 20.5%
+     - 1.682 mm2
+   * - core, W x H (5,030 sites by 638 rows)
+     - 2,414.40 x 2,411.64 um
+   * - die, with the 10 um margin rounded to sites and rows
+     - 2,434.56 x 2,434.32 um, 5,926,437 um2
+   * - centre band between the towers (between the halos)
+     - 845 um (825 um)
    * - south band below f3
-     - 495 um
+     - 510 um
    * - aspect ratio (limit 1.5)
      - 1.00
    * - utilization counting the macros, as sign-off reports it
      - 71%
 
+The formula gives 2,414.4 x 2,415.4 um. The height is rounded down by one
+row to 638 rows, so that the die stays within the outline's 5,935,000 um2,
+and the width is kept, so the core stays square within 0.1%.
+
 The project's floorplan check measures U by the formula above, on the placed
-design in CI and on the routed design at sign-off. With tie cells shared by
-up to 8 loads and the tree's branch buffers sized to their nets, it read 46.9%
-on the placed design, 47.9% after repair and 52.4% after the clock-tree stage.
+design in CI and on the routed design at sign-off, where it must round to
+52% (51.5% to 52.5%). On the revised outline it read 45.9% on the placed
+design.
 
 The cells fell over the regions as follows, measured after placement and
 repair.
@@ -255,6 +264,13 @@ own, as IHP's fanout limit of 8 requires. A sg13g2_buf_16 at each clock pin
 then drives the wire to the roots, which the port's own driver took 0.4 to
 0.7 ns to charge.
 
+The clock gates are placed before the tree is built. The tree builder roots
+a gated tree at the centre of its flops and leaves the gate where placement
+put it. One gate stood 287 um from its root buffer, and the buffer that the
+wire then needed cost the whole gated tree 0.16 ns after routing. Each gate
+whose enable has 1.5 ns of setup slack therefore moves to the centre of its
+sinks before the trees are built, and its clock input is built to it there.
+
 The schedule is built on the balanced tree, at the slow corner without
 derate:
 
@@ -277,115 +293,80 @@ derate:
   field-store port registers, the core mean plus 0.12 ns for the flops that
   drive the macros, and the core mean less 0.70 ns for the macros.
 
+The cfg_clk target is met on latencies that already carry cfg_clk's late
+source latency of 0.45 ns, so counted from the pin with the nominal 0.30 ns
+divider the cfg_clk sinks sit about 0.42 ns before the core mean (skew
+schedule record). Sign-off times the cfg to core paths with both ends of the
+divider window, 0.15 and 0.45 ns, and they pass, but the tree misses the
+balance that the table above asks for.
+
 The skew schedule report (``make skew-schedule``, with ``PARASITICS`` set to
 the extracted SPEF once the design is routed) measures every sink at the slow
-corner with and without the 5% late derate and fails on any latency outside
-the schedule at the start of this section.
+corner with and without the 5% late derate. It fails on the specification's
+figures: 3.0 ns at every core_clk sink with the late derate, 2.5 to 3.0 ns at
+the port registers, 0.6 ns of skew among the unscheduled sinks of each
+domain, and 0.8 ns for each scheduled offset. The class windows of the table
+above are the tree's targets. The report lists each class with its window,
+and every sink outside it with its deviation and the worst setup and hold
+slack through it.
 
-Routed repair
-~~~~~~~~~~~~~
+Repair before routing
+~~~~~~~~~~~~~~~~~~~~~
 
 The placement estimate falls short of the routed clock wires, most on trunks
 that detour round the macros, so the core mean and the latest sinks come out
-later once routed. Four ECO stages work on the routed design before the
-final stage, each on parasitics extracted in a session of its own with the final
-stage's rules and corner scales.
+later once routed, and long signal wires break slew and capacitance limits
+that the estimate does not show. Both are taken up on the global route,
+before detailed routing, so that the router starts from a design that is
+close to closed.
 
-The functional round first mends the clock drivers. A clock gate whose
-output wire to the root of its gated tree spans more than 100 um gets an
-sg13g2_buf_16 beside it, since sg13g2_slgcp_1 drove such a wire in 0.62 ns
-with 0.66 ns of slew. A clock buffer whose loads see more than 0.15 ns of
-slew at the slow corner goes up a size, up to sg13g2_buf_16; the limit of
-150 ps at the typical corner is about 0.2 ns there. It then trims the
-schedule. A delay buffer of the tree
-(the builder's balancing buffers and the tree stage's own) is taken out of
-the path when every sink below it stays inside its window without it, the
+The global-route stage routes the design, estimates its parasitics from the
+route and trims the clock schedule on that estimate. A delay buffer of the
+tree (the builder's balancing buffers and the tree stage's own) is taken out
+of the path when every sink below it stays inside its window without it, the
 buffer that brings the most late sinks into their windows first. A buffer
 high in the tree also moves the core mean and with it the windows of the
 macros and of the flops that drive them, which the choice allows for. A sink
-left early gets a pad on its own net. Slew, capacitance and fanout are then
-repaired with a 30% margin, since the repair sees the extracted wires of the
-nets that exist but not those of the nets it makes. The repair does not
+left early gets a pad on its own net. The clock drivers are mended next. A
+clock gate whose output wire to the root of its gated tree spans more than
+100 um gets an sg13g2_buf_16 beside it, and a clock buffer whose loads see
+more than 0.15 ns of slew at the slow corner goes up a size, up to
+sg13g2_buf_16, since the limit of 150 ps at the typical corner is about
+0.2 ns there.
+
+The design is then routed again, and the route's estimate is written as
+SPEF. Electrical, setup and hold repair read that SPEF in a session of their
+own. With the global route as their source of parasitics, the repairs
+legalized the whole design after every buffer, about one cell a minute, while
+a SPEF is read as the ECO round reads extracted wires. Slew, capacitance and
+fanout are repaired with a 30% margin, since the repair sees the wires of the
+nets that exist but not those of the nets that it makes. The repair does not
 buffer a macro output, and left macro data pins over their limits of
 0.595 ns of slew and 64 fF of load, so a macro pin within a quarter of its
-limit gets a buffer just below the macro's edge. Setup is repaired next,
-then hold at both corners with a 0.05 ns margin. The shift round mends the
-clock drivers and repairs slew, capacitance and fanout again, then setup and
-hold with the shift constraints, because the shift clocks have no divider
-between core_clk and cfg_clk. In every round only new and resized cells
-move, every net whose pins changed or moved loses its wires, and the
-incremental global and detailed route draws them again. Antennas are
-checked after that route and after each of up to three repairs.
+limit gets a buffer just below the macro's edge. Setup is repaired next, then
+hold at both corners with a 0.08 ns margin, against 0.05 ns after routing,
+for the change in clock arrival between the global route and the extracted
+wires.
 
-The repairs size the buffers they add on nets that have no wires yet. On the
-fourth pass the shift round's fanout buffers (sg13g2_buf_1) drove up to
-204 fF once routed and broke functional setup by 0.11 ns, so a closing round
-repairs the functional mode once more on the shift round's extracted result,
-with the same steps as the functional round but without the schedule trim,
-and with no new or resized cell smaller than sg13g2_buf_4 outside hold
-repair.
+The shift stage repairs hold once more with the shift constraints, on the
+estimate of a fresh global route. In scan shift cfg_clk has no divider
+latency and launches up to 0.45 ns earlier against core_clk, so the
+functional repair can leave cfg to core paths short there. The design is
+then routed globally for the router, antennas are repaired once, and the
+placement and the route guides are written out.
 
-A clock round follows on the closing round's extracted result. On the fourth
-pass six flops still saw up to 0.29 ns of clock slew at the slow corner
-(0.24 ns at the typical corner, limit 0.15 ns): the tree builder had hung
-them straight on branch nets, 400 to 900 um from a branch buffer that was
-already sg13g2_buf_16, and the long wire loaded that buffer with about
-0.3 pF. Each such flop (over 0.16 ns at the slow corner) moves to the
-nearest net of the same gated tree with room under the fanout limit of 8,
-and so takes the latency of the flops there. A net whose buffer lies within
-150 um takes the flop where it stands; otherwise, when the flop's paths have
-over 1.5 ns of setup slack, the flop itself moves beside the nearest such
-net's flops and the repair and reroute take up its longer data wires;
-otherwise an sg13g2_buf_4 beside the flop drives it. The antenna diodes
-that the old net has beside the flop stay and hold its wire out there: with
-any of them taken off, before or inside the incremental session, the
-antenna repair after the route crashed in its diode placement.
+ECO round
+~~~~~~~~~
 
-The clock round then takes up the skew schedule's tail, from the latencies
-on the closing round's extracted wires. A clock gate whose tree holds an
-unscheduled core_clk sink over 2.80 ns, and that reaches its tree's root
-buffer only through the functional round's gate buffer, moves beside the
-root buffer, and the gate buffer goes: on the fifth pass that buffer cost
-the column clock tree of channel 1 0.16 ns, and its latest sinks came to
-2.877 ns against the cap of 2.85 ns. The gate's clock input stays on its
-own net, and the gate's enable must have 1.5 ns of setup slack for its
-longer wire. A first version moved the clock input to the nearest net of
-its tree whose flops were no later than those of the old net; the old net
-drove clock gates only, so every net passed, and the gate went behind two
-pad buffers, 1.25 ns later. A flop that drives a macro and is
-clocked over 0.23 ns after the core mean (its window ends at 0.25 ns)
-joins the nearest net of its gated tree within 150 um that has room and
-whose flops sit 0.05 to 0.18 ns after the mean. On the rebuild the gate
-move brought the column flops of channel 1 from 2.877 to 2.837 ns, while
-28 macro-driving flops stayed up to 11 ps past their window (record of the
-rebuild).
-
-Electrical, setup and hold repair follow as in the
-closing round, with the delay cells barred outside hold repair too, because
-a hold repair had made a fanout buffer on a 1,657 um net into
-sg13g2_dlygate4sd3_1, whose load limit is half that of the buffer. The
-antenna repair then counts against the fanout limit, as the flow's STA
-reads it: a net over 8 pins after it gets a buffer for the farther half of
-its gates, and the changed nets are routed once more. Sign-off counts
-antenna diodes as load and not as fanout, so this step splits nets that
-sign-off would pass; on the fifth pass it split three, and two of them
-still read 10 and 11 pins in the flow's report, most of them diodes.
-
-A shift-hold round ends the ECO stages. The closing and clock rounds
-repair the functional mode, in which cfg_clk carries its divider's source
-latency, and in shift mode cfg_clk launches up to 0.45 ns earlier against
-core_clk. On the rebuild the clock round's edits left one cfg to core path
-17 ps short of hold at the fast corner in shift mode, so the last round
-repairs hold only, in the shift mode, and routes the changed nets.
-
-Two other ways were tried on the fifth pass and dropped (record of the
-fifth pass): a copy of the branch buffer beside the far flops lengthens the
-branch's input net by the same distance, which every sink below that net
-pays for; and a buffer halfway along the wire landed inside a macro, so the
-legaliser put it back beside the branch buffer, and the flops came out up
-to 0.16 ns later with 0.20 ns of slew. Sizing up the buffers above the
-latest sinks loaded the column clock tree's 811 um root net further and
-made those sinks 14 ps later, so it was dropped as well.
+One ECO round works on the routed design, on parasitics extracted in a
+session of its own with the final stage's rules and corner scales. It mends
+the clock drivers and trims the schedule as the global-route stage does, then
+repairs slew, capacitance and fanout, setup, and hold at both corners with a
+0.05 ns margin, in the functional mode. Only new and resized cells move, every
+net whose pins changed or moved loses its wires, and the incremental global
+and detailed route draws them again. Antennas are checked after that route
+and after each of up to three repairs. The final stage reports the shift mode
+beside the functional one.
 
 Read path
 ~~~~~~~~~

@@ -12,7 +12,9 @@ commit that it was made from.
      - commit
    * - RTL freeze
      - RTL, outline, pin order and limits
-     - RTL of ``95e056c``, outline of ``f095b2b``
+     - RTL of ``95e056c``, with the operand-tap assertion of ``2ba1451``
+       (simulation only); outline of ``f095b2b``, revised at closure in
+       ``294ba80``, pin order of ``a886269``
    * - first routed database
      - routed and extracted database with the clock schedule, and the
        hand-off views
@@ -65,3 +67,38 @@ The core was sized by the formula in the physical design document for 52%
 on the scan netlist of that RTL (1,399,742 um2 of cells) with 18% added for
 the clock tree and repair. It is a setting of the flow from there on, so a
 later netlist keeps the outline.
+
+Outline revision at closure
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The rebuild's routed design came to 53.1% (1,686,022 um2 of cells), a growth
+of 20.4% from the scan netlist against the 18% that had sized the core. The
+outline was derived again with 20.5%, within the outline goal of
+5,935,000 um2 of die in the limits, and the pin order and the supply feed
+points were generated again from the new floorplan. The feed points did not
+change, since no strap of the grid moved.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - RTL freeze (``f095b2b``)
+     - closure (``294ba80``)
+   * - die
+     - 2,420.64 x 2,422.98 um, 5,865,162 um2
+     - 2,434.56 x 2,434.32 um, 5,926,437 um2
+   * - core
+     - 2,400.48 x 2,400.30 um
+     - 2,414.40 x 2,411.64 um, 638 rows
+   * - core offset from the die's lower left corner
+     - 10.08 um, 11.34 um
+     - 10.08 um, 11.34 um
+   * - pin order
+     - 561 pins
+     - 561 pins on the same edges and in the same order, except that the
+       pin placer now puts the south and north groups east of core_clk and
+       cfg_clk, which stay at the middle of their edges, instead of around
+       them
+   * - supply feed points
+     - 384 per rail
+     - unchanged
