@@ -154,7 +154,10 @@ Findings on the plan
        first trial routes overflowed at the towers' inner edges, so the core
        is now square with an 827 um centre band.
      - floorplan check in CI, placement and trial global route
-     - floorplan check passes; trial global route 16 overflowed tracks (run schedule)
+     - open: the routed design of flow 1872d95 read 53.1% against 52%
+       (18% growth allowed, 20.4% measured); on the outline revised from
+       that growth the current flow read 52.5% before detailed routing.
+       Trial global routes: no overflow on the square core
    * - R13
      - The macro access count per line left out two-line inserts and the
        staging ring.
