@@ -1,0 +1,244 @@
+Closure before routing
+======================
+
+The rebuild of flow ``1872d95`` reached SIGNOFF PASS after five ECO rounds on
+the routed design, and its first extraction after detailed routing found the
+misses that those rounds then repaired. This record covers the flow that
+moves that work ahead of detailed routing, from ``294ba80`` to ``3c3b3cb``,
+run from an empty ``build/`` in ``/work`` checkouts of those commits at one
+OpenROAD thread count of 12 for every stage.
+
+Changes
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - cause on the rebuild
+     - change
+   * - clock gate far from its gated tree's root
+     - the tree builder roots a gated tree at the centre of its flops, and one
+       gate stood 287 um away; the gate buffer that the wire then needed cost
+       the tree 0.16 ns after routing
+     - each gate with 1.5 ns of enable slack moves to the centre of its sinks
+       before the tree is built (319 moved)
+   * - clock schedule off after routing
+     - trunks that detour round the macros are longer than the placement
+       estimate, up to 0.5 ns later on the routed wires
+     - the schedule trim and the clock drivers run on the global route's
+       estimate
+   * - slew, capacitance and hold at the first extraction
+     - long and detoured wires that the placement estimate misses; hold
+       repaired before the schedule moved
+     - electrical, setup and hold repair on the global route's estimate, read
+       as SPEF, hold with a 0.08 ns margin
+   * - shift-mode hold after the functional rounds
+     - in shift mode cfg_clk has no divider latency; the later functional
+       rounds left one cfg to core path 17 ps short
+     - shift-mode hold repair on the estimate of the last global route, so
+       that only the ECO round comes after it
+   * - shift setup on reset paths
+     - the reset ports were free in the shift constraints, so core_rst_n to
+       vout0_data[6] through the bypassed synchronizers was the worst shift
+       setup path (-0.920 ns at the shift round's first extraction)
+     - the shift constraints hold every reset port inactive by case analysis
+   * - two builds route differently
+     - the tree stage and detailed routing ran at thread counts that the
+       scripts set, and a second build at another count differed from the
+       tree stage on
+     - one count, ``THREADS := 12`` in the Makefile, for every stage
+
+Three first tries failed and were fixed before the stages ran through:
+
+::
+
+   [ERROR EST-0104] inconsistent parasitics state
+   Error: global_route.tcl, 79 EST-0104
+
+The schedule trim and the clock drivers edit the database directly, and
+``repair_design`` then refused the session's estimate, also after an
+incremental reroute and a new estimate. The repairs moved to a session of
+their own (``e9faf62``). In that session, with the global route as the source
+of parasitics, ``repair_design`` legalized the whole design after each buffer
+(84,834, 84,835, 84,836 cells, a ``detailed_placement`` a minute), and the
+shift-mode hold repair did the same. The global route's estimate is now
+written as SPEF (``estimate_parasitics -global_routing -spef_file``) and read
+by the repair session, as the ECO round reads extracted wires (``41d40b6``,
+``3c3b3cb``); the functional repair then took about three minutes.
+
+Repeatability
+-------------
+
+A second build (``make shift_hold BUILD=<second folder>``, same commit, same
+thread count) ran beside the first. Every stage database from the scan stage
+to the global-route stage was byte for byte the same, and the DEF and route
+guides that the shift stage writes for the router were the same (sha256
+``f10577f86eb8ea14...`` and ``c34ed2ff88206be2...`` in both builds).
+
+Stage times
+-----------
+
+From the stage stamps and logs of the first run (``build/adonara_sc`` of
+``/work/clean``). The global-route and shift stages ran with the scripts of
+``41d40b6`` and ``3c3b3cb``, after the first tries above were stopped; the
+times are those of the runs that completed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stages
+     - time
+   * - synthesis to the tree stage (tree stage 16 min)
+     - 31 min
+   * - global route: clock schedule (5 min), repairs on the estimate (5 min)
+     - 10 min
+   * - shift stage: estimate, shift-mode hold, route for the router,
+       antennas
+     - 10 min
+   * - detailed route, 12 threads (antenna rounds 74, 2, 0 nets)
+     - 49 min
+   * - ECO round: extraction, repair, reroute (antenna rounds 24, 3, 0 nets)
+     - 45 min
+   * - final stage with the shift-mode report
+     - 5 min
+   * - **synthesis to the final database**
+     - **2 h 30 min**
+
+The rebuild of ``1872d95`` took 5 h 7 min to its final stage, 3 h 32 min of
+it in the five ECO rounds.
+
+First extraction after detailed routing
+---------------------------------------
+
+Functional mode, slow corner for setup and fast for hold, as the ECO round
+reads them before any repair. Slew, capacitance and fanout are counted with
+the round's 30% margins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - rebuild of ``1872d95``
+     - this flow
+   * - worst setup slack
+     - -0.280 ns
+     - +0.268 ns
+   * - worst hold slack
+     - -0.179 ns
+     - -0.089 ns
+   * - slew, capacitance, fanout violations
+     - 329, 191, 20
+     - 183, 173, 29
+   * - buffers from the electrical repair
+     - 197 in 489 nets
+     - 150 in 341 nets
+   * - macro pin buffers, input and output
+     - 122, 86
+     - 54, 58
+   * - hold buffers
+     - 380 (and 75 more in the shift round)
+     - 95
+   * - clock schedule trim
+     - 1 gate buffer, 33 buffers sized up
+     - 64 delay buffers bypassed, 6 pads, 19 buffers sized up
+   * - nets rerouted by the round
+     - 1,814 (then 333, 42, 450 and about 30 in the later rounds)
+     - 878
+   * - ECO rounds after detailed routing
+     - 5, 3 h 32 min
+     - 1, 45 min
+
+Before detailed routing, on the global route's estimate, the repairs found
+343 slew and 115 capacitance violations (162 buffers in 426 nets, 173 input
+and 31 output macro pin buffers) and 1,365 hold endpoints (962 hold buffers,
+worst -0.326 ns before repair), and the shift stage 237 shift-mode hold
+endpoints (198 hold buffers, worst -0.065 ns).
+
+The one ECO round and its blind spot
+------------------------------------
+
+The first run's final stage read -1.471 ns of setup at the slow corner, 60
+core_clk endpoints failing, although the round had started from +0.268 ns::
+
+   u_line_store.issue_phase[1]$_DFFE_PN0P_ to u_line_store.u_lbp_c0_f0...u_mem
+     2  0.083  0.525  0.489  11.845 ^ place21639/X (sg13g2_buf_1)
+     1  0.192  1.213  1.085  12.930 ^ load_slew49618/X (sg13g2_buf_1)
+                                  -1.471   slack (VIOLATED)
+
+The round's repair_design had added ``load_slew49618`` as sg13g2_buf_1 on a
+net without wires, and routed it drove 0.19 pF. The rebuild's closing round
+had met the same class on the shift round's buffers and barred the two
+smallest buffers outside hold repair; with one round there is no later round
+to catch it, so the round now bars them too (``f6e2078``). One cfg_clk path
+read -0.024 ns through a hold buffer that the round put on ``csr_awaddr[3]``.
+The sign-off run that had started on that database was stopped after lock,
+design, size, structure and equiv had passed.
+The second run of the round barred sg13g2_buf_1 and sg13g2_buf_2, and
+repair_design took sg13g2_dlygate4sd3_1 for the fanout buffers instead::
+
+     8  0.225  1.164  1.615   5.026 v fanout49735/X (sg13g2_dlygate4sd3_1)
+     8  0.144  0.916  1.565   7.801 ^ fanout49727/X (sg13g2_dlygate4sd3_1)
+                                  -1.952   slack (VIOLATED)
+
+The rebuild's clock round had barred the delay cells outside hold repair for
+the same reason, and the round now bars them as well (``cc2abee``).
+
+Result of the third run
+-----------------------
+
+The round of ``cc2abee`` ran on the same detailed route (150 buffers in 340
+nets, 52 input and 58 output macro pin buffers, 98 hold buffers, 882 nets
+rerouted, antenna rounds 33, 4, 1 and 0 nets, 53 min). The final stage's
+reports, on its extracted SPEF:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode, check
+     - slow
+     - fast
+   * - functional setup, core_clk
+     - +0.097 ns
+     - +3.977 ns
+   * - functional setup, cfg_clk
+     - -0.016 ns, 1 endpoint
+     - +5.993 ns
+   * - functional hold, core_clk and cfg_clk
+     - +0.174, +0.686 ns
+     - +0.041, +0.064 ns
+   * - shift setup, core_clk and cfg_clk
+     - +23.587, +19.684 ns
+     - +27.077, +25.693 ns
+   * - shift hold, core_clk and cfg_clk
+     - +0.174, +0.737 ns
+     - +0.008, +0.264 ns
+
+The one miss is ``csr_awaddr[3]`` to ``stage_data[17]``, through a hold buffer
+that the round's hold repair put on the input's net::
+
+     4  0.161  1.014  0.783  13.115 ^ input43251/X (sg13g2_buf_1)
+     1  0.076  0.492  1.319  14.434 ^ hold49883/X (sg13g2_dlygate4sd3_1)
+                                  -0.016   slack (VIOLATED)
+
+The floorplan check on the final database::
+
+   core 2414.40 x 2411.64 um, aspect 1.001, cells 1704420 um2, macros with halos 2588333 um2, utilization 52.7%
+   hold buffers: 55243 um2, 3.24% of the standard-cell area
+   FAIL utilization 52.7%, more than 0.5 points from 52.0%
+
+The repairs before routing added 1,160 hold buffers with the 0.08 ns margin,
+and the hold buffers take 3.24% of the cell area against 2.70% on the
+rebuild.
+
+
+Not run
+-------
+
+No full sign-off run was made on a database of this flow, and ``make
+signoff`` was not run from a clean checkout in one piece: each fix above
+restarted ``make`` from the stage that changed, in the same build folder.
+The shift mode was not read at the first extraction, only in the final
+stage's report. Hold at the first extraction was not compared endpoint by
+endpoint with the global route's estimate, so the 0.08 ns margin rests on the
+worst figures alone.

@@ -18,28 +18,28 @@ routed-picture`: the two macro towers with Metal5 (green) along the
 line-buffer channels, the centre band with its Metal4 (orange), and the
 field-store port and video front ends in the south band.
 
-**Sign-off: SIGNOFF PASS.** The full sign-off run (`signoff run
+**Sign-off: SIGNOFF PASS on the database of flow `1872d95`, not yet on the
+current flow.** The full sign-off run (`signoff run
 signoff/adonara_sc.toml -j 8 --record`, checkout `1872d95`, 2 h 0 min) on
 the database that `make views` builds from commit `1872d95` passed all 29
-checks, DRC and LVS among them, in both modes at every corner; its figures
-are in `runs/signoff.csv`. The block is still not signed off in full,
-because three of the project's own checks miss on that database: the skew
-schedule's late window (36 of 2,181 macro-driving flops, up to 11 ps past
-+0.25 ns or 58 ps before the mean), utilization (53.1% against 52%), and
-the four-state channel run, which fails on an RTL assertion (each in
-`signoff/pending` and under Open below).
+checks, DRC and LVS among them, in both modes at every corner. That database
+is the reference of this README until a database of the current flow passes.
+It is not signed off in full, because the project's floorplan check fails
+its utilization (53.1% against 52%).
 
-The database is the rebuild from the committed files on a new machine
-(record `runs/rebuild.rst`), whose stages up to the closing round are those
-of the fifth pass but route differently. Its clock round moves the column
-clock gate of channel 1 beside its root buffer (the column flops came from
-2.877 to 2.837 ns, inside the 2.85 ns cap) and hangs late macro-driving
-flops on earlier nets. The first full sign-off run on it (checkout
-`fcbac95`) passed everything but one shift-mode hold path, 17 ps short at
-the fast corner, from cfg_clk to core_clk. The shift-hold round (`eco_hold`,
-`1872d95`) added 5 hold buffers, and the second full run (checkout
-`1872d95`) is the one the figures below come from unless a row names
-another.
+The current flow (from `294ba80`, newest `cc2abee`) revises the outline from
+the measured growth and moves the repairs ahead of detailed routing, with
+one ECO round after it in place of five (record `runs/closure.rst`). From an
+empty `build/`, at one OpenROAD thread count of 12, it reached the final
+stage in 2 h 30 min; the rebuild of `1872d95` took 5 h 7 min. Its first
+extraction after detailed routing read +0.268 ns setup and -0.089 ns hold
+(the rebuild: -0.280 and -0.179 ns), but the one ECO round then broke setup
+twice through buffers that it sized without wires (-1.471 ns, then
+-1.952 ns at the final stage), and each was fixed in the round's script.
+The third round reads +0.097 ns on core_clk and -0.016 ns on one cfg_clk
+path at the final stage (Status below). No full sign-off run
+has been made on a database of the current flow, and `make signoff` from a
+clean checkout has not yet been run in one piece.
 
 ## Targets
 
@@ -59,95 +59,94 @@ empty HOME.
 | clock-pin slew | 150 ps at the typical corner | sign-off `clocks` 34 of 34 items pass | full run 2, 1872d95 |
 | port budgets: field store 4.0 ns, AXI4-Lite 10 ns, BT.656 15/3 ns in, 17 ns out | in the SDC as the limits give them | sign-off `sdc` 24 of 24, `constrained` 19 of 19, `exceptions` 3 of 3 pass | full run 2, 1872d95 |
 | core_clk insertion at most 3.0 ns with derate, port registers 2.5 to 3.0 ns | met | met: unscheduled sinks 2.307 to 2.837 ns (target 2.30 to 2.85), 2.989 ns derated; port registers 2.50 to 2.85 ns met (445 of 445) | own checks, 1872d95 |
-| skew 0.6 ns, scheduled offsets at most 0.8 ns | met | skew 0.530 ns met; macros 10 of 10 met; cfg_clk mean +0.032 ns from core_clk's (limit 0.15); 36 of 2,181 flops that drive the macros outside their window of 0 to +0.25 ns: 28 up to 11 ps past it, 8 up to 58 ps before the mean | own checks, 1872d95 |
-| hold buffers | under 8% of standard-cell area | 2.70% (45,494 um2) | own checks, 1872d95 |
-| utilization by the plan's formula | 52% | missed: 53.1% (1,686,022 um2 of cells); the floorplan check allows one point | own checks, 1872d95 |
-| outline | rectangular, aspect at most 1.5 | die 2,420.64 x 2,422.98 um, core 2,400.48 x 2,400.30 um, aspect 1.000 | frozen at f095b2b |
+| skew 0.6 ns per domain, scheduled offsets at most 0.8 ns | met | met: skew 0.530 ns (core_clk), 0.172 ns (cfg_clk), under 0.13 ns (video clocks); largest offset -0.686 ns (macros). Tree targets, listed not failed: 36 of 2,181 macro-driving flops outside 0 to +0.25 ns (28 up to 11 ps late, 8 up to 58 ps early, setup through them at least 2.056 ns, hold at least 0.081 ns); cfg_clk sinks 0.42 ns before the core mean against the balance that the physical design asks for (the earlier +0.032 ns counted the divider twice) | skew schedule report (`make skew-schedule`, `runs/skew_schedule.rst`), 1872d95 |
+| hold buffers | under 8% of standard-cell area | 2.70% (2,786 cells, 45,494 um2) | `make hold-share`, 1872d95 |
+| utilization by the plan's formula | 52% (51.5 to 52.5) | missed: 53.1% (1,686,022 um2 of cells) on the outline of f095b2b; 52.7% (1,704,420 um2) on the revised outline, current flow | own checks, 1872d95; floorplan check on the final database of cc2abee |
+| outline | rectangular, aspect at most 1.5; die at most 5,935,000 um2 | die 2,434.56 x 2,434.32 um (5,926,437 um2), core 2,414.40 x 2,411.64 um, aspect 1.001 (was 2,420.64 x 2,422.98 um die at f095b2b) | revised at 294ba80 |
 | pin sides | field store south, video in west, out east, AXI4-Lite north | floorplan check passes | own checks, 1872d95; CI run, 5675a12 |
 | layers | Metal1 to Metal5 signals, TopMetal1 grid | set in the flow; floorplan check and sign-off `routing` (6 of 6) pass | full run 2, 1872d95 |
 | DRC, LVS | kit's decks, no waiver | DRC 3 of 3 (the SRAM macros are the kit's black boxes); LVS 11 of 11 | full run 2, 1872d95 |
 | static IR drop | under 3% per rail, fed at the chip's TopMetal2 crossings | 0.14% VDD, 0.08% VSS at the 384 feed points of `signoff/adonara_sc.power.toml` | full run 2, 1872d95 |
 | global route, detailed route | no overflow, no violation | 0 overflow; detailed route 0 violations after each ECO round; sign-off `antenna` passes | full run 2, 1872d95 |
 | chain flush on the final netlist | every chain shifts | 12 chains pass, 3,486 shift cycles | own checks, 1872d95 |
-| four-state simulation | no control output unknown after reset | met after reset; the channel run fails on an RTL assertion (see Open) | own checks, 1872d95 |
+| four-state simulation | no control output unknown after reset | met: every output and 1,469 registers known after reset (63 datapath registers listed with reasons), channel 0 run passes; self-tests fail on a removed csr_bvalid reset, a removed ctrl_written reset and a disabled channel | `make ci` dry run, f6e2078 |
 | throughput | 54 Msamples/s or more | 54 | full run 2, 1872d95 |
 | testbench | every run passes, all runs under 40 s | sign-off `bench` 19 of 19 | full run 2, 1872d95 |
 | gate-level simulation | every run on both netlists | sign-off `gatesim` 24 of 24 | full run 2, 1872d95 |
 | coverage | 90% of lines and branches | sign-off `coverage` 3 of 3 | full run 2, 1872d95 |
 | mutants | 85% of 30 over all modules, 70% of 20 in control logic | sign-off `mutants` 2 of 2 | full run 2, 1872d95 |
-| size | about 32,000 cells, at most 64,000 | 63,725 cells after synthesis | full run 2, 1872d95 |
+| size | about 32,000 cells, at most 64,000 | 63,086 cells after synthesis with the RTL's state encoding (63,725 at 1872d95) | synthesis of 294ba80's run |
 
 ## Status
 
 Closed:
 
 * specification, interface, physical plan, integration notes, pin order,
-  releases and the review table in `doc/`; RTL freeze at `95e056c`;
+  releases and the review table in `doc/`; RTL freeze at `95e056c`, with
+  the operand-tap assertion fixed in `2ba1451` (simulation only);
 * the reference model and its cases; the whole RTL at full size, VTAPS 2;
-* the testbench: every run passes, coverage and mutants pass;
-* the four-state Icarus simulation after reset and the chain flush, each
-  with a self-test that makes it fail;
-* constraints for both modes, with cfg_clk's divider as source latency;
+* the testbench: every run passes, coverage and mutants pass; CI runs the
+  bench on cores of its own, away from the flow (dry run on `f6e2078`:
+  15 min 44 s, rc 0);
+* the four-state Icarus simulation after reset, now of every register by
+  name, and with channel 0 running; the chain flush; each with a self-test
+  that makes it fail;
+* synthesis keeps the RTL's state encoding (`-nofsm`), and sign-off's
+  `equiv` passed on that netlist (first run of `294ba80`'s flow, stopped
+  after equiv);
+* constraints for both modes, with cfg_clk's divider as source latency and
+  the reset ports held inactive in the shift mode;
 * scan: twelve chains stitched by placement, none crossing a domain or
   ending on a synchronizer's first stage;
-* the full flow to GDS with ECO stages on the routed design (functional,
-  shift, closing, clock and shift-hold rounds) and the views;
-* on the rebuild with the shift-hold round (full run 2): SIGNOFF PASS,
-  with setup and hold in both modes at every corner, every electrical limit
-  and the clock-pin slew, DRC, LVS, IR drop and antennas; and from the own
-  checks the core_clk cap, skew, macro and port-register offsets, the
-  hold-buffer share and the chain flush.
+* the flow to GDS with the repairs before detailed routing and one ECO
+  round, at one pinned thread count; two builds gave the same DEF and
+  route guides at global route (`runs/closure.rst`);
+* the hand-off views (stand-alone SDC per mode, LEF checked against the
+  database, one Liberty model per corner checked against the block's own
+  timing), the skew schedule report held to the specification's figures,
+  and the hold-buffer share, each with a self-test, shown on the database
+  of `1872d95`;
+* on the rebuild of `1872d95` (full run 2): SIGNOFF PASS, with setup and
+  hold in both modes at every corner, every electrical limit and the
+  clock-pin slew, DRC, LVS, IR drop and antennas; and the specification's
+  clock figures and the hold-buffer share.
 
 Open (the items with their figures in `signoff/pending`):
 
-* skew schedule, late window: 28 macro-driving flops up to 11 ps past
-  +0.25 ns (below the last-pair and hold gates of line-buffer port c0_f1,
-  and the address flops of c1_f1 and c1_f2) and 8 up to 58 ps before the
-  mean (hold flops of c1_f1 and c1_f2). Tried: sizing up the tree's
-  buffers (fifth pass), the clock round's late-sink step and gate move
-  (this database), and in a scratch session moving the hold gates' clock
-  inputs to other core_clk nets (41 late sinks fell to 39 by its estimate;
-  not put into the flow). These three attempts on the schedule's tail have
-  missed the late window, so it stays pending with this figure; what limits
-  it is that those gated trees hang below late core leaves with no earlier
-  net within reach;
-* utilization 53.1% against 52% (one point allowed), from the ECO rounds'
-  buffers and resizes; about 4,000 um2 of cell area is over the allowance,
-  a scratch `repair_timing -recover_power` on the final database changed
-  nothing (the library has one threshold voltage) and stopped with signal
-  11 (`runs/rebuild.rst`);
-* the four-state simulation's channel run (`make four-state-channel`: channel
-  0 through a short raster, BT.656 in and the field store answered by the
-  bench) keeps every output known, but fails on the interpolator's
-  operand-tap assertion: during the black fields after enable, the
-  coefficient registers have not yet been fetched (fetches are made only
-  for lines that are not black), so both sides of the comparison are
-  unknown (26,400 ERROR lines, 36 to 185 us). The frozen RTL keeps it; the
-  fix (compare only on passes that are not black) rebuilds from synthesis;
-* a rebuild from the committed files takes about 5 h 30 min to the views,
-  and a full sign-off run about 2 h 20 min, more than a working session
-  together; two builds from the same files routed differently;
-* the clock round's fanout step counts antenna diodes as fanout, as the
-  flow's STA does, while sign-off does not; it split three nets that
-  sign-off would have passed;
-* the shift mode leaves the reset ports free, so the shift round repairs
-  core_rst_n paths through the bypassed synchronizers that the tester never
-  exercises; holding the resets inactive in the shift constraints rebuilds
-  from global placement and was not done;
-* the bench's runs take 40 s or more under load, at the 40 s the bench is
-  held to;
+* the current flow's database (`cc2abee`, third run of the ECO round):
+  the final stage reads functional setup +0.097 ns (core_clk) and
+  -0.016 ns on one cfg_clk path, `csr_awaddr[3]` to `stage_data[17]`,
+  through a hold buffer that the ECO round's hold repair put on the input's
+  net; hold +0.041 ns (functional) and +0.008 ns (shift) at the fast corner.
+  No sign-off run has been made on it (`runs/closure.rst`);
+
+* utilization: 53.1% on the signed-off database, on the old outline. The
+  revised outline, at the die goal's limit, read 52.5% before detailed
+  routing and 52.7% routed (1,704,420 um2) on the current flow, against
+  51.5 to 52.5%, where the repairs before routing added 962 functional and
+  198 shift-mode hold buffers with a 0.08 ns margin (hold buffers 3.24% of
+  the cell area, against 2.70% on the rebuild). Not tried: a smaller hold
+  margin before routing, or a smaller die-to-core margin (10 um) within
+  the same die;
+* `make signoff` from a clean checkout within one session: the current
+  flow reached its final stage in 2 h 30 min from an empty `build/`, the
+  views take about 10 min, the own checks about 20 min and the full sign-off
+  run about 2 h, so the whole should fit 5 h 30 min, but it has not been run
+  in one piece;
+* the cfg_clk tree sits 0.42 ns before the core mean (counted from the pin
+  with the nominal 0.30 ns divider), because the tree stage measured its
+  target on latencies that already carry the 0.45 ns late source latency.
+  Sign-off times the cfg to core paths with the whole divider window and
+  passed; the tree target is not met;
+* 36 macro-driving flops outside their window on the signed-off database
+  (tree targets, not the specification's figures, which are met);
 * the design is twice the planned size (see `runs/first_synthesis.rst`);
 * the field-store port's motion writes can lose a value under a WREADY stall
   far beyond the buffers' limit, and the output raster registers are read
   without a synchronizer while the output runs (they may change only while
   the channel is disabled);
-* synthesis re-encodes some state registers one-hot (u_csr.state,
-  u_csr.cmd_kind, the field control's job state), and the recoded logic has
-  no path back from an illegal code;
-* the four-state simulation does not see a missing reset on a register that
-  only feeds conditions (csr state and ctrl_written, also with the channel
-  running), because Icarus takes an unknown condition as false and an
-  unknown case selector as the default branch.
+* the four-state register check reads every register 500 ns after reset,
+  not later, and not after one domain's reset alone.
 
 ## Use
 
@@ -155,27 +154,32 @@ The test command, which CI runs, is
 
     make ci
 
-It runs the reference model's tests, the four-state simulation and its
-self-test, `signoff run signoff/adonara_sc.toml --only
-lock,design,bench,coverage,mutants`, the flow through placement with scan
-stitching, the floorplan check and its self-test on a damaged copy (which
-must fail), and `signoff run --early` on the placed database. Other targets:
+It runs the reference model's tests, the five four-state runs with their
+self-tests, `signoff run signoff/adonara_sc.toml --only lock,design,bench`
+on four cores of its own, and beside it, at the lowest priority, `--only
+coverage,mutants` and the flow through placement with scan stitching, the
+floorplan check and its self-test on a damaged copy (which must fail), and
+`signoff run --early` on the placed database. Other targets:
 
 | target | does |
 |---|---|
 | `make synth` ... `make place` | one flow stage and every stage before it that changed |
-| `make repair`, `make cts`, `make global_route`, `make detail_route` | placement repair, clock tree with the schedule, routing |
-| `make eco`, `make eco_shift`, `make eco_close`, `make eco_clock`, `make eco_hold` | repair on the extracted routed design: clock drivers, the clock schedule, electrical, setup and hold in the functional mode, then electrical, setup and hold in the shift mode, then the functional mode once more, then flops far from their clock buffer and late clock paths, with the functional mode repaired again, then hold in the shift mode |
-| `make final` | fill, the final database with its SPEF and GDS |
-| `make views` | LEF abstract, netlists, Liberty per corner, SPEF, SDC and the port clock latency tables |
-| `make skew-schedule` | the skew schedule report (`PARASITICS=` a SPEF for the routed design) |
+| `make repair`, `make cts` | placement repair; clock gates at the centre of their sinks, the clock tree with the schedule, and setup and hold repair on the placement |
+| `make global_route` | global route, the clock schedule and clock drivers on its estimate, then electrical, setup and hold repair on that estimate read as SPEF |
+| `make shift_hold` | shift-mode hold repair on a fresh global route's estimate, the route for the router, antennas, DEF and guides |
+| `make detail_route` | detailed route with antenna rounds |
+| `make eco` | the one ECO round on the extracted route: clock drivers and schedule, electrical, setup and hold, incremental route |
+| `make final` | fill, the final database with its SPEF and GDS, and a shift-mode timing report |
+| `make views` | GDS, LEF abstract, netlist, Liberty per corner, SPEF, stand-alone SDC per mode and the port clock latency tables |
+| `make skew-schedule`, `make hold-share`, `make model-check` | skew schedule report (`PARASITICS=` a SPEF for the routed design), hold-buffer share, timing models against the block |
 | `make scan-flush`, `make four-state`, `make four-state-channel` | chain flush on a netlist, four-state simulation of the RTL after reset, and with channel 0 running |
 | `make own-checks` | the project's own checks on the routed design, with their self-tests |
 | `make signoff` | every stage from a clean checkout, the own checks and the full sign-off run |
 | `make pin-order`, `make power-sources` | regenerate `doc/pin_order.rst` and `signoff/adonara_sc.power.toml` |
 | `python3 model/gen_cases.py` | regenerates tests/cases from the reference model |
 
-A stage is redone only when the content of its inputs changes. Results go
+Every OpenROAD stage runs at the Makefile's `THREADS` (12). A stage is
+redone only when the content of its inputs changes. Results go
 to `build/adonara_sc/<stage>/`.
 
 Tools the project needs, as installed on the build machine: the `signoff`
@@ -183,8 +187,9 @@ command (the project's sign-off; only SIGNOFF PASS is signed off), Yosys
 with read_slang, OpenROAD and OpenSTA, Verilator, Icarus Verilog, KLayout,
 Python 3, the IHP SG13G2 PDK in `$PDK_ROOT` with its SRAM macros, and the
 ihp-sg13g2 platform of OpenROAD-flow-scripts in `$FLOW_HOME`, whose files and
-stream script are used in place. `jq` and, where the image lacks it,
-`iverilog` come from Debian's packages; `.ci/run` installs them.
+stream script are used in place. `jq` and, where the image lacks them,
+`iverilog` and `taskset` (util-linux) come from Debian's packages; `.ci/run`
+installs them.
 
 ## Contents
 
