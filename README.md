@@ -98,9 +98,11 @@ Closed:
   the reset ports held inactive in the shift mode;
 * scan: twelve chains stitched by placement, none crossing a domain or
   ending on a synchronizer's first stage;
-* the flow to GDS with the repairs before detailed routing and one ECO
-  round, at one pinned thread count; two builds gave the same DEF and
-  route guides at global route (`runs/closure.rst`);
+* the flow to GDS runs from an empty `build/` with the repairs before
+  detailed routing and one ECO round, at one pinned thread count, in 2 h
+  30 min to the final stage; two builds gave the same DEF and route guides
+  at global route (`runs/closure.rst`). Its database does not yet close
+  (see Open);
 * the hand-off views (stand-alone SDC per mode, LEF checked against the
   database, one Liberty model per corner checked against the block's own
   timing), the skew schedule report held to the specification's figures,
