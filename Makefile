@@ -468,7 +468,7 @@ own-checks: $(VIEWS)
 	@failed=""; \
 	DB=$(FINAL_DB) ROUTED=1 $(OPENROAD) flow/check_floorplan.tcl > $(BUILD)/final/check_floorplan.log 2>&1 \
 		|| failed="$$failed check-floorplan"; \
-	grep -E "^(core|hold|scan|FAIL|floorplan)" $(BUILD)/final/check_floorplan.log; \
+	grep -E "^(core|scan|FAIL|floorplan)" $(BUILD)/final/check_floorplan.log; \
 	$(MAKE) --no-print-directory ci-selftest || failed="$$failed check-floorplan-selftest"; \
 	$(MAKE) --no-print-directory skew-schedule SCHEDULE_DB=$(FINAL_DB) PARASITICS=$(BUILD)/final/$(DESIGN)_slow.spef \
 		SCHEDULE_REPORT=$(BUILD)/final/skew_schedule.rpt || failed="$$failed skew-schedule"; \

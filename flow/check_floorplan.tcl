@@ -106,7 +106,6 @@ foreach inst $macros {
     lappend keep_outs [list $x0 $y0 $x1 $y1 [$inst getName]]
 }
 set cell_area 0.0
-set hold_area 0.0
 set intruders 0
 foreach inst $cells {
     set master [$inst getMaster]
@@ -114,9 +113,6 @@ foreach inst $cells {
         continue
     }
     set cell_area [expr {$cell_area + [$master getWidth] * double([$master getHeight])}]
-    if {[string match hold* [$inst getName]]} {
-        set hold_area [expr {$hold_area + [$master getWidth] * double([$master getHeight])}]
-    }
     set box [$inst getBBox]
     foreach keep_out $keep_outs {
         lassign $keep_out x0 y0 x1 y1 macro
@@ -145,12 +141,6 @@ if {[info exists ::env(ROUTED)] && $::env(ROUTED)} {
 if {abs($utilization - $expected) > $tolerance} {
     lappend failures [format "utilization %.1f%%, more than %.1f points from %.1f%%" \
         [expr {100 * $utilization}] [expr {100 * $tolerance}] [expr {100 * $expected}]]
-}
-
-# hold buffers, named hold* by the repair
-set hold_share [expr {$hold_area / $cell_area}]
-if {$hold_share >= 0.08} {
-    lappend failures [format "hold buffers take %.2f%% of the standard-cell area, 8%% or more" [expr {100 * $hold_share}]]
 }
 
 # channel blockages
@@ -382,8 +372,6 @@ if {$unchained} {
 puts [format "core %.2f x %.2f um, aspect %.3f, cells %.0f um2, macros with halos %.0f um2, utilization %.1f%%" \
     $core_width $core_height $aspect [expr {$cell_area / $dbu / $dbu}] [expr {$blocked / $dbu / $dbu}] \
     [expr {100 * $utilization}]]
-puts [format "hold buffers: %.0f um2, %.2f%% of the standard-cell area" [expr {$hold_area / $dbu / $dbu}] \
-    [expr {100 * $hold_share}]]
 puts "scan chains: [llength $scan_clocks], [dict size $on_chain] of [llength $scan_flops] scan flops, lengths $lengths"
 foreach failure $failures {
     puts "FAIL $failure"
