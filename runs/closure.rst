@@ -227,6 +227,9 @@ The floorplan check on the final database::
    hold buffers: 55243 um2, 3.24% of the standard-cell area
    FAIL utilization 52.7%, more than 0.5 points from 52.0%
 
+The routed layout of this database is ``runs/closure_routed.png``, drawn by
+``make routed-picture`` (``flow/picture.py``) from the final DEF.
+
 The repairs before routing added 1,160 hold buffers with the 0.08 ns margin,
 and the hold buffers take 3.24% of the cell area against 2.70% on the
 rebuild.
