@@ -181,7 +181,7 @@ $(ECO): $(DETAIL_ROUTE)
 		$(OPENROAD) flow/extract.tcl > $(@D)/extract.log 2>&1 || (tail -20 $(@D)/extract.log; false)
 	STAGE_DIR=$(@D) DETAIL_ROUTE_DB=$(BUILD)/detail_route/$(DESIGN).odb SPEF_PREFIX=$(@D)/routed SDC=$(FUNC_SDC) \
 		$(OPENROAD) flow/eco.tcl > $(@D)/eco.log 2>&1 || (tail -20 $(@D)/eco.log; false)
-	@grep -E "^clock ECO: [0-9]|^clock drivers|^macro pins|^ECO:|^antenna|^worst slack|DRT-0199" $(@D)/eco.log | tail -16
+	@grep -E "^clock ECO: [0-9]|^clock drivers|^new nets|^hold cells|^macro pins|^ECO:|^antenna|^worst slack|DRT-0199" $(@D)/eco.log | tail -16
 	touch $@
 
 # the layout is streamed from the final DEF by the flow's merge script, with a technology file whose LEF paths

@@ -104,22 +104,29 @@ flops).
      - 0.174 mm2
    * - A_cells, 1.396 mm2 of scan netlist plus 20.5%
      - 1.682 mm2
-   * - core, W x H (5,030 sites by 638 rows)
-     - 2,414.40 x 2,411.64 um
-   * - die, with the 10 um margin rounded to sites and rows
+   * - core, W x H (5,048 sites by 640 rows)
+     - 2,423.04 x 2,419.20 um
+   * - die, with a 5.5 um margin rounded to sites (5.76 um) and rows
+       (7.56 um)
      - 2,434.56 x 2,434.32 um, 5,926,437 um2
    * - centre band between the towers (between the halos)
-     - 845 um (825 um)
+     - 854 um (834 um)
    * - south band below f3
-     - 510 um
+     - 518 um
    * - aspect ratio (limit 1.5)
      - 1.00
-   * - utilization counting the macros, as sign-off reports it
-     - 71%
+   * - utilization counting the macros, by arithmetic from the cells of
+       flow ``cc2abee``'s routed design
+     - 70%
 
-The formula gives 2,414.4 x 2,415.4 um. The height is rounded down by one
-row to 638 rows, so that the die stays within the outline's 5,935,000 um2,
-and the width is kept, so the core stays square within 0.1%.
+The formula gives 2,414.4 x 2,415.4 um. The first revision kept a 10 um
+margin, rounded the height down by one row to 638 rows to stay within the
+outline's 5,935,000 um2 of die, and routed at 52.7% (1,704,420 um2 of cells,
+flow ``cc2abee``). The die is kept, and the margin between die and core,
+which holds only the pins since the grid has no ring, goes down to 5.5 um:
+the core gains 8.64 um across and two rows, 2,423.04 x 2,419.20 um, square
+within 0.2%, and the same cells give 52.1% by the formula. The pin order and
+the supply feed points were generated again from this floorplan.
 
 The project's floorplan check measures U by the formula above, on the placed
 design in CI and on the routed design at sign-off, where it must round to

@@ -78,27 +78,40 @@ outline was derived again with 20.5%, within the outline goal of
 points were generated again from the new floorplan. The feed points did not
 change, since no strap of the grid moved.
 
+That outline routed at 52.7% (1,704,420 um2 of cells, flow ``cc2abee``),
+outside the 51.5% to 52.5% that rounds to 52%. The second revision keeps the
+die and takes the core's gain from the die-to-core margin, which holds only
+the pins (5.5 um, rounded to 5.76 um across and two rows up and down): by the
+formula, the same cells give 52.1%.
+
 .. list-table::
    :header-rows: 1
 
    * - item
      - RTL freeze (``f095b2b``)
      - closure (``294ba80``)
+     - closure, second revision
    * - die
      - 2,420.64 x 2,422.98 um, 5,865,162 um2
      - 2,434.56 x 2,434.32 um, 5,926,437 um2
+     - unchanged
    * - core
      - 2,400.48 x 2,400.30 um
      - 2,414.40 x 2,411.64 um, 638 rows
+     - 2,423.04 x 2,419.20 um, 640 rows
    * - core offset from the die's lower left corner
      - 10.08 um, 11.34 um
      - 10.08 um, 11.34 um
+     - 5.76 um, 7.56 um
    * - pin order
      - 561 pins
      - 561 pins on the same edges and in the same order, except that the
        pin placer now puts the south and north groups east of core_clk and
        cfg_clk, which stay at the middle of their edges, instead of around
        them
+     - the same edges and order; the west and east groups move with the
+       core's rows (up to 3.78 um)
    * - supply feed points
      - 384 per rail
      - unchanged
+     - 384 per rail, moved with the straps, which start from the core

@@ -285,10 +285,15 @@ set macro_net [get_nets -of_objects [get_pins -of_objects [get_cells macro_clock
 delay_root [get_full_name $macro_net] [get_pins -of_objects $macro_net -filter "direction == input"] \
     $macros $macro_target $macros [expr {$core_mean - 0.62}] [port_location core_clk]
 
-# cfg_clk reaches its pin 0.30 ns after core_clk by the upstream divider
+# cfg_clk reaches its pin 0.30 ns after core_clk by the upstream divider, so its tree aims 0.30 ns below the core
+# mean (bounded 0.10 ns below it). the latencies measured here carry cfg_clk's late source latency of 0.45 ns,
+# (set_clock_latency -source -late in the functional constraints), which the targets add; without it the tree sat
+# 0.42 ns before the core mean on flow cc2abee
+set cfg_source 0.45
 set cfg_net [[$block findBTerm cfg_clk] getNet]
 delay_root [$cfg_net getName] [get_pins -of_objects [get_nets [$cfg_net getName]] -filter "direction == input"] \
-    $cfg_sinks [expr {$core_mean - 0.30}] $cfg_sinks [expr {$core_mean - 0.10}] [port_location cfg_clk]
+    $cfg_sinks [expr {$core_mean - 0.30 + $cfg_source}] $cfg_sinks [expr {$core_mean - 0.10 + $cfg_source}] \
+    [port_location cfg_clk]
 
 # late leaves
 # a few leaf buffers of the built tree sit at the end of a long wire and clock their sinks up to 0.3 ns after

@@ -12,15 +12,18 @@ set growth_allowance 1.205
 set macro_halo 10.0
 set macro_channel 90.0
 set min_centre_band 500.0
-set core_margin 10.0
+# the die-to-core margin holds only the pins (no supply ring): 5.76 um across and two rows up and down
+set core_margin 5.5
 set min_south_band 150.0
 set max_aspect 1.5
 set channel_density 40
 
 # outline
 # fixed so that later netlists keep the core that the chip has planned for. revised at closure from the measured
-# growth, and the rows are rounded down (638, not 639) to keep the die within the outline's 5,935,000 um2
-set frozen_core {2414.40 2411.64}
+# growth (2,414.40 x 2,411.64 um, rows rounded down to 638 to keep the die within the outline's 5,935,000 um2);
+# that core routed at 52.7% (1,704,420 um2 of cells, flow cc2abee), so the core takes 8.64 um across and two rows
+# up from the die-to-core margin, within the same die of 2,434.56 x 2,434.32 um: 52.1% for the same cells
+set frozen_core {2423.04 2419.20}
 
 # pins
 set pin_layer_horizontal Metal3

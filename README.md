@@ -62,7 +62,7 @@ empty HOME.
 | skew 0.6 ns per domain, scheduled offsets at most 0.8 ns | met | met: skew 0.530 ns (core_clk), 0.172 ns (cfg_clk), under 0.13 ns (video clocks); largest offset -0.686 ns (macros). Tree targets, listed not failed: 36 of 2,181 macro-driving flops outside 0 to +0.25 ns (28 up to 11 ps late, 8 up to 58 ps early, setup through them at least 2.056 ns, hold at least 0.081 ns); cfg_clk sinks 0.42 ns before the core mean against the balance that the physical design asks for (the earlier +0.032 ns counted the divider twice) | skew schedule report (`make skew-schedule`, `runs/skew_schedule.rst`), 1872d95 |
 | hold buffers | under 8% of standard-cell area | 2.70% (2,786 cells, 45,494 um2) | `make hold-share`, 1872d95 |
 | utilization by the plan's formula | 52% (51.5 to 52.5) | missed: 53.1% (1,686,022 um2 of cells) on the outline of f095b2b; 52.7% (1,704,420 um2) on the revised outline, current flow | own checks, 1872d95; floorplan check on the final database of cc2abee |
-| outline | rectangular, aspect at most 1.5; die at most 5,935,000 um2 | die 2,434.56 x 2,434.32 um (5,926,437 um2), core 2,414.40 x 2,411.64 um, aspect 1.001 (was 2,420.64 x 2,422.98 um die at f095b2b) | revised at 294ba80 |
+| outline | rectangular, aspect at most 1.5; die at most 5,935,000 um2 | die 2,434.56 x 2,434.32 um (5,926,437 um2), core 2,423.04 x 2,419.20 um, aspect 1.002 (core 2,414.40 x 2,411.64 um at 294ba80; die 2,420.64 x 2,422.98 um at f095b2b) | core revised again at closure (doc/releases.rst) |
 | pin sides | field store south, video in west, out east, AXI4-Lite north | floorplan check passes | own checks, 1872d95; CI run, 5675a12 |
 | layers | Metal1 to Metal5 signals, TopMetal1 grid | set in the flow; floorplan check and sign-off `routing` (6 of 6) pass | full run 2, 1872d95 |
 | DRC, LVS | kit's decks, no waiver | DRC 3 of 3 (the SRAM macros are the kit's black boxes); LVS 11 of 11 | full run 2, 1872d95 |
