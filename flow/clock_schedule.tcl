@@ -33,7 +33,11 @@ proc window {kind mean} {
     }
 }
 
-proc balance_clock_schedule {} {
+# after_bypass: a command run once buffers have been bypassed, before any pad goes in. the bypasses edit the
+# database directly, and on the global route's parasitics the resizer then refuses the first pad with EST-0104
+# (inconsistent parasitics state), as it did in the global route stage of a864c1b; the ECO round reads SPEF and
+# needs none
+proc balance_clock_schedule {{after_bypass {}}} {
     global macro_halo
     set dbu [[ord::get_db_block] getDbUnitsPerMicron]
 
@@ -181,6 +185,10 @@ proc balance_clock_schedule {} {
         odb::dbInst_destroy $inst
         odb::dbNet_destroy $output_net
         incr bypassed
+    }
+
+    if {$bypassed > 0 && $after_bypass ne ""} {
+        uplevel #0 $after_bypass
     }
 
     # pads

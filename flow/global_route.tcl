@@ -68,20 +68,18 @@ global_route -congestion_report_file $::env(STAGE_DIR)/congestion.rpt -verbose -
 # clock schedule on the global route
 # the first extraction after detailed routing used to find the schedule off by up to 0.5 ns behind detoured
 # trunks, so the schedule and the clock drivers are trimmed here on the routed estimate
-# the changes are routed incrementally, as in the ECO round: a clock gate buffer inserted on the global route's
-# parasitics outside incremental routing stopped the stage with EST-0104 (inconsistent parasitics state)
 source flow/eco_route.tcl
 source flow/clock_schedule.tcl
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
-global_route -start_incremental
-balance_clock_schedule
+# after a bypass the pads and clock drivers are judged on a placement estimate, the one state that the resizer
+# accepts after direct database edits; the ECO round judges them again on extracted wires
+balance_clock_schedule {estimate_parasitics -placement}
 repair_clock_drivers
 detailed_placement
 check_placement -verbose
 global_connect
-global_route -end_incremental
 
 # estimate for the repairs
 # with the global route as the source of parasitics, repair_design legalized the whole design after every buffer,
