@@ -234,6 +234,68 @@ The repairs before routing added 1,160 hold buffers with the 0.08 ns margin,
 and the hold buffers take 3.24% of the cell area against 2.70% on the
 rebuild.
 
+Clean run of ``50d9b21``
+------------------------
+
+``make signoff`` from a clean clone of ``50d9b21`` in ``/work/rel10``, with
+``build/`` an empty folder, at 12 OpenROAD threads: started 09:56, the final
+database at 12:49, views and own checks at 12:59, the sign-off run's end at
+15:00 UTC, **5 h 4 min in all** (the target is 5 h 30 min). Two earlier
+starts did not finish: the one of ``a864c1b`` stopped at the global-route
+stage after 39 min with EST-0104 (cause and fix in ``50d9b21``), and one of
+``50d9b21`` was lost with the machine during detailed routing.
+
+Stage end times (stamps of ``build/adonara_sc``): synthesis and scan 09:58,
+global placement and stitching 10:12, placement 10:13, repair 10:15, tree
+10:30, global route 10:41, shift stage 10:50, detailed route 11:37 (47 min),
+ECO round 12:11 (34 min), views 12:32, final 12:49.
+
+First extraction after detailed routing (functional, slow setup and fast
+hold, as the ECO round reads them): setup **-1.539 ns** on one line-buffer
+data input, ``u_line_store.issue_phase[2]`` to ``u_lb_c1_f1`` ``A_DIN[45]``,
+through two sg13g2_buf_1 from the global-route repairs that drove 0.184 and
+0.285 pF once routed (1.12 and 1.32 ns); hold -0.086 ns (260 endpoints).
+The round's electrical repair (154 slew, 153 capacitance, 19 fanout
+violations; 112 buffers in 283 nets, 38 resized) removed that setup miss
+before its setup repair ran. The round then added 52 input and 47 output
+macro pin buffers and 222 hold buffers, bypassed 150 delay buffers and padded
+15 clock nets in the clock schedule (875 sinks still outside their windows),
+and rerouted 1,135 nets; 298 cells added, antenna rounds 24 and 0 nets.
+
+The final stage's report on the extracted SPEF: setup +0.148 ns (core_clk)
+and +0.039 ns (cfg_clk) at the slow corner; hold at the fast corner
+-0.029 ns (core_clk, 2 endpoints, functional) and -0.179 ns (core_clk,
+10 endpoints, shift).
+
+The sign-off run (``signoff run signoff/adonara_sc.toml -j 8 --record``,
+figures in ``runs/signoff.csv``)::
+
+   FAIL  electrical   17 of 19 items passed
+   FAIL  slack        31 of 36 items passed
+   FAIL  clocks       32 of 34 items passed
+   SIGNOFF FAIL adonara_sc (not signed off): 26 passed; failed: slack, clocks, electrical
+
+   hold/func/fast_1p32V_m40C   -0.069877 ns, stage_data[22]$_SDFFE_PN0P_/Q to stage_q[150]$_DFF_P_/D; 5 of 31786 endpoints miss
+   hold/shift/fast_1p32V_m40C  -0.21989 ns, same path; 18 of 31783 endpoints miss
+   slew/func/typ_1p20V_25C     227.42 ps (at most 150), u_line_store.u_lbp_c0_f1.last_pairs[4]$_DFF_P_/CLK
+   slew/func/slow_1p08V_125C   15 pins over; worst _47862_/S 2.619 ns (at most 2.507)
+
+DRC, LVS, antenna, IR drop, equivalence, the bench, gate-level simulation,
+coverage and mutants passed. Own checks: the floorplan check passes,
+**utilization 51.6%** (1,688,152 um2 of cells in the 2,423.04 x 2,419.20 um
+core); hold buffers 3,265 cells, 53,316 um2, 3.16%; the skew schedule check
+fails (core_clk insertion 3.474 ns with the late derate, 660 of 13,690 sinks
+over 3.0 ns; skew 1.027 ns among unscheduled sinks); the rest pass, each
+self-test failing its damaged input.
+
+Cause, as far as read: the ECO round's clock schedule acts on the extracted
+tree with the same bypass rule as at global route, and bypassed 150 delay
+buffers (18 at global route), seven of them trunk buffers above 80 to 1,286
+sinks; the reroute of the 1,135 changed nets, clock nets among them, is not
+re-extracted before the round ends, so the round's own figures (+0.058 ns
+setup, +0.050 ns hold) did not survive. Not run for lack of time: the path
+report through the late sinks and the slow clock pin, and a second round.
+
 
 Not run
 -------

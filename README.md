@@ -27,19 +27,20 @@ is the reference of this README until a database of the current flow passes.
 It is not signed off in full, because the project's floorplan check fails
 its utilization (53.1% against 52%).
 
-The current flow (from `294ba80`, newest `cc2abee`) revises the outline from
-the measured growth and moves the repairs ahead of detailed routing, with
-one ECO round after it in place of five (record `runs/closure.rst`). From an
-empty `build/`, at one OpenROAD thread count of 12, it reached the final
-stage in 2 h 30 min; the rebuild of `1872d95` took 5 h 7 min. Its first
-extraction after detailed routing read +0.268 ns setup and -0.089 ns hold
-(the rebuild: -0.280 and -0.179 ns), but the one ECO round then broke setup
-twice through buffers that it sized without wires (-1.471 ns, then
--1.952 ns at the final stage), and each was fixed in the round's script.
-The third round reads +0.097 ns on core_clk and -0.016 ns on one cfg_clk
-path at the final stage (Status below). No full sign-off run
-has been made on a database of the current flow, and `make signoff` from a
-clean checkout has not yet been run in one piece.
+The current flow (commit `50d9b21`) was run once as `make signoff` from a
+clean checkout with an empty `build/` (record `runs/closure.rst`, section
+"Clean run of 50d9b21"): 5 h 4 min in all, within the 5 h 30 min target,
+with the final database at 2 h 53 min. Its sign-off run gave **SIGNOFF
+FAIL** (26 passed; failed: slack, clocks, electrical): hold -0.220 ns
+(shift) and -0.070 ns (functional) at the fast corner on one cfg_clk to
+core_clk staging path, one clock pin at 227 ps against 150 ps, and 15 data
+pins over their slew limit; the skew schedule check fails (insertion
+3.474 ns with derate, skew 1.027 ns). Utilization is met at 51.6%, setup
+passes (+0.047 ns), DRC, LVS, IR drop and antennas pass. The misses come
+from the ECO round's clock schedule on the extracted tree (150 bypasses) and
+from its reroute, which is not extracted again inside the round. The block
+is not signed off on the current flow; the database of `1872d95` stays the
+reference.
 
 ## Targets
 
@@ -61,7 +62,7 @@ empty HOME.
 | core_clk insertion at most 3.0 ns with derate, port registers 2.5 to 3.0 ns | met | met: unscheduled sinks 2.307 to 2.837 ns (target 2.30 to 2.85), 2.989 ns derated; port registers 2.50 to 2.85 ns met (445 of 445) | own checks, 1872d95 |
 | skew 0.6 ns per domain, scheduled offsets at most 0.8 ns | met | met: skew 0.530 ns (core_clk), 0.172 ns (cfg_clk), under 0.13 ns (video clocks); largest offset -0.686 ns (macros). Tree targets, listed not failed: 36 of 2,181 macro-driving flops outside 0 to +0.25 ns (28 up to 11 ps late, 8 up to 58 ps early, setup through them at least 2.056 ns, hold at least 0.081 ns); cfg_clk sinks 0.42 ns before the core mean against the balance that the physical design asks for (the earlier +0.032 ns counted the divider twice) | skew schedule report (`make skew-schedule`, `runs/skew_schedule.rst`), 1872d95 |
 | hold buffers | under 8% of standard-cell area | 2.70% (2,786 cells, 45,494 um2) | `make hold-share`, 1872d95 |
-| utilization by the plan's formula | 52% (51.5 to 52.5) | missed: 53.1% (1,686,022 um2 of cells) on the outline of f095b2b; 52.7% (1,704,420 um2) on the revised outline, current flow | own checks, 1872d95; floorplan check on the final database of cc2abee |
+| utilization by the plan's formula | 52% (51.5 to 52.5) | met on the current flow: 51.6% (1,688,152 um2 of cells); 53.1% on the signed-off database of 1872d95 (old outline) | own checks of the clean run, 50d9b21; own checks, 1872d95 |
 | outline | rectangular, aspect at most 1.5; die at most 5,935,000 um2 | die 2,434.56 x 2,434.32 um (5,926,437 um2), core 2,423.04 x 2,419.20 um, aspect 1.002 (core 2,414.40 x 2,411.64 um at 294ba80; die 2,420.64 x 2,422.98 um at f095b2b) | core revised again at closure (doc/releases.rst) |
 | pin sides | field store south, video in west, out east, AXI4-Lite north | floorplan check passes | own checks, 1872d95; CI run, 5675a12 |
 | layers | Metal1 to Metal5 signals, TopMetal1 grid | set in the flow; floorplan check and sign-off `routing` (6 of 6) pass | full run 2, 1872d95 |
@@ -115,31 +116,23 @@ Closed:
 
 Open (the items with their figures in `signoff/pending`):
 
-* the current flow's database (`cc2abee`, third run of the ECO round):
-  the final stage reads functional setup +0.097 ns (core_clk) and
-  -0.016 ns on one cfg_clk path, `csr_awaddr[3]` to `stage_data[17]`,
-  through a hold buffer that the ECO round's hold repair put on the input's
-  net; hold +0.041 ns (functional) and +0.008 ns (shift) at the fast corner.
-  No sign-off run has been made on it (`runs/closure.rst`);
-
-* utilization: 53.1% on the signed-off database, on the old outline. The
-  revised outline, at the die goal's limit, read 52.5% before detailed
-  routing and 52.7% routed (1,704,420 um2) on the current flow, against
-  51.5 to 52.5%, where the repairs before routing added 962 functional and
-  198 shift-mode hold buffers with a 0.08 ns margin (hold buffers 3.24% of
-  the cell area, against 2.70% on the rebuild). Not tried: a smaller hold
-  margin before routing, or a smaller die-to-core margin (10 um) within
-  the same die;
-* `make signoff` from a clean checkout within one session: the current
-  flow reached its final stage in 2 h 30 min from an empty `build/`, the
-  views take about 10 min, the own checks about 20 min and the full sign-off
-  run about 2 h, so the whole should fit 5 h 30 min, but it has not been run
-  in one piece;
+* the current flow's clean run (`50d9b21`): SIGNOFF FAIL on hold (worst
+  -0.220 ns, shift, fast), one clock pin's slew and 15 pins' data slew, and
+  the skew schedule's insertion and skew; the ECO round's clock schedule on
+  the extracted tree and its unextracted reroute are the causes read so far
+  (`runs/closure.rst`);
+* the ECO round cannot see nets that its reroute lengthens (the csr_awaddr
+  path of `cc2abee`, the hold misses of `50d9b21`);
+* `make signoff` from a clean checkout ran in one piece in 5 h 4 min
+  (`50d9b21`), but does not yet pass;
 * the cfg_clk tree sits 0.42 ns before the core mean (counted from the pin
   with the nominal 0.30 ns divider), because the tree stage measured its
   target on latencies that already carry the 0.45 ns late source latency.
   Sign-off times the cfg to core paths with the whole divider window and
-  passed; the tree target is not met;
+  passed; the tree target is not met on that database. The current flow's
+  targets carry the source latency (`a864c1b`; after the tree stage of the
+  clean run, cfg_clk mean 2.660 ns against core_clk 2.513 ns); not read on
+  its routed database;
 * 36 macro-driving flops outside their window on the signed-off database
   (tree targets, not the specification's figures, which are met);
 * the design is twice the planned size (see `runs/first_synthesis.rst`);
