@@ -129,7 +129,9 @@ Findings on the plan
        timing report
      - passes: sign-off sdc, constrained, exceptions and slack (39 of 39
        items, worst setup +0.018 ns) on the routed design, full run 2 of
-       flow 1872d95
+       flow 1872d95. On the clean run of flow 50d9b21 the bounded paths
+       pass (sdc, constrained, exceptions), but slack fails on hold at the
+       fast corner on a cfg_clk to core_clk staging path (-0.220 ns, shift)
    * - R11
      - A mean insertion of 2.75 ns with 0.6 ns of skew allowed a sink at
        3.05 ns, over the 3.0 ns cap even before the late derate.
@@ -140,7 +142,9 @@ Findings on the plan
      - clock-tree latency and skew script, skew schedule report
      - passes: 2.989 ns with the late derate at the latest core_clk sink,
        unscheduled sinks 2.307 to 2.837 ns, skew schedule report on the
-       routed design of flow 1872d95
+       routed design of flow 1872d95. Fails on the clean run of flow
+       50d9b21: 3.474 ns with the derate, 660 of 13,690 sinks over 3.0 ns,
+       after the ECO round's clock schedule on the extracted tree
    * - R12
      - The 52% utilization rested on an unstated halo, sign-off's own figure
        counts the macros (76% here), and the centre band was to hold 16,000
@@ -154,9 +158,9 @@ Findings on the plan
        first trial routes overflowed at the towers' inner edges, so the core
        is now square with an 827 um centre band.
      - floorplan check in CI, placement and trial global route
-     - open: the routed design of flow 1872d95 read 53.1% against 52%
-       (18% growth allowed, 20.4% measured); on the outline revised from
-       that growth the current flow read 52.5% before detailed routing.
+     - passes on the clean run of flow 50d9b21: 51.6% routed on the
+       revised core of 2,423.04 x 2,419.20 um (floorplan check). The
+       routed design of flow 1872d95 read 53.1% on the old outline.
        Trial global routes: no overflow on the square core
    * - R13
      - The macro access count per line left out two-line inserts and the
