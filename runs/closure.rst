@@ -257,7 +257,9 @@ through two sg13g2_buf_1 from the global-route repairs that drove 0.184 and
 0.285 pF once routed (1.12 and 1.32 ns); hold -0.086 ns (260 endpoints).
 The round's electrical repair (154 slew, 153 capacitance, 19 fanout
 violations; 112 buffers in 283 nets, 38 resized) removed that setup miss
-before its setup repair ran. The round then added 52 input and 47 output
+before its setup repair ran. The routed layout of this database is
+``runs/clean_run_routed.png`` (``make routed-picture``, ``flow/picture.py``,
+from the final DEF of this run). The round then added 52 input and 47 output
 macro pin buffers and 222 hold buffers, bypassed 150 delay buffers and padded
 15 clock nets in the clock schedule (875 sinks still outside their windows),
 and rerouted 1,135 nets; 298 cells added, antenna rounds 24 and 0 nets.
