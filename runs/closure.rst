@@ -253,13 +253,12 @@ ECO round 12:11 (34 min), views 12:32, final 12:49.
 First extraction after detailed routing (functional, slow setup and fast
 hold, as the ECO round reads them): setup **-1.539 ns** on one line-buffer
 data input, ``u_line_store.issue_phase[2]`` to ``u_lb_c1_f1`` ``A_DIN[45]``,
-through two sg13g2_buf_1 from the global-route repairs that drove 0.184 and
-0.285 pF once routed (1.12 and 1.32 ns); hold -0.086 ns (260 endpoints).
+through two sg13g2_buf_1 wire buffers from the repairs before routing that drove 0.184 and
+0.285 pF once routed (1.12 and 1.32 ns); hold -0.086 ns (260 endpoints under the round's 0.05 ns margin
+when its hold repair ran).
 The round's electrical repair (154 slew, 153 capacitance, 19 fanout
 violations; 112 buffers in 283 nets, 38 resized) removed that setup miss
-before its setup repair ran. The routed layout of this database is
-``runs/clean_run_routed.png`` (``make routed-picture``, ``flow/picture.py``,
-from the final DEF of this run). The round then added 52 input and 47 output
+before its setup repair ran. The round then added 52 input and 47 output
 macro pin buffers and 222 hold buffers, bypassed 150 delay buffers and padded
 15 clock nets in the clock schedule (875 sinks still outside their windows),
 and rerouted 1,135 nets; 298 cells added, antenna rounds 24 and 0 nets.
@@ -297,6 +296,9 @@ sinks; the reroute of the 1,135 changed nets, clock nets among them, is not
 re-extracted before the round ends, so the round's own figures (+0.058 ns
 setup, +0.050 ns hold) did not survive. Not run for lack of time: the path
 report through the late sinks and the slow clock pin, and a second round.
+
+The routed layout of this database is ``runs/clean_run_routed.png`` (``make
+routed-picture``, ``flow/picture.py``, from the final DEF of this run).
 
 
 Not run

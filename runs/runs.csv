@@ -20,4 +20,4 @@ rebuild_hold,2026-12-21,1872d95,final,0.018,0.000,0.051,0,0,1686022
 closure_eco_1,2026-12-22,3c3b3cb,final,-1.471,-18.909,0.043,0,0,
 closure_eco_2,2026-12-22,f6e2078,final,-1.952,-207.495,0.042,0,0,
 closure_eco_3,2026-12-22,cc2abee,final,-0.016,-0.016,0.041,0,0,1704420
-clean_run_1,2026-12-22,50d9b21,final,0.039,0.000,-0.179,0,0,1688152
+clean_run_1,2026-12-22,50d9b21,final,0.039,0.000,-0.029,0,0,1688152

@@ -32,8 +32,8 @@ clean checkout with an empty `build/` (record `runs/closure.rst`, section
 "Clean run of 50d9b21"): 5 h 4 min in all, within the 5 h 30 min target,
 with the final database at 2 h 53 min. Its sign-off run gave **SIGNOFF
 FAIL** (26 passed; failed: slack, clocks, electrical): hold -0.220 ns
-(shift) and -0.070 ns (functional) at the fast corner on one cfg_clk to
-core_clk staging path, one clock pin at 227 ps against 150 ps, and 15 data
+(shift) and -0.070 ns (functional) at the fast corner, worst on one cfg_clk
+to core_clk staging path, one clock pin at 227 ps against 150 ps, and 15 data
 pins over their slew limit; the skew schedule check fails (insertion
 3.474 ns with derate, skew 1.027 ns). Utilization is met at 51.6%, setup
 passes (+0.047 ns), DRC, LVS, IR drop and antennas pass. The misses come
@@ -55,13 +55,14 @@ empty HOME.
 | target | specification | measured | run, commit |
 |---|---|---|---|
 | setup and hold, extracted, both modes, every corner | met | met: sign-off `slack` passes 39 of 39 items; worst setup +0.018 ns (func, slow), worst hold +0.040 ns (func and shift, fast); shift setup +0.260 ns. Full run 1 missed shift hold by 17 ps on one cfg to core path | full run 2, 1872d95 |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 passed; not applicable: frozen, rebuilt, levels, faults, record. Full run 1: SIGNOFF FAIL, 28 passed, failed: slack (one shift-mode hold path, -0.017 ns) | full run 2, 1872d95 |
-| electrical: slew, load, fanout | Liberty limits | sign-off `electrical` 19 of 19 items pass | full run 2, 1872d95 |
-| clock-pin slew | 150 ps at the typical corner | sign-off `clocks` 34 of 34 items pass | full run 2, 1872d95 |
+| setup and hold, current flow | met | missed: hold -0.220 ns (shift, fast), -0.185 ns (shift, typical), -0.070 ns (func, fast), 5 of 36 slack items fail; setup +0.047 ns | sign-off of the clean run, 50d9b21 |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 passed; not applicable: frozen, rebuilt, levels, faults, record. Full run 1: SIGNOFF FAIL, 28 passed, failed: slack (one shift-mode hold path, -0.017 ns). Current flow: SIGNOFF FAIL, 26 passed; failed: slack, clocks, electrical | full run 2, 1872d95; sign-off of the clean run, 50d9b21 |
+| electrical: slew, load, fanout | Liberty limits | sign-off `electrical` 19 of 19 items pass. Current flow: 17 of 19, 15 pins over slew at the slow corner (2.619 ns, limit 2.507) | full run 2, 1872d95; sign-off of the clean run, 50d9b21 |
+| clock-pin slew | 150 ps at the typical corner | sign-off `clocks` 34 of 34 items pass. Current flow: 32 of 34, one pin at 227 ps | full run 2, 1872d95; sign-off of the clean run, 50d9b21 |
 | port budgets: field store 4.0 ns, AXI4-Lite 10 ns, BT.656 15/3 ns in, 17 ns out | in the SDC as the limits give them | sign-off `sdc` 24 of 24, `constrained` 19 of 19, `exceptions` 3 of 3 pass | full run 2, 1872d95 |
-| core_clk insertion at most 3.0 ns with derate, port registers 2.5 to 3.0 ns | met | met: unscheduled sinks 2.307 to 2.837 ns (target 2.30 to 2.85), 2.989 ns derated; port registers 2.50 to 2.85 ns met (445 of 445) | own checks, 1872d95 |
-| skew 0.6 ns per domain, scheduled offsets at most 0.8 ns | met | met: skew 0.530 ns (core_clk), 0.172 ns (cfg_clk), under 0.13 ns (video clocks); largest offset -0.686 ns (macros). Tree targets, listed not failed: 36 of 2,181 macro-driving flops outside 0 to +0.25 ns (28 up to 11 ps late, 8 up to 58 ps early, setup through them at least 2.056 ns, hold at least 0.081 ns); cfg_clk sinks 0.42 ns before the core mean against the balance that the physical design asks for (the earlier +0.032 ns counted the divider twice) | skew schedule report (`make skew-schedule`, `runs/skew_schedule.rst`), 1872d95 |
-| hold buffers | under 8% of standard-cell area | 2.70% (2,786 cells, 45,494 um2) | `make hold-share`, 1872d95 |
+| core_clk insertion at most 3.0 ns with derate, port registers 2.5 to 3.0 ns | met | met: unscheduled sinks 2.307 to 2.837 ns (target 2.30 to 2.85), 2.989 ns derated; port registers 2.50 to 2.85 ns met (445 of 445). Current flow: missed, 3.474 ns derated, 660 of 13,690 sinks over 3.0 ns | own checks, 1872d95; own checks of the clean run, 50d9b21 |
+| skew 0.6 ns per domain, scheduled offsets at most 0.8 ns | met | met: skew 0.530 ns (core_clk), 0.172 ns (cfg_clk), under 0.13 ns (video clocks); largest offset -0.686 ns (macros). Tree targets, listed not failed: 36 of 2,181 macro-driving flops outside 0 to +0.25 ns (28 up to 11 ps late, 8 up to 58 ps early, setup through them at least 2.056 ns, hold at least 0.081 ns); cfg_clk sinks 0.42 ns before the core mean against the balance that the physical design asks for (the earlier +0.032 ns counted the divider twice). Current flow: missed, core_clk skew 1.027 ns among unscheduled sinks | skew schedule report (`make skew-schedule`, `runs/skew_schedule.rst`), 1872d95; own checks of the clean run, 50d9b21 |
+| hold buffers | under 8% of standard-cell area | 2.70% (2,786 cells, 45,494 um2); current flow 3.16% (3,265 cells, 53,316 um2) | `make hold-share`, 1872d95; own checks of the clean run, 50d9b21 |
 | utilization by the plan's formula | 52% (51.5 to 52.5) | met on the current flow: 51.6% (1,688,152 um2 of cells); 53.1% on the signed-off database of 1872d95 (old outline) | own checks of the clean run, 50d9b21; own checks, 1872d95 |
 | outline | rectangular, aspect at most 1.5; die at most 5,935,000 um2 | die 2,434.56 x 2,434.32 um (5,926,437 um2), core 2,423.04 x 2,419.20 um, aspect 1.002 (core 2,414.40 x 2,411.64 um at 294ba80; die 2,420.64 x 2,422.98 um at f095b2b) | core revised again at closure (doc/releases.rst) |
 | pin sides | field store south, video in west, out east, AXI4-Lite north | floorplan check passes | own checks, 1872d95; CI run, 5675a12 |
