@@ -37,7 +37,7 @@ CTS_HASH := $(call fingerprint,$(REPAIR_HASH),flow/cts.tcl flow/schedule.tcl flo
 GLOBAL_ROUTE_HASH := $(call fingerprint,$(CTS_HASH),flow/global_route.tcl flow/route_repair.tcl flow/eco_route.tcl flow/clock_schedule.tcl)
 SHIFT_HOLD_HASH := $(call fingerprint,$(GLOBAL_ROUTE_HASH),flow/route_estimate.tcl flow/shift_hold.tcl)
 DETAIL_ROUTE_HASH := $(call fingerprint,$(SHIFT_HOLD_HASH),flow/detail_route.tcl)
-ECO_HASH := $(call fingerprint,$(DETAIL_ROUTE_HASH),flow/extract.tcl flow/eco.tcl flow/eco_route.tcl flow/clock_schedule.tcl)
+ECO_HASH := $(call fingerprint,$(DETAIL_ROUTE_HASH),flow/extract.tcl flow/eco_clock.tcl flow/eco.tcl flow/eco_route.tcl flow/clock_schedule.tcl)
 FINAL_HASH := $(call fingerprint,$(ECO_HASH),flow/final.tcl flow/mode_report.tcl)
 VIEWS_HASH := $(call fingerprint,$(FINAL_HASH),flow/abstract.tcl flow/handoff_sdc.tcl flow/timing_model.tcl flow/corners.tcl)
 
@@ -174,14 +174,20 @@ $(DETAIL_ROUTE): $(SHIFT_HOLD)
 	@grep -E "DRT-0199|^antenna round" $(@D)/detail_route.log
 	touch $@
 
-# timing repair and the clock schedule on the extracted wires, then an incremental route
+# the clock schedule trimmed on the extracted tree and rerouted, the trimmed design extracted again, then timing
+# repair on those wires and an incremental route
 $(ECO): $(DETAIL_ROUTE)
 	@rm -f $(@D)/stamp.* && mkdir -p $(@D)
 	DB=$(BUILD)/detail_route/$(DESIGN).odb SPEF_PREFIX=$(@D)/routed \
 		$(OPENROAD) flow/extract.tcl > $(@D)/extract.log 2>&1 || (tail -20 $(@D)/extract.log; false)
 	STAGE_DIR=$(@D) DETAIL_ROUTE_DB=$(BUILD)/detail_route/$(DESIGN).odb SPEF_PREFIX=$(@D)/routed SDC=$(FUNC_SDC) \
+		$(OPENROAD) flow/eco_clock.tcl > $(@D)/eco_clock.log 2>&1 || (tail -20 $(@D)/eco_clock.log; false)
+	@grep -E "^clock ECO: [0-9]|^clock drivers|^ECO:|^antenna|^worst slack|DRT-0199" $(@D)/eco_clock.log | tail -10
+	DB=$(@D)/$(DESIGN)_clock.odb SPEF_PREFIX=$(@D)/trimmed \
+		$(OPENROAD) flow/extract.tcl > $(@D)/extract_trimmed.log 2>&1 || (tail -20 $(@D)/extract_trimmed.log; false)
+	STAGE_DIR=$(@D) DETAIL_ROUTE_DB=$(@D)/$(DESIGN)_clock.odb SPEF_PREFIX=$(@D)/trimmed SDC=$(FUNC_SDC) \
 		$(OPENROAD) flow/eco.tcl > $(@D)/eco.log 2>&1 || (tail -20 $(@D)/eco.log; false)
-	@grep -E "^clock ECO: [0-9]|^clock drivers|^new nets|^hold cells|^macro pins|^ECO:|^antenna|^worst slack|DRT-0199" $(@D)/eco.log | tail -16
+	@grep -E "^clock drivers|^new nets|^hold cells|^macro pins|^ECO:|^antenna|^worst slack|DRT-0199" $(@D)/eco.log | tail -16
 	touch $@
 
 # the layout is streamed from the final DEF by the flow's merge script, with a technology file whose LEF paths

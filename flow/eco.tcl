@@ -12,10 +12,12 @@ open_routed_design $::env(SPEF_PREFIX)
 set before [connection_snapshot]
 set cells_before [llength [[ord::get_db_block] getInsts]]
 
-# what the global route's repair left
+# what the global route's repair and the clock trim left
+# the clock schedule was trimmed and rerouted in the session before (flow/eco_clock.tcl) and extracted again, so
+# this round sees the tree as routed; the clock drivers are sized again for the trim's new loads, which keeps
+# the extracted wires valid
 global_route -start_incremental
 repair_clock_drivers
-balance_clock_schedule
 
 # slew, capacitance and fanout, then setup, then hold at both corners
 # the repairs size the buffers they add on nets that have no wires yet, and with no round after this one a
@@ -25,9 +27,55 @@ balance_clock_schedule
 set small_cells {sg13g2_buf_1 sg13g2_buf_2 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
 set_dont_use $small_cells
 repair_electrical
+
+# drivers of constant nets
+# repair_design leaves a net that case analysis holds constant in every mode: test_mode's inverter, an
+# sg13g2_inv_1, drove 14 loads over 0.34 pF of wire and gave 15 pins 2.62 ns of slew at the slow corner against
+# the library's 2.51 ns on the clean run of 50d9b21 and again on this flow's first trim. an inverter or buffer
+# that still drives a slew violation after the repair is sized to the 8 drive, in place, which keeps its wires
+proc size_violating_drivers {} {
+    sta::redirect_string_begin
+    report_check_types -max_slew -violators
+    set text [sta::redirect_string_end]
+    set drivers {}
+    foreach line [split $text \n] {
+        if {![regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)} $line -> name]} {
+            continue
+        }
+        set pin [get_pins -quiet $name]
+        if {$pin eq ""} {
+            continue
+        }
+        foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+            dict set drivers [get_full_name [get_cells -of_objects $driver]] 1
+        }
+    }
+    set sized 0
+    foreach name [dict keys $drivers] {
+        set inst [[ord::get_db_block] findInst $name]
+        if {[regexp {^(sg13g2_(?:inv|buf))_(\d+)$} [[$inst getMaster] getName] -> family size] && $size < 8} {
+            $inst swapMaster [[ord::get_db] findMaster ${family}_8]
+            incr sized
+        }
+    }
+    puts "slew drivers: [dict size $drivers] drivers of slew violations left, $sized sized to the 8 drive"
+}
+size_violating_drivers
 repair_timing -setup -skip_last_gasp -repair_tns 100
 unset_dont_use $small_cells
-repair_timing -hold -hold_margin 0.05 -max_buffer_percent 8
+
+# hold in both modes
+# in scan shift cfg_clk is core_clk at the pin, without the divider's early source latency of 0.15 ns, so a cfg_clk
+# to core_clk path has 0.15 ns less hold there than in operation: on the clean run of 50d9b21 every such miss read
+# 0.15 ns worse in shift (-0.220 against -0.070 ns at the fast corner). the functional session takes those paths
+# with that much more hold uncertainty; other shift paths run through the scan inputs, which the functional timing
+# already times with scan_en free
+set_clock_uncertainty -hold [expr {0.05 + 0.15}] -from [get_clocks cfg_clk] -to [get_clocks core_clk]
+# the margin
+# with 0.05 ns the first run of this round left one scan link at -0.008 ns and nine endpoints under 0.05 ns once
+# rerouted and extracted, and on the clean run of 50d9b21 the sign-off's hold read 0.041 ns below the final
+# stage's report (-0.070 against -0.029 ns, functional, fast), so the round repairs to 0.10 ns
+repair_timing -hold -hold_margin 0.10 -max_buffer_percent 8
 
 # setup again, with the round's new nets given wires
 # the nets that the round made have no extracted wires, so their drivers were judged at their pins' load alone:

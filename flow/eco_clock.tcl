@@ -1,0 +1,65 @@
+source flow/settings.tcl
+
+read_db $::env(DETAIL_ROUTE_DB)
+source flow/views.tcl
+source flow/tree_timing.tcl
+source flow/eco_route.tcl
+source flow/clock_schedule.tcl
+set stage_dir $::env(STAGE_DIR)
+
+# clock trim on the extracted tree
+# the ECO round used to trim the clock schedule and repair the data paths in one session, and its reroute of the
+# trimmed clock nets was not extracted again: on the clean run of 50d9b21 it bypassed 150 delay buffers, its own
+# hold estimate read +0.050 ns, and the final extraction read -0.029 ns (functional) and -0.179 ns (shift) on
+# cfg_clk to core_clk paths, with one clock pin at 227 ps of slew. so the clock is trimmed and rerouted first,
+# in a session of its own, the result is extracted again, and the data round repairs against that tree
+puts "before the clock trim"
+open_routed_design $::env(SPEF_PREFIX)
+set before [connection_snapshot]
+set cells_before [llength [[ord::get_db_block] getInsts]]
+
+# far clock sinks
+# a clock buffer that is already sg13g2_buf_16 and still gives flops more than 0.15 ns of clock slew at the slow
+# corner drives a long, detoured wire: on this flow's first trim, clock_delay46073 drove four flops of the c0_f1
+# line-buffer port over 0.31 pF of routed wire, one of them 430 um from the rest, and that flop's clock pin read
+# 265 ps at the typical corner in sign-off's clock check (at most 150 ps). so the flops over 0.15 ns move behind
+# an sg13g2_buf_8 at their centre, which the reroute below gives a short wire of its own
+proc split_far_clock_sinks {} {
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set nets 0
+    set moved 0
+    foreach cell [get_cells -filter "ref_name =~ sg13g2_buf_*"] {
+        set output [get_pins -of_objects $cell -filter "direction == output"]
+        if {![sta::is_clock $output]} {
+            continue
+        }
+        set far {}
+        foreach pin [get_pins -of_objects [get_nets -of_objects $output] -filter "direction == input && name == CLK"] {
+            if {[string match sg13g2_sdf* [get_property [get_cells -of_objects $pin] ref_name]]
+                && [get_property $pin slew_max] > 0.15} {
+                lappend far $pin
+            }
+        }
+        if {[llength $far] == 0} {
+            continue
+        }
+        set xs [lmap pin $far {lindex [[sta::sta_to_db_pin $pin] getAvgXY] 1}]
+        set ys [lmap pin $far {lindex [[sta::sta_to_db_pin $pin] getAvgXY] 2}]
+        set x [expr {[tcl::mathop::+ {*}$xs] / double([llength $xs]) / $dbu}]
+        set y [expr {[tcl::mathop::+ {*}$ys] / double([llength $ys]) / $dbu}]
+        insert_buffer -buffer_cell sg13g2_buf_8 -net [get_full_name [get_nets -of_objects $output]] -load_pins $far \
+            -location [list $x $y] -buffer_name clock_far -net_name clock_far_net
+        incr nets
+        incr moved [llength $far]
+    }
+    puts "far clock sinks: $moved flops on $nets nets moved behind a buffer"
+}
+
+global_route -start_incremental
+repair_clock_drivers
+split_far_clock_sinks
+balance_clock_schedule
+
+file mkdir $stage_dir/clock
+reroute_changes $before $stage_dir/clock "[expr {[llength [[ord::get_db_block] getInsts]] - $cells_before}] cells"
+write_db $stage_dir/adonara_sc_clock.odb
