@@ -37,7 +37,8 @@ CTS_HASH := $(call fingerprint,$(REPAIR_HASH),flow/cts.tcl flow/schedule.tcl flo
 GLOBAL_ROUTE_HASH := $(call fingerprint,$(CTS_HASH),flow/global_route.tcl flow/route_repair.tcl flow/eco_route.tcl flow/clock_schedule.tcl)
 SHIFT_HOLD_HASH := $(call fingerprint,$(GLOBAL_ROUTE_HASH),flow/route_estimate.tcl flow/shift_hold.tcl)
 DETAIL_ROUTE_HASH := $(call fingerprint,$(SHIFT_HOLD_HASH),flow/detail_route.tcl)
-ECO_HASH := $(call fingerprint,$(DETAIL_ROUTE_HASH),flow/extract.tcl flow/eco_clock.tcl flow/eco.tcl flow/eco_route.tcl flow/clock_schedule.tcl)
+ECO_CLOCK_HASH := $(call fingerprint,$(DETAIL_ROUTE_HASH),flow/extract.tcl flow/eco_clock.tcl flow/eco_route.tcl flow/clock_schedule.tcl)
+ECO_HASH := $(call fingerprint,$(ECO_CLOCK_HASH),flow/eco.tcl)
 FINAL_HASH := $(call fingerprint,$(ECO_HASH),flow/final.tcl flow/mode_report.tcl)
 VIEWS_HASH := $(call fingerprint,$(FINAL_HASH),flow/abstract.tcl flow/handoff_sdc.tcl flow/timing_model.tcl flow/corners.tcl)
 
@@ -53,6 +54,7 @@ CTS := $(BUILD)/cts/stamp.$(CTS_HASH)
 GLOBAL_ROUTE := $(BUILD)/global_route/stamp.$(GLOBAL_ROUTE_HASH)
 SHIFT_HOLD := $(BUILD)/shift_hold/stamp.$(SHIFT_HOLD_HASH)
 DETAIL_ROUTE := $(BUILD)/detail_route/stamp.$(DETAIL_ROUTE_HASH)
+ECO_CLOCK := $(BUILD)/eco_clock/stamp.$(ECO_CLOCK_HASH)
 ECO := $(BUILD)/eco/stamp.$(ECO_HASH)
 FINAL := $(BUILD)/final/stamp.$(FINAL_HASH)
 VIEWS := $(BUILD)/views/stamp.$(VIEWS_HASH)
@@ -66,7 +68,7 @@ STREAM_LEFS := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_st
 STREAM_GDS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
 	$(foreach macro,$(MACROS),$(SRAM_DIR)/gds/$(macro).gds)
 
-.PHONY: synth scan floorplan pdn global_place stitch place repair cts global_route shift_hold detail_route eco final views picture routed-picture pin-order power-sources \
+.PHONY: synth scan floorplan pdn global_place stitch place repair cts global_route shift_hold detail_route eco_clock eco final views picture routed-picture pin-order power-sources \
 	check-floorplan check-floorplan-selftest skew-schedule skew-schedule-selftest hold-share hold-share-selftest model-check model-check-selftest ci-selftest scan-flush scan-flush-selftest early model-test four-state \
 	four-state-selftest four-state-register-selftest four-state-channel four-state-channel-selftest own-checks signoff ci-bench ci-signoff \
 	ci-flow ci clean-flow
@@ -83,6 +85,7 @@ cts: $(CTS)
 global_route: $(GLOBAL_ROUTE)
 shift_hold: $(SHIFT_HOLD)
 detail_route: $(DETAIL_ROUTE)
+eco_clock: $(ECO_CLOCK)
 eco: $(ECO)
 final: $(FINAL)
 views: $(VIEWS)
@@ -174,20 +177,24 @@ $(DETAIL_ROUTE): $(SHIFT_HOLD)
 	@grep -E "DRT-0199|^antenna round" $(@D)/detail_route.log
 	touch $@
 
-# the clock schedule trimmed on the extracted tree and rerouted, the trimmed design extracted again, then timing
-# repair on those wires and an incremental route
-$(ECO): $(DETAIL_ROUTE)
+# the clock schedule trimmed on the extracted tree and rerouted, and the trimmed design extracted again
+$(ECO_CLOCK): $(DETAIL_ROUTE)
 	@rm -f $(@D)/stamp.* && mkdir -p $(@D)
 	DB=$(BUILD)/detail_route/$(DESIGN).odb SPEF_PREFIX=$(@D)/routed \
 		$(OPENROAD) flow/extract.tcl > $(@D)/extract.log 2>&1 || (tail -20 $(@D)/extract.log; false)
 	STAGE_DIR=$(@D) DETAIL_ROUTE_DB=$(BUILD)/detail_route/$(DESIGN).odb SPEF_PREFIX=$(@D)/routed SDC=$(FUNC_SDC) \
 		$(OPENROAD) flow/eco_clock.tcl > $(@D)/eco_clock.log 2>&1 || (tail -20 $(@D)/eco_clock.log; false)
-	@grep -E "^clock ECO: [0-9]|^clock drivers|^ECO:|^antenna|^worst slack|DRT-0199" $(@D)/eco_clock.log | tail -10
+	@grep -E "^far clock|^clock ECO: [0-9]|^clock drivers|^ECO:|^antenna|^worst slack|DRT-0199" $(@D)/eco_clock.log | tail -10
 	DB=$(@D)/$(DESIGN)_clock.odb SPEF_PREFIX=$(@D)/trimmed \
 		$(OPENROAD) flow/extract.tcl > $(@D)/extract_trimmed.log 2>&1 || (tail -20 $(@D)/extract_trimmed.log; false)
-	STAGE_DIR=$(@D) DETAIL_ROUTE_DB=$(@D)/$(DESIGN)_clock.odb SPEF_PREFIX=$(@D)/trimmed SDC=$(FUNC_SDC) \
-		$(OPENROAD) flow/eco.tcl > $(@D)/eco.log 2>&1 || (tail -20 $(@D)/eco.log; false)
-	@grep -E "^clock drivers|^new nets|^hold cells|^macro pins|^ECO:|^antenna|^worst slack|DRT-0199" $(@D)/eco.log | tail -16
+	touch $@
+
+# timing repair on the trimmed tree's extracted wires, then an incremental route
+$(ECO): $(ECO_CLOCK)
+	@rm -f $(@D)/stamp.* && mkdir -p $(@D)
+	STAGE_DIR=$(@D) DETAIL_ROUTE_DB=$(BUILD)/eco_clock/$(DESIGN)_clock.odb SPEF_PREFIX=$(BUILD)/eco_clock/trimmed \
+		SDC=$(FUNC_SDC) $(OPENROAD) flow/eco.tcl > $(@D)/eco.log 2>&1 || (tail -20 $(@D)/eco.log; false)
+	@grep -E "^slew drivers|^clock drivers|^new and changed nets|^hold cells|^macro pins|^ECO:|^antenna|^worst slack|DRT-0199" $(@D)/eco.log | tail -16
 	touch $@
 
 # the layout is streamed from the final DEF by the flow's merge script, with a technology file whose LEF paths
@@ -514,6 +521,6 @@ ci:
 
 clean-flow:
 	rm -rf $(BUILD)/synth $(BUILD)/scan $(BUILD)/floorplan $(BUILD)/pdn $(BUILD)/global_place $(BUILD)/stitch \
-		$(BUILD)/place $(BUILD)/repair $(BUILD)/cts $(BUILD)/global_route $(BUILD)/shift_hold $(BUILD)/detail_route $(BUILD)/eco $(BUILD)/final $(BUILD)/views $(BUILD)/selftest $(BUILD)/flush $(BUILD)/four_state \
+		$(BUILD)/place $(BUILD)/repair $(BUILD)/cts $(BUILD)/global_route $(BUILD)/shift_hold $(BUILD)/detail_route $(BUILD)/eco_clock $(BUILD)/eco $(BUILD)/final $(BUILD)/views $(BUILD)/selftest $(BUILD)/flush $(BUILD)/four_state \
 		$(BUILD)/four_state_selftest $(BUILD)/four_state_channel \
 		$(BUILD)/four_state_selftest_channel $(BUILD)/four_state_selftest_register

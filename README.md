@@ -164,7 +164,8 @@ floorplan check and its self-test on a damaged copy (which must fail), and
 | `make global_route` | global route, the clock schedule and clock drivers on its estimate, then electrical, setup and hold repair on that estimate read as SPEF |
 | `make shift_hold` | shift-mode hold repair on a fresh global route's estimate, the route for the router, antennas, DEF and guides |
 | `make detail_route` | detailed route with antenna rounds |
-| `make eco` | the one ECO round on the extracted route: clock drivers and schedule, electrical, setup and hold, incremental route |
+| `make eco_clock` | on the extracted route: clock drivers, far clock sinks behind a buffer, the schedule's bypasses and pads, incremental route, and the extraction of the result |
+| `make eco` | the data round on the trimmed tree's extracted wires: weak drivers sized, electrical, setup and hold in both modes, incremental route |
 | `make final` | fill, the final database with its SPEF and GDS, and a shift-mode timing report |
 | `make views` | GDS, LEF abstract, netlist, Liberty per corner, SPEF, stand-alone SDC per mode and the port clock latency tables |
 | `make skew-schedule`, `make hold-share`, `make model-check` | skew schedule report (`PARASITICS=` a SPEF for the routed design), hold-buffer share, timing models against the block |
