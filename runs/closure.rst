@@ -301,6 +301,157 @@ The routed layout of this database is ``runs/clean_run_routed.png`` (``make
 routed-picture``, ``flow/picture.py``, from the final DEF of this run).
 
 
+The ECO stage in two sessions
+-----------------------------
+
+These runs were made on 2026-12-22 on a machine of the same kind (15 cores, 48 GB) that
+runs the flow about twice as fast as the one of the clean run: ``make
+detail_route`` from an empty ``build/`` in
+``/work/main`` (flow of ``bb00239``, whose stages up to detailed routing are
+those of ``0072965``) took 51 min, against 1 h 41 min on the clean run.
+
+Where the tree's late arrivals come from
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Read with a probe script (not committed) that lists the core_clk sinks'
+latencies at the slow corner without derate and walks the buffers above a
+sink, on the tree stage's database (placement estimate with the Metal4 and
+Metal5 clock wire values), on the global route's database with its estimate
+SPEF, and on the detailed route with the first extraction:
+
+::
+
+   core_clk sinks (13,690)          mean    max     over 2.857 ns (3.0 with derate)
+   tree stage, placement estimate   2.537   2.759       0
+   global route estimate            2.580   3.014     246
+   first extraction after routing   2.660   3.421   1,547
+   after the clock trim, extracted  2.617   3.331     693
+
+The latest sink, ``u_line_store.u_lbp_c1_f1.g_hold[0].pairs[38]``, sits
+behind four long wires between the H-tree tap ``clkbuf_4_6__f_core_clk`` and
+its clock gate (half perimeters 577, 522, 984 and 955 um). The tree stage
+modelled them at 0.021, 0.020, 0.044 and 0.017 ns; extracted they take 0.096,
+0.101, 0.142 and 0.113 ns, and the sink moved from 2.715 ns to 3.421 ns. No
+single clock wire resistance and capacitance reproduces the extracted
+arrivals on the placement estimate: against the Metal4 and Metal5 values the
+extracted arrival is later by 0.136 ns on average, by 0.043 ns at the 10th
+percentile, 0.250 ns at the 90th and 0.775 ns at worst; the platform's clock
+values overshoot the mean by 0.228 ns and still miss the tail. Compared net by
+net, the extracted resistance is 1.42 times the global route's estimate on
+clock nets (median) and 1.34 times on the rest. The tail sits on long branch
+wires whose extracted delay is three to six times the tree stage's model;
+detours round the macro towers, which the tree builder does not see, are the
+likely cause (the routes of those nets were not drawn). The ECO round's
+bypasses cannot reach it, since the latest sink's branch carries no delay
+buffer below the root. This is why the skew schedule check still fails; it
+needs a change in the tree stage, which was not made.
+
+The split
+^^^^^^^^^
+
+``0072965`` runs the ECO stage as the clock trim (``flow/eco_clock.tcl``:
+clock drivers sized, flops with more than 0.15 ns of clock slew moved behind a
+buffer of their own, the schedule's bypasses and pads, incremental route), an
+extraction of the trimmed design, and then the data round (``flow/eco.tcl``)
+on those wires. The data round no longer touches the clock schedule, sizes an
+inverter or buffer that still drives a slew violation after repair_design,
+and repairs cfg_clk to core_clk hold with the shift mode's 0.15 ns less
+early latency as uncertainty.
+
+Trials of the data round
+^^^^^^^^^^^^^^^^^^^^^^^^
+
+Each on the same detailed route; the first two as ``make eco`` and ``make
+final`` in ``/work/main``, the last three by hand (``openroad -threads 12
+flow/eco.tcl`` with the make rule's variables, on the trimmed database and
+SPEF of the second, then ``flow/final.tcl``). Figures are the final stage's
+report (slow corner setup, fast corner hold, functional mode):
+
+.. list-table::
+   :header-rows: 1
+
+   * - trial
+     - data round
+     - final report
+     - read on the miss
+   * - 1 (working copy before ``0072965``)
+     - hold margin 0.05 ns
+     - setup +0.188 ns (core_clk), +0.120 ns (cfg_clk); hold -0.008 ns, one
+       scan link; sign-off ``--only timing``: hold -0.025 ns, the test_mode
+       inverter's 15 slew pins, one clock pin at 265 ps
+     - the clock pin's buffer (already sg13g2_buf_16) drove one flop 430 um
+       from its three siblings over 0.31 pF; test_mode's sg13g2_inv_1 drove
+       0.39 pF on a net that case analysis hides from repair_design
+   * - 2 (``0072965``, full sign-off below)
+     - far clock sinks, slew drivers, hold margin 0.10 ns, cfg to core hold
+       with the shift mode's 0.15 ns
+     - setup -0.125 ns (core_clk), -0.046 ns (cfg_clk); hold -0.035 ns
+     - the line-buffer data input ``issue_phase[2]`` to ``u_lb_c1_f1``
+       ``A_DIN[45]`` runs through four sg13g2_buf_1 from the repairs before
+       routing (0.14 to 0.34 pF routed, 1.0 to 1.6 ns each); a round's buffer
+       on such a net takes the net's extracted wires away, so the round
+       judged the path met. The hold miss is scan_in[2] behind a wire buffer
+       that repair_design added and the hold repair saw unloaded
+   * - 3
+     - setup margins 0.10 ns (repair) and 0.15 ns (kept by the hold repair),
+       new nets loaded before the hold repair
+     - setup -0.226 ns, hold -0.038 ns
+     - the same data input (+0.197 ns in the round), and a hold cell hung on
+       ``csr_awaddr[3]``'s sg13g2_buf_1 input buffer
+   * - 4
+     - changed nets loaded like new ones
+     - setup -0.156 ns (the same data input, one endpoint), hold +0.079 ns;
+       wire47328 at 0.34 pF against 0.30
+     - the weak drivers themselves
+   * - 5 (``8f8c38e``'s ``eco.tcl``)
+     - weak drivers sized first (1,119 cells with more than 0.6 ns of slew)
+     - setup +0.296 ns (core_clk), +0.521 ns (cfg_clk); hold +0.075 ns
+       (core_clk), +0.066 ns (cfg_clk); no electrical violation
+     - sign-off ``--only timing`` on its final database: parasitics,
+       electrical (19 of 19), corners, slack (36 of 36), clocks (34 of 34),
+       constrained, exceptions and sdc pass; setup +0.261 ns, hold
+       +0.035 ns
+
+Trial 5's data round added 1,187 hold buffers (1,455 endpoints under its
+0.10 ns margin) and rerouted 4,632 nets; the clock trim before it bypassed
+150 delay buffers, padded 15 nets and moved 3 flops behind 2 buffers.
+
+Full sign-off run of ``0072965``
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+``make signoff`` in ``/work/main`` at ``0072965``, on the build whose stages
+up to detailed routing ran from an empty ``build/`` on 2026-12-22: the ECO
+stage 20:43 to 21:18 (35 min: extraction 1, clock trim 13, extraction 1,
+data round 20), final 21:24, views 21:29, own checks, and the sign-off run
+(``-j 8 --record``) to 22:42; 1 h 24 min for the ``make signoff`` call
+(``/usr/bin/time``), the sign-off run about 1 h of it, DRC the longest
+(3,588 s from its start). Figures in ``runs/signoff.csv`` as of ``24b2fa4``.
+
+::
+
+   SIGNOFF FAIL adonara_sc (not signed off): 27 passed; failed: slack, electrical
+   setup/func/slow   -0.125 ns, issue_phase[2] to u_lb_c1_f1 A_DIN[45]; 2 endpoints
+   hold/func/fast    -0.023 ns, scan_in[2] to u_lbp_c1_f1.last_pairs[5] SCD; 2 endpoints
+   hold/shift/fast   -0.023 ns, the same path
+   capacitance       wire47328/X 342.8 fF at slow, 307.5 fF at typical (at most 300), both modes
+
+Clocks now pass (34 of 34; the 265 ps pin is behind its own buffer), as do
+DRC, LVS, antenna, IR drop, equivalence, crossings, the bench, gate-level
+simulation, coverage and mutants. Own checks: floorplan check passes at
+**52.0%** (1,703,324 um2 of cells); hold buffers 4,184 cells, 68,323 um2,
+4.01%; the skew schedule fails (3.500 ns with derate, 635 of 13,690 sinks over
+3.0 ns; skew 1.047 ns); model check, chain flush and the four-state runs pass,
+each self-test failing its damaged input.
+
+Not run for this record
+^^^^^^^^^^^^^^^^^^^^^^^
+
+``8f8c38e`` was not run as ``make signoff`` from a clean checkout; the run time of the split stage on the clean run's machine is not
+known (35 min here for the stage of ``0072965``, where the whole flow ran
+about twice as fast as on the clean run's machine). The tree change that the
+skew schedule needs was not tried.
+
+
 Not run
 -------
 

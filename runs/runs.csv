@@ -21,3 +21,8 @@ closure_eco_1,2026-12-22,3c3b3cb,final,-1.471,-18.909,0.043,0,0,
 closure_eco_2,2026-12-22,f6e2078,final,-1.952,-207.495,0.042,0,0,
 closure_eco_3,2026-12-22,cc2abee,final,-0.016,-0.016,0.041,0,0,1704420
 clean_run_1,2026-12-22,50d9b21,final,0.039,0.000,-0.029,0,0,1688152
+split_trial_1,2026-12-22,working copy after bb00239,final,0.120,0.000,-0.008,0,0,
+split_trial_2,2026-12-22,0072965,final,-0.125,-0.171,-0.035,0,0,1703324
+data_round_3,2026-12-22,working copy after 0072965,final,-0.226,-0.255,-0.038,0,0,
+data_round_4,2026-12-22,working copy after 0072965,final,-0.156,-0.156,0.079,0,0,
+data_round_5,2026-12-22,eco.tcl of 8f8c38e run by hand,final,0.296,0.000,0.066,0,0,

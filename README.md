@@ -27,20 +27,26 @@ is the reference of this README until a database of the current flow passes.
 It is not signed off in full, because the project's floorplan check fails
 its utilization (53.1% against 52%).
 
-The current flow (commit `50d9b21`) was run once as `make signoff` from a
-clean checkout with an empty `build/` (record `runs/closure.rst`, section
-"Clean run of 50d9b21"): 5 h 4 min in all, within the 5 h 30 min target,
-with the final database at 2 h 53 min. Its sign-off run gave **SIGNOFF
-FAIL** (26 passed; failed: slack, clocks, electrical): hold -0.220 ns
-(shift) and -0.070 ns (functional) at the fast corner, worst on one cfg_clk
-to core_clk staging path, one clock pin at 227 ps against 150 ps, and 15 data
-pins over their slew limit; the skew schedule check fails (insertion
-3.474 ns with derate, skew 1.027 ns). Utilization is met at 51.6%, setup
-passes (+0.047 ns), DRC, LVS, IR drop and antennas pass. The misses come
-from the ECO round's clock schedule on the extracted tree (150 bypasses) and
-from its reroute, which is not extracted again inside the round. The block
-is not signed off on the current flow; the database of `1872d95` stays the
-reference.
+The current flow's clean run (commit `50d9b21`, record `runs/closure.rst`,
+section "Clean run of 50d9b21") ran `make signoff` from an empty `build/` in
+5 h 4 min, within the 5 h 30 min target, and gave **SIGNOFF FAIL** (26
+passed; failed: slack, clocks, electrical). Its ECO round trimmed the clock
+and repaired the data paths in one session and did not extract its reroute
+again. Commit `0072965` splits that round: the clock trim, an extraction of
+the trimmed design, then the data round on those wires. Its full sign-off run
+(`make signoff` on a build of this flow from an empty `build/` to detailed
+routing, section "The ECO stage in two sessions") gave **SIGNOFF FAIL, 27
+passed**; failed: slack (setup -0.125 ns on one line-buffer data input, hold
+-0.023 ns on one scan input) and electrical (one wire buffer at 343 fF
+against 300). Clocks, DRC, LVS, IR drop and antennas pass; utilization is
+52.0%. Commit `8f8c38e` sizes the weak drivers that caused those misses and
+keeps the changed nets' wire estimates in the data round; run by hand on the
+same route, its data round passed sign-off's timing groups (`--only timing`:
+slack 36 of 36, electrical 19 of 19, clocks 34 of 34; setup +0.261 ns, hold
++0.035 ns). A full sign-off run of `8f8c38e` is not recorded here. The skew
+schedule check still fails (insertion 3.500 ns with derate, skew 1.047 ns),
+which needs a change in the tree stage. The block is not signed off on the
+current flow; the database of `1872d95` stays the reference.
 
 ## Targets
 
@@ -55,15 +61,15 @@ empty HOME.
 | target | specification | measured | run, commit |
 |---|---|---|---|
 | setup and hold, extracted, both modes, every corner | met | met: sign-off `slack` passes 39 of 39 items; worst setup +0.018 ns (func, slow), worst hold +0.040 ns (func and shift, fast); shift setup +0.260 ns. Full run 1 missed shift hold by 17 ps on one cfg to core path | full run 2, 1872d95 |
-| setup and hold, current flow | met | missed: hold -0.220 ns (shift, fast), -0.185 ns (shift, typical), -0.070 ns (func, fast), 5 of 36 slack items fail; setup +0.047 ns | sign-off of the clean run, 50d9b21 |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 passed; not applicable: frozen, rebuilt, levels, faults, record. Full run 1: SIGNOFF FAIL, 28 passed, failed: slack (one shift-mode hold path, -0.017 ns). Current flow: SIGNOFF FAIL, 26 passed; failed: slack, clocks, electrical | full run 2, 1872d95; sign-off of the clean run, 50d9b21 |
-| electrical: slew, load, fanout | Liberty limits | sign-off `electrical` 19 of 19 items pass. Current flow: 17 of 19, 15 pins over slew at the slow corner (2.619 ns, limit 2.507) | full run 2, 1872d95; sign-off of the clean run, 50d9b21 |
-| clock-pin slew | 150 ps at the typical corner | sign-off `clocks` 34 of 34 items pass. Current flow: 32 of 34, one pin at 227 ps | full run 2, 1872d95; sign-off of the clean run, 50d9b21 |
+| setup and hold, current flow | met | missed on 0072965: setup -0.125 ns (func, slow, 2 endpoints), hold -0.023 ns (func and shift, fast, 2 endpoints), 3 of 36 slack items fail (clean run of 50d9b21: hold -0.220 ns, 5 fail). Data round of 8f8c38e run by hand on the same route: slack 36 of 36, setup +0.261 ns, hold +0.035 ns | full sign-off run of 0072965; `--only timing` on the hand-run data round of 8f8c38e |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 passed; not applicable: frozen, rebuilt, levels, faults, record. Full run 1: SIGNOFF FAIL, 28 passed, failed: slack (one shift-mode hold path, -0.017 ns). Current flow: SIGNOFF FAIL, 27 passed; failed: slack, electrical (0072965; 26 passed on the clean run of 50d9b21) | full run 2, 1872d95; full sign-off run of 0072965 |
+| electrical: slew, load, fanout | Liberty limits | sign-off `electrical` 19 of 19 items pass. Current flow: 15 of 19 on 0072965, one wire buffer over its load (342.8 fF, limit 300); 19 of 19 on 8f8c38e's hand-run data round | full run 2, 1872d95; full sign-off run of 0072965; `--only timing`, 8f8c38e's data round |
+| clock-pin slew | 150 ps at the typical corner | sign-off `clocks` 34 of 34 items pass. Current flow: 34 of 34 on 0072965 (one pin at 227 ps on the clean run of 50d9b21) | full run 2, 1872d95; full sign-off run of 0072965 |
 | port budgets: field store 4.0 ns, AXI4-Lite 10 ns, BT.656 15/3 ns in, 17 ns out | in the SDC as the limits give them | sign-off `sdc` 24 of 24, `constrained` 19 of 19, `exceptions` 3 of 3 pass | full run 2, 1872d95 |
-| core_clk insertion at most 3.0 ns with derate, port registers 2.5 to 3.0 ns | met | met: unscheduled sinks 2.307 to 2.837 ns (target 2.30 to 2.85), 2.989 ns derated; port registers 2.50 to 2.85 ns met (445 of 445). Current flow: missed, 3.474 ns derated, 660 of 13,690 sinks over 3.0 ns | own checks, 1872d95; own checks of the clean run, 50d9b21 |
-| skew 0.6 ns per domain, scheduled offsets at most 0.8 ns | met | met: skew 0.530 ns (core_clk), 0.172 ns (cfg_clk), under 0.13 ns (video clocks); largest offset -0.686 ns (macros). Tree targets, listed not failed: 36 of 2,181 macro-driving flops outside 0 to +0.25 ns (28 up to 11 ps late, 8 up to 58 ps early, setup through them at least 2.056 ns, hold at least 0.081 ns); cfg_clk sinks 0.42 ns before the core mean against the balance that the physical design asks for (the earlier +0.032 ns counted the divider twice). Current flow: missed, core_clk skew 1.027 ns among unscheduled sinks | skew schedule report (`make skew-schedule`, `runs/skew_schedule.rst`), 1872d95; own checks of the clean run, 50d9b21 |
-| hold buffers | under 8% of standard-cell area | 2.70% (2,786 cells, 45,494 um2); current flow 3.16% (3,265 cells, 53,316 um2) | `make hold-share`, 1872d95; own checks of the clean run, 50d9b21 |
-| utilization by the plan's formula | 52% (51.5 to 52.5) | met on the current flow: 51.6% (1,688,152 um2 of cells); 53.1% on the signed-off database of 1872d95 (old outline) | own checks of the clean run, 50d9b21; own checks, 1872d95 |
+| core_clk insertion at most 3.0 ns with derate, port registers 2.5 to 3.0 ns | met | met: unscheduled sinks 2.307 to 2.837 ns (target 2.30 to 2.85), 2.989 ns derated; port registers 2.50 to 2.85 ns met (445 of 445). Current flow: missed, 3.500 ns derated, 635 of 13,690 sinks over 3.0 ns (3.474 ns on the clean run) | own checks, 1872d95; own checks of 0072965 |
+| skew 0.6 ns per domain, scheduled offsets at most 0.8 ns | met | met: skew 0.530 ns (core_clk), 0.172 ns (cfg_clk), under 0.13 ns (video clocks); largest offset -0.686 ns (macros). Tree targets, listed not failed: 36 of 2,181 macro-driving flops outside 0 to +0.25 ns (28 up to 11 ps late, 8 up to 58 ps early, setup through them at least 2.056 ns, hold at least 0.081 ns); cfg_clk sinks 0.42 ns before the core mean against the balance that the physical design asks for (the earlier +0.032 ns counted the divider twice). Current flow: missed, core_clk skew 1.047 ns among unscheduled sinks (1.027 ns on the clean run) | skew schedule report (`make skew-schedule`, `runs/skew_schedule.rst`), 1872d95; own checks of 0072965 |
+| hold buffers | under 8% of standard-cell area | 2.70% (2,786 cells, 45,494 um2); current flow 4.01% (4,184 cells, 68,323 um2) on 0072965, 3.16% on the clean run of 50d9b21 | `make hold-share`, 1872d95; own checks of 0072965 |
+| utilization by the plan's formula | 52% (51.5 to 52.5) | met on the current flow: 52.0% (1,703,324 um2 of cells) on 0072965, 51.6% on the clean run of 50d9b21; 53.1% on the signed-off database of 1872d95 (old outline) | own checks of 0072965 and of the clean run; own checks, 1872d95 |
 | outline | rectangular, aspect at most 1.5; die at most 5,935,000 um2 | die 2,434.56 x 2,434.32 um (5,926,437 um2), core 2,423.04 x 2,419.20 um, aspect 1.002 (core 2,414.40 x 2,411.64 um at 294ba80; die 2,420.64 x 2,422.98 um at f095b2b) | core revised again at closure (doc/releases.rst) |
 | pin sides | field store south, video in west, out east, AXI4-Lite north | floorplan check passes | own checks, 1872d95; CI run, 5675a12 |
 | layers | Metal1 to Metal5 signals, TopMetal1 grid | set in the flow; floorplan check and sign-off `routing` (6 of 6) pass | full run 2, 1872d95 |
@@ -101,8 +107,9 @@ Closed:
 * scan: twelve chains stitched by placement, none crossing a domain or
   ending on a synchronizer's first stage;
 * the flow to GDS runs from an empty `build/` with the repairs before
-  detailed routing and one ECO round, at one pinned thread count, in 2 h
-  30 min to the final stage; two builds gave the same DEF and route guides
+  detailed routing and one ECO round, at one pinned thread count (2 h
+  53 min to the final stage on the clean run of `50d9b21`; the ECO stage is
+  now a clock trim and a data round, each a make stage of its own); two builds gave the same DEF and route guides
   at global route (`runs/closure.rst`). Its database does not yet close
   (see Open);
 * the hand-off views (stand-alone SDC per mode, LEF checked against the
@@ -117,15 +124,23 @@ Closed:
 
 Open (the items with their figures in `signoff/pending`):
 
-* the current flow's clean run (`50d9b21`): SIGNOFF FAIL on hold (worst
-  -0.220 ns, shift, fast), one clock pin's slew and 15 pins' data slew, and
-  the skew schedule's insertion and skew; the ECO round's clock schedule on
-  the extracted tree and its unextracted reroute are the causes read so far
-  (`runs/closure.rst`);
-* the ECO round cannot see nets that its reroute lengthens (the csr_awaddr
-  path of `cc2abee`, the hold misses of `50d9b21`);
+* the current flow does not yet sign off: the full run of `0072965` fails
+  slack (setup -0.125 ns, hold -0.023 ns) and electrical (one wire buffer at
+  343 fF); `8f8c38e`'s data round passed sign-off's timing groups when run
+  by hand on the same route, but no full sign-off run of `8f8c38e`, and no
+  clean `make signoff` of it, is recorded (`runs/closure.rst`);
+* the skew schedule check fails on the current flow (insertion 3.500 ns with
+  derate, skew 1.047 ns): the latest branch's long wires are extracted at
+  three to six times the tree stage's modelled delay, which the ECO trim
+  cannot undo; the tree stage needs a change;
+* the data round still judges new and changed nets by half-perimeter
+  estimates and is not extracted again before the final stage; its margins
+  (0.10 ns of setup and hold, 0.15 ns of setup kept by the hold repair) cover
+  what its fifth trial showed, not a bound;
 * `make signoff` from a clean checkout ran in one piece in 5 h 4 min
-  (`50d9b21`), but does not yet pass;
+  (`50d9b21`); the split ECO stage took 35 min on a machine that runs the
+  flow about twice as fast, against 17 min for the single round there, so
+  its time on the clean run's machine is not known;
 * the cfg_clk tree sits 0.42 ns before the core mean (counted from the pin
   with the nominal 0.30 ns divider), because the tree stage measured its
   target on latencies that already carry the 0.45 ns late source latency.
