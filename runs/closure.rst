@@ -346,6 +346,21 @@ bypasses cannot reach it, since the latest sink's branch carries no delay
 buffer below the root. This is why the skew schedule check still fails; it
 needs a change in the tree stage, which was not made.
 
+Where that branch runs (cell origins on the detailed route, um): it climbs the
+east tower. ``clkbuf_4_6__f_core_clk`` stands at (1899, 367) in the south
+band, ``wire45625`` at (1860, 873) in the channel between ``u_lb_c1_f3`` (y
+525 to 861) and ``u_lb_c1_f2`` (952 to 1289), ``max_length45773`` at (1819,
+1315) in the next channel up, and ``clkbuf_leaf_24_core_clk`` at (1914, 1792)
+under ``u_lb_c1_f0``, with its four clock gates in three channels from y 1362
+to 2164. The tower's macros span x 1644 to 2428, and no vertical layer is
+free over a macro (the tree stage's macro branch is drawn round that for the
+same reason), so every hop between channels has to leave the channel for the
+tower's inner edge and come back, by the geometry 175 to 270 um each way
+beyond its half perimeter (the routes themselves were not drawn). A register tree
+that climbs the centre band and enters each channel from its mouth, as the
+macro branch does, would avoid those hops; that is the tree-stage change the
+skew schedule needs.
+
 The split
 ^^^^^^^^^
 
