@@ -436,8 +436,9 @@ Full sign-off run of ``0072965``
 
 ``make signoff`` in ``/work/main`` at ``0072965``, on the build whose stages
 up to detailed routing ran from an empty ``build/`` on 2026-12-22: the ECO
-stage 20:43 to 21:18 (35 min: extraction 1, clock trim 13, extraction 1,
-data round 20), final 21:24, views 21:29, own checks, and the sign-off run
+stage 20:43 to 21:18 (``make eco`` with the files that ``0072965`` then
+committed; 35 min: extraction 1, clock trim 13, extraction 1, data round 20),
+final 21:24, views 21:29, own checks, and the sign-off run
 (``-j 8 --record``) to 22:42; 1 h 24 min for the ``make signoff`` call
 (``/usr/bin/time``), the sign-off run about 1 h of it, DRC the longest
 (3,588 s from its start). Figures in ``runs/signoff.csv`` as of ``24b2fa4``.
@@ -450,7 +451,8 @@ data round 20), final 21:24, views 21:29, own checks, and the sign-off run
    hold/shift/fast   -0.023 ns, the same path
    capacitance       wire47328/X 342.8 fF at slow, 307.5 fF at typical (at most 300), both modes
 
-Clocks now pass (34 of 34; the 265 ps pin is behind its own buffer), as do
+Clocks now pass (34 of 34, after the trim moved 3 flops on 2 nets behind
+buffers of their own), as do
 DRC, LVS, antenna, IR drop, equivalence, crossings, the bench, gate-level
 simulation, coverage and mutants. Own checks: floorplan check passes at
 **52.0%** (1,703,324 um2 of cells); hold buffers 4,184 cells, 68,323 um2,
@@ -461,8 +463,8 @@ each self-test failing its damaged input.
 Not run for this record
 ^^^^^^^^^^^^^^^^^^^^^^^
 
-``8f8c38e`` was not run as ``make signoff`` from a clean checkout; the run time of the split stage on the clean run's machine is not
-known (35 min here for the stage of ``0072965``, where the whole flow ran
+``8f8c38e`` was not run as ``make signoff`` from a clean checkout; the run
+time of the split stage on the clean run's machine is not known (35 min here for the stage of ``0072965``, where the whole flow ran
 about twice as fast as on the clean run's machine). The tree change that the
 skew schedule needs was not tried.
 
