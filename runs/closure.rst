@@ -460,8 +460,8 @@ simulation, coverage and mutants. Own checks: floorplan check passes at
 3.0 ns; skew 1.047 ns); model check, chain flush and the four-state runs pass,
 each self-test failing its damaged input.
 
-The routed layout of the final database that ``make signoff`` built at
-``0396f67`` (flow of ``8f8c38e``) is ``runs/split_eco_routed.png``, drawn by
+The routed layout of the final database that ``make signoff`` built from
+``24b2fa4`` (flow of ``8f8c38e``; the commits after it touch records only) is ``runs/split_eco_routed.png``, drawn by
 ``make routed-picture`` from its final DEF: vertical Metal4 (orange) runs in
 the centre band and the south band only, and the towers' channels carry
 Metal5 (green), which is the layer picture behind the branch's hops above.
