@@ -466,10 +466,46 @@ The routed layout of the final database that ``make signoff`` built from
 the centre band and the south band only, and the towers' channels carry
 Metal5 (green), which is the layer picture behind the branch's hops above.
 
+Full sign-off run of the flow of ``8f8c38e``
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+``make signoff`` in ``/work/main``, started at ``24b2fa4`` (flow of
+``8f8c38e``) at 22:55 on the same build, so the stages up to detailed routing
+are those built from an empty ``build/`` above; make ran eco_clock (to
+23:11), eco (to 23:28, the same figures as trial 5 by hand), final (23:34),
+views (23:40), the own checks and the sign-off run (``-j 8 --record``) to
+00:58; 1 h 58 min for the call (``/usr/bin/time``), DRC 3,463 s of the
+sign-off run. Figures in ``runs/signoff.csv`` as of the commit after this
+record.
+
+::
+
+   SIGNOFF PASS adonara_sc: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+   worst slack, ns    setup slow / typ / fast      hold slow / typ / fast
+   func               +0.261 / +2.481 / +3.755     +0.206 / +0.143 / +0.035
+   shift              +2.252 / +5.465 / +7.162     +0.206 / +0.137 / +0.035
+
+The worst hold at the fast corner is ``u_coef_store.data_q[57]`` to
+``stage_q[185]`` SCD (a scan link), the worst setup ``fs_arready`` to
+``u_fs_port.fill[7].chunk[2]``; electrical 19 of 19, clocks 34 of 34 (worst
+clock pin 122.7 ps at typical), DRC, LVS, antenna, IR drop, equivalence and
+the rest pass. Own checks: floorplan check passes at **52.3%**
+(1,712,425 um2 of cells); hold buffers 4,230 cells, 69,074 um2, 4.03%; the
+skew schedule fails (3.530 ns with derate, 699 of 13,690 sinks over 3.0 ns;
+skew 1.078 ns among unscheduled sinks; port registers 2.553 to 2.777 ns and
+the largest scheduled offset -0.772 ns met); model check, chain flush and the
+four-state runs pass, each self-test failing its damaged input.
+
+This database is signed off by the sign-off command, but it is not the
+product of one clean ``make signoff``: the stages up to detailed routing ran
+in one call from an empty ``build/`` and the rest in later calls on that
+build, and the data round was changed in between (trials above).
+
 Not run for this record
 ^^^^^^^^^^^^^^^^^^^^^^^
 
-``8f8c38e`` was not run as ``make signoff`` from a clean checkout; the run
+``8f8c38e`` was not run as one ``make signoff`` from a clean checkout; the run
 time of the split stage on the clean run's machine is not known (35 min here for the stage of ``0072965``, where the whole flow ran
 about twice as fast as on the clean run's machine). The tree change that the
 skew schedule needs was not tried.
