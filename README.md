@@ -10,43 +10,36 @@ vertical-temporal sum and a 3-tap vertical-only sum blended by a recursive
 motion value. Two formatters drive the 10-bit BT.656 outputs, and an
 AXI4-Lite port sets the raster and the coefficient sets.
 
-![routed layout](runs/routed.png)
+![routed layout](runs/split_eco_routed.png)
 
-The picture is the routed design of the rebuild with the shift-hold round
-(frozen RTL of commit `95e056c`, flow of commit `1872d95`), drawn by `make
-routed-picture`: the two macro towers with Metal5 (green) along the
-line-buffer channels, the centre band with its Metal4 (orange), and the
-field-store port and video front ends in the south band.
+The picture is the signed-off routed design of the current flow (flow of
+commit `8f8c38e`, `make signoff` from `24b2fa4`), drawn by `make
+routed-picture` from its final DEF: the two macro towers with Metal5 (green)
+along the line-buffer channels, the centre band with its Metal4 (orange),
+and the field-store port and video front ends in the south band. The
+picture of the `1872d95` rebuild is `runs/routed.png`.
 
-**Sign-off: SIGNOFF PASS on the database of flow `1872d95`, not yet on the
-current flow.** The full sign-off run (`signoff run
-signoff/adonara_sc.toml -j 8 --record`, checkout `1872d95`, 2 h 0 min) on
-the database that `make views` builds from commit `1872d95` passed all 29
-checks, DRC and LVS among them, in both modes at every corner. That database
-is the reference of this README until a database of the current flow passes.
-It is not signed off in full, because the project's floorplan check fails
-its utilization (53.1% against 52%).
+**Sign-off: SIGNOFF PASS on the current flow (`8f8c38e`).** The full
+sign-off run (`signoff run signoff/adonara_sc.toml -j 8 --record`, inside
+`make signoff` started at `24b2fa4`; the commits after it touch records
+only) passed all 29 checks, DRC and LVS among them, in both modes at every
+corner: worst setup +0.261 ns, worst hold +0.035 ns (record
+`runs/closure.rst`, section "The ECO stage in two sessions"). Utilization is
+52.3%, within the 52% target. This database is not signed off in full:
+the project's skew schedule check fails (core_clk insertion 3.530 ns with
+the late derate against 3.0 ns, skew 1.078 ns against 0.6 ns), and it was
+built in several `make` calls on one build (the stages to detailed routing
+in one call from an empty `build/`, the ECO stages and the rest after the
+data round had changed), not by one clean `make signoff`.
 
-The current flow's clean run (commit `50d9b21`, record `runs/closure.rst`,
-section "Clean run of 50d9b21") ran `make signoff` from an empty `build/` in
-5 h 4 min, within the 5 h 30 min target, and gave **SIGNOFF FAIL** (26
-passed; failed: slack, clocks, electrical). Its ECO round trimmed the clock
-and repaired the data paths in one session and did not extract its reroute
-again. Commit `0072965` splits that round: the clock trim, an extraction of
-the trimmed design, then the data round on those wires. Its full sign-off run
-(`make signoff` on a build of this flow from an empty `build/` to detailed
-routing, section "The ECO stage in two sessions") gave **SIGNOFF FAIL, 27
-passed**; failed: slack (setup -0.125 ns on one line-buffer data input, hold
--0.023 ns on one scan input) and electrical (one wire buffer at 343 fF
-against 300). Clocks, DRC, LVS, IR drop and antennas pass; utilization is
-52.0%. Commit `8f8c38e` sizes the weak drivers that caused those misses and
-keeps the changed nets' wire estimates in the data round; run by hand on the
-same route, its data round passed sign-off's timing groups (`--only timing`:
-slack 36 of 36, electrical 19 of 19, clocks 34 of 34; setup +0.261 ns, hold
-+0.035 ns). A full sign-off run of `8f8c38e` is not recorded here. The skew
-schedule check still fails (insertion 3.500 ns with derate, skew 1.047 ns),
-which needs a change in the tree stage. The block is not signed off on the
-current flow; the database of `1872d95` stays the reference.
+The database of flow `1872d95` (full run 2, 2 h 0 min) also passed all 29
+checks and met the skew schedule, but missed utilization (53.1%); it stays
+the reference for the clock figures. The current flow's one clean
+`make signoff` (`50d9b21`) ran in 5 h 4 min, within the 5 h 30 min target,
+and failed (26 passed); the ECO stage has since been split into a clock trim
+and a data round on the trim's extracted wires (`0072965`, 27 passed) and
+the data round made to size weak drivers and keep the changed nets' wire
+estimates (`8f8c38e`, 29 passed).
 
 ## Targets
 
@@ -61,15 +54,15 @@ empty HOME.
 | target | specification | measured | run, commit |
 |---|---|---|---|
 | setup and hold, extracted, both modes, every corner | met | met: sign-off `slack` passes 39 of 39 items; worst setup +0.018 ns (func, slow), worst hold +0.040 ns (func and shift, fast); shift setup +0.260 ns. Full run 1 missed shift hold by 17 ps on one cfg to core path | full run 2, 1872d95 |
-| setup and hold, current flow | met | missed on 0072965: setup -0.125 ns (func, slow, 2 endpoints), hold -0.023 ns (func and shift, fast, 2 endpoints), 3 of 36 slack items fail (clean run of 50d9b21: hold -0.220 ns, 5 fail). Data round of 8f8c38e run by hand on the same route: slack 36 of 36, setup +0.261 ns, hold +0.035 ns | full sign-off run of 0072965; `--only timing` on the hand-run data round of 8f8c38e |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 passed; not applicable: frozen, rebuilt, levels, faults, record. Full run 1: SIGNOFF FAIL, 28 passed, failed: slack (one shift-mode hold path, -0.017 ns). Current flow: SIGNOFF FAIL, 27 passed; failed: slack, electrical (0072965; 26 passed on the clean run of 50d9b21) | full run 2, 1872d95; full sign-off run of 0072965 |
-| electrical: slew, load, fanout | Liberty limits | sign-off `electrical` 19 of 19 items pass. Current flow: 15 of 19 on 0072965, one wire buffer over its load (342.8 fF, limit 300); 19 of 19 on 8f8c38e's hand-run data round | full run 2, 1872d95; full sign-off run of 0072965; `--only timing`, 8f8c38e's data round |
-| clock-pin slew | 150 ps at the typical corner | sign-off `clocks` 34 of 34 items pass. Current flow: 34 of 34 on 0072965 (one pin at 227 ps on the clean run of 50d9b21) | full run 2, 1872d95; full sign-off run of 0072965 |
+| setup and hold, current flow | met | met: slack 36 of 36; setup func +0.261 / +2.481 / +3.755 ns (slow, typical, fast), shift +2.252 / +5.465 / +7.162; hold func +0.206 / +0.143 / +0.035, shift +0.206 / +0.137 / +0.035. 0072965 missed (setup -0.125, hold -0.023) | full sign-off run of 8f8c38e's flow (make signoff from 24b2fa4); full sign-off run of 0072965 |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 passed; not applicable: frozen, rebuilt, levels, faults, record. Full run 1: SIGNOFF FAIL, 28 passed, failed: slack (one shift-mode hold path, -0.017 ns). Current flow: SIGNOFF PASS, 29 passed, same not applicable (8f8c38e); 27 passed on 0072965, 26 on the clean run of 50d9b21 | full run 2, 1872d95; full sign-off run of 8f8c38e's flow |
+| electrical: slew, load, fanout | Liberty limits | sign-off `electrical` 19 of 19 items pass. Current flow: 19 of 19 (8f8c38e); 15 of 19 on 0072965 (one wire buffer at 342.8 fF, limit 300) | full run 2, 1872d95; full sign-off run of 8f8c38e's flow |
+| clock-pin slew | 150 ps at the typical corner | sign-off `clocks` 34 of 34 items pass. Current flow: 34 of 34, worst pin 122.7 ps (8f8c38e; one pin at 227 ps on the clean run of 50d9b21) | full run 2, 1872d95; full sign-off run of 8f8c38e's flow |
 | port budgets: field store 4.0 ns, AXI4-Lite 10 ns, BT.656 15/3 ns in, 17 ns out | in the SDC as the limits give them | sign-off `sdc` 24 of 24, `constrained` 19 of 19, `exceptions` 3 of 3 pass | full run 2, 1872d95 |
-| core_clk insertion at most 3.0 ns with derate, port registers 2.5 to 3.0 ns | met | met: unscheduled sinks 2.307 to 2.837 ns (target 2.30 to 2.85), 2.989 ns derated; port registers 2.50 to 2.85 ns met (445 of 445). Current flow: missed, 3.500 ns derated, 635 of 13,690 sinks over 3.0 ns (3.474 ns on the clean run) | own checks, 1872d95; own checks of 0072965 |
-| skew 0.6 ns per domain, scheduled offsets at most 0.8 ns | met | met: skew 0.530 ns (core_clk), 0.172 ns (cfg_clk), under 0.13 ns (video clocks); largest offset -0.686 ns (macros). Tree targets, listed not failed: 36 of 2,181 macro-driving flops outside 0 to +0.25 ns (28 up to 11 ps late, 8 up to 58 ps early, setup through them at least 2.056 ns, hold at least 0.081 ns); cfg_clk sinks 0.42 ns before the core mean against the balance that the physical design asks for (the earlier +0.032 ns counted the divider twice). Current flow: missed, core_clk skew 1.047 ns among unscheduled sinks (1.027 ns on the clean run) | skew schedule report (`make skew-schedule`, `runs/skew_schedule.rst`), 1872d95; own checks of 0072965 |
-| hold buffers | under 8% of standard-cell area | 2.70% (2,786 cells, 45,494 um2); current flow 4.01% (4,184 cells, 68,323 um2) on 0072965, 3.16% on the clean run of 50d9b21 | `make hold-share`, 1872d95; own checks of 0072965 |
-| utilization by the plan's formula | 52% (51.5 to 52.5) | met on the current flow: 52.0% (1,703,324 um2 of cells) on 0072965, 51.6% on the clean run of 50d9b21; 53.1% on the signed-off database of 1872d95 (old outline) | own checks of 0072965 and of the clean run; own checks, 1872d95 |
+| core_clk insertion at most 3.0 ns with derate, port registers 2.5 to 3.0 ns | met | met: unscheduled sinks 2.307 to 2.837 ns (target 2.30 to 2.85), 2.989 ns derated; port registers 2.50 to 2.85 ns met (445 of 445). Current flow: missed, 3.530 ns derated, 699 of 13,690 sinks over 3.0 ns; port registers 2.553 to 2.777 ns met | own checks, 1872d95; own checks of 8f8c38e's flow |
+| skew 0.6 ns per domain, scheduled offsets at most 0.8 ns | met | met: skew 0.530 ns (core_clk), 0.172 ns (cfg_clk), under 0.13 ns (video clocks); largest offset -0.686 ns (macros). Tree targets, listed not failed: 36 of 2,181 macro-driving flops outside 0 to +0.25 ns (28 up to 11 ps late, 8 up to 58 ps early, setup through them at least 2.056 ns, hold at least 0.081 ns); cfg_clk sinks 0.42 ns before the core mean against the balance that the physical design asks for (the earlier +0.032 ns counted the divider twice). Current flow: missed, core_clk skew 1.078 ns among unscheduled sinks; largest scheduled offset -0.772 ns met | skew schedule report (`make skew-schedule`, `runs/skew_schedule.rst`), 1872d95; own checks of 8f8c38e's flow |
+| hold buffers | under 8% of standard-cell area | 2.70% (2,786 cells, 45,494 um2); current flow 4.03% (4,230 cells, 69,074 um2) | `make hold-share`, 1872d95; own checks of 8f8c38e's flow |
+| utilization by the plan's formula | 52% (51.5 to 52.5) | met on the current flow: 52.3% (1,712,425 um2 of cells); 53.1% on the signed-off database of 1872d95 (old outline) | own checks of 8f8c38e's flow; own checks, 1872d95 |
 | outline | rectangular, aspect at most 1.5; die at most 5,935,000 um2 | die 2,434.56 x 2,434.32 um (5,926,437 um2), core 2,423.04 x 2,419.20 um, aspect 1.002 (core 2,414.40 x 2,411.64 um at 294ba80; die 2,420.64 x 2,422.98 um at f095b2b) | core revised again at closure (doc/releases.rst) |
 | pin sides | field store south, video in west, out east, AXI4-Lite north | floorplan check passes | own checks, 1872d95; CI run, 5675a12 |
 | layers | Metal1 to Metal5 signals, TopMetal1 grid | set in the flow; floorplan check and sign-off `routing` (6 of 6) pass | full run 2, 1872d95 |
@@ -120,17 +113,19 @@ Closed:
 * on the rebuild of `1872d95` (full run 2): SIGNOFF PASS, with setup and
   hold in both modes at every corner, every electrical limit and the
   clock-pin slew, DRC, LVS, IR drop and antennas; and the specification's
-  clock figures and the hold-buffer share.
+  clock figures and the hold-buffer share;
+* on the current flow (`8f8c38e`, `make signoff` from `24b2fa4`): SIGNOFF
+  PASS, 29 passed, with setup and hold in both modes at every corner, every
+  electrical limit, the clock-pin slew, DRC, LVS, IR drop and antennas, and
+  utilization at 52.3%.
 
 Open (the items with their figures in `signoff/pending`):
 
-* the current flow does not yet sign off: the full run of `0072965` fails
-  slack (setup -0.125 ns, hold -0.023 ns) and electrical (one wire buffer at
-  343 fF); `8f8c38e`'s data round passed sign-off's timing groups when run
-  by hand on the same route, but no full sign-off run of `8f8c38e`, and no
-  clean `make signoff` of it, is recorded (`runs/closure.rst`);
-* the skew schedule check fails on the current flow (insertion 3.500 ns with
-  derate, skew 1.047 ns): the latest branch's long wires are extracted at
+* the current flow's SIGNOFF PASS (`8f8c38e`) comes from several `make`
+  calls on one build; no single clean `make signoff` of it is recorded, so
+  item 3's repeatable one-session run of that flow is still to be shown;
+* the skew schedule check fails on the current flow (insertion 3.530 ns with
+  derate, skew 1.078 ns): the latest branch's long wires are extracted at
   three to six times the tree stage's modelled delay, which the ECO trim
   cannot undo; the tree stage needs a change;
 * the data round still judges new and changed nets by half-perimeter
