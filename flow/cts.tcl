@@ -34,11 +34,84 @@ foreach inst [$block getInsts] {
     }
 }
 
+# channel sinks
+# no vertical layer is free over a macro, so a branch that the builder draws up a tower, from channel to channel,
+# is routed round through the centre band: on flow 8f8c38e the latest core_clk branch climbed the east tower so,
+# and its wires extracted at three to six times the tree's estimate (sinks up to 3.53 ns with the late derate).
+# so the builder sees each core_clk sink that lies in a channel between two macros of a tower at the channel's
+# mouth on the centre band, in a strip 50 um wide where the sinks keep their order along the channel and their
+# height, and every branch to them is drawn in the centre band. the sinks go back to their places once the trees
+# are built, and the wires to their leaf buffers run along the channel, where the horizontal layers are free.
+# trials on the repaired placement of that flow: with the sinks at one point, the builder left 642 of them
+# unclocked; fed from buffers at the mouths, each fed sink had two or three levels more, and the builder's
+# latency balancing delayed every other sink to match (core_clk mean 3.88 ns as built, against 2.80); with the
+# strip, the latest core_clk sink read 2.73 ns at the global route's estimate, against 3.01 ns before
+proc channel_of {channels x y} {
+    foreach channel $channels {
+        lassign $channel name x_low x_high y_low y_high
+        if {$x > $x_low && $x < $x_high && $y > $y_low && $y < $y_high} {
+            return $channel
+        }
+    }
+    return {}
+}
+
+# the name of the channel that holds a pin, or nothing
+proc pin_channel {channels iterm} {
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    lassign [$iterm getAvgXY] ok x y
+    return [lindex [channel_of $channels [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] 0]
+}
+
+# where the builder sees a pin, in database units: a pin in a channel at its depth in the channel's strip
+proc seen_location {channels iterm} {
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    lassign [$iterm getAvgXY] ok x y
+    set channel [channel_of $channels [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+    if {$channel eq {}} {
+        return [list $x $y]
+    }
+    lassign $channel name x_low x_high y_low y_high mouth_x
+    set x [expr {$x / double($dbu)}]
+    if {$mouth_x < $x_low} {
+        set seen_x [expr {$mouth_x - $::channel_strip * ($x - $x_low) / ($x_high - $x_low)}]
+    } else {
+        set seen_x [expr {$mouth_x + $::channel_strip * ($x_high - $x) / ($x_high - $x_low)}]
+    }
+    return [list [expr {round($seen_x * $dbu)}] $y]
+}
+set channel_strip 50.0
+set core_middle [expr {([[$block getCoreArea] xMin] + [[$block getCoreArea] xMax]) / 2.0 / $dbu}]
+set towers {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        set box [$inst getBBox]
+        set side [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu < $core_middle ? "west" : "east"}]
+        dict lappend towers $side [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] \
+            [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
+    }
+}
+set channels {}
+dict for {side boxes} $towers {
+    set boxes [lsort -real -index 1 $boxes]
+    set x_low [tcl::mathfunc::min {*}[lmap box $boxes {lindex $box 0}]]
+    set x_high [tcl::mathfunc::max {*}[lmap box $boxes {lindex $box 2}]]
+    set mouth_x [expr {$side eq "west" ? $x_high + $macro_halo + 10.0 : $x_low - $macro_halo - 10.0}]
+    for {set i 1} {$i < [llength $boxes]} {incr i} {
+        set y_low [lindex $boxes [expr {$i - 1}] 3]
+        set y_high [lindex $boxes $i 1]
+        lappend channels [list "$side [format %.0f $y_low]" $x_low $x_high $y_low $y_high $mouth_x \
+            [expr {($y_low + $y_high) / 2}]]
+    }
+}
+
 # clock gates
 # the tree builder roots a gated tree at the centre of its flops and leaves the gate where placement put it. one
 # gate stood 287 um from its root buffer, and the buffer that the wire then needed cost the whole gated tree
 # 0.16 ns after routing. so each gate whose enable has 1.5 ns of setup slack moves to the centre of its sinks
-# before the trees are built, and its clock input is built to it there
+# before the trees are built, and its clock input is built to it there. a sink in a channel counts where the
+# builder sees it (above), so that a gate of sinks in the centre band and in channels moves to the centre band;
+# a gate whose sinks all lie in one channel moves to their centre there
 set moved_gates 0
 foreach inst [$block getInsts] {
     if {![string match sg13g2_slgcp* [[$inst getMaster] getName]]} {
@@ -48,16 +121,20 @@ foreach inst [$block getInsts] {
     if {$net eq "NULL"} {
         continue
     }
+    set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    set places [lsort -unique [lmap iterm $loads {pin_channel $channels $iterm}]]
     set sum_x 0.0
     set sum_y 0.0
     set sinks 0
-    foreach iterm [$net getITerms] {
-        if {[$iterm isInputSignal]} {
-            lassign [$iterm getAvgXY] found x y
-            set sum_x [expr {$sum_x + $x}]
-            set sum_y [expr {$sum_y + $y}]
-            incr sinks
+    foreach iterm $loads {
+        if {[llength $places] == 1 && [lindex $places 0] ne {}} {
+            lassign [lrange [$iterm getAvgXY] 1 2] x y
+        } else {
+            lassign [seen_location $channels $iterm] x y
         }
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+        incr sinks
     }
     if {$sinks == 0} {
         continue
@@ -79,6 +156,41 @@ puts "clock gates: $moved_gates moved to the centre of their sinks"
 detailed_placement
 estimate_parasitics -placement
 
+# the channel sinks and the place where the builder sees them
+set clock_nets [list [[$block findBTerm core_clk] getNet]]
+set channel_sinks {}
+for {set i 0} {$i < [llength $clock_nets]} {incr i} {
+    set found {}
+    set loads 0
+    foreach iterm [[lindex $clock_nets $i] getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        incr loads
+        set inst [$iterm getInst]
+        if {[string match sg13g2_slgcp* [[$inst getMaster] getName]]} {
+            lappend clock_nets [[$inst findITerm GCLK] getNet]
+        }
+        lassign [$iterm getAvgXY] ok x y
+        set channel [channel_of $channels [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+        if {$channel ne {}} {
+            lappend found [list $inst [$inst getLocation] $channel $iterm]
+        }
+    }
+    # a gated net that lies in one channel keeps its tree there
+    if {$i > 0 && [llength $found] == $loads && [llength [lsort -unique [lmap entry $found {lindex $entry 2 0}]]] == 1} {
+        continue
+    }
+    lappend channel_sinks {*}$found
+}
+foreach entry $channel_sinks {
+    lassign $entry inst location channel iterm
+    set seen_x [lindex [seen_location $channels $iterm] 0]
+    $inst setLocation [expr {[lindex $location 0] + $seen_x - [lindex [$iterm getAvgXY] 1]}] [lindex $location 1]
+}
+puts "channel sinks: [llength $channel_sinks] core_clk sinks of [llength $clock_nets] clock nets seen at the mouths of\
+    [llength [lsort -unique [lmap entry $channel_sinks {lindex $entry 2 0}]]] channels"
+
 # trees
 # at 400 um between buffers on Metal4 and Metal5 the tree reached a 2.74 ns mean before the port buffer, against
 # 3.24 ns at 200 um, and a leaf buffer drives 8 sinks at most, as IHP's fanout limit requires
@@ -86,6 +198,36 @@ set tree_options {-sink_clustering_enable -sink_clustering_size 8 -distance_betw
     -buf_list {sg13g2_buf_8} -root_buf sg13g2_buf_16 -repair_clock_nets -apply_ndr none
     -dont_use_dummy_load}
 clock_tree_synthesis {*}$tree_options
+foreach entry $channel_sinks {
+    lassign $entry inst location
+    $inst setLocation {*}$location
+}
+
+# channel leaves
+# a leaf buffer that the builder put at the mouth for sinks of one channel moves to the middle of its sinks, so
+# that its driver's wire, not its own eight, runs along the channel
+set moved_leaves 0
+foreach inst [$block getInsts] {
+    if {![string match clkbuf* [$inst getName]]} {
+        continue
+    }
+    set sinks {}
+    foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend sinks $iterm
+        }
+    }
+    set places [lsort -unique [lmap iterm $sinks {pin_channel $channels $iterm}]]
+    if {[llength $places] != 1 || [lindex $places 0] eq {}} {
+        continue
+    }
+    set x [expr {round([tcl::mathop::+ {*}[lmap iterm $sinks {lindex [$iterm getAvgXY] 1}]] / double([llength $sinks]))}]
+    set y [expr {round([tcl::mathop::+ {*}[lmap iterm $sinks {lindex [$iterm getAvgXY] 2}]] / double([llength $sinks]))}]
+    $inst setLocation $x $y
+    incr moved_leaves
+}
+puts "channel leaves: $moved_leaves leaf buffers moved to the middle of their sinks in a channel"
+detailed_placement
 
 # branch buffers
 # the builder puts the root buffer on every branch of its H-trees, not only at the root, and -tree_buf
