@@ -278,6 +278,22 @@ wire then needed cost the whole gated tree 0.16 ns after routing. Each gate
 whose enable has 1.5 ns of setup slack therefore moves to the centre of its
 sinks before the trees are built, and its clock input is built to it there.
 
+No vertical layer is free over a macro, so a branch that the builder draws
+up a tower, from channel to channel, is routed round through the centre band,
+and its wires come out several times longer than the builder's estimate. On
+the signed-off database of flow 8f8c38e such a branch up the east tower made
+the latest core_clk sinks 3.53 ns with the late derate. The builder therefore
+sees each core_clk sink in a channel between two macros of a tower at the
+channel's mouth, in a strip 50 um wide on the centre band where the sinks
+keep their order along the channel and their height, so that every branch
+to them is drawn in the centre band. The clock gates are centred on those
+seen places. Once the trees are built the sinks go back to their places, and
+a leaf buffer that serves the sinks of one channel moves to the middle of
+them, so that the wires along the channel use the free horizontal layers.
+On the repaired placement of that flow the latest core_clk sink then read
+2.73 ns at the global route's estimate, against 3.01 ns (trials in the clock
+tree record).
+
 The schedule is built on the balanced tree, at the slow corner without
 derate:
 

@@ -469,3 +469,71 @@ core mean of 2.564 ns, and global route gave, with no overflow::
 
 against -0.731 ns (slow) and -0.592 ns (fast) of core_clk hold with the old
 branch on the same placement.
+
+Channel sinks
+-------------
+
+On the signed-off database of flow 8f8c38e the skew schedule check failed:
+699 of 13,690 core_clk sinks lay over 3.0 ns with the late derate, the latest
+at 3.530 ns, and the unscheduled sinks spread over 1.078 ns. A probe of that
+database (slow corner, extracted SPEF) grouped the sinks by region and by the
+clock gate ahead of them. The late sinks sat behind gates that the main tree
+reached late (2.56 to 2.67 ns at the gate, against 1.99 to 2.23 ns for most),
+and those gates hung on a branch that climbed the east tower from the south
+band through its channels: clkbuf_4_6__f_core_clk at (1899, 367) um, then two
+repeaters at (1860, 873) and (1819, 1315) and the leaf buffer at (1914, 1792).
+No vertical layer is free over a macro, so each hop was routed round through
+the centre band. The gated trees behind the gates took a steady 0.78 to 0.84
+ns (derated) on every branch, so the spread came from the main tree.
+
+Trials of the tree stage, each on the repaired placement of the build of
+8f8c38e's flow, in a working copy with 4 threads (slow corner, no derate, ns;
+"as built" is the builder's tree before the schedule, "stage end" the stage's
+own report after the schedule and repair):
+
+.. list-table::
+   :header-rows: 1
+
+   * - trial
+     - core_clk unscheduled, as built (min / mean / max)
+     - stage end (min / mean / max)
+     - global-route estimate
+   * - flow 8f8c38e
+     - 2.598 / 2.799 / 3.025
+     - 2.319 / 2.513 / 2.759
+     - latest 3.014; first extraction after routing 3.421
+   * - channel sinks fed from buffers (sg13g2_buf_8) at the mouths
+     - the builder skipped every net that held such a buffer (CTS-0105),
+       the core_clk net among them, and added 1,931 delay buffers;
+       mean 6.582, max 8.321
+     - stopped
+     -
+   * - the same with sg13g2_buf_4
+     - 459 delay buffers; 3.473 / 3.884 / 4.121: the fed sinks had two or
+       three levels more and the balancer delayed the rest to match
+     - stopped
+     -
+   * - channel sinks seen at one point at the mouth
+     - 642 sinks left unclocked
+     - stage failed on its untimed check
+     -
+   * - channel sinks seen in a 50 um strip at the mouth
+     - 2.535 / 2.734 / 3.294
+     - 2.317 / 2.411 / 2.956
+     - 2.265 to 2.792; worst setup +0.120 ns before route repair, 458 hold
+       buffers at route repair
+   * - the strip, with the clock gates centred on the seen places (flow of
+       21bfb2f)
+     - 96 delay buffers
+     - 2.317 / 2.406 / 2.798
+     - 2.270 to 2.731, no overflow; worst setup +0.091 ns before route
+       repair (-0.311 on 8f8c38e's flow), 453 hold buffers at route repair
+       (745)
+
+The global-route figures come from the same probe on the global route
+stage's clock database with its estimate SPEF. In the last trial the latest
+sink of each region at that estimate lay between 2.59 and 2.73 ns, the east
+tower's channels at 2.59 to 2.64 ns against 2.81 to 3.36 ns (extracted) on
+8f8c38e's database. The core mean at the stage's end is 2.41 ns rather than
+2.6 ns: the trunk buffers are added only while the latest sink stays within
+2.80 ns, and it stood at 2.798 ns.
