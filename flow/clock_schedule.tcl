@@ -1,7 +1,10 @@
 # clock schedule on routed wires
 # the tree stage balances the trees on placement estimates, and on routed wires the sinks behind long, detoured
 # trunks came out up to 0.5 ns later. so a delay buffer is taken out of the path where every sink below it can
-# spare its delay, most late sinks first, and a sink that is then early gets a pad on its own net
+# spare its delay, most late sinks first, and a sink that is then early gets a pad on its own net. the pads that
+# the global route stage added count as delay buffers on the routed wires: on the clean run of 21bfb2f two of
+# them took 0.2 ns each where 0.12 ns was counted, and left six sinks of the c0_f2 port 2.999 ns with the late
+# derate
 # the windows are without derate, and core_clk has no source latency, so its late arrivals are the nominal ones
 # times the 5% late derate
 proc pin_set {pins} {
@@ -80,7 +83,7 @@ proc balance_clock_schedule {{after_bypass {}}} {
             }
             set inst [$driver getInst]
             set name [$inst getName]
-            if {[regexp {^(clock_delay|delaybuf)} $name] && [string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+            if {[regexp {^(clock_delay|delaybuf|clock_pad)} $name] && [string match sg13g2_buf_* [[$inst getMaster] getName]]} {
                 dict set delay_buffers $name $inst
                 dict lappend below $name $pin
             }

@@ -23,11 +23,20 @@ set cells_before [llength [[ord::get_db_block] getInsts]]
 # corner drives a long, detoured wire: on this flow's first trim, clock_delay46073 drove four flops of the c0_f1
 # line-buffer port over 0.31 pF of routed wire, one of them 430 um from the rest, and that flop's clock pin read
 # 265 ps at the typical corner in sign-off's clock check (at most 150 ps). so the flops over 0.15 ns move behind
-# an sg13g2_buf_8 at their centre, which the reroute below gives a short wire of its own
+# an sg13g2_buf_8 at their centre, which the reroute below gives a short wire of its own. the new buffer hangs on
+# the net ahead of the slow one, beside it, where a buffer drives that net and it has room within IHP's fanout
+# limit of 8: behind the slow one, on the clean run of 21bfb2f, it made flops of the c0_f0 line-buffer port up
+# to 3.027 ns with the late derate, 0.17 ns later than the rest of their leaf and over the specification's
+# 3.0 ns. where the new buffer must go behind the slow one, only flops over 0.18 ns move (about 139 ps at the
+# typical corner): that split had moved a flop of 0.160 ns. the split comes after the schedule's trim, which
+# otherwise judged the new nets without wires and padded six flops of the c1_f1 port to 3.030 ns in a trial on
+# that run's detailed route
+set far_buffers 0
 proc split_far_clock_sinks {} {
     set dbu [[ord::get_db_block] getDbUnitsPerMicron]
     set nets 0
     set moved 0
+    set beside 0
     foreach cell [get_cells -filter "ref_name =~ sg13g2_buf_*"] {
         set output [get_pins -of_objects $cell -filter "direction == output"]
         if {![sta::is_clock $output]} {
@@ -47,18 +56,58 @@ proc split_far_clock_sinks {} {
         set ys [lmap pin $far {lindex [[sta::sta_to_db_pin $pin] getAvgXY] 2}]
         set x [expr {[tcl::mathop::+ {*}$xs] / double([llength $xs]) / $dbu}]
         set y [expr {[tcl::mathop::+ {*}$ys] / double([llength $ys]) / $dbu}]
-        insert_buffer -buffer_cell sg13g2_buf_8 -net [get_full_name [get_nets -of_objects $output]] -load_pins $far \
-            -location [list $x $y] -buffer_name clock_far -net_name clock_far_net
+        set block [ord::get_db_block]
+        set slow [sta::sta_to_db_inst $cell]
+        set feed [[$slow findITerm A] getNet]
+        set feed_loads 0
+        set feed_driver ""
+        foreach iterm [$feed getITerms] {
+            if {[$iterm isInputSignal]} {
+                incr feed_loads
+            } elseif {[$iterm isOutputSignal]} {
+                set feed_driver [[[$iterm getInst] getMaster] getName]
+            }
+        }
+        set beside_room [expr {[string match sg13g2_buf_* $feed_driver] && $feed_loads < 8}]
+        if {!$beside_room} {
+            set far [lmap pin $far {expr {[get_property $pin slew_max] > 0.18 ? $pin : [continue]}}]
+            if {[llength $far] == 0} {
+                continue
+            }
+            set xs [lmap pin $far {lindex [[sta::sta_to_db_pin $pin] getAvgXY] 1}]
+            set ys [lmap pin $far {lindex [[sta::sta_to_db_pin $pin] getAvgXY] 2}]
+            set x [expr {[tcl::mathop::+ {*}$xs] / double([llength $xs]) / $dbu}]
+            set y [expr {[tcl::mathop::+ {*}$ys] / double([llength $ys]) / $dbu}]
+        }
+        if {$beside_room} {
+            incr ::far_buffers
+            set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] "clock_far_$::far_buffers"]
+            $buffer setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+            $buffer setPlacementStatus PLACED
+            set net [odb::dbNet_create $block "clock_far_net_$::far_buffers"]
+            $net setSigType CLOCK
+            [$buffer findITerm A] connect $feed
+            [$buffer findITerm X] connect $net
+            foreach pin $far {
+                set iterm [sta::sta_to_db_pin $pin]
+                $iterm disconnect
+                $iterm connect $net
+            }
+            incr beside
+        } else {
+            insert_buffer -buffer_cell sg13g2_buf_8 -net [get_full_name [get_nets -of_objects $output]] -load_pins $far \
+                -location [list $x $y] -buffer_name clock_far -net_name clock_far_net
+        }
         incr nets
         incr moved [llength $far]
     }
-    puts "far clock sinks: $moved flops on $nets nets moved behind a buffer"
+    puts "far clock sinks: $moved flops on $nets nets moved behind a buffer, $beside of those buffers beside the slow one"
 }
 
 global_route -start_incremental
 repair_clock_drivers
-split_far_clock_sinks
 balance_clock_schedule
+split_far_clock_sinks
 
 file mkdir $stage_dir/clock
 reroute_changes $before $stage_dir/clock "[expr {[llength [[ord::get_db_block] getInsts]] - $cells_before}] cells"
