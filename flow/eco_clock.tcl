@@ -104,9 +104,48 @@ proc split_far_clock_sinks {} {
     puts "far clock sinks: $moved flops on $nets nets moved behind a buffer, $beside of those buffers beside the slow one"
 }
 
+# late sinks
+# a core_clk sink still past 2.80 ns without derate after the trim has no delay buffer left above it that the
+# rest could spare, and 2.857 ns is the specification's 3.0 ns with the late derate. so each sg13g2_buf_8 among
+# the four clock drivers above such a sink, up to its clock gate, becomes sg13g2_buf_16, in place, which keeps
+# its wires: in a trial of this trim on the detailed route of the clean run of 21bfb2f, one c0_f1 port flop
+# stayed at 3.008 ns with the late derate, below a clock_split sg13g2_buf_8 with eight loads
+proc speed_late_sinks {} {
+    set late 0
+    set sized {}
+    dict for {pin entry} [nominal_latencies [clock_sinks]] {
+        lassign $entry clock time
+        if {$clock ne "core_clk" || $time <= 2.80} {
+            continue
+        }
+        incr late
+        set net [[sta::sta_to_db_pin $pin] getNet]
+        for {set level 0} {$level < 4 && $net ne "NULL"} {incr level} {
+            set driver NULL
+            foreach iterm [$net getITerms] {
+                if {[$iterm isOutputSignal]} {
+                    set driver [$iterm getInst]
+                }
+            }
+            if {$driver eq "NULL" || ![string match sg13g2_buf_* [[$driver getMaster] getName]]} {
+                break
+            }
+            if {[[$driver getMaster] getName] eq "sg13g2_buf_8"} {
+                dict set sized [$driver getName] $driver
+            }
+            set net [[$driver findITerm A] getNet]
+        }
+    }
+    dict for {name inst} $sized {
+        $inst swapMaster [[ord::get_db] findMaster sg13g2_buf_16]
+    }
+    puts "late sinks: $late core_clk sinks past 2.80 ns, [dict size $sized] sg13g2_buf_8 above them made sg13g2_buf_16"
+}
+
 global_route -start_incremental
 repair_clock_drivers
 balance_clock_schedule
+speed_late_sinks
 split_far_clock_sinks
 
 file mkdir $stage_dir/clock
