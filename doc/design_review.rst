@@ -136,7 +136,9 @@ Findings on the plan
        slack fails on one line-buffer data input (setup -0.125 ns) and one
        scan input (hold -0.023 ns), neither a bounded crossing. On the full
        run of flow 8f8c38e every slack item passes (36 of 36, worst setup
-       +0.261 ns, hold +0.035 ns) with sdc, constrained and exceptions
+       +0.261 ns, hold +0.035 ns) with sdc, constrained and exceptions, and
+       again on the clean make signoff of 1d0f88e (that flow) and of
+       21bfb2f (36 of 36, worst setup +0.066 ns, hold +0.053 ns)
    * - R11
      - A mean insertion of 2.75 ns with 0.6 ns of skew allowed a sink at
        3.05 ns, over the 3.0 ns cap even before the late derate.
@@ -152,7 +154,12 @@ Findings on the plan
        after the ECO round's clock schedule on the extracted tree; fails on
        flow 0072965 at 3.500 ns (635 sinks) and on flow 8f8c38e at 3.530 ns
        (699 sinks), the latest branch's long wires extracted at three to six
-       times the tree stage's model
+       times the tree stage's model. Fails by less on the clean make
+       signoff of 21bfb2f, whose tree stage draws every branch to the tower
+       channels in the centre band: 3.029 ns with the derate, 8 sinks over
+       3.0 ns, skew 0.542 ns among unscheduled sinks. The clock trim of
+       aa2f445 gave 2.935 ns on that run's detailed route, in the trim
+       stage alone
    * - R12
      - The 52% utilization rested on an unstated halo, sign-off's own figure
        counts the macros (76% here), and the centre band was to hold 16,000
@@ -168,8 +175,8 @@ Findings on the plan
      - floorplan check in CI, placement and trial global route
      - passes on the clean run of flow 50d9b21: 51.6% routed on the
        revised core of 2,423.04 x 2,419.20 um (floorplan check), and at
-       52.0% on the full run of flow 0072965 and 52.3% on that of flow
-       8f8c38e. The
+       52.0% on the full run of flow 0072965, 52.3% on that of flow
+       8f8c38e and 52.2% on the clean make signoff of 21bfb2f. The
        routed design of flow 1872d95 read 53.1% on the old outline.
        Trial global routes: no overflow on the square core
    * - R13

@@ -190,7 +190,8 @@ Clock tree
 The core_clk tree is built to a schedule. Latencies are read from the
 routed, extracted database at the slow corner and are given here without
 derate. An offset is counted from the mean of the unscheduled core_clk sinks,
-about 2.6 ns. The 3.0 ns cap holds with the 5% late derate, because
+2.50 ns on the clean run of 21bfb2f (about 2.6 ns before the tree stage saw
+the channel sinks at the mouths, below). The 3.0 ns cap holds with the 5% late derate, because
 2.85 x 1.05 = 2.99 ns.
 
 .. list-table::
@@ -298,7 +299,9 @@ The schedule is built on the balanced tree, at the slow corner without
 derate:
 
 * buffers at the head of the core_clk trunk bring the mean of the unscheduled
-  sinks up to about 2.6 ns while the latest of them stays within 2.80 ns;
+  sinks up towards 2.6 ns while the latest of them stays within 2.80 ns (on
+  21bfb2f's tree the latest stood at 2.798 ns, so none went in and the mean
+  stayed at 2.41 ns at the placement's estimate);
 * the macro clock pins hang on a branch of their own from the core_clk pin.
   No vertical layer is free over a macro, so the branch runs up the centre
   band through a repeater and a hub to one driver per tower, level with the

@@ -511,6 +511,107 @@ about twice as fast as on the clean run's machine). The tree change that the
 skew schedule needs was not tried.
 
 
+Clean runs of ``1d0f88e`` and ``21bfb2f``
+-----------------------------------------
+
+Two ``make signoff`` runs, each from a fresh clone of one commit with
+``build/`` a link to an empty folder, on this machine (15 cores, 48 GB), at
+the Makefile's 12 threads. They overlapped each other and, later, trials of
+the tree and clock-trim stages in a working copy; the times below are with
+that load. Stage times are from the start of the run to each stage's stamp.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``1d0f88e`` (flow of ``8f8c38e``)
+     - ``21bfb2f`` (channel sinks in the tree stage)
+   * - tree stage done
+     - 16 min
+     - 16 min
+   * - detailed routing done
+     - 47 min
+     - 59 min
+   * - clock trim, data round, final stage done
+     - 61, 78, 84 min
+     - 80, 100, 107 min
+   * - views done
+     - 89 min
+     - 112 min
+   * - whole ``make signoff`` (own checks and the full sign-off run
+       included)
+     - 2 h 49 min 27 s
+     - 3 h 22 min 3 s
+   * - first extraction after routing, functional setup / hold
+     - -1.539 / -0.086 ns
+     - -0.510 / -0.088 ns
+   * - clock trim
+     - 
+     - 13 delay buffers bypassed, 44 pads, 29 far flops on 13 nets behind
+       a buffer
+   * - data round
+     - 
+     - 1,112 weak drivers sized, 739 hold buffers
+   * - sign-off
+     - SIGNOFF PASS, 29 passed
+     - SIGNOFF PASS, 29 passed
+   * - worst setup, func slow / typical / fast (ns)
+     - +0.261 / +2.481 / +3.755
+     - +0.066 / +2.339 / +3.646
+   * - worst setup, shift (ns)
+     - +2.252 / +5.465 / +7.162
+     - +2.090 / +5.372 / +7.107
+   * - worst hold, func slow / typical / fast (ns)
+     - +0.206 / +0.143 / +0.035
+     - +0.247 / +0.141 / +0.078
+   * - worst hold, shift (ns)
+     - +0.206 / +0.137 / +0.035
+     - +0.233 / +0.131 / +0.053
+   * - worst clock pin slew, typical
+     - 122.7 ps
+     - 114.3 ps
+   * - utilization (floorplan check)
+     - 52.3%
+     - 52.2% (1,707,624 um2 of cells)
+   * - hold buffers
+     - 4.03%
+     - 3.07% (3,207 cells, 52,369 um2)
+   * - skew schedule: core_clk insertion with the late derate
+     - 3.530 ns, 699 of 13,690 sinks over 3.0 ns: missed
+     - 3.029 ns, 8 of 13,690 sinks over 3.0 ns: missed
+   * - skew schedule: skew among unscheduled core_clk sinks
+     - 1.078 ns: missed
+     - 0.542 ns: met
+   * - skew schedule: port registers, largest offset
+     - 2.553 to 2.777 ns, -0.772 ns: met
+     - 2.582 to 2.757 ns, -0.783 ns: met
+   * - other own checks
+     - pass
+     - pass
+
+The run of ``1d0f88e`` repeated the build of ``8f8c38e``'s flow that the
+earlier record signed off in several ``make`` calls: its final DEF is the same
+file byte for byte, and its sign-off figures are the same. ``make signoff``
+failed on both runs (exit status 2) only because the skew schedule check
+failed; ``signoff run`` itself gave SIGNOFF PASS.
+
+On ``21bfb2f`` the eight sinks over 3.0 ns had two causes, read from the trimmed
+tree's extraction with a probe script (not part of the flow): a pad that the
+global route stage's schedule trim added took 0.2 ns where 0.12 ns was
+counted, and the trim on routed wires could not take it out, since it
+bypassed delay buffers only; and the far-sink split moved one flop of
+0.160 ns clock slew behind a new buffer, 0.17 ns later than the rest of its
+leaf. Commit ``ee5cc2a`` lets the trim bypass those pads, hangs a far-sink
+buffer beside its slow one where the net ahead has room, and splits behind it
+only over 0.18 ns; run by hand on this run's detailed route, the latest sink
+after the trim read 2.865 ns without derate (3.008 ns derated, one sink),
+below a clock_split sg13g2_buf_8 with eight loads. Commit ``aa2f445`` then
+makes each sg13g2_buf_8 among the four drivers above a sink still past
+2.80 ns sg13g2_buf_16; on the same detailed route the latest sink read
+2.795 ns (2.935 ns derated) and the earliest unscheduled one 2.345 ns. Those
+two trials ran the clock-trim stage and its extraction only, not the data
+round, the final stage or sign-off.
+
 Not run
 -------
 

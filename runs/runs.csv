@@ -27,3 +27,5 @@ data_round_3,2026-12-22,working copy after 0072965,final,-0.226,-0.255,-0.038,0,
 data_round_4,2026-12-22,working copy after 0072965,final,-0.156,-0.156,0.079,0,0,
 data_round_5,2026-12-22,eco.tcl of 8f8c38e run by hand,final,0.296,0.000,0.066,0,0,
 signoff_8f8c38e,2026-12-22,24b2fa4 (flow 8f8c38e),final,0.296,0.000,0.066,0,0,1712425
+clean_1d0f88e,2026-12-23,1d0f88e (flow 8f8c38e),final,0.296,0.000,0.066,0,0,1712425
+clean_21bfb2f,2026-12-23,21bfb2f,final,0.136,0.000,0.070,0,0,1707624

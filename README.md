@@ -10,36 +10,42 @@ vertical-temporal sum and a 3-tap vertical-only sum blended by a recursive
 motion value. Two formatters drive the 10-bit BT.656 outputs, and an
 AXI4-Lite port sets the raster and the coefficient sets.
 
-![routed layout](runs/split_eco_routed.png)
+![routed layout](runs/channel_sinks_routed.png)
 
-The picture is the signed-off routed design of the current flow (flow of
-commit `8f8c38e`, `make signoff` from `24b2fa4`), drawn by `make
-routed-picture` from its final DEF: the two macro towers with Metal5 (green)
-along the line-buffer channels, the centre band with its Metal4 (orange),
-and the field-store port and video front ends in the south band. The
-picture of the `1872d95` rebuild is `runs/routed.png`.
+The picture is the routed design of the clean `make signoff` of commit
+`21bfb2f`, drawn by `make routed-picture` from its final DEF: the two macro
+towers with Metal5 (green) along the line-buffer channels, the centre band
+with its Metal4 (orange), and the field-store port and video front ends in
+the south band. Earlier pictures: `runs/split_eco_routed.png` (flow of
+`8f8c38e`) and `runs/routed.png` (rebuild of `1872d95`).
 
-**Sign-off: SIGNOFF PASS on the current flow (`8f8c38e`).** The full
-sign-off run (`signoff run signoff/adonara_sc.toml -j 8 --record`, inside
-`make signoff` started at `24b2fa4`; the commits after it touch records
-only) passed all 29 checks, DRC and LVS among them, in both modes at every
-corner: worst setup +0.261 ns, worst hold +0.035 ns (record
-`runs/closure.rst`, section "The ECO stage in two sessions"). Utilization is
-52.3%, within the 52% target. This database is not signed off in full:
-the project's skew schedule check fails (core_clk insertion 3.530 ns with
-the late derate against 3.0 ns, skew 1.078 ns against 0.6 ns), and it was
-built in several `make` calls on one build (the stages to detailed routing
-in one call from an empty `build/`, the ECO stages and the rest after the
-data round had changed), not by one clean `make signoff`.
+**Sign-off: SIGNOFF PASS from one clean `make signoff` (`21bfb2f`); not
+signed off in full.** `make signoff` from a fresh clone of `21bfb2f` with an
+empty `build/` ran in 3 h 22 min, within the 5 h 30 min target. Its full
+sign-off run (`signoff run signoff/adonara_sc.toml -j 8 --record`) passed
+all 29 checks, DRC and LVS among them, in both modes at every corner: worst
+setup +0.066 ns, worst hold +0.053 ns. Utilization is 52.2%. The project's
+skew schedule check misses one of the specification's figures: core_clk
+insertion 3.029 ns with the late derate against 3.0 ns, on 8 of 13,690
+sinks; the skew among unscheduled sinks (0.542 ns against 0.6 ns), the port
+registers and the offsets are met. `make signoff` therefore exits with
+status 2 (record `runs/closure.rst`, section "Clean runs of 1d0f88e and
+21bfb2f"; the tree stage's change in `runs/clock_tree.rst`, section
+"Channel sinks").
 
-The database of flow `1872d95` (full run 2, 2 h 0 min) also passed all 29
-checks and met the skew schedule, but missed utilization (53.1%); it stays
-the reference for the clock figures. The current flow's one clean
-`make signoff` (`50d9b21`) ran in 5 h 4 min, within the 5 h 30 min target,
-and failed (26 passed); the ECO stage has since been split into a clock trim
-and a data round on the trim's extracted wires (`0072965`, 27 passed) and
-the data round made to size weak drivers and keep the changed nets' wire
-estimates (`8f8c38e`, 29 passed).
+The clock trim on routed wires was changed after that run (`ee5cc2a`,
+`aa2f445`). Run by hand on the detailed route of `21bfb2f`'s run, it brings
+the latest core_clk sink to 2.935 ns with the late derate, but no clean
+`make signoff` of it had finished when these records were written, so the
+flow of the current commit is not yet shown end to end.
+
+A clean `make signoff` of `1d0f88e` (flow of `8f8c38e`) ran in 2 h 49 min and
+wrote the same final DEF, byte for byte, as the earlier build of that flow in
+several `make` calls: SIGNOFF PASS, worst setup +0.261 ns, worst hold
++0.035 ns, utilization 52.3%, but the skew schedule missed by far (3.530 ns
+derated, skew 1.078 ns). The database of flow `1872d95` (full run 2) also
+passed all 29 checks and met the skew schedule, but missed utilization
+(53.1%).
 
 ## Targets
 
@@ -54,15 +60,15 @@ empty HOME.
 | target | specification | measured | run, commit |
 |---|---|---|---|
 | setup and hold, extracted, both modes, every corner | met | met: sign-off `slack` passes 39 of 39 items; worst setup +0.018 ns (func, slow), worst hold +0.040 ns (func and shift, fast); shift setup +0.260 ns. Full run 1 missed shift hold by 17 ps on one cfg to core path | full run 2, 1872d95 |
-| setup and hold, current flow | met | met: slack 36 of 36; setup func +0.261 / +2.481 / +3.755 ns (slow, typical, fast), shift +2.252 / +5.465 / +7.162; hold func +0.206 / +0.143 / +0.035, shift +0.206 / +0.137 / +0.035. 0072965 missed (setup -0.125, hold -0.023) | full sign-off run of 8f8c38e's flow (make signoff from 24b2fa4); full sign-off run of 0072965 |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 passed; not applicable: frozen, rebuilt, levels, faults, record. Full run 1: SIGNOFF FAIL, 28 passed, failed: slack (one shift-mode hold path, -0.017 ns). Current flow: SIGNOFF PASS, 29 passed, same not applicable (8f8c38e); 27 passed on 0072965, 26 on the clean run of 50d9b21 | full run 2, 1872d95; full sign-off run of 8f8c38e's flow |
-| electrical: slew, load, fanout | Liberty limits | sign-off `electrical` 19 of 19 items pass. Current flow: 19 of 19 (8f8c38e); 15 of 19 on 0072965 (one wire buffer at 342.8 fF, limit 300) | full run 2, 1872d95; full sign-off run of 8f8c38e's flow |
-| clock-pin slew | 150 ps at the typical corner | sign-off `clocks` 34 of 34 items pass. Current flow: 34 of 34, worst pin 122.7 ps (8f8c38e; one pin at 227 ps on the clean run of 50d9b21) | full run 2, 1872d95; full sign-off run of 8f8c38e's flow |
+| setup and hold, clean run | met | met: slack 36 of 36; setup func +0.066 / +2.339 / +3.646 ns (slow, typical, fast), shift +2.090 / +5.372 / +7.107; hold func +0.247 / +0.141 / +0.078, shift +0.233 / +0.131 / +0.053. Flow of 8f8c38e (clean run of 1d0f88e): setup func +0.261 / +2.481 / +3.755, shift +2.252 / +5.465 / +7.162; hold func +0.206 / +0.143 / +0.035, shift +0.206 / +0.137 / +0.035 | full sign-off run in the clean make signoff of 21bfb2f; the same of 1d0f88e |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 passed; not applicable: frozen, rebuilt, levels, faults, record. Full run 1: SIGNOFF FAIL, 28 passed, failed: slack (one shift-mode hold path, -0.017 ns). Clean runs: SIGNOFF PASS, 29 passed, same not applicable, on 21bfb2f and on 1d0f88e (flow of 8f8c38e); 27 passed on 0072965, 26 on the clean run of 50d9b21 | full run 2, 1872d95; clean make signoff of 21bfb2f and of 1d0f88e |
+| electrical: slew, load, fanout | Liberty limits | sign-off `electrical` 19 of 19 items pass. Clean runs: 19 of 19 (21bfb2f, 1d0f88e); 15 of 19 on 0072965 (one wire buffer at 342.8 fF, limit 300) | full run 2, 1872d95; clean make signoff of 21bfb2f and of 1d0f88e |
+| clock-pin slew | 150 ps at the typical corner | sign-off `clocks` 34 of 34 items pass. Clean runs: 34 of 34, worst pin 114.3 ps (21bfb2f), 122.7 ps (1d0f88e); one pin at 227 ps on the clean run of 50d9b21 | full run 2, 1872d95; clean make signoff of 21bfb2f and of 1d0f88e |
 | port budgets: field store 4.0 ns, AXI4-Lite 10 ns, BT.656 15/3 ns in, 17 ns out | in the SDC as the limits give them | sign-off `sdc` 24 of 24, `constrained` 19 of 19, `exceptions` 3 of 3 pass | full run 2, 1872d95 |
-| core_clk insertion at most 3.0 ns with derate, port registers 2.5 to 3.0 ns | met | met: unscheduled sinks 2.307 to 2.837 ns (target 2.30 to 2.85), 2.989 ns derated; port registers 2.50 to 2.85 ns met (445 of 445). Current flow: missed, 3.530 ns derated, 699 of 13,690 sinks over 3.0 ns; port registers 2.553 to 2.777 ns met | own checks, 1872d95; own checks of 8f8c38e's flow |
-| skew 0.6 ns per domain, scheduled offsets at most 0.8 ns | met | met: skew 0.530 ns (core_clk), 0.172 ns (cfg_clk), under 0.13 ns (video clocks); largest offset -0.686 ns (macros). Tree targets, listed not failed: 36 of 2,181 macro-driving flops outside 0 to +0.25 ns (28 up to 11 ps late, 8 up to 58 ps early, setup through them at least 2.056 ns, hold at least 0.081 ns); cfg_clk sinks 0.42 ns before the core mean against the balance that the physical design asks for (the earlier +0.032 ns counted the divider twice). Current flow: missed, core_clk skew 1.078 ns among unscheduled sinks; largest scheduled offset -0.772 ns met | skew schedule report (`make skew-schedule`, `runs/skew_schedule.rst`), 1872d95; own checks of 8f8c38e's flow |
-| hold buffers | under 8% of standard-cell area | 2.70% (2,786 cells, 45,494 um2); current flow 4.03% (4,230 cells, 69,074 um2) | `make hold-share`, 1872d95; own checks of 8f8c38e's flow |
-| utilization by the plan's formula | 52% (51.5 to 52.5) | met on the current flow: 52.3% (1,712,425 um2 of cells); 53.1% on the signed-off database of 1872d95 (old outline) | own checks of 8f8c38e's flow; own checks, 1872d95 |
+| core_clk insertion at most 3.0 ns with derate, port registers 2.5 to 3.0 ns | met | met: unscheduled sinks 2.307 to 2.837 ns (target 2.30 to 2.85), 2.989 ns derated; port registers 2.50 to 2.85 ns met (445 of 445). Clean run of 21bfb2f: missed, 3.029 ns derated, 8 of 13,690 sinks over 3.0 ns; port registers 2.582 to 2.757 ns met. Clean run of 1d0f88e: missed, 3.530 ns, 699 sinks over. Clock trim of aa2f445 by hand on 21bfb2f's detailed route: latest sink 2.935 ns derated (trim stage only) | own checks, 1872d95; own checks in the clean make signoff of 21bfb2f and of 1d0f88e; runs/closure.rst |
+| skew 0.6 ns per domain, scheduled offsets at most 0.8 ns | met | met: skew 0.530 ns (core_clk), 0.172 ns (cfg_clk), under 0.13 ns (video clocks); largest offset -0.686 ns (macros). Tree targets, listed not failed: 36 of 2,181 macro-driving flops outside 0 to +0.25 ns (28 up to 11 ps late, 8 up to 58 ps early, setup through them at least 2.056 ns, hold at least 0.081 ns); cfg_clk sinks 0.42 ns before the core mean against the balance that the physical design asks for (the earlier +0.032 ns counted the divider twice). Clean run of 21bfb2f: met, core_clk skew 0.542 ns among unscheduled sinks, cfg_clk 0.214 ns, video clocks under 0.12 ns; largest scheduled offset -0.783 ns. Clean run of 1d0f88e: missed, core_clk skew 1.078 ns | skew schedule report (`make skew-schedule`, `runs/skew_schedule.rst`), 1872d95; own checks in the clean make signoff of 21bfb2f and of 1d0f88e |
+| hold buffers | under 8% of standard-cell area | 2.70% (2,786 cells, 45,494 um2); clean run of 21bfb2f 3.07% (3,207 cells, 52,369 um2); 1d0f88e 4.03% (4,230 cells, 69,074 um2) | `make hold-share`, 1872d95; own checks in the clean make signoff of 21bfb2f and of 1d0f88e |
+| utilization by the plan's formula | 52% (51.5 to 52.5) | met: 52.2% (1,707,624 um2 of cells) on the clean run of 21bfb2f, 52.3% on that of 1d0f88e; 53.1% on the signed-off database of 1872d95 (old outline) | own checks in the clean make signoff of 21bfb2f and of 1d0f88e; own checks, 1872d95 |
 | outline | rectangular, aspect at most 1.5; die at most 5,935,000 um2 | die 2,434.56 x 2,434.32 um (5,926,437 um2), core 2,423.04 x 2,419.20 um, aspect 1.002 (core 2,414.40 x 2,411.64 um at 294ba80; die 2,420.64 x 2,422.98 um at f095b2b) | core revised again at closure (doc/releases.rst) |
 | pin sides | field store south, video in west, out east, AXI4-Lite north | floorplan check passes | own checks, 1872d95; CI run, 5675a12 |
 | layers | Metal1 to Metal5 signals, TopMetal1 grid | set in the flow; floorplan check and sign-off `routing` (6 of 6) pass | full run 2, 1872d95 |
@@ -100,11 +106,12 @@ Closed:
 * scan: twelve chains stitched by placement, none crossing a domain or
   ending on a synchronizer's first stage;
 * the flow to GDS runs from an empty `build/` with the repairs before
-  detailed routing and one ECO round, at one pinned thread count (2 h
-  53 min to the final stage on the clean run of `50d9b21`; the ECO stage is
-  now a clock trim and a data round, each a make stage of its own); two builds gave the same DEF and route guides
-  at global route (`runs/closure.rst`). Its database does not yet close
-  (see Open);
+  detailed routing, a clock trim and one data round on extracted wires, at
+  one pinned thread count: `make signoff` from a fresh clone ran in one
+  piece in 3 h 22 min (`21bfb2f`) and 2 h 49 min (`1d0f88e`) on this machine,
+  within 5 h 30 min; the run of `1d0f88e` wrote the same final DEF, byte for
+  byte, as the earlier build of its flow, and two builds gave the same DEF and
+  route guides at global route (`runs/closure.rst`);
 * the hand-off views (stand-alone SDC per mode, LEF checked against the
   database, one Liberty model per corner checked against the block's own
   timing), the skew schedule report held to the specification's figures,
@@ -114,38 +121,42 @@ Closed:
   hold in both modes at every corner, every electrical limit and the
   clock-pin slew, DRC, LVS, IR drop and antennas; and the specification's
   clock figures and the hold-buffer share;
-* on the current flow (`8f8c38e`, `make signoff` from `24b2fa4`): SIGNOFF
-  PASS, 29 passed, with setup and hold in both modes at every corner, every
-  electrical limit, the clock-pin slew, DRC, LVS, IR drop and antennas, and
-  utilization at 52.3%.
+* on the clean `make signoff` of `21bfb2f`: SIGNOFF PASS, 29 passed, with
+  setup and hold in both modes at every corner, every electrical limit, the
+  clock-pin slew, DRC, LVS, IR drop and antennas; utilization 52.2%, hold
+  buffers 3.07%, and of the skew schedule the skew among unscheduled sinks
+  (0.542 ns), the port registers, the offsets and the cfg_clk balance
+  (-0.068 ns from the core mean, window 0.15 ns); every other own check
+  passes. The clean run of `1d0f88e` (flow of `8f8c38e`) gave SIGNOFF PASS,
+  29 passed, as well.
 
 Open (the items with their figures in `signoff/pending`):
 
-* the current flow's SIGNOFF PASS (`8f8c38e`) comes from several `make`
-  calls on one build; no single clean `make signoff` of it is recorded, so
-  item 3's repeatable one-session run of that flow is still to be shown;
-* the skew schedule check fails on the current flow (insertion 3.530 ns with
-  derate, skew 1.078 ns): the latest branch's long wires are extracted at
-  three to six times the tree stage's modelled delay, which the ECO trim
-  cannot undo; the tree stage needs a change;
+* the skew schedule check misses on the clean run of `21bfb2f`: core_clk
+  insertion 3.029 ns with the late derate on 8 of 13,690 sinks, against
+  3.0 ns, so no clean `make signoff` yet passes every own check and the
+  block is not signed off in full. The causes were read on that run (a pad
+  of the global route's trim that the routed trim could not take out, and a
+  far-sink buffer behind its leaf); the clock trim of `ee5cc2a` and
+  `aa2f445` addresses both and gave 2.935 ns on that run's detailed route,
+  in the trim stage alone;
+* the current commit's flow has not been through a clean `make signoff`:
+  the trim of `aa2f445` was run by hand at its own stage only, not through
+  the data round, the final stage or sign-off;
+* on the clean run of `21bfb2f` the worst setup is +0.066 ns (func, slow,
+  `fs_arready` to the field-store port's fill buffer), a thin margin;
 * the data round still judges new and changed nets by half-perimeter
   estimates and is not extracted again before the final stage; its margins
   (0.10 ns of setup and hold, 0.15 ns of setup kept by the hold repair) cover
   what its fifth trial showed, not a bound;
-* `make signoff` from a clean checkout ran in one piece in 5 h 4 min
-  (`50d9b21`); the split ECO stage took 35 min on a machine that runs the
-  flow about twice as fast, against 17 min for the single round there, so
-  its time on the clean run's machine is not known;
-* the cfg_clk tree sits 0.42 ns before the core mean (counted from the pin
-  with the nominal 0.30 ns divider), because the tree stage measured its
-  target on latencies that already carry the 0.45 ns late source latency.
-  Sign-off times the cfg to core paths with the whole divider window and
-  passed; the tree target is not met on that database. The current flow's
-  targets carry the source latency (`a864c1b`; after the tree stage of the
-  clean run, cfg_clk mean 2.660 ns against core_clk 2.513 ns); not read on
-  its routed database;
-* 36 macro-driving flops outside their window on the signed-off database
-  (tree targets, not the specification's figures, which are met);
+* the run times above were measured on this machine, which ran the flow
+  about twice as fast as the machine of the clean run of `50d9b21` (5 h
+  4 min); how long `make signoff` takes on that slower machine is not known;
+* 31 sinks outside their class windows on the clean run of `21bfb2f`: 30
+  macro-driving flops (the latest at 2.875 ns without derate) and one
+  unscheduled sink at 2.884 ns (tree targets, listed in the skew schedule
+  report; the specification's figures are the items above); on `1872d95`,
+  36;
 * the design is twice the planned size (see `runs/first_synthesis.rst`);
 * the field-store port's motion writes can lose a value under a WREADY stall
   far beyond the buffers' limit, and the output raster registers are read
