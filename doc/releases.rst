@@ -28,12 +28,16 @@ commit that it was made from.
    * - signed-off GDS
      - GDS, abstract, timing models and port clock latencies that pass
        sign-off
-     - flow of ``1872d95`` on the RTL of ``95e056c``, the same database as
-       the routed release: its full sign-off run gives SIGNOFF PASS. The
-       project's own checks still miss the skew schedule's late window,
-       utilization and the four-state channel run (``signoff/pending``), so
-       the block is released from its best routed database and is not yet
-       signed off in full
+     - not made. The best routed database is now that of the clean ``make
+       signoff`` of ``21bfb2f`` on the RTL of ``95e056c`` (tree stage with
+       the channel sinks), with its views made by ``make views`` in that
+       run: SIGNOFF PASS, 29 passed, and every own check passes but the
+       skew schedule, whose core_clk insertion is 3.029 ns with the late
+       derate on 8 of 13,690 sinks, over the specification's 3.0 ns
+       (``signoff/pending``). The block is handed over from that database
+       and is not signed off in full; ``signoff run --release`` was not run,
+       since an item is still pending. The database of ``1872d95`` above
+       also passes sign-off but misses utilization (53.1%)
 
 RTL freeze
 ----------
