@@ -1469,13 +1469,15 @@ module adonara_sc_tb;
   endtask
 
   // a field of more than 256 lines, so that motion line addresses use their ninth bit; short lines keep it
-  // within the bench's time
+  // within the bench's time. Channel 1 takes an odd count, 3 modulo 4, and the field after its tall one is
+  // followed to the end, because m_prev of the last lines rests on the count of lines that a field reached.
   int            tall_field [2];
+  int            tall_lines [2] = '{260, 259};
 
   task automatic program_tall_raster();
     for (int c = 0; c < 2; c++) begin
-      params[16 + 24 * c + C_OUT_LINES] = 260;
-      params[16 + 24 * c + C_VSTEP] = channel_param(c, C_IN_LINES) * 4096 / 260;
+      params[16 + 24 * c + C_OUT_LINES] = tall_lines[c];
+      params[16 + 24 * c + C_VSTEP] = channel_param(c, C_IN_LINES) * 4096 / tall_lines[c];
       params[16 + 24 * c + C_OUT_HBLANK] = 4;
       params[16 + 24 * c + C_OUT_VBLANK0] = 4;
       params[16 + 24 * c + C_OUT_VBLANK1] = 4;
@@ -1537,7 +1539,25 @@ module adonara_sc_tb;
       else
         note("R2", $sformatf("channel %0d output field %0d wrote all %0d motion lines", c, tall_field[c], lines));
     end
+
+    // the next field of channel 1 reads the motion of every line of the tall one, the last two included
+    lines = reference_motion_lines[1];
+    deadline = $realtime + 2 * line_time(1) * (channel_param(1, C_OUT_VBLANK1) + channel_param(1, C_OUT_LINES));
+    wait_for_field(1, tall_field[1] + 2);
+    wait_until($realtime + 1000.0);
+    lines = reference_motion_lines[1] - lines;
+    if (lines != channel_param(1, C_OUT_LINES))
+      fail("R2", $sformatf("channel 1 output field %0d had %0d of its %0d motion lines compared", tall_field[1] + 1,
+                           lines, channel_param(1, C_OUT_LINES)));
+    else
+      note("R2", $sformatf("channel 1 output field %0d: all %0d motion lines as predicted from the whole field before",
+                           tall_field[1] + 1, lines));
+    report_channel(1);
   endtask
+
+  function automatic realtime line_time(int c);
+    return (8 + channel_param(c, C_OUT_HBLANK) + 2 * channel_param(c, C_LINE_PIXELS)) * vout_period;
+  endfunction
 
   // window moves of both parities for an output line, parity 1 in bits 3:2
   function automatic int window_moves(int c, bit f, int line);
@@ -1578,8 +1598,9 @@ module adonara_sc_tb;
     note("R9", $sformatf("output reset in line %0d of output field %0d of channel %0d, window moves %h then %h", line,
                          sink_field(c), c, window_moves(c, f, line), window_moves(c, f, line + 1)));
     program_tall_raster();
-    note("R2", $sformatf("both outputs set to %0d lines of %0d samples in the output reset",
-                         channel_param(0, C_OUT_LINES), 8 + channel_param(0, C_OUT_HBLANK) + 2 * channel_param(0, C_LINE_PIXELS)));
+    note("R2", $sformatf("outputs set to %0d and %0d lines of %0d samples in the output reset",
+                         channel_param(0, C_OUT_LINES), channel_param(1, C_OUT_LINES),
+                         8 + channel_param(0, C_OUT_HBLANK) + 2 * channel_param(0, C_LINE_PIXELS)));
     vout_rst_n = 1;
   endtask
 
