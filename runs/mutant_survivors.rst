@@ -1,0 +1,120 @@
+Bench survivors of the mutant check
+===================================
+
+Sign-off's ``mutants`` check passed on the clean run of 21bfb2f with five
+survivors, and ``signoff run --only mutants`` on de00cf7 gave the same five.
+Each was studied at the ports, on a bench built around Yosys's mutated netlist
+with ``+signoff_mutant=N`` as the check's own command files do, and one test
+was added. Four stay as survivors, for the reasons below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - change
+     - result
+   * - 92
+     - ``reach[1]`` of channel 1 inverted in ``reach + 10'd1``
+     - caught by ``test=reset_vout``
+   * - 0
+     - ``seq_state == SEQ_RUN`` stuck at 1 in channel 0's ``cf_loaded`` logic
+       (``asc_field_ctrl.v`` line 1047)
+     - survives, no output changes
+   * - 12
+     - ``held_valid[1]`` inverted at the flop's output (``asc_motion``)
+     - survives, no output changes
+   * - 26
+     - ``last_end[21]`` stuck at 0 in the period of slot 2 of channel 0
+     - survives, needs 2^21 core cycles after a core reset
+   * - 95
+     - ``over_half`` stuck at 0 in ``write_first`` of port c0_f3
+     - survives, changes only RREADY timing within the documented bound
+
+Reach of a whole field
+----------------------
+
+Mutant 92 makes the count of lines that a field reached wrong only when the
+count is odd (k + 2 for k = 1 modulo 4, k - 2 for k = 3 modulo 4). Every case
+has 10 or 12 output lines and the tall raster of the ``reset_vout`` run had
+260, so no run ever ended a field on an odd count. The run now gives channel
+1 a tall field of 259 lines and follows the field after it to its end, where
+the motion of lines 257 and 258 must decay from the whole tall field
+(the specification, section Motion, takes m_prev from what the previous
+field wrote to line L). With the mutant, those two lines read m_prev = 0::
+
+   2639798.2 ns  R5 error: channel 1 field 7 line 257 (bench reference) samples from 2 are 1b1 113 271 11d, expected 1b0 112 270 11c
+   2643816.8 ns  R2 error: channel 1 motion of field 7 line 257 pixel 1 is 7, expected 14
+
+On the RTL the run prints
+``R2 channel 1 output field 7: all 259 motion lines as predicted from the whole field before``.
+
+Survivors
+---------
+
+Mutant 0 removes a term that is implied by the others. ``pend_valid`` is set
+only by the line plan, which leaves its idle state only while the field
+sequencer runs, and the sequencer leaves its run state only when the plan is
+idle and ``pend_valid`` is 0. So ``pend_valid`` is never 1 outside the run
+state, and the condition of line 1047 is the same with or without the term.
+
+Mutant 12 inverts the flop's output, which its own hold multiplexer feeds
+back, so between two steps of channel 1 the flop toggles every cycle. Every
+reader of ``held_valid[1]`` is gated by a step, and the steps of a channel
+come in its own slot of the four-cycle frame, which the same core reset
+starts. Between two steps there are 4k - 1 cycles, an odd number of toggles,
+so each step reads the value that the last step wrote.
+
+Mutant 26 acts only when bit 21 of a field's end stamp is set, 2^21 core
+cycles (21 ms) after a core reset. A run of a copy of the bench in which
+only core comes out of reset and then waits 21 ms took 39 s of one core
+(18.7 us per core cycle with the design idle), more than all runs together
+may take.
+
+Mutant 95 lets a ring read of port c0_f3 go ahead of a ring write when the
+staging buffer is more than half full. Ring reads of a port are bounded by
+its open fill group, at most three words, and the pass yields its slots in
+that state, so the return buffer still drains. A copy of the bench that
+counts RREADY holds and adds periodic RVALID stalls (300 to 1,500 cycles)
+was run on ``conv625`` and ``conv525`` with and without the mutant. The
+longest hold was two cycles in every run with either netlist, and only the
+number of two-cycle holds grew (5 to 14 in ``conv625``, 0 to 6 in
+``conv525`` under 600-cycle stalls). The interface and the integration notes
+bound a hold only as a few cycles, so no check on the ports tells the two
+netlists apart.
+
+Bench time
+----------
+
+The 12 runs one after another, on the same four cores at ``nice -n 19``:
+17.2 s before and 19.4 s after. ``reset_vout`` went from 160,101 to 264,482
+core cycles (3.0 s to 5.0 s of processor time).
+
+Sign-off
+--------
+
+``signoff run --only design,bench,coverage,mutants -j 4`` on the new bench
+(SIGNOFF PARTIAL, as four checks were asked for):
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - before
+     - after
+   * - design
+     -
+     - pass, 14 of 14
+   * - bench
+     -
+     - pass, 19 of 19, ``rtl_simulation_s`` 22.4
+   * - coverage
+     -
+     - pass, 98.7% of lines, 97.8% of branches
+   * - mutants, all modules
+     - 27 of 30 (90%)
+     - 27 of 30 (90%), survivors 0, 12 and 26
+   * - mutants, control logic
+     - 18 of 20 (90%)
+     - 19 of 20 (95%), survivor 95
+
+The run before the change was ``--only mutants`` alone.

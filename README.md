@@ -157,13 +157,14 @@ Open (the items with their figures in `signoff/pending`):
   unscheduled sink at 2.884 ns (tree targets, listed in the skew schedule
   report; the specification's figures are the items above); on `1872d95`,
   36;
-* five mutants survive the bench, though sign-off's `mutants` passes
-  (90% of 30 and of 20 on the clean run of `21bfb2f`): a `seq_state ==
-  SEQ_RUN` term stuck at 1 in channel 0's `cf_loaded` logic, bit 21 of
-  `last_end` stuck at 0 in a slot period, bit 1 of `reach` inverted (field
-  control), `held_valid[1]` inverted (motion), and `over_half` stuck at 0
-  in a line-buffer port's `write_first`; no test aimed at them has been
-  written;
+* four mutants survive the bench, though sign-off's `mutants` passes (90%
+  of 30, 95% of 20): a `seq_state == SEQ_RUN` term stuck at 1 in channel
+  0's `cf_loaded` logic and `held_valid[1]` inverted (motion) change no
+  output, bit 21 of `last_end` stuck at 0 in a slot period needs 21 ms after
+  a core reset, and `over_half` stuck at 0 in a line-buffer port's
+  `write_first` changes only RREADY timing within the documented bound; the
+  fifth, bit 1 of `reach` inverted, is caught by `reset_vout` (see
+  `runs/mutant_survivors.rst`);
 * the design is twice the planned size (see `runs/first_synthesis.rst`);
 * the field-store port's motion writes can lose a value under a WREADY stall
   far beyond the buffers' limit, and the output raster registers are read
