@@ -1469,8 +1469,8 @@ module adonara_sc_tb;
   endtask
 
   // a field of more than 256 lines, so that motion line addresses use their ninth bit; short lines keep it
-  // within the bench's time. Channel 1 takes an odd count, 3 modulo 4, and the field after its tall one is
-  // followed to the end, because m_prev of the last lines rests on the count of lines that a field reached.
+  // within the bench's time. channel 1 takes an odd count, 3 modulo 4, and the field after its tall one is
+  // followed to its end, because m_prev of the last lines rests on the count of lines that a field reached
   int            tall_field [2];
   int            tall_lines [2] = '{260, 259};
 
