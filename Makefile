@@ -207,7 +207,7 @@ $(ECO_SLEW): $(ECO)
 		$(OPENROAD) flow/extract.tcl > $(@D)/extract.log 2>&1 || (tail -20 $(@D)/extract.log; false)
 	STAGE_DIR=$(@D) DETAIL_ROUTE_DB=$(BUILD)/eco/$(DESIGN).odb SPEF_PREFIX=$(@D)/routed SDC=$(FUNC_SDC) \
 		$(OPENROAD) flow/eco_slew.tcl > $(@D)/eco_slew.log 2>&1 || (tail -20 $(@D)/eco_slew.log; false)
-	@grep -E "^held input|^slow clock sinks|^ECO:|^antenna|^worst slack|DRT-0199" $(@D)/eco_slew.log | tail -10
+	@grep -E "^held input|^slow clock sinks|^ECO:|^antenna|^worst slack|DRT-0199" $(@D)/eco_slew.log | tail -14
 	touch $@
 
 # the layout is streamed from the final DEF by the flow's merge script, with a technology file whose LEF paths
