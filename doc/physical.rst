@@ -190,7 +190,7 @@ Clock tree
 The core_clk tree is built to a schedule. Latencies are read from the
 routed, extracted database at the slow corner and are given here without
 derate. An offset is counted from the mean of the unscheduled core_clk sinks,
-2.50 ns on the release database, the clean ``make signoff`` of de00cf7 (about
+2.50 ns on the clean ``make signoff`` of de00cf7 (about
 2.6 ns before the tree stage saw the channel sinks at the mouths, below). The 3.0 ns cap holds with the 5% late derate, because
 2.85 x 1.05 = 2.99 ns.
 
@@ -322,7 +322,7 @@ derate:
 The latencies that the tree stage measures for cfg_clk carry its late source
 latency of 0.45 ns, so its target is the core mean less 0.30 ns plus that
 0.45 ns. Counted from the pin with the nominal 0.30 ns divider, the cfg_clk
-sinks of the release database sit 0.067 ns before the core mean, inside the
+sinks of the clean run of de00cf7 sit 0.067 ns before the core mean, inside the
 0.15 ns window. Sign-off times the cfg to core paths with both ends of the
 divider window, 0.15 and 0.45 ns.
 
@@ -336,7 +336,7 @@ above are the tree's targets. The report lists each class with its window,
 and every sink outside it with its deviation and the worst setup and hold
 slack through it.
 
-On the release database the report gives these figures (skew schedule
+On the clean run of de00cf7 the report gives these figures (skew schedule
 record):
 
 .. list-table::

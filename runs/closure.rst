@@ -622,3 +622,76 @@ The shift mode was not read at the first extraction, only in the final
 stage's report. Hold at the first extraction was not compared endpoint by
 endpoint with the global route's estimate, so the 0.08 ns margin rests on the
 worst figures alone.
+
+Clean run of ``de00cf7`` and the slew ECO
+-----------------------------------------
+
+``make signoff`` from a fresh clone of ``de00cf7`` (flow of ``aa2f445``) with
+an empty ``build/`` ran in 2 h 34 min 51 s at 12 threads. Detailed routing
+was done 50 min in, the data round 80 min, the views 90 min. The clock trim
+repeated the earlier by-hand build exactly (19 delay buffers bypassed, 44
+pads, 13 far flops on 4 nets, 2 buffers sized for late sinks), and the first
+extraction read -0.510 ns setup and -0.088 ns hold, as on ``21bfb2f``. Every
+own check passed: skew schedule 2.914 ns derated, skew 0.431 ns, port
+registers 2.582 to 2.752 ns, utilization 52.2%, hold buffers 3.07%.
+
+Sign-off failed on two items, with 27 of 29 checks passing::
+
+   FAIL  electrical   17 of 19 items passed
+         fail slew/func/slow_1p08V_125C: 6 pins over; worst _66795_/S 2.518 ns (at most 2.507)
+   FAIL  clocks       32 of 34 items passed
+         fail slew/func/typ_1p20V_25C: 159.11 ps (at most 150), u_line_store.u_lbp_c1_f2.rd_data[46]$_DFF_P_/CLK; 4 of 15381 pins over
+
+The six pins are the loads of ``test_mode``, which case analysis holds, so
+``buffer_ports`` left it unbuffered: its pin on the north edge drove 0.65 pF
+of wire to the south band, and the data round's antenna diodes took it over
+the limit. The four flops hung on a leaf net in a tower channel, 520 to
+790 um from their leaf buffer. The data round sized that buffer up, which
+moved it, and the net's new route grew from 0.164 to 0.211 pF, so the far
+flops kept 0.198 ns of slew at the slow corner.
+
+Commit ``846b10b`` adds a slew ECO stage after the data round, on its own
+extraction: an input whose loads see more than 1.25 ns gets an
+sg13g2_buf_16 at its pin, and flops over 0.18 ns of clock slew move behind
+an sg13g2_buf_8 at the one nearest the leaf. On the build of ``de00cf7``
+above, continued by ``make signoff`` from the data round with that flow
+(1 h 24 min, stage, views, own checks and full sign-off run), it buffered
+``test_mode`` and moved 8 flops on 2 nets (3 cells, 6 nets rerouted, no
+route violation), and gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - clean run of ``de00cf7``
+     - continued with the slew ECO of ``846b10b``
+   * - sign-off
+     - SIGNOFF FAIL, 27 of 29
+     - SIGNOFF PASS, 29 passed
+   * - electrical, clock-pin slew
+     - 6 pins at 2.518 ns; 159.1 ps
+     - 19 of 19; worst 133.0 ps, 34 of 34
+   * - setup, func slow / typical / fast (ns)
+     - +0.160 (final stage report)
+     - +0.084 / +2.348 / +3.651
+   * - setup, shift (ns)
+     -
+     - +2.105 / +5.380 / +7.112
+   * - hold, func slow / typical / fast (ns)
+     -
+     - +0.246 / +0.150 / +0.080
+   * - hold, shift (ns)
+     -
+     - +0.235 / +0.131 / +0.053
+   * - skew schedule, own checks
+     - met, 18 sinks outside windows; all own checks pass
+     - met (2.914 ns derated, 0.431 ns), 10 outside; all own checks pass
+   * - utilization, hold buffers
+     - 52.2%, 3.07%
+     - 52.2% (1,707,280 um2), 3.07% (3,207 cells)
+
+Not run: a ``make signoff`` of ``846b10b`` or a later commit from an empty
+``build/`` (one was started and stopped at once for lack of session time),
+and ``signoff run --release``. The continued run reuses the clean run's
+stages up to the data round, whose inputs that commit does not change, so
+it is expected to repeat, but that is not shown.

@@ -1,8 +1,8 @@
-Skew schedule of the release database
-=====================================
+Skew schedule of the clean run of de00cf7
+=========================================
 
 The skew schedule report of the final database of the clean ``make signoff``
-of commit de00cf7 (flow of aa2f445), the database of release 1.0. It was
+of commit de00cf7 (flow of aa2f445). That run failed sign-off on two slew items (record of closure, section "Clean run of de00cf7 and the slew ECO"); the slew ECO of 846b10b, run on its data round, changed the sinks of two leaf nets, and there the report met the same figures (2.914 ns derated, skew 0.431 ns, port registers 2.582 to 2.754 ns, offset -0.784 ns) with 10 sinks outside their windows. It was
 written by ``flow/skew_schedule.tcl`` as the own checks of that run call it::
 
    make skew-schedule SCHEDULE_DB=build/adonara_sc/final/adonara_sc.odb \
@@ -93,7 +93,7 @@ Earlier databases
      - port registers
      - largest offset
      - sinks outside their windows
-   * - release, clean run of de00cf7
+   * - clean run of de00cf7
      - 2.914 ns
      - 0.431 ns
      - 2.582 to 2.752 ns
@@ -114,4 +114,4 @@ Earlier databases
 
 On the database of 1872d95 the cfg_clk registers sat 0.418 ns before the
 core_clk mean, outside their window; the tree stage has since aimed cfg_clk
-at its window, and on the release database it is 0.067 ns early, inside.
+at its window, and on the clean run of de00cf7 it is 0.067 ns early, inside.

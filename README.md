@@ -10,34 +10,27 @@ vertical-temporal sum and a 3-tap vertical-only sum blended by a recursive
 motion value. Two formatters drive the 10-bit BT.656 outputs, and an
 AXI4-Lite port sets the raster and the coefficient sets.
 
-![routed layout](runs/channel_sinks_routed.png)
+![routed layout](runs/slew_eco_routed.png)
 
-The picture is the routed design of the clean `make signoff` of commit
-`21bfb2f`, drawn by `make routed-picture` from its final DEF: the two macro
-towers with Metal5 (green) along the line-buffer channels, the centre band
-with its Metal4 (orange), and the field-store port and video front ends in
-the south band. Earlier pictures: `runs/split_eco_routed.png` (flow of
-`8f8c38e`) and `runs/routed.png` (rebuild of `1872d95`).
+The picture is the routed design of the flow of `846b10b`, drawn by `make
+routed-picture` from its final DEF: the two macro towers with Metal5 (green)
+along the line-buffer channels, the centre band with its Metal4 (orange), and
+the field-store port and video front ends in the south band.
 
-**Sign-off: SIGNOFF PASS from one clean `make signoff` (`21bfb2f`); not
-signed off in full.** `make signoff` from a fresh clone of `21bfb2f` with an
-empty `build/` ran in 3 h 22 min, within the 5 h 30 min target. Its full
-sign-off run (`signoff run signoff/adonara_sc.toml -j 8 --record`) passed
-all 29 checks, DRC and LVS among them, in both modes at every corner: worst
-setup +0.066 ns, worst hold +0.053 ns. Utilization is 52.2%. The project's
-skew schedule check misses one of the specification's figures: core_clk
-insertion 3.029 ns with the late derate against 3.0 ns, on 8 of 13,690
-sinks; the skew among unscheduled sinks (0.542 ns against 0.6 ns), the port
-registers and the offsets are met. `make signoff` therefore exits with
-status 2 (record `runs/closure.rst`, section "Clean runs of 1d0f88e and
-21bfb2f"; the tree stage's change in `runs/clock_tree.rst`, section
-"Channel sinks").
-
-The clock trim on routed wires was changed after that run (`ee5cc2a`,
-`aa2f445`). Run by hand on the detailed route of `21bfb2f`'s run, it brings
-the latest core_clk sink to 2.935 ns with the late derate, but no clean
-`make signoff` of it had finished when these records were written, so the
-flow of the current commit is not yet shown end to end.
+**Sign-off: SIGNOFF PASS with every own check passing on the flow of
+`846b10b`, but not from a clean checkout; not signed off in full, no
+release run.** A clean `make signoff` of `de00cf7` (flow of `aa2f445`) ran
+in 2 h 34 min from an empty `build/`; every own check passed (skew schedule
+met: 2.914 ns derated, skew 0.431 ns), but sign-off failed two slew items:
+`test_mode`'s unbuffered pin net at 2.518 ns against 2.507 ns, and four
+read-data flops at 159 ps of clock slew against 150 ps. Commit `846b10b`
+adds a slew ECO stage after the data round; `make signoff` continued on that
+clean build from the data round with this flow gave SIGNOFF PASS, 29 passed,
+worst setup +0.084 ns, worst hold +0.053 ns, utilization 52.2%, hold buffers
+3.07%, and every own check passed. No clean run of `846b10b` or later has
+been made, and `signoff run --release` has not been run (record
+`runs/closure.rst`, section "Clean run of de00cf7 and the slew ECO";
+`runs/signoff.csv` is from the continued run).
 
 A clean `make signoff` of `1d0f88e` (flow of `8f8c38e`) ran in 2 h 49 min and
 wrote the same final DEF, byte for byte, as the earlier build of that flow in
@@ -132,17 +125,11 @@ Closed:
 
 Open (the items with their figures in `signoff/pending`):
 
-* the skew schedule check misses on the clean run of `21bfb2f`: core_clk
-  insertion 3.029 ns with the late derate on 8 of 13,690 sinks, against
-  3.0 ns, so no clean `make signoff` yet passes every own check and the
-  block is not signed off in full. The causes were read on that run (a pad
-  of the global route's trim that the routed trim could not take out, and a
-  far-sink buffer behind its leaf); the clock trim of `ee5cc2a` and
-  `aa2f445` addresses both and gave 2.935 ns on that run's detailed route,
-  in the trim stage alone;
-* the current commit's flow has not been through a clean `make signoff`:
-  the trim of `aa2f445` was run by hand at its own stage only, not through
-  the data round, the final stage or sign-off;
+* no `make signoff` of the current flow from an empty `build/` has
+  finished: the clean run of `de00cf7` failed two sign-off slew items, and
+  the slew ECO of `846b10b` that mends them was run only on that build,
+  continued from its data round; the release run (`signoff run --release`)
+  and release 1.0 are not made;
 * on the clean run of `21bfb2f` the worst setup is +0.066 ns (func, slow,
   `fs_arready` to the field-store port's fill buffer), a thin margin;
 * the data round still judges new and changed nets by half-perimeter
