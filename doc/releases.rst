@@ -28,16 +28,15 @@ commit that it was made from.
    * - signed-off GDS
      - GDS, abstract, timing models and port clock latencies that pass
        sign-off
-     - not made. The best routed database is now that of the clean ``make
-       signoff`` of ``21bfb2f`` on the RTL of ``95e056c`` (tree stage with
-       the channel sinks), with its views made by ``make views`` in that
-       run: SIGNOFF PASS, 29 passed, and every own check passes but the
-       skew schedule, whose core_clk insertion is 3.029 ns with the late
-       derate on 8 of 13,690 sinks, over the specification's 3.0 ns
-       (``signoff/pending``). The block is handed over from that database
-       and is not signed off in full; ``signoff run --release`` was not run,
-       since an item is still pending. The database of ``1872d95`` above
-       also passes sign-off but misses utilization (53.1%)
+     - not made. The best routed database is now that of the flow of
+       ``846b10b``: ``make signoff`` continued from the data round of the
+       clean run of ``de00cf7``, with its views made by ``make views``:
+       SIGNOFF PASS, 29 passed, and every own check passes. No ``make
+       signoff`` of that flow from an empty ``build/`` has finished, so
+       ``signoff run --release`` was not run and the block is handed over
+       from that database, not signed off in full. The clean run of
+       ``de00cf7`` itself failed two sign-off slew items. The database of
+       ``1872d95`` above also passes sign-off but misses utilization (53.1%)
 
 RTL freeze
 ----------

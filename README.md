@@ -53,15 +53,16 @@ empty HOME.
 | target | specification | measured | run, commit |
 |---|---|---|---|
 | setup and hold, extracted, both modes, every corner | met | met: sign-off `slack` passes 39 of 39 items; worst setup +0.018 ns (func, slow), worst hold +0.040 ns (func and shift, fast); shift setup +0.260 ns. Full run 1 missed shift hold by 17 ps on one cfg to core path | full run 2, 1872d95 |
+| setup and hold, current flow | met | met: slack 36 of 36; setup func +0.084 / +2.348 / +3.651 ns (slow, typical, fast), shift +2.105 / +5.380 / +7.112; hold func +0.246 / +0.150 / +0.080, shift +0.235 / +0.131 / +0.053 | `make signoff` with the flow of 846b10b, continued from the data round of the clean run of de00cf7 (not from an empty build/) |
 | setup and hold, clean run | met | met: slack 36 of 36; setup func +0.066 / +2.339 / +3.646 ns (slow, typical, fast), shift +2.090 / +5.372 / +7.107; hold func +0.247 / +0.141 / +0.078, shift +0.233 / +0.131 / +0.053. Flow of 8f8c38e (clean run of 1d0f88e): setup func +0.261 / +2.481 / +3.755, shift +2.252 / +5.465 / +7.162; hold func +0.206 / +0.143 / +0.035, shift +0.206 / +0.137 / +0.035 | full sign-off run in the clean make signoff of 21bfb2f; the same of 1d0f88e |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 passed; not applicable: frozen, rebuilt, levels, faults, record. Full run 1: SIGNOFF FAIL, 28 passed, failed: slack (one shift-mode hold path, -0.017 ns). Clean runs: SIGNOFF PASS, 29 passed, same not applicable, on 21bfb2f and on 1d0f88e (flow of 8f8c38e); 27 passed on 0072965, 26 on the clean run of 50d9b21 | full run 2, 1872d95; clean make signoff of 21bfb2f and of 1d0f88e |
-| electrical: slew, load, fanout | Liberty limits | sign-off `electrical` 19 of 19 items pass. Clean runs: 19 of 19 (21bfb2f, 1d0f88e); 15 of 19 on 0072965 (one wire buffer at 342.8 fF, limit 300) | full run 2, 1872d95; clean make signoff of 21bfb2f and of 1d0f88e |
-| clock-pin slew | 150 ps at the typical corner | sign-off `clocks` 34 of 34 items pass. Clean runs: 34 of 34, worst pin 114.3 ps (21bfb2f), 122.7 ps (1d0f88e); one pin at 227 ps on the clean run of 50d9b21 | full run 2, 1872d95; clean make signoff of 21bfb2f and of 1d0f88e |
+| sign-off | SIGNOFF PASS | flow of 846b10b: SIGNOFF PASS, 29 passed (continued run); clean run of de00cf7: SIGNOFF FAIL, 27 of 29, electrical and clocks (slew). SIGNOFF PASS, 29 passed; not applicable: frozen, rebuilt, levels, faults, record. Full run 1: SIGNOFF FAIL, 28 passed, failed: slack (one shift-mode hold path, -0.017 ns). Clean runs: SIGNOFF PASS, 29 passed, same not applicable, on 21bfb2f and on 1d0f88e (flow of 8f8c38e); 27 passed on 0072965, 26 on the clean run of 50d9b21 | full run 2, 1872d95; clean make signoff of 21bfb2f and of 1d0f88e |
+| electrical: slew, load, fanout | Liberty limits | flow of 846b10b: 19 of 19; clean run of de00cf7: 17 of 19, test_mode's loads at 2.518 ns (limit 2.507). Full run 2 of 1872d95: sign-off `electrical` 19 of 19 items pass. Clean runs: 19 of 19 (21bfb2f, 1d0f88e); 15 of 19 on 0072965 (one wire buffer at 342.8 fF, limit 300) | full run 2, 1872d95; clean make signoff of 21bfb2f and of 1d0f88e |
+| clock-pin slew | 150 ps at the typical corner | flow of 846b10b: 34 of 34, worst 133.0 ps; clean run of de00cf7: 159.1 ps, 4 pins over. Full run 2 of 1872d95: sign-off `clocks` 34 of 34 items pass. Clean runs: 34 of 34, worst pin 114.3 ps (21bfb2f), 122.7 ps (1d0f88e); one pin at 227 ps on the clean run of 50d9b21 | full run 2, 1872d95; clean make signoff of 21bfb2f and of 1d0f88e |
 | port budgets: field store 4.0 ns, AXI4-Lite 10 ns, BT.656 15/3 ns in, 17 ns out | in the SDC as the limits give them | sign-off `sdc` 24 of 24, `constrained` 19 of 19, `exceptions` 3 of 3 pass | full run 2, 1872d95 |
-| core_clk insertion at most 3.0 ns with derate, port registers 2.5 to 3.0 ns | met | met: unscheduled sinks 2.307 to 2.837 ns (target 2.30 to 2.85), 2.989 ns derated; port registers 2.50 to 2.85 ns met (445 of 445). Clean run of 21bfb2f: missed, 3.029 ns derated, 8 of 13,690 sinks over 3.0 ns; port registers 2.582 to 2.757 ns met. Clean run of 1d0f88e: missed, 3.530 ns, 699 sinks over. Clock trim of aa2f445 by hand on 21bfb2f's detailed route: latest sink 2.935 ns derated (trim stage only) | own checks, 1872d95; own checks in the clean make signoff of 21bfb2f and of 1d0f88e; runs/closure.rst |
-| skew 0.6 ns per domain, scheduled offsets at most 0.8 ns | met | met: skew 0.530 ns (core_clk), 0.172 ns (cfg_clk), under 0.13 ns (video clocks); largest offset -0.686 ns (macros). Tree targets, listed not failed: 36 of 2,181 macro-driving flops outside 0 to +0.25 ns (28 up to 11 ps late, 8 up to 58 ps early, setup through them at least 2.056 ns, hold at least 0.081 ns); cfg_clk sinks 0.42 ns before the core mean against the balance that the physical design asks for (the earlier +0.032 ns counted the divider twice). Clean run of 21bfb2f: met, core_clk skew 0.542 ns among unscheduled sinks, cfg_clk 0.214 ns, video clocks under 0.12 ns; largest scheduled offset -0.783 ns. Clean run of 1d0f88e: missed, core_clk skew 1.078 ns | skew schedule report (`make skew-schedule`, `runs/skew_schedule.rst`), 1872d95; own checks in the clean make signoff of 21bfb2f and of 1d0f88e |
-| hold buffers | under 8% of standard-cell area | 2.70% (2,786 cells, 45,494 um2); clean run of 21bfb2f 3.07% (3,207 cells, 52,369 um2); 1d0f88e 4.03% (4,230 cells, 69,074 um2) | `make hold-share`, 1872d95; own checks in the clean make signoff of 21bfb2f and of 1d0f88e |
-| utilization by the plan's formula | 52% (51.5 to 52.5) | met: 52.2% (1,707,624 um2 of cells) on the clean run of 21bfb2f, 52.3% on that of 1d0f88e; 53.1% on the signed-off database of 1872d95 (old outline) | own checks in the clean make signoff of 21bfb2f and of 1d0f88e; own checks, 1872d95 |
+| core_clk insertion at most 3.0 ns with derate, port registers 2.5 to 3.0 ns | met | met on the clean run of de00cf7 (2.914 ns derated, port registers 2.582 to 2.752 ns) and on the flow of 846b10b (2.914 ns, 2.582 to 2.754 ns). Earlier, met: unscheduled sinks 2.307 to 2.837 ns (target 2.30 to 2.85), 2.989 ns derated; port registers 2.50 to 2.85 ns met (445 of 445). Clean run of 21bfb2f: missed, 3.029 ns derated, 8 of 13,690 sinks over 3.0 ns; port registers 2.582 to 2.757 ns met. Clean run of 1d0f88e: missed, 3.530 ns, 699 sinks over. Clock trim of aa2f445 by hand on 21bfb2f's detailed route: latest sink 2.935 ns derated (trim stage only) | own checks, 1872d95; own checks in the clean make signoff of 21bfb2f and of 1d0f88e; runs/closure.rst |
+| skew 0.6 ns per domain, scheduled offsets at most 0.8 ns | met | met on the clean run of de00cf7 (core_clk 0.431 ns, offset -0.783 ns, 18 sinks outside their windows) and the flow of 846b10b (0.431 ns, -0.784 ns, 10 outside). Earlier, met: skew 0.530 ns (core_clk), 0.172 ns (cfg_clk), under 0.13 ns (video clocks); largest offset -0.686 ns (macros). Tree targets, listed not failed: 36 of 2,181 macro-driving flops outside 0 to +0.25 ns (28 up to 11 ps late, 8 up to 58 ps early, setup through them at least 2.056 ns, hold at least 0.081 ns); cfg_clk sinks 0.42 ns before the core mean against the balance that the physical design asks for (the earlier +0.032 ns counted the divider twice). Clean run of 21bfb2f: met, core_clk skew 0.542 ns among unscheduled sinks, cfg_clk 0.214 ns, video clocks under 0.12 ns; largest scheduled offset -0.783 ns. Clean run of 1d0f88e: missed, core_clk skew 1.078 ns | skew schedule report (`make skew-schedule`, `runs/skew_schedule.rst`), 1872d95; own checks in the clean make signoff of 21bfb2f and of 1d0f88e |
+| hold buffers | under 8% of standard-cell area | 3.07% (3,207 cells, 52,369 um2) on the clean run of de00cf7 and the flow of 846b10b; 2.70% (2,786 cells, 45,494 um2); clean run of 21bfb2f 3.07% (3,207 cells, 52,369 um2); 1d0f88e 4.03% (4,230 cells, 69,074 um2) | `make hold-share`, 1872d95; own checks in the clean make signoff of 21bfb2f and of 1d0f88e |
+| utilization by the plan's formula | 52% (51.5 to 52.5) | met: 52.2% on the clean run of de00cf7 (1,707,182 um2) and the flow of 846b10b (1,707,280 um2); 52.2% (1,707,624 um2 of cells) on the clean run of 21bfb2f, 52.3% on that of 1d0f88e; 53.1% on the signed-off database of 1872d95 (old outline) | own checks in the clean make signoff of 21bfb2f and of 1d0f88e; own checks, 1872d95 |
 | outline | rectangular, aspect at most 1.5; die at most 5,935,000 um2 | die 2,434.56 x 2,434.32 um (5,926,437 um2), core 2,423.04 x 2,419.20 um, aspect 1.002 (core 2,414.40 x 2,411.64 um at 294ba80; die 2,420.64 x 2,422.98 um at f095b2b) | core revised again at closure (doc/releases.rst) |
 | pin sides | field store south, video in west, out east, AXI4-Lite north | floorplan check passes | own checks, 1872d95; CI run, 5675a12 |
 | layers | Metal1 to Metal5 signals, TopMetal1 grid | set in the flow; floorplan check and sign-off `routing` (6 of 6) pass | full run 2, 1872d95 |
@@ -123,15 +124,16 @@ Closed:
   passes. The clean run of `1d0f88e` (flow of `8f8c38e`) gave SIGNOFF PASS,
   29 passed, as well.
 
-Open (the items with their figures in `signoff/pending`):
+Open (`signoff/pending` is empty, since nothing fails on the database of the current flow; these items are open all the same):
 
 * no `make signoff` of the current flow from an empty `build/` has
   finished: the clean run of `de00cf7` failed two sign-off slew items, and
   the slew ECO of `846b10b` that mends them was run only on that build,
   continued from its data round; the release run (`signoff run --release`)
   and release 1.0 are not made;
-* on the clean run of `21bfb2f` the worst setup is +0.066 ns (func, slow,
-  `fs_arready` to the field-store port's fill buffer), a thin margin;
+* the worst setup is +0.084 ns on the run of `846b10b`'s flow (+0.066 ns on
+  the clean run of `21bfb2f`), func, slow, `fs_arready` to the field-store
+  port's fill buffer, a thin margin;
 * the data round still judges new and changed nets by half-perimeter
   estimates and is not extracted again before the final stage; its margins
   (0.10 ns of setup and hold, 0.15 ns of setup kept by the hold repair) cover
