@@ -127,18 +127,13 @@ Findings on the plan
        each bound with its reason.
      - sign-off timing (sdc and constrained checks), bounded paths in the
        timing report
-     - passes: sign-off sdc, constrained, exceptions and slack (39 of 39
-       items, worst setup +0.018 ns) on the routed design, full run 2 of
-       flow 1872d95. On the clean run of flow 50d9b21 the bounded paths
-       pass (sdc, constrained, exceptions), but slack fails on hold at the
-       fast corner on a cfg_clk to core_clk staging path (-0.220 ns, shift).
-       On the full run of flow 0072965 the bounded paths pass again and
-       slack fails on one line-buffer data input (setup -0.125 ns) and one
-       scan input (hold -0.023 ns), neither a bounded crossing. On the full
-       run of flow 8f8c38e every slack item passes (36 of 36, worst setup
-       +0.261 ns, hold +0.035 ns) with sdc, constrained and exceptions, and
-       again on the clean make signoff of 1d0f88e (that flow) and of
-       21bfb2f (36 of 36, worst setup +0.066 ns, hold +0.053 ns)
+     - passes on release 1.0 (release run of afd332d): sign-off sdc (24 of
+       24), constrained (19 of 19), exceptions (3 of 3) and slack (36 of 36,
+       worst setup +0.084 ns, hold +0.053 ns). Earlier: passes on flow
+       1872d95 (39 of 39); on the clean run of flow 50d9b21 the bounded
+       paths passed while slack failed on a cfg_clk to core_clk staging
+       path (hold -0.220 ns, shift), and on flow 0072965 on two paths that
+       are not bounded crossings
    * - R11
      - A mean insertion of 2.75 ns with 0.6 ns of skew allowed a sink at
        3.05 ns, over the 3.0 ns cap even before the late derate.
@@ -147,19 +142,16 @@ Findings on the plan
        without it. The windows are given in the physical design document
        (Clock tree).
      - clock-tree latency and skew script, skew schedule report
-     - passes: 2.989 ns with the late derate at the latest core_clk sink,
-       unscheduled sinks 2.307 to 2.837 ns, skew schedule report on the
-       routed design of flow 1872d95. Fails on the clean run of flow
-       50d9b21: 3.474 ns with the derate, 660 of 13,690 sinks over 3.0 ns,
-       after the ECO round's clock schedule on the extracted tree; fails on
-       flow 0072965 at 3.500 ns (635 sinks) and on flow 8f8c38e at 3.530 ns
-       (699 sinks), the latest branch's long wires extracted at three to six
-       times the tree stage's model. Fails by less on the clean make
-       signoff of 21bfb2f, whose tree stage draws every branch to the tower
-       channels in the centre band: 3.029 ns with the derate, 8 sinks over
-       3.0 ns, skew 0.542 ns among unscheduled sinks. The clock trim of
-       aa2f445 gave 2.935 ns on that run's detailed route, in the trim
-       stage alone
+     - passes on release 1.0 (release run of afd332d): 2.914 ns with the
+       late derate at the latest core_clk sink, unscheduled sinks 2.344 to
+       2.775 ns, skew schedule report on the routed, extracted database.
+       Earlier: 2.989 ns on flow 1872d95; failed on the clean runs of flows
+       50d9b21 (3.474 ns), 0072965 (3.500 ns) and 8f8c38e (3.530 ns), where
+       the latest branch's long wires extracted at three to six times the
+       tree stage's model, and by less on 21bfb2f (3.029 ns, 8 sinks); the
+       tree stage now draws every branch to the tower channels, and the
+       clock trim after detailed routing brought the latest sink under
+       3.0 ns
    * - R12
      - The 52% utilization rested on an unstated halo, sign-off's own figure
        counts the macros (76% here), and the centre band was to hold 16,000
@@ -173,12 +165,11 @@ Findings on the plan
        first trial routes overflowed at the towers' inner edges, so the core
        is now square with an 827 um centre band.
      - floorplan check in CI, placement and trial global route
-     - passes on the clean run of flow 50d9b21: 51.6% routed on the
-       revised core of 2,423.04 x 2,419.20 um (floorplan check), and at
-       52.0% on the full run of flow 0072965, 52.3% on that of flow
-       8f8c38e and 52.2% on the clean make signoff of 21bfb2f. The
-       routed design of flow 1872d95 read 53.1% on the old outline.
-       Trial global routes: no overflow on the square core
+     - passes on release 1.0 (release run of afd332d): 52.2% routed
+       (1,707,280 um2 of cells) on the core of 2,423.04 x 2,419.20 um,
+       floorplan check; no global-route overflow. Earlier: 51.6% on flow
+       50d9b21, 52.0% on 0072965, 52.3% on 8f8c38e, 52.2% on 21bfb2f; the
+       routed design of flow 1872d95 read 53.1% on the old outline
    * - R13
      - The macro access count per line left out two-line inserts and the
        staging ring.

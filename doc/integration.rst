@@ -7,16 +7,17 @@ controller, which shares core_clk and the block's core reset. Port names are
 those of the interface document (:doc:`interface`), and floorplan, clock tree
 and grid are described in the physical design document (:doc:`physical`).
 
-Figures come from the final database of flow commit 1872d95, on which the full
-sign-off run 2 passed, unless a figure names another run. The views of that
-database were written by ``make views`` and checked by ``make model-check``
-with the scripts of this revision. A later build changes them, and its own
-views then hold.
+Figures come from the database of release 1.0 unless a figure names another
+run: the clean ``make signoff`` of commit afd332d from an empty ``build/``,
+whose full sign-off run and ``signoff run --release`` passed (releases
+document). Its views were written by ``make views`` and checked by ``make
+model-check`` in that run. A later build changes them, and its own views then
+hold.
 
 Outline and pins
 ----------------
 
-The abstract gives an outline of 2,420.64 x 2,422.98 um, as the final
+The abstract gives an outline of 2,434.56 x 2,434.32 um, as the final
 database has it. Signal pins stand on the edges, 515 on Metal2 and 46 on
 Metal3, in the order of the pin order document (:doc:`pin_order`): the
 field-store port and core_clk on the south edge, the register port, cfg_clk
@@ -66,29 +67,29 @@ to the pin come on top.
      - fast (ns)
    * - ``fs_*`` port registers (445)
      - core_clk
-     - 2.554 to 2.713, mean 2.637
-     - 1.616 to 1.725, mean 1.677
-     - 1.072 to 1.157, mean 1.116
-   * - all core_clk flops (13,684)
+     - 2.582 to 2.754, mean 2.657
+     - 1.634 to 1.753, mean 1.689
+     - 1.089 to 1.161, mean 1.124
+   * - all core_clk flops (13,680)
      - core_clk
-     - 2.307 to 2.847, mean 2.611
-     - 1.461 to 1.823, mean 1.668
-     - 0.967 to 1.217, mean 1.110
-   * - ``csr_*`` port registers (361)
+     - 2.344 to 2.775, mean 2.519
+     - 1.492 to 1.798, mean 1.612
+     - 0.993 to 1.204, mean 1.071
+   * - ``csr_*`` port registers (357)
      - cfg_clk
-     - 1.727 to 1.896, mean 1.865
-     - 1.112 to 1.216, mean 1.198
-     - 0.756 to 0.828, mean 0.812
+     - 1.978 to 2.195, mean 2.132
+     - 1.260 to 1.420, mean 1.363
+     - 0.859 to 0.980, mean 0.932
    * - vin0_data, vin1_data port registers (10 each)
      - vin0_clk, vin1_clk
-     - 0.988 to 1.005
-     - 0.630 to 0.642
-     - 0.432 to 0.440
+     - 1.034 to 1.079
+     - 0.661 to 0.691
+     - 0.452 to 0.469
    * - vout0_data, vout1_data port registers (20)
      - vout_clk
-     - 0.711 to 0.754
-     - 0.457 to 0.483
-     - 0.307 to 0.323
+     - 0.734 to 0.742
+     - 0.483 to 0.488
+     - 0.328 to 0.331
 
 The specification places the field-store port registers at 2.5 to 3.0 ns to
 match the controller's 2.8 ns tree. With both clock inputs driven at the same
@@ -104,9 +105,11 @@ core_clk pin to the cfg_clk edge at its cfg_clk pin, must stay between 0.15
 and 0.45 ns at every corner. The constraints give it as cfg_clk's source
 latency, early 0.15 ns and late 0.45 ns, and every cfg to core path is signed
 off against both ends of that window. The cfg_clk registers are clocked
-1.87 ns after the cfg_clk pin on average at the slow corner against 2.61 ns
+2.13 ns after the cfg_clk pin on average at the slow corner against 2.52 ns
 for the core_clk flops, so with the divider at 0.30 ns they take their edge
-0.44 ns ahead of the core_clk mean. The models hold that offset. The divider's
+0.09 ns ahead of the core_clk flops' mean, and 0.07 ns ahead of the mean of
+the unscheduled core_clk sinks, inside the physical design's 0.15 ns window.
+The models hold that offset. The divider's
 delay is left to the chip, because the models' cfg_clk arcs count from the
 cfg_clk pin.
 
@@ -166,9 +169,9 @@ Every input is driven as by sg13g2_buf_2, and every output is loaded with
 The mean clock arrival is the mean of the early and late arrival over the
 clock's registers, with the 5% derates and, for cfg_clk, the divider's source
 latency. The hand-off constraints name the register nearest that mean at every
-corner. On the final database that register lies within 1 ps of the mean for
-core_clk and cfg_clk, and within 1 ps of the register that sign-off picks at
-the slow and at the fast corner.
+corner. On the release database that register lies within 2 ps of the mean for
+core_clk and cfg_clk, and within 3 ps of the register that sign-off picks at
+the slow and at the fast corner (model check of the release run).
 
 .. list-table::
    :header-rows: 1
@@ -178,13 +181,13 @@ the slow and at the fast corner.
      - typical (ns)
      - fast (ns)
    * - core_clk
-     - 2.611
-     - 1.668
-     - 1.110
+     - 2.519
+     - 1.612
+     - 1.071
    * - cfg_clk
-     - 2.168
-     - 1.500
-     - 1.114
+     - 2.434
+     - 1.666
+     - 1.234
 
 Field-store controller
 ----------------------
@@ -282,7 +285,7 @@ Supply
 
 The block's supply pins are its upright TopMetal1 straps, 2.2 um wide, VDD
 and VSS in pairs at a pitch of 75.6 um across the whole block, macros
-included, 32 of each on the final database. TopMetal2 belongs to the chip.
+included, 33 of each in the release's abstract. TopMetal2 belongs to the chip.
 The chip runs horizontal TopMetal2 power straps every 100 um, alternating VDD
 and VSS, so that each net has a strap every 200 um, and connects them with
 TopVia2 arrays wherever they cross a block strap of the same net. The block
@@ -294,8 +297,9 @@ each net only there.
 The static drop limit of 3% per rail is shared between the levels, because
 their drops add. The block's part is the drop from the crossings down to its
 cells, and the chip's the drop from its supply pads to the crossings. The
-table gives the block's part from full sign-off run 2, with the power of the
-testbench's workload (43.7 mW), and what is left for the chip.
+table gives the block's part from sign-off's ``ir`` check in the release run,
+with the power of the testbench's workload (42.9 mW at the typical corner),
+and what is left for the chip.
 
 .. list-table::
    :header-rows: 1
@@ -305,16 +309,18 @@ testbench's workload (43.7 mW), and what is left for the chip.
      - limit
      - left for the chip
    * - VDD
-     - 0.138% (1.65 mV)
+     - 0.066% (0.79 mV)
      - 3%
-     - 2.86% (34.3 mV)
+     - 2.93% (35.2 mV)
    * - VSS
-     - 0.079% (0.95 mV)
+     - 0.060% (0.73 mV)
      - 3%
-     - 2.92% (35.1 mV)
+     - 2.94% (35.3 mV)
 
-The largest drop on both rails lies at the core_clk tree's buffer
-clkbuf_4_8__f_core_clk, near (811, 651) um.
+The largest VDD drop lies at the core_clk tree's buffer
+clkbuf_3_0_0_core_clk_regs, near (804, 578) um, and the largest VSS drop at
+the antenna diode antenna_59100_506, near (805, 1406) um, both in the centre
+band.
 
 Scan
 ----
@@ -343,8 +349,8 @@ Hand-off views
 --------------
 
 ``make views`` writes every view from the final database into the build's
-``views`` folder. On the final database of flow 1872d95 it took 9 min 20 s
-with 4 threads.
+``views`` folder. In the release run it took 4 min 51 s at the Makefile's
+12 threads (from the final stage's stamp to its own).
 
 .. list-table::
    :header-rows: 1
@@ -432,56 +438,56 @@ gave the slack without derate within 1 ps.
      - fast (ns)
    * - ``fs_*`` inputs
      - setup
-     - 1.408
-     - 1.830
-     - 4.225
-     - 4.388
+     - 0.159
+     - 0.650
+     - 3.771
+     - 3.959
    * - ``fs_*`` inputs
      - hold
-     - 0.218
-     - 0.476
-     - 0.041
-     - 0.150
+     - 0.468
+     - 0.745
+     - 0.169
+     - 0.288
    * - ``fs_*`` outputs
      - setup
-     - 4.082
-     - 4.159
-     - 5.151
-     - 5.177
+     - 4.088
+     - 4.164
+     - 5.129
+     - 5.156
    * - ``fs_*`` outputs
      - hold
-     - 0.479
-     - 0.507
-     - 0.142
-     - 0.152
+     - 0.561
+     - 0.593
+     - 0.193
+     - 0.206
    * - ``csr_*`` inputs
      - setup
-     - 0.430
-     - 1.000
-     - 6.114
-     - 6.327
+     - 0.263
+     - 0.866
+     - 6.068
+     - 6.293
    * - ``csr_*`` inputs
      - hold
      - 0.708
-     - 0.941
-     - 0.048
-     - 0.148
+     - 0.968
+     - 0.073
+     - 0.185
    * - ``csr_*`` outputs
      - setup
-     - 6.708
-     - 6.822
-     - 8.255
-     - 8.295
+     - 7.114
+     - 7.209
+     - 8.301
+     - 8.339
    * - ``csr_*`` outputs
      - hold
-     - 0.716
-     - 0.772
-     - 0.086
-     - 0.109
+     - 0.775
+     - 0.835
+     - 0.107
+     - 0.131
 
 The 5% derates are not in the models, because write_timing_model sets them
 aside. The derated columns show what they cost inside the block, up to
-0.57 ns of setup at the ``csr_*`` inputs at the slow corner and 0.11 ns of
+0.60 ns of setup at the ``csr_*`` inputs at the slow corner and 0.12 ns of
 hold at the ``fs_*`` inputs at the fast corner, and the chip's timing must
 allow for that.
 
@@ -491,4 +497,5 @@ corner (setup at ``csr_araddr[6]``, and at most 0.064 ns at the ``fs_*``
 ports), because a driver's slew at the clock and data pins changes the
 delays behind them, which the model's arcs do not follow. That figure comes
 from one run of the check with the constraints' drivers on both sides, on the
-same database, at the slow corner only.
+database of flow 1872d95, at the slow corner only; it was not repeated on the
+release database.

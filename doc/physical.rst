@@ -190,7 +190,7 @@ Clock tree
 The core_clk tree is built to a schedule. Latencies are read from the
 routed, extracted database at the slow corner and are given here without
 derate. An offset is counted from the mean of the unscheduled core_clk sinks,
-2.50 ns on the clean ``make signoff`` of de00cf7 (about
+2.50 ns on the release database, the clean ``make signoff`` of afd332d (about
 2.6 ns before the tree stage saw the channel sinks at the mouths, below). The 3.0 ns cap holds with the 5% late derate, because
 2.85 x 1.05 = 2.99 ns.
 
@@ -322,7 +322,7 @@ derate:
 The latencies that the tree stage measures for cfg_clk carry its late source
 latency of 0.45 ns, so its target is the core mean less 0.30 ns plus that
 0.45 ns. Counted from the pin with the nominal 0.30 ns divider, the cfg_clk
-sinks of the clean run of de00cf7 sit 0.067 ns before the core mean, inside the
+sinks of the release database sit 0.068 ns before the core mean, inside the
 0.15 ns window. Sign-off times the cfg to core paths with both ends of the
 divider window, 0.15 and 0.45 ns.
 
@@ -336,8 +336,8 @@ above are the tree's targets. The report lists each class with its window,
 and every sink outside it with its deviation and the worst setup and hold
 slack through it.
 
-On the clean run of de00cf7 the report gives these figures (skew schedule
-record):
+On the release database (release run of afd332d) the report gives these
+figures (skew schedule record):
 
 .. list-table::
    :header-rows: 1
@@ -349,13 +349,13 @@ record):
      - outside the window
    * - unscheduled core_clk sinks
      - 11,054
-     - 2.344 to 2.775, mean 2.494
+     - 2.344 to 2.775, mean 2.495
      - 2.914
      - 0
    * - field-store port registers
      - 445
-     - 2.582 to 2.752
-     - 2.890
+     - 2.582 to 2.754
+     - 2.892
      - 0
    * - macro clock pins
      - 10
@@ -365,13 +365,13 @@ record):
    * - macro-driving flops, coefficient store
      - 77
      - 2.543 to 2.757
-     - 2.894
+     - 2.895
      - 3
    * - macro-driving flops, eight line-buffer ports and the line store
      - 2,104
      - 2.512 to 2.762
      - 2.900
-     - 15
+     - 7
    * - cfg_clk sinks, from the pin
      - 573
      - 1.978 to 2.195
@@ -385,9 +385,9 @@ record):
 
 Skew among the unscheduled sinks is 0.431 ns for core_clk, 0.217 ns for
 cfg_clk and at most 0.113 ns for the video clocks, and the largest scheduled
-offset is -0.783 ns. The 18 sinks outside their windows lie up to 11 ps past
+offset is -0.784 ns. The 10 sinks outside their windows lie up to 10 ps past
 the end of the macro-driving window, with at least 2.306 ns of setup and
-0.148 ns of hold through them.
+0.149 ns of hold through them.
 
 Repair before routing
 ~~~~~~~~~~~~~~~~~~~~~

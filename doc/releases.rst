@@ -25,18 +25,64 @@ commit that it was made from.
        its late window is missed by up to 11 ps (``signoff/pending``). Two
        builds from the same files route differently (record of the
        rebuild), so a rebuild is not this database byte for byte
-   * - signed-off GDS
-     - GDS, abstract, timing models and port clock latencies that pass
-       sign-off
-     - not made. The best routed database is now that of the flow of
-       ``846b10b``: ``make signoff`` continued from the data round of the
-       clean run of ``de00cf7``, with its views made by ``make views``:
-       SIGNOFF PASS, 29 passed, and every own check passes. No ``make
-       signoff`` of that flow from an empty ``build/`` has finished, so
-       ``signoff run --release`` was not run and the block is handed over
-       from that database, not signed off in full. The clean run of
-       ``de00cf7`` itself failed two sign-off slew items. The database of
-       ``1872d95`` above also passes sign-off but misses utilization (53.1%)
+   * - signed-off GDS, release 1.0
+     - GDS, LEF abstract, Liberty per corner, gate netlist, SPEF per corner,
+       stand-alone SDC per mode and port clock latency tables (integration
+       notes, Hand-off views), with the skew schedule report and the
+       hold-buffer share
+     - ``afd332d``: ``make signoff`` from a fresh clone with an empty
+       ``build/`` (release run, record of closure, section "Release run of
+       afd332d"): every stage, ``make views``, every own check, and SIGNOFF
+       PASS, 29 passed; then ``signoff run --release`` on that database, with
+       no pending item (no ``signoff/pending`` file): SIGNOFF PASS, 30 passed, release bars
+       applied. Not applicable in both: frozen, rebuilt, levels, faults.
+       Its final DEF is the same, byte for byte, as that of the earlier
+       build of the same flow (``846b10b``) continued from the data round
+       of the clean run of ``de00cf7``. The database of ``1872d95`` above
+       passed sign-off too, but missed utilization (53.1%)
+
+Release 1.0
+-----------
+
+The views are built by ``make views`` from the committed files of
+``afd332d``; the outline is the second revision below (die 2,434.56 x
+2,434.32 um, core 2,423.04 x 2,419.20 um), the pin order that of the pin
+order document and the limits those of ``signoff/adonara_sc.limits.toml``
+as locked. Its figures, all from the release run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - setup, func, slow / typical / fast
+     - +0.084 / +2.348 / +3.651 ns
+   * - setup, shift, slow / typical / fast
+     - +2.105 / +5.380 / +7.112 ns
+   * - hold, func, slow / typical / fast
+     - +0.246 / +0.150 / +0.080 ns
+   * - hold, shift, slow / typical / fast
+     - +0.235 / +0.131 / +0.053 ns
+   * - utilization by the physical design's formula
+     - 52.2% (1,707,280 um2 of cells)
+   * - hold buffers
+     - 3.07% of standard-cell area (3,207 cells, 52,369 um2)
+   * - core_clk insertion, derated; port registers
+     - 2.914 ns; 2.582 to 2.754 ns
+   * - skew among unscheduled core_clk sinks; largest offset
+     - 0.431 ns; -0.784 ns
+   * - clock-pin slew, worst at the typical corner
+     - 133.0 ps
+   * - static IR drop, VDD / VSS
+     - 0.066% / 0.060%
+   * - power on the bench's workload, typical corner
+     - 42.9 mW
+   * - ``make signoff`` from an empty ``build/``
+     - 3 h 9 min 7 s at 12 threads
+
+Sign-off's DRC note for the release run: the kit's extra rules were not run,
+because the design has over 10,000 cells, and density was not checked; the
+SRAM macros are the kit's black boxes.
 
 RTL freeze
 ----------

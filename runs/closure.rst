@@ -695,3 +695,83 @@ Not run: a ``make signoff`` of ``846b10b`` or a later commit from an empty
 and ``signoff run --release``. The continued run reuses the clean run's
 stages up to the data round, whose inputs that commit does not change, so
 it is expected to repeat, but that is not shown.
+
+Release run of ``afd332d``
+--------------------------
+
+``make signoff`` from a fresh clone of ``afd332d`` (flow of ``846b10b``)
+with ``build/`` an empty folder, at the Makefile's 12 threads, ran in
+3 h 9 min 7 s. Times from the start, read from the stages' stamp files:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage done
+     - time
+   * - placement with scan stitching and repair
+     - 7 min
+   * - clock tree (``cts``)
+     - 17 min
+   * - global route with its repairs
+     - 22 min
+   * - shift-mode hold, route guides
+     - 28 min
+   * - detailed route
+     - 54 min
+   * - clock trim on the extracted route (``eco_clock``)
+     - 67 min
+   * - data round (``eco``)
+     - 84 min
+   * - slew ECO (``eco_slew``)
+     - 96 min
+   * - final database, GDS, SPEF
+     - 102 min
+   * - views
+     - 107 min
+   * - own checks passed
+     - 122 min
+   * - full sign-off run (``signoff run -j 8 --record``) ended
+     - 189 min (its DRC took 67 min, with the release run beside it)
+
+The run repeats earlier builds: its shift-hold DEF and route guides equal
+those of the clean run of ``de00cf7``, byte for byte, and so does its
+extracted SPEF after the clock trim (all but the date line); its final DEF
+equals that of the build of ``846b10b``'s flow continued from that run's data
+round. The first extraction read -0.510 ns setup and -0.088 ns hold, as
+before. The clock trim bypassed delay buffers and pads and sized 25 clock
+buffers up; the data round added 893 cells (739 hold buffers, 85 electrical
+buffers, 69 buffers at macro pins) and rerouted 3,738 nets, and ended at
++0.199 ns setup and +0.100 ns hold on its estimates; the slew ECO buffered
+``test_mode`` at its pin (2.518 ns of slew before) and moved 8 flops on 2
+clock nets behind a buffer, 3 cells and 6 nets rerouted. Every detailed
+route ended with 0 violations and global route with 0 overflow.
+
+Every own check passed (``build/adonara_sc/own_checks.log``): floorplan
+check 52.2%, skew schedule met (2.914 ns derated, skew 0.431 ns, port
+registers 2.582 to 2.754 ns, offset -0.784 ns, 10 sinks outside their class
+windows), hold buffers 3.07%, both timing models within 1 ps of the block,
+chain flush of 12 chains, the four-state runs, and each self-test failing on
+its damaged input.
+
+The full sign-off run inside it gave SIGNOFF PASS, 29 passed, not
+applicable: frozen, rebuilt, levels, faults, record; its ``--record`` wrote
+``runs/signoff.csv``. Once the own checks had passed, ``signoff run
+signoff/adonara_sc.toml --release -j 8 --out build/signoff/release`` ran on
+the same database beside it, with no pending item, in 27 min 16 s::
+
+   PASS  slack        36 of 36 items passed
+   PASS  electrical   19 of 19 items passed
+   PASS  clocks       34 of 34 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  lvs          11 of 11 items passed
+   PASS  ir           2 of 2 items passed
+   PASS  record       17 of 17 items passed
+   SIGNOFF PASS adonara_sc: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Sign-off's notes on that run: DRC ran the kit's 590 KLayout rules but not its
+extra rules (a release of over 10,000 cells) and did not check density; the
+SRAM macros are black boxes; ``equiv`` compared the netlists only with
+scan_en and test_mode at 0. Worst setup +0.084 ns (func, slow,
+``fs_arready`` to the field-store port's fill buffer), worst hold +0.053 ns
+(shift, fast), static IR drop 0.066% on VDD and 0.060% on VSS, 42.9 mW on
+the workload at the typical corner.
