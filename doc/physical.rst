@@ -434,18 +434,34 @@ functional repair can leave cfg to core paths short there. The design is
 then routed globally for the router, antennas are repaired once, and the
 placement and the route guides are written out.
 
-ECO round
-~~~~~~~~~
+Rounds after detailed routing
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-One ECO round works on the routed design, on parasitics extracted in a
-session of its own with the final stage's rules and corner scales. It mends
-the clock drivers and trims the schedule as the global-route stage does, then
-repairs slew, capacitance and fanout, setup, and hold at both corners with a
-0.05 ns margin, in the functional mode. Only new and resized cells move, every
-net whose pins changed or moved loses its wires, and the incremental global
-and detailed route draws them again. Antennas are checked after that route
-and after each of up to three repairs. The final stage reports the shift mode
-beside the functional one.
+Three scripted stages work on the routed design, each on parasitics extracted
+in a session of its own with the final stage's rules and corner scales, and
+each ends with an incremental global and detailed route of the nets whose
+pins changed or moved. Only new and resized cells move.
+
+* The clock trim (``eco_clock``) mends the clock drivers, moves far clock
+  sinks behind a buffer, and bypasses the schedule's delay buffers and pads
+  where the extracted tree came out late, then extracts the trimmed design.
+* The data round (``eco``), on the trimmed tree's extraction, sizes weak
+  drivers, repairs slew, capacitance and fanout, buffers macro pins, and
+  repairs setup to a 0.10 ns margin and hold to 0.10 ns in both modes (the
+  shift mode's cfg_clk to core_clk hold by 0.15 ns of extra uncertainty in
+  the functional session), the hold repair keeping 0.15 ns of setup. New
+  nets are judged by half-perimeter estimates until the next extraction.
+* The slew ECO (``eco_slew``), on the data round's extraction, buffers an
+  input that case analysis holds and whose loads see more than 1.25 ns of
+  slew at its pin, and moves flops with more than 0.18 ns of clock slew
+  behind a buffer at the one nearest their leaf.
+
+Antennas are checked after each route and after each of up to three
+repairs. The final stage reports the shift mode beside the functional one.
+On the release run the clock trim bypassed 19 delay buffers, put 44 pads on 44 nets
+and moved 13 far flops behind 4 buffers; the data round added 893 cells and
+the slew ECO 3, and each route ended with 0 violations (record of closure, section
+"Release run of afd332d").
 
 Read path
 ~~~~~~~~~

@@ -101,6 +101,11 @@ Closed:
 Open (there is no `signoff/pending` file, since no sign-off item fails; these items are open
 all the same):
 
+* three scripted rounds follow detailed routing (clock trim, data round,
+  slew ECO), each with an incremental route, where closure asked for at most
+  one; the first extraction after detailed routing still reads -0.510 ns
+  setup and -0.088 ns hold, so the repairs before routing do not yet close
+  on the routed wires;
 * the worst setup slack is +0.084 ns (func, slow, `fs_arready` to the
   field-store port's fill buffer), a thin margin;
 * the data round judges new and changed nets by half-perimeter estimates
@@ -156,6 +161,7 @@ floorplan check and its self-test on a damaged copy (which must fail), and
 | `make detail_route` | detailed route with antenna rounds |
 | `make eco_clock` | on the extracted route: clock drivers, far clock sinks behind a buffer, the schedule's bypasses and pads, incremental route, and the extraction of the result |
 | `make eco` | the data round on the trimmed tree's extracted wires: weak drivers sized, electrical, setup and hold in both modes, incremental route |
+| `make eco_slew` | on the data round's extraction: an input that case analysis holds and whose loads see over 1.25 ns of slew buffered at its pin, flops over 0.18 ns of clock slew moved behind a buffer, incremental route |
 | `make final` | fill, the final database with its SPEF and GDS, and a shift-mode timing report |
 | `make views` | GDS, LEF abstract, netlist, Liberty per corner, SPEF, stand-alone SDC per mode and the port clock latency tables |
 | `make skew-schedule`, `make hold-share`, `make model-check` | skew schedule report (`PARASITICS=` a SPEF for the routed design), hold-buffer share, timing models against the block |
