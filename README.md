@@ -102,8 +102,8 @@ Open (there is no `signoff/pending` file, since no sign-off item fails; these it
 all the same):
 
 * three scripted rounds follow detailed routing (clock trim, data round,
-  slew ECO), each with an incremental route, where closure asked for at most
-  one; the first extraction after detailed routing still reads -0.510 ns
+  slew ECO), each with an incremental route, where a flow that closes
+  before routing needs at most one; the first extraction after detailed routing still reads -0.510 ns
   setup and -0.088 ns hold, so the repairs before routing do not yet close
   on the routed wires;
 * the worst setup slack is +0.084 ns (func, slow, `fs_arready` to the
