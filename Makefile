@@ -70,7 +70,7 @@ STREAM_LEFS := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_st
 STREAM_GDS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
 	$(foreach macro,$(MACROS),$(SRAM_DIR)/gds/$(macro).gds)
 
-.PHONY: synth scan floorplan pdn global_place stitch place repair cts global_route shift_hold detail_route eco_clock eco eco_slew final views picture routed-picture pin-order power-sources \
+.PHONY: synth scan floorplan pdn global_place stitch place repair cts global_route shift_hold detail_route eco_clock eco eco_slew final views picture routed-picture pin-order power-sources first-extraction \
 	check-floorplan check-floorplan-selftest skew-schedule skew-schedule-selftest hold-share hold-share-selftest model-check model-check-selftest ci-selftest scan-flush scan-flush-selftest early model-test four-state \
 	four-state-selftest four-state-register-selftest four-state-channel four-state-channel-selftest own-checks signoff ci-bench ci-signoff \
 	ci-flow ci clean-flow
@@ -317,6 +317,14 @@ SCHEDULE_DB ?= $(BUILD)/cts/$(DESIGN).odb
 PARASITICS ?= placement
 FAST_PARASITICS ?= $(subst _slow.spef,_fast.spef,$(PARASITICS))
 SCHEDULE_REPORT ?= $(BUILD)/cts/skew_schedule.rpt
+
+# a study of the first extraction after detailed routing: the misses that the repairs before routing left, by
+# endpoint and by net, on the build's detailed route and the clock-trim stage's extraction of it
+first-extraction: $(ECO_CLOCK)
+	DETAIL_ROUTE_DB=$(BUILD)/detail_route/$(DESIGN).odb SPEF_PREFIX=$(BUILD)/eco_clock/routed SDC=$(FUNC_SDC) \
+		REPORT=$(BUILD)/eco_clock/first_extraction.rpt $(OPENROAD) flow/first_extraction.tcl > $(BUILD)/eco_clock/first_extraction.log 2>&1 \
+		|| (tail -20 $(BUILD)/eco_clock/first_extraction.log; false)
+	@head -40 $(BUILD)/eco_clock/first_extraction.rpt
 
 skew-schedule: $(CTS)
 	DB=$(SCHEDULE_DB) PARASITICS=$(PARASITICS) FAST_PARASITICS=$(FAST_PARASITICS) SDC=$(FUNC_SDC) \

@@ -105,7 +105,10 @@ all the same):
   slew ECO), each with an incremental route, where a flow that closes
   before routing needs at most one; the first extraction after detailed routing still reads -0.510 ns
   setup and -0.088 ns hold, so the repairs before routing do not yet close
-  on the routed wires;
+  on the routed wires: 2 setup and 14 hold misses, all from `csr_*` inputs,
+  and 49 nets over a slew, capacitance or fanout limit, from antenna diodes
+  and weak repeaters on long nets (`make first-extraction`,
+  `runs/first_extraction.rst`);
 * the worst setup slack is +0.084 ns (func, slow, `fs_arready` to the
   field-store port's fill buffer), a thin margin;
 * the data round judges new and changed nets by half-perimeter estimates
@@ -164,6 +167,7 @@ floorplan check and its self-test on a damaged copy (which must fail), and
 | `make eco_slew` | on the data round's extraction: an input that case analysis holds and whose loads see over 1.25 ns of slew buffered at its pin, flops over 0.18 ns of clock slew moved behind a buffer, incremental route |
 | `make final` | fill, the final database with its SPEF and GDS, and a shift-mode timing report |
 | `make views` | GDS, LEF abstract, netlist, Liberty per corner, SPEF, stand-alone SDC per mode and the port clock latency tables |
+| `make first-extraction` | a study of the first extraction after detailed routing: misses by endpoint and by net (`runs/first_extraction.rst`) |
 | `make skew-schedule`, `make hold-share`, `make model-check` | skew schedule report (`PARASITICS=` a SPEF for the routed design), hold-buffer share, timing models against the block |
 | `make scan-flush`, `make four-state`, `make four-state-channel` | chain flush on a netlist, four-state simulation of the RTL after reset, and with channel 0 running |
 | `make own-checks` | the project's own checks on the routed design, with their self-tests |
