@@ -25,7 +25,7 @@ sign-off run gave SIGNOFF PASS, 29 passed. `signoff run --release` on the
 same database, with nothing pending, gave SIGNOFF PASS, 30 passed, release bars applied. Every figure below is
 from those two runs unless a row names another (record `runs/closure.rst`,
 section "Release run of afd332d"; `runs/signoff.csv` is the release run's
-own `--record`, which left the committed file unchanged). Later commits change documents and records only.
+own `--record`, which left the committed file unchanged). Later commits change documents and records, and add a study target (`make first-extraction`) that no stage reads, so no stage's fingerprint changes.
 
 ## Targets
 
