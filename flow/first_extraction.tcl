@@ -21,18 +21,23 @@ foreach {kind corner} {max slow min fast} {
     }
 }
 
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $::env(REPORT).violators
+report_check_types -scenes slow -max_slew -max_capacitance -max_fanout -violators > $::env(REPORT).violators
 set violators [open $::env(REPORT).violators]
+set dbu [[ord::get_db_block] getDbUnitsPerMicron]
 set seen {}
 set rows {}
 while {[gets $violators line] >= 0} {
     if {![string match *VIOLATED* $line]} {
         continue
     }
+    # a violator is a cell pin or a port; a line that names neither stops the study rather than drop a net
     set name [lindex $line 0]
     set pin [get_pins -quiet $name]
     if {$pin eq ""} {
-        continue
+        set pin [get_ports -quiet $name]
+    }
+    if {$pin eq ""} {
+        error "first extraction: no pin or port for the violator line '$line'"
     }
     set net [get_nets -of_objects $pin]
     set net_name [get_full_name $net]
@@ -48,9 +53,7 @@ while {[gets $violators line] >= 0} {
             incr diodes
         }
     }
-    set db_net [sta::sta_to_db_net $net]
-    set box [$db_net getTermBBox]
-    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set box [[sta::sta_to_db_net $net] getTermBBox]
     lappend rows [format "  %-45s %-22s loads %3d  diodes %2d  hpwl %7.1f um" $net_name \
         [expr {$driver eq "" ? "port" : [get_property [get_cells -of_objects $driver] ref_name]}] \
         [llength $loads] $diodes [expr {double([$box dx] + [$box dy]) / $dbu}]]

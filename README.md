@@ -135,7 +135,8 @@ all the same):
   `flow/eco_slew.tcl` keeps a counter that nothing reads, looks a port up
   twice and repeats the port-centre arithmetic of `flow/cts.tcl`, and its
   slow-clock-sink loop is a near twin of `flow/eco_clock.tcl`'s far-sink
-  loop; the data round's weak-driver sizing sizes nothing on this design;
+  loop; the data round's `size_violating_drivers` sizes nothing on this design
+  (its `size_weak_drivers` does size);
   the layer-adjustment procedure is repeated in four scripts; the hand-off
   SDC's latencies were not compared line by line with the sink latencies
   that the tree scripts report; 28 clock buffers see more than 0.15 ns of slew at the slow corner
