@@ -27,22 +27,24 @@ set_max_delay 37.0 -ignore_clock_latency -from [get_ports {vin0_rst_n vin1_rst_n
 set_false_path -hold -from [get_ports {vin0_rst_n vin1_rst_n vout_rst_n}]
 
 # input fifos, vin to core
-# the write pointer's Gray bus and the FIFO words behind it are bounded by the core period, because the pointer
-# can step on consecutive core cycles and the read side must never capture a code that is none of two neighbours
+# the write pointer steps at most once a vin cycle. its Gray bus and the FIFO words behind it are bounded by the
+# core period, the period of the reading side, so that the read side never captures a code that is none of two
+# neighbours
 set_max_delay 10.0 -ignore_clock_latency -from [get_clocks vin0_clk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks vin0_clk] -to [get_clocks core_clk]
 set_max_delay 10.0 -ignore_clock_latency -from [get_clocks vin1_clk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks vin1_clk] -to [get_clocks core_clk]
 
-# the read pointer's Gray bus and the reset handshake back to the write side step at the core rate and get the
-# core period too
+# the read pointer's Gray bus, the reset handshake back to the write side and the channel enable are launched at
+# the core rate and get the core period too
 set_max_delay 10.0 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks vin0_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks vin0_clk]
 set_max_delay 10.0 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks vin1_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks vin1_clk]
 
 # output fifos, core to vout
-# the write pointer and the FIFO words are launched at the core rate and bounded by the core period, as above
+# the write pointer, the FIFO words and the channel enables are launched at the core rate and bounded by the core
+# period
 set_max_delay 10.0 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks vout_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks vout_clk]
 
@@ -52,8 +54,8 @@ set_max_delay 10.0 -ignore_clock_latency -from [get_clocks vout_clk] -to [get_cl
 set_false_path -hold -from [get_clocks vout_clk] -to [get_clocks core_clk]
 
 # register crossings to and from the video domains
-# channel enables and the static output raster registers go to the video domains and event toggles come back,
-# each bounded by the register period, the shorter of the two
+# the static output raster registers go to vout and the event toggles come back from every video domain, each
+# bounded by the register period, the shorter of the two
 set_max_delay 20.0 -ignore_clock_latency -from [get_clocks cfg_clk] -to [get_clocks {vin0_clk vin1_clk vout_clk}]
 set_false_path -hold -from [get_clocks cfg_clk] -to [get_clocks {vin0_clk vin1_clk vout_clk}]
 set_max_delay 20.0 -ignore_clock_latency -from [get_clocks {vin0_clk vin1_clk vout_clk}] -to [get_clocks cfg_clk]
