@@ -230,7 +230,8 @@ Register port
 The port serves one transaction at a time. A write is taken when both
 ``csr_awvalid`` and ``csr_wvalid`` are 1, in one cycle. When a read and a
 write are both waiting, the write goes first. Unmapped addresses read as 0 and
-ignore writes, both with OKAY. A command write (COMMIT, COEF_STAGE,
+ignore writes, both with OKAY. A write to a read-only register is ignored
+and answered with OKAY. A command write (COMMIT, COEF_STAGE,
 COEF_COMMIT) is answered only when core has acted on it, and with SLVERR,
 without effect, while core is in reset. A read of COEF_STAGE, FIELD_STATUS,
 PHASE_STATUS, ADVANCE_COUNT or FS_ERR_ADDR while core is in reset returns 0
@@ -263,14 +264,19 @@ Global registers. Reset values apply at cfg reset.
        and are kept through a cfg reset until CTRL is written again. Core
        stops a channel at the end of its current output line and then
        ignores its input and output field starts and forgets its field
-       history. The parser drops input and the formatter sends blanking
-       without counting underflows.
+       history. The input field in progress at a disable is incomplete and
+       sets INCOMPLETE, not LINE_ERROR. While a channel is disabled its
+       parser drops input without counting protection errors or overflows,
+       and the formatter sends blanking without counting underflows. A
+       disable clears no count of PHASE_STATUS or ADVANCE_COUNT. After an
+       enable, the active lines before the first output field start that
+       core takes count as underflow events.
    * - 0x008
      - COMMIT
      - WO, command
      -
      - 0: commit channel 0, 1: commit channel 1. Copies the channel's
-       registers (0x100 block) into its committed copy.
+       registers (0x100 block) into its committed copy. Reads as 0.
    * - 0x00C
      - STATUS
      - RO
@@ -294,7 +300,9 @@ Global registers. Reset values apply at cfg reset.
      - RO
      - 0
      - address of the first burst with an error response since core reset or
-       the last clear of bits 4 and 5 of IRQ_STATUS
+       the last rearm. The capture is rearmed by the write to IRQ_STATUS that
+       leaves bits 4 and 5 both clear, and by a cfg reset, which keeps the
+       address.
    * - 0x020, 0x024
      - UNDERFLOW_COUNT0, 1
      - RO, write clears
@@ -315,12 +323,13 @@ Global registers. Reset values apply at cfg reset.
      - WO, command
      -
      - 6:0: set index, 8: 1 for the chroma macro. Writes the staging register
-       to the set.
+       to the set. Reads as 0.
 
 Channel registers, channel C at 0x100 + 0x40 x C. The registers at offsets
 0x00 to 0x24 are taken by the channel only through COMMIT: core at its next
 output field start, the formatter at once (change them only while the channel
-is disabled).
+is disabled). The output field in progress when the formatter takes a new
+raster may be cut short or irregular.
 
 .. list-table::
    :header-rows: 1
@@ -391,10 +400,12 @@ is disabled).
      - PHASE_STATUS
      - RO
      - 0 (at core reset)
-     - 2:0: field phase; 4: set valid; 15:8: output fields started, modulo
-       256, black ones included; 23:16: input fields started (first active
-       line seen by core), complete or not, modulo 256. FIELD_STATUS and
-       bits 2:0 are undefined while bit 4 is 0.
+     - 2:0: field phase; 4: set valid; 15:8: output field starts that core
+       has taken, modulo 256, black fields included; 23:16: input fields that
+       core stores, complete or not, modulo 256. Core takes an output field
+       start once it has finished or abandoned the previous field, and
+       FIELD_STATUS, bit 4 and bits 2:0 follow once it has chosen the set and
+       phase. FIELD_STATUS and bits 2:0 are undefined while bit 4 is 0.
    * - 0x30
      - ADVANCE_COUNT
      - RO

@@ -92,6 +92,8 @@ Reset of one domain alone
        the reset ends, core loads its shadows from the committed registers at
        each channel's next output field start, and needs four new complete
        fields before it interpolates again. Until then it sends black lines.
+       OVERFLOW may be set for input that arrives as core reset begins or
+       ends.
    * - cfg_rst_n
      - every register, interrupt status and counter, and the committed
        copy of each channel that core holds disabled
@@ -110,6 +112,8 @@ Reset of one domain alone
      - Core flushes its sides of both output FIFOs, abandons the output field
        in progress on both channels and waits for the next output field start.
        The formatters start again at the first line of a field with F = 0.
+       Their outputs are 0 during the reset, and the EAV of line 0 begins at
+       the third vout_clk rising edge after the release.
 
 Each ``asc_async_fifo`` takes the resets of both of its domains. A reset on
 either side is carried into the other through a reset synchronizer, and that
@@ -242,7 +246,8 @@ SAV and EAV) into pairs. A code whose protection bits do not match is
 ignored and counted as a protection error. The first pair after an SAV with
 V = 0 starts a line. The first line after a code with V = 1, or after a
 change of F, starts a field. The first EAV with V = 1 after an active line
-ends the field.
+ends the field. After an input reset, the first field starts after a code
+with V = 1 or after a change of F between two codes.
 
 Core writes the pairs of field k of a channel to the next slot in
 round-robin order that is not used by the channel's current field set. The
@@ -269,7 +274,8 @@ An overflow drops samples up to the next SAV. A line longer than
 Core stamps the moment a field's end is seen, with all its writes
 acknowledged, with a free-running 24-bit count of core cycles, ``T_end``.
 Incomplete fields are stamped the same way, because the field period P
-below counts every field. Fields carry an 8-bit sequence number
+below counts every field. A field cut by an input reset is stamped when the
+next field starts. Fields carry an 8-bit sequence number
 per channel, counted from 0 at the first field that core stores after the
 channel is enabled or core is reset, complete or not.
 
@@ -363,7 +369,8 @@ For pixel p of output line L, with Y[i] the luma of the middle window line
 m_prev is the value that the previous output field of the channel wrote to
 line L of the motion field. It is 0 when that field was black or did not
 reach line L, and for the first field after a channel enable or a core
-reset. m(p) is written to line L of the motion field and weights both
+reset. A field has reached line L when the last pixel of line L has passed
+the multipliers before the next output field start. m(p) is written to line L of the motion field and weights both
 samples of pixel p.
 
 Output fields
@@ -527,8 +534,9 @@ Coefficient store
 
 ``u_coef_y`` holds the luma phase sets and ``u_coef_c`` the chroma sets,
 128 sets of four words each, set i at words 4i to 4i+3. Tap k lies in bits
-12k+11 to 12k of the set's 256 bits (word w holds bits 64w+63 to 64w), and
-bits 255 to 180 are zero.
+12k+11 to 12k of the set's 256 bits (word w holds bits 64w+63 to 64w). Bits
+255 to 180 are stored as staged and are not used, and COEF_STAGE5 to
+COEF_STAGE7 read back as written.
 
 The host writes a whole set into the 256-bit staging register and commits it
 with its index and macro. The commit writes the four words back to back. A
