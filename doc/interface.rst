@@ -282,7 +282,7 @@ Global registers. Reset values apply at cfg reset.
      - 0
      - 0, 1: INCOMPLETE (an input field of channel 0, 1 was incomplete);
        2, 3: UNDERFLOW; 4: FS_READ_ERROR; 5: FS_WRITE_ERROR; 6, 7: PROT_ERROR;
-       8, 9: OVERFLOW (input FIFO or write buffer); 10, 11: LINE_ERROR (a line
+       8, 9: OVERFLOW (input FIFO); 10, 11: LINE_ERROR (a line
        of wrong length or a field of wrong line count)
    * - 0x014
      - IRQ_ENABLE

@@ -257,7 +257,7 @@ OKAY, and it had no error. A field that had any of these is incomplete and is
 never used as one of the four fields:
 
 * a protection error between its start and its end;
-* an overflow of the input FIFO or of the input write buffer;
+* an overflow of the input FIFO;
 * a line of other than 2 x ``LINE_PIXELS`` samples;
 * other than ``IN_LINES`` lines;
 * an error response on one of its writes.

@@ -202,8 +202,6 @@ module adonara_sc #(
     wire [31:0]  advance_count1;
     wire         ev_incomplete0;
     wire         ev_incomplete1;
-    wire         ev_overflow0;
-    wire         ev_overflow1;
     wire         ev_line_err0;
     wire         ev_line_err1;
     wire         ev_fs_rd_err;
@@ -515,8 +513,8 @@ module adonara_sc #(
         .advance_count1   (advance_count1),
         .ev_incomplete0   (ev_incomplete0),
         .ev_incomplete1   (ev_incomplete1),
-        .ev_overflow0     (ev_overflow0),
-        .ev_overflow1     (ev_overflow1),
+        .ev_overflow0     (1'b0),
+        .ev_overflow1     (1'b0),
         .ev_line_err0     (ev_line_err0),
         .ev_line_err1     (ev_line_err1),
         .ev_fs_rd_err     (ev_fs_rd_err),
@@ -928,8 +926,6 @@ module adonara_sc #(
         .mv_value1          (mv_value1),
         .mv_last0           (mv_last0),
         .mv_last1           (mv_last1),
-        .ev_overflow0       (ev_overflow0),
-        .ev_overflow1       (ev_overflow1),
         .ev_line_err0       (ev_line_err0),
         .ev_line_err1       (ev_line_err1),
         .ev_fs_rd_err       (ev_fs_rd_err),

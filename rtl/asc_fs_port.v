@@ -162,8 +162,6 @@ module asc_fs_port (
     input  wire          mv_last0,
     input  wire          mv_last1,
 
-    output wire          ev_overflow0,
-    output wire          ev_overflow1,
     output wire          ev_line_err0,
     output wire          ev_line_err1,
     output reg           ev_fs_rd_err,
@@ -340,7 +338,6 @@ module asc_fs_port (
     wire         in_good_w    [0:1];
     wire         in_f_w       [0:1];
     wire         rd_en_w      [0:1];
-    wire         overflow_w   [0:1];
     wire         line_err_w   [0:1];
 
     genvar c;
@@ -372,12 +369,10 @@ module asc_fs_port (
             reg         bad;
             reg [9:0]   lines;
             reg [9:0]   count;
-            reg         drop;
             reg         cut;
             reg         start_q;
             reg         end_q;
             reg         good_q;
-            reg         overflow_q;
             reg         line_err_q;
 
             wire        head_valid = ~rd_empty[c];
@@ -392,12 +387,10 @@ module asc_fs_port (
             wire        do_start   = active[c] & ~open & head_valid & head_sof & ~head_eof;
             wire        do_pair    = active[c] & open & ~closing & head_valid & ~head_eof & ~head_sof;
             wire        do_discard = head_valid & ~open & ~do_start;
-            wire        pop        = do_pair | do_start | do_discard | (do_close & head_valid & head_eof & active[c]);
 
             // pair of the entry taken this cycle
             wire        new_line   = do_start | (do_pair & head_sol);
             wire [9:0]  pair_lines = do_start ? 10'd1 : (new_line ? lines + 10'd1 : lines);
-            wire        pair_drop  = new_line ? 1'b0 : drop;
             wire [1:0]  pair_beat  = new_line ? 2'd0 : fill_beat;
             wire [2:0]  pair_pos   = new_line ? 3'd0 : fill_pair;
 
@@ -411,10 +404,15 @@ module asc_fs_port (
             wire [9:0]  count_step = (count != 10'h3ff) ? count + 10'd1 : count;
             wire        pair_fits  = do_start ? start_fits : (new_line ? next_fits : line_fits);
             wire        pair_room  = new_line ? first_room : count_room;
-            wire        pair_keep  = (do_start | do_pair) & ~pair_drop & pair_fits & pair_room;
-            wire        pair_long  = (do_start | do_pair) & ~pair_drop & pair_fits & ~pair_room & ~cut;
+            wire        pair_keep  = (do_start | do_pair) & pair_fits & pair_room;
+            wire        pair_long  = (do_start | do_pair) & pair_fits & ~pair_room & ~cut;
             wire        pair_full  = full[fill_burst];
             wire        pair_store = pair_keep & ~pair_full;
+
+            // a pair whose burst still waits for W stays at the fifo head, so that the fifo and both
+            // bursts together cover a W stall
+            wire        take_pair  = do_pair & ~(pair_keep & pair_full);
+            wire        pop        = take_pair | do_start | do_discard | (do_close & head_valid & head_eof & active[c]);
             wire        burst_done = pair_store & ~new_line & (fill_beat == 2'd3) & (fill_pair == 3'd5);
             wire        released   = w_final & (w_src == c[1:0]);
 
@@ -473,12 +471,10 @@ module asc_fs_port (
                     bad           <= 1'b0;
                     lines         <= 10'd0;
                     count         <= 10'd0;
-                    drop          <= 1'b0;
                     cut           <= 1'b0;
                     start_q       <= 1'b0;
                     end_q         <= 1'b0;
                     good_q        <= 1'b0;
-                    overflow_q    <= 1'b0;
                     line_err_q    <= 1'b0;
                 end else begin
                     start_q    <= do_start;
@@ -488,7 +484,6 @@ module asc_fs_port (
                     // sampled with the start pulse, as field control allocates it
                     if (start_q)
                         slot <= wr_slot[c];
-                    overflow_q <= 1'b0;
                     line_err_q <= 1'b0;
 
                     // field start
@@ -516,8 +511,8 @@ module asc_fs_port (
                     end
 
                     // lines and pairs
-                    if (do_start || do_pair) begin
-                        if (do_pair && head_sol && line_short) begin
+                    if (do_start || take_pair) begin
+                        if (take_pair && head_sol && line_short) begin
                             bad        <= 1'b1;
                             line_err_q <= 1'b1;
                         end
@@ -526,7 +521,6 @@ module asc_fs_port (
                             cut   <= 1'b0;
                         end
                         lines <= pair_lines;
-                        drop  <= pair_drop;
                         count <= new_line ? 10'd1 : count_step;
                         fill_beat <= pair_beat;
                         fill_pair <= pair_pos;
@@ -534,12 +528,6 @@ module asc_fs_port (
                             cut        <= 1'b1;
                             bad        <= 1'b1;
                             line_err_q <= 1'b1;
-                        end
-                        // an occupied burst drops the rest of the line
-                        if (pair_keep && pair_full) begin
-                            drop       <= 1'b1;
-                            bad        <= 1'b1;
-                            overflow_q <= 1'b1;
                         end
                         if (pair_store) begin
                             if (pair_pos == 3'd5) begin
@@ -581,7 +569,6 @@ module asc_fs_port (
             assign in_good_w[c]  = good_q;
             assign in_f_w[c]     = field_f;
             assign rd_en_w[c]    = pop;
-            assign overflow_w[c] = overflow_q;
             assign line_err_w[c] = line_err_q;
 
             // motion write packing
@@ -1217,8 +1204,6 @@ module asc_fs_port (
     assign in_field_good1  = in_good_w[1];
     assign in_field_f0     = in_f_w[0];
     assign in_field_f1     = in_f_w[1];
-    assign ev_overflow0    = overflow_w[0];
-    assign ev_overflow1    = overflow_w[1];
     assign ev_line_err0    = line_err_w[0];
     assign ev_line_err1    = line_err_w[1];
     assign mo_rd_done0     = mo_done_q[0];

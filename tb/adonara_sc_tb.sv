@@ -1240,6 +1240,7 @@ module adonara_sc_tb;
         store.read_latency = 100;
         valid_fields = '{1, 1};
         run_case("moving_bars", "R1");
+        stall_writes_in_line();
         finish_case();
       end
       "motion": begin
@@ -2089,6 +2090,38 @@ module adonara_sc_tb;
       else
         note("S4", $sformatf("channel 1 output field %0d: %0d of %0d lines as predicted with VSTEP %h", k, shown, lines,
                              k == field + 1 ? channel_param(1, C_VSTEP) : vstep_new[1]));
+    end
+  endtask
+
+  // W stalls shorter than the limit, each from just after the first burst of a line of one channel
+  // is taken, while both inputs are in an active line clear of their field ends
+  function automatic bit inside_fields(int margin);
+    return source0.line >= 1 && source0.line < channel_param(0, C_IN_LINES) - margin
+           && source1.line >= 1 && source1.line < channel_param(1, C_IN_LINES) - margin;
+  endfunction
+
+  task automatic stall_writes_in_line();
+    logic [31:0] status;
+    realtime length;
+
+    length = 2700.0;
+    for (int c = 0; c < 2; c++) begin
+      wait_until(zero + 300_000.0 + 200_000.0 * c);
+      forever begin
+        @(posedge core_clk);
+        if (fs_awvalid && fs_awready && fs_awlen == 8'd3 && store.region(fs_awaddr) == c && fs_awaddr[10:6] == 5'd0
+            && inside_fields(3))
+          break;
+      end
+      store.w_stall_from = $realtime + 1.0;
+      store.w_stall_until = store.w_stall_from + length;
+      note("R9", $sformatf("WREADY held low for %0.2f us from the first burst of input line %0d of channel %0d",
+                           length / 1000.0, c == 0 ? source0.line : source1.line, c));
+      wait_until(store.w_stall_until + 20_000.0);
+      host.read_ok(IRQ_STATUS, status);
+      if (status[9:8] != 2'b00 || status[1:0] != 2'b00)
+        fail("R9", $sformatf("IRQ_STATUS %h shows OVERFLOW or INCOMPLETE after a WREADY stall of %0.2f us", status,
+                             length / 1000.0));
     end
   endtask
 
