@@ -379,6 +379,7 @@ module asc_fs_port (
             wire        head_eof   = rd_data[c][23];
             wire        head_sof   = rd_data[c][22];
             wire        head_sol   = rd_data[c][21];
+            wire        head_lone  = rd_data[c][1];
             wire        drained    = (full == 2'b00) & (b_count == 3'd0);
             wire        line_short = (lines != 10'd0) & (count != pixels[c]) & ~cut;
             wire        count_bad  = (lines != {1'b0, in_lines[c]});
@@ -497,7 +498,7 @@ module asc_fs_port (
                     // end of field after every write is acknowledged
                     if (open && !closing && (!active[c] || (head_valid && (head_sof || head_eof)))) begin
                         closing <= 1'b1;
-                        if (active[c] && head_eof && (line_short || count_bad)) begin
+                        if (active[c] && head_eof && (line_short || count_bad || head_lone)) begin
                             bad        <= 1'b1;
                             line_err_q <= 1'b1;
                         end
@@ -507,7 +508,7 @@ module asc_fs_port (
                         open    <= 1'b0;
                         closing <= 1'b0;
                         end_q   <= 1'b1;
-                        good_q  <= active[c] & head_valid & head_eof & rd_data[c][0] & ~bad & ~line_short & ~count_bad;
+                        good_q  <= active[c] & head_valid & head_eof & rd_data[c][0] & ~bad & ~line_short & ~count_bad & ~head_lone;
                     end
 
                     // lines and pairs

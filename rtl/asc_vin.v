@@ -89,6 +89,8 @@ module asc_vin (
     reg        eof_pending;
     reg        eof_good;
     reg        eof_f;
+    reg        lone_chroma;
+    reg        eof_lone_chroma;
 
     wire       new_field;
     wire       pair_due;
@@ -96,6 +98,7 @@ module asc_vin (
     wire       pair_drop;
     wire       eof_write;
     wire       sof;
+    wire       lone_end;
 
     assign new_field = code_valid && (code_v || (f_known && (code_f != field_f)));
     assign pair_due = enable && line_open && !in_code && luma_due && !dropping;
@@ -103,9 +106,10 @@ module asc_vin (
     assign pair_write = pair_due && !pair_drop;
     assign eof_write = enable && eof_pending && !pair_due && !fifo_full;
     assign sof = line_first && armed;
+    assign lone_end = eav && line_open && luma_due;
 
     assign fifo_wr_en = pair_write || eof_write;
-    assign fifo_wr_data = eof_write ? {1'b1, 1'b0, 1'b0, eof_f, 19'd0, eof_good}
+    assign fifo_wr_data = eof_write ? {1'b1, 1'b0, 1'b0, eof_f, 18'd0, eof_lone_chroma, eof_good}
                                     : {1'b0, sof, line_first, field_f, sample3, chroma};
 
     always @(posedge clk or negedge rst_n) begin
@@ -132,6 +136,8 @@ module asc_vin (
             eof_pending <= 1'b0;
             eof_good <= 1'b0;
             eof_f <= 1'b0;
+            lone_chroma <= 1'b0;
+            eof_lone_chroma <= 1'b0;
         end else if (!enable) begin
             armed <= 1'b0;
             field_open <= 1'b0;
@@ -152,9 +158,14 @@ module asc_vin (
                 eof_pending <= 1'b1;
                 eof_good <= good;
                 eof_f <= field_f;
+                eof_lone_chroma <= lone_chroma || lone_end;
             end
             if (code_bad && field_open) begin
                 good <= 1'b0;
+            end
+            // an odd sample count leaves a chroma sample without its luma at EAV
+            if (lone_end) begin
+                lone_chroma <= 1'b1;
             end
             if (eav || sav_blank) begin
                 line_open <= 1'b0;
@@ -182,6 +193,7 @@ module asc_vin (
                 field_open <= 1'b1;
                 good <= !start_lost;
                 start_lost <= 1'b0;
+                lone_chroma <= 1'b0;
             end
             if (pair_drop) begin
                 dropping <= 1'b1;

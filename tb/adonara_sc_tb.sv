@@ -1256,7 +1256,10 @@ module adonara_sc_tb;
       "reset_vin": run_reset_vin();
       "reset_vout": run_reset_vout();
       "stalls": run_stalls();
-      "errors": run_errors();
+      "errors": begin
+        run_errors();
+        odd_line_lengths();
+      end
       "disable": run_disable();
       default: begin
         fail("bench", $sformatf("no run named %s", test));
@@ -2123,6 +2126,41 @@ module adonara_sc_tb;
         fail("R9", $sformatf("IRQ_STATUS %h shows OVERFLOW or INCOMPLETE after a WREADY stall of %0.2f us", status,
                              length / 1000.0));
     end
+  endtask
+
+  // a line one sample long on channel 0 and one sample short on channel 1, in the same field period
+  task automatic odd_line_lengths();
+    logic [31:0] status;
+    int field [2];
+
+    host.write_ok(IRQ_STATUS, 32'hfff);
+    field[0] = source0.field + 1;
+    field[1] = source1.field + 1;
+    source0.length_error_field = field[0];
+    source0.length_error_line = 2;
+    source0.length_error_pixels = channel_param(0, C_LINE_PIXELS);
+    source0.length_error_extra = 1;
+    source1.length_error_field = field[1];
+    source1.length_error_line = 3;
+    source1.length_error_pixels = channel_param(1, C_LINE_PIXELS);
+    source1.length_error_extra = -1;
+    for (int c = 0; c < 2; c++) begin
+      mark_incomplete(c, field[c]);
+      if (perturbed_at[c] > 1.0e11)
+        leave_case(c, 1);
+    end
+    while (source0.field <= field[0] || source1.field <= field[1])
+      @(negedge core_clk);
+    wait_until($realtime + 20_000.0);
+    host.read_ok(IRQ_STATUS, status);
+    if (status[11:10] != 2'b11 || status[1:0] != 2'b11)
+      fail("R9", $sformatf("IRQ_STATUS %h misses LINE_ERROR or INCOMPLETE after lines of %0d and %0d samples", status,
+                           2 * channel_param(0, C_LINE_PIXELS) + 1, 2 * channel_param(1, C_LINE_PIXELS) - 1));
+    else
+      note("R9", $sformatf("lines of %0d and %0d samples in input fields %0d and %0d flagged, IRQ_STATUS %h",
+                           2 * channel_param(0, C_LINE_PIXELS) + 1, 2 * channel_param(1, C_LINE_PIXELS) - 1,
+                           field[0], field[1], status));
+    run_until($realtime + 150_000.0);
   endtask
 
 endmodule

@@ -24,6 +24,7 @@ module asc_tb_video_source #(
   int          length_error_field = -1;
   int          length_error_line = -1;
   int          length_error_pixels = 0;
+  int          length_error_extra = 0;
   int          lost_field = -1;
   int          lost_after_line = 0;
   int          lost_samples = 0;
@@ -79,7 +80,7 @@ module asc_tb_video_source #(
     put(xy);
   endtask
 
-  task automatic put_line(bit f, bit v, int field_number, int line_number, int pixels, bit corrupt);
+  task automatic put_line(bit f, bit v, int field_number, int line_number, int pixels, int extra, bit corrupt);
     int base;
 
     base = (picture(field_number) * active_lines + line_number) * 2 * line_pixels;
@@ -88,7 +89,7 @@ module asc_tb_video_source #(
       put(blank_sample(i));
     put_trs(f, v, 0, corrupt);
     in_active = !v;
-    for (int i = 0; i < 2 * pixels; i++) begin
+    for (int i = 0; i < 2 * pixels + extra; i++) begin
       put(v ? blank_sample(i) : samples[base + i % (2 * line_pixels)]);
       if (!v && i == 0 && line_number == 0)
         field_start_time[field_number] = $realtime;
@@ -100,6 +101,7 @@ module asc_tb_video_source #(
     bit f;
     bit video;
     int pixels;
+    int extra;
 
     f = first_f ^ field[0];
     video = field < fields || restart_field >= 0 && field >= restart_field;
@@ -123,7 +125,8 @@ module asc_tb_video_source #(
         break;
       end
       pixels = field == length_error_field && line == length_error_line ? length_error_pixels : line_pixels;
-      put_line(f, 0, field, line, pixels, field == prot_error_field && line == prot_error_line);
+      extra = field == length_error_field && line == length_error_line ? length_error_extra : 0;
+      put_line(f, 0, field, line, pixels, extra, field == prot_error_field && line == prot_error_line);
     end
     field++;
   endtask
