@@ -513,8 +513,6 @@ module adonara_sc #(
         .advance_count1   (advance_count1),
         .ev_incomplete0   (ev_incomplete0),
         .ev_incomplete1   (ev_incomplete1),
-        .ev_overflow0     (1'b0),
-        .ev_overflow1     (1'b0),
         .ev_line_err0     (ev_line_err0),
         .ev_line_err1     (ev_line_err1),
         .ev_fs_rd_err     (ev_fs_rd_err),

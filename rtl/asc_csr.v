@@ -66,8 +66,6 @@ module asc_csr (
     input      [31:0] advance_count1,
     input             ev_incomplete0,
     input             ev_incomplete1,
-    input             ev_overflow0,
-    input             ev_overflow1,
     input             ev_line_err0,
     input             ev_line_err1,
     input             ev_fs_rd_err,
@@ -101,7 +99,7 @@ module asc_csr (
 
     // core-side state that cfg reads
     reg         cmd_ack;
-    reg  [7:0]  ev_pending;
+    reg  [5:0]  ev_pending;
     reg  [31:0] err_addr;
     wire        core_in_reset;
 
@@ -257,7 +255,7 @@ module asc_csr (
     reg  [11:0] irq_enable;
     reg  [15:0] underflow_count [0:1];
     reg  [15:0] prot_count [0:1];
-    reg  [7:0]  ev_ack_toggle;
+    reg  [5:0]  ev_ack_toggle;
     reg         rearm_toggle;
 
     // channel enables, held in core
@@ -323,7 +321,7 @@ module asc_csr (
     wire [11:0] irq_status_next;
     wire        irq_status_write;
 
-    assign irq_set = {ev_pending[7], ev_pending[6], ev_pending[5] | video_event[3], ev_pending[4] | video_event[2],
+    assign irq_set = {ev_pending[5], ev_pending[4], video_event[3], video_event[2],
                       video_event[1], video_event[0], ev_pending[3], ev_pending[2],
                       video_event[5], video_event[4], ev_pending[1], ev_pending[0]};
     assign irq_status_write = register_write && write_global && (csr_awaddr[6:2] == 5'h04);
@@ -347,7 +345,7 @@ module asc_csr (
     // every core event seen is acknowledged at once, core keeps it until then
     always @(posedge cfg_clk) begin
         if (!cfg_srst_n) begin
-            ev_ack_toggle <= 8'd0;
+            ev_ack_toggle <= 6'd0;
             rearm_toggle <= 1'b0;
         end else begin
             ev_ack_toggle <= ev_ack_toggle ^ ev_pending;
@@ -565,13 +563,13 @@ module asc_csr (
     reg         cfg_srst_last;
     reg         cmd_seen;
     reg         commit_wait;
-    reg  [7:0]  ev_ack_seen;
+    reg  [5:0]  ev_ack_seen;
     reg         rearm_seen;
     reg         err_armed;
     wire        hold;
     wire        act;
-    wire [7:0]  ev_in;
-    wire [7:0]  ev_ack;
+    wire [5:0]  ev_in;
+    wire [5:0]  ev_ack;
 
     always @(posedge core_clk or negedge core_rst_n) begin
         if (!core_rst_n) begin
@@ -618,14 +616,13 @@ module asc_csr (
     end
 
     // sticky core events, an event in the cycle of its acknowledge stays set
-    assign ev_in = {ev_line_err1, ev_line_err0, ev_overflow1, ev_overflow0,
-                    ev_fs_wr_err, ev_fs_rd_err, ev_incomplete1, ev_incomplete0};
-    assign ev_ack = hold ? 8'd0 : (ev_ack_toggle ^ ev_ack_seen);
+    assign ev_in = {ev_line_err1, ev_line_err0, ev_fs_wr_err, ev_fs_rd_err, ev_incomplete1, ev_incomplete0};
+    assign ev_ack = hold ? 6'd0 : (ev_ack_toggle ^ ev_ack_seen);
 
     always @(posedge core_clk) begin
         ev_ack_seen <= ev_ack_toggle;
         if (!core_srst_n) begin
-            ev_pending <= 8'd0;
+            ev_pending <= 6'd0;
         end else begin
             ev_pending <= (ev_pending & ~ev_ack) | ev_in;
         end
