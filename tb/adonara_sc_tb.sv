@@ -1240,6 +1240,7 @@ module adonara_sc_tb;
         store.read_latency = 100;
         valid_fields = '{1, 1};
         run_case("moving_bars", "R1");
+        stall_writes_in_line();
         finish_case();
       end
       "motion": begin
@@ -1255,7 +1256,10 @@ module adonara_sc_tb;
       "reset_vin": run_reset_vin();
       "reset_vout": run_reset_vout();
       "stalls": run_stalls();
-      "errors": run_errors();
+      "errors": begin
+        run_errors();
+        odd_line_lengths();
+      end
       "disable": run_disable();
       default: begin
         fail("bench", $sformatf("no run named %s", test));
@@ -2090,6 +2094,73 @@ module adonara_sc_tb;
         note("S4", $sformatf("channel 1 output field %0d: %0d of %0d lines as predicted with VSTEP %h", k, shown, lines,
                              k == field + 1 ? channel_param(1, C_VSTEP) : vstep_new[1]));
     end
+  endtask
+
+  // W stalls shorter than the limit, each from just after the first burst of a line of one channel
+  // is taken, while both inputs are in an active line clear of their field ends
+  function automatic bit inside_fields(int margin);
+    return source0.line >= 1 && source0.line < channel_param(0, C_IN_LINES) - margin
+           && source1.line >= 1 && source1.line < channel_param(1, C_IN_LINES) - margin;
+  endfunction
+
+  task automatic stall_writes_in_line();
+    logic [31:0] status;
+    realtime length;
+
+    length = 2700.0;
+    for (int c = 0; c < 2; c++) begin
+      wait_until(zero + 300_000.0 + 200_000.0 * c);
+      forever begin
+        @(posedge core_clk);
+        if (fs_awvalid && fs_awready && fs_awlen == 8'd3 && store.region(fs_awaddr) == c && fs_awaddr[10:6] == 5'd0
+            && inside_fields(3))
+          break;
+      end
+      store.w_stall_from = $realtime + 1.0;
+      store.w_stall_until = store.w_stall_from + length;
+      note("R9", $sformatf("WREADY held low for %0.2f us from the first burst of input line %0d of channel %0d",
+                           length / 1000.0, c == 0 ? source0.line : source1.line, c));
+      wait_until(store.w_stall_until + 20_000.0);
+      host.read_ok(IRQ_STATUS, status);
+      if (status[9:8] != 2'b00 || status[1:0] != 2'b00)
+        fail("R9", $sformatf("IRQ_STATUS %h shows OVERFLOW or INCOMPLETE after a WREADY stall of %0.2f us", status,
+                             length / 1000.0));
+    end
+  endtask
+
+  // a line one sample long on channel 0 and one sample short on channel 1, in the same field period
+  task automatic odd_line_lengths();
+    logic [31:0] status;
+    int field [2];
+
+    host.write_ok(IRQ_STATUS, 32'hfff);
+    field[0] = source0.field + 1;
+    field[1] = source1.field + 1;
+    source0.length_error_field = field[0];
+    source0.length_error_line = 2;
+    source0.length_error_pixels = channel_param(0, C_LINE_PIXELS);
+    source0.length_error_extra = 1;
+    source1.length_error_field = field[1];
+    source1.length_error_line = 3;
+    source1.length_error_pixels = channel_param(1, C_LINE_PIXELS);
+    source1.length_error_extra = -1;
+    for (int c = 0; c < 2; c++) begin
+      mark_incomplete(c, field[c]);
+      if (perturbed_at[c] > 1.0e11)
+        leave_case(c, 1);
+    end
+    while (source0.field <= field[0] || source1.field <= field[1])
+      @(negedge core_clk);
+    wait_until($realtime + 20_000.0);
+    host.read_ok(IRQ_STATUS, status);
+    if (status[11:10] != 2'b11 || status[1:0] != 2'b11)
+      fail("R9", $sformatf("IRQ_STATUS %h misses LINE_ERROR or INCOMPLETE after lines of %0d and %0d samples", status,
+                           2 * channel_param(0, C_LINE_PIXELS) + 1, 2 * channel_param(1, C_LINE_PIXELS) - 1));
+    else
+      note("R9", $sformatf("lines of %0d and %0d samples in input fields %0d and %0d flagged, IRQ_STATUS %h",
+                           2 * channel_param(0, C_LINE_PIXELS) + 1, 2 * channel_param(1, C_LINE_PIXELS) - 1,
+                           field[0], field[1], status));
+    run_until($realtime + 150_000.0);
   endtask
 
 endmodule
