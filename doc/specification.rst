@@ -283,7 +283,9 @@ At each output field start core selects the channel's field set:
 * F2 is the newest complete field older than F1 with parity p.
 * F3 is the newest complete field older than F2 with parity not p.
 
-Only complete fields whose slot still holds them are candidates. The set
+Only complete fields whose slot still holds them are candidates. A field
+whose end is stamped after the output field start is not a candidate for
+that start, even when core looks at the slots later. The set
 therefore always alternates in parity. A field lost to an error is
 replaced by the previous complete field of the same parity, never by a field
 of the other parity. If no such set exists among the slots, the set is not
@@ -559,8 +561,8 @@ before it. A command write while core is in reset is answered with SLVERR.
 A register commit for a channel copies that channel's raster and base
 registers into its committed copy (in cfg). Core takes the committed copy into
 its shadow registers at the channel's next output field start. After a core
-reset it takes it at the first output field start, and input fields that
-arrive before that are not stored.
+reset or a channel enable it takes it at the first output field start that
+core takes, and input fields that arrive before that are not stored.
 
 Channel enables are held in core. Core takes them from CTRL in every cycle in
 which cfg is out of reset and CTRL has been written since the last cfg reset,

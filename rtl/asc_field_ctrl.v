@@ -343,6 +343,7 @@ module asc_field_ctrl (
             reg [7:0]  in_seq;
             reg [23:0] last_end;
             reg        incomplete;
+            reg [7:0]  late_mask;
 
             // field set
             reg [2:0]  seq_state;
@@ -490,7 +491,7 @@ module asc_field_ctrl (
                         scan_slot = j[2:0];
             end
 
-            wire scan_take = (slot_state[scan_slot] == SLOT_GOOD) & ~found[2] &
+            wire scan_take = (slot_state[scan_slot] == SLOT_GOOD) & ~late_mask[scan_slot] & ~found[2] &
                              ((found == 3'd0) | (slot_parity[scan_slot] == (scan_parity ^ found[0])));
 
             // shadow registers
@@ -586,6 +587,8 @@ module asc_field_ctrl (
                         on            <= 1'b0;
                         stop_req      <= 1'b0;
                         start_pending <= 1'b0;
+                        loaded        <= 1'b0;
+                        load_pending  <= 1'b1;
                     end
 
                     active <= on & loaded & ~stop_req;
@@ -670,8 +673,15 @@ module asc_field_ctrl (
                     in_slot    <= 3'd0;
                     in_seq     <= 8'd0;
                     incomplete <= 1'b0;
+                    late_mask  <= 8'd0;
                 end else begin
                     incomplete <= 1'b0;
+
+                    // a field that ends after the start stamp is no candidate for that start
+                    if (finish)
+                        late_mask[in_slot] <= 1'b1;
+                    if (field_start)
+                        late_mask <= 8'd0;
 
                     if (finish) begin
                         slot_state[in_slot] <= in_good[c] ? SLOT_GOOD : SLOT_BAD;
@@ -699,6 +709,7 @@ module asc_field_ctrl (
                             slot_state[r] <= SLOT_EMPTY;
                         in_open <= 1'b0;
                         in_seq  <= 8'd0;
+                        rr_last <= 3'd7;
                     end
                 end
             end
@@ -912,6 +923,7 @@ module asc_field_ctrl (
                             if (stop_now) begin
                                 set_valid  <= 1'b0;
                                 set_mask   <= 8'd0;
+                                found_mask <= 8'd0;
                                 interp     <= 1'b0;
                                 reach      <= 10'd0;
                                 prev_reach <= 10'd0;
@@ -947,7 +959,9 @@ module asc_field_ctrl (
 
                         SEQ_SETUP: begin
                             set_valid    <= found[2] & loaded;
-                            set_mask     <= found[2] ? found_mask : 8'd0;
+                            set_mask     <= (found[2] & loaded) ? found_mask : 8'd0;
+                            if (!(found[2] & loaded))
+                                found_mask <= 8'd0;
                             set_parity   <= scan_parity;
                             black        <= ~(found[2] & loaded);
                             for (i = 0; i < 4; i = i + 1)
