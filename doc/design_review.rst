@@ -209,8 +209,8 @@ the following. The fixes are stated in the specification.
        line of the field down, and nothing brought the picture back.
      - serious
      - The formatter counts lines at the FIFO head and discards lines that
-       are already late. A start-of-field entry waits for the first line of
-       the next field.
+       are already late. A start-of-field entry that comes after the
+       field's first active line is discarded too.
      - stalls
      - passes, with the first lost line blank rather than cut mid-line:
        the bench could not make the FIFO run dry within a line

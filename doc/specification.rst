@@ -394,12 +394,12 @@ Underflow and realignment
 The formatter counts the lines of the field it displays (k, from 0) and the
 lines of the FIFO's head entry (j, 0 at a start-of-field entry, one more at
 each start-of-line entry). It discards head entries whose line is before the
-next line to display, and it never discards a start-of-field entry during
-an active line of the field or after it: such an entry waits for the next
-field's first line. At the SAV of line k it shows the line if the head entry
-is the start of line k, and otherwise sends blanking for the whole line. If
-the FIFO is empty when a sample of a shown line is due, the formatter sends
-blanking to the end of the line. Each line with blanking where it should have
+next line to display. A start-of-field entry that reaches the head after the
+SAV of the field's first active line is discarded as well, and the lines
+behind it keep their places. At the SAV of line k it shows the line if the
+head entry is the start of line k, and otherwise sends blanking for the whole
+line. If the FIFO is empty when a sample of a shown line is due, the
+formatter sends blanking to the end of the line. Each line with blanking where it should have
 shown samples counts one underflow event. A long stall therefore costs only
 the lines that it covers, and every later line appears in its own place.
 

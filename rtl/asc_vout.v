@@ -119,7 +119,7 @@ module asc_vout (
     assign head_sol = fifo_rd_data[10];
     assign head_sample = fifo_rd_data[9:0];
     assign head_line = head_sof ? 9'd0 : head_sol ? last_line + 9'd1 : last_line;
-    assign head_stale = !head_sof && (!have_field || (head_line < next_line));
+    assign head_stale = head_sof ? (next_line != 9'd0) : (!have_field || (head_line < next_line));
 
     assign show_decide = (segment == SEG_SAV) && (count == 11'd3) && !line_blank;
     assign head_starts_line = !fifo_empty && head_sol && (head_sof || have_field)
