@@ -1257,6 +1257,9 @@ module adonara_sc_tb;
       "stalls": run_stalls();
       "errors": run_errors();
       "disable": run_disable();
+      "stall_field_start": run_stall_field_start();
+      "late_field_end": run_late_field_end();
+      "reenable": run_reenable();
       default: begin
         fail("bench", $sformatf("no run named %s", test));
       end
@@ -2090,6 +2093,175 @@ module adonara_sc_tb;
         note("S4", $sformatf("channel 1 output field %0d: %0d of %0d lines as predicted with VSTEP %h", k, shown, lines,
                              k == field + 1 ? channel_param(1, C_VSTEP) : vstep_new[1]));
     end
+  endtask
+
+  // a read stall from an output field start of channel 1 until after its first active line, so that line 0
+  // comes late; the two fields after the one with the stall end must show every line in place
+  task automatic run_stall_field_start();
+    realtime stall;
+    int first [2];
+    int in_place;
+    int wrong;
+
+    continue_input();
+    load_all = 1;
+    run_case("bars_moving", "R9");
+    wait_sets_loaded(462_000.0);
+    wait_until(zero + 462_000.0);
+    wait_for_field(1, sink_field(1) + 1);
+    stall = (channel_param(1, C_OUT_VBLANK0) + 2) * line_time(1);
+    underflow_allowed = '{1000, 1000};
+    leave_case(0, 1);
+    leave_case(1, 1);
+    store.r_stall_from = $realtime;
+    store.r_stall_until = $realtime + stall;
+    note("R9", $sformatf("RVALID held low for %0.1f us from the start of output field %0d of channel 1", stall / 1000.0,
+                         sink_field(1)));
+    wait_until(store.r_stall_until + 1000.0);
+    for (int c = 0; c < 2; c++)
+      first[c] = sink_field(c) + 1;
+    wait_for_field(0, first[0] + 2);
+    wait_for_field(1, first[1] + 2);
+    wait_until($realtime + 1000.0);
+    for (int c = 0; c < 2; c++) begin
+      in_place = lines_in_place(c, first[c], 0, wrong);
+      if (in_place != 2 * channel_param(c, C_OUT_LINES))
+        fail("R9", $sformatf("channel %0d output fields %0d and %0d show %0d of their %0d lines in place and %0d wrong after the read stall",
+                             c, first[c], first[c] + 1, in_place, 2 * channel_param(c, C_OUT_LINES), wrong));
+      else
+        note("R9", $sformatf("channel %0d output fields %0d and %0d show all %0d lines in place after the read stall", c,
+                             first[c], first[c] + 1, in_place));
+    end
+    report_channel(0);
+    report_channel(1);
+  endtask
+
+  // release the outputs in the last active line of an input field of channel 0, so that the field ends after
+  // the output field start and before core, still dropping the abandoned field, looks at the slots
+  task automatic run_late_field_end();
+    int field;
+    realtime released;
+
+    continue_input();
+    load_all = 1;
+    run_case("bars_moving", "R9");
+    wait_sets_loaded(462_000.0);
+    wait_until(zero + 462_000.0);
+    while (!sink0.in_active)
+      @(negedge vout_clk);
+    #(3.7);
+    vout_rst_n = 0;
+    leave_case(0, 1);
+    leave_case(1, 1);
+    while (!(source0.line == channel_param(0, C_IN_LINES) - 1 && source0.in_active))
+      @(negedge vin0_clk);
+    field = source0.field;
+    wait_until($realtime + line_time(0) / 4.0);
+    vout_rst_n = 1;
+    released = $realtime;
+    wait_for_field(0, sink_field(0) + 2);
+    note("R9", $sformatf("outputs released %0.2f us before input field %0d of channel 0 ended", (source_end(0, field)
+                         - released) / 1000.0, field));
+    wait_until($realtime + params[P_STATUS_READ_NS] + 1000.0);
+    if (reference_valid[0] == 0)
+      fail("R9", "channel 0 showed no valid field after the output reset");
+    report_channel(0);
+    report_channel(1);
+  endtask
+
+  // S7: a disable and an enable just before an output field start, then a disable with a new FS_BASE and an
+  // enable just after an output field start, with an input field starting before the next one
+  logic [8:0]    watched_base = '1;
+  int            watched_bursts;
+  logic [31:0]   watched_first;
+
+  always @(posedge core_clk)
+    if (fs_awvalid && fs_awready && fs_awaddr[31:23] == watched_base) begin
+      if (watched_bursts == 0)
+        watched_first = fs_awaddr;
+      watched_bursts++;
+    end
+
+  task automatic disable_channel0();
+    host.write_ok(CTRL, 32'h2);
+    channel_off[0] = 1;
+    off_from[0] = $realtime;
+    if (perturbed_at[0] > 1.0e11)
+      leave_case(0, 1);
+  endtask
+
+  task automatic enable_channel0();
+    host.write_ok(CTRL, 32'h3);
+    epoch[0] = $realtime;
+    off_until[0] = $realtime;
+    channel_off[0] = 0;
+  endtask
+
+  task automatic run_reenable();
+    realtime period;
+    realtime next_start;
+    logic [31:0] old_base;
+    logic [31:0] new_base;
+
+    continue_input();
+    load_all = 1;
+    run_case("bars_moving", "R3");
+    wait_sets_loaded(462_000.0);
+    wait_until(zero + 462_000.0);
+    disable_channel0();
+    wait_until($realtime + 30_000.0);
+
+    // enable early in an input field, so that an output field start comes before the next input field
+    while (!(source0.in_active && source0.line == 1))
+      @(negedge vin0_clk);
+    old_base = channel_param(0, C_FS_BASE);
+    watched_base = old_base[31:23];
+    watched_bursts = 0;
+    enable_channel0();
+    note("S7", $sformatf("channel 0 enabled in line %0d of its input field %0d", source0.line, source0.field));
+    while (watched_bursts == 0 && $realtime < epoch[0] + 300_000.0)
+      @(posedge core_clk);
+    if (watched_bursts == 0)
+      fail("S7", "channel 0 wrote no input line within 300 us of the enable");
+    else if (watched_first[22:20] != 0)
+      fail("S7", $sformatf("the first input field after the enable of channel 0 went to slot %0d, not slot 0",
+                           watched_first[22:20]));
+    else
+      note("S7", "the first input field after the enable of channel 0 went to slot 0");
+
+    // new base while disabled, enabled after an output field start with an input field due before the next
+    wait_until($realtime + 100_000.0);
+    disable_channel0();
+    new_base = old_base + 32'h0200_0000;
+    params[16 + C_FS_BASE] = new_base;
+    host.write_ok(channel_register(0, FS_BASE), new_base);
+    host.write_ok(COMMIT, 32'h1);
+    wait_until($realtime + 30_000.0);
+    period = 0;
+    forever begin
+      wait_for_field(0, sink_field(0) + 1);
+      if (source0.field < 2)
+        continue;
+      period = source_start(0, source0.field) - source_start(0, source0.field - 1);
+      next_start = source_start(0, source0.field) + period;
+      if (next_start > $realtime + 10_000.0 && next_start < $realtime + 0.8 * line_time(0)
+          * (channel_param(0, C_OUT_VBLANK0) + channel_param(0, C_OUT_LINES)))
+        break;
+    end
+    configure_models();
+    watched_bursts = 0;
+    enable_channel0();
+    note("S7", $sformatf("channel 0 enabled %0.1f us after its output field start with FS_BASE %h, input field %0d due in %0.1f us",
+                         ($realtime - sink_start(0, sink_field(0))) / 1000.0, new_base, source0.field + 1,
+                         (next_start - $realtime) / 1000.0));
+    wait_for_field(0, sink_field(0) + 3);
+    if (watched_bursts != 0)
+      fail("S7", $sformatf("channel 0 wrote %0d bursts to its old FS_BASE region after the enable, the first at %h",
+                           watched_bursts, watched_first));
+    else
+      note("S7", "channel 0 wrote nothing to its old FS_BASE region after the enable");
+    report_channel(0);
+    report_channel(1);
   endtask
 
 endmodule
