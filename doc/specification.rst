@@ -289,7 +289,9 @@ At each output field start core selects the channel's field set:
 * F2 is the newest complete field older than F1 with parity p.
 * F3 is the newest complete field older than F2 with parity not p.
 
-Only complete fields whose slot still holds them are candidates. The set
+Only complete fields whose slot still holds them are candidates. A field
+whose end is stamped after the output field start is not a candidate for
+that start, even when core looks at the slots later. The set
 therefore always alternates in parity. A field lost to an error is
 replaced by the previous complete field of the same parity, never by a field
 of the other parity. If no such set exists among the slots, the set is not
@@ -399,12 +401,12 @@ Underflow and realignment
 The formatter counts the lines of the field it displays (k, from 0) and the
 lines of the FIFO's head entry (j, 0 at a start-of-field entry, one more at
 each start-of-line entry). It discards head entries whose line is before the
-next line to display, and it never discards a start-of-field entry during
-an active line of the field or after it: such an entry waits for the next
-field's first line. At the SAV of line k it shows the line if the head entry
-is the start of line k, and otherwise sends blanking for the whole line. If
-the FIFO is empty when a sample of a shown line is due, the formatter sends
-blanking to the end of the line. Each line with blanking where it should have
+next line to display. A start-of-field entry that reaches the head after the
+SAV of the field's first active line is discarded as well, and the lines
+behind it keep their places. At the SAV of line k it shows the line if the
+head entry is the start of line k, and otherwise sends blanking for the whole
+line. If the FIFO is empty when a sample of a shown line is due, the
+formatter sends blanking to the end of the line. Each line with blanking where it should have
 shown samples counts one underflow event. A long stall therefore costs only
 the lines that it covers, and every later line appears in its own place.
 
@@ -567,8 +569,8 @@ before it. A command write while core is in reset is answered with SLVERR.
 A register commit for a channel copies that channel's raster and base
 registers into its committed copy (in cfg). Core takes the committed copy into
 its shadow registers at the channel's next output field start. After a core
-reset it takes it at the first output field start, and input fields that
-arrive before that are not stored.
+reset or a channel enable it takes it at the first output field start that
+core takes, and input fields that arrive before that are not stored.
 
 Channel enables are held in core. Core takes them from CTRL in every cycle in
 which cfg is out of reset and CTRL has been written since the last cfg reset,
