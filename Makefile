@@ -330,8 +330,8 @@ skew-schedule: $(CTS)
 	DB=$(SCHEDULE_DB) PARASITICS=$(PARASITICS) FAST_PARASITICS=$(FAST_PARASITICS) SDC=$(FUNC_SDC) \
 		REPORT=$(SCHEDULE_REPORT) $(OPENROAD) flow/skew_schedule.tcl
 
-# the damaged copy has a macro clocked from the root buffer at the clock pin and a port register ten buffers late,
-# and the self-test passes only when the report fails on both
+# the damaged copy has a macro clocked from the root buffer at the clock pin, one port register ten buffers late
+# and another on that root net, and the self-test passes only when the report fails on all three
 skew-schedule-selftest: $(CTS)
 	mkdir -p $(BUILD)/selftest
 	DB=$(BUILD)/cts/$(DESIGN).odb BAD_DB=$(BUILD)/selftest/$(DESIGN)_schedule.odb SDC=$(FUNC_SDC) \
@@ -341,8 +341,9 @@ skew-schedule-selftest: $(CTS)
 			> $(BUILD)/selftest/skew_schedule.log 2>&1; then \
 		echo "skew schedule passed a damaged design"; exit 1; fi
 	grep -q "^FAIL scheduled offset over 0.8 ns from the core_clk mean: [0-9]* of" $(BUILD)/selftest/skew_schedule.log
-	grep -q "^FAIL field-store port registers outside 2.5 to 3.0 ns: [0-9]* of" $(BUILD)/selftest/skew_schedule.log
-	@echo "skew schedule failed the damaged design on both faults"
+	grep -q "^FAIL field-store port registers over 3.0 ns with the late derate: [0-9]* of" $(BUILD)/selftest/skew_schedule.log
+	grep -q "^FAIL field-store port registers under 2.5 ns with the early derate: [0-9]* of" $(BUILD)/selftest/skew_schedule.log
+	@echo "skew schedule failed the damaged design on all three faults"
 
 # hold buffers as a share of the standard-cell area
 HOLD_DB ?= $(BUILD)/final/$(DESIGN).odb

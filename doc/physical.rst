@@ -192,7 +192,8 @@ routed, extracted database at the slow corner and are given here without
 derate. An offset is counted from the mean of the unscheduled core_clk sinks,
 2.50 ns on the release database, the clean ``make signoff`` of afd332d (about
 2.6 ns before the tree stage saw the channel sinks at the mouths, below). The 3.0 ns cap holds with the 5% late derate, because
-2.85 x 1.05 = 2.99 ns.
+2.85 x 1.05 = 2.99 ns, and the port registers' 2.5 ns floor with the 5%
+early derate, because 2.64 x 0.95 = 2.51 ns.
 
 .. list-table::
    :header-rows: 1
@@ -206,7 +207,7 @@ derate. An offset is counted from the mean of the unscheduled core_clk sinks,
      -
      - skew at most 0.55 against the 0.6 limit
    * - ``fs_`` port registers
-     - 2.50 to 2.85
+     - 2.64 to 2.85
      -
      - match the field-store controller's 2.8 ns tree
    * - A_CLK of the ten macros
@@ -315,7 +316,7 @@ derate:
 * a sink past 2.80 ns moves to the net ahead of its leaf buffer, where that net
   has room;
 * a sink that is early against its target moves behind a buffer on its own
-  leaf net. The targets are 2.35 ns for unscheduled sinks, 2.55 ns for the
+  leaf net. The targets are 2.35 ns for unscheduled sinks, 2.72 ns for the
   field-store port registers, the core mean plus 0.12 ns for the flops that
   drive the macros, and the core mean less 0.70 ns for the macros.
 
@@ -328,9 +329,10 @@ divider window, 0.15 and 0.45 ns.
 
 The skew schedule report (``make skew-schedule``, with ``PARASITICS`` set to
 the extracted SPEF once the design is routed) measures every sink at the slow
-corner with and without the 5% late derate. It fails on the specification's
-figures: 3.0 ns at every core_clk sink with the late derate, 2.5 to 3.0 ns at
-the port registers, 0.6 ns of skew among the unscheduled sinks of each
+corner without derate and with the 5% late and early derates. It fails on the
+specification's figures: 3.0 ns at every core_clk sink with the late derate,
+2.5 ns at the port registers with the early derate and 3.0 ns with the late
+one, 0.6 ns of skew among the unscheduled sinks of each
 domain, and 0.8 ns for each scheduled offset. The class windows of the table
 above are the tree's targets. The report lists each class with its window,
 and every sink outside it with its deviation and the worst setup and hold

@@ -30,7 +30,7 @@ proc core_mean {latency class} {
 proc window {kind mean} {
     switch $kind {
         core {return {2.24 2.80}}
-        port {return {2.52 2.80}}
+        port {return {2.64 2.80}}
         late {return [list [expr {$mean + 0.02}] [expr {min(2.80, $mean + 0.22)}]]}
         macro {return [list [expr {$mean - 0.78}] [expr {$mean - 0.52}]]}
     }

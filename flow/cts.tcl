@@ -501,7 +501,7 @@ foreach pin $core_sinks {
     dict set targets $pin 2.35
 }
 foreach pin [port_register_clock_pins] {
-    dict set targets $pin 2.55
+    dict set targets $pin 2.72
 }
 foreach pin $late {
     dict set targets $pin [expr {min($core_mean + 0.12, 2.75)}]

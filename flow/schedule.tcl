@@ -33,20 +33,21 @@ proc port_register_clock_pins {} {
         [get_fanin -to $outputs -startpoints_only -flat]]]
 }
 
-# {pin {clock ns}}: the late arrival of the rising clock edge at each pin, in the slow corner and with whatever
-# derates are set; a pin without a propagated clock is left out
-proc sink_latencies {pins} {
-    sta::worst_slack_cmd max
+# {pin {clock ns}}: the late (max) or early (min) arrival of the rising clock edge at each pin, in the slow corner
+# and with whatever derates are set; a pin without a propagated clock is left out
+proc sink_latencies {pins {min_max max}} {
+    sta::worst_slack_cmd $min_max
     set found {}
     foreach pin $pins {
-        set paths [[lindex [$pin vertices] 0] path_iterator rise max]
+        set paths [[lindex [$pin vertices] 0] path_iterator rise $min_max]
         while {[$paths has_next]} {
             set path [$paths next]
             if {![regexp {^\S+ slow \S+ (\S+) \^ \(clock prop} [$path tag] -> clock]} {
                 continue
             }
             set time [expr {([$path arrival] - [[sta::find_clock $clock] time rise]) * 1e9}]
-            if {![dict exists $found $pin] || $time > [lindex [dict get $found $pin] 1]} {
+            if {![dict exists $found $pin]
+                || ($min_max eq "max" ? $time > [lindex [dict get $found $pin] 1] : $time < [lindex [dict get $found $pin] 1])} {
                 dict set found $pin [list $clock $time]
             }
         }

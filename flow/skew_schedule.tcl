@@ -49,10 +49,11 @@ foreach pin $sinks {
     dict set slacks $pin [sink_slacks $pin]
 }
 
-# latencies with and without the late derate
+# latencies with the late derate, with the early derate and without derate
 # they count from each clock pin, so cfg_clk's source latency (the divider ahead of its pin) comes off
 unset_clock_latency -source [get_clocks cfg_clk]
 set derated [sink_latencies $sinks]
+set early [sink_latencies $sinks min]
 unset_timing_derate
 set nominal [sink_latencies $sinks]
 set failures {}
@@ -127,7 +128,7 @@ proc sink_window {group} {
             return [list "offset 0 to +0.25, at most 2.85 ns" $mean [expr {min($mean + 0.25, 2.85)}]]
         }
         "field-store port registers" {
-            return {"2.50 to 2.85 ns" 2.50 2.85}
+            return {"2.64 to 2.85 ns" 2.64 2.85}
         }
         "unscheduled core_clk sinks" {
             return {"2.30 to 2.85 ns" 2.30 2.85}
@@ -166,26 +167,34 @@ if {$capped} {
  %.3f ns" $capped [llength $core_sinks] [get_full_name [lindex $latest 1]] [lindex $latest 0]]
 }
 
-set port_times {}
-set port_outside 0
+# port registers
+# the window holds on both edges of the derate: the floor with the early derate, the cap with the late one
+set port_early {}
+set port_late {}
 dict for {pin reason} $reasons {
-    if {$reason eq "port" && [dict exists $nominal $pin]} {
-        set time [lindex [dict get $nominal $pin] 1]
-        lappend port_times $time
-        if {$time < 2.5 || $time > 3.0} {
-            incr port_outside
-        }
+    if {$reason eq "port" && [dict exists $early $pin] && [dict exists $derated $pin]} {
+        lappend port_early [lindex [dict get $early $pin] 1]
+        lappend port_late [lindex [dict get $derated $pin] 1]
     }
 }
-if {![llength $port_times]} {
+if {![llength $port_early]} {
     lappend failures "no field-store port register has a propagated clock"
-    set port_times 0.0
+    set port_early 0.0
+    set port_late 0.0
 }
-lappend spec [list "field-store port registers" "2.5 to 3.0 ns" [format "%.3f to %.3f ns" \
-    [tcl::mathfunc::min {*}$port_times] [tcl::mathfunc::max {*}$port_times]] [expr {$port_outside == 0}]]
-if {$port_outside} {
-    lappend failures [format "field-store port registers outside 2.5 to 3.0 ns: %d of %d (%.3f to %.3f ns)" \
-        $port_outside [llength $port_times] [tcl::mathfunc::min {*}$port_times] [tcl::mathfunc::max {*}$port_times]]
+set port_low [llength [lsearch -all -exact -inline [lmap time $port_early {expr {$time < 2.5}}] 1]]
+set port_high [llength [lsearch -all -exact -inline [lmap time $port_late {expr {$time > 3.0}}] 1]]
+set earliest [tcl::mathfunc::min {*}$port_early]
+set latest_port [tcl::mathfunc::max {*}$port_late]
+lappend spec [list "field-store port registers, early and late derate" "2.5 to 3.0 ns" \
+    [format "%.3f to %.3f ns" $earliest $latest_port] [expr {$port_low == 0 && $port_high == 0}]]
+if {$port_low} {
+    lappend failures [format "field-store port registers under 2.5 ns with the early derate: %d of %d, earliest %.3f ns" \
+        $port_low [llength $port_early] $earliest]
+}
+if {$port_high} {
+    lappend failures [format "field-store port registers over 3.0 ns with the late derate: %d of %d, latest %.3f ns" \
+        $port_high [llength $port_late] $latest_port]
 }
 
 dict for {clock times} $domains {
@@ -255,7 +264,8 @@ proc slack_text {slack} {
 
 set report [open $::env(REPORT) w]
 puts $report "skew schedule, functional mode, parasitics: $parasitics and $fast_parasitics"
-puts $report "latencies at the slow corner from each clock pin, without derate unless derated with the 5% late derate;"
+puts $report "latencies at the slow corner from each clock pin, without derate unless derated with the 5% late derate"
+puts $report "(the port registers' floor with the 5% early derate);"
 puts $report "offsets from the mean of the domain's unscheduled sinks; slacks are the worst setup and hold through the"
 puts $report "sink over the slow and fast corners, with the derates and cfg_clk's source latency as signed off"
 puts $report ""

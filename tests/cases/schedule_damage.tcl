@@ -27,4 +27,9 @@ for {set i 0} {$i < 10} {incr i} {
         -buffer_name damage -net_name damage
 }
 
+# another port register clocked from the root buffer
+set early [$block findITerm [get_full_name [lindex [port_register_clock_pins] 0]]]
+$early disconnect
+$early connect $root_net
+
 write_db $::env(BAD_DB)
