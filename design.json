@@ -62,7 +62,8 @@
       "+test=reset_vout",
       "+test=stalls",
       "+test=errors",
-      "+test=disable"
+      "+test=disable",
+      "+test=line_rate"
     ]
   },
   "spec": "doc/specification.rst",

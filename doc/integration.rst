@@ -196,7 +196,7 @@ The port has no ID, LOCK, CACHE, PROT, QOS, REGION or USER signals. The
 controller side ties them to their defaults and returns every response in
 order. It may return read beats back to back, after a stall too. The block
 holds RREADY low only while its four-beat return buffer is full, for a few
-cycles at a time (at most two in the testbench's runs), and never while it
+cycles at a time (at most three in the testbench's runs), and never while it
 waits for a pass or for the other channel.
 
 The block is specified for a read latency of up to 1.0 us, from the AR

@@ -238,11 +238,8 @@ module asc_line_store (
             wire decide = (frame == (c == 0 ? 2'd3 : 2'd1));
             wire ready_fill = (phase != 2'd0) || (&fill_ready[4*c+3:4*c]);
             wire ready_motion = (pixel[3:0] != 4'd0) || (&motion_ready[4*c+3:4*c]);
-            // The pass gives up its slots while the staging buffer is more than half full with
-            // this channel's words, so that the field-store port is never held off for long.
-            wire write_stall = over_half && head_port[2] == c;
             wire go = running && decide && !start[c] && (prime || cut || credit_ok[c]) &&
-                      ready_fill && ready_motion && (black || !write_stall);
+                      ready_fill && ready_motion;
             wire show = !prime && (!cut || close);
 
             // An abort cuts a pass that still has pixels to issue. The next pixel closes the line in

@@ -1257,6 +1257,7 @@ module adonara_sc_tb;
       "stalls": run_stalls();
       "errors": run_errors();
       "disable": run_disable();
+      "line_rate": run_line_rate();
       default: begin
         fail("bench", $sformatf("no run named %s", test));
       end
@@ -2090,6 +2091,94 @@ module adonara_sc_tb;
         note("S4", $sformatf("channel 1 output field %0d: %0d of %0d lines as predicted with VSTEP %h", k, shown, lines,
                              k == field + 1 ? channel_param(1, C_VSTEP) : vstep_new[1]));
     end
+  endtask
+
+  // rasters other than the case's, with every field predicted by the bench and every line due in full
+  task automatic run_line_budget(int pixels, int in_lines [2], int out_lines [2], int out_hblank [2],
+                                 int in_hblank [2], logic [31:0] vstep [2], int latency);
+    int base;
+    int picture;
+
+    continue_input();
+    load_all = 1;
+    case_name = "bars_moving";
+    finding = "R4";
+    load_case();
+    for (int c = 0; c < 2; c++) begin
+      base = 16 + 24 * c;
+      params[base + C_LINE_PIXELS] = pixels;
+      params[base + C_IN_LINES] = in_lines[c];
+      params[base + C_OUT_LINES] = out_lines[c];
+      params[base + C_VSTEP] = vstep[c];
+      params[base + C_OUT_HBLANK] = out_hblank[c];
+      params[base + C_IN_HBLANK] = in_hblank[c];
+      params[base + C_IN_VBLANK0] = 1;
+      params[base + C_IN_VBLANK1] = 1;
+      reference_from[c] = 0;
+      case_until[c] = 0;
+      perturbed_at[c] = 0;
+    end
+
+    // moving pictures in place of the case's narrow ones
+    for (int i = 0; i < (1 << 18); i++) begin
+      picture = i / (2 * pixels * in_lines[0]);
+      source0.samples[i] = 10'(64 + (i * 7 + (i / 64) * 29 + picture * 53) % 850);
+      reference0.samples[i] = source0.samples[i];
+      source1.samples[i] = 10'(64 + (i * 5 + (i / 48) * 31 + picture * 71) % 850);
+      reference1.samples[i] = source1.samples[i];
+    end
+
+    store.read_latency = latency;
+    set_up_scenario();
+    deadline = zero + 40_000_000.0;
+    run_scenario();
+  endtask
+
+  task automatic finish_line_budget(int fields);
+    logic [31:0] value;
+    int checked;
+
+    wait_for_field(0, fields);
+    wait_for_field(1, fields);
+    for (int c = 0; c < 2; c++) begin
+      host.read_ok(UNDERFLOW_COUNT + 12'(4 * c), value);
+      if (value[15:0] != 0)
+        fail(finding, $sformatf("channel %0d counted %0d underflow events by output field %0d", c, value[15:0],
+                                fields));
+      if (reference_valid[c] < 2)
+        fail(finding, $sformatf("channel %0d interpolated only %0d fields", c, reference_valid[c]));
+    end
+    checked = sink0.lines_checked + sink1.lines_checked;
+    if (checked == 0)
+      fail(finding, "no line was compared");
+    report_channel(0);
+    report_channel(1);
+  endtask
+
+  // full-width lines at 0.28 us read latency, then read stalls inside active lines at 1.0 us
+  task automatic run_line_rate();
+    realtime stall [5] = '{3_000.0, 5_000.0, 7_000.0, 8_500.0, 10_000.0};
+    int field;
+
+    run_line_budget(720, '{6, 5}, '{5, 6}, '{268, 280}, '{280, 268}, '{32'h1301, 32'h0d80}, 28);
+    while (reference_valid[0] < 1)
+      @(negedge vout_clk);
+
+    // each stall starts at a different point of an active line of channel 0
+    field = sink0.field + 1;
+    wait_for_field(0, field);
+    store.read_latency = 92;
+    for (int i = 0; i < 5; i++) begin
+      while (!(sink0.in_active && sink0.active_line == i))
+        @(negedge vout_clk);
+      wait_until($realtime + 9_000.0 * i);
+      store.r_stall_from = $realtime;
+      store.r_stall_until = $realtime + stall[i];
+      note(finding, $sformatf("RVALID held low for %0.1f us from %0.1f us into line %0d of output field %0d",
+                              stall[i] / 1000.0, 9.0 * i, i, sink0.field));
+      wait_until(store.r_stall_until);
+    end
+    finish_line_budget(field + 1);
   endtask
 
 endmodule
