@@ -36,8 +36,8 @@ Findings on the plan
        Motion history kept in the pixel words was then never rewritten, and
        line L used the history of line L-1.
      - serious
-     - The previous motion line is staged in spare words of f0 and read by
-       every pass. Pixel words carry no motion.
+     - The previous motion line is staged in spare words of f0 or f1, in
+       turn, and read by every pass. Pixel words carry no motion.
      - motion, reset_vout (a field of 260 lines, so that motion line
        addresses pass 255)
      - passes

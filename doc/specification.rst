@@ -472,7 +472,7 @@ Macro ``u_lb_cC_fI`` holds the window of field Fi of channel C. Its words:
    * - 720 to 975
      - fill ring of 256 words, three pairs a word (pair k in bits 20k+19 to
        20k)
-   * - 976 to 1023 (f0 only)
+   * - 976 to 1023 (f0 and f1)
      - previous motion line, sixteen 4-bit values a word, value k in bits
        4k+3 to 4k
 
@@ -496,12 +496,16 @@ difference between the port's rate and the macros' ring-write slots, and
 ``fs_rready`` falls only while it is full.
 
 A macro has one port and serves four requests: pass read, write-back, ring
-write and ring read (the motion line too in f0). Accesses to the pixel words,
-the ring and the motion words never touch the same word, so their order is
-free. The pass read and write-back of a channel have fixed slots in a
+write and ring read (the motion line too in f0 and f1). Accesses to the pixel
+words, the ring and the motion words never touch the same word, so their
+order is free. The pass read and write-back of a channel have fixed slots in a
 four-cycle frame (channel 0 issues a pixel on frame cycle 0, channel 1 on
 cycle 2), ring writes take any free slot and have priority over ring reads
 when the return buffer is more than half full.
+
+Successive previous motion lines of a channel alternate between f0 and f1.
+The next one is read while the current pass still runs, so that a pass does
+not wait for a field-store round trip at its start.
 
 The column bus carries, for each channel, the four 60-bit windows of the
 pixel (240 bits, 480 in all), the pixel's previous motion value, and flags

@@ -1035,9 +1035,9 @@ module asc_field_ctrl (
                         cf_busy    <= 1'b1;
                     end
 
-                    // previous motion line, once the last pass has released f0
+                    // previous motion line, into the macro that the running pass does not read
                     if (seq_state == SEQ_RUN && pend_valid && !pend_prime && !black && !ending &&
-                        need_motion && !mo_loaded && !mo_busy && !pass_busy) begin
+                        need_motion && !mo_loaded && !mo_busy) begin
                         mo_req_q  <= 1'b1;
                         mo_line_q <= pend_line;
                         mo_busy   <= 1'b1;

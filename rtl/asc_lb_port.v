@@ -32,7 +32,7 @@ module asc_lb_port #(
     output     [3:0]  col_mprev
 );
 
-    localparam MOTION = (FIELD == 0);
+    localparam MOTION = (FIELD < 2);
 
     // ring offset to word address, ring at 720..975
     function [9:0] ring_word;

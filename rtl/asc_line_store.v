@@ -89,7 +89,7 @@ module asc_line_store (
     wire [7:0]   motion_ready;
     wire [7:0]   write_take;
     wire [479:0] port_data;
-    wire [7:0]   port_mprev;
+    wire [15:0]  port_mprev;
 
     reg  [1:0]  pass_done;
     reg  [1:0]  pass_cut;
@@ -102,7 +102,8 @@ module asc_line_store (
 
     reg  [1:0]  start;
     wire [15:0] start_n;
-    wire [1:0]  start_mprev;
+    wire [3:0]  start_mprev;
+    reg  [1:0]  motion_bank;
     reg  [1:0]  port_go;
     reg  [19:0] issue_pixel;
     reg  [3:0]  issue_phase;
@@ -157,7 +158,7 @@ module asc_line_store (
 
             always @(posedge gclk) begin
                 data  <= st_data;
-                port  <= st_motion ? {st_macro[2], 2'b00} : st_macro;
+                port  <= st_motion ? {st_macro[2], 1'b0, motion_bank[st_macro[2]]} : st_macro;
                 index <= st_index;
             end
 
@@ -219,6 +220,7 @@ module asc_line_store (
             reg        black;
             reg        sof;
             reg        mprev;
+            reg        bank;
             reg  [7:0] n;
             reg  [9:0] pixel;
             reg  [9:0] left;
@@ -262,19 +264,30 @@ module asc_line_store (
                     black <= 1'b0;
                     sof   <= 1'b0;
                     mprev <= 1'b0;
+                    bank  <= 1'b0;
                     n     <= 8'd0;
                 end else begin
                     prime <= pass_prime[c];
                     black <= pass_black[c] && !pass_prime[c];
                     sof   <= pass_sof[c];
                     mprev <= pass_mprev_en[c] && !pass_prime[c] && !pass_black[c];
+                    bank  <= motion_bank[c];
                     n     <= (pass_black[c] && !pass_prime[c]) ? 8'h00 : pass_n[8*c+7:8*c];
                 end
             end
 
             // ports take the parameters with start, which never comes in the cycle after pass_start
             assign start_n[8*c+7:8*c] = n;
-            assign start_mprev[c]     = mprev;
+            assign start_mprev[2*c]   = mprev && !bank;
+            assign start_mprev[2*c+1] = mprev && bank;
+
+            // motion lines alternate between f0 and f1, so the next line's can arrive while this pass runs
+            always @(posedge core_clk or negedge core_rst_n) begin
+                if (!core_rst_n)
+                    motion_bank[c] <= 1'b0;
+                else if (pass_start[c] && pass_mprev_en[c] && !pass_prime[c] && !pass_black[c])
+                    motion_bank[c] <= !motion_bank[c];
+            end
 
             // left takes the pixel count at pass_start, since nothing reads it before the pass runs
             always @(posedge core_clk or negedge core_rst_n) begin
@@ -424,7 +437,7 @@ module asc_line_store (
         .scan_en      (scan_en),
         .start        (start[0]),
         .start_n      (start_n[3:2]),
-        .start_mprev  (start_mprev[0]),
+        .start_mprev  (start_mprev[1]),
         .go           (port_go[0]),
         .pixel        (issue_pixel[9:0]),
         .phase        (issue_phase[1:0]),
@@ -441,7 +454,7 @@ module asc_line_store (
         .write_data   (write_data),
         .write_take   (write_take[1]),
         .col_data     (port_data[119:60]),
-        .col_mprev    ()
+        .col_mprev    (port_mprev[7:4])
     );
 
     asc_lb_port #(.CHANNEL(0), .FIELD(2)) u_lbp_c0_f2 (
@@ -451,7 +464,7 @@ module asc_line_store (
         .scan_en      (scan_en),
         .start        (start[0]),
         .start_n      (start_n[5:4]),
-        .start_mprev  (start_mprev[0]),
+        .start_mprev  (1'b0),
         .go           (port_go[0]),
         .pixel        (issue_pixel[9:0]),
         .phase        (issue_phase[1:0]),
@@ -478,7 +491,7 @@ module asc_line_store (
         .scan_en      (scan_en),
         .start        (start[0]),
         .start_n      (start_n[7:6]),
-        .start_mprev  (start_mprev[0]),
+        .start_mprev  (1'b0),
         .go           (port_go[0]),
         .pixel        (issue_pixel[9:0]),
         .phase        (issue_phase[1:0]),
@@ -505,7 +518,7 @@ module asc_line_store (
         .scan_en      (scan_en),
         .start        (start[1]),
         .start_n      (start_n[9:8]),
-        .start_mprev  (start_mprev[1]),
+        .start_mprev  (start_mprev[2]),
         .go           (port_go[1]),
         .pixel        (issue_pixel[19:10]),
         .phase        (issue_phase[3:2]),
@@ -522,7 +535,7 @@ module asc_line_store (
         .write_data   (write_data),
         .write_take   (write_take[4]),
         .col_data     (port_data[299:240]),
-        .col_mprev    (port_mprev[7:4])
+        .col_mprev    (port_mprev[11:8])
     );
 
     asc_lb_port #(.CHANNEL(1), .FIELD(1)) u_lbp_c1_f1 (
@@ -532,7 +545,7 @@ module asc_line_store (
         .scan_en      (scan_en),
         .start        (start[1]),
         .start_n      (start_n[11:10]),
-        .start_mprev  (start_mprev[1]),
+        .start_mprev  (start_mprev[3]),
         .go           (port_go[1]),
         .pixel        (issue_pixel[19:10]),
         .phase        (issue_phase[3:2]),
@@ -549,7 +562,7 @@ module asc_line_store (
         .write_data   (write_data),
         .write_take   (write_take[5]),
         .col_data     (port_data[359:300]),
-        .col_mprev    ()
+        .col_mprev    (port_mprev[15:12])
     );
 
     asc_lb_port #(.CHANNEL(1), .FIELD(2)) u_lbp_c1_f2 (
@@ -559,7 +572,7 @@ module asc_line_store (
         .scan_en      (scan_en),
         .start        (start[1]),
         .start_n      (start_n[13:12]),
-        .start_mprev  (start_mprev[1]),
+        .start_mprev  (1'b0),
         .go           (port_go[1]),
         .pixel        (issue_pixel[19:10]),
         .phase        (issue_phase[3:2]),
@@ -586,7 +599,7 @@ module asc_line_store (
         .scan_en      (scan_en),
         .start        (start[1]),
         .start_n      (start_n[15:14]),
-        .start_mprev  (start_mprev[1]),
+        .start_mprev  (1'b0),
         .go           (port_go[1]),
         .pixel        (issue_pixel[19:10]),
         .phase        (issue_phase[3:2]),
@@ -625,7 +638,7 @@ module asc_line_store (
 
     assign col_valid0 = col_valid[0];
     assign col_data0  = port_data[239:0];
-    assign col_mprev0 = port_mprev[3:0];
+    assign col_mprev0 = port_mprev[3:0] | port_mprev[7:4];
     assign col_first0 = col_first[0];
     assign col_last0  = col_last[0];
     assign col_sof0   = col_sof[0];
@@ -633,7 +646,7 @@ module asc_line_store (
 
     assign col_valid1 = col_valid[1];
     assign col_data1  = port_data[479:240];
-    assign col_mprev1 = port_mprev[7:4];
+    assign col_mprev1 = port_mprev[11:8] | port_mprev[15:12];
     assign col_first1 = col_first[1];
     assign col_last1  = col_last[1];
     assign col_sof1   = col_sof[1];

@@ -1258,6 +1258,7 @@ module adonara_sc_tb;
       "errors": run_errors();
       "disable": run_disable();
       "line_rate": run_line_rate();
+      "line_start": run_line_start();
       default: begin
         fail("bench", $sformatf("no run named %s", test));
       end
@@ -2179,6 +2180,12 @@ module adonara_sc_tb;
       wait_until(store.r_stall_until);
     end
     finish_line_budget(field + 1);
+  endtask
+
+  // short lines with little horizontal blanking at 0.86 us read latency
+  task automatic run_line_start();
+    run_line_budget(144, '{12, 10}, '{10, 12}, '{34, 34}, '{34, 34}, '{32'h1333, 32'h0d55}, 86);
+    finish_line_budget(9);
   endtask
 
 endmodule
