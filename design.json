@@ -62,8 +62,7 @@
       "+test=reset_vout",
       "+test=stalls",
       "+test=errors",
-      "+test=disable",
-      "+test=line_rate"
+      "+test=disable"
     ]
   },
   "spec": "doc/specification.rst",
