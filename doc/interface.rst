@@ -264,8 +264,14 @@ Global registers. Reset values apply at cfg reset.
        and are kept through a cfg reset until CTRL is written again. Core
        stops a channel at the end of its current output line and then
        ignores its input and output field starts and forgets its field
-       history. The input field in progress at a disable is incomplete and
-       sets INCOMPLETE, not LINE_ERROR. While a channel is disabled its
+       history. The channel's last field-store transfer ends within 100 us
+       of the CTRL write that disables it, at a read latency of up to 1.0 us:
+       the output line in progress (at most 1,440 samples, which the disabled
+       formatter drains at 27 MHz in 53.3 us), then the fill reads already
+       planned for the next line (up to 120 bursts, four in flight), which
+       core drains, and the last motion and input writes. The input field in
+       progress at a disable is incomplete and sets INCOMPLETE, not
+       LINE_ERROR. While a channel is disabled its
        parser drops input without counting protection errors or overflows,
        and the formatter sends blanking without counting underflows. A
        disable clears no count of PHASE_STATUS or ADVANCE_COUNT. After an
@@ -384,12 +390,18 @@ raster may be cut short or irregular.
      - OUT_VBLANK0
      - RW
      - 19
-     - 7:0: vertical blanking lines of a field with F = 0, 1 to 255
+     - 7:0: vertical blanking lines of a field with F = 0, 1 to 255. See
+       OUT_VBLANK1 for the blanking that priming needs.
    * - 0x24
      - OUT_VBLANK1
      - RW
      - 20
-     - 7:0: vertical blanking lines of a field with F = 1, 1 to 255
+     - 7:0: vertical blanking lines of a field with F = 1, 1 to 255. The
+       time from a field's first EAV to the SAV of its line 0 must cover
+       priming, which reads LINE_PIXELS / 4 fill bursts for the channel with
+       at most four reads in flight on the port. At a read latency of 1.0 us
+       that is LINE_PIXELS x 0.14 us + 4 us with both channels priming
+       together, 105 us at 720 pixels (two lines of the 625 or 525 raster).
    * - 0x28
      - FIELD_STATUS
      - RO
