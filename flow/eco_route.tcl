@@ -26,7 +26,7 @@ proc open_routed_design {spef_prefix} {
     set_routing_layers -signal $signal_layers -clock $tree_layers
     set_global_routing_layer_adjustment Metal2 0.5
     set_global_routing_layer_adjustment Metal3 0.3
-    set_global_routing_layer_adjustment Metal4-Metal5 0.15
+    set_global_routing_layer_adjustment Metal4-Metal5 0.05
     report_worst_slack -max -digits 3
     report_worst_slack -min -digits 3
 }

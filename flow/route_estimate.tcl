@@ -8,7 +8,7 @@ source flow/tree_timing.tcl
 # so the route's estimate is written as SPEF for a repair session of its own
 set_global_routing_layer_adjustment Metal2 0.5
 set_global_routing_layer_adjustment Metal3 0.3
-set_global_routing_layer_adjustment Metal4-Metal5 0.15
+set_global_routing_layer_adjustment Metal4-Metal5 0.05
 global_route -critical_nets_percentage 0
 estimate_parasitics -global_routing -spef_file $::env(SPEF_PREFIX).spef
 report_worst_slack -max -digits 3

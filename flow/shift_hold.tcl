@@ -19,7 +19,7 @@ global_connect
 # route for the router
 set_global_routing_layer_adjustment Metal2 0.5
 set_global_routing_layer_adjustment Metal3 0.3
-set_global_routing_layer_adjustment Metal4-Metal5 0.15
+set_global_routing_layer_adjustment Metal4-Metal5 0.05
 global_route -congestion_report_file $::env(STAGE_DIR)/congestion.rpt -critical_nets_percentage 0
 
 # antennas
