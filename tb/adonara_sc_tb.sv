@@ -312,8 +312,8 @@ module adonara_sc_tb;
   realtime       perturbed_at [2] = '{1.0e12, 1.0e12};
   realtime       epoch [2];
   realtime       count_epoch [2];
-  realtime       off_from [2] = '{1.0e12, 1.0e12};
-  realtime       off_until [2] = '{1.0e12, 1.0e12};
+  realtime       off_from [2][$];
+  realtime       off_until [2][$];
   bit            channel_off [2];
   bit            incomplete0 [int];
   bit            incomplete1 [int];
@@ -936,6 +936,26 @@ module adonara_sc_tb;
     end
   endfunction
 
+  function automatic realtime output_start_after(int c, realtime moment);
+    for (int k = 0; k <= sink_field(c); k++)
+      if (sink_start(c, k) > moment)
+        return sink_start(c, k);
+    return 1.0e12;
+  endfunction
+
+  // a channel stores no input field from its disable to the first output field start after its enable; a
+  // negative margin widens each window and a positive one narrows it
+  function automatic bit channel_was_off(int c, realtime moment, realtime margin);
+    realtime taken;
+
+    foreach (off_from[c][i]) begin
+      taken = i < off_until[c].size() ? output_start_after(c, off_until[c][i]) : 1.0e12;
+      if (moment > off_from[c][i] + margin && moment < taken - margin)
+        return 1;
+    end
+    return 0;
+  endfunction
+
   task automatic predict_field(int c, int k);
     logic [31:0] field_status;
     logic [31:0] phase_status;
@@ -970,10 +990,9 @@ module adonara_sc_tb;
       for (int n = 0; n < 1000 && source_start(c, n) >= 0; n++) begin
         started = n + 1;
         if (source_start(c, n) > count_epoch[c] + 500.0 && source_start(c, n) < $realtime - 1000.0
-            && !(source_start(c, n) > off_from[c] - 500.0 && source_start(c, n) < off_until[c] + 500.0))
+            && !channel_was_off(c, source_start(c, n), -500.0))
           certain++;
-        if (source_start(c, n) > count_epoch[c] - 500.0
-            && !(source_start(c, n) > off_from[c] + 500.0 && source_start(c, n) < off_until[c] - 500.0))
+        if (source_start(c, n) > count_epoch[c] - 500.0 && !channel_was_off(c, source_start(c, n), 500.0))
           possible++;
       end
       if (!channel_off[c] && (phase_status[23:16] < certain % 256 || phase_status[23:16] > possible % 256))
@@ -1260,10 +1279,12 @@ module adonara_sc_tb;
         run_errors();
         odd_line_lengths();
       end
-      "disable": run_disable();
+      "disable": begin
+        run_disable();
+        reenable();
+      end
       "stall_field_start": run_stall_field_start();
       "late_field_end": run_late_field_end();
-      "reenable": run_reenable();
       default: begin
         fail("bench", $sformatf("no run named %s", test));
       end
@@ -1661,18 +1682,12 @@ module adonara_sc_tb;
     wait_until(zero + 462_000.0);
     while (!sink0.in_active)
       @(negedge vout_clk);
-    host.write_ok(CTRL, 32'h2);
-    channel_off[0] = 1;
-    off_from[0] = $realtime;
-    leave_case(0, 1);
+    disable_channel0();
     note("R3", $sformatf("channel 0 disabled in line %0d of output field %0d", sink0.active_line, sink0.field));
     host.read_ok(UNDERFLOW_COUNT, value);
     wait_until(zero + 528_000.0);
     host.expect_value(UNDERFLOW_COUNT, 32'hffff, value, "R3");
-    host.write_ok(CTRL, 32'h3);
-    epoch[0] = $realtime;
-    off_until[0] = $realtime;
-    channel_off[0] = 0;
+    enable_channel0();
     note("R3", "channel 0 enabled again");
     wait_until(zero + 559_000.0);
     host.expect_value(UNDERFLOW_COUNT + 12'h4, 32'hffff, 0, "R3");
@@ -2256,29 +2271,34 @@ module adonara_sc_tb;
   task automatic disable_channel0();
     host.write_ok(CTRL, 32'h2);
     channel_off[0] = 1;
-    off_from[0] = $realtime;
+    off_from[0].push_back($realtime);
     if (perturbed_at[0] > 1.0e11)
       leave_case(0, 1);
   endtask
 
+  // core takes the channel at the next output field start, and sequence numbers count from there
   task automatic enable_channel0();
+    int field;
+
     host.write_ok(CTRL, 32'h3);
-    epoch[0] = $realtime;
-    off_until[0] = $realtime;
+    off_until[0].push_back($realtime);
     channel_off[0] = 0;
+    field = sink_field(0);
+    fork
+      begin
+        wait_for_field(0, field + 1);
+        epoch[0] = sink_start(0, field + 1) + 150.0;
+      end
+    join_none
   endtask
 
-  task automatic run_reenable();
+  task automatic reenable();
     realtime period;
     realtime next_start;
+    realtime enabled;
     logic [31:0] old_base;
     logic [31:0] new_base;
 
-    continue_input();
-    load_all = 1;
-    run_case("bars_moving", "R3");
-    wait_sets_loaded(462_000.0);
-    wait_until(zero + 462_000.0);
     disable_channel0();
     wait_until($realtime + 30_000.0);
 
@@ -2289,8 +2309,9 @@ module adonara_sc_tb;
     watched_base = old_base[31:23];
     watched_bursts = 0;
     enable_channel0();
+    enabled = $realtime;
     note("S7", $sformatf("channel 0 enabled in line %0d of its input field %0d", source0.line, source0.field));
-    while (watched_bursts == 0 && $realtime < epoch[0] + 300_000.0)
+    while (watched_bursts == 0 && $realtime < enabled + 300_000.0)
       @(posedge core_clk);
     if (watched_bursts == 0)
       fail("S7", "channel 0 wrote no input line within 300 us of the enable");
