@@ -1274,7 +1274,10 @@ module adonara_sc_tb;
       "reset_cfg": run_reset_cfg();
       "reset_vin": run_reset_vin();
       "reset_vout": run_reset_vout();
-      "stalls": run_stalls();
+      "stalls": begin
+        run_stalls();
+        stall_field_start();
+      end
       "errors": begin
         run_errors();
         odd_line_lengths();
@@ -1283,7 +1286,6 @@ module adonara_sc_tb;
         run_disable();
         reenable();
       end
-      "stall_field_start": run_stall_field_start();
       "late_field_end": run_late_field_end();
       default: begin
         fail("bench", $sformatf("no run named %s", test));
@@ -2183,22 +2185,18 @@ module adonara_sc_tb;
 
   // a read stall from an output field start of channel 1 until after its first active line, so that line 0
   // comes late; the two fields after the one with the stall end must show every line in place
-  task automatic run_stall_field_start();
+  task automatic stall_field_start();
     realtime stall;
     int first [2];
     int in_place;
     int wrong;
 
-    continue_input();
-    load_all = 1;
-    run_case("bars_moving", "R9");
-    wait_sets_loaded(462_000.0);
-    wait_until(zero + 462_000.0);
     wait_for_field(1, sink_field(1) + 1);
     stall = (channel_param(1, C_OUT_VBLANK0) + 2) * line_time(1);
     underflow_allowed = '{1000, 1000};
-    leave_case(0, 1);
-    leave_case(1, 1);
+    for (int c = 0; c < 2; c++)
+      if (perturbed_at[c] > 1.0e11)
+        leave_case(c, 1);
     store.r_stall_from = $realtime;
     store.r_stall_until = $realtime + stall;
     note("R9", $sformatf("RVALID held low for %0.1f us from the start of output field %0d of channel 1", stall / 1000.0,
