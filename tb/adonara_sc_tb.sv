@@ -1286,7 +1286,6 @@ module adonara_sc_tb;
         run_disable();
         reenable();
       end
-      "late_field_end": run_late_field_end();
       default: begin
         fail("bench", $sformatf("no run named %s", test));
       end
@@ -1544,6 +1543,7 @@ module adonara_sc_tb;
     vout_rst_n = 1;
     host.read(UNDERFLOW_COUNT, value, response, 1);
     expect_response(response, OKAY, "register read at the end of the output reset", "R9");
+    late_field_end();
     wait_until(zero + 528_000.0);
     reset_vout_at_move_change(1);
 
@@ -2220,37 +2220,151 @@ module adonara_sc_tb;
     report_channel(1);
   endtask
 
-  // release the outputs in the last active line of an input field of channel 0, so that the field ends after
-  // the output field start and before core, still dropping the abandoned field, looks at the slots
-  task automatic run_late_field_end();
-    int field;
-    realtime released;
+  // start of the latest output line of channel 0, blanking lines included
+  bit            output_line_open;
+  realtime       output_line_from;
 
-    continue_input();
-    load_all = 1;
-    run_case("bars_moving", "R9");
-    wait_sets_loaded(462_000.0);
-    wait_until(zero + 462_000.0);
-    while (!sink0.in_active)
-      @(negedge vout_clk);
-    #(3.7);
-    vout_rst_n = 0;
-    leave_case(0, 1);
-    leave_case(1, 1);
-    while (!(source0.line == channel_param(0, C_IN_LINES) - 1 && source0.in_active))
-      @(negedge vin0_clk);
-    field = source0.field;
-    wait_until($realtime + line_time(0) / 4.0);
-    vout_rst_n = 1;
-    released = $realtime;
-    wait_for_field(0, sink_field(0) + 2);
-    note("R9", $sformatf("outputs released %0.2f us before input field %0d of channel 0 ended", (source_end(0, field)
-                         - released) / 1000.0, field));
-    wait_until($realtime + params[P_STATUS_READ_NS] + 1000.0);
-    if (reference_valid[0] == 0)
-      fail("R9", "channel 0 showed no valid field after the output reset");
-    report_channel(0);
-    report_channel(1);
+  always @(posedge vout_clk) begin
+    if (sink0.in_active && !output_line_open)
+      output_line_from = $realtime;
+    output_line_open = sink0.in_active;
+  end
+
+  function automatic int phase_of(realtime since, realtime period);
+    int phase;
+
+    phase = 0;
+    for (int k = 1; k <= 7; k++)
+      if (8.0 * since >= k * period)
+        phase++;
+    return phase;
+  endfunction
+
+  // the set must be the newest complete fields at the output field start, with the phase of that moment;
+  // a field that ended within 1 us of the start may be F0 only with phase 0
+  task automatic judge_late_set(int c, int k);
+    logic [31:0] fields;
+    logic [31:0] phase;
+    realtime start;
+    realtime since;
+    string order;
+    int first;
+    int newest;
+    int f0;
+    int low;
+    int high;
+    bit wrong;
+
+    host.read_ok(channel_register(c, FIELD_STATUS), fields);
+    host.read_ok(channel_register(c, PHASE_STATUS), phase);
+    start = sink_start(c, k);
+    first = first_source_field(c);
+    newest = -1;
+    for (int n = 0; n < 1000 && source_end(c, n) >= 0; n++)
+      if (source_end(c, n) < start - 1000.0)
+        newest = n;
+    f0 = first + fields[7:0];
+    since = start - source_end(c, f0);
+    low = 0;
+    high = 0;
+    wrong = !phase[4];
+    for (int i = 1; i < 4; i++)
+      if (fields[8 * i +: 8] != 8'(fields[7:0] - i))
+        wrong = 1;
+    if (f0 == newest) begin
+      low = phase_of(since - 1000.0, source_end(c, f0) - source_end(c, f0 - 1));
+      high = phase_of(since + 1000.0, source_end(c, f0) - source_end(c, f0 - 1));
+    end else if (f0 != newest + 1 || source_end(c, f0) < 0 || since < -1000.0) begin
+      wrong = 1;
+    end
+    if (since < 0)
+      order = "after";
+    else
+      order = "before";
+    if (wrong || phase[2:0] < low || phase[2:0] > high)
+      fail("R9", $sformatf("channel %0d output field %0d: FIELD_STATUS %h, phase %0d, set valid %0d; F0 is input field %0d, which ended %0.2f us %s the field start, where field %0d is the newest one ended by then and the phase is %0d to %0d",
+                           c, k, fields, phase[2:0], phase[4], f0, (since < 0 ? -since : since) / 1000.0, order,
+                           newest, low, high));
+    else
+      note("R9", $sformatf("channel %0d output field %0d: F0 is input field %0d, ended %0.2f us before the field start, phase %0d",
+                           c, k, f0, since / 1000.0, phase[2:0]));
+  endtask
+
+  // a short output reset in an output active line, released 1 to 2 us before an input field of channel 0
+  // ends, so that core stamps the next output field start while it still drains the abandoned field and
+  // the input field ends before core looks at the slots
+  task automatic late_field_end();
+    realtime in_line;
+    realtime out_line;
+    realtime active;
+    realtime field_end;
+    realtime release_at;
+    realtime reset_at;
+    realtime offset;
+    int field;
+    int line;
+    int output_field [2];
+
+    in_line = (8 + channel_param(0, C_IN_HBLANK) + 2 * channel_param(0, C_LINE_PIXELS)) * vin_period;
+    out_line = line_time(0);
+    active = 2 * channel_param(0, C_LINE_PIXELS) * vout_period;
+    field = -1;
+    for (int attempt = 0; attempt < 4 && field < 0; attempt++) begin
+      while (!(source0.line == channel_param(0, C_IN_LINES) - 2 && source0.in_active))
+        @(negedge vin0_clk);
+      field_end = $realtime + in_line + (2 * channel_param(0, C_LINE_PIXELS) + 4) * vin_period;
+
+      // a release whose reset starts 150 ns before it in an output active line, else a longer reset from
+      // the end of the active line before
+      reset_at = -1.0;
+      for (release_at = field_end - 2000.0; release_at <= field_end - 1000.0 && reset_at < 0;
+           release_at += 50.0) begin
+        offset = release_at - 150.0 - output_line_from;
+        offset -= out_line * $floor(offset / out_line);
+        if (offset > 100.0 && offset < active - 100.0)
+          reset_at = release_at - 150.0;
+      end
+      if (reset_at < 0) begin
+        release_at = field_end - 1500.0;
+        offset = release_at - 150.0 - output_line_from;
+        offset -= out_line * $floor(offset / out_line);
+        reset_at = offset <= 100.0 ? release_at - 150.0 - offset - out_line + active - 100.0
+                                   : release_at - 150.0 - offset + active - 100.0;
+      end else begin
+        release_at -= 50.0;
+      end
+      wait_until(reset_at);
+      if (!sink0.in_active || sink0.line_v) begin
+        while (source0.line >= channel_param(0, C_IN_LINES) - 2)
+          @(negedge vin0_clk);
+        continue;
+      end
+      field = source0.field;
+      line = sink0.active_line;
+      for (int c = 0; c < 2; c++)
+        output_field[c] = sink_field(c) + 1;
+      vout_rst_n = 0;
+      perturbed_at = '{$realtime, $realtime};
+      wait_until(release_at);
+      vout_rst_n = 1;
+    end
+    if (field < 0) begin
+      fail("R9", "no output active line came 1 to 2 us before the end of four input fields of channel 0");
+      return;
+    end
+
+    // core has chosen the sets well before this, even while it drains the abandoned field
+    wait_for_field(0, output_field[0]);
+    wait_for_field(1, output_field[1]);
+    wait_until(release_at + 30_000.0);
+    note("R9", $sformatf("output reset for %0.0f ns in line %0d of output field %0d, released %0.2f us before input field %0d of channel 0 ended",
+                         release_at - reset_at, line, output_field[0] - 1, (source_end(0, field) - release_at) / 1000.0,
+                         field));
+    if (source_end(0, field) <= sink_start(0, output_field[0]))
+      fail("R9", $sformatf("input field %0d of channel 0 ended %0.2f us before the output field start", field,
+                           (sink_start(0, output_field[0]) - source_end(0, field)) / 1000.0));
+    for (int c = 0; c < 2; c++)
+      judge_late_set(c, output_field[c]);
   endtask
 
   // S7: a disable and an enable just before an output field start, then a disable with a new FS_BASE and an
