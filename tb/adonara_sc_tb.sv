@@ -1285,6 +1285,7 @@ module adonara_sc_tb;
       "disable": begin
         run_disable();
         reenable();
+        incomplete_parity();
       end
       default: begin
         fail("bench", $sformatf("no run named %s", test));
@@ -2365,6 +2366,94 @@ module adonara_sc_tb;
                            (sink_start(0, output_field[0]) - source_end(0, field)) / 1000.0));
     for (int c = 0; c < 2; c++)
       judge_late_set(c, output_field[c]);
+  endtask
+
+  // input field slots, from the first write burst of each field
+  bit            slots_watched;
+  int            slot_taken [2][$];
+  realtime       slot_time [2][$];
+
+  function automatic void note_slot(int c, int slot);
+    if (slot_taken[c].size() == 0 || slot_taken[c][$] != slot) begin
+      slot_taken[c].push_back(slot);
+      slot_time[c].push_back($realtime);
+    end
+  endfunction
+
+  always @(posedge core_clk)
+    if (slots_watched && fs_awvalid && fs_awready && store.region(fs_awaddr) inside {0, 1})
+      note_slot(store.region(fs_awaddr), fs_awaddr[22:20]);
+
+  // after an enable, every input field of parity 1 of channel 0 incomplete except the first one stored after a
+  // stored field of parity 0, so that the sets find three fields at most and are invalid; such a set protects
+  // no slot, and each field goes to the slot after the last one, also when a slot of that set comes round
+  task automatic incomplete_parity();
+    realtime enabled;
+    realtime start;
+    int spared;
+    int needed;
+    int field;
+    int set;
+    int judged;
+
+    disable_channel0();
+    wait_until($realtime + 30_000.0);
+    enable_channel0();
+    enabled = $realtime;
+    deadline = $realtime + 1_500_000.0;
+    slot_taken[0].delete();
+    slot_time[0].delete();
+    slots_watched = 1;
+    spared = -1;
+    needed = 10;
+    for (int n = source0.field + 1; slot_taken[0].size() < needed && $realtime < enabled + 1_300_000.0; n++) begin
+      while (source0.field < n)
+        @(negedge vin0_clk);
+      if (!source_parity(0, n))
+        continue;
+
+      // the field before it is F2 of the sets, and its slot comes round eight fields after it
+      if (spared < 0 && slot_taken[0].size() > 0) begin
+        spared = n;
+        needed = 8 + slot_taken[0].size();
+        continue;
+      end
+      mark_incomplete(0, n);
+      source0.prot_error_field = n;
+      source0.prot_error_line = 4;
+    end
+    slots_watched = 0;
+    note("R9", $sformatf("channel 0 enabled with its input fields of parity 1 made incomplete by protection errors, all but field %0d",
+                         spared));
+
+    judged = 0;
+    for (int i = 0; i < slot_taken[0].size(); i++) begin
+      field = -1;
+      for (int n = 0; n < 1000 && source_start(0, n) >= 0; n++)
+        if (source_start(0, n) < slot_time[0][i])
+          field = n;
+      start = source_start(0, field);
+      set = -1;
+      for (int k = 0; k <= sink_field(0); k++)
+        if (sink_start(0, k) < start)
+          set = k;
+      // a slot taken close to an output field start may meet the scan
+      if (i == 0 || start - sink_start(0, set) < 3000.0 || output_start_after(0, start) - start < 1000.0
+          || !field_valid[0].exists(set) || field_valid[0][set])
+        continue;
+      judged++;
+      if (slot_taken[0][i] != (slot_taken[0][i - 1] + 1) % 8)
+        fail("R9", $sformatf("channel 0 input field %0d went to slot %0d after slot %0d, while the set of output field %0d was invalid",
+                             field, slot_taken[0][i], slot_taken[0][i - 1], set));
+    end
+    if (slot_taken[0].size() < needed || judged < 6)
+      fail("R9", $sformatf("channel 0 stored %0d input fields after the enable, %0d of them judged against an invalid set",
+                           slot_taken[0].size(), judged));
+    else
+      note("R9", $sformatf("channel 0 stored %0d input fields after the enable in slots %0d to %0d, then %0d, %0d judged against an invalid set",
+                           slot_taken[0].size(), slot_taken[0][0], slot_taken[0][7], slot_taken[0][needed - 1], judged));
+    report_channel(0);
+    report_channel(1);
   endtask
 
   // S7: a disable and an enable just before an output field start, then a disable with a new FS_BASE and an
