@@ -943,8 +943,8 @@ module adonara_sc_tb;
     return 1.0e12;
   endfunction
 
-  // a channel stores no input field from its disable to the first output field start after its enable; a
-  // negative margin widens each window and a positive one narrows it
+  // a channel stores no input field from its disable to the first output field start after its enable. A
+  // negative margin widens each window and a positive one narrows it.
   function automatic bit channel_was_off(int c, realtime moment, realtime margin);
     realtime taken;
 
@@ -2241,8 +2241,8 @@ module adonara_sc_tb;
     return phase;
   endfunction
 
-  // the set must be the newest complete fields at the output field start, with the phase of that moment;
-  // a field that ended within 1 us of the start may be F0 only with phase 0
+  // the set must be the newest complete fields at the output field start, with the phase of that moment. A
+  // field that ended within 1 us of the start may be F0 only with phase 0.
   task automatic judge_late_set(int c, int k);
     logic [31:0] fields;
     logic [31:0] phase;
@@ -2384,9 +2384,9 @@ module adonara_sc_tb;
     if (slots_watched && fs_awvalid && fs_awready && store.region(fs_awaddr) inside {0, 1})
       note_slot(store.region(fs_awaddr), fs_awaddr[22:20]);
 
-  // after an enable, every input field of parity 1 of channel 0 incomplete except the first one stored after a
-  // stored field of parity 0, so that the sets find three fields at most and are invalid; such a set protects
-  // no slot, and each field goes to the slot after the last one, also when a slot of that set comes round
+  // after an enable, every input field of parity 1 of channel 0 is made incomplete except the first one stored
+  // after a stored field of parity 0, so that the sets find three fields at most and are invalid. Such a set
+  // protects no slot, so each field goes to the slot after the last one, also when a slot of that set comes round.
   task automatic incomplete_parity();
     realtime enabled;
     realtime start;
