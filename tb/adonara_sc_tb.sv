@@ -312,8 +312,8 @@ module adonara_sc_tb;
   realtime       perturbed_at [2] = '{1.0e12, 1.0e12};
   realtime       epoch [2];
   realtime       count_epoch [2];
-  realtime       off_from [2] = '{1.0e12, 1.0e12};
-  realtime       off_until [2] = '{1.0e12, 1.0e12};
+  realtime       off_from [2][$];
+  realtime       off_until [2][$];
   bit            channel_off [2];
   bit            incomplete0 [int];
   bit            incomplete1 [int];
@@ -936,6 +936,26 @@ module adonara_sc_tb;
     end
   endfunction
 
+  function automatic realtime output_start_after(int c, realtime moment);
+    for (int k = 0; k <= sink_field(c); k++)
+      if (sink_start(c, k) > moment)
+        return sink_start(c, k);
+    return 1.0e12;
+  endfunction
+
+  // a channel stores no input field from its disable to the first output field start after its enable. A
+  // negative margin widens each window and a positive one narrows it.
+  function automatic bit channel_was_off(int c, realtime moment, realtime margin);
+    realtime taken;
+
+    foreach (off_from[c][i]) begin
+      taken = i < off_until[c].size() ? output_start_after(c, off_until[c][i]) : 1.0e12;
+      if (moment > off_from[c][i] + margin && moment < taken - margin)
+        return 1;
+    end
+    return 0;
+  endfunction
+
   task automatic predict_field(int c, int k);
     logic [31:0] field_status;
     logic [31:0] phase_status;
@@ -970,10 +990,9 @@ module adonara_sc_tb;
       for (int n = 0; n < 1000 && source_start(c, n) >= 0; n++) begin
         started = n + 1;
         if (source_start(c, n) > count_epoch[c] + 500.0 && source_start(c, n) < $realtime - 1000.0
-            && !(source_start(c, n) > off_from[c] - 500.0 && source_start(c, n) < off_until[c] + 500.0))
+            && !channel_was_off(c, source_start(c, n), -500.0))
           certain++;
-        if (source_start(c, n) > count_epoch[c] - 500.0
-            && !(source_start(c, n) > off_from[c] + 500.0 && source_start(c, n) < off_until[c] - 500.0))
+        if (source_start(c, n) > count_epoch[c] - 500.0 && !channel_was_off(c, source_start(c, n), 500.0))
           possible++;
       end
       if (!channel_off[c] && (phase_status[23:16] < certain % 256 || phase_status[23:16] > possible % 256))
@@ -1255,15 +1274,19 @@ module adonara_sc_tb;
       "reset_cfg": run_reset_cfg();
       "reset_vin": run_reset_vin();
       "reset_vout": run_reset_vout();
-      "stalls": run_stalls();
+      "stalls": begin
+        run_stalls();
+        stall_field_start();
+      end
       "errors": begin
         run_errors();
         odd_line_lengths();
       end
-      "disable": run_disable();
-      "stall_field_start": run_stall_field_start();
-      "late_field_end": run_late_field_end();
-      "reenable": run_reenable();
+      "disable": begin
+        run_disable();
+        reenable();
+        incomplete_parity();
+      end
       "line_rate": run_line_rate();
       "line_start": run_line_start();
       default: begin
@@ -1523,6 +1546,7 @@ module adonara_sc_tb;
     vout_rst_n = 1;
     host.read(UNDERFLOW_COUNT, value, response, 1);
     expect_response(response, OKAY, "register read at the end of the output reset", "R9");
+    late_field_end();
     wait_until(zero + 528_000.0);
     reset_vout_at_move_change(1);
 
@@ -1663,18 +1687,12 @@ module adonara_sc_tb;
     wait_until(zero + 462_000.0);
     while (!sink0.in_active)
       @(negedge vout_clk);
-    host.write_ok(CTRL, 32'h2);
-    channel_off[0] = 1;
-    off_from[0] = $realtime;
-    leave_case(0, 1);
+    disable_channel0();
     note("R3", $sformatf("channel 0 disabled in line %0d of output field %0d", sink0.active_line, sink0.field));
     host.read_ok(UNDERFLOW_COUNT, value);
     wait_until(zero + 528_000.0);
     host.expect_value(UNDERFLOW_COUNT, 32'hffff, value, "R3");
-    host.write_ok(CTRL, 32'h3);
-    epoch[0] = $realtime;
-    off_until[0] = $realtime;
-    channel_off[0] = 0;
+    enable_channel0();
     note("R3", "channel 0 enabled again");
     wait_until(zero + 559_000.0);
     host.expect_value(UNDERFLOW_COUNT + 12'h4, 32'hffff, 0, "R3");
@@ -2170,22 +2188,18 @@ module adonara_sc_tb;
 
   // a read stall from an output field start of channel 1 until after its first active line, so that line 0
   // comes late; the two fields after the one with the stall end must show every line in place
-  task automatic run_stall_field_start();
+  task automatic stall_field_start();
     realtime stall;
     int first [2];
     int in_place;
     int wrong;
 
-    continue_input();
-    load_all = 1;
-    run_case("bars_moving", "R9");
-    wait_sets_loaded(462_000.0);
-    wait_until(zero + 462_000.0);
     wait_for_field(1, sink_field(1) + 1);
     stall = (channel_param(1, C_OUT_VBLANK0) + 2) * line_time(1);
     underflow_allowed = '{1000, 1000};
-    leave_case(0, 1);
-    leave_case(1, 1);
+    for (int c = 0; c < 2; c++)
+      if (perturbed_at[c] > 1.0e11)
+        leave_case(c, 1);
     store.r_stall_from = $realtime;
     store.r_stall_until = $realtime + stall;
     note("R9", $sformatf("RVALID held low for %0.1f us from the start of output field %0d of channel 1", stall / 1000.0,
@@ -2209,35 +2223,237 @@ module adonara_sc_tb;
     report_channel(1);
   endtask
 
-  // release the outputs in the last active line of an input field of channel 0, so that the field ends after
-  // the output field start and before core, still dropping the abandoned field, looks at the slots
-  task automatic run_late_field_end();
-    int field;
-    realtime released;
+  // start of the latest output line of channel 0, blanking lines included
+  bit            output_line_open;
+  realtime       output_line_from;
 
-    continue_input();
-    load_all = 1;
-    run_case("bars_moving", "R9");
-    wait_sets_loaded(462_000.0);
-    wait_until(zero + 462_000.0);
-    while (!sink0.in_active)
-      @(negedge vout_clk);
-    #(3.7);
-    vout_rst_n = 0;
-    leave_case(0, 1);
-    leave_case(1, 1);
-    while (!(source0.line == channel_param(0, C_IN_LINES) - 1 && source0.in_active))
-      @(negedge vin0_clk);
-    field = source0.field;
-    wait_until($realtime + line_time(0) / 4.0);
-    vout_rst_n = 1;
-    released = $realtime;
-    wait_for_field(0, sink_field(0) + 2);
-    note("R9", $sformatf("outputs released %0.2f us before input field %0d of channel 0 ended", (source_end(0, field)
-                         - released) / 1000.0, field));
-    wait_until($realtime + params[P_STATUS_READ_NS] + 1000.0);
-    if (reference_valid[0] == 0)
-      fail("R9", "channel 0 showed no valid field after the output reset");
+  always @(posedge vout_clk) begin
+    if (sink0.in_active && !output_line_open)
+      output_line_from = $realtime;
+    output_line_open = sink0.in_active;
+  end
+
+  function automatic int phase_of(realtime since, realtime period);
+    int phase;
+
+    phase = 0;
+    for (int k = 1; k <= 7; k++)
+      if (8.0 * since >= k * period)
+        phase++;
+    return phase;
+  endfunction
+
+  // the set must be the newest complete fields at the output field start, with the phase of that moment. A
+  // field that ended within 1 us of the start may be F0 only with phase 0.
+  task automatic judge_late_set(int c, int k);
+    logic [31:0] fields;
+    logic [31:0] phase;
+    realtime start;
+    realtime since;
+    string order;
+    int first;
+    int newest;
+    int f0;
+    int low;
+    int high;
+    bit wrong;
+
+    host.read_ok(channel_register(c, FIELD_STATUS), fields);
+    host.read_ok(channel_register(c, PHASE_STATUS), phase);
+    start = sink_start(c, k);
+    first = first_source_field(c);
+    newest = -1;
+    for (int n = 0; n < 1000 && source_end(c, n) >= 0; n++)
+      if (source_end(c, n) < start - 1000.0)
+        newest = n;
+    f0 = first + fields[7:0];
+    since = start - source_end(c, f0);
+    low = 0;
+    high = 0;
+    wrong = !phase[4];
+    for (int i = 1; i < 4; i++)
+      if (fields[8 * i +: 8] != 8'(fields[7:0] - i))
+        wrong = 1;
+    if (f0 == newest) begin
+      low = phase_of(since - 1000.0, source_end(c, f0) - source_end(c, f0 - 1));
+      high = phase_of(since + 1000.0, source_end(c, f0) - source_end(c, f0 - 1));
+    end else if (f0 != newest + 1 || source_end(c, f0) < 0 || since < -1000.0) begin
+      wrong = 1;
+    end
+    if (since < 0)
+      order = "after";
+    else
+      order = "before";
+    if (wrong || phase[2:0] < low || phase[2:0] > high)
+      fail("R9", $sformatf("channel %0d output field %0d: FIELD_STATUS %h, phase %0d, set valid %0d; F0 is input field %0d, which ended %0.2f us %s the field start, where field %0d is the newest one ended by then and the phase is %0d to %0d",
+                           c, k, fields, phase[2:0], phase[4], f0, (since < 0 ? -since : since) / 1000.0, order,
+                           newest, low, high));
+    else
+      note("R9", $sformatf("channel %0d output field %0d: F0 is input field %0d, ended %0.2f us before the field start, phase %0d",
+                           c, k, f0, since / 1000.0, phase[2:0]));
+  endtask
+
+  // a short output reset in an output active line, released 1 to 2 us before an input field of channel 0
+  // ends, so that core stamps the next output field start while it still drains the abandoned field and
+  // the input field ends before core looks at the slots
+  task automatic late_field_end();
+    realtime in_line;
+    realtime out_line;
+    realtime active;
+    realtime field_end;
+    realtime release_at;
+    realtime reset_at;
+    realtime offset;
+    int field;
+    int line;
+    int output_field [2];
+
+    in_line = (8 + channel_param(0, C_IN_HBLANK) + 2 * channel_param(0, C_LINE_PIXELS)) * vin_period;
+    out_line = line_time(0);
+    active = 2 * channel_param(0, C_LINE_PIXELS) * vout_period;
+    field = -1;
+    for (int attempt = 0; attempt < 4 && field < 0; attempt++) begin
+      while (!(source0.line == channel_param(0, C_IN_LINES) - 2 && source0.in_active))
+        @(negedge vin0_clk);
+      field_end = $realtime + in_line + (2 * channel_param(0, C_LINE_PIXELS) + 4) * vin_period;
+
+      // a release whose reset starts 150 ns before it in an output active line, else a longer reset from
+      // the end of the active line before
+      reset_at = -1.0;
+      for (release_at = field_end - 2000.0; release_at <= field_end - 1000.0 && reset_at < 0;
+           release_at += 50.0) begin
+        offset = release_at - 150.0 - output_line_from;
+        offset -= out_line * $floor(offset / out_line);
+        if (offset > 100.0 && offset < active - 100.0)
+          reset_at = release_at - 150.0;
+      end
+      if (reset_at < 0) begin
+        release_at = field_end - 1500.0;
+        offset = release_at - 150.0 - output_line_from;
+        offset -= out_line * $floor(offset / out_line);
+        reset_at = offset <= 100.0 ? release_at - 150.0 - offset - out_line + active - 100.0
+                                   : release_at - 150.0 - offset + active - 100.0;
+      end else begin
+        release_at -= 50.0;
+      end
+      wait_until(reset_at);
+      if (!sink0.in_active || sink0.line_v) begin
+        while (source0.line >= channel_param(0, C_IN_LINES) - 2)
+          @(negedge vin0_clk);
+        continue;
+      end
+      field = source0.field;
+      line = sink0.active_line;
+      for (int c = 0; c < 2; c++)
+        output_field[c] = sink_field(c) + 1;
+      vout_rst_n = 0;
+      perturbed_at = '{$realtime, $realtime};
+      wait_until(release_at);
+      vout_rst_n = 1;
+    end
+    if (field < 0) begin
+      fail("R9", "no output active line came 1 to 2 us before the end of four input fields of channel 0");
+      return;
+    end
+
+    // core has chosen the sets well before this, even while it drains the abandoned field
+    wait_for_field(0, output_field[0]);
+    wait_for_field(1, output_field[1]);
+    wait_until(release_at + 30_000.0);
+    note("R9", $sformatf("output reset for %0.0f ns in line %0d of output field %0d, released %0.2f us before input field %0d of channel 0 ended",
+                         release_at - reset_at, line, output_field[0] - 1, (source_end(0, field) - release_at) / 1000.0,
+                         field));
+    if (source_end(0, field) <= sink_start(0, output_field[0]))
+      fail("R9", $sformatf("input field %0d of channel 0 ended %0.2f us before the output field start", field,
+                           (sink_start(0, output_field[0]) - source_end(0, field)) / 1000.0));
+    for (int c = 0; c < 2; c++)
+      judge_late_set(c, output_field[c]);
+  endtask
+
+  // input field slots, from the first write burst of each field
+  bit            slots_watched;
+  int            slot_taken [2][$];
+  realtime       slot_time [2][$];
+
+  function automatic void note_slot(int c, int slot);
+    if (slot_taken[c].size() == 0 || slot_taken[c][$] != slot) begin
+      slot_taken[c].push_back(slot);
+      slot_time[c].push_back($realtime);
+    end
+  endfunction
+
+  always @(posedge core_clk)
+    if (slots_watched && fs_awvalid && fs_awready && store.region(fs_awaddr) inside {0, 1})
+      note_slot(store.region(fs_awaddr), fs_awaddr[22:20]);
+
+  // after an enable, every input field of parity 1 of channel 0 is made incomplete except the first one stored
+  // after a stored field of parity 0, so that the sets find three fields at most and are invalid. Such a set
+  // protects no slot, so each field goes to the slot after the last one, also when a slot of that set comes round.
+  task automatic incomplete_parity();
+    realtime enabled;
+    realtime start;
+    int spared;
+    int needed;
+    int field;
+    int set;
+    int judged;
+
+    disable_channel0();
+    wait_until($realtime + 30_000.0);
+    enable_channel0();
+    enabled = $realtime;
+    deadline = $realtime + 1_500_000.0;
+    slot_taken[0].delete();
+    slot_time[0].delete();
+    slots_watched = 1;
+    spared = -1;
+    needed = 10;
+    for (int n = source0.field + 1; slot_taken[0].size() < needed && $realtime < enabled + 1_300_000.0; n++) begin
+      while (source0.field < n)
+        @(negedge vin0_clk);
+      if (!source_parity(0, n))
+        continue;
+
+      // the field before it is F2 of the sets, and its slot comes round eight fields after it
+      if (spared < 0 && slot_taken[0].size() > 0) begin
+        spared = n;
+        needed = 8 + slot_taken[0].size();
+        continue;
+      end
+      mark_incomplete(0, n);
+      source0.prot_error_field = n;
+      source0.prot_error_line = 4;
+    end
+    slots_watched = 0;
+    note("R9", $sformatf("channel 0 enabled with its input fields of parity 1 made incomplete by protection errors, all but field %0d",
+                         spared));
+
+    judged = 0;
+    for (int i = 0; i < slot_taken[0].size(); i++) begin
+      field = -1;
+      for (int n = 0; n < 1000 && source_start(0, n) >= 0; n++)
+        if (source_start(0, n) < slot_time[0][i])
+          field = n;
+      start = source_start(0, field);
+      set = -1;
+      for (int k = 0; k <= sink_field(0); k++)
+        if (sink_start(0, k) < start)
+          set = k;
+      // a slot taken close to an output field start may meet the scan
+      if (i == 0 || start - sink_start(0, set) < 3000.0 || output_start_after(0, start) - start < 1000.0
+          || !field_valid[0].exists(set) || field_valid[0][set])
+        continue;
+      judged++;
+      if (slot_taken[0][i] != (slot_taken[0][i - 1] + 1) % 8)
+        fail("R9", $sformatf("channel 0 input field %0d went to slot %0d after slot %0d, while the set of output field %0d was invalid",
+                             field, slot_taken[0][i], slot_taken[0][i - 1], set));
+    end
+    if (slot_taken[0].size() < needed || judged < 6)
+      fail("R9", $sformatf("channel 0 stored %0d input fields after the enable, %0d of them judged against an invalid set",
+                           slot_taken[0].size(), judged));
+    else
+      note("R9", $sformatf("channel 0 stored %0d input fields after the enable in slots %0d to %0d, then %0d, %0d judged against an invalid set",
+                           slot_taken[0].size(), slot_taken[0][0], slot_taken[0][7], slot_taken[0][needed - 1], judged));
     report_channel(0);
     report_channel(1);
   endtask
@@ -2258,29 +2474,34 @@ module adonara_sc_tb;
   task automatic disable_channel0();
     host.write_ok(CTRL, 32'h2);
     channel_off[0] = 1;
-    off_from[0] = $realtime;
+    off_from[0].push_back($realtime);
     if (perturbed_at[0] > 1.0e11)
       leave_case(0, 1);
   endtask
 
+  // core takes the channel at the next output field start, and sequence numbers count from there
   task automatic enable_channel0();
+    int field;
+
     host.write_ok(CTRL, 32'h3);
-    epoch[0] = $realtime;
-    off_until[0] = $realtime;
+    off_until[0].push_back($realtime);
     channel_off[0] = 0;
+    field = sink_field(0);
+    fork
+      begin
+        wait_for_field(0, field + 1);
+        epoch[0] = sink_start(0, field + 1) + 150.0;
+      end
+    join_none
   endtask
 
-  task automatic run_reenable();
+  task automatic reenable();
     realtime period;
     realtime next_start;
+    realtime enabled;
     logic [31:0] old_base;
     logic [31:0] new_base;
 
-    continue_input();
-    load_all = 1;
-    run_case("bars_moving", "R3");
-    wait_sets_loaded(462_000.0);
-    wait_until(zero + 462_000.0);
     disable_channel0();
     wait_until($realtime + 30_000.0);
 
@@ -2291,8 +2512,9 @@ module adonara_sc_tb;
     watched_base = old_base[31:23];
     watched_bursts = 0;
     enable_channel0();
+    enabled = $realtime;
     note("S7", $sformatf("channel 0 enabled in line %0d of its input field %0d", source0.line, source0.field));
-    while (watched_bursts == 0 && $realtime < epoch[0] + 300_000.0)
+    while (watched_bursts == 0 && $realtime < enabled + 300_000.0)
       @(posedge core_clk);
     if (watched_bursts == 0)
       fail("S7", "channel 0 wrote no input line within 300 us of the enable");
