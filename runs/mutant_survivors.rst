@@ -118,3 +118,36 @@ Sign-off
      - 19 of 20 (95%), survivor 95
 
 The run before the change was ``--only mutants`` alone.
+
+After the rule repairs
+----------------------
+
+The repairs of the rule breaks (record of those repairs) changed the RTL, and
+with it the draw. ``signoff run --only mutants -j 3`` on ``0a65d80`` (RTL of
+``19c95c0``, bench with the repair tests of the disable, stalls, reset_vout
+and errors runs) passed: 26 of 30 over all modules (86.7%, 2 others proved
+equivalent, 1 set aside) and 19 of 20 in control logic (95%). The survivors
+are mutants 0, 12 and 95 as above (0 now at line 1061), mutant 27, which is
+the former 26 (``last_end[21]`` of slot 2, channel 0), and one new one:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - change
+     - result
+   * - 3
+     - ``st_motion`` of ``asc_fs_port`` never reset
+     - survives, no output changes
+
+``st_motion`` marks a staged word as motion. Its only readers take it
+together with ``st_valid``, which is reset, and the clock gate of the
+staging register opens on the same load that first sets ``st_valid``, so the
+flop holds a loaded value before any reader uses it.
+
+Mutant 95's argument above rests on the pass yielding its slots while the
+staging buffer is more than half full. The repair took that yield out, so the
+argument no longer holds as written; with the mutant, ring reads of port
+c0_f3 can go ahead of ring writes for longer, and RREADY may be held low
+longer than the three cycles seen in the bench's runs. That was not measured
+after the repair.

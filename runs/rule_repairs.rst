@@ -1,0 +1,115 @@
+Repairs of rule breaks at the ports
+===================================
+
+Runs at the block's ports on ``2933575`` (release 1.0's RTL) found legal
+inputs whose results broke rules of the specification, the interface
+document or the integration notes. Each cause was mended in the RTL and each
+case became a test of the bench. The sign-off command allows the bench twelve
+runs, so every test is a phase of an existing run, called after that run's own
+scenario. The failing lines below are from the bench built with the RTL
+before the mend and the testbench of the mend's commit. The RTL of all
+mends together is that of ``19c95c0``, which the layout of this round was
+built from.
+
+.. list-table::
+   :header-rows: 1
+
+   * - break
+     - cause
+     - mend
+     - test (run)
+   * - a WREADY stall of 2.06 us, shorter than the 2.8 us W stall limit,
+       set OVERFLOW and lost the rest of a line
+     - ``asc_fs_port`` popped the input FIFO for every pair and dropped a
+       pair whose burst still waited for W, so only the write buffer covered
+       a stall
+     - the FIFO head is popped only when its pair can be stored. The port's
+       own overflow drop and its two event bits are gone, and OVERFLOW comes
+       from the parser's input FIFO alone
+     - ``stall_writes_in_line`` (conv525): 2.70 us stalls on both channels
+   * - after a 65 us RVALID stall over a field start, every later field
+       showed the previous field's line 0 and blanked the rest
+     - ``asc_vout`` never discarded a start-of-field entry, so a late line 0
+       waited for the next field while core's pass of it waited for credits
+       behind it, and core took the next field start late
+     - a start-of-field entry that reaches the head after the SAV of the
+       field's first active line is discarded
+     - ``stall_field_start`` (stalls)
+   * - lines lost with no stall at 720 pixels (0.08 to 0.37 us latency), and
+       under R stalls within the limit
+     - ``asc_line_store`` gave up a pass's issue slots to ring writes for as
+       long as the staging buffer was over half full, with no bound
+     - the stall is out of the issue condition, and ring writes still take
+       every free macro slot
+     - ``line_rate``
+   * - a line start waited a field-store round trip for its previous-motion
+       line (144 pixels, ``OUT_HBLANK`` 34, 0.86 us)
+     - ``asc_field_ctrl`` issued that read only after the previous pass had
+       ended, into the one motion line of f0
+     - motion lines alternate between f0 and f1, and the next one is read
+       while the current pass runs
+     - ``line_start``
+   * - after a disable, new registers and an enable, an input field was
+       written to the old ``FS_BASE`` region with the old ``LINE_PIXELS``
+     - ``loaded`` stayed set across a disable
+     - a stop clears it, so core reloads its shadows at the first output
+       field start that it takes, and stores no input field before that
+     - ``reenable`` (disable)
+   * - an input field that ended between the output field start and the
+       slot scan became F0 with phase 7
+     - the start was stamped at the toggle, the slots scanned later
+     - a field ending after the stamp is no candidate for that start
+     - ``late_field_end`` (reset_vout)
+   * - an invalid set protected the slots it had found
+     - ``found_mask`` stayed in the locked slots
+     - an invalid set clears it
+     - ``incomplete_parity`` (disable)
+   * - a line of 2 x ``LINE_PIXELS`` + 1 samples passed as good
+     - the parser dropped a chroma sample without luma at EAV unflagged
+     - the parser marks the field's end entry, and the port sets LINE_ERROR
+       and makes the field incomplete
+     - ``odd_line_lengths`` (errors)
+   * - the first field after a re-enable did not go to slot 0
+     - a stop cleared the slot table but not the round-robin pointer
+     - a stop resets it
+     - ``reenable`` (disable)
+
+Lines printed by each test before and after its mend:
+
+::
+
+   stall_writes_in_line  before  R9 error: IRQ_STATUS 00000100 shows OVERFLOW or INCOMPLETE after a WREADY stall of 2.70 us
+                         after   BENCH PASS, 60 of 60 lines equal on each channel
+   stall_field_start     before  R9 error: channel 1 output fields 8 and 9 show 0 of their 24 lines in place and 24 wrong after the read stall
+                         after   all 24 (channel 1) and 20 (channel 0) lines in place
+   line_rate             before  R4 error: channel 0 field 4 line 3 (bench reference) ends in blanking after 96 of 1440 samples
+   line_start            before  R4 error: channel 0 field 6 line 2 (bench reference) ends in blanking after 176 of 288 samples
+   reenable              before  S7 error: the first input field after the enable of channel 0 went to slot 6, not slot 0
+                                 S7 error: channel 0 wrote 15 bursts to its old FS_BASE region after the enable, the first at 00700000
+                         after   slot 0, nothing written to the old region
+   late_field_end        before  R9 error: channel 0 output field 7: FIELD_STATUS 01020304, phase 7, set valid 1; F0 is input field 4,
+                                 which ended 1.13 us after the field start, where field 3 is the newest one ended by then
+                         after   F0 is input field 3, ended 101.10 us before the field start, phase 7
+   incomplete_parity     before  R9 error: channel 0 input field 22 went to slot 5 after slot 2, while the set of output field 26 was invalid
+                         after   9 fields in slots 0 to 7 and then 0 again
+   odd_line_lengths      before  R9 error: IRQ_STATUS 00000806 misses LINE_ERROR or INCOMPLETE after lines of 97 and 95 samples
+                         after   R9 lines of 97 and 95 samples in input fields 8 and 10 flagged, IRQ_STATUS 00000c07
+
+The reenable test first failed on the mended RTL as well, with PHASE_STATUS
+counting one input field fewer than the bench. The cause was the bench's
+prediction, which kept one disabled window per channel and closed it at the
+CTRL write; the documents say that core stores nothing until the first
+output field start that it takes after the enable. The prediction now keeps
+every window and closes it there.
+
+A probe of the same bench with 144-pixel lines, ``OUT_HBLANK`` 4 and a read
+latency of 1.0 us on both channels lost lines 0 to 3 of one field. Priming
+took 23.9 us there, because the port holds four reads in flight, and the
+field had 22.5 us from its first EAV to the SAV of line 0. The interface
+document now states the vertical blanking that priming needs; that raster is
+outside it.
+
+Left open: a line-0 pass that starts within about a pass latency of the
+next field's start can still place its start-of-field entry after that
+boundary, and the formatter would then show it as the next field's line 0
+once. No test reaches it.
