@@ -43,6 +43,9 @@ module asc_tb_video_sink #(
   bit          line_v;
   bit          in_active;
   bit          synced;
+  bit          resyncing;
+  bit          resynced;
+  bit          last_v;
   logic [9:0]  recent [3];
   logic [9:0]  samples [$];
   realtime     field_start_time [int];
@@ -74,6 +77,16 @@ module asc_tb_video_sink #(
     out_lines = lines;
     case_lines = lines;
     period = clock_period;
+  endfunction
+
+  // a raster committed while the formatter runs cuts the field in progress, so the check starts again at
+  // the next field start
+  function automatic void resync();
+    resyncing = 1;
+    last_v = 1;
+    synced = 0;
+    in_active = 0;
+    samples.delete();
   endfunction
 
   function automatic longint key(int field_number, int line_number, int sample);
@@ -243,7 +256,7 @@ module asc_tb_video_sink #(
         structure("two fields in a row with the same F");
       if (active_line != out_lines)
         structure($sformatf("field had %0d active lines where %0d were due", active_line, out_lines));
-    end else if (f != 0) begin
+    end else if (f != 0 && !resynced) begin
       structure("first field after the formatter reset has F = 1");
     end
     field++;
@@ -267,6 +280,18 @@ module asc_tb_video_sink #(
     if (!trs_xy_ok(xy)) begin
       structure($sformatf("timing reference code %h has wrong protection bits", xy));
       return;
+    end
+
+    if (resyncing) begin
+      if (!h)
+        return;
+      if (!v || last_v) begin
+        last_v = v;
+        return;
+      end
+      resyncing = 0;
+      resynced = 1;
+      fields_since_reset = 0;
     end
 
     if (!synced && !(h && v))
@@ -314,6 +339,8 @@ module asc_tb_video_sink #(
   always @(negedge clk or negedge rst_n) begin
     if (!rst_n) begin
       synced = 0;
+      resyncing = 0;
+      resynced = 0;
       in_active = 0;
       fields_since_reset = 0;
       recent = '{default: 10'h0};
