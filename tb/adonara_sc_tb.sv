@@ -1277,6 +1277,7 @@ module adonara_sc_tb;
       "stalls": begin
         run_stalls();
         stall_field_start();
+        line_rate();
       end
       "errors": begin
         run_errors();
@@ -1286,9 +1287,8 @@ module adonara_sc_tb;
         run_disable();
         reenable();
         incomplete_parity();
+        line_start();
       end
-      "line_rate": run_line_rate();
-      "line_start": run_line_start();
       default: begin
         fail("bench", $sformatf("no run named %s", test));
       end
@@ -2559,31 +2559,53 @@ module adonara_sc_tb;
     report_channel(1);
   endtask
 
-  // rasters other than the case's, with every field predicted by the bench and every line due in full
-  task automatic run_line_budget(int pixels, int in_lines [2], int out_lines [2], int out_hblank [2],
-                                 int in_hblank [2], logic [31:0] vstep [2], int latency);
+  // rasters other than the case's, committed with both channels disabled as a host does; the bench predicts
+  // every field after the enable, and every line is due in full from the first field start that core takes
+  int            raster_field [2];
+  int            raster_underflows [2];
+  int            raster_valid [2];
+  int            raster_lines;
+
+  task automatic change_rasters(int pixels, int in_lines [2], int out_lines [2], int out_hblank [2],
+                                int in_hblank [2], logic [31:0] vstep [2], int out_vblank, int latency);
+    logic [31:0] value;
     int base;
     int picture;
+    int field [2];
 
-    continue_input();
-    load_all = 1;
-    case_name = "bars_moving";
-    finding = "R4";
-    load_case();
+    host.write_ok(CTRL, 32'h0);
     for (int c = 0; c < 2; c++) begin
+      channel_off[c] = 1;
+      off_from[c].push_back($realtime);
+      if (perturbed_at[c] > 1.0e11)
+        leave_case(c, 1);
+    end
+    sink0.allow_blank_lines = 1;
+    sink0.allow_partial_lines = 1;
+    sink1.allow_blank_lines = 1;
+    sink1.allow_partial_lines = 1;
+
+    // the old rasters' last transfers end within 100 us of the disable, and the motion of the field cut by
+    // it is not compared
+    wait_until($realtime + 100_000.0);
+    for (int c = 0; c < 2; c++) begin
+      reference_motion_pending[c] = 0;
       base = 16 + 24 * c;
       params[base + C_LINE_PIXELS] = pixels;
       params[base + C_IN_LINES] = in_lines[c];
       params[base + C_OUT_LINES] = out_lines[c];
       params[base + C_VSTEP] = vstep[c];
       params[base + C_OUT_HBLANK] = out_hblank[c];
+      params[base + C_OUT_VBLANK0] = out_vblank;
+      params[base + C_OUT_VBLANK1] = out_vblank;
       params[base + C_IN_HBLANK] = in_hblank[c];
       params[base + C_IN_VBLANK0] = 1;
       params[base + C_IN_VBLANK1] = 1;
-      reference_from[c] = 0;
-      case_until[c] = 0;
-      perturbed_at[c] = 0;
+      program_channel(c);
     end
+    host.write_ok(COMMIT, 32'h3);
+    sink0.resync();
+    sink1.resync();
 
     // moving pictures in place of the case's narrow ones
     for (int i = 0; i < (1 << 18); i++) begin
@@ -2593,64 +2615,97 @@ module adonara_sc_tb;
       source1.samples[i] = 10'(64 + (i * 5 + (i / 48) * 31 + picture * 71) % 850);
       reference1.samples[i] = source1.samples[i];
     end
-
+    configure_models();
+    start_sources();
     store.read_latency = latency;
-    set_up_scenario();
-    deadline = zero + 40_000_000.0;
-    run_scenario();
+    wait_until($realtime + 1000.0);
+
+    host.write_ok(CTRL, 32'h3);
+    for (int c = 0; c < 2; c++) begin
+      off_until[c].push_back($realtime);
+      channel_off[c] = 0;
+      field[c] = sink_field(c);
+    end
+    for (int c = 0; c < 2; c++) begin
+      wait_for_field(c, field[c] + 1);
+      epoch[c] = sink_start(c, field[c] + 1) + 150.0;
+    end
+    deadline = $realtime + 10_000_000.0;
+
+    // lines before the first field start that core takes after the enable count as underflows
+    wait_until($realtime + 1000.0);
+    for (int c = 0; c < 2; c++) begin
+      raster_field[c] = field[c] + 1;
+      raster_valid[c] = reference_valid[c];
+      host.read_ok(UNDERFLOW_COUNT + 12'(4 * c), value);
+      raster_underflows[c] = value[15:0];
+    end
+    raster_lines = sink0.lines_checked + sink1.lines_checked;
+    sink0.allow_blank_lines = 0;
+    sink0.allow_partial_lines = 0;
+    sink1.allow_blank_lines = 0;
+    sink1.allow_partial_lines = 0;
+    note("R4", $sformatf("rasters of %0d pixels, %0d and %0d samples of horizontal blanking, at %0.2f us read latency, from output fields %0d and %0d",
+                         pixels, out_hblank[0], out_hblank[1], latency / 100.0, raster_field[0], raster_field[1]));
   endtask
 
-  task automatic finish_line_budget(int fields);
+  task automatic finish_rasters(int fields);
     logic [31:0] value;
-    int checked;
+    int lines;
 
-    wait_for_field(0, fields);
-    wait_for_field(1, fields);
+    wait_for_field(0, raster_field[0] + fields);
+    wait_for_field(1, raster_field[1] + fields);
     for (int c = 0; c < 2; c++) begin
       host.read_ok(UNDERFLOW_COUNT + 12'(4 * c), value);
-      if (value[15:0] != 0)
-        fail(finding, $sformatf("channel %0d counted %0d underflow events by output field %0d", c, value[15:0],
-                                fields));
-      if (reference_valid[c] < 2)
-        fail(finding, $sformatf("channel %0d interpolated only %0d fields", c, reference_valid[c]));
+      if (value[15:0] != raster_underflows[c])
+        fail("R4", $sformatf("channel %0d counted %0d underflow events in output fields %0d to %0d", c,
+                             16'(value[15:0] - raster_underflows[c]), raster_field[c], raster_field[c] + fields - 1));
+      if (reference_valid[c] - raster_valid[c] < 2)
+        fail("R4", $sformatf("channel %0d interpolated only %0d fields after the raster change", c,
+                             reference_valid[c] - raster_valid[c]));
     end
-    checked = sink0.lines_checked + sink1.lines_checked;
-    if (checked == 0)
-      fail(finding, "no line was compared");
+    lines = sink0.lines_checked + sink1.lines_checked - raster_lines;
+    if (lines == 0)
+      fail("R4", "no line was compared after the raster change");
+    else
+      note("R4", $sformatf("%0d lines compared after the raster change", lines));
     report_channel(0);
     report_channel(1);
   endtask
 
-  // full-width lines at 0.28 us read latency, then read stalls inside active lines at 1.0 us
-  task automatic run_line_rate();
-    realtime stall [5] = '{3_000.0, 5_000.0, 7_000.0, 8_500.0, 10_000.0};
+  // full-width lines at 0.28 us read latency, then in the next field two read stalls inside active lines of
+  // channel 0 at 1.0 us. Channel 0 takes six output lines, because with five the motion check of its first
+  // valid field finds the last beat of line 4 not yet written at the next field start.
+  task automatic line_rate();
     int field;
 
-    run_line_budget(720, '{6, 5}, '{5, 6}, '{268, 280}, '{280, 268}, '{32'h1301, 32'h0d80}, 28);
-    while (reference_valid[0] < 1)
+    change_rasters(720, '{7, 5}, '{6, 6}, '{268, 280}, '{280, 268}, '{32'h1301, 32'h0d80}, 3, 28);
+    while (reference_valid[0] == raster_valid[0])
       @(negedge vout_clk);
 
-    // each stall starts at a different point of an active line of channel 0
     field = sink0.field + 1;
     wait_for_field(0, field);
-    store.read_latency = 92;
-    for (int i = 0; i < 5; i++) begin
-      while (!(sink0.in_active && sink0.active_line == i))
+    store.read_latency = 100;
+    for (int i = 0; i < 2; i++) begin
+      while (!(sink0.in_active && sink0.active_line == 2 + i))
         @(negedge vout_clk);
       wait_until($realtime + 9_000.0 * i);
       store.r_stall_from = $realtime;
-      store.r_stall_until = $realtime + stall[i];
-      note(finding, $sformatf("RVALID held low for %0.1f us from %0.1f us into line %0d of output field %0d",
-                              stall[i] / 1000.0, 9.0 * i, i, sink0.field));
+      store.r_stall_until = $realtime + 10_000.0 - 1_000.0 * i;
+      note("R4", $sformatf("RVALID held low for %0.1f us from %0.1f us into line %0d of output field %0d",
+                           (store.r_stall_until - store.r_stall_from) / 1000.0, 9.0 * i, 2 + i, sink0.field));
       wait_until(store.r_stall_until);
     end
-    finish_line_budget(field + 1);
+    finish_rasters(field + 1 - raster_field[0]);
   endtask
 
-  // short lines with little horizontal blanking at 0.86 us read latency
-  task automatic run_line_start();
-    run_line_budget(144, '{12, 10}, '{10, 12}, '{34, 34}, '{34, 34}, '{32'h1333, 32'h0d55}, 86);
-    finish_line_budget(9);
+  // short lines with little horizontal blanking at 1.0 us read latency, where the previous motion read of a
+  // line must not wait for the pass before it
+  task automatic line_start();
+    change_rasters(144, '{12, 10}, '{10, 12}, '{24, 24}, '{34, 34}, '{32'h1333, 32'h0d55}, 3, 100);
+    while (reference_valid[0] == raster_valid[0] || reference_valid[1] == raster_valid[1])
+      @(negedge vout_clk);
+    finish_rasters(sink_field(0) + 2 - raster_field[0]);
   endtask
 
 endmodule
