@@ -400,8 +400,10 @@ raster may be cut short or irregular.
        time from a field's first EAV to the SAV of its line 0 must cover
        priming, which reads LINE_PIXELS / 4 fill bursts for the channel with
        at most four reads in flight on the port. At a read latency of 1.0 us
-       that is LINE_PIXELS x 0.14 us + 4 us with both channels priming
-       together, 105 us at 720 pixels (two lines of the 625 or 525 raster).
+       that is LINE_PIXELS / 8 rounds of 1.08 us with both channels priming
+       together, and with the motion read, the coefficient fetch and the
+       start of the line-0 pass the host must allow LINE_PIXELS x 0.15 us +
+       8 us, 116 us at 720 pixels (two lines of the 625 or 525 raster).
    * - 0x28
      - FIELD_STATUS
      - RO

@@ -106,8 +106,14 @@ A probe of the same bench with 144-pixel lines, ``OUT_HBLANK`` 4 and a read
 latency of 1.0 us on both channels lost lines 0 to 3 of one field. Priming
 took 23.9 us there, because the port holds four reads in flight, and the
 field had 22.5 us from its first EAV to the SAV of line 0. The interface
-document now states the vertical blanking that priming needs; that raster is
-outside it.
+document now states the vertical blanking that priming needs. A first form of
+the rule, LINE_PIXELS x 0.14 us + 4 us (24.2 us at 144 pixels), was too
+tight: a draft of the line_start phase (144 pixels, ``OUT_HBLANK`` 24,
+1.0 us, two blanking lines, 24.9 us to line 0's SAV) lost a line 0 of
+channel 0. The rule now asks for LINE_PIXELS x 0.15 us + 8 us (29.6 us at
+144 pixels); the phase runs with three blanking lines (35.5 us) and loses
+nothing. The rule is derived from the four read tags and these two probes,
+not proved.
 
 Left open: a line-0 pass that starts within about a pass latency of the
 next field's start can still place its start-of-field entry after that
