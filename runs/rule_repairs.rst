@@ -41,14 +41,14 @@ built from.
        long as the staging buffer was over half full, with no bound
      - the stall is out of the issue condition, and ring writes still take
        every free macro slot
-     - ``line_rate``
+     - ``line_rate`` (stalls)
    * - a line start waited a field-store round trip for its previous-motion
        line (144 pixels, ``OUT_HBLANK`` 34, 0.86 us)
      - ``asc_field_ctrl`` issued that read only after the previous pass had
        ended, into the one motion line of f0
      - motion lines alternate between f0 and f1, and the next one is read
        while the current pass runs
-     - ``line_start``
+     - ``line_start`` (disable)
    * - after a disable, new registers and an enable, an input field was
        written to the old ``FS_BASE`` region with the old ``LINE_PIXELS``
      - ``loaded`` stayed set across a disable
@@ -82,8 +82,11 @@ Lines printed by each test before and after its mend:
                          after   BENCH PASS, 60 of 60 lines equal on each channel
    stall_field_start     before  R9 error: channel 1 output fields 8 and 9 show 0 of their 24 lines in place and 24 wrong after the read stall
                          after   all 24 (channel 1) and 20 (channel 0) lines in place
-   line_rate             before  R4 error: channel 0 field 4 line 3 (bench reference) ends in blanking after 96 of 1440 samples
-   line_start            before  R4 error: channel 0 field 6 line 2 (bench reference) ends in blanking after 176 of 288 samples
+   line_rate             before  R4 error: channel 0 field 18 line 3 (bench reference) ends in blanking after 96 of 1440 samples
+                                 R4 error: channel 0 field 19 line 3 (bench reference) ends in blanking after 638 of 1440 samples
+                         after   R4 72 lines compared after the raster change
+   line_start            before  R9 error: channel 1 field 30 line 3 (bench reference) is blank where samples were due
+                         after   R4 187 lines compared after the raster change
    reenable              before  S7 error: the first input field after the enable of channel 0 went to slot 6, not slot 0
                                  S7 error: channel 0 wrote 15 bursts to its old FS_BASE region after the enable, the first at 00700000
                          after   slot 0, nothing written to the old region
@@ -94,6 +97,14 @@ Lines printed by each test before and after its mend:
                          after   9 fields in slots 0 to 7 and then 0 again
    odd_line_lengths      before  R9 error: IRQ_STATUS 00000806 misses LINE_ERROR or INCOMPLETE after lines of 97 and 95 samples
                          after   R9 lines of 97 and 95 samples in input fields 8 and 10 flagged, IRQ_STATUS 00000c07
+
+The line_rate and line_start phases change the rasters as a host does
+(disable, registers, COMMIT, enable) after their run's own scenario. Their
+"before" lines come from main's RTL with the mends' RTL reversed: both mends
+for line_rate (case A at 0.28 us, then case B, RVALID held low for 10 us and
+9 us at 1.0 us), and the motion-read mend alone for line_start (144 pixels,
+``OUT_HBLANK`` 24, 1.0 us), since the commits before the other repairs fail
+those runs earlier, in their own scenarios.
 
 The reenable test first failed on the mended RTL as well, with PHASE_STATUS
 counting one input field fewer than the bench. The cause was the bench's
@@ -115,7 +126,17 @@ channel 0. The rule now asks for LINE_PIXELS x 0.15 us + 8 us (29.6 us at
 nothing. The rule is derived from the four read tags and these two probes,
 not proved.
 
-Left open: a line-0 pass that starts within about a pass latency of the
-next field's start can still place its start-of-field entry after that
-boundary, and the formatter would then show it as the next field's line 0
-once. No test reaches it.
+Left open:
+
+* the twelve runs now take 44.8 s of wall time one after another (stalls
+  14.5 s, disable 8.4 s), over the 40 s that sign-off asks of all runs
+  together; smaller 720-pixel rasters did not show cases A and B;
+* with channel 0 at 720 pixels and 5 output lines, the bench read a motion
+  value of 0 where 15 was due at line 4 of a field's motion line, at the
+  next field start; whether the last motion write of a field comes late or
+  the bench reads too early was not found, and the line_rate phase uses 6
+  output lines;
+* a line-0 pass that starts within about a pass latency of the next
+  field's start can still place its start-of-field entry after that
+  boundary, and the formatter would then show it as the next field's line 0
+  once. No test reaches it.
