@@ -126,11 +126,16 @@ channel 0. The rule now asks for LINE_PIXELS x 0.15 us + 8 us (29.6 us at
 nothing. The rule is derived from the four read tags and these two probes,
 not proved.
 
+The phases lengthen the stalls and disable runs. Sign-off's bench check on
+``175a665`` (``signoff run --only lock,design,bench,coverage -j 3``) gave
+``rtl_simulation_s`` 34.5 s for all twelve runs, under its 40 s, and
+coverage of 98.7% of lines and 98.0% of branches. On a loaded machine the
+same runs had taken 44.8 s of wall time (stalls 14.5 s, disable 8.4 s).
+Smaller 720-pixel rasters did not show cases A and B, so the line_rate
+phase keeps full lines.
+
 Left open:
 
-* the twelve runs now take 44.8 s of wall time one after another (stalls
-  14.5 s, disable 8.4 s), over the 40 s that sign-off asks of all runs
-  together; smaller 720-pixel rasters did not show cases A and B;
 * with channel 0 at 720 pixels and 5 output lines, the bench read a motion
   value of 0 where 15 was due at line 4 of a field's motion line, at the
   next field start; whether the last motion write of a field comes late or
