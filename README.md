@@ -18,7 +18,15 @@ with Metal5 (green) along the line-buffer channels, the centre band with its
 Metal4 (orange), and the field-store port and video front ends in the south
 band.
 
-**Sign-off: release 1.0 is signed off.** The release run is `make signoff`
+**Sign-off: main is not signed off.** Since release 1.0 the RTL has been
+repaired for nine rule breaks found at the ports (`runs/rule_repairs.rst`),
+the skew schedule judges the port registers' 2.5 ns floor with the early
+derate, and the global route keeps a smaller reserve on Metal4 and Metal5.
+The layout of that RTL and flow (`make signoff` of `975a640`'s flow) has not
+yet passed sign-off; every figure below is still release 1.0's, of
+`afd332d`, and does not describe main's RTL.
+
+Release 1.0 is signed off. The release run is `make signoff`
 from a fresh clone of `afd332d` with an empty `build/` (3 h 9 min 7 s at 12
 threads): every stage, the views, every own check passed, and the full
 sign-off run gave SIGNOFF PASS, 29 passed. `signoff run --release` on the
