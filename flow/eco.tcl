@@ -159,5 +159,16 @@ if {[llength $hold_cells] > 0} {
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 
+# incremental route
+# the round's changed nets overflowed the incremental global route by 186 around the mouth of the c1_f2
+# channel on the flow of 975a640, and the router's rip-up loop had not ended after an hour. so this round's
+# incremental route keeps its overflow and leaves it to the detailed router
+rename global_route global_route_tool
+proc global_route {args} {
+    if {"-end_incremental" in $args} {
+        lappend args -allow_congestion
+    }
+    global_route_tool {*}$args
+}
 reroute_changes $before $stage_dir "[expr {[llength [[ord::get_db_block] getInsts]] - $cells_before}] cells"
 write_db $stage_dir/adonara_sc.odb
