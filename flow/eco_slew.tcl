@@ -90,5 +90,16 @@ puts "slow clock sinks: $moved flops on $split nets moved behind a buffer"
 
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
+
+# incremental route
+# the data round leaves the overflow of its incremental global route to the detailed router (flow/eco.tcl),
+# and this round's few nets would meet the same overflow in the router's rip-up loop
+rename global_route global_route_tool
+proc global_route {args} {
+    if {"-end_incremental" in $args} {
+        lappend args -allow_congestion
+    }
+    global_route_tool {*}$args
+}
 reroute_changes $before $stage_dir "[expr {[llength [$block getInsts]] - $cells_before}] cells"
 write_db $stage_dir/adonara_sc.odb
