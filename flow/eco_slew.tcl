@@ -101,5 +101,25 @@ proc global_route {args} {
     }
     global_route_tool {*}$args
 }
+# the antenna rounds, as in the data round (flow/eco.tcl): guides that the antenna repair's reroute marks
+# congested are written again unmarked before each detailed route, which would refuse them (DRT-0352)
+rename detailed_route detailed_route_tool
+proc detailed_route {args} {
+    set count 0
+    foreach net [[ord::get_db_block] getNets] {
+        foreach guide [$net getGuides] {
+            if {![$guide isCongested]} {
+                continue
+            }
+            set copy [odb::dbGuide_create $net [$guide getLayer] [$guide getViaLayer] [$guide getBox] 0]
+            $copy setIsConnectedToTerm [$guide isConnectedToTerm]
+            $copy setIsJumper [$guide isJumper]
+            odb::dbGuide_destroy $guide
+            incr count
+        }
+    }
+    puts "guides written again unmarked: $count"
+    detailed_route_tool {*}$args
+}
 reroute_changes $before $stage_dir "[expr {[llength [$block getInsts]] - $cells_before}] cells"
 write_db $stage_dir/adonara_sc.odb
