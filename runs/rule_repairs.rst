@@ -145,3 +145,70 @@ Left open:
   field's start can still place its start-of-field entry after that
   boundary, and the formatter would then show it as the next field's line 0
   once. No test reaches it.
+
+Layout of the repaired RTL
+--------------------------
+
+Clean run of ``make signoff`` at 12 threads from a fresh clone with an empty
+``build/``: RTL of ``19c95c0``, flow of ``7d6d773`` up to and including the
+clock trim, and of ``2fdfc1c`` from the data round on (the two differ only
+in ``flow/eco.tcl`` and ``flow/eco_slew.tcl``, so every stage before the
+data round has the same fingerprint under both). Figures from that run's
+stage logs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - result
+   * - synthesis
+     - 63,992 cells (10:01)
+   * - clock tree
+     - stamp at 10:30
+   * - global route
+     - 0 overflow; on its estimate after repair, setup +0.217 ns and hold
+       +0.080 ns (10:43)
+   * - shift-mode hold
+     - -0.071 ns before repair, 241 endpoints, 160 hold buffers (10:54)
+   * - detailed route
+     - 0 violations; antenna rounds found 90, 7 and 1 nets (11:53)
+   * - clock trim
+     - first extraction -0.518 ns setup, -0.026 ns hold (func, slow and
+       fast); 29 clock buffers sized up; incremental route to 0 violations,
+       antenna rounds 5 and 0 nets (12:27)
+   * - data round
+     - see below
+
+The data round on the flow of ``7d6d773`` (run of the session before, on
+the same RTL) added 1,177 cells, 1,007 of them hold buffers, and rerouted
+4,415 nets. Its incremental global route overflowed (186 there), which the
+round keeps for the detailed router (``-allow_congestion``); the detailed
+router reached 0 violations after about 64 iterations, and the first
+antenna round found 147 nets. The repair's own reroute then marked the
+guides across the overflow congested, and the detailed router refused them
+with DRT-0352, so the stage stopped.
+
+Two probes on this run's clock-trim database ran the data round's repairs
+and its incremental global route with lower route reserves on Metal2,
+Metal3 and Metal4-5 (the global route keeps 0.5, 0.3 and 0.05), then
+stopped. Both added 1,179 cells and rerouted 4,389 nets:
+
+.. list-table::
+   :header-rows: 1
+
+   * - reserves
+     - overflow (Metal2 / Metal3 / Metal4 / Metal5)
+     - largest overflow of an edge
+   * - 0.4, 0.15, 0.0
+     - 56 in all
+     - 6 horizontal, 1 vertical
+   * - 0.2, 0.05, 0.0
+     - 50 (3 / 17 / 11 / 19)
+     - 5 horizontal, 1 vertical
+
+The reserves hardly move the overflow, so they stay as they are. The
+incremental route itself marks no guide congested (0 of 783,019 guides on
+the second probe's database). ``2fdfc1c`` therefore makes each detailed
+route of the data round and of the slew ECO write such guides again
+unmarked first, and leaves the wires to the router's and sign-off's rule
+checks. Its data round started at 14:02.

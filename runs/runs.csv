@@ -32,3 +32,4 @@ clean_21bfb2f,2026-12-23,21bfb2f,final,0.136,0.000,0.070,0,0,1707624
 clean_de00cf7,2026-12-23,de00cf7,final,0.160,0.000,0.081,0,0,1707182
 slew_eco_846b10b,2026-12-23,846b10b (continued from clean_de00cf7's data round),final,0.084,0.000,0.053,0,0,1707280
 release_afd332d,2026-12-23,afd332d (release 1.0; flow 846b10b),final,0.084,0.000,0.053,0,0,1707280
+clean_2fdfc1c,2026-12-24,2fdfc1c (RTL of 19c95c0),eco_clock (first extraction),-0.518,,-0.026,0,0,

@@ -19,11 +19,21 @@ Metal4 (orange), and the field-store port and video front ends in the south
 band.
 
 **Sign-off: main is not signed off.** Since release 1.0 the RTL has been
-repaired for nine rule breaks found at the ports (`runs/rule_repairs.rst`),
-the skew schedule judges the port registers' 2.5 ns floor with the early
-derate, and the global route keeps a smaller reserve on Metal4 and Metal5.
-The layout of that RTL and flow (`make signoff` of `975a640`'s flow) has not
-yet passed sign-off; every figure below is still release 1.0's, of
+repaired for nine rule breaks found at the ports (RTL of `19c95c0`,
+`runs/rule_repairs.rst`), the skew schedule judges the port registers'
+2.5 ns floor with the early derate, the global route keeps a smaller
+reserve on Metal4 and Metal5, and the data round and slew ECO keep their
+incremental route's overflow for the detailed router and write again
+unmarked the guides that the antenna repair marks congested (`2fdfc1c`).
+A clean `make signoff` of that RTL and flow had passed every stage to the
+clock trim (0 global-route overflow, 0 router violations, first extraction
+-0.518 ns setup and -0.026 ns hold) and was in its data round when this
+README was written; it has not passed the data round, the own checks or
+sign-off, so main's layout is not signed off (record `runs/rule_repairs.rst`,
+section "Layout of the repaired RTL"). On main's RTL, sign-off's bench
+check passed its twelve runs in 34.5 s (`175a665`), with 98.7% of lines
+and 98.0% of branches covered, and its mutants scored 86.7% of 30 and 95%
+of 20 (`0a65d80`). Every other figure below is still release 1.0's, of
 `afd332d`, and does not describe main's RTL.
 
 Release 1.0 is signed off. The release run is `make signoff`
@@ -106,17 +116,34 @@ Closed:
   report and the hold-buffer share, on the signed-off database
   (`doc/releases.rst`, `doc/integration.rst`).
 
-Open (there is no `signoff/pending` file, since no sign-off item fails; these items are open
-all the same):
+Open (there is no `signoff/pending` file, since sign-off has not been run
+on main's layout; these items are open):
 
+* main's layout is not signed off (see Sign-off above). The data round of
+  the repaired RTL adds about 1,180 cells, 1,007 of them hold buffers, and
+  its incremental global route overflows by 50 to 56 whatever the route
+  reserves (probes at 0.4/0.15/0.0 and 0.2/0.05/0.0 on Metal2, Metal3,
+  Metal4-5); the location of that overflow was not read. The guide rewrite
+  of `2fdfc1c` lets the antenna rounds route, but its run had not ended;
+* repaired-RTL items left open in `runs/rule_repairs.rst`: at 720 pixels and
+  5 output lines the bench read a motion value of 0 where 15 was due (late
+  motion write or early bench read, not found); a line-0 pass that starts
+  within about a pass latency of the next field's start can place its
+  start-of-field entry after the boundary (no test reaches it); the
+  vertical blanking that priming needs is derived from the read tags and
+  two probes, not proved;
+* mutant survivors after the repairs: mutant 3 (a motion state never reset)
+  is argued only, and the argument for mutant 95 no longer holds and was not
+  measured again (`runs/mutant_survivors.rst`);
 * three scripted rounds follow detailed routing (clock trim, data round,
   slew ECO), each with an incremental route, where a flow that closes
-  before routing needs at most one; the first extraction after detailed routing still reads -0.510 ns
-  setup and -0.088 ns hold, so the repairs before routing do not yet close
-  on the routed wires: 2 setup and 14 hold misses, all from `csr_*` inputs,
-  and 49 nets over a slew, capacitance or fanout limit, from antenna diodes
-  and weak repeaters on long nets (`make first-extraction`,
-  `runs/first_extraction.rst`);
+  before routing needs at most one; on release 1.0 the first extraction
+  after detailed routing read -0.510 ns setup and -0.088 ns hold, so the
+  repairs before routing do not close on the routed wires: 2 setup and 14
+  hold misses, all from `csr_*` inputs, and 49 nets over a slew, capacitance
+  or fanout limit, from antenna diodes and weak repeaters on long nets
+  (`make first-extraction`, `runs/first_extraction.rst`); on the repaired
+  RTL's clean run it read -0.518 ns and -0.026 ns (not broken down);
 * the worst setup slack is +0.084 ns (func, slow, `fs_arready` to the
   field-store port's fill buffer), a thin margin;
 * the data round judges new and changed nets by half-perimeter estimates
