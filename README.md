@@ -27,9 +27,11 @@ incremental route's overflow for the detailed router and write again
 unmarked the guides that the antenna repair marks congested (`2fdfc1c`).
 A clean `make signoff` of that RTL and flow had passed every stage to the
 clock trim (0 global-route overflow, 0 router violations, first extraction
--0.518 ns setup and -0.026 ns hold) and was in its data round when this
-README was written; it has not passed the data round, the own checks or
-sign-off, so main's layout is not signed off (record `runs/rule_repairs.rst`,
+-0.518 ns setup and -0.026 ns hold) and was in the antenna rounds of its
+data round when this README was written, with one Metal5 short against VDD
+left by the round's detailed route at the mouth of the c1_f2 channel; it
+has not passed the data round, the own checks or sign-off, so main's layout
+is not signed off (record `runs/rule_repairs.rst`,
 section "Layout of the repaired RTL"). On main's RTL, sign-off's bench
 check passed its twelve runs in 34.5 s (`175a665`), with 98.7% of lines
 and 98.0% of branches covered, and its mutants scored 86.7% of 30 and 95%
@@ -82,7 +84,7 @@ runs are in `runs/runs.csv` and `runs/closure.rst`.
 | size | about 32,000 cells, at most 64,000 | 63,076 cells after synthesis (twice the plan, `runs/first_synthesis.rst`) | release run |
 | power (not a limit) | | 42.9 mW on the bench's workload, 22.9 mW of it in the clock | release run |
 | `make signoff` from a clean checkout | within 5 h 30 min on this machine | 3 h 9 min 7 s | release run |
-| CI | `.ci/run` passes on a clean checkout with an empty HOME, near 20 min | passed, 11 min 0 s | dry run of `91480ad`; 10 min 13 s on `b849d33`, 13 min 30 s on `4749022` |
+| CI | `.ci/run` passes on a clean checkout with an empty HOME, near 20 min | passed, 11 min 0 s | dry run of `91480ad`; 10 min 13 s on `b849d33`, 13 min 30 s on `4749022`; on main, dry run of `4da912a` passed in 39 min 27 s beside a layout run's detailed routing at 12 threads |
 
 ## Status
 
@@ -123,8 +125,11 @@ on main's layout; these items are open):
   the repaired RTL adds about 1,180 cells, 1,007 of them hold buffers, and
   its incremental global route overflows by 50 to 56 whatever the route
   reserves (probes at 0.4/0.15/0.0 and 0.2/0.05/0.0 on Metal2, Metal3,
-  Metal4-5); the location of that overflow was not read. The guide rewrite
-  of `2fdfc1c` lets the antenna rounds route, but its run had not ended;
+  Metal4-5), and its detailed route ended with one Metal5 short against VDD
+  at the mouth of the c1_f2 channel, where the first global route of this
+  RTL had overflowed too; which changed nets crowd that mouth was not found.
+  The guide rewrite of `2fdfc1c` lets the antenna rounds route, but its run
+  had not ended;
 * repaired-RTL items left open in `runs/rule_repairs.rst`: at 720 pixels and
   5 output lines the bench read a motion value of 0 where 15 was due (late
   motion write or early bench read, not found); a line-0 pass that starts
