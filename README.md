@@ -130,6 +130,11 @@ on main's layout; these items are open):
   RTL had overflowed too; which changed nets crowd that mouth was not found.
   The guide rewrite of `2fdfc1c` lets the antenna rounds route, but its run
   had not ended;
+* the port registers' 2.5 ns floor, judged with the 5% early derate as the
+  3.0 ns cap is judged with the late one: release 1.0's earliest port
+  register, 2.582 ns nominal, is about 2.45 ns so derated, a miss by that
+  judgement; the new layout aims port registers at 2.72 ns, but its skew
+  schedule report was not reached, so its figure is not known;
 * repaired-RTL items left open in `runs/rule_repairs.rst`: at 720 pixels and
   5 output lines the bench read a motion value of 0 where 15 was due (late
   motion write or early bench read, not found); a line-0 pass that starts
