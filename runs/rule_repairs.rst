@@ -219,7 +219,9 @@ first global route of this RTL had overflowed by 283 (the round leaves it to
 the next detailed routes and to sign-off's rule checks). Its first antenna
 round found 123 nets; the antenna repair marked 2,531 guides congested,
 the rewrite unmarked them, and the detailed router accepted them and
-started. That run had not ended when this record was written, so the data
+ended at 15:20 with the same short still in place (``route_drc_antenna_1``).
+The second antenna round found 7 nets, and 197 guides were rewritten. That
+run had not ended when this record was written, so the data
 round's result, the slew ECO, the own checks and sign-off of this layout
 are not known here.
 

@@ -128,8 +128,9 @@ on main's layout; these items are open):
   Metal4-5), and its detailed route ended with one Metal5 short against VDD
   at the mouth of the c1_f2 channel, where the first global route of this
   RTL had overflowed too; which changed nets crowd that mouth was not found.
-  The guide rewrite of `2fdfc1c` lets the antenna rounds route, but its run
-  had not ended;
+  The short outlived the first antenna round's detailed route, and the flow
+  has no step that removes it. The guide rewrite of `2fdfc1c` lets the
+  antenna rounds route, but its run had not ended;
 * the port registers' 2.5 ns floor, judged with the 5% early derate as the
   3.0 ns cap is judged with the late one: release 1.0's earliest port
   register, 2.582 ns nominal, is about 2.45 ns so derated, a miss by that
