@@ -215,8 +215,9 @@ checks. Its data round started at 14:02. Its repairs took 9 minutes; its
 detailed route went from 15,700 violations in the first iteration to 5 by
 the 40th and ended at 15:13 with 1, a short between VDD and net23729 on
 Metal5 at (1674.88, 960.66) um, in the mouth of the c1_f2 channel where the
-first global route of this RTL had overflowed by 283 (the round leaves it to
-the next detailed routes and to sign-off's rule checks). Its first antenna
+first global route of this RTL had overflowed by 283. The round has no
+step that removes a short that its detailed routes leave, so unless a later
+route clears it, this layout fails sign-off's rule checks. Its first antenna
 round found 123 nets; the antenna repair marked 2,531 guides congested,
 the rewrite unmarked them, and the detailed router accepted them and
 ended at 15:20 with the same short still in place (``route_drc_antenna_1``).
@@ -225,9 +226,8 @@ run had not ended when this record was written, so the data
 round's result, the slew ECO, the own checks and sign-off of this layout
 are not known here.
 
-The overflow of the data round, the 283 of the first global route and this
-short all lie at the mouth of the c1_f2 channel, where the macros' Metal5
-straps take tracks; the round's hold buffers were counted in 200 um bins on
-the second probe's database and are spread over the core (at most 167 of
-3,555 hold cells in one bin), so where the round's changed nets cross that
-mouth was not found.
+The short and the 283 of the first global route lie at the mouth of the
+c1_f2 channel; where the data round's own overflow lies was not read. The
+round's hold buffers were counted in 200 um bins on the second probe's
+database and are spread over the core (at most 167 of 3,555 hold cells in
+one bin), so which changed nets crowd that mouth was not found.

@@ -122,12 +122,13 @@ Open (there is no `signoff/pending` file, since sign-off has not been run
 on main's layout; these items are open):
 
 * main's layout is not signed off (see Sign-off above). The data round of
-  the repaired RTL adds about 1,180 cells, 1,007 of them hold buffers, and
+  the repaired RTL adds about 1,180 cells (1,007 of them hold buffers on the run before), and
   its incremental global route overflows by 50 to 56 whatever the route
   reserves (probes at 0.4/0.15/0.0 and 0.2/0.05/0.0 on Metal2, Metal3,
   Metal4-5), and its detailed route ended with one Metal5 short against VDD
   at the mouth of the c1_f2 channel, where the first global route of this
-  RTL had overflowed too; which changed nets crowd that mouth was not found.
+  RTL had overflowed too; where the data round's overflow lies, and which
+  changed nets crowd that mouth, was not read.
   The short outlived the first antenna round's detailed route, and the flow
   has no step that removes it. The guide rewrite of `2fdfc1c` lets the
   antenna rounds route, but its run had not ended;
