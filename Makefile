@@ -38,8 +38,8 @@ GLOBAL_ROUTE_HASH := $(call fingerprint,$(CTS_HASH),flow/global_route.tcl flow/r
 SHIFT_HOLD_HASH := $(call fingerprint,$(GLOBAL_ROUTE_HASH),flow/route_estimate.tcl flow/shift_hold.tcl)
 DETAIL_ROUTE_HASH := $(call fingerprint,$(SHIFT_HOLD_HASH),flow/detail_route.tcl)
 ECO_CLOCK_HASH := $(call fingerprint,$(DETAIL_ROUTE_HASH),flow/extract.tcl flow/eco_clock.tcl flow/eco_route.tcl flow/clock_schedule.tcl)
-ECO_HASH := $(call fingerprint,$(ECO_CLOCK_HASH),flow/eco.tcl)
-ECO_SLEW_HASH := $(call fingerprint,$(ECO_HASH),flow/extract.tcl flow/eco_slew.tcl)
+ECO_HASH := $(call fingerprint,$(ECO_CLOCK_HASH),flow/eco.tcl flow/eco_congestion.tcl)
+ECO_SLEW_HASH := $(call fingerprint,$(ECO_HASH),flow/extract.tcl flow/eco_slew.tcl flow/eco_congestion.tcl)
 FINAL_HASH := $(call fingerprint,$(ECO_SLEW_HASH),flow/final.tcl flow/mode_report.tcl)
 VIEWS_HASH := $(call fingerprint,$(FINAL_HASH),flow/abstract.tcl flow/handoff_sdc.tcl flow/timing_model.tcl flow/corners.tcl)
 

@@ -91,35 +91,7 @@ puts "slow clock sinks: $moved flops on $split nets moved behind a buffer"
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 
-# incremental route
-# the data round leaves the overflow of its incremental global route to the detailed router (flow/eco.tcl),
-# and this round's few nets would meet the same overflow in the router's rip-up loop
-rename global_route global_route_tool
-proc global_route {args} {
-    if {"-end_incremental" in $args} {
-        lappend args -allow_congestion
-    }
-    global_route_tool {*}$args
-}
-# the antenna rounds, as in the data round (flow/eco.tcl): guides that the antenna repair's reroute marks
-# congested are written again unmarked before each detailed route, which would refuse them (DRT-0352)
-rename detailed_route detailed_route_tool
-proc detailed_route {args} {
-    set count 0
-    foreach net [[ord::get_db_block] getNets] {
-        foreach guide [$net getGuides] {
-            if {![$guide isCongested]} {
-                continue
-            }
-            set copy [odb::dbGuide_create $net [$guide getLayer] [$guide getViaLayer] [$guide getBox] 0]
-            $copy setIsConnectedToTerm [$guide isConnectedToTerm]
-            $copy setIsJumper [$guide isJumper]
-            odb::dbGuide_destroy $guide
-            incr count
-        }
-    }
-    puts "guides written again unmarked: $count"
-    detailed_route_tool {*}$args
-}
+# incremental route, keeping its overflow for the detailed router (flow/eco_congestion.tcl)
+source flow/eco_congestion.tcl
 reroute_changes $before $stage_dir "[expr {[llength [$block getInsts]] - $cells_before}] cells"
 write_db $stage_dir/adonara_sc.odb
