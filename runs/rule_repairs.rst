@@ -226,6 +226,14 @@ run had not ended when this record was written, so the data
 round's result, the slew ECO, the own checks and sign-off of this layout
 are not known here.
 
+.. image:: repaired_rtl_clock_trim.png
+
+The picture is the clock trim's database of that run, written as DEF by
+``flow/write_def.tcl`` and drawn by ``flow/picture.py`` (the generators of
+``make routed-picture``), with Metal5 in green and Metal4 in orange. The
+short's point, (1674.88, 960.66) um, is where the fourth channel from the
+top on the east side, that of c1_f2, meets the centre band.
+
 The short and the 283 of the first global route lie at the mouth of the
 c1_f2 channel; where the data round's own overflow lies was not read. The
 round's hold buffers were counted in 200 um bins on the second probe's
