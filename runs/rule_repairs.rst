@@ -231,8 +231,11 @@ are not known here.
 The picture is the clock trim's database of that run, written as DEF by
 ``flow/write_def.tcl`` and drawn by ``flow/picture.py`` (the generators of
 ``make routed-picture``), with Metal5 in green and Metal4 in orange. The
-short's point, (1674.88, 960.66) um, is where the fourth channel from the
-top on the east side, that of c1_f2, meets the centre band.
+short's point, (1674.88, 960.66) um, lies over the c1_f2 macro
+(1,644 to 2,428 by 953 to 1,289 um in that database), 8 um above its
+bottom edge, where its pins are, and 31 um in from its west edge: at the
+mouth of the fourth channel from the top on the east side, which that
+macro's pins face, where it meets the centre band.
 
 The short and the 283 of the first global route lie at the mouth of the
 c1_f2 channel; where the data round's own overflow lies was not read. The
