@@ -84,7 +84,7 @@ runs are in `runs/runs.csv` and `runs/closure.rst`.
 | size | about 32,000 cells, at most 64,000 | 63,076 cells after synthesis (twice the plan, `runs/first_synthesis.rst`) | release run |
 | power (not a limit) | | 42.9 mW on the bench's workload, 22.9 mW of it in the clock | release run |
 | `make signoff` from a clean checkout | within 5 h 30 min on this machine | 3 h 9 min 7 s | release run |
-| CI | `.ci/run` passes on a clean checkout with an empty HOME, near 20 min | passed, 11 min 0 s | dry run of `91480ad`; 10 min 13 s on `b849d33`, 13 min 30 s on `4749022`; on main, dry run of `4da912a` passed in 39 min 27 s beside a layout run's detailed routing at 12 threads |
+| CI | `.ci/run` passes on a clean checkout with an empty HOME, near 20 min | passed, 11 min 0 s | dry run of `91480ad`; 10 min 13 s on `b849d33`, 13 min 30 s on `4749022`; on main, dry run of `4da912a` passed in 39 min 27 s beside a layout run's detailed routing at 12 threads, and of `028f78d` in 27 min 11 s |
 
 ## Status
 
