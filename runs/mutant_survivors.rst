@@ -151,3 +151,24 @@ argument no longer holds as written; with the mutant, ring reads of port
 c0_f3 can go ahead of ring writes for longer, and RREADY may be held low
 longer than the three cycles seen in the bench's runs. That was not measured
 after the repair.
+
+On the repaired-RTL layout
+--------------------------
+
+The full sign-off run on the repaired-RTL run's database (bench of
+``dbc7304``, RTL of ``19c95c0``) failed the check over all modules:
+
+::
+
+   FAIL  mutants      1 of 2 items passed, 5744 s
+           fail all: 83.333 % (at least 85), 25 of 30 caught (2 others proved equivalent)
+           note: survivor 24 (all): rtl/asc_field_ctrl.v:665: u_field_ctrl.chan[0].late_mask is never reset
+
+The survivors are 0, 3, 12, 27 and 95 as above, and mutant 24, which leaves
+``late_mask`` of channel 0's slot table without its reset. By the RTL, every
+field start clears that mask, so the mutant can act only until the first
+field start after a core reset; this was read, not simulated. On ``0a65d80`` it was not among the survivors;
+since then the bench has folded its line_rate and line_start runs into
+phases of other runs (``c4810be``, ``dbc7304``). Whether a run that was folded
+caught it, or it was the mutant set aside there, was not read. No test for
+it has been written yet, so the check stands in ``signoff/pending``.

@@ -149,12 +149,14 @@ Left open:
 Layout of the repaired RTL
 --------------------------
 
-Clean run of ``make signoff`` at 12 threads from a fresh clone with an empty
-``build/``: RTL of ``19c95c0``, flow of ``7d6d773`` up to and including the
-clock trim, and of ``2fdfc1c`` from the data round on (the two differ only
-in ``flow/eco.tcl`` and ``flow/eco_slew.tcl``, so every stage before the
-data round has the same fingerprint under both). Figures from that run's
-stage logs:
+``make signoff`` at 12 threads of the RTL of ``19c95c0``, from a fresh
+clone with an empty ``build/``. The stages up to and including the clock
+trim ran with the flow of ``7d6d773``. The build was kept, and ``make
+signoff`` in a clone of ``a97233a`` went on from it at the data round, since
+every earlier stage has the same fingerprint under both flows; it was
+stopped once the slew ECO had ended and started again in the same build at
+``3f1c4ee``, which adds the route-fix stage after the slew ECO and changes
+no earlier fingerprint. Times are those of each stage's stamp:
 
 .. list-table::
    :header-rows: 1
@@ -177,7 +179,14 @@ stage logs:
        fast); 29 clock buffers sized up; incremental route to 0 violations,
        antenna rounds 5 and 0 nets (12:27)
    * - data round
-     - see below
+     - 1,179 cells added (1,009 hold cells), 4,389 nets rerouted; one
+       Metal5 short left (18:15, see below)
+   * - slew ECO
+     - 4 cells, 8 nets rerouted; 0 violations, no antenna net (18:37)
+   * - route fix
+     - no violation in the slew ECO's report; database passed on (18:37)
+   * - final, views
+     - 18:49, 19:00
 
 The data round on the flow of ``7d6d773`` (run of the session before, on
 the same RTL) added 1,177 cells, 1,007 of them hold buffers, and rerouted
@@ -222,9 +231,7 @@ round found 123 nets; the antenna repair marked 2,531 guides congested,
 the rewrite unmarked them, and the detailed router accepted them and
 ended at 15:20 with the same short still in place (``route_drc_antenna_1``).
 The second antenna round found 7 nets, and 197 guides were rewritten. That
-run had not ended when this record was written, so the data
-round's result, the slew ECO, the own checks and sign-off of this layout
-are not known here.
+run was stopped there, before the round wrote its database.
 
 .. image:: repaired_rtl_clock_trim.png
 
@@ -242,3 +249,85 @@ c1_f2 channel; where the data round's own overflow lies was not read. The
 round's hold buffers were counted in 200 um bins on the second probe's
 database and are spread over the core (at most 167 of 3,555 hold cells in
 one bin), so which changed nets crowd that mouth was not found.
+
+Data round, slew ECO and route fix
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The data round was run again from the kept clock-trim database with the flow
+of ``a97233a``, whose data round differs from that of ``2fdfc1c`` only in
+where the route wrappers live, and repeated it exactly: 1,164 weak drivers
+sized, 1,009 hold cells, 1,179 cells added, 4,389 nets rerouted, the same
+violation count in every one of the detailed router's iterations, and the
+same short after the detailed route and after both antenna rounds (123 and
+7 nets; the third found none). Its three detailed routes ran 58, 47 and 45
+iterations, the antenna rounds' routes mostly on that one short, and the
+round took 1 h 31 min beside other work. Its last report (``route_drc_antenna_2``)::
+
+   violation type: Short
+   	srcs: net:VDD net:net23729
+   	bbox = (1674.8800, 960.6600) - (1675.0800, 962.8600) on Layer Metal5
+
+The route-fix stage of ``3f1c4ee`` takes the wires off the nets that such a
+violation names and off the signal nets whose route guides cross a window
+of 10 um around it (20 and 30 um in later rounds), lets the incremental
+global route give them new guides, and routes them again with the rest in
+place. Two trials at 3 threads, outside the build:
+
+.. list-table::
+   :header-rows: 1
+
+   * - database and report
+     - nets rerouted
+     - router's violations by iteration
+     - result
+   * - clock trim's, with a report naming the short's box
+     - 9
+     - 51, 2, 0
+     - 0 violations, no antenna net
+   * - the data round's, with its own last report
+     - 16
+     - 245, 20, 22, 12, 12, 9, 9, 9, 9, 0
+     - 0 violations, no antenna net
+
+In the run itself the slew ECO came first. It buffered ``test_mode`` at its
+pin (2.574 ns of slew), moved 5 flops on 3 clock nets behind a buffer, and
+rerouted 8 nets; its detailed route read 181, 11, 1 and 0 violations, and
+its antenna round found no net. Each detailed route checks the whole
+layout, and this one no longer reported the short, so the route-fix stage
+found no violation in the slew ECO's report and wrote the database on
+unchanged (24 s). Which of the slew ECO's changes let the router clear the
+short was not read. Sign-off's rule checks judge the final layout below.
+
+Final database and checks
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The final stage's report reads functional setup +0.573 ns (core_clk, slow
+corner) and hold +0.037 ns (core_clk, fast corner). OpenSTA there counts
+antenna diodes as fanout and lists 16 drivers over 8 pins (up to 24, 18 of
+them diodes); sign-off counts diodes as capacitance and its ``electrical``
+passes.
+
+``make own-checks`` on that database: the chain flush (12 chains, 3,530
+shift cycles), the three four-state runs, the hold-buffer share (3,555 cells,
+58,052 um2, 3.37% of 1,722,198 um2) and the timing models pass, and every
+self-test fails its damaged copy. Two checks fail::
+
+   FAIL utilization 52.6%, more than 0.5 points from 52.0%
+   FAIL core_clk insertion with the late derate over 3.0 ns: 21 of 13870 sinks, latest u_line_store.u_lbp_c0_f0.last_pairs[0]$_DFF_P_/CLK at 3.191 ns
+   FAIL core_clk skew 0.667 ns among unscheduled sinks, over 0.6
+
+The port registers read 2.534 to 2.947 ns with the early and late derates,
+so the 2.5 ns floor that the skew schedule now judges with the early derate
+is met (release 1.0 read about 2.45 ns so derated). The utilization grew
+from release 1.0's 52.2% with the repaired RTL (63,992 cells after synthesis
+against 63,076) in the core frozen at RTL freeze. The 21 late sinks sit
+behind the slew ECO's slow-sink buffers (4), the leaves of the c0_f0
+line-buffer port's gated trees (12), and the clock trim's pad and far-sink
+buffers (5); the latest unscheduled sink, a c1_f2 port flop at 2.963 ns, alone
+takes the skew over 0.6 ns. No clock ECO was tried on this database. Both
+misses stand in ``signoff/pending``.
+
+.. image:: repaired_rtl_routed.png
+
+The picture is the final DEF of this run, drawn by ``flow/picture.py``
+(``make routed-picture``).
