@@ -120,7 +120,12 @@ Closed:
   report and the hold-buffer share, on the signed-off database
   (`doc/releases.rst`, `doc/integration.rst`).
 
-Open (the first two stand in `signoff/pending`):
+Open (the first three stand in `signoff/pending`):
+
+* sign-off's `mutants` on main fails over all modules: 25 of 30 caught
+  (83.3% against 85%); mutant 24, `late_mask` of channel 0's slot table
+  never reset, survives since the bench folded two runs into phases and has
+  no test yet (`runs/mutant_survivors.rst`);
 
 * utilization 52.6% (1,722,198 um2 of standard cells) against 52.0% within
   0.5 points, on the repaired-RTL run: the repairs grew synthesis from
@@ -163,15 +168,22 @@ Open (the first two stand in `signoff/pending`):
   or fanout limit, from antenna diodes and weak repeaters on long nets
   (`make first-extraction`, `runs/first_extraction.rst`); on the repaired
   RTL's clean run it read -0.518 ns and -0.026 ns (not broken down);
-* the worst setup slack is +0.084 ns (func, slow, `fs_arready` to the
-  field-store port's fill buffer), a thin margin;
+* release 1.0's worst setup slack is +0.084 ns (func, slow, `fs_arready`
+  to the field-store port's fill buffer), a thin margin; the repaired-RTL
+  run's final stage reads +0.573 ns setup and +0.037 ns hold (fast);
 * the data round judges new and changed nets by half-perimeter estimates
   (its result is extracted again before the slew ECO); its margins
   (0.10 ns of setup and hold, 0.15 ns of setup kept by the hold repair)
   cover what its trials showed, not a bound;
 * the run time was measured on this machine only; a clean run of an
-  earlier flow took 5 h 4 min on a slower machine;
-* four mutants survive the bench, though sign-off's `mutants` passes: two
+  earlier flow took 5 h 4 min on a slower machine; the repaired-RTL run was
+  built in three invocations of `make signoff` in one build, so its total
+  time was not measured (to the clock trim 2 h 29 min, data round 1 h 31 min
+  beside other work, slew ECO to views 45 min);
+* the bench's runs took 104 s in all in the repaired-RTL run's sign-off,
+  beside its other checks, against 40 s (34.5 s alone on `175a665`); not
+  measured alone on that run;
+* on release 1.0 four mutants survive the bench, though sign-off's `mutants` passes: two
   argued output-equivalent by reasoning only, one needs 21 ms after a core
   reset, one changes only RREADY timing within the documented bound
   (`runs/mutant_survivors.rst`);
