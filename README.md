@@ -29,13 +29,13 @@ the clock trim from an empty `build/` with the flow of `7d6d773`, the rest
 in the same build at `a97233a` and `3f1c4ee`, which leave every earlier
 stage's fingerprint unchanged (record `runs/rule_repairs.rst`, section
 "Layout of the repaired RTL"; "repaired-RTL run" below). The full sign-off
-run on its database (`signoff run -j 8 --record`) passed 26 checks,
-among them timing in both modes at every corner, electrical, clocks, port budgets,
-placement, routing, antenna, grid, IR drop, LVS, equivalence, crossings,
-bench, gate-level simulation and coverage. It failed `mutants`: 25 of 30
-caught over all modules (83.3% against 85%), the new survivor being mutant
-24 (`runs/mutant_survivors.rst`). Its DRC had not finished when this README
-was written, so the layout's rule check is not known. Two of the project's
+run on its database (`signoff run -j 8 --record`) gave SIGNOFF FAIL, 28
+passed, among them timing in both modes at every corner (setup +0.573 ns,
+hold +0.039 ns), electrical, clocks, port budgets, placement, routing,
+antenna, grid, IR drop, DRC (0 violations) and LVS, equivalence, crossings,
+bench, gate-level simulation and coverage. The one failed check is
+`mutants`: 25 of 30 caught over all modules (83.3% against 85%), the new
+survivor being mutant 24 (`runs/mutant_survivors.rst`). Two of the project's
 own checks fail on it as well: utilization 52.6% against
 52.0% within 0.5 points, and the skew schedule (core_clk insertion 3.191 ns
 with the late derate against 3.0 ns, skew 0.667 ns against 0.6 ns). These
@@ -61,7 +61,7 @@ runs are in `runs/runs.csv` and `runs/closure.rst`.
 |---|---|---|---|
 | setup, extracted, both modes, every corner | met | met, slack 36 of 36: func +0.084 / +2.348 / +3.651 ns (slow, typical, fast), shift +2.105 / +5.380 / +7.112 ns; worst path `fs_arready` to the field-store port's fill buffer | release run |
 | hold, extracted, both modes, every corner | met | met: func +0.246 / +0.150 / +0.080 ns, shift +0.235 / +0.131 / +0.053 ns | release run |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 passed; not applicable: frozen, rebuilt, levels, faults, record; release bars: SIGNOFF PASS, 30 passed, release bars applied; repaired-RTL run: 26 passed, `mutants` failed, `drc` not finished | release run, release bars, repaired-RTL run |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 passed; not applicable: frozen, rebuilt, levels, faults, record; release bars: SIGNOFF PASS, 30 passed, release bars applied; repaired-RTL run: SIGNOFF FAIL, 28 passed, `mutants` failed (DRC 0 violations, setup +0.573 ns, hold +0.039 ns) | release run, release bars, repaired-RTL run |
 | electrical: slew, load, fanout | Liberty limits | `electrical` 19 of 19 (`test_mode` buffered at its pin by the slew ECO) | release run |
 | clock-pin slew | 150 ps at the typical corner | `clocks` 34 of 34, worst pin 133.0 ps | release run |
 | port budgets: field store 4.0 ns, AXI4-Lite 10 ns, BT.656 15/3 ns in, 17 ns out | in the SDC as the limits give them | `sdc` 24 of 24, `constrained` 19 of 19, `exceptions` 3 of 3 | release run |
