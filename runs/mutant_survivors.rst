@@ -171,4 +171,9 @@ field start after a core reset; this was read, not simulated. On ``0a65d80`` it 
 since then the bench has folded its line_rate and line_start runs into
 phases of other runs (``c4810be``, ``dbc7304``). Whether a run that was folded
 caught it, or it was the mutant set aside there, was not read. No test for
-it has been written yet, so the check stands in ``signoff/pending``.
+it has been written yet. CI's dry run of ``3f1c4ee`` (``--only
+coverage,mutants``, same RTL and bench) passed the same check, with the note
+"set aside by rule, without proof, and redrawn: 24", so the two runs treat
+that mutant differently. A pending row fails a run in which nothing fails
+under it, so the failure is listed in the README's open items and not in
+``signoff/pending``.

@@ -120,13 +120,17 @@ Closed:
   report and the hold-buffer share, on the signed-off database
   (`doc/releases.rst`, `doc/integration.rst`).
 
-Open (the first three stand in `signoff/pending`):
+Open (the utilization and skew schedule items stand in `signoff/pending`):
 
-* sign-off's `mutants` on main fails over all modules: 25 of 30 caught
-  (83.3% against 85%); mutant 24, `late_mask` of channel 0's slot table
-  never reset, survives since the bench folded two runs into phases and has
-  no test yet (`runs/mutant_survivors.rst`);
-
+* sign-off's `mutants` failed over all modules in the repaired-RTL run's
+  full sign-off: 25 of 30 caught (83.3% against 85%), with mutant 24
+  (`late_mask` of channel 0's slot table never reset) a survivor. In CI's
+  dry run of `3f1c4ee` (`--only coverage,mutants`, same RTL and bench) the
+  same check passed, because it set mutant 24 aside by rule and redrew it.
+  The two runs treat that mutant differently, and a pending row with
+  nothing failing under it fails CI's run, so the item is listed here and
+  not in `signoff/pending`; mutant 24 has no test yet
+  (`runs/mutant_survivors.rst`);
 * utilization 52.6% (1,722,198 um2 of standard cells) against 52.0% within
   0.5 points, on the repaired-RTL run: the repairs grew synthesis from
   63,076 to 63,992 cells in the core that was frozen at RTL freeze, and the
