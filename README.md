@@ -204,7 +204,12 @@ Open (the utilization and skew schedule items stand in `signoff/pending`):
   slow-clock-sink loop is a near twin of `flow/eco_clock.tcl`'s far-sink
   loop; the data round's `size_violating_drivers` sizes nothing on this design
   (its `size_weak_drivers` does size);
-  the layer-adjustment procedure is repeated in four scripts; the hand-off
+  the layer-adjustment procedure is repeated in four scripts, and in
+  `flow/route_fix.tcl` as a fifth copy of `open_routed_design`'s three
+  reserves; `flow/route_fix.tcl` also sources `flow/eco_route.tcl` without
+  calling any of its procedures, and repeats the antenna loop of its
+  `reroute_changes` (left so that the repaired-RTL run's route-fix
+  fingerprint and figures stay those of `3f1c4ee`); the hand-off
   SDC's latencies were not compared line by line with the sink latencies
   that the tree scripts report; 28 clock buffers see more than 0.15 ns of slew at the slow corner
   after the data round (sign-off's 150 ps limit is at the typical corner,
