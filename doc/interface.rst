@@ -457,5 +457,8 @@ Where requests meet
        other registers behave as usual
    * - host access while cfg is in reset
      - not accepted (ready outputs 0)
+   * - motion write of a line and a motion read of that line (one channel)
+     - the read is not issued while such a write is queued or waits for its
+       response, so it returns the written values
    * - field-store transfer while core is in reset
      - none issued, none accepted

@@ -325,6 +325,7 @@ module asc_fs_port (
     reg [1:0]   wtag_rd;
     reg [2:0]   wtag_count;
     wire [1:0]  b_src = wtag[wtag_rd][33:32];
+    wire [3:0]  wtag_live;
 
     wire [119:0] in_beat      [0:1];
     wire [31:0]  in_addr      [0:1];
@@ -333,6 +334,7 @@ module asc_fs_port (
     wire         mo_half      [0:1];
     wire [31:0]  mo_addr      [0:1];
     wire         mo_request   [0:1];
+    wire [19:0]  mo_queued    [0:1];
     wire         in_start_w   [0:1];
     wire         in_end_w     [0:1];
     wire         in_good_w    [0:1];
@@ -679,6 +681,7 @@ module asc_fs_port (
             assign mo_half[c]    = beat_half[beat_rd];
             assign mo_addr[c]    = {mo_base[c], beat_place[beat_rd], 4'd0};
             assign mo_request[c] = beat_valid[beat_rd];
+            assign mo_queued[c]  = {beat_valid[1], beat_place[1][13:5], beat_valid[0], beat_place[0][13:5]};
         end
     endgenerate
 
@@ -791,10 +794,13 @@ module asc_fs_port (
                 .gclk    (gclk)
             );
 
+            wire [1:0]  age = t - wtag_rd;
+
             always @(posedge gclk)
                 entry <= {w_src, fs_awaddr};
 
-            assign wtag[t] = entry;
+            assign wtag[t]      = entry;
+            assign wtag_live[t] = {1'b0, age} < wtag_count;
         end
     endgenerate
 
@@ -918,6 +924,7 @@ module asc_fs_port (
 
     // motion read requests
     reg        mo_pending [0:1];
+    reg        mo_hold    [0:1];
     wire [8:0] mo_rd_line [0:1];
     wire [4:0] mo_beats   [0:1];
 
@@ -949,11 +956,33 @@ module asc_fs_port (
                 else if (ar_issue && ar_pick == 4'd8 + c)
                     mo_pending[c] <= 1'b0;
             end
+
+            // A read of a line waits while a motion write of the channel to that line is queued or has no
+            // response yet, because AXI does not order the two. The compare takes the line that the request
+            // loads, so the hold is registered in time for the first cycle of the read.
+            reg        clash;
+            integer    u;
+            wire [8:0] next_line = mo_req[c] ? mo_line[c] : line;
+
+            always @* begin
+                clash = (mo_queued[c][19] & (mo_queued[c][18:10] == next_line)) |
+                        (mo_queued[c][9] & (mo_queued[c][8:0] == next_line));
+                for (u = 0; u < 4; u = u + 1)
+                    if (wtag_live[u] && wtag[u][33:32] == {1'b1, c[0]} && wtag[u][17:9] == next_line)
+                        clash = 1'b1;
+            end
+
+            always @(posedge core_clk or negedge core_rst_n) begin
+                if (!core_rst_n)
+                    mo_hold[c] <= 1'b0;
+                else
+                    mo_hold[c] <= clash;
+            end
         end
     endgenerate
 
     // read arbitration over eight fill engines and two motion reads
-    wire [9:0] ar_request = {mo_pending[1], mo_pending[0], fill_request};
+    wire [9:0] ar_request = {mo_pending[1] & ~mo_hold[1], mo_pending[0] & ~mo_hold[0], fill_request};
     reg  [4:0] ar_probe;
     integer    q;
 

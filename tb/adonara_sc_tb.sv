@@ -1077,6 +1077,8 @@ module adonara_sc_tb;
       wait_for_field(c, k);
 
       if (k >= reference_from[c]) begin
+        // a field's last motion writes land once a W stall over its end is over
+        wait_until(store.w_stall_until + 1000.0);
         if (reference_motion_pending[c] && $realtime > perturbed_at[c] + 1000.0)
           check_reference_motion(c, k - 1);
         reference_motion_pending[c] = 0;
@@ -1253,6 +1255,7 @@ module adonara_sc_tb;
         valid_fields = '{2, 2};
         run_case("bars_moving", "R1");
         finish_case();
+        field_start_races();
       end
       "conv525": begin
         // the longest read latency that the integration notes allow
@@ -2706,6 +2709,198 @@ module adonara_sc_tb;
     while (reference_valid[0] == raster_valid[0] || reference_valid[1] == raster_valid[1])
       @(negedge vout_clk);
     finish_rasters(sink_field(0) + 2 - raster_field[0]);
+  endtask
+
+  // writes waiting for their response, in AW order, against which every motion read is checked
+  logic [31:0]   unanswered [$];
+  realtime       unanswered_at [$];
+  logic [31:0]   watched_write = '1;
+  realtime       watched_answer;
+  realtime       watched_read;
+  int            order_breaks;
+
+  always @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      unanswered.delete();
+      unanswered_at.delete();
+    end else begin
+      if (fs_arvalid && fs_arready && store.region(fs_araddr) inside {2, 3}) begin
+        foreach (unanswered[i])
+          if (unanswered[i][31:9] == fs_araddr[31:9]) begin
+            order_breaks++;
+            if (order_breaks <= 3)
+              fail("R2", $sformatf("channel %0d motion read of line %0d at %0.2f us went out while the write at %h, AW at %0.2f us, waited for its response",
+                                   store.region(fs_araddr) - 2, fs_araddr[17:9], $realtime / 1000.0, unanswered[i],
+                                   unanswered_at[i] / 1000.0));
+            break;
+          end
+        if (fs_araddr[31:9] == watched_write[31:9] && watched_read == 0)
+          watched_read = $realtime;
+      end
+      if (fs_bvalid && fs_bready && unanswered.size() != 0) begin
+        if (unanswered[0] == watched_write)
+          watched_answer = $realtime;
+        void'(unanswered.pop_front());
+        void'(unanswered_at.pop_front());
+      end
+      if (fs_awvalid && fs_awready) begin
+        unanswered.push_back(fs_awaddr);
+        unanswered_at.push_back($realtime);
+      end
+    end
+  end
+
+  // Channel 0 has one output line, so each field's last motion write comes about 1 us before the next field
+  // start, and that field reads line 0 soon after it. WREADY is held low from the write's AW for less than the
+  // W stall limit, and the run's write latency delays its response further.
+  bit            motion_done;
+
+  task automatic motion_read_order();
+    realtime period;
+    realtime next_start;
+    realtime length;
+    int field;
+
+    while (reference_valid[0] < raster_valid[0] + 2)
+      @(negedge vout_clk);
+    period = (channel_param(0, C_OUT_LINES) + channel_param(0, C_OUT_VBLANK1)) * line_time(0);
+    length = 2500.0;
+    for (int attempt = 0; attempt < 4 && watched_write == '1; attempt++) begin
+      forever begin
+        @(posedge core_clk);
+        if (fs_awvalid && fs_awready && store.region(fs_awaddr) == 2 && fs_awaddr[8:4] == motion_beats(0) - 1)
+          break;
+      end
+      field = sink_field(0);
+      next_start = sink_start(0, field) + period;
+      if (next_start < $realtime + 100.0 || next_start > $realtime + length - 1000.0)
+        continue;
+      watched_write = fs_awaddr;
+      store.w_stall_from = $realtime + 1.0;
+      store.w_stall_until = store.w_stall_from + length;
+      wait_for_field(0, field + 1);
+      note("R2", $sformatf("WREADY held low for %0.2f us from the AW of the last motion write of channel 0 output field %0d, %0.2f us before the next field start",
+                           length / 1000.0, field, (sink_start(0, field + 1) - store.w_stall_from) / 1000.0));
+      while ((watched_answer == 0 || watched_read == 0) && $realtime < store.w_stall_until + 20_000.0)
+        @(negedge core_clk);
+    end
+    if (watched_read == 0 || watched_answer == 0)
+      fail("R2", "no motion read of channel 0 followed a write held by a W stall over its field start");
+    else if (watched_read > watched_answer)
+      note("R2", $sformatf("the read of motion line 0 went out %0.2f us after the response of the write it follows",
+                           (watched_read - watched_answer) / 1000.0));
+    motion_done = 1;
+  endtask
+
+  // Channel 1 stores two complete fields, two incomplete ones, two complete ones and then only incomplete ones
+  // (one line two samples short), so the set stays on slots s, s + 1, s + 4 and s + 5. Every other slot search
+  // then starts at a slot of that set, and each such field is shifted so that its first pair comes close to an
+  // output field start, one input sample later than the field before. The offsets run from -200 ns to -52 ns,
+  // around the -160 ns to -90 ns at which the first pair meets the slot scan.
+  task automatic slot_scan_race();
+    int race_fields = 5;
+    realtime race_offset = -200.0;
+    realtime period;
+    realtime nearest;
+    realtime offset;
+    int blanking;
+    int shift;
+    int first;
+    int races;
+    int slot;
+    int kept [4];
+    bit race;
+    bit broken;
+
+    period = (channel_param(1, C_OUT_LINES) + channel_param(1, C_OUT_VBLANK1)) * line_time(1);
+    blanking = channel_param(1, C_IN_HBLANK);
+    while (slot_taken[1].size() == 0)
+      @(negedge vin1_clk);
+    first = source1.field;
+    races = 0;
+    for (int n = first + 1; races < race_fields && n < first + 2 * race_fields + 12; n++) begin
+      while (!(source1.field == n - 1 && source1.in_active && source1.line == channel_param(1, C_IN_LINES) - 1))
+        @(negedge vin1_clk);
+      if (n - first inside {2, 3} || n - first >= 6) begin
+        source1.length_error_field = n;
+        source1.length_error_line = 0;
+        source1.length_error_pixels = channel_param(1, C_LINE_PIXELS);
+        source1.length_error_extra = -2;
+        mark_incomplete(1, n);
+      end
+      while (slot_time[1][$] < source_start(1, n - 1))
+        @(negedge vin1_clk);
+      if (n - first == 6)
+        for (int i = 0; i < 4; i++)
+          kept[i] = slot_taken[1][slot_taken[1].size() - 6 + (i < 2 ? i : i + 2)];
+      if (n - first < 7)
+        continue;
+
+      // the shift goes into the horizontal blanking of the field's vertical blanking line, and the short line
+      // of the field before brings this one two samples early
+      race = 0;
+      for (int i = 0; i < 4; i++)
+        race |= (slot_taken[1][$] + 1) % 8 == kept[i];
+      race &= motion_done;
+      if (race) begin
+        nearest = sink_start(1, sink_field(1));
+        nearest += period * $floor((source_start(1, n - 1) - nearest) / period + 0.5);
+        offset = source_start(1, n - 1) - nearest;
+        shift = $rtoi($floor((race_offset + races * vin_period - offset) / vin_period + 0.5)) + 2;
+        shift -= $rtoi(period / vin_period + 0.5) * $rtoi($floor(1.0 * (shift + blanking) / (period / vin_period)));
+        source1.hblank = blanking + shift;
+        while (source1.field != n)
+          @(negedge vin1_clk);
+        wait_until($realtime + (blanking + shift + 40) * vin_period);
+        source1.hblank = blanking;
+      end
+
+      while (source_start(1, n) < 0 || slot_time[1][$] < source_start(1, n))
+        @(negedge vin1_clk);
+      slot = slot_taken[1][$];
+      nearest = sink_start(1, sink_field(1));
+      nearest += period * $floor((source_start(1, n) - nearest) / period + 0.5);
+      offset = source_start(1, n) - nearest;
+      broken = 0;
+      for (int i = 0; i < 4; i++)
+        broken |= slot == kept[i];
+      if (broken)
+        fail("R9", $sformatf("channel 1 input field %0d, first pair %0.0f ns from an output field start, went to slot %0d of the set in slots %0d %0d %0d %0d",
+                             n, offset, slot, kept[0], kept[1], kept[2], kept[3]));
+      else if (race)
+        note("R9", $sformatf("channel 1 input field %0d, first pair %0.0f ns from an output field start, went to slot %0d past the set in slots %0d %0d %0d %0d",
+                             n, offset, slot, kept[0], kept[1], kept[2], kept[3]));
+      races += race;
+    end
+    if (races < race_fields)
+      fail("R9", $sformatf("channel 1 met only %0d of %0d slot searches that start at a slot of the set", races,
+                           race_fields));
+  endtask
+
+  task automatic field_start_races();
+    // sets of line phases 0 and 8 for every field phase, which the case did not load
+    for (int set = 0; set < 128; set += 8)
+      if (!set_loaded[set]) begin
+        set_loaded[set] = 1;
+        for (int w = 0; w < 8; w++)
+          host.write_ok(COEF_STAGE + 12'(4 * w), coef_luma[8 * set + w]);
+        host.write_ok(COEF_COMMIT, set);
+        for (int w = 0; w < 8; w++)
+          host.write_ok(COEF_STAGE + 12'(4 * w), coef_chroma[8 * set + w]);
+        host.write_ok(COEF_COMMIT, 32'h100 + set);
+      end
+
+    continue_input();
+    change_rasters(48, '{2, 2}, '{1, 1}, '{28, 28}, '{116, 116}, '{32'h1000, 32'h1000}, 4, 28);
+    slot_taken[1].delete();
+    slot_time[1].delete();
+    slots_watched = 1;
+    fork
+      motion_read_order();
+      slot_scan_race();
+    join
+    report_channel(0);
+    report_channel(1);
   endtask
 
 endmodule
