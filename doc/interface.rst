@@ -419,7 +419,9 @@ raster may be cut short or irregular.
        core stores, complete or not, modulo 256. Core takes an output field
        start once it has finished or abandoned the previous field, and
        FIELD_STATUS, bit 4 and bits 2:0 follow once it has chosen the set and
-       phase. FIELD_STATUS and bits 2:0 are undefined while bit 4 is 0.
+       phase. Every output field start is counted, including one that arrives
+       before core has taken the start before it, whose field then produces
+       no line. FIELD_STATUS and bits 2:0 are undefined while bit 4 is 0.
    * - 0x30
      - ADVANCE_COUNT
      - RO

@@ -388,10 +388,15 @@ active lines. Fields alternate F, and the first after a vout reset has F = 0.
 At the first EAV of each field the formatter toggles its output field start
 to core, and holds the field's F for the field. An output field start that
 arrives while core is still producing the previous field ends that field:
-its remaining lines are never produced, and the formatter blanks them. Core then selects the field
-set and phase, primes the line buffers and produces the field's lines into
-the output FIFO. Each FIFO entry is one sample with a start-of-line flag and
-a start-of-field flag (set on the first sample of line 0).
+its remaining lines are never produced, and the formatter blanks them. A
+further start that arrives before core has taken the one before it is counted
+as taken, and the field of the earlier start is abandoned without a line. Core
+then selects the field set and phase, primes the line buffers and produces the
+field's lines into the output FIFO. Each FIFO entry is one sample with a
+start-of-line flag and a start-of-field flag (set on the first sample of
+line 0). A start-of-field entry carries the F of its field in place of the
+start-of-line flag, and core writes line 0 without the start-of-field flag
+once it has seen the next output field start.
 
 In active lines the formatter clips luma to 64 .. 940 and chroma to 64 .. 960.
 
@@ -403,7 +408,10 @@ lines of the FIFO's head entry (j, 0 at a start-of-field entry, one more at
 each start-of-line entry). It discards head entries whose line is before the
 next line to display. A start-of-field entry that reaches the head after the
 SAV of the field's first active line is discarded as well, and the lines
-behind it keep their places. At the SAV of line k it shows the line if the
+behind it keep their places. A start-of-field entry whose F is not that of the
+displayed field is discarded together with every entry behind it up to the
+next start-of-field entry, so that a late line 0 never appears in the next
+field. At the SAV of line k it shows the line if the
 head entry is the start of line k, and otherwise sends blanking for the whole
 line. If the FIFO is empty when a sample of a shown line is due, the
 formatter sends blanking to the end of the line. Each line with blanking where it should have

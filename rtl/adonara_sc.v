@@ -413,6 +413,10 @@ module adonara_sc #(
     wire         pass_black1;
     wire         pass_sof0;
     wire         pass_sof1;
+    wire         start_f0;
+    wire         start_f1;
+    wire         start_waiting0;
+    wire         start_waiting1;
     wire         pass_mprev_en0;
     wire         pass_mprev_en1;
     wire [9:0]   pass_pixels0;
@@ -746,6 +750,10 @@ module adonara_sc #(
         .pass_black1        (pass_black1),
         .pass_sof0          (pass_sof0),
         .pass_sof1          (pass_sof1),
+        .start_f0           (start_f0),
+        .start_f1           (start_f1),
+        .start_waiting0     (start_waiting0),
+        .start_waiting1     (start_waiting1),
         .pass_mprev_en0     (pass_mprev_en0),
         .pass_mprev_en1     (pass_mprev_en1),
         .pass_pixels0       (pass_pixels0),
@@ -1055,6 +1063,10 @@ module adonara_sc #(
         .coef_y1            (coef_y1),
         .coef_c0            (coef_c0),
         .coef_c1            (coef_c1),
+        .start_f0           (start_f0),
+        .start_f1           (start_f1),
+        .start_waiting0     (start_waiting0),
+        .start_waiting1     (start_waiting1),
         .ofifo_wr_en0       (ofifo_wr_en0),
         .ofifo_wr_en1       (ofifo_wr_en1),
         .ofifo_wr_data0     (ofifo_wr_data0),

@@ -143,6 +143,10 @@ module asc_field_ctrl (
     output wire         pass_black1,
     output wire         pass_sof0,
     output wire         pass_sof1,
+    output wire         start_f0,
+    output wire         start_f1,
+    output wire         start_waiting0,
+    output wire         start_waiting1,
     output wire         pass_mprev_en0,
     output wire         pass_mprev_en1,
     output wire [9:0]   pass_pixels0,
@@ -289,6 +293,8 @@ module asc_field_ctrl (
     wire        pass_prime_w    [0:1];
     wire        pass_black_w    [0:1];
     wire        pass_sof_w      [0:1];
+    wire        start_f_w       [0:1];
+    wire        start_waiting_w [0:1];
     wire        pass_mprev_w    [0:1];
     wire [9:0]  pass_pixels_w   [0:1];
     wire [7:0]  pass_n_w        [0:1];
@@ -528,6 +534,7 @@ module asc_field_ctrl (
             // field start time
             wire start_clk;
             wire field_start = toggle_edge & on & enable[c] & ~stop_req;
+            wire start_merged = field_start & start_pending & (seq_state != SEQ_IDLE);
 
             asc_clock_gate u_start_gate (
                 .clk     (core_clk),
@@ -576,7 +583,7 @@ module asc_field_ctrl (
                         start_pending <= 1'b0;
 
                     if (seq_state == SEQ_IDLE && start_pending && !stop_req) begin
-                        start_pending <= 1'b0;
+                        start_pending <= field_start;
                         if (load_pending) begin
                             loaded       <= 1'b1;
                             load_pending <= commit[c];
@@ -898,6 +905,10 @@ module asc_field_ctrl (
                     if (pass_cut[c])
                         line_cut <= 1'b1;
 
+                    // a second start before the first is taken ends a field that reached no line
+                    if (start_merged)
+                        reach <= 10'd0;
+
                     // output reset
                     if (flush[c] && seq_state != SEQ_IDLE)
                         abandon <= 1'b1;
@@ -1106,7 +1117,7 @@ module asc_field_ctrl (
                     status_two_count   <= 16'd0;
                     status_prime_count <= 16'd0;
                 end else begin
-                    if (ev_out_start)
+                    if (ev_out_start || start_merged)
                         status_out_count <= status_out_count + 8'd1;
                     if (alloc)
                         status_in_count <= status_in_count + 8'd1;
@@ -1142,6 +1153,8 @@ module asc_field_ctrl (
             assign pass_prime_w[c]   = pass_prime_q;
             assign pass_black_w[c]   = pass_black_q;
             assign pass_sof_w[c]     = pass_sof_q;
+            assign start_f_w[c]      = start_f;
+            assign start_waiting_w[c] = start_pending;
             assign pass_mprev_w[c]   = pass_mprev_q;
             assign pass_pixels_w[c]  = pass_pixels_q;
             assign pass_n_w[c]       = pass_n_q;
@@ -1194,6 +1207,10 @@ module asc_field_ctrl (
     assign pass_black1        = pass_black_w[1];
     assign pass_sof0          = pass_sof_w[0];
     assign pass_sof1          = pass_sof_w[1];
+    assign start_f0           = start_f_w[0];
+    assign start_f1           = start_f_w[1];
+    assign start_waiting0     = start_waiting_w[0];
+    assign start_waiting1     = start_waiting_w[1];
     assign pass_mprev_en0     = pass_mprev_w[0];
     assign pass_mprev_en1     = pass_mprev_w[1];
     assign pass_pixels0       = pass_pixels_w[0];

@@ -33,6 +33,11 @@ module asc_interp #(
     input  [179:0]   coef_y1,
     input  [179:0]   coef_c1,
 
+    input            start_f0,
+    input            start_f1,
+    input            start_waiting0,
+    input            start_waiting1,
+
     output           ofifo_wr_en0,
     output [11:0]    ofifo_wr_data0,
     input  [5:0]     ofifo_free0,
@@ -605,8 +610,16 @@ module asc_interp #(
             limited = rounded[9:0];
     end
 
+    // a start-of-field entry carries its field's F in place of the start-of-line flag, so that the formatter
+    // can drop a line 0 that reaches it in the next field. Once core has seen a newer start, line 0 goes out
+    // without the start-of-field flag.
+    wire [1:0] start_f = {start_f1, start_f0};
+    wire [1:0] start_waiting = {start_waiting1, start_waiting0};
+    wire       out_sof = rounded_sof & rounded_first & ~rounded_luma & ~start_waiting[rounded_channel];
+    wire       out_sol = out_sof ? start_f[rounded_channel] : rounded_first & ~rounded_luma;
+
     always @(posedge core_clk) begin
-        out_data <= {rounded_sof & rounded_first & ~rounded_luma, rounded_first & ~rounded_luma, limited};
+        out_data <= {out_sof, out_sol, limited};
     end
 
     always @(posedge core_clk or negedge core_rst_n) begin

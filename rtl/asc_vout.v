@@ -104,6 +104,7 @@ module asc_vout (
     reg  [8:0]  last_line;
     reg         have_field;
     reg  [8:0]  next_line;
+    wire        head_this_field;
     wire [8:0]  head_line;
     wire        head_stale;
     wire        show_decide;
@@ -115,11 +116,14 @@ module asc_vout (
     wire        pop;
     wire        underflow;
 
+    // bit 10 of a start-of-field entry is the F of the field it was produced for
     assign head_sof = fifo_rd_data[11];
-    assign head_sol = fifo_rd_data[10];
+    assign head_sol = fifo_rd_data[10] | head_sof;
+    assign head_this_field = fifo_rd_data[10] == raster_f;
     assign head_sample = fifo_rd_data[9:0];
     assign head_line = head_sof ? 9'd0 : head_sol ? last_line + 9'd1 : last_line;
-    assign head_stale = head_sof ? (next_line != 9'd0) : (!have_field || (head_line < next_line));
+    assign head_stale = head_sof ? (next_line != 9'd0) || !head_this_field
+                                 : (!have_field || (head_line < next_line));
 
     assign show_decide = (segment == SEG_SAV) && (count == 11'd3) && !line_blank;
     assign head_starts_line = !fifo_empty && head_sol && (head_sof || have_field)
@@ -142,7 +146,7 @@ module asc_vout (
             if (pop) begin
                 last_line <= head_line;
             end
-            if (pop && head_sof) begin
+            if (pop && head_sof && head_this_field) begin
                 have_field <= 1'b1;
             end
             if (field_begin) begin

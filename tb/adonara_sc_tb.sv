@@ -1271,7 +1271,10 @@ module adonara_sc_tb;
       end
       "coef_race": run_coef_race();
       "reset_core": run_reset_core();
-      "reset_cfg": run_reset_cfg();
+      "reset_cfg": begin
+        run_reset_cfg();
+        late_field_start();
+      end
       "reset_vin": run_reset_vin();
       "reset_vout": run_reset_vout();
       "stalls": begin
@@ -2706,6 +2709,155 @@ module adonara_sc_tb;
     while (reference_valid[0] == raster_valid[0] || reference_valid[1] == raster_valid[1])
       @(negedge vout_clk);
     finish_rasters(sink_field(0) + 2 - raster_field[0]);
+  endtask
+
+  // output field starts that core has taken, read once core must have taken the latest one
+  task automatic read_start_count(int c, output int k, output logic [7:0] count);
+    logic [31:0] value;
+
+    do begin
+      k = sink_field(c);
+      wait_until(sink_start(c, k) + params[P_STATUS_READ_NS]);
+      host.read_ok(channel_register(c, PHASE_STATUS), value);
+    end while (sink_field(c) != k);
+    count = value[15:8];
+  endtask
+
+  task automatic expect_start_count(int c, int k, int base_field, logic [7:0] base_count);
+    logic [31:0] value;
+    logic [7:0] due;
+
+    wait_for_field(c, k);
+    wait_until(sink_start(c, k) + params[P_STATUS_READ_NS]);
+    host.read_ok(channel_register(c, PHASE_STATUS), value);
+    due = 8'(base_count + k - base_field);
+    if (value[15:8] != due)
+      fail("R9", $sformatf("channel %0d output field %0d: PHASE_STATUS %h counts %0d output field starts taken %0.1f us after the start, %0d are due",
+                           c, k, value, value[15:8], params[P_STATUS_READ_NS] / 1000.0, due));
+    else
+      note("R9", $sformatf("channel %0d output field %0d: PHASE_STATUS counts every output field start, %0d", c, k,
+                           value[15:8]));
+  endtask
+
+  task automatic expect_full_field(int c, int k);
+    int lines;
+    int full;
+
+    wait_for_field(c, k + 1);
+    lines = channel_param(c, C_OUT_LINES);
+    full = 0;
+    for (int l = 0; l < lines; l++)
+      if (sink_shown(c, k, l) == 2 * channel_param(c, C_LINE_PIXELS))
+        full++;
+    if (full != lines)
+      fail("R9", $sformatf("channel %0d output field %0d shows %0d of its %0d lines after the read stall", c, k, full,
+                           lines));
+    else
+      note("R9", $sformatf("channel %0d output field %0d shows all %0d lines after the read stall", c, k, lines));
+  endtask
+
+  // from the given input field on, channel 1 repeats the pictures of two fields before. Call it in that
+  // field's vertical blanking, so that no picture of the four newest ended fields is overwritten.
+  function automatic void freeze_input(int first);
+    int size;
+    int to;
+    int from;
+
+    size = 2 * channel_param(1, C_LINE_PIXELS) * channel_param(1, C_IN_LINES);
+    for (int n = first; n < first + 3; n++) begin
+      to = source_picture(1, n) * size;
+      from = source_picture(1, n - 2) * size;
+      for (int i = 0; i < size; i++) begin
+        source1.samples[to + i] = source1.samples[from + i];
+        reference1.samples[to + i] = source1.samples[from + i];
+      end
+    end
+  endfunction
+
+  // lines of a channel that the bench does not compare
+  bit            late_unchecked [2];
+
+  always @(negedge vout_clk) begin
+    if (late_unchecked[0])
+      sink0.field_computed.delete();
+    if (late_unchecked[1])
+      sink1.field_computed.delete();
+  end
+
+  // 48-pixel rasters at 0.1 us read latency. RVALID is held low from inside an active line of channel 1 across
+  // two of its output field starts, and then, with channel 1 disabled, from an output field start of channel 0
+  // until shortly before its next one. The stall ends lie 80 ns apart, because core must start the late line 0
+  // within about 0.1 us before the next field start.
+  realtime       late_offsets [3] = '{4300.0, 4220.0, 4140.0};
+
+  task automatic late_field_start();
+    logic [7:0] count [2];
+    int field [2];
+    int first;
+    int k;
+    realtime period;
+
+    change_rasters(48, '{5, 5}, '{4, 6}, '{42, 32}, '{66, 85}, '{32'h1000, 32'h0d55}, 3, 10);
+    while (reference_valid[0] == raster_valid[0] || reference_valid[1] == raster_valid[1])
+      @(negedge vout_clk);
+    sink0.allow_blank_lines = 1;
+    sink0.allow_partial_lines = 1;
+    sink1.allow_blank_lines = 1;
+    sink1.allow_partial_lines = 1;
+
+    // a late line 0 leaves the output FIFO at the sample rate, and core takes the next start after it
+    params[P_STATUS_READ_NS] = 6000;
+
+    // two output field starts of channel 1 under one stall, the field after them without motion of its own
+    first = source_field_now(1) + 1;
+    while (source_end(1, first - 1) < 0)
+      @(negedge vout_clk);
+    freeze_input(first);
+    k = sink_field(1) + 1;
+    wait_for_field(1, k);
+    read_start_count(1, field[1], count[1]);
+    read_start_count(0, field[0], count[0]);
+    while (!(sink1.in_active && sink1.active_line >= 2))
+      @(negedge vout_clk);
+    period = sink_start(1, k) - sink_start(1, k - 1);
+    store.r_stall_from = $realtime;
+    store.r_stall_until = sink_start(1, k) + 2 * period + 400.0;
+    note("R9", $sformatf("RVALID held low from line %0d of output field %0d of channel 1 to 0.40 us after the start of field %0d",
+                         sink1.active_line, k, k + 2));
+
+    // the stall ends at a random point of a channel 0 field, which is compared again from the next but one
+    late_unchecked[0] = 1;
+    expect_start_count(1, k + 2, field[1], count[1]);
+    expect_full_field(1, k + 2);
+    while (sink_start(0, sink_field(0)) < store.r_stall_until)
+      @(negedge vout_clk);
+    k = sink_field(0) + 1;
+    wait_for_field(0, k);
+    late_unchecked[0] = 0;
+    expect_start_count(0, k, field[0], count[0]);
+    expect_full_field(0, k);
+
+    // late line 0 of channel 0
+    host.write_ok(CTRL, 32'h1);
+    channel_off[1] = 1;
+    off_from[1].push_back($realtime);
+    read_start_count(0, field[0], count[0]);
+    k = field[0] + 1;
+    foreach (late_offsets[i]) begin
+      wait_for_field(0, k);
+      period = sink_start(0, k) - sink_start(0, k - 1);
+      store.r_stall_from = $realtime;
+      store.r_stall_until = sink_start(0, k) + period - late_offsets[i];
+      note("R9", $sformatf("RVALID held low from the start of output field %0d of channel 0 to %0.2f us before the next",
+                           k, late_offsets[i] / 1000.0));
+      expect_start_count(0, k + 1, field[0], count[0]);
+      expect_full_field(0, k + 1);
+      count[0] = 8'(count[0] + k + 1 - field[0]);
+      field[0] = k + 1;
+      k += 2;
+    end
+    report_channel(0);
+    report_channel(1);
   endtask
 
 endmodule
