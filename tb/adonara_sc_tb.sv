@@ -1270,7 +1270,10 @@ module adonara_sc_tb;
         finish_case();
       end
       "coef_race": run_coef_race();
-      "reset_core": run_reset_core();
+      "reset_core": begin
+        run_reset_core();
+        interpolation_after_core_reset();
+      end
       "reset_cfg": run_reset_cfg();
       "reset_vin": run_reset_vin();
       "reset_vout": run_reset_vout();
@@ -2706,6 +2709,82 @@ module adonara_sc_tb;
     while (reference_valid[0] == raster_valid[0] || reference_valid[1] == raster_valid[1])
       @(negedge vout_clk);
     finish_rasters(sink_field(0) + 2 - raster_field[0]);
+  endtask
+
+  // after a core reset a channel stores input fields from the first output field start on, sends black until
+  // four of them have ended, and takes a valid set at the first output field start after that. Either answer
+  // is accepted for a field that started or ended within 1 us of an output field start.
+  task automatic interpolation_after_core_reset();
+    logic [31:0] phase;
+    realtime taken;
+    realtime ready;
+    realtime start;
+    realtime last_start;
+    int started;
+    int first;
+    int late;
+    int black;
+    int resumed;
+    bit judged;
+
+    for (int c = 0; c < 2; c++) begin
+      started = 0;
+      for (int n = 0; n < 1000 && source_start(c, n) >= 0; n++)
+        started = n + 1;
+      wait_until(source_start(c, started - 1) + 2000.0);
+      host.read_ok(channel_register(c, PHASE_STATUS), phase);
+      first = started - phase[23:16];
+      taken = epoch[c] - 150.0;
+      if (first < 1 || source_start(c, first) < taken - 1000.0 || source_start(c, first - 1) > taken + 1000.0) begin
+        fail("R6", $sformatf("channel %0d stored %0d input fields since the core reset, but %0d of the %0d that started came after its first output field start",
+                             c, phase[23:16], started - first_source_field(c), started));
+        continue;
+      end
+      ready = source_end(c, first + 3);
+      for (int n = first; n <= first + 3; n++)
+        if (field_incomplete(c, n))
+          fail("bench", $sformatf("channel %0d input field %0d after the core reset is incomplete", c, n));
+
+      // output fields from the first one after the reset
+      judged = 0;
+      black = 0;
+      resumed = -1;
+      for (int k = reference_from[c]; k <= sink_field(c) && !judged; k++) begin
+        if (!field_valid[c].exists(k))
+          continue;
+        start = sink_start(c, k);
+        if (ready >= 0 && start > ready + 1000.0) begin
+          judged = 1;
+          if (!field_valid[c][k])
+            fail("R6", $sformatf("channel %0d output field %0d starts %0.2f us after input field %0d, the fourth stored since the core reset, ended and sends black",
+                                 c, k, (start - ready) / 1000.0, first + 3));
+          else
+            resumed = k;
+        end else if (ready < 0 || start < ready) begin
+          if (field_valid[c][k])
+            fail("R6", $sformatf("channel %0d output field %0d has a valid set before input field %0d, the fourth stored since the core reset, ended",
+                                 c, k, first + 3));
+          else
+            black++;
+        end
+      end
+      if (!judged)
+        fail("R6", $sformatf("channel %0d has no output field that started after four input fields since the core reset ended", c));
+
+      // a field that ended after the last output field start before the reset, which that start never took
+      last_start = 0;
+      for (int k = 0; k <= sink_field(c); k++)
+        if (sink_start(c, k) < perturbed_at[c])
+          last_start = sink_start(c, k);
+      late = -1;
+      for (int n = 0; n < first; n++)
+        if (source_end(c, n) > last_start && source_end(c, n) < perturbed_at[c])
+          late = n;
+      if (resumed >= 0)
+        note("R6", $sformatf("channel %0d: input fields %0d to %0d stored since the core reset, %0d black output fields, valid again from field %0d, %0.2f us after field %0d ended%s",
+                             c, first, first + 3, black, resumed, (sink_start(c, resumed) - ready) / 1000.0, first + 3,
+                             late >= 0 ? $sformatf(", and field %0d had ended after the last output field start before the reset", late) : ""));
+    end
   endtask
 
 endmodule
