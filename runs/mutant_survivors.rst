@@ -165,15 +165,81 @@ The full sign-off run on the repaired-RTL run's database (bench of
            note: survivor 24 (all): rtl/asc_field_ctrl.v:665: u_field_ctrl.chan[0].late_mask is never reset
 
 The survivors are 0, 3, 12, 27 and 95 as above, and mutant 24, which leaves
-``late_mask`` of channel 0's slot table without its reset. By the RTL, every
-field start clears that mask, so the mutant can act only until the first
-field start after a core reset; this was read, not simulated. On ``0a65d80`` it was not among the survivors;
+``late_mask`` of channel 0's slot table without its reset (see `Mutant 24`_
+below). On ``0a65d80`` it was not among the survivors;
 since then the bench has folded its line_rate and line_start runs into
 phases of other runs (``c4810be``, ``dbc7304``). Whether a run that was folded
-caught it, or it was the mutant set aside there, was not read. No test for
-it has been written yet. CI's dry run of ``3f1c4ee`` (``--only
+caught it, or it was the mutant set aside there, was not read. CI's dry run of ``3f1c4ee`` (``--only
 coverage,mutants``, same RTL and bench) passed the same check, with the note
 "set aside by rule, without proof, and redrawn: 24", so the two runs treat
 that mutant differently. A pending row fails a run in which nothing fails
 under it, so the failure is listed in the README's open items and not in
 ``signoff/pending``.
+
+Mutant 24
+---------
+
+No input sequence shows mutant 24 at the ports. ``late_mask`` is read only
+by the slot scan, and either of two facts keeps a bit left from before a core
+reset away from every scan:
+
+* The scan runs only after an output field start that core takes. The field
+  start that begins the first scan after a core reset clears the whole mask
+  in the same cycle. During the reset no field end sets a bit, because ``on``
+  and ``in_open`` are held at 0.
+* The reset empties every slot, and the write side starts an input field
+  only while the channel is active, which is from the first output field
+  start that core takes after the reset (the specification, section Commands
+  from cfg to core). The first scan after a core reset therefore finds no
+  complete field whatever the mask holds, and its set is not valid.
+
+The mutant is therefore equivalent to the RTL, and only a proof that reaches
+past a core reset could set it aside.
+
+The ``reset_core`` run now ends with ``interpolation_after_core_reset``,
+which checks the rule that a stale mask bit would break. After the core reset
+each channel must store input fields from its first output field start on,
+send black until four of them have ended, and take a valid set at the first
+output field start after that (the specification, sections Reset of one
+domain alone and Commands from cfg to core). The phase takes the number of
+fields stored from PHASE_STATUS and the black and valid fields from the
+status reads that the run already makes, so it adds 0.16 us (16 core cycles)
+to the run. On the RTL it prints::
+
+   962390.0 ns  R6 channel 0: input fields 4 to 7 stored since the core reset, 5 black output fields, valid again from field 10, 25.76 us after field 7 ended
+   962470.0 ns  R6 channel 1: input fields 6 to 9 stored since the core reset, 4 black output fields, valid again from field 9, 63.09 us after field 9 ended
+
+On the bench built around the mutated netlist with ``+signoff_mutant=24``
+(all flops start at 1, as in the check's own command files), the run prints
+the same two lines and ends in BENCH PASS, so the phase does not catch the
+mutant. All twelve runs pass with it. Because the flops start at 1 there,
+the mutant's mask also holds all ones from power-up to the first field start
+of every run, and no run fails on that either.
+
+Note that the run's core reset falls where, by the bench's record, no input
+field of channel 0 had ended since the last output field start, so the mask
+already held 0 at the reset and the mutant's flop held the same value as the
+RTL's.
+
+``signoff run --only lock,design,bench,mutants -j 4`` with the new phase
+(RTL of ``19c95c0``) passed the bench, 19 of 19, and the mutant check. In
+that run mutant 24 was again set aside by rule, without proof, and redrawn,
+as in CI's dry run, so the figure does not rest on the new phase:
+
+.. list-table::
+   :header-rows: 1
+
+   * - draw
+     - full sign-off run
+     - with the new phase
+   * - all modules
+     - 25 of 30 (83.3%), survivors 0, 3, 12, 24 and 27
+     - 26 of 30 (86.7%), survivors 0, 3, 12 and 27, mutant 24 set aside
+   * - control logic
+     - passed, survivor 95
+     - 19 of 20 (95%), survivor 95
+
+The bench's twelve runs took 98 s of processor time in that run, against the
+40 s that the check allows, on a machine loaded by other jobs. The new phase
+adds almost none of it, and ``stalls`` (28.8 s) and ``disable`` (19.6 s) take
+most.
