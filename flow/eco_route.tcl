@@ -16,6 +16,14 @@ proc connection_snapshot {} {
     return [dict create cells $cells nets $nets]
 }
 
+# global route reserves
+# the capacity that the global route of the whole design left free on each layer, kept for every incremental route
+proc route_reserves {} {
+    set_global_routing_layer_adjustment Metal2 0.5
+    set_global_routing_layer_adjustment Metal3 0.3
+    set_global_routing_layer_adjustment Metal4-Metal5 0.05
+}
+
 # routed parasitics
 # extracted in a session of their own with the final stage's rules and corner scales, since extraction rewrites
 # the router's patches, which the router then refuses as diagonal wires
@@ -24,9 +32,7 @@ proc open_routed_design {spef_prefix} {
     read_spef -corner slow ${spef_prefix}_slow.spef
     read_spef -corner fast ${spef_prefix}_fast.spef
     set_routing_layers -signal $signal_layers -clock $tree_layers
-    set_global_routing_layer_adjustment Metal2 0.5
-    set_global_routing_layer_adjustment Metal3 0.3
-    set_global_routing_layer_adjustment Metal4-Metal5 0.05
+    route_reserves
     report_worst_slack -max -digits 3
     report_worst_slack -min -digits 3
 }
@@ -86,20 +92,27 @@ proc reroute_changes {before stage_dir added} {
     set_routing_layers -signal $signal_layers -clock $clock_layers
     detailed_route -output_drc $stage_dir/route_drc.rpt -verbose 1
 
-    # antennas
-    # checked again after each repair, since the diodes' reroute can leave a net over its ratio
+    antenna_rounds $stage_dir $stage_dir/route_drc.rpt ""
+}
+
+# antennas
+# checked again after each repair, since the diodes' reroute can leave a net over its ratio. the reports take the
+# tag, and the name of the last detailed route's report comes back
+proc antenna_rounds {stage_dir report tag} {
     for {set round 1} {$round <= 3} {incr round} {
-        set violations [check_antennas -report_file $stage_dir/antenna_$round.rpt]
+        set violations [check_antennas -report_file $stage_dir/antenna${tag}_$round.rpt]
         puts "antenna round $round: $violations nets"
         if {$violations == 0} {
             break
         }
         repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 10
-        detailed_route -output_drc $stage_dir/route_drc_antenna_$round.rpt -verbose 1
+        set report $stage_dir/route_drc${tag}_antenna_$round.rpt
+        detailed_route -output_drc $report -verbose 1
     }
-    if {$violations > 0 && [check_antennas -report_file $stage_dir/antenna_last.rpt] > 0} {
+    if {$violations > 0 && [check_antennas -report_file $stage_dir/antenna${tag}_last.rpt] > 0} {
         puts "antenna: nets still over their ratio after three rounds"
     }
+    return $report
 }
 
 # clock drivers

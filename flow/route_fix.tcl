@@ -89,10 +89,7 @@ proc nets_near {violations margin} {
 }
 
 set_routing_layers -signal $signal_layers -clock $clock_layers
-# the global route's reserves, as the rounds before had them (flow/eco_route.tcl)
-set_global_routing_layer_adjustment Metal2 0.5
-set_global_routing_layer_adjustment Metal3 0.3
-set_global_routing_layer_adjustment Metal4-Metal5 0.05
+route_reserves
 source flow/eco_congestion.tcl
 set guided 0
 foreach net [$block getNets] {
@@ -134,18 +131,7 @@ for {set round 1} {$round <= 3 && [llength $violations] > 0} {incr round} {
     global_route -end_incremental
     set report $stage_dir/route_drc_$round.rpt
     detailed_route -output_drc $report -verbose 1
-
-    # the rerouted nets' antenna ratios, as in the rounds before (flow/eco_route.tcl)
-    for {set antenna 1} {$antenna <= 3} {incr antenna} {
-        set count [check_antennas -report_file $stage_dir/antenna_${round}_$antenna.rpt]
-        puts "route fix: round $round, antenna round $antenna: $count nets"
-        if {$count == 0} {
-            break
-        }
-        repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 10
-        set report $stage_dir/route_drc_${round}_antenna_$antenna.rpt
-        detailed_route -output_drc $report -verbose 1
-    }
+    set report [antenna_rounds $stage_dir $report _$round]
     set violations [read_violations $report]
     puts "route fix: round $round left [llength $violations] violations"
 }
