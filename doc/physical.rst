@@ -104,11 +104,11 @@ flops).
      - 0.174 mm2
    * - A_cells, 1.396 mm2 of scan netlist plus 20.5%
      - 1.682 mm2
-   * - core, W x H (5,048 sites by 640 rows)
-     - 2,423.04 x 2,419.20 um
-   * - die, with a 5.5 um margin rounded to sites (5.76 um) and rows
-       (7.56 um)
-     - 2,434.56 x 2,434.32 um, 5,926,437 um2
+   * - core, W x H (5,056 sites by 642 rows)
+     - 2,426.88 x 2,426.76 um
+   * - die, with a 3.78 um margin rounded to sites (3.84 um) and one row
+       (3.78 um)
+     - 2,434.56 x 2,434.32 um, 5,926,498 um2
    * - centre band between the towers (between the halos)
      - 854 um (834 um)
    * - south band below f3
@@ -125,8 +125,12 @@ outline's 5,935,000 um2 of die, and routed at 52.7% (1,704,420 um2 of cells,
 flow ``cc2abee``). The die is kept, and the margin between die and core,
 which holds only the pins since the grid has no ring, goes down to 5.5 um:
 the core gains 8.64 um across and two rows, 2,423.04 x 2,419.20 um, square
-within 0.2%, and the same cells give 52.1% by the formula. The pin order and
-the supply feed points were generated again from this floorplan.
+within 0.2%, and the same cells give 52.1% by the formula. That core routed
+the repaired RTL at 52.6% (1,722,198 um2 of cells), so the margin goes down
+again, to one row up and down and 3.84 um across, which still holds the
+pins (1 um long on the die edge). The die stays 2,434.56 x 2,434.32 um, and
+the core of 2,426.88 x 2,426.76 um gives 52.1% for those cells. The pin order
+and the supply feed points were generated again from this floorplan.
 
 The project's floorplan check measures U by the formula above, on the placed
 design in CI and on the routed design at sign-off, where it must round to

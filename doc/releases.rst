@@ -142,7 +142,7 @@ formula, the same cells give 52.1%.
      - closure, second revision
    * - die
      - 2,420.64 x 2,422.98 um, 5,865,162 um2
-     - 2,434.56 x 2,434.32 um, 5,926,437 um2
+     - 2,434.56 x 2,434.32 um, 5,926,498 um2
      - unchanged
    * - core
      - 2,400.48 x 2,400.30 um

@@ -12,8 +12,8 @@ set growth_allowance 1.205
 set macro_halo 10.0
 set macro_channel 90.0
 set min_centre_band 500.0
-# the die-to-core margin holds only the pins (no supply ring): 5.76 um across and two rows up and down
-set core_margin 5.5
+# the die-to-core margin holds only the pins (no supply ring): 3.84 um across and one row up and down
+set core_margin 3.78
 set min_south_band 150.0
 set max_aspect 1.5
 set channel_density 40
@@ -23,7 +23,7 @@ set channel_density 40
 # growth (2,414.40 x 2,411.64 um, rows rounded down to 638 to keep the die within the outline's 5,935,000 um2);
 # that core routed at 52.7% (1,704,420 um2 of cells, flow cc2abee), so the core takes 8.64 um across and two rows
 # up from the die-to-core margin, within the same die of 2,434.56 x 2,434.32 um: 52.1% for the same cells
-set frozen_core {2423.04 2419.20}
+set frozen_core {2426.88 2426.76}
 
 # pins
 set pin_layer_horizontal Metal3
