@@ -40,7 +40,7 @@ DETAIL_ROUTE_HASH := $(call fingerprint,$(SHIFT_HOLD_HASH),flow/detail_route.tcl
 ECO_CLOCK_HASH := $(call fingerprint,$(DETAIL_ROUTE_HASH),flow/extract.tcl flow/eco_clock.tcl flow/eco_route.tcl flow/clock_schedule.tcl)
 ECO_HASH := $(call fingerprint,$(ECO_CLOCK_HASH),flow/eco.tcl flow/eco_congestion.tcl)
 ECO_SLEW_HASH := $(call fingerprint,$(ECO_HASH),flow/extract.tcl flow/eco_slew.tcl flow/eco_congestion.tcl)
-ROUTE_FIX_HASH := $(call fingerprint,$(ECO_SLEW_HASH),flow/route_fix.tcl flow/eco_route.tcl flow/eco_congestion.tcl)
+ROUTE_FIX_HASH := $(call fingerprint,$(ECO_SLEW_HASH),flow/extract.tcl flow/late_clock.tcl flow/clock_schedule.tcl flow/route_fix.tcl flow/eco_route.tcl flow/eco_congestion.tcl)
 FINAL_HASH := $(call fingerprint,$(ROUTE_FIX_HASH),flow/final.tcl flow/mode_report.tcl)
 VIEWS_HASH := $(call fingerprint,$(FINAL_HASH),flow/abstract.tcl flow/handoff_sdc.tcl flow/timing_model.tcl flow/corners.tcl)
 
@@ -213,10 +213,16 @@ $(ECO_SLEW): $(ECO)
 	@grep -E "^held input|^slow clock sinks|^ECO:|^antenna|^worst slack|DRT-0199" $(@D)/eco_slew.log | tail -14
 	touch $@
 
-# the violations that the last detailed route left, mended by rerouting the nets around them
+# the core_clk sinks that the ECO rounds left late, moved forward on the slew ECO's extracted wires, then the
+# violations that the last detailed route left, mended by rerouting the nets around them
 $(ROUTE_FIX): $(ECO_SLEW)
-	@rm -f $(@D)/stamp.* $(@D)/*.rpt && mkdir -p $(@D)
-	STAGE_DIR=$(@D) ROUTED_DB=$(BUILD)/eco_slew/$(DESIGN).odb DRC_DIR=$(BUILD)/eco_slew \
+	@rm -f $(@D)/stamp.* $(@D)/*.rpt && rm -rf $(@D)/clock && mkdir -p $(@D)/clock
+	DB=$(BUILD)/eco_slew/$(DESIGN).odb SPEF_PREFIX=$(@D)/routed \
+		$(OPENROAD) flow/extract.tcl > $(@D)/extract.log 2>&1 || (tail -20 $(@D)/extract.log; false)
+	STAGE_DIR=$(@D)/clock ROUTED_DB=$(BUILD)/eco_slew/$(DESIGN).odb SPEF_PREFIX=$(@D)/routed SDC=$(FUNC_SDC) \
+		$(OPENROAD) flow/late_clock.tcl > $(@D)/late_clock.log 2>&1 || (tail -20 $(@D)/late_clock.log; false)
+	@grep -E "^late clock sinks: [0-9]|^ECO:|^antenna|DRT-0199" $(@D)/late_clock.log | tail -8
+	STAGE_DIR=$(@D) ROUTED_DB=$(@D)/clock/$(DESIGN).odb DRC_DIR=$(@D)/clock \
 		$(OPENROAD) flow/route_fix.tcl > $(@D)/route_fix.log 2>&1 || (tail -20 $(@D)/route_fix.log; false)
 	@grep -E "^route fix" $(@D)/route_fix.log | tail -12
 	touch $@

@@ -458,6 +458,22 @@ pins changed or moved. Only new and resized cells move.
   slew at its pin, and moves flops with more than 0.18 ns of clock slew
   behind a buffer at the one nearest their leaf.
 
+The route-fix stage first takes up the core_clk sinks that these rounds left
+late, on the slew ECO's extraction. A sink is late past 2.84 ns (2.98 ns with
+the late derate), and an unscheduled one also when it lies more than 0.55 ns
+after the earliest unscheduled sink. A clock buffer above a late sink goes up
+a size in place, nearest the sink first and past the clock gates, where the
+sink gains at least 5 ps and no sink below the buffer falls under the floor
+of its class (2.30 ns unscheduled, 2.64 ns for the port registers, the core
+mean for the macro-driving flops). A sink that is still late moves to a
+clock buffer of its own gated tree within 500 um that has room under the
+fanout limit of 8 and gives its loads under 0.10 ns of slew. Of those, the
+buffer whose estimated arrival at the sink is latest within the sink's limits
+is taken, so that hold on the paths that the sink launches loses no more than
+it must. A buffer left without loads is removed, and the changed clock nets
+are routed again before the stage mends the violations that the last
+detailed route left.
+
 Antennas are checked after each route and after each of up to three
 repairs. The final stage reports the shift mode beside the functional one.
 On the release run the clock trim bypassed 19 delay buffers, put 44 pads on 44 nets
