@@ -459,7 +459,7 @@ pins changed or moved. Only new and resized cells move.
   behind a buffer at the one nearest their leaf.
 
 The route-fix stage first takes up the core_clk sinks that these rounds left
-late, on the slew ECO's extraction. A sink is late past 2.84 ns (2.98 ns with
+late, on the slew ECO's extraction. A sink is late past 2.83 ns (2.97 ns with
 the late derate), and an unscheduled one also when it lies more than 0.55 ns
 after the earliest unscheduled sink. A clock buffer above a late sink goes up
 a size in place, nearest the sink first and past the clock gates, where the
