@@ -130,12 +130,25 @@ The three coefficient flops left over 3.0 ns were at 2.839 ns without derate
 after the sizing, under the 2.84 ns limit, and came out 2.860 ns once the
 resized buffers' nets were routed again. ``g_hold[1].pairs[25]`` came out
 39 ps later than its move's estimate (2.846 against 2.807 ns), and the other
-three moves within 15 ps of theirs. The limit was lowered to 2.83 ns after
-this trial, which sizes ``clock_split46197`` above those flops as well
-(54 ps on this database in a first run of the step that stopped before its
-reroute). The step at 2.83 ns has not been routed, extracted and checked on
-this database.
+three moves within 15 ps of theirs. The limit is therefore 2.83 ns.
 
-Left unchecked: the sign-off command, the typical-corner clock slew (the
+A second trial at 2.83 ns ran the step and the route fix on the same copy,
+then the flow's extraction and the skew schedule on that database (the final
+stage's fill and reports were not run for it)::
+
+   late clock sinks: 11 size steps on clock buffers, 5 sinks moved to an earlier driver, 3 buffers removed
+   [INFO DRT-0199]   Number of violations = 0.
+   antenna round 1: 0 nets
+   route fix: 0 violations in build/trial/t3/clock/route_drc.rpt
+   core_clk insertion with the late derate, every sink  at most 3.0 ns   2.995 ns               met
+   skew among unscheduled sinks, core_clk               at most 0.6 ns   0.517 ns               met
+   skew schedule met the specification, see build/trial/t3/skew_schedule.rpt
+
+It met every figure, with 25 sinks outside their class windows, port
+registers 2.534 to 2.949 ns and the largest offset -0.771 ns. The core_clk
+group read 0.575 ns of setup (slow) and 0.037 ns of hold (fast) in a timing
+session on that extraction. The touched paths were not listed for it.
+
+Left unchecked: the sign-off command, a full ``make`` run of the stage, the typical-corner clock slew (the
 slow corner's worst clock pin reads 0.178 ns, at ``stage_q[147]``) and the
 layout rule check of the trial's GDS.

@@ -35,3 +35,4 @@ release_afd332d,2026-12-23,afd332d (release 1.0; flow 846b10b),final,0.084,0.000
 clean_2fdfc1c,2026-12-24,2fdfc1c (RTL of 19c95c0),eco_clock (first extraction),-0.518,,-0.026,0,0,
 repaired_rtl_3f1c4ee,2026-12-24,3f1c4ee (RTL of 19c95c0; stages to the clock trim from the flow of 7d6d773),final,0.573,0.000,0.039,0,0,1722198
 late_clock_trial_3f1c4ee,2026-12-25,route-fix database of repaired_rtl_3f1c4ee with flow/late_clock.tcl at 2.84 ns,final,0.575,0.000,0.028,,0,
+late_clock_trial_2_3f1c4ee,2026-12-25,route-fix database of repaired_rtl_3f1c4ee with flow/late_clock.tcl at 2.83 ns,route_fix,0.575,,0.037,,0,
