@@ -104,11 +104,11 @@ flops).
      - 0.174 mm2
    * - A_cells, 1.396 mm2 of scan netlist plus 20.5%
      - 1.682 mm2
-   * - core, W x H (5,048 sites by 640 rows)
-     - 2,423.04 x 2,419.20 um
-   * - die, with a 5.5 um margin rounded to sites (5.76 um) and rows
-       (7.56 um)
-     - 2,434.56 x 2,434.32 um, 5,926,437 um2
+   * - core, W x H (5,056 sites by 642 rows)
+     - 2,426.88 x 2,426.76 um
+   * - die, with a 3.78 um margin rounded to sites (3.84 um) and one row
+       (3.78 um)
+     - 2,434.56 x 2,434.32 um, 5,926,498 um2
    * - centre band between the towers (between the halos)
      - 854 um (834 um)
    * - south band below f3
@@ -125,8 +125,12 @@ outline's 5,935,000 um2 of die, and routed at 52.7% (1,704,420 um2 of cells,
 flow ``cc2abee``). The die is kept, and the margin between die and core,
 which holds only the pins since the grid has no ring, goes down to 5.5 um:
 the core gains 8.64 um across and two rows, 2,423.04 x 2,419.20 um, square
-within 0.2%, and the same cells give 52.1% by the formula. The pin order and
-the supply feed points were generated again from this floorplan.
+within 0.2%, and the same cells give 52.1% by the formula. That core routed
+the repaired RTL at 52.6% (1,722,198 um2 of cells), so the margin goes down
+again, to one row up and down and 3.84 um across, which still holds the
+pins (1 um long on the die edge). The die stays 2,434.56 x 2,434.32 um, and
+the core of 2,426.88 x 2,426.76 um gives 52.1% for those cells. The pin order
+and the supply feed points were generated again from this floorplan.
 
 The project's floorplan check measures U by the formula above, on the placed
 design in CI and on the routed design at sign-off, where it must round to
@@ -457,6 +461,22 @@ pins changed or moved. Only new and resized cells move.
   input that case analysis holds and whose loads see more than 1.25 ns of
   slew at its pin, and moves flops with more than 0.18 ns of clock slew
   behind a buffer at the one nearest their leaf.
+
+The route-fix stage first takes up the core_clk sinks that these rounds left
+late, on the slew ECO's extraction. A sink is late past 2.83 ns (2.97 ns with
+the late derate), and an unscheduled one also when it lies more than 0.55 ns
+after the earliest unscheduled sink. A clock buffer above a late sink goes up
+a size in place, nearest the sink first and past the clock gates, where the
+sink gains at least 5 ps and no sink below the buffer falls under the floor
+of its class (2.30 ns unscheduled, 2.64 ns for the port registers, the core
+mean for the macro-driving flops). A sink that is still late moves to a
+clock buffer of its own gated tree within 500 um that has room under the
+fanout limit of 8 and gives its loads under 0.10 ns of slew. Of those, the
+buffer whose estimated arrival at the sink is latest within the sink's limits
+is taken, so that hold on the paths that the sink launches loses no more than
+it must. A buffer left without loads is removed, and the changed clock nets
+are routed again before the stage mends the violations that the last
+detailed route left.
 
 Antennas are checked after each route and after each of up to three
 repairs. The final stage reports the shift mode beside the functional one.
