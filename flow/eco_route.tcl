@@ -17,10 +17,13 @@ proc connection_snapshot {} {
 }
 
 # global route reserves
-# the capacity that the global route of the whole design left free on each layer, kept for every incremental route
+# crowding Metal2 slows detailed routing most, so Metal2 keeps the largest reserve. Metal3 keeps 0.25: at 0.3 the
+# core of 2,426.88 x 2,426.76 um overflowed by 1 inside the c1_f2 channel, 23 wires for 22 tracks beside the
+# macro's data pins, where the horizontal wires have no other way in. Metal4 and Metal5 keep only 0.05, because
+# the mouth of the c1_f2 channel overflowed by 283 at 0.15 there while those layers were 21% and 13% used
 proc route_reserves {} {
     set_global_routing_layer_adjustment Metal2 0.5
-    set_global_routing_layer_adjustment Metal3 0.3
+    set_global_routing_layer_adjustment Metal3 0.25
     set_global_routing_layer_adjustment Metal4-Metal5 0.05
 }
 

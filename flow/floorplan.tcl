@@ -73,12 +73,15 @@ make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
 
 # macro towers
 # channel 0 stands against the west edge and channel 1 against the east edge, coefficient macros on top
-# every macro is R0, so its pins on the bottom edge face the channel below it
+# every macro is R0, so its pins on the bottom edge face the channel below it. the towers stand one row below the
+# core's top edge, where the core of 2,423.04 x 2,419.20 um had them: one row higher, the global route's 7.2 um
+# tiles cut each channel into one whole tile row fewer, and the route overflowed by 129 at the mouths of the east
+# tower's lower channels, where that core routed without overflow
 set west $margin_x
 set east [expr {$margin_x + floor(($core_width - $line_width) / $site_width) * $site_width}]
 set top [expr {$margin_y + $core_height}]
 foreach {channel x component} [list 0 $west y 1 $east c] {
-    set y [expr {$margin_y + floor(($core_height - $coef_height) / $row_height) * $row_height}]
+    set y [expr {$margin_y + floor(($core_height - $coef_height) / $row_height - 1) * $row_height}]
     place_macro -macro_name [[dict get $macros coef$component] getName] -location [list $x $y] -orientation R0 -exact
     create_blockage -region [list $x [expr {$y - $macro_channel}] [expr {$x + $line_width}] $y] -max_density $channel_density -soft
     for {set field 0} {$field < 4} {incr field} {

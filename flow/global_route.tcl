@@ -56,21 +56,15 @@ detailed_placement
 check_placement -verbose
 
 # route
-# crowding Metal2 slows detailed routing most, so Metal2 and Metal3 keep the larger reserves. at 0.65 and 0.5
-# the mouths of the east tower's channels overflowed by 271 tracks, and at 0.5 and 0.3 nothing overflowed.
-# Metal4 and Metal5 keep only 0.05, because the mouth of the c1_f2 channel overflowed by 283 at 0.15 there
-# while those layers were 21% and 13% used
 # the router is not timing driven, because it timed the whole design every third pass, a minute each on this
 # block, and overflow passes are many
-set_global_routing_layer_adjustment Metal2 0.5
-set_global_routing_layer_adjustment Metal3 0.3
-set_global_routing_layer_adjustment Metal4-Metal5 0.05
+source flow/eco_route.tcl
+route_reserves
 global_route -congestion_report_file $::env(STAGE_DIR)/congestion.rpt -verbose -critical_nets_percentage 0
 
 # clock schedule on the global route
 # the first extraction after detailed routing used to find the schedule off by up to 0.5 ns behind detoured
 # trunks, so the schedule and the clock drivers are trimmed here on the routed estimate
-source flow/eco_route.tcl
 source flow/clock_schedule.tcl
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 3
