@@ -129,7 +129,10 @@ within 0.2%, and the same cells give 52.1% by the formula. That core routed
 the repaired RTL at 52.6% (1,722,198 um2 of cells), so the margin goes down
 again, to one row up and down and 3.84 um across, which still holds the
 pins (1 um long on the die edge). The die stays 2,434.56 x 2,434.32 um, and
-the core of 2,426.88 x 2,426.76 um gives 52.1% for those cells. The pin order
+the core of 2,426.88 x 2,426.76 um gives 52.1% for those cells. The towers
+keep their rows, one row below the core's top edge, because one row higher
+the global route's 7.2 um tiles cut each channel into one whole tile row
+fewer. The pin order
 and the supply feed points were generated again from this floorplan.
 
 The project's floorplan check measures U by the formula above, on the placed
