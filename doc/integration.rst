@@ -249,11 +249,11 @@ an active line.
 
 For other rasters the R stall limit is the smaller of 13.4 us and
 (40 + ``OUT_HBLANK``) / 27 MHz - 1.0 us. A longer R stall costs the output
-lines that it covers, as the specification describes under Underflow and
-realignment. A longer W stall overflows the input side, which drops samples
-up to the next SAV and marks the field in progress incomplete (specification,
-under Input fields), and a W stall far beyond the limit can also lose a
-motion write.
+lines that it covers and the lines that pass while core catches up, as the
+specification describes under Underflow and realignment. A longer W stall
+overflows the input side, which drops samples up to the next SAV and marks
+the field in progress incomplete (specification, under Input fields), and a
+W stall far beyond the limit can also lose a motion write.
 
 Host
 ----

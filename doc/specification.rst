@@ -407,8 +407,18 @@ behind it keep their places. At the SAV of line k it shows the line if the
 head entry is the start of line k, and otherwise sends blanking for the whole
 line. If the FIFO is empty when a sample of a shown line is due, the
 formatter sends blanking to the end of the line. Each line with blanking where it should have
-shown samples counts one underflow event. A long stall therefore costs only
-the lines that it covers, and every later line appears in its own place.
+shown samples counts one underflow event.
+
+Every start-of-line entry that the formatter discards, and every shown line
+that finds the FIFO empty, toggles the formatter's late-line signal to core.
+Core then writes no further sample of its current line into the FIFO. The
+line's pass waits for its fill data but not for credits, and its motion
+values are still written. After a long stall core thus passes each late line
+in ``LINE_PIXELS`` x 40 ns, or as fast as the port returns its fill data,
+which it shares with the other channel's fill reads and priming. A long
+stall therefore costs the lines that it covers and the lines whose SAV comes
+before core has passed the late lines ahead of them, and every later line
+appears in its own place.
 
 Units
 -----

@@ -257,6 +257,10 @@ module adonara_sc #(
     wire         fstart_toggle1;
     wire         fstart_f0;
     wire         fstart_f1;
+    wire         vout_late_toggle0;
+    wire         vout_late_toggle1;
+    wire         late_toggle0;
+    wire         late_toggle1;
 
     // core shadows and field events
     wire [9:0]   sh_line_pixels0;
@@ -1063,6 +1067,8 @@ module adonara_sc #(
         .ofifo_flush0       (ofifo_flush0),
         .ofifo_free1        (ofifo_free1),
         .ofifo_flush1       (ofifo_flush1),
+        .late_toggle0       (late_toggle0),
+        .late_toggle1       (late_toggle1),
         .line_mult_done0    (line_mult_done0),
         .line_mult_done1    (line_mult_done1),
         .mv_valid0          (mv_valid0),
@@ -1141,6 +1147,15 @@ module adonara_sc #(
         .q     ({fstart_f1, fstart_toggle1})
     );
 
+    asc_sync #(
+        .WIDTH (2)
+    ) u_sync_late (
+        .clk   (core_clk),
+        .rst_n (core_rst_sync_n),
+        .d     ({vout_late_toggle1, vout_late_toggle0}),
+        .q     ({late_toggle1, late_toggle0})
+    );
+
     // the flush follows the vout reset asynchronously, so field control sees it through a synchronizer
     asc_sync #(
         .WIDTH (2)
@@ -1169,6 +1184,7 @@ module adonara_sc #(
         .data             (vout0_data),
         .field_toggle     (vout_field_toggle0),
         .field_f          (vout_field_f0),
+        .late_toggle      (vout_late_toggle0),
         .underflow_toggle (vout_uf_toggle0)
     );
 
@@ -1189,6 +1205,7 @@ module adonara_sc #(
         .data             (vout1_data),
         .field_toggle     (vout_field_toggle1),
         .field_f          (vout_field_f1),
+        .late_toggle      (vout_late_toggle1),
         .underflow_toggle (vout_uf_toggle1)
     );
 

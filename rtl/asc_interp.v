@@ -41,6 +41,8 @@ module asc_interp #(
     output [11:0]    ofifo_wr_data1,
     input  [5:0]     ofifo_free1,
     input            ofifo_flush1,
+    input            late_toggle0,
+    input            late_toggle1,
 
     output           line_mult_done0,
     output           line_mult_done1,
@@ -616,8 +618,29 @@ module asc_interp #(
             out_write <= {rounded_valid & rounded_channel, rounded_valid & ~rounded_channel};
     end
 
-    assign ofifo_wr_en0 = out_write[0];
-    assign ofifo_wr_en1 = out_write[1];
+    // the rest of a line whose start the formatter has discarded stays out of the fifo, so that its pass
+    // runs at the pass rate and no later line waits for its samples to be discarded
+    wire [1:0] late_seen = {late_toggle1, late_toggle0};
+    reg  [1:0] late_q;
+    reg  [1:0] drop;
+
+    always @(posedge core_clk or negedge core_rst_n) begin
+        if (!core_rst_n) begin
+            late_q <= 2'b00;
+            drop <= 2'b00;
+        end else begin
+            late_q <= late_seen;
+            for (c = 0; c < 2; c = c + 1) begin
+                if (out_write[c] && out_data[10])
+                    drop[c] <= 1'b0;
+                else if (late_seen[c] ^ late_q[c])
+                    drop[c] <= 1'b1;
+            end
+        end
+    end
+
+    assign ofifo_wr_en0 = out_write[0] && (!drop[0] || out_data[10]);
+    assign ofifo_wr_en1 = out_write[1] && (!drop[1] || out_data[10]);
     assign ofifo_wr_data0 = out_data;
     assign ofifo_wr_data1 = out_data;
 

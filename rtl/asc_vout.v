@@ -18,6 +18,7 @@ module asc_vout (
     output reg [9:0]  data,
     output reg        field_toggle,
     output reg        field_f,
+    output reg        late_toggle,
     output reg        underflow_toggle
 );
 
@@ -156,6 +157,15 @@ module asc_vout (
             if (show && (line_end || !sample_ok)) begin
                 show <= 1'b0;
             end
+        end
+    end
+
+    // a discarded line start, or a shown line that runs dry, lets core drop the rest of that line
+    always @(posedge clk or negedge field_rst_n) begin
+        if (!field_rst_n) begin
+            late_toggle <= 1'b0;
+        end else if ((discard && head_sol) || (show && (segment == SEG_ACTIVE) && fifo_empty)) begin
+            late_toggle <= !late_toggle;
         end
     end
 

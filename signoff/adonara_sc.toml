@@ -130,6 +130,11 @@ reason = "output field start toggle, and the field's F bit held for the whole fi
 
 [[crossing]]
 scheme = "synchroniser"
+from = ["u_vout*.late_toggle"]
+reason = "late-line toggle of each formatter, seen in core"
+
+[[crossing]]
+scheme = "synchroniser"
 from = ["u_field_ctrl.ch_enable*"]
 reason = "channel enables held in core"
 

@@ -1288,6 +1288,7 @@ module adonara_sc_tb;
         reenable();
         incomplete_parity();
         line_start();
+        stall_catch_up();
       end
       default: begin
         fail("bench", $sformatf("no run named %s", test));
@@ -1854,6 +1855,7 @@ module adonara_sc_tb;
     int field;
     int line;
     int shown;
+    int next_shown;
     int in_place;
     int wrong;
 
@@ -1862,7 +1864,7 @@ module adonara_sc_tb;
     run_case("bars_moving", "R9");
 
     // S2: a read stall inside the last fill burst of a line of channel 1 empties its output, and it ends
-    // with that line, so that the next line is lost as well while the late samples are discarded
+    // with that line. Core drops the rest of the cut line, so the next line is either lost or in place.
     wait_until(zero + 365_000.0);
     underflow_allowed = '{1000, 1000};
     sink0.allow_blank_lines = 1;
@@ -1925,12 +1927,13 @@ module adonara_sc_tb;
 
     // S2 result, the next field included
     in_place = lines_in_place(1, field, line + 2, wrong);
-    if (sink_shown(1, field, line + 1) != 0 || wrong != 0)
+    next_shown = sink_shown(1, field, line + 1);
+    if (next_shown != 0 && next_shown != 2 * channel_param(1, C_LINE_PIXELS) || wrong != 0)
       fail("S2", $sformatf("after line %0d of output field %0d was cut at sample %0d, line %0d shows %0d samples and %0d later lines are out of place",
-                           line, field, shown, line + 1, sink_shown(1, field, line + 1), wrong));
+                           line, field, shown, line + 1, next_shown, wrong));
     else
-      note("S2", $sformatf("output 1 ran dry after %0d samples of line %0d, line %0d was lost while the late samples were discarded, and the %0d lines shown since are in place",
-                           shown < 0 ? 0 : shown, line, line + 1, in_place));
+      note("S2", $sformatf("output 1 ran dry after %0d samples of line %0d, line %0d shows %0d samples, and the %0d lines shown since are in place",
+                           shown < 0 ? 0 : shown, line, line + 1, next_shown, in_place));
     reset_cfg_with_vout_held();
   endtask
 
@@ -2706,6 +2709,87 @@ module adonara_sc_tb;
     while (reference_valid[0] == raster_valid[0] || reference_valid[1] == raster_valid[1])
       @(negedge vout_clk);
     finish_rasters(sink_field(0) + 2 - raster_field[0]);
+  endtask
+
+  // an RVALID stall of one line period from the SAV of line 2 of channel 0, at 1.0 us read latency. From 1 us
+  // after the stall core passes each late line within LINE_PIXELS x 60 ns + 1 us, and a field that started
+  // during the stall is primed first, so every line whose SAV comes after core has passed the late lines before
+  // it must be in place.
+  task automatic stall_catch_up();
+    realtime sav [2][$];
+    int line_of [2][$];
+    int field_of [2][$];
+    bit was_active [2];
+    int field [2];
+    realtime ready;
+    realtime line_pass;
+    int lost;
+    int first_due;
+    int wrong;
+    int shown;
+
+    sink0.allow_blank_lines = 1;
+    sink0.allow_partial_lines = 1;
+    sink1.allow_blank_lines = 1;
+    sink1.allow_partial_lines = 1;
+    while (sink0.active_line != 0)
+      @(negedge vout_clk);
+    while (!(sink0.in_active && !sink0.line_v && sink0.active_line == 2))
+      @(negedge vout_clk);
+    store.r_stall_from = $realtime;
+    store.r_stall_until = $realtime + line_time(0);
+    note("R9", $sformatf("RVALID held low for %0.1f us from the SAV of line 2 of output field %0d of channel 0",
+                         (store.r_stall_until - store.r_stall_from) / 1000.0, sink0.field));
+
+    // SAV of every active line from the stall to the end of channel 0's field
+    was_active = '{1, sink1.in_active};
+    field = '{1 << 30, 1 << 30};
+    while (sink0.field <= field[0]) begin
+      @(negedge vout_clk);
+      if ($realtime >= store.r_stall_until && field[0] == 1 << 30)
+        field = '{sink0.field, sink1.field};
+      for (int c = 0; c < 2; c++) begin
+        if ((c == 0 ? sink0.in_active && !sink0.line_v : sink1.in_active && !sink1.line_v) && !was_active[c]) begin
+          sav[c].push_back($realtime);
+          line_of[c].push_back(c == 0 ? sink0.active_line : sink1.active_line);
+          field_of[c].push_back(sink_field(c));
+        end
+        was_active[c] = c == 0 ? sink0.in_active : sink1.in_active;
+      end
+    end
+
+    for (int c = 0; c < 2; c++) begin
+      line_pass = 60.0 * channel_param(c, C_LINE_PIXELS) + 1000.0;
+      if (sink_start(c, field[c]) > store.r_stall_from)
+        ready = store.r_stall_until + 150.0 * channel_param(c, C_LINE_PIXELS) + 8000.0;
+      else
+        ready = store.r_stall_until + 1000.0;
+      first_due = -1;
+      lost = 0;
+      wrong = 0;
+      foreach (sav[c][i]) begin
+        shown = sink_shown(c, field[c], line_of[c][i]);
+        if (field_of[c][i] != field[c] || shown == -2)
+          continue;
+        if (first_due < 0 && sav[c][i] < ready) begin
+          ready += line_pass;
+          lost += shown != 2 * channel_param(c, C_LINE_PIXELS);
+          continue;
+        end
+        if (first_due < 0)
+          first_due = line_of[c][i];
+        if (shown != 2 * channel_param(c, C_LINE_PIXELS))
+          wrong++;
+      end
+      if (first_due < 0)
+        fail("R9", $sformatf("channel %0d output field %0d: no line came due after the read stall", c, field[c]));
+      else if (wrong != 0)
+        fail("R9", $sformatf("channel %0d output field %0d: %0d of the lines from line %0d are not in place after the read stall, although core had time to pass the late lines before them",
+                             c, field[c], wrong, first_due));
+      else
+        note("R9", $sformatf("channel %0d output field %0d: %0d late lines lost after the read stall, every line from line %0d in place",
+                             c, field[c], lost, first_due));
+    end
   endtask
 
 endmodule
