@@ -33,6 +33,11 @@ module asc_interp #(
     input  [179:0]   coef_y1,
     input  [179:0]   coef_c1,
 
+    input            start_f0,
+    input            start_f1,
+    input            start_waiting0,
+    input            start_waiting1,
+
     output           ofifo_wr_en0,
     output [11:0]    ofifo_wr_data0,
     input  [5:0]     ofifo_free0,
@@ -607,8 +612,16 @@ module asc_interp #(
             limited = rounded[9:0];
     end
 
+    // a start-of-field entry carries its field's F in place of the start-of-line flag, so that the formatter
+    // can drop a line 0 that reaches it in the next field. Once core has seen a newer start, line 0 goes out
+    // without the start-of-field flag.
+    wire [1:0] start_f = {start_f1, start_f0};
+    wire [1:0] start_waiting = {start_waiting1, start_waiting0};
+    wire       out_sof = rounded_sof & rounded_first & ~rounded_luma & ~start_waiting[rounded_channel];
+    wire       out_sol = out_sof ? start_f[rounded_channel] : rounded_first & ~rounded_luma;
+
     always @(posedge core_clk) begin
-        out_data <= {rounded_sof & rounded_first & ~rounded_luma, rounded_first & ~rounded_luma, limited};
+        out_data <= {out_sof, out_sol, limited};
     end
 
     always @(posedge core_clk or negedge core_rst_n) begin
@@ -623,6 +636,7 @@ module asc_interp #(
     wire [1:0] late_seen = {late_toggle1, late_toggle0};
     reg  [1:0] late_q;
     reg  [1:0] drop;
+    wire       out_start = out_data[11] | out_data[10];
 
     always @(posedge core_clk or negedge core_rst_n) begin
         if (!core_rst_n) begin
@@ -631,7 +645,7 @@ module asc_interp #(
         end else begin
             late_q <= late_seen;
             for (c = 0; c < 2; c = c + 1) begin
-                if (out_write[c] && out_data[10])
+                if (out_write[c] && out_start)
                     drop[c] <= 1'b0;
                 else if (late_seen[c] ^ late_q[c])
                     drop[c] <= 1'b1;
@@ -639,8 +653,8 @@ module asc_interp #(
         end
     end
 
-    assign ofifo_wr_en0 = out_write[0] && (!drop[0] || out_data[10]);
-    assign ofifo_wr_en1 = out_write[1] && (!drop[1] || out_data[10]);
+    assign ofifo_wr_en0 = out_write[0] && (!drop[0] || out_start);
+    assign ofifo_wr_en1 = out_write[1] && (!drop[1] || out_start);
     assign ofifo_wr_data0 = out_data;
     assign ofifo_wr_data1 = out_data;
 
