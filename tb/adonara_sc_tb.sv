@@ -2714,18 +2714,27 @@ module adonara_sc_tb;
     finish_rasters(sink_field(0) + 2 - raster_field[0]);
   endtask
 
-  // an RVALID stall of one line period from the SAV of line 2 of channel 0, at 1.0 us read latency. From 1 us
-  // after the stall core passes each late line within LINE_PIXELS x 60 ns + 1 us, and a field that started
-  // during the stall is primed first, so every line whose SAV comes after core has passed the late lines before
-  // it must be in place.
+  // an RVALID stall of one line period from the SAV of line 2 of channel 0, at 1.0 us read latency. The port
+  // then returns four reads every 1.08 us, two of them to each channel while both read. A late line needs its
+  // motion read and one fill burst per new window line and 48-pixel chunk, and its pass ends 48 x 40 ns after
+  // its last chunk, or LINE_PIXELS x 40 ns after its start if that is later. A line must be in place if its
+  // motion read and first chunk can arrive, and the late lines before it can be passed, by its SAV. A field
+  // that started during the stall counts from the end of its priming.
   task automatic stall_catch_up();
     realtime sav [2][$];
     int line_of [2][$];
     int field_of [2][$];
+    bit f_of [2][$];
     bit was_active [2];
     int field [2];
-    realtime ready;
-    realtime line_pass;
+    int pixels;
+    int chunks;
+    int moves;
+    int new_lines;
+    int reads;
+    realtime flowing;
+    realtime passed;
+    realtime start;
     int lost;
     int first_due;
     int wrong;
@@ -2756,17 +2765,21 @@ module adonara_sc_tb;
           sav[c].push_back($realtime);
           line_of[c].push_back(c == 0 ? sink0.active_line : sink1.active_line);
           field_of[c].push_back(sink_field(c));
+          f_of[c].push_back(c == 0 ? sink0.field_f : sink1.field_f);
         end
         was_active[c] = c == 0 ? sink0.in_active : sink1.in_active;
       end
     end
 
     for (int c = 0; c < 2; c++) begin
-      line_pass = 60.0 * channel_param(c, C_LINE_PIXELS) + 1000.0;
+      pixels = channel_param(c, C_LINE_PIXELS);
+      chunks = (pixels + 47) / 48;
       if (sink_start(c, field[c]) > store.r_stall_from)
-        ready = store.r_stall_until + 150.0 * channel_param(c, C_LINE_PIXELS) + 8000.0;
+        flowing = store.r_stall_until + 150.0 * pixels + 8000.0;
       else
-        ready = store.r_stall_until + 1000.0;
+        flowing = store.r_stall_until;
+      passed = flowing;
+      reads = 0;
       first_due = -1;
       lost = 0;
       wrong = 0;
@@ -2774,14 +2787,26 @@ module adonara_sc_tb;
         shown = sink_shown(c, field[c], line_of[c][i]);
         if (field_of[c][i] != field[c] || shown == -2)
           continue;
-        if (first_due < 0 && sav[c][i] < ready) begin
-          ready += line_pass;
-          lost += shown != 2 * channel_param(c, C_LINE_PIXELS);
+
+        // reads in the order in which the rings need them, two a round
+        moves = window_moves(c, f_of[c][i], line_of[c][i]);
+        new_lines = 2 * ((moves & 3) + (moves >> 2 & 3));
+        reads += 1 + new_lines;
+        start = flowing + 1080.0 * ((reads + 1) / 2);
+        if (start < passed)
+          start = passed;
+        if (first_due < 0 && sav[c][i] < start) begin
+          reads += new_lines * (chunks - 1);
+          passed = flowing + 1080.0 * ((reads + 1) / 2) + 48 * 40.0;
+          if (passed < start + 40.0 * pixels)
+            passed = start + 40.0 * pixels;
+          lost += shown != 2 * pixels;
           continue;
         end
+
         if (first_due < 0)
           first_due = line_of[c][i];
-        if (shown != 2 * channel_param(c, C_LINE_PIXELS))
+        if (shown != 2 * pixels)
           wrong++;
       end
       if (first_due < 0)
