@@ -3,6 +3,7 @@ source flow/settings.tcl
 read_db $::env(GLOBAL_ROUTE_DB)
 source flow/views.tcl
 source flow/tree_timing.tcl
+source flow/eco_route.tcl
 
 # shift hold on the global route
 # in scan shift cfg_clk has no divider latency and launches up to 0.45 ns earlier against core_clk, so the
@@ -17,9 +18,7 @@ check_placement -verbose
 global_connect
 
 # route for the router
-set_global_routing_layer_adjustment Metal2 0.5
-set_global_routing_layer_adjustment Metal3 0.3
-set_global_routing_layer_adjustment Metal4-Metal5 0.05
+route_reserves
 global_route -congestion_report_file $::env(STAGE_DIR)/congestion.rpt -critical_nets_percentage 0
 
 # antennas
