@@ -144,7 +144,7 @@ Left open:
 * a line-0 pass that starts within about a pass latency of the next
   field's start can still place its start-of-field entry after that
   boundary, and the formatter would then show it as the next field's line 0
-  once. No test reaches it.
+  once. No test reaches it. (Mended with the second set below.)
 
 Layout of the repaired RTL
 --------------------------
@@ -342,3 +342,115 @@ bench's mutant score (record of the mutant survivors).
 
 The picture is the final DEF of this run, drawn by ``flow/picture.py``
 (``make routed-picture``).
+
+Second set of repairs
+---------------------
+
+Runs at the block's ports on the RTL of ``19c95c0`` found four more rule
+breaks. Each mend is in the RTL that the next layout is built from, and each
+test is again a phase of an existing run. The "before" lines come from the
+bench of the mend's commit built with the RTL of ``19c95c0``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - break
+     - cause
+     - mend
+     - test (run)
+   * - a late line 0 was shown in the next field, and two output field
+       starts under one R stall became one, with m_prev taken from the field
+       two before
+     - ``asc_vout`` took a start-of-field entry as stale only while
+       ``next_line`` was not 0, which is true again after the next field's
+       first EAV; ``asc_field_ctrl`` kept one pending start and took it only
+       when idle, so a second start landed on the first and ``reach`` of the
+       field before was kept
+     - a start-of-field entry carries the F of its field in the start-of-line
+       bit, and the formatter discards it unless F is the displayed field's;
+       line 0 goes out without the start-of-field flag once core has seen a
+       newer start; a start that lands on a pending one is counted in
+       PHASE_STATUS and clears ``reach``. No flop is added
+     - ``late_field_start`` (reset_cfg)
+   * - an input field that started during the slot scan took a slot of the
+       set that the scan then chose
+     - during ``SEQ_SCAN`` the locked slots were only those found so far
+     - the set of the last start stays locked until the scan has chosen the
+       next one
+     - ``slot_scan_race`` in ``field_start_races`` (conv625)
+   * - a motion read went out before the previous field's write of that line
+       had its response, and returned the old beat
+     - ``asc_fs_port`` issued motion reads without regard to the channel's
+       queued or unanswered motion writes
+     - a motion read waits while a motion write of its channel to the same
+       line is queued or has no response (one flop a channel); a monitor
+       checks every motion read of every run
+     - ``motion_read_order`` in ``field_start_races`` (conv625)
+   * - after a long R stall, lines after the stall were lost while core
+       produced the late lines
+     - the formatter discards late entries one sample per ``vout_clk``
+       cycle, and core's passes waited for the credits of those entries, so
+       core produced late lines at the display rate
+     - every start-of-line entry that the formatter discards, and every
+       shown line that finds the FIFO empty, toggles a late-line signal to
+       core (``u_sync_late``), and core writes no further sample of its
+       current line. The pass still runs and writes its motion, but waits
+       for no credit
+     - ``stall_catch_up`` (disable)
+
+Lines printed by each test before and after its mend:
+
+::
+
+   late_field_start   before  R9 error: channel 1 output field 14: PHASE_STATUS 000e0d15 counts 13 output field starts taken 6.0 us after the start, 14 are due
+                              R2 error: channel 1 motion of field 14 line 0 pixel 0 is 14, expected 0
+                              R9 error: channel 0 output field 24 shows 0 of its 4 lines after the read stall
+                              BENCH FAIL (16 errors)
+                      after   R9 channel 0 output field 24 shows all 4 lines after the read stall
+   slot_scan_race     before  R9 error: channel 1 input field 22, first pair -125 ns from an output field start, went to slot 0 of the set in slots 0 1 4 5
+                      after   R9 channel 1 input field 22, first pair -125 ns from an output field start, went to slot 2 past the set in slots 0 1 4 5
+   motion_read_order  before  R2 error: channel 0 motion read of line 0 at 957.43 us went out while the write at 01000000, AW at 954.50 us, waited for its response
+                      after   R2 the read of motion line 0 went out 0.04 us after the response of the write it follows
+   stall_catch_up     before  R9 error: channel 0 output field 39: 1 of the lines from line 5 are not in place after the read stall, although core had time to pass the late lines before them
+                      after   R9 channel 0 output field 39: 2 late lines lost after the read stall, every line from line 5 in place
+
+The late_field_start phase reaches case (a) only for stall ends within about
+0.1 us of 4.2 us before the next field start, found by a sweep from 6.5 to
+3.6 us in 0.1 us steps on the RTL of ``19c95c0``. The phase uses three ends
+80 ns apart, and a change of core's timing can move that window away from
+them, so that the phase passes without reaching the case. The slot_scan_race
+phase likewise depends on a scan window of about -160 to -90 ns from the
+input field's first pair. The motion_read_order case showed no wrong output
+line on the old RTL, because the old and new motion values coincided; only
+the port monitor caught it. The first form of its mend compared two bits of
+the line and failed the stalls run's S2 check, since reads were held on
+writes four lines away; the mend compares all nine bits.
+
+The stall_catch_up phase first required every line whose SAV came later
+than LINE_PIXELS x 60 ns + 1 us per late line after the stall, and still
+failed with the mend (one line lost). A monitor in a copy of the bench
+showed that the late passes waited only for fill data, never for credits,
+and that the port kept four reads in flight, 18 of 40 of them for channel 1.
+The 60 ns per pixel was the ring's drain rate, not the port's delivery rate.
+The phase now derives its allowance from the port's figures in the
+integration notes (four reads every 1.08 us at 1.0 us latency, two to each
+channel while both read, one motion read and one fill burst per new window
+line and 48-pixel chunk), and the specification and integration notes now
+say that a long stall also costs the lines whose SAV comes before core has
+passed the late lines ahead of them. A mend that skipped late lines
+altogether would lose fewer lines, but it would leave holes in the motion
+that the next field reads, and it was not tried. The stalls run's S2 check
+accepts the line after the cut line either lost or in place, since core now
+drops the rest of the cut line.
+
+Mutant 24 of the last full sign-off run (``late_mask`` of channel 0 never
+reset) is equivalent to the RTL (``runs/mutant_survivors.rst``). The
+reset_core run now checks the rule that it would touch, and that check
+passes on the mutant as on the RTL.
+
+The bench's twelve runs took 97 to 101 s of wall time in all on the shared
+machine with these phases, against 40 s; they were not timed alone.
+
+Left open from the first set: the motion value of 0 at 720 pixels and 5
+output lines is not explained, though a motion read that overtook its write
+(the third break above) would give it; it was not run again.
