@@ -36,3 +36,6 @@ clean_2fdfc1c,2026-12-24,2fdfc1c (RTL of 19c95c0),eco_clock (first extraction),-
 repaired_rtl_3f1c4ee,2026-12-24,3f1c4ee (RTL of 19c95c0; stages to the clock trim from the flow of 7d6d773),final,0.573,0.000,0.039,0,0,1722198
 late_clock_trial_3f1c4ee,2026-12-25,route-fix database of repaired_rtl_3f1c4ee with flow/late_clock.tcl at 2.84 ns,final,0.575,0.000,0.028,,0,
 late_clock_trial_2_3f1c4ee,2026-12-25,route-fix database of repaired_rtl_3f1c4ee with flow/late_clock.tcl at 2.83 ns,route_fix,0.575,,0.037,,0,
+core_trial_1,2026-12-25,0d491eb (RTL of 19c95c0; 4 threads; towers one row higher),global_route,,,,129,,
+core_trial_2,2026-12-25,0d491eb with the towers in their rows (RTL of 19c95c0; 8 threads),global_route,,,,1,,
+core_trial_3,2026-12-25,033c3fd (RTL of 19c95c0; 8 threads; Metal3 reserve 0.25),global_route,-0.295,,-0.067,0,,
