@@ -3097,6 +3097,37 @@ module adonara_sc_tb;
   // within about 0.1 us before the next field start.
   realtime       late_offsets [3] = '{4300.0, 4220.0, 4140.0};
 
+  // RVALID is held low from line 2 of an output field of channel 1 until shortly before its next but one
+  // field start, so that core leaves the stalled pass and takes the pending start in the cycle in which that
+  // next but one start arrives. The offsets before the predicted start depend on a calibration against the
+  // sequencer at a 10 ns core clock and must be measured again when the pass timing, the output FIFO or the
+  // field start synchronizer changes. Core leaves the stalled pass only every fourth core cycle, so the take
+  // cannot meet the start in the first stall, and the second stall meets it for offsets of 5.66 to 5.68 us.
+  realtime       take_offsets [2] = '{3000.0, 5670.0};
+
+  task automatic start_at_take();
+    logic [7:0] count;
+    int field;
+    int k;
+    realtime period;
+
+    read_start_count(1, field, count);
+    k = field + 1;
+    foreach (take_offsets[i]) begin
+      wait_for_field(1, k);
+      while (!(sink1.in_active && sink1.active_line >= 2))
+        @(negedge vout_clk);
+      period = sink_start(1, k) - sink_start(1, k - 1);
+      store.r_stall_from = $realtime;
+      store.r_stall_until = sink_start(1, k) + 2 * period - take_offsets[i];
+      note("R9", $sformatf("RVALID held low from line %0d of output field %0d of channel 1 to %0.2f us before the start of field %0d",
+                           sink1.active_line, k, take_offsets[i] / 1000.0, k + 2));
+      k += 2;
+    end
+    expect_start_count(1, k, field, count);
+    expect_full_field(1, k);
+  endtask
+
   task automatic late_field_start();
     logic [7:0] count [2];
     int field [2];
@@ -3136,6 +3167,7 @@ module adonara_sc_tb;
     late_unchecked[0] = 1;
     expect_start_count(1, k + 2, field[1], count[1]);
     expect_full_field(1, k + 2);
+    start_at_take();
     while (sink_start(0, sink_field(0)) < store.r_stall_until)
       @(negedge vout_clk);
     k = sink_field(0) + 1;
