@@ -243,3 +243,55 @@ The bench's twelve runs took 98 s of processor time in that run, against the
 40 s that the check allows, on a machine loaded by other jobs. The new phase
 adds almost none of it, and ``stalls`` (28.8 s) and ``disable`` (19.6 s) take
 most.
+
+Mutant 29
+---------
+
+Mutant 29 drops the term ``seq_state != SEQ_IDLE`` from ``start_merged`` of
+channel 1 (``asc_field_ctrl.v`` line 537). It acts only when an output field
+start arrives in the cycle in which core, idle again, takes a pending start.
+The RTL keeps the new start pending and counts it once when it is taken. The
+mutant counts it a second time in that cycle, so PHASE_STATUS counts one
+output field start more than there were (the interface, PHASE_STATUS). No run
+made a start arrive in that cycle.
+
+The ``reset_cfg`` run's late_field_start phase now holds RVALID low twice from
+line 2 of an output field of channel 1 until shortly before its next but one
+field start, and then checks the start count and the lines of the field after.
+Core leaves the stalled pass only on a four-cycle cadence, so the stall end
+must be calibrated for the field in question. The first stall (3.00 us before
+the start) cannot meet the take cycle, and the second meets it for offsets of
+5.66 to 5.68 us. The offsets were measured with a private monitor of the
+sequencer, and they must be measured again when the pass timing changes.
+
+On the bench built around the mutated netlist, with ``+signoff_mutant=29``::
+
+   1267330.0 ns  R9 error: channel 1 output field 20: PHASE_STATUS 00151511 counts 21 output field starts taken 6.0 us after the start, 20 are due
+
+and on the RTL::
+
+   1267330.0 ns  R9 channel 1 output field 20: PHASE_STATUS counts every output field start, 20
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``reset_cfg``
+     - before
+     - after
+   * - core cycles
+     - 136,719
+     - 163,216
+   * - simulated time
+     - 1.367 ms
+     - 1.632 ms
+   * - wall time, one core
+     - 7.85 s
+     - 7.93 s
+   * - mutant 29
+     - survives
+     - caught
+
+The wall times were taken one after the other on the same loaded machine and
+vary by more than the change. ``signoff run --only lock,design,bench`` with the
+new phase passed the bench, 19 of 19. The mutant check itself was not run
+again, so the figure over all modules with the new phase is not measured.
