@@ -454,3 +454,37 @@ machine with these phases, against 40 s; they were not timed alone.
 Left open from the first set: the motion value of 0 at 720 pixels and 5
 output lines is not explained, though a motion read that overtook its write
 (the third break above) would give it; it was not run again.
+
+Layout of the second set
+------------------------
+
+``make signoff`` at 12 threads of the code of ``83307b3`` (the RTL of all
+repairs, the larger core, the Metal3 reserve of 0.25 and the late clock
+step), from a fresh clone with an empty ``build/``, started at 02:13. Later
+commits change the bench and the records only, so every stage keeps its
+fingerprint. The run had not finished when this record was written. Times
+are those of each stage's stamp:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - result
+   * - synthesis
+     - 64,046 cells, 1,187,748 um2 (02:14)
+   * - placement, repair, clock tree
+     - 02:27, 02:30, 02:53
+   * - global route
+     - 0 overflow; after the route repair (503 hold buffers) setup
+       +0.046 ns and hold +0.080 ns on its estimate; 1,695,863 um2 of
+       standard cells (03:04)
+   * - shift-mode hold
+     - -0.065 ns before repair, 125 hold buffers (03:17)
+   * - detailed route
+     - 0 violations; antenna rounds found 91, 2 and 0 nets (04:15)
+   * - clock trim
+     - running at 04:30
+
+The repaired-RTL run had 1,687,372 um2 of standard cells at the same point
+and ended with 1,722,198 um2. The same growth would give about 1,731,000
+um2 and 52.4% on the larger core, within 2,000 um2 of 52.5%.

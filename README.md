@@ -12,36 +12,42 @@ AXI4-Lite port sets the raster and the coefficient sets.
 
 ![routed layout](runs/repaired_rtl_routed.png)
 
-The picture is main's routed design, the final DEF of the repaired RTL's
-run, drawn by `make routed-picture`: the two macro towers with Metal5
+The picture is the last routed design, the final DEF of the repaired RTL's
+run (RTL of `19c95c0`, flow of `3f1c4ee`), drawn by `make routed-picture`: the two macro towers with Metal5
 (green) along the line-buffer channels, the centre band with its Metal4
 (orange), and the field-store port and video front ends in the south band.
 
-**Sign-off: main is not signed off.** Since release 1.0 the RTL has been
-repaired for nine rule breaks found at the ports (RTL of `19c95c0`), the
-skew schedule judges the port registers' 2.5 ns floor with the early
-derate, the global route keeps a smaller reserve on Metal4 and Metal5, the
-data round and slew ECO keep their incremental route's overflow for the
-detailed router, and a route-fix stage after the slew ECO reroutes the nets
-around any violation that the last detailed route leaves (`3f1c4ee`). The
-layout of that RTL was built by `make signoff` at 12 threads: the stages to
-the clock trim from an empty `build/` with the flow of `7d6d773`, the rest
-in the same build at `a97233a` and `3f1c4ee`, which leave every earlier
-stage's fingerprint unchanged (record `runs/rule_repairs.rst`, section
-"Layout of the repaired RTL"; "repaired-RTL run" below). The full sign-off
-run on its database (`signoff run -j 8 --record`) gave SIGNOFF FAIL, 28
-passed, among them timing in both modes at every corner (setup +0.573 ns,
-hold +0.039 ns), electrical, clocks, port budgets, placement, routing,
-antenna, grid, IR drop, DRC (0 violations) and LVS, equivalence, crossings,
-bench, gate-level simulation and coverage. The one failed check is
-`mutants`: 25 of 30 caught over all modules (83.3% against 85%), the new
-survivor being mutant 24 (`runs/mutant_survivors.rst`). Two of the project's
-own checks fail on it as well: utilization 52.6% against
-52.0% within 0.5 points, and the skew schedule (core_clk insertion 3.191 ns
-with the late derate against 3.0 ns, skew 0.667 ns against 0.6 ns). These
-failures stand in `signoff/pending`. The table's figures are release 1.0's
-unless a row names the repaired-RTL run, whose code is main at `3f1c4ee`;
-later commits change records and documents only.
+**Sign-off: main is not signed off, and main's layout is not finished.**
+Main's RTL takes a second set of repairs, for four more rule breaks found at
+the ports (a late line 0 in the next field and merged field starts, a slot
+scan race, a motion read that overtook its write, and the catch-up after a
+long R stall; `runs/rule_repairs.rst`, section "Second set of repairs"). The
+flow gives the core 2,426.88 x 2,426.76 um in the same die of 2,434.56 x
+2,434.32 um, keeps the towers in their rows, keeps 0.25 of Metal3's tracks
+in every global route, and moves late core_clk sinks forward in the
+route-fix stage (`flow/late_clock.tcl`, `runs/late_clock_sinks.rst`). A
+`make signoff` of this code at 12 threads from an empty `build/` had reached
+the clock trim (detailed route done with 0 violations, 0 global-route overflow; `runs/rule_repairs.rst`, section "Layout of the second set") when these records were written; none of the table's figures come
+from it.
+
+The last finished layout is that of the first set of repairs (RTL of
+`19c95c0`, flow of `3f1c4ee`, "repaired-RTL run" below), built by `make
+signoff` at 12 threads in one build from three invocations (record
+`runs/rule_repairs.rst`, section "Layout of the repaired RTL"). The full
+sign-off run on its database (`signoff run -j 8 --record`) gave SIGNOFF
+FAIL, 28 passed, among them timing in both modes at every corner (setup
++0.573 ns, hold +0.039 ns), electrical, clocks, port budgets, placement,
+routing, antenna, grid, IR drop, DRC (0 violations) and LVS, equivalence,
+crossings, bench, gate-level simulation and coverage. The one failed check
+was `mutants`: 25 of 30 caught over all modules (83.3% against 85%), with
+mutant 24 counted as a survivor, which is equivalent to the RTL by argument
+(`runs/mutant_survivors.rst`). Two of the project's own checks failed on it
+as well: utilization 52.6% against 52.0% within 0.5 points, and the skew
+schedule (core_clk insertion 3.191 ns with the late derate against 3.0 ns,
+skew 0.667 ns against 0.6 ns). These two stand in `signoff/pending` until
+main's layout measures them. The table's figures are release 1.0's unless a
+row names the repaired-RTL run or another run. The flow and RTL of main's layout are those of `83307b3`; later commits
+change the bench, documents and records only.
 
 Release 1.0 (`afd332d`, RTL before the repairs) is signed off: its release
 run, a clean `make signoff` of 3 h 9 min 7 s, gave SIGNOFF PASS, 29 passed,
@@ -66,10 +72,10 @@ runs are in `runs/runs.csv` and `runs/closure.rst`.
 | clock-pin slew | 150 ps at the typical corner | `clocks` 34 of 34, worst pin 133.0 ps | release run |
 | port budgets: field store 4.0 ns, AXI4-Lite 10 ns, BT.656 15/3 ns in, 17 ns out | in the SDC as the limits give them | `sdc` 24 of 24, `constrained` 19 of 19, `exceptions` 3 of 3 | release run |
 | core_clk insertion at most 3.0 ns with the 5% late derate; port registers 2.5 to 3.0 ns | met | met: latest sink 2.914 ns derated; port registers 2.582 to 2.754 ns (445 sinks); repaired-RTL run: missed, latest sink 3.191 ns derated (21 of 13,870 over 3.0 ns), port registers 2.534 to 2.947 ns with the early and late derates | own checks (skew schedule), repaired-RTL run |
-| skew at most 0.6 ns per domain among unscheduled sinks; scheduled offsets at most 0.8 ns | met | met: core_clk 0.431 ns, cfg_clk 0.217 ns, video clocks 0.081 to 0.113 ns; largest offset -0.784 ns (macros); cfg_clk mean -0.068 ns from the core mean (window 0.15 ns). Tree targets, listed not failed: 10 sinks outside their class windows (3 coefficient-store and 7 c1_f1 macro-driving flops, at most 2.900 ns derated); repaired-RTL run: core_clk 0.667 ns, missed; cfg_clk 0.219 ns, video clocks 0.068 to 0.149 ns; offset -0.776 ns; 72 sinks outside their class windows | own checks (`make skew-schedule`, `runs/skew_schedule.rst`), repaired-RTL run |
+| skew at most 0.6 ns per domain among unscheduled sinks; scheduled offsets at most 0.8 ns | met | met: core_clk 0.431 ns, cfg_clk 0.217 ns, video clocks 0.081 to 0.113 ns; largest offset -0.784 ns (macros); cfg_clk mean -0.068 ns from the core mean (window 0.15 ns). Tree targets, listed not failed: 10 sinks outside their class windows (3 coefficient-store and 7 c1_f1 macro-driving flops, at most 2.900 ns derated); repaired-RTL run: core_clk 0.667 ns, missed; cfg_clk 0.219 ns, video clocks 0.068 to 0.149 ns; offset -0.776 ns; 72 sinks outside their class windows; the late clock step on a copy of that run's route-fix database (no final stage): latest sink 2.995 ns derated, skew 0.517 ns, 25 sinks outside (`runs/late_clock_sinks.rst`) | own checks (`make skew-schedule`, `runs/skew_schedule.rst`), repaired-RTL run |
 | hold buffers | under 8% of standard-cell area | 3.07%: 3,207 cells, 52,369 um2 of 1,707,280 um2; repaired-RTL run: 3.37%, 3,555 cells, 58,052 um2 of 1,722,198 um2 | own checks (`make hold-share`), repaired-RTL run |
-| utilization by the physical design's formula | 52% (51.5 to 52.5) | 52.2%: 1,707,280 um2 of cells; repaired-RTL run: 52.6%, missed | own checks (floorplan check), repaired-RTL run |
-| outline | rectangular, aspect at most 1.5; die at most 5,935,000 um2 | die 2,434.56 x 2,434.32 um (5,926,498 um2), core 2,423.04 x 2,419.20 um, aspect 1.002 | release run; outline revised at closure (`doc/releases.rst`) |
+| utilization by the physical design's formula | 52% (51.5 to 52.5) | 52.2%: 1,707,280 um2 of cells; repaired-RTL run: 52.6%, missed; main's core gives 52.2% for the repaired-RTL run's cells by arithmetic, not measured | own checks (floorplan check), repaired-RTL run |
+| outline | rectangular, aspect at most 1.5; die at most 5,935,000 um2 | die 2,434.56 x 2,434.32 um (5,926,498 um2), core 2,423.04 x 2,419.20 um, aspect 1.002; main: same die, core 2,426.88 x 2,426.76 um, aspect 1.000 (placed on `19c95c0`'s RTL in a trial, floorplan check passes at 45.6%) | release run; outline revised at closure (`doc/releases.rst`); main not yet routed |
 | pin sides | field store south, video in west, out east, AXI4-Lite north | floorplan check passes | own checks |
 | layers | Metal1 to Metal5 signals, TopMetal1 grid | `routing` 6 of 6; wire on Metal2 to Metal5 only | release run |
 | DRC, LVS | kit's decks, no waiver | `drc` 3 of 3 (0 violations; the SRAM macros are the kit's black boxes), `lvs` 11 of 11 | release run |
@@ -86,7 +92,7 @@ runs are in `runs/runs.csv` and `runs/closure.rst`.
 | size | about 32,000 cells, at most 64,000 | 63,076 cells after synthesis (twice the plan, `runs/first_synthesis.rst`); repaired-RTL run: 63,992 cells after synthesis | release run, repaired-RTL run |
 | power (not a limit) | | 42.9 mW on the bench's workload, 22.9 mW of it in the clock | release run |
 | `make signoff` from a clean checkout | within 5 h 30 min on this machine | 3 h 9 min 7 s | release run |
-| CI | `.ci/run` passes on a clean checkout with an empty HOME, near 20 min | passed, 11 min 0 s; dry run of `3f1c4ee` passed in 30 min 53 s beside a layout run | dry run of `91480ad`; 10 min 13 s on `b849d33`, 13 min 30 s on `4749022`; on main, dry run of `4da912a` passed in 39 min 27 s beside a layout run's detailed routing at 12 threads, and of `028f78d` in 27 min 11 s |
+| CI | `.ci/run` passes on a clean checkout with an empty HOME, near 20 min | dry run of `9f0e1c4` (main's code and bench) passed in 36 min 56 s beside a layout run (a dry run of `7224c34`, before the mutant 29 test, failed `mutants` at 25 of 30); passed, 11 min 0 s; dry run of `3f1c4ee` passed in 30 min 53 s beside a layout run | dry run of `91480ad`; 10 min 13 s on `b849d33`, 13 min 30 s on `4749022`; on main, dry run of `4da912a` passed in 39 min 27 s beside a layout run's detailed routing at 12 threads, and of `028f78d` in 27 min 11 s |
 
 ## Status
 
@@ -122,28 +128,46 @@ Closed:
 
 Open (the utilization and skew schedule items stand in `signoff/pending`):
 
+* main's layout: the `make signoff` of main's code is not finished, so
+  nothing of the second set of repairs, the larger core or the late clock
+  step has been measured on a routed design, and no sign-off run has been
+  made of main's RTL beyond the bench (`--only lock,design,bench` passes all
+  twelve runs);
 * sign-off's `mutants` failed over all modules in the repaired-RTL run's
   full sign-off: 25 of 30 caught (83.3% against 85%), with mutant 24
-  (`late_mask` of channel 0's slot table never reset) a survivor. In CI's
-  dry run of `3f1c4ee` (`--only coverage,mutants`, same RTL and bench) the
-  same check passed, because it set mutant 24 aside by rule and redrew it.
-  The two runs treat that mutant differently, and a pending row with
+  (`late_mask` of channel 0's slot table never reset) a survivor. That
+  mutant is equivalent to the RTL by argument, and the reset_core run now
+  checks the rule that it would touch, which passes on it. In CI's dry run
+  of `3f1c4ee` and in a `--only lock,design,bench,mutants` run with the new
+  check, the same check set mutant 24 aside by rule and redrew it (26 of
+  30, 86.7%); the two kinds of run treat it differently, which was not run
+  down, so a full run may fail the check again. On main's RTL a CI dry run
+  of `7224c34` drew survivors 0, 11, 24, 27 and 29 and failed the check (25
+  of 30). Mutant 29 (a field start in the very cycle in which core takes a
+  pending one) is now caught by the reset_cfg run's `start_at_take` phase,
+  which hits that cycle with one calibrated stall end and can stop reaching
+  it after any change of core's timing; CI's dry run of `9f0e1c4` passed it with 26 of 30 (survivors 0, 11, 24, 27; 95 in control logic). A pending row with
   nothing failing under it fails CI's run, so the item is listed here and
-  not in `signoff/pending`; mutant 24 has no test yet
-  (`runs/mutant_survivors.rst`);
+  not in `signoff/pending`;
 * utilization 52.6% (1,722,198 um2 of standard cells) against 52.0% within
   0.5 points, on the repaired-RTL run: the repairs grew synthesis from
   63,076 to 63,992 cells in the core that was frozen at RTL freeze, and the
-  data round adds 1,179 cells; neither a smaller netlist nor a reopened
-  outline was tried;
+  data round adds 1,179 cells. Main's core is larger within the same die
+  (margin of one row and 3.84 um); synthesis of main's RTL gives 64,046
+  cells and 1,187,748 um2 before scan (1,189,770 um2 on `19c95c0`). Not yet
+  measured on a routed design;
 * the skew schedule on the repaired-RTL run: core_clk insertion 3.191 ns
   with the late derate against 3.0 ns (21 of 13,870 sinks over), behind the
   slew ECO's slow-sink buffers, the c0_f0 line-buffer port's gated leaves
   and the clock trim's pad and far-sink buffers; skew 0.667 ns among
   unscheduled core_clk sinks against 0.6 ns, from one c1_f2 port flop at
-  2.963 ns; 72 sinks lie outside their class windows (release 1.0: 10). No
-  clock ECO was tried on this database. The port registers' 2.5 ns floor
-  with the early derate is met (2.534 ns);
+  2.963 ns; 72 sinks lie outside their class windows (release 1.0: 10). The
+  port registers' 2.5 ns floor with the early derate is met (2.534 ns). The
+  late clock step that main's route-fix stage runs met both figures on a
+  copy of that database (2.995 ns, 0.517 ns) with 5 ps of margin, without
+  the final stage and not in a `make` run; the step patches what the clock
+  trim and the slew ECO cause, where their split buffers hang behind a full
+  leaf;
 * the data round's incremental global route of the repaired RTL overflows
   by 50 to 56 whatever the route reserves, and its detailed route leaves one
   Metal5 short against VDD at the mouth of the c1_f2 channel, which its
@@ -154,12 +178,21 @@ Open (the utilization and skew schedule items stand in `signoff/pending`):
   rerouted, 0 violations). Which changed nets crowd that mouth was not
   found;
 * repaired-RTL items left open in `runs/rule_repairs.rst`: at 720 pixels and
-  5 output lines the bench read a motion value of 0 where 15 was due (late
-  motion write or early bench read, not found); a line-0 pass that starts
-  within about a pass latency of the next field's start can place its
-  start-of-field entry after the boundary (no test reaches it); the
-  vertical blanking that priming needs is derived from the read tags and
-  two probes, not proved;
+  5 output lines the bench read a motion value of 0 where 15 was due (a
+  motion read that overtook its write, now mended, would give it; not run
+  again); the vertical blanking that priming needs is derived from the read
+  tags and two probes, not proved, and a line-0 motion read may now wait for
+  a W stall over a field start, which that rule does not count;
+* second-set items: the late_field_start phase reaches its case only within
+  about 0.1 us of stall ends, and slot_scan_race within a scan window of
+  about 70 ns, so a change of core's timing can make either pass without
+  reaching its case; the catch-up after a long R stall still loses the lines
+  whose SAV comes before core has passed the late lines at the port's fill
+  rate (the specification's rule for long stalls says so now, where it said
+  that a stall costs only the lines that it covers), and skipping late lines
+  altogether was not tried; with set and found slots locked through the scan,
+  four or more input fields completed between two output field starts can
+  lock all eight slots during the scan (not tested);
 * mutant survivors after the repairs: mutant 3 (a motion state never reset)
   is argued only, and the argument for mutant 95 no longer holds and was not
   measured again (`runs/mutant_survivors.rst`);
@@ -185,8 +218,9 @@ Open (the utilization and skew schedule items stand in `signoff/pending`):
   time was not measured (to the clock trim 2 h 29 min, data round 1 h 31 min
   beside other work, slew ECO to views 45 min);
 * the bench's runs took 104 s in all in the repaired-RTL run's sign-off,
-  beside its other checks, against 40 s (34.5 s alone on `175a665`); not
-  measured alone on that run;
+  beside its other checks, against 40 s (34.5 s alone on `175a665`), and 97
+  to 101 s on main's bench on the shared machine, where sign-off notes that
+  over 40 s makes gatesim and mutants slow; not measured alone;
 * on release 1.0 four mutants survive the bench, though sign-off's `mutants` passes: two
   argued output-equivalent by reasoning only, one needs 21 ms after a core
   reset, one changes only RREADY timing within the documented bound
@@ -204,12 +238,7 @@ Open (the utilization and skew schedule items stand in `signoff/pending`):
   slow-clock-sink loop is a near twin of `flow/eco_clock.tcl`'s far-sink
   loop; the data round's `size_violating_drivers` sizes nothing on this design
   (its `size_weak_drivers` does size);
-  the layer-adjustment procedure is repeated in four scripts, and in
-  `flow/route_fix.tcl` as a fifth copy of `open_routed_design`'s three
-  reserves; `flow/route_fix.tcl` also sources `flow/eco_route.tcl` without
-  calling any of its procedures, and repeats the antenna loop of its
-  `reroute_changes` (left so that the repaired-RTL run's route-fix
-  fingerprint and figures stay those of `3f1c4ee`); the hand-off
+  the layer-adjustment procedure is repeated in four scripts; the hand-off
   SDC's latencies were not compared line by line with the sink latencies
   that the tree scripts report; 28 clock buffers see more than 0.15 ns of slew at the slow corner
   after the data round (sign-off's 150 ps limit is at the typical corner,
@@ -238,7 +267,7 @@ floorplan check and its self-test on a damaged copy (which must fail), and
 | `make eco_clock` | on the extracted route: clock drivers, far clock sinks behind a buffer, the schedule's bypasses and pads, incremental route, and the extraction of the result |
 | `make eco` | the data round on the trimmed tree's extracted wires: weak drivers sized, electrical, setup and hold in both modes, incremental route |
 | `make eco_slew` | on the data round's extraction: an input that case analysis holds and whose loads see over 1.25 ns of slew buffered at its pin, flops over 0.18 ns of clock slew moved behind a buffer, incremental route |
-| `make route_fix` | on the slew ECO's database: the nets that each violation of its last detailed-route report names, and the signal nets whose guides cross a window around it, rerouted; up to three rounds with a growing window |
+| `make route_fix` | on the slew ECO's extracted database: late core_clk sinks moved forward (clock buffers above them sized up, then a move to an earlier buffer of their gated tree) and their nets rerouted; then the nets that each violation of its last detailed-route report names, and the signal nets whose guides cross a window around it, rerouted; up to three rounds with a growing window |
 | `make final` | fill, the final database with its SPEF and GDS, and a shift-mode timing report |
 | `make views` | GDS, LEF abstract, netlist, Liberty per corner, SPEF, stand-alone SDC per mode and the port clock latency tables |
 | `make first-extraction` | a study of the first extraction after detailed routing: misses by endpoint and by net (`runs/first_extraction.rst`) |
