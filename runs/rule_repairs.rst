@@ -483,7 +483,13 @@ are those of each stage's stamp:
    * - detailed route
      - 0 violations; antenna rounds found 91, 2 and 0 nets (04:15)
    * - clock trim
-     - running at 04:30
+     - first extraction -0.030 ns setup, -0.055 ns hold (func, slow and
+       fast); 34 clock buffers sized up, 61 delay buffers bypassed, 84 pads
+       on 77 nets, 18 sinks still outside their windows, core mean
+       2.502 ns; 8 far flops behind a buffer; incremental route to 0
+       violations, antenna rounds 4 and 0 nets (04:48)
+   * - data round
+     - running at 05:00
 
 The repaired-RTL run had 1,687,372 um2 of standard cells at the same point
 and ended with 1,722,198 um2. The same growth would give about 1,731,000

@@ -39,4 +39,5 @@ late_clock_trial_2_3f1c4ee,2026-12-25,route-fix database of repaired_rtl_3f1c4ee
 core_trial_1,2026-12-25,0d491eb (RTL of 19c95c0; 4 threads; towers one row higher),global_route,,,,129,,
 core_trial_2,2026-12-25,0d491eb with the towers in their rows (RTL of 19c95c0; 8 threads),global_route,,,,1,,
 core_trial_3,2026-12-25,033c3fd (RTL of 19c95c0; 8 threads; Metal3 reserve 0.25),global_route,-0.295,,-0.067,0,,
-rel18_83307b3,2026-12-25,83307b3 (RTL of the second set; larger core; not finished),detail_route,0.046,,0.080,0,0,
+rel18_83307b3,2026-12-25,83307b3 (RTL of the second set; larger core; not finished),detail_route (global route estimate after repair),0.046,,0.080,0,0,
+rel18_83307b3,2026-12-25,83307b3 (RTL of the second set; larger core; not finished),eco_clock (first extraction),-0.030,,-0.055,0,0,

@@ -27,7 +27,10 @@ flow gives the core 2,426.88 x 2,426.76 um in the same die of 2,434.56 x
 in every global route, and moves late core_clk sinks forward in the
 route-fix stage (`flow/late_clock.tcl`, `runs/late_clock_sinks.rst`). A
 `make signoff` of this code at 12 threads from an empty `build/` had reached
-the clock trim (detailed route done with 0 violations, 0 global-route overflow; `runs/rule_repairs.rst`, section "Layout of the second set") when these records were written; none of the table's figures come
+the data round (global route 0 overflow, detailed route and clock trim 0
+violations, first extraction -0.030 ns setup and -0.055 ns hold;
+`runs/rule_repairs.rst`, section "Layout of the second set") when these
+records were written; none of the table's figures come
 from it.
 
 The last finished layout is that of the first set of repairs (RTL of
