@@ -489,7 +489,7 @@ are those of each stage's stamp:
        2.502 ns; 8 far flops behind a buffer; incremental route to 0
        violations, antenna rounds 4 and 0 nets (04:48)
    * - data round
-     - running at 05:00
+     - started at 04:48, running when this record was written
 
 The repaired-RTL run had 1,687,372 um2 of standard cells at the same point
 and ended with 1,722,198 um2. The same growth would give about 1,731,000
