@@ -247,7 +247,9 @@ ignored and counted as a protection error. The first pair after an SAV with
 V = 0 starts a line. The first line after a code with V = 1, or after a
 change of F, starts a field. The first EAV with V = 1 after an active line
 ends the field. After an input reset, the first field starts after a code
-with V = 1 or after a change of F between two codes.
+with V = 1 or after a change of F between two codes. After a channel enable,
+the first field starts after a code with V = 1, or with an F other than the
+code before it, that arrives while the channel is enabled.
 
 Core writes the pairs of field k of a channel to the next slot in
 round-robin order that is not used by the channel's current field set. The
