@@ -256,9 +256,10 @@ round-robin order that is not used by the channel's current field set. The
 search starts one after the last slot written, and the first field after a
 channel enable or a core reset goes to slot 0. A slot is taken at the
 field's start, so the field it held stops being a candidate at that moment.
-The set chosen at the latest output field start stays protected until core
-has chosen the set of the next start, and the fields that it has found for
-that set so far are protected as well. An invalid set protects nothing.
+The set chosen at the latest output field start stays protected until
+core's search for the set of the next start has found all four fields of
+that set. The fields that the search has found so far are protected as well.
+An invalid set protects nothing.
 Lines are counted from 0 at the start of the field. A field is complete when
 its end has arrived, every beat of it has been written and acknowledged with
 OKAY, and it had no error. A field that had any of these is incomplete and is

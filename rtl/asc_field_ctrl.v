@@ -473,8 +473,8 @@ module asc_field_ctrl (
             wire quiet       = (job_state == JOB_IDLE) & ~pend_valid & ~pass_busy & ~cf_busy & ~mo_busy & ~mult_pending;
             wire stop_now    = (seq_state == SEQ_IDLE) & stop_req;
 
-            // next input slot, clear of the last set until the scan has chosen the next one
-            wire [7:0] locked_slots = set_mask | found_mask;
+            // next input slot, clear of the last set until the scan has found the next one
+            wire [7:0] locked_slots = found[2] ? found_mask : (set_mask | found_mask);
             reg  [2:0] next_slot;
             reg  [2:0] probe;
 

@@ -1256,6 +1256,7 @@ module adonara_sc_tb;
         run_case("bars_moving", "R1");
         finish_case();
         field_start_races();
+        found_set_races();
       end
       "conv525": begin
         // the longest read latency that the integration notes allow
@@ -2907,6 +2908,139 @@ module adonara_sc_tb;
     fork
       motion_read_order();
       slot_scan_race();
+    join
+    report_channel(0);
+    report_channel(1);
+  endtask
+
+  // slot of every input field, from the burst at the start of its slot
+  int            field_slots [2][$];
+  realtime       field_slot_times [2][$];
+
+  always @(posedge core_clk)
+    if (slots_watched && fs_awvalid && fs_awready && store.region(fs_awaddr) inside {0, 1} && fs_awaddr[19:0] == 0) begin
+      field_slots[store.region(fs_awaddr)].push_back(fs_awaddr[22:20]);
+      field_slot_times[store.region(fs_awaddr)].push_back($realtime);
+    end
+
+  function automatic int field_slot(int c, int n);
+    if (source_start(c, n) < 0)
+      return -1;
+    foreach (field_slots[c][i])
+      if (field_slot_times[c][i] > source_start(c, n))
+        return source_start(c, n + 1) >= 0 && field_slot_times[c][i] > source_start(c, n + 1) ? -1 : field_slots[c][i];
+    return -1;
+  endfunction
+
+  task automatic vin_edge(int c);
+    if (c == 0)
+      @(negedge vin0_clk);
+    else
+      @(negedge vin1_clk);
+  endtask
+
+  task automatic move_field(int c, int n, int shift);
+    int blanking;
+
+    blanking = channel_param(c, C_IN_HBLANK);
+    while (!(source_field_now(c) == n - 1 && (c == 0 ? source0.in_active && source0.line == channel_param(0, C_IN_LINES) - 1
+                                                      : source1.in_active && source1.line == channel_param(1, C_IN_LINES) - 1)))
+      vin_edge(c);
+    if (c == 0)
+      source0.hblank = blanking + shift;
+    else
+      source1.hblank = blanking + shift;
+    while (source_field_now(c) != n)
+      vin_edge(c);
+    wait_until($realtime + (blanking + shift + 40) * vin_period);
+    if (c == 0)
+      source0.hblank = blanking;
+    else
+      source1.hblank = blanking;
+  endtask
+
+  // Five input fields fall in an output field, so the set of each start shares no slot with the last one.
+  // Each output field, the first pair of the input field due just before the next start comes one input
+  // sample later than in the output field before, until that field takes a slot outside the new set. Its
+  // start then met the slot search after the search had found the four fields, because that part of the
+  // search lasts longer than one sample and the field before it still took a slot of the set.
+  realtime       found_race_from = -190.0;
+
+  task automatic found_set_race(int c);
+    realtime length;
+    realtime period;
+    realtime target;
+    realtime offset;
+    realtime earlier_offset;
+    int out_field;
+    int field;
+    int first;
+    int shift;
+    int slot;
+    int earlier_field;
+    int earlier_slot;
+    int set_slots [4];
+    bit earlier;
+    bit done;
+
+    length = (channel_param(c, C_IN_VBLANK1) + channel_param(c, C_IN_LINES)) *
+             (8 + channel_param(c, C_IN_HBLANK) + 2 * channel_param(c, C_LINE_PIXELS)) * vin_period;
+    period = (channel_param(c, C_OUT_LINES) + channel_param(c, C_OUT_VBLANK1)) * line_time(c);
+    while (reference_valid[c] == raster_valid[c])
+      @(negedge vout_clk);
+
+    earlier = 0;
+    done = 0;
+    for (int attempt = 0; attempt < 8 && !done; attempt++) begin
+      out_field = sink_field(c);
+      target = sink_start(c, out_field) + period + found_race_from + attempt * vin_period;
+      while (source_start(c, source_field_now(c)) < 0)
+        vin_edge(c);
+      first = source_field_now(c);
+      field = first + $rtoi($floor((target - source_start(c, first)) / length));
+      shift = $rtoi((target - source_start(c, first) - (field - first) * length) / vin_period + 0.5);
+      move_field(c, field, shift);
+
+      while (field_slot(c, field) < 0 || sink_field(c) == out_field)
+        vin_edge(c);
+      slot = field_slot(c, field);
+      offset = source_start(c, field) - sink_start(c, out_field + 1);
+      for (int i = 0; i < 4; i++)
+        set_slots[i] = field_slot(c, field - 1 - i);
+      if (slot == set_slots[0]) begin
+        fail("R9", $sformatf("channel %0d input field %0d, first pair %0.0f ns from an output field start, went to slot %0d over field %0d, F0 of the set in slots %0d %0d %0d %0d",
+                             c, field, offset, slot, field - 1, set_slots[0], set_slots[1], set_slots[2], set_slots[3]));
+        done = 1;
+      end else if (slot inside {set_slots[1], set_slots[2], set_slots[3]}) begin
+        earlier = 1;
+        earlier_offset = offset;
+        earlier_field = field;
+        earlier_slot = slot;
+      end else begin
+        done = 1;
+        if (!earlier || offset - earlier_offset > 1.5 * vin_period)
+          fail("R9", $sformatf("channel %0d input field %0d, first pair %0.0f ns from an output field start, went to slot %0d past the set in slots %0d %0d %0d %0d, with no field one sample earlier in a slot of its set",
+                               c, field, offset, slot, set_slots[0], set_slots[1], set_slots[2], set_slots[3]));
+        else
+          note("R9", $sformatf("channel %0d input field %0d, first pair %0.0f ns from an output field start, went to slot %0d past the set in slots %0d %0d %0d %0d, field %0d at %0.0f ns to slot %0d of its set",
+                               c, field, offset, slot, set_slots[0], set_slots[1], set_slots[2], set_slots[3],
+                               earlier_field, earlier_offset, earlier_slot));
+      end
+    end
+    if (!done)
+      fail("R9", $sformatf("channel %0d: every moved input field went to a slot of the next set", c));
+    wait_until(sink_start(c, out_field + 1) + params[P_STATUS_READ_NS] + 1000.0);
+    judge_late_set(c, out_field + 1);
+  endtask
+
+  task automatic found_set_races();
+    // the judge of the set takes each field's end stamp as within 1 us of its last sample
+    store.write_latency = 2;
+    change_rasters(48, '{3, 3}, '{7, 7}, '{136, 136}, '{28, 28}, '{32'h1000, 32'h1000}, 4, 28);
+    slots_watched = 1;
+    fork
+      found_set_race(0);
+      found_set_race(1);
     join
     report_channel(0);
     report_channel(1);
