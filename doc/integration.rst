@@ -17,7 +17,7 @@ hold.
 Outline and pins
 ----------------
 
-The abstract gives an outline of 2,434.56 x 2,434.32 um, as the final
+The abstract gives an outline of 2,437.92 x 2,434.32 um, as the final
 database has it. Signal pins stand on the edges, 515 on Metal2 and 46 on
 Metal3, in the order of the pin order document (:doc:`pin_order`): the
 field-store port and core_clk on the south edge, the register port, cfg_clk

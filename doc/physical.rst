@@ -104,13 +104,13 @@ flops).
      - 0.174 mm2
    * - A_cells, 1.396 mm2 of scan netlist plus 20.5%
      - 1.682 mm2
-   * - core, W x H (5,056 sites by 642 rows)
-     - 2,426.88 x 2,426.76 um
+   * - core, W x H (5,063 sites by 642 rows)
+     - 2,430.24 x 2,426.76 um
    * - die, with a 3.78 um margin rounded to sites (3.84 um) and one row
        (3.78 um)
-     - 2,434.56 x 2,434.32 um, 5,926,498 um2
+     - 2,437.92 x 2,434.32 um, 5,934,677 um2
    * - centre band between the towers (between the halos)
-     - 854 um (834 um)
+     - 857 um (837 um)
    * - south band below f3
      - 518 um
    * - aspect ratio (limit 1.5)
@@ -128,12 +128,17 @@ the core gains 8.64 um across and two rows, 2,423.04 x 2,419.20 um, square
 within 0.2%, and the same cells give 52.1% by the formula. That core routed
 the repaired RTL at 52.6% (1,722,198 um2 of cells), so the margin goes down
 again, to one row up and down and 3.84 um across, which still holds the
-pins (1 um long on the die edge). The die stays 2,434.56 x 2,434.32 um, and
-the core of 2,426.88 x 2,426.76 um gives 52.1% for those cells. The towers
-keep their rows, one row below the core's top edge, because one row higher
-the global route's 7.2 um tiles cut each channel into one whole tile row
-fewer. The pin order
-and the supply feed points were generated again from this floorplan.
+pins (1 um long on the die edge). The die stayed 2,434.56 x 2,434.32 um, and
+the core of 2,426.88 x 2,426.76 um routed the second set of repairs at 52.5%
+(1,731,435 um2 of cells, outside the half point by 1,500 um2), since the east
+tower's halo is no longer clipped by the core's edge. The die therefore takes
+3.36 um (seven sites) more across, the most that keeps it within the
+outline's 5,935,000 um2, and the core of 2,430.24 x 2,426.76 um gives 52.4%
+for those cells. The east tower moves with the core's east edge, so the seven
+sites go to the centre band. The towers keep their rows, one row below the
+core's top edge, because one row higher the global route's 7.2 um tiles cut
+each channel into one whole tile row fewer. The pin order and the supply feed
+points were generated again from this floorplan.
 
 The project's floorplan check measures U by the formula above, on the placed
 design in CI and on the routed design at sign-off, where it must round to

@@ -19,11 +19,11 @@ set max_aspect 1.5
 set channel_density 40
 
 # outline
-# fixed so that later netlists keep the core that the chip has planned for. revised at closure from the measured
-# growth (2,414.40 x 2,411.64 um, rows rounded down to 638 to keep the die within the outline's 5,935,000 um2);
-# that core routed at 52.7% (1,704,420 um2 of cells, flow cc2abee), so the core takes 8.64 um across and two rows
-# up from the die-to-core margin, within the same die of 2,434.56 x 2,434.32 um: 52.1% for the same cells
-set frozen_core {2426.88 2426.76}
+# fixed so that later netlists keep the core that the chip has planned for. the core of 2,426.88 x 2,426.76 um
+# routed at 52.5% (1,731,435 um2 of cells, flow 83307b3) against 52% within half a point, so it takes another
+# 3.36 um across, the most that keeps the die within the outline's 5,935,000 um2 (2,437.92 x 2,434.32 um):
+# 52.4% for the same cells
+set frozen_core {2430.24 2426.76}
 
 # pins
 set pin_layer_horizontal Metal3
