@@ -17,13 +17,14 @@ proc connection_snapshot {} {
 }
 
 # global route reserves
-# crowding Metal2 slows detailed routing most, so Metal2 keeps the largest reserve. Metal3 keeps 0.25: at 0.3 the
-# core of 2,426.88 x 2,426.76 um overflowed by 1 inside the c1_f2 channel, 23 wires for 22 tracks beside the
-# macro's data pins, where the horizontal wires have no other way in. Metal4 and Metal5 keep only 0.05, because
+# crowding Metal2 slows detailed routing most, so Metal2 keeps the largest reserve. Metal3 keeps 0.2: the c1_f2
+# channel beside the macro's data pins, where the horizontal wires have no other way in, overflowed by 1 at 0.3 on
+# the core of 2,426.88 x 2,426.76 um, and by 8 at 0.25 on the core of 2,430.24 um across (24 wires for 23 tracks
+# in the tile column 28 um inside the east tower's edge). Metal4 and Metal5 keep only 0.05, because
 # the mouth of the c1_f2 channel overflowed by 283 at 0.15 there while those layers were 21% and 13% used
 proc route_reserves {} {
     set_global_routing_layer_adjustment Metal2 0.5
-    set_global_routing_layer_adjustment Metal3 0.25
+    set_global_routing_layer_adjustment Metal3 0.2
     set_global_routing_layer_adjustment Metal4-Metal5 0.05
 }
 
