@@ -48,8 +48,8 @@ set_false_path -hold -from [get_clocks core_clk] -to [get_clocks vin1_clk]
 set_max_delay 10.0 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks vout_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks vout_clk]
 
-# the read pointers, the output field start toggles with their F bits, the late line toggles and the reset
-# handshake are captured in core and bounded by the core period
+# the read pointers, the output field start toggles with their F bits, the late line and SAV toggles and the
+# reset handshake are captured in core and bounded by the core period
 set_max_delay 10.0 -ignore_clock_latency -from [get_clocks vout_clk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks vout_clk] -to [get_clocks core_clk]
 

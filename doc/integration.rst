@@ -249,17 +249,12 @@ an active line.
 
 For other rasters the R stall limit is the smaller of 13.4 us and
 (40 + ``OUT_HBLANK``) / 27 MHz - 1.0 us. A longer R stall costs the output
-lines that it covers and the lines that pass while core catches up, as the
-specification describes under Underflow and realignment. Core catches up as
-fast as the port returns fill data. A late line takes its motion read and one
-8-beat fill burst for each new window line of each macro and each 48-pixel
-chunk, which is up to ``LINE_PIXELS`` / 6 + 1 reads. At a read latency of
-1.0 us the port returns four reads every 1.08 us. The port serves the fill
-bursts of the eight macros and the two motion reads in turn, so a channel
-gets about two of the four while the other channel reads as well. A longer W
-stall overflows the input side, which drops samples up to the next SAV and
-marks the field in progress incomplete (specification, under Input fields),
-and a W stall far beyond the limit can also lose a motion write.
+lines that it covers and the lines whose SAV comes within the priming time
+after it, as the specification describes under Underflow and realignment.
+A longer W stall overflows the input side, which drops samples up to the
+next SAV and marks the field in progress incomplete (specification, under
+Input fields), and a W stall far beyond the limit can also lose a motion
+write.
 
 Host
 ----

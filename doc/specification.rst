@@ -376,8 +376,12 @@ m_prev is the value that the previous output field of the channel wrote to
 line L of the motion field. It is 0 when that field was black or did not
 reach line L, and for the first field after a channel enable or a core
 reset. A field has reached line L when the last pixel of line L has passed
-the multipliers before the next output field start. m(p) is written to line L of the motion field and weights both
-samples of pixel p.
+the multipliers before the next output field start. A line that core skips
+after a stall (see Underflow and realignment) is not reached, and neither
+is the line whose pass the skip cuts. Core keeps the reached lines as a
+count and one range of skipped lines, so when it skips twice in one field,
+the lines between the two ranges are taken as not reached as well. m(p) is
+written to line L of the motion field and weights both samples of pixel p.
 
 Output fields
 ~~~~~~~~~~~~~
@@ -425,11 +429,32 @@ Every start-of-line entry that the formatter discards, and every shown line
 that finds the FIFO empty, toggles the formatter's late-line signal to core.
 Core then writes no further sample of its current line into the FIFO. The
 line's pass waits for its fill data but not for credits, and its motion
-values are still written. After a long stall core thus passes each late line
-in ``LINE_PIXELS`` x 40 ns, or as fast as the port returns its fill data,
-which it shares with the other channel's fill reads and priming. A long
-stall therefore costs the lines that it covers and the lines whose SAV comes
-before core has passed the late lines ahead of them, and every later line
+values are still written.
+
+The formatter also toggles a line signal at the SAV of every active line,
+and core counts these from the output field start. Core skips the late
+lines instead of passing them once the SAV of the line after its next line
+to pass has gone by, or, before it has passed line 0 of the field, once the
+SAV of line 0 has gone by. It cuts the running pass with a black last
+column, drops the pending line and every fill burst not yet issued for the
+channel, and empties the channel's fill rings when the bursts already issued
+have returned. When the port returns data again, core moves the line plan
+to the first line whose SAV comes at least the priming time
+(``LINE_PIXELS`` x 0.15 us + 8 us, see ``OUT_VBLANK1``) less 2 us later,
+primes the windows for that line as at a field start, and goes on from
+there. It does not skip again before the pass of that line has started.
+This priming pass is not counted in ``ADVANCE_COUNT``.
+
+For the lines it skips, core writes a skip entry, a start-of-line entry
+whose value (1 to 63) is the number of lines skipped, and more entries for
+more than 63 lines. If the skip takes line 0, the first skip entry is a
+start-of-field entry and counts from line 0. The formatter moves its line
+count on by that number and discards the entry without showing it. A real
+line start below 64 is written as 64, which changes no output because the
+formatter clips chroma to 64.
+
+A long stall therefore costs only the lines that it covers and the lines
+whose SAV comes within the priming time after it, and every later line
 appears in its own place.
 
 Units

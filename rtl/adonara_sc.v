@@ -261,6 +261,25 @@ module adonara_sc #(
     wire         vout_late_toggle1;
     wire         late_toggle0;
     wire         late_toggle1;
+    wire         vout_line_toggle0;
+    wire         vout_line_toggle1;
+    wire         line_toggle0;
+    wire         line_toggle1;
+
+    // skips over late lines
+    wire         skip_flush0;
+    wire         skip_flush1;
+    wire         ring_clear0;
+    wire         ring_clear1;
+    wire         rd_flowing;
+    wire         skip_mark0;
+    wire         skip_mark1;
+    wire [8:0]   skip_lines0;
+    wire [8:0]   skip_lines1;
+    wire         skip_sof0;
+    wire         skip_sof1;
+    wire [8:0]   mo_wr_start_line0;
+    wire [8:0]   mo_wr_start_line1;
 
     // core shadows and field events
     wire [9:0]   sh_line_pixels0;
@@ -770,6 +789,21 @@ module adonara_sc #(
         .pass_done1         (pass_done1),
         .pass_cut0          (pass_cut0),
         .pass_cut1          (pass_cut1),
+        .line_toggle0       (line_toggle0),
+        .line_toggle1       (line_toggle1),
+        .skip_flush0        (skip_flush0),
+        .skip_flush1        (skip_flush1),
+        .ring_clear0        (ring_clear0),
+        .ring_clear1        (ring_clear1),
+        .rd_flowing         (rd_flowing),
+        .skip_mark0         (skip_mark0),
+        .skip_mark1         (skip_mark1),
+        .skip_lines0        (skip_lines0),
+        .skip_lines1        (skip_lines1),
+        .skip_sof0          (skip_sof0),
+        .skip_sof1          (skip_sof1),
+        .mo_wr_start_line0  (mo_wr_start_line0),
+        .mo_wr_start_line1  (mo_wr_start_line1),
         .field_status0      (field_status0),
         .field_status1      (field_status1),
         .phase_status0      (phase_status0),
@@ -930,6 +964,11 @@ module adonara_sc #(
         .mo_rd_done1        (mo_rd_done1),
         .mo_wr_field_start0 (mo_wr_field_start0),
         .mo_wr_field_start1 (mo_wr_field_start1),
+        .mo_wr_start_line0  (mo_wr_start_line0),
+        .mo_wr_start_line1  (mo_wr_start_line1),
+        .skip_flush0        (skip_flush0),
+        .skip_flush1        (skip_flush1),
+        .rd_flowing         (rd_flowing),
         .mv_valid0          (mv_valid0),
         .mv_valid1          (mv_valid1),
         .mv_value0          (mv_value0),
@@ -1008,7 +1047,11 @@ module adonara_sc #(
         .credit_ok0         (credit_ok0),
         .credit_ok1         (credit_ok1),
         .issue0             (issue0),
-        .issue1             (issue1)
+        .issue1             (issue1),
+        .skip_flush0        (skip_flush0),
+        .skip_flush1        (skip_flush1),
+        .ring_clear0        (ring_clear0),
+        .ring_clear1        (ring_clear1)
     );
 
     // coefficients
@@ -1081,6 +1124,12 @@ module adonara_sc #(
         .ofifo_flush1       (ofifo_flush1),
         .late_toggle0       (late_toggle0),
         .late_toggle1       (late_toggle1),
+        .skip_mark0         (skip_mark0),
+        .skip_mark1         (skip_mark1),
+        .skip_lines0        (skip_lines0),
+        .skip_lines1        (skip_lines1),
+        .skip_sof0          (skip_sof0),
+        .skip_sof1          (skip_sof1),
         .line_mult_done0    (line_mult_done0),
         .line_mult_done1    (line_mult_done1),
         .mv_valid0          (mv_valid0),
@@ -1168,6 +1217,15 @@ module adonara_sc #(
         .q     ({late_toggle1, late_toggle0})
     );
 
+    asc_sync #(
+        .WIDTH (2)
+    ) u_sync_line (
+        .clk   (core_clk),
+        .rst_n (core_rst_sync_n),
+        .d     ({vout_line_toggle1, vout_line_toggle0}),
+        .q     ({line_toggle1, line_toggle0})
+    );
+
     // the flush follows the vout reset asynchronously, so field control sees it through a synchronizer
     asc_sync #(
         .WIDTH (2)
@@ -1197,6 +1255,7 @@ module adonara_sc #(
         .field_toggle     (vout_field_toggle0),
         .field_f          (vout_field_f0),
         .late_toggle      (vout_late_toggle0),
+        .line_toggle      (vout_line_toggle0),
         .underflow_toggle (vout_uf_toggle0)
     );
 
@@ -1218,6 +1277,7 @@ module adonara_sc #(
         .field_toggle     (vout_field_toggle1),
         .field_f          (vout_field_f1),
         .late_toggle      (vout_late_toggle1),
+        .line_toggle      (vout_line_toggle1),
         .underflow_toggle (vout_uf_toggle1)
     );
 

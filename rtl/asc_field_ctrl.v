@@ -160,6 +160,22 @@ module asc_field_ctrl (
     input  wire         pass_cut0,
     input  wire         pass_cut1,
 
+    input  wire         line_toggle0,
+    input  wire         line_toggle1,
+    output wire         skip_flush0,
+    output wire         skip_flush1,
+    input  wire         ring_clear0,
+    input  wire         ring_clear1,
+    input  wire         rd_flowing,
+    output wire         skip_mark0,
+    output wire         skip_mark1,
+    output wire [8:0]   skip_lines0,
+    output wire [8:0]   skip_lines1,
+    output wire         skip_sof0,
+    output wire         skip_sof1,
+    output wire [8:0]   mo_wr_start_line0,
+    output wire [8:0]   mo_wr_start_line1,
+
     output wire [31:0]  field_status0,
     output wire [31:0]  field_status1,
     output wire [23:0]  phase_status0,
@@ -186,6 +202,10 @@ module asc_field_ctrl (
     localparam [1:0] JOB_CALC  = 2'd1;
     localparam [1:0] JOB_ISSUE = 2'd2;
     localparam [1:0] JOB_OFFER = 2'd3;
+
+    localparam [1:0] SKIP_IDLE  = 2'd0;
+    localparam [1:0] SKIP_DRAIN = 2'd1;
+    localparam [1:0] SKIP_STEP  = 2'd2;
 
     function [8:0] clamp_line;
         input signed [10:0] line;
@@ -232,6 +252,8 @@ module asc_field_ctrl (
     wire        mult_done     [0:1];
     wire        pass_done     [0:1];
     wire        pass_cut      [0:1];
+    wire        line_toggle   [0:1];
+    wire        ring_clear    [0:1];
     wire [7:0]  fj_ready;
 
     assign enable[0]        = ch_enable0;
@@ -276,6 +298,10 @@ module asc_field_ctrl (
     assign pass_done[1]     = pass_done1;
     assign pass_cut[0]      = pass_cut0;
     assign pass_cut[1]      = pass_cut1;
+    assign line_toggle[0]   = line_toggle0;
+    assign line_toggle[1]   = line_toggle1;
+    assign ring_clear[0]    = ring_clear0;
+    assign ring_clear[1]    = ring_clear1;
     assign fj_ready         = {fj_ready7, fj_ready6, fj_ready5, fj_ready4, fj_ready3, fj_ready2, fj_ready1, fj_ready0};
 
     wire [9:0]  sh_pixels_w     [0:1];
@@ -303,6 +329,11 @@ module asc_field_ctrl (
     wire [23:0] phase_status_w  [0:1];
     wire [31:0] advance_w       [0:1];
     wire        incomplete_w    [0:1];
+    wire        skip_flush_w    [0:1];
+    wire        skip_mark_w     [0:1];
+    wire [8:0]  skip_lines_w    [0:1];
+    wire        skip_sof_w      [0:1];
+    wire [8:0]  mo_start_line_w [0:1];
     wire [7:0]  fj_valid_w;
     wire [2:0]  fj_slot_w       [0:7];
     wire [1:0]  fj_n_w          [0:7];
@@ -420,6 +451,26 @@ module asc_field_ctrl (
             reg        interp;
             reg [9:0]  reach;
             reg [9:0]  prev_reach;
+            reg [8:0]  gap_from;
+            reg [8:0]  gap_to;
+            reg [8:0]  prev_gap_from;
+            reg [8:0]  prev_gap_to;
+            reg [8:0]  mult_line;
+            reg [8:0]  mo_start_line_q;
+
+            // skip over late lines
+            reg [1:0]  skip_state;
+            reg [1:0]  skip_wait;
+            reg [8:0]  written_to;
+            reg        sof_due;
+            reg        restart;
+            reg        cf_stale;
+            reg        mo_stale;
+            reg [8:0]  due_seen;
+            reg [15:0] lead;
+            reg        skip_mark_q;
+            reg [8:0]  skip_lines_q;
+            reg        skip_sof_q;
 
             // status events
             reg        ev_out_start;
@@ -450,7 +501,8 @@ module asc_field_ctrl (
             wire [1:0] new_nb = job_prime ? 2'd3 : (black ? 2'd0 : calc_delta_b);
             wire job_issue = (job_state == JOB_ISSUE);
             wire job_offered = (job_state == JOB_OFFER) & (job_valid == 4'd0);
-            wire need_motion = ({1'b0, pend_line} < prev_reach);
+            wire need_motion = ({1'b0, pend_line} < prev_reach) &&
+                               !((pend_line >= prev_gap_from) && (pend_line < prev_gap_to));
 
             wire [1:0] new_n [0:3];
             wire signed [10:0] new_first [0:3];
@@ -470,8 +522,49 @@ module asc_field_ctrl (
             wire alloc       = in_start[c] & on;
             wire finish      = in_end[c] & on & in_open;
             wire ending      = start_pending | stop_req | abandon;
-            wire quiet       = (job_state == JOB_IDLE) & ~pend_valid & ~pass_busy & ~cf_busy & ~mo_busy & ~mult_pending;
+            wire quiet       = (job_state == JOB_IDLE) & ~pend_valid & ~pass_busy & ~cf_busy & ~mo_busy & ~mult_pending &
+                               (skip_state == SKIP_IDLE);
             wire stop_now    = (seq_state == SEQ_IDLE) & stop_req;
+
+            // line due at the output, counted from the SAVs of the field's active lines
+            reg        line_q;
+            reg [8:0]  due;
+            reg [14:0] since;
+            reg [14:0] line_period;
+            wire       line_edge = line_toggle[c] ^ line_q;
+
+            always @(posedge core_clk or negedge core_rst_n) begin
+                if (!core_rst_n) begin
+                    line_q <= 1'b0;
+                    due    <= 9'd0;
+                    since  <= 15'd0;
+                    line_period <= 15'd0;
+                end else begin
+                    line_q <= line_toggle[c];
+                    if (line_edge)
+                        since <= 15'd0;
+                    else if (since != 15'h7fff)
+                        since <= since + 15'd1;
+                    if (toggle_edge) begin
+                        due <= 9'd0;
+                    end else if (line_edge) begin
+                        due <= due + 9'd1;
+                        if (due != 9'd0)
+                            line_period <= since;
+                    end
+                end
+            end
+
+            // Core skips to a later line once two lines ahead of its next pass are due, or before line 0 once
+            // that line is due, but never again before the line it skipped to has started. It skips to the
+            // first line whose SAV leaves the priming time, less 2 us for the reads still in flight when the
+            // port returns data again.
+            wire [8:0]  next_pass = pend_valid ? pend_line : plan_line;
+            wire [9:0]  late_line = {1'b0, next_pass} + (sof_due ? 10'd1 : 10'd2);
+            wire [13:0] prime_time = {sh_pixels, 4'd0} - {4'd0, sh_pixels} + 14'd600;
+            wire        skip_start = (seq_state == SEQ_RUN) && (skip_state == SKIP_IDLE) && !ending && !restart &&
+                                     !black && plan_more && (line_period != 15'd0) && ({1'b0, due} >= late_line);
+            wire        skip_active = skip_start || (skip_state != SKIP_IDLE);
 
             // next input slot, clear of the last set until the scan has found the next one
             wire [7:0] locked_slots = found[2] ? found_mask : (set_mask | found_mask);
@@ -868,6 +961,24 @@ module asc_field_ctrl (
                     interp        <= 1'b0;
                     reach         <= 10'd0;
                     prev_reach    <= 10'd0;
+                    gap_from      <= 9'd0;
+                    gap_to        <= 9'd0;
+                    prev_gap_from <= 9'd0;
+                    prev_gap_to   <= 9'd0;
+                    mult_line     <= 9'd0;
+                    mo_start_line_q <= 9'd0;
+                    skip_state    <= SKIP_IDLE;
+                    skip_wait     <= 2'd0;
+                    written_to    <= 9'd0;
+                    sof_due       <= 1'b0;
+                    restart       <= 1'b0;
+                    cf_stale      <= 1'b0;
+                    mo_stale      <= 1'b0;
+                    due_seen      <= 9'd0;
+                    lead          <= 16'd0;
+                    skip_mark_q   <= 1'b0;
+                    skip_lines_q  <= 9'd0;
+                    skip_sof_q    <= 1'b0;
                     ev_out_start  <= 1'b0;
                     ev_setup      <= 1'b0;
                     ev_phase      <= 1'b0;
@@ -882,6 +993,7 @@ module asc_field_ctrl (
                     cf_req_q      <= 1'b0;
                     mo_req_q      <= 1'b0;
                     mo_wr_start_q <= 1'b0;
+                    skip_mark_q   <= 1'b0;
                     ev_out_start  <= 1'b0;
                     ev_setup      <= 1'b0;
                     ev_phase      <= 1'b0;
@@ -898,29 +1010,43 @@ module asc_field_ctrl (
                     if (mult_done[c]) begin
                         mult_pending <= 1'b0;
                         line_cut     <= 1'b0;
-                        if (mult_pending && !line_cut && !start_pending && !stop_req)
-                            reach <= reach + 10'd1;
+                        if (mult_pending && !line_cut && !start_pending && !stop_req) begin
+                            reach <= {1'b0, mult_line} + 10'd1;
+
+                            // lines skipped before this one stay unreached
+                            if ({1'b0, mult_line} != reach) begin
+                                if (gap_from == gap_to)
+                                    gap_from <= reach[8:0];
+                                gap_to <= mult_line;
+                            end
+                        end
                     end
 
                     if (pass_cut[c])
                         line_cut <= 1'b1;
 
                     // a second start before the first is taken ends a field that reached no line
-                    if (start_merged)
-                        reach <= 10'd0;
+                    if (start_merged) begin
+                        reach    <= 10'd0;
+                        gap_from <= 9'd0;
+                        gap_to   <= 9'd0;
+                    end
 
                     // output reset
                     if (flush[c] && seq_state != SEQ_IDLE)
                         abandon <= 1'b1;
 
+                    // a fetch or read for a line dropped by a skip loads nothing for the line after it
                     if (cf_done[c]) begin
                         cf_busy   <= 1'b0;
-                        cf_loaded <= 1'b1;
+                        cf_loaded <= !cf_stale;
+                        cf_stale  <= 1'b0;
                     end
 
                     if (mo_done[c]) begin
                         mo_busy   <= 1'b0;
-                        mo_loaded <= 1'b1;
+                        mo_loaded <= !mo_stale;
+                        mo_stale  <= 1'b0;
                     end
 
                     for (i = 0; i < 4; i = i + 1)
@@ -938,6 +1064,10 @@ module asc_field_ctrl (
                                 interp     <= 1'b0;
                                 reach      <= 10'd0;
                                 prev_reach <= 10'd0;
+                                gap_from      <= 9'd0;
+                                gap_to        <= 9'd0;
+                                prev_gap_from <= 9'd0;
+                                prev_gap_to   <= 9'd0;
                             end else if (start_pending) begin
                                 seq_state    <= SEQ_SCAN;
                                 scan_age     <= 3'd0;
@@ -945,6 +1075,10 @@ module asc_field_ctrl (
                                 found_mask   <= 8'd0;
                                 prev_reach   <= interp ? reach : 10'd0;
                                 reach        <= 10'd0;
+                                prev_gap_from <= gap_from;
+                                prev_gap_to   <= gap_to;
+                                gap_from      <= 9'd0;
+                                gap_to        <= 9'd0;
                                 ev_out_start <= 1'b1;
                             end
                         end
@@ -1012,12 +1146,15 @@ module asc_field_ctrl (
                         job_prime <= found[2] & loaded;
                         plan_line <= 9'd0;
                         plan_more <= 1'b1;
+                        written_to <= 9'd0;
+                        sof_due   <= 1'b1;
+                        restart   <= 1'b0;
                     end
 
                     // line plan: window tops of both parities
                     case (job_state)
                         JOB_IDLE: begin
-                            if (seq_state == SEQ_RUN && plan_more && !pend_valid && !ending)
+                            if (seq_state == SEQ_RUN && plan_more && !pend_valid && !ending && !skip_active)
                                 job_state <= JOB_CALC;
                         end
 
@@ -1053,7 +1190,7 @@ module asc_field_ctrl (
                     end
 
                     // coefficient fetch for the pending line
-                    if (seq_state == SEQ_RUN && pend_valid && !pend_prime && !black && !ending &&
+                    if (seq_state == SEQ_RUN && pend_valid && !pend_prime && !black && !ending && !skip_active &&
                         !cf_loaded && !cf_busy && !mult_pending) begin
                         cf_req_q   <= 1'b1;
                         cf_index_q <= {field_phase, pend_phase};
@@ -1061,7 +1198,7 @@ module asc_field_ctrl (
                     end
 
                     // previous motion line, into the macro that the running pass does not read
-                    if (seq_state == SEQ_RUN && pend_valid && !pend_prime && !black && !ending &&
+                    if (seq_state == SEQ_RUN && pend_valid && !pend_prime && !black && !ending && !skip_active &&
                         need_motion && !mo_loaded && !mo_busy) begin
                         mo_req_q  <= 1'b1;
                         mo_line_q <= pend_line;
@@ -1069,7 +1206,7 @@ module asc_field_ctrl (
                     end
 
                     // pass start
-                    if (seq_state == SEQ_RUN && pend_valid && !pass_busy) begin
+                    if (seq_state == SEQ_RUN && pend_valid && !pass_busy && !skip_active) begin
                         if (ending) begin
                             // data already fetched for a dropped line must leave the rings
                             pend_valid <= 1'b0;
@@ -1093,16 +1230,73 @@ module asc_field_ctrl (
                             pass_mprev_q  <= ~pend_prime & ~black & need_motion;
                             pass_pixels_q <= sh_pixels;
                             pass_n_q      <= {pend_nb, pend_na, pend_nb, pend_na};
-                            ev_prime      <= pend_prime;
+                            ev_prime      <= pend_prime & ~restart;
+                            if (!pend_prime) begin
+                                written_to <= pend_line + 9'd1;
+                                sof_due    <= 1'b0;
+                            end
                             if (!pend_prime && !black) begin
                                 cf_loaded     <= 1'b0;
                                 mo_loaded     <= 1'b0;
                                 mult_pending  <= 1'b1;
+                                mult_line     <= pend_line;
                                 ev_two        <= (pend_na == 2'd2) | (pend_nb == 2'd2);
-                                mo_wr_start_q <= (pend_line == 9'd0);
+                                mo_wr_start_q <= (pend_line == 9'd0) | restart;
+                                mo_start_line_q <= pend_line;
+                                restart       <= 1'b0;
                             end
                         end
                     end
+
+                    // skip: drop the pending line and unread jobs, end the pass, empty the rings, then step the plan
+                    case (skip_state)
+                        SKIP_IDLE: begin
+                            if (skip_start) begin
+                                skip_state <= SKIP_DRAIN;
+                                skip_wait  <= 2'd3;
+                                job_state  <= JOB_IDLE;
+                                job_valid  <= 4'd0;
+                                pend_valid <= 1'b0;
+                                cf_loaded  <= 1'b0;
+                                mo_loaded  <= 1'b0;
+                                cf_stale   <= cf_busy & ~cf_done[c];
+                                mo_stale   <= mo_busy & ~mo_done[c];
+                            end
+                        end
+
+                        SKIP_DRAIN: begin
+                            if (skip_wait != 2'd0) begin
+                                skip_wait <= skip_wait - 2'd1;
+                            end else if (!pass_busy && ring_clear[c] && (fj_ready[4 * c +: 4] == 4'hf) && rd_flowing) begin
+                                skip_state <= ending ? SKIP_IDLE : SKIP_STEP;
+                                due_seen   <= due;
+                                lead       <= (since < line_period) ? {1'b0, line_period - since} : 16'd0;
+                            end
+                        end
+
+                        default: begin
+                            if (ending) begin
+                                skip_state <= SKIP_IDLE;
+                            end else if ({1'b0, plan_line} >= {1'b0, sh_out_lines}) begin
+                                plan_more  <= 1'b0;
+                                skip_state <= SKIP_IDLE;
+                            end else if (plan_line < due_seen || lead < {2'b00, prime_time}) begin
+                                plan_line <= plan_line + 9'd1;
+                                ypos      <= ypos + {9'd0, sh_vstep, 1'b0};
+                                if (plan_line >= due_seen)
+                                    lead <= lead + {1'b0, line_period};
+                            end else begin
+                                skip_state   <= SKIP_IDLE;
+                                job_prime    <= 1'b1;
+                                restart      <= 1'b1;
+                                skip_mark_q  <= 1'b1;
+                                skip_lines_q <= plan_line - written_to;
+                                skip_sof_q   <= sof_due;
+                                sof_due      <= 1'b0;
+                                written_to   <= plan_line;
+                            end
+                        end
+                    endcase
                 end
             end
 
@@ -1163,6 +1357,11 @@ module asc_field_ctrl (
             assign phase_status_w[c] = {status_in_count, status_out_count, 3'b000, status_valid, 1'b0, status_phase};
             assign advance_w[c]      = {status_prime_count, status_two_count};
             assign incomplete_w[c]   = incomplete;
+            assign skip_flush_w[c]   = (skip_state == SKIP_DRAIN);
+            assign skip_mark_w[c]    = skip_mark_q;
+            assign skip_lines_w[c]   = skip_lines_q;
+            assign skip_sof_w[c]     = skip_sof_q;
+            assign mo_start_line_w[c] = mo_start_line_q;
 
             genvar f;
             for (f = 0; f < 4; f = f + 1) begin : macro
@@ -1227,6 +1426,16 @@ module asc_field_ctrl (
     assign advance_count1     = advance_w[1];
     assign ev_incomplete0     = incomplete_w[0];
     assign ev_incomplete1     = incomplete_w[1];
+    assign skip_flush0        = skip_flush_w[0];
+    assign skip_flush1        = skip_flush_w[1];
+    assign skip_mark0         = skip_mark_w[0];
+    assign skip_mark1         = skip_mark_w[1];
+    assign skip_lines0        = skip_lines_w[0];
+    assign skip_lines1        = skip_lines_w[1];
+    assign skip_sof0          = skip_sof_w[0];
+    assign skip_sof1          = skip_sof_w[1];
+    assign mo_wr_start_line0  = mo_start_line_w[0];
+    assign mo_wr_start_line1  = mo_start_line_w[1];
 
     assign fj_valid0  = fj_valid_w[0];
     assign fj_valid1  = fj_valid_w[1];

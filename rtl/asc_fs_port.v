@@ -155,6 +155,11 @@ module asc_fs_port (
     output wire          mo_rd_done1,
     input  wire          mo_wr_field_start0,
     input  wire          mo_wr_field_start1,
+    input  wire [8:0]    mo_wr_start_line0,
+    input  wire [8:0]    mo_wr_start_line1,
+    input  wire          skip_flush0,
+    input  wire          skip_flush1,
+    output reg           rd_flowing,
     input  wire          mv_valid0,
     input  wire          mv_valid1,
     input  wire [3:0]    mv_value0,
@@ -189,6 +194,8 @@ module asc_fs_port (
     wire        mo_req      [0:1];
     wire [8:0]  mo_line     [0:1];
     wire        mo_restart  [0:1];
+    wire [8:0]  mo_start_line [0:1];
+    wire        skip_flush  [0:1];
     wire        mv_valid    [0:1];
     wire [3:0]  mv_value    [0:1];
     wire        mv_last     [0:1];
@@ -215,6 +222,10 @@ module asc_fs_port (
     assign mo_line[1]    = mo_rd_line1;
     assign mo_restart[0] = mo_wr_field_start0;
     assign mo_restart[1] = mo_wr_field_start1;
+    assign mo_start_line[0] = mo_wr_start_line0;
+    assign mo_start_line[1] = mo_wr_start_line1;
+    assign skip_flush[0] = skip_flush0;
+    assign skip_flush[1] = skip_flush1;
     assign mv_valid[0]   = mv_valid0;
     assign mv_valid[1]   = mv_valid1;
     assign mv_value[0]   = mv_value0;
@@ -664,7 +675,7 @@ module asc_fs_port (
                     end
 
                     if (mo_restart[c]) begin
-                        mo_wr_line <= 9'd0;
+                        mo_wr_line <= mo_start_line[c];
                         mo_wr_beat <= 5'd0;
                     end else if (close_q) begin
                         if (close_last_q) begin
@@ -862,6 +873,7 @@ module asc_fs_port (
 
             wire grant = ar_issue & (ar_pick == m);
             wire take  = ~busy & job_valid[m];
+            wire drop  = skip_flush[m / 4];
             wire [8:0] line = (line_index == 2'd0) ? line0 : ((line_index == 2'd1) ? line1 : line2);
 
             // job registers
@@ -900,6 +912,10 @@ module asc_fs_port (
                         line_index <= 2'd0;
                     end
 
+                    // bursts not yet issued for late lines are never read
+                    if (drop)
+                        busy <= 1'b0;
+
                     // ring_room follows a reservation a few cycles late
                     if (grant) begin
                         settle <= 2'd3;
@@ -915,7 +931,7 @@ module asc_fs_port (
                 end
             end
 
-            assign fill_request[m] = busy & ring_room[m] & (settle == 2'd0);
+            assign fill_request[m] = busy & ring_room[m] & (settle == 2'd0) & ~drop;
             assign fill_addr[m]    = {fs_base[m / 4], slot, line, chunk, 7'd0};
             assign fj_ready_w[m]   = ~busy;
             assign reserve_w[m]    = reserve_q;
@@ -1097,6 +1113,7 @@ module asc_fs_port (
         if (!core_rst_n) begin
             fs_arvalid <= 1'b0;
             fs_rready  <= 1'b0;
+            rd_flowing <= 1'b1;
             ar_ptr     <= 4'd9;
             rtag_load  <= 1'b0;
             rtag_wr    <= 2'd0;
@@ -1134,6 +1151,7 @@ module asc_fs_port (
 
             rb_count  <= rb_next;
             fs_rready <= (rb_claimed < RB_DEPTH);
+            rd_flowing <= (rtag_count == 3'd0) | r_valid_q;
             assert (!(r_valid_q && rb_count == RB_DEPTH));
         end
     end

@@ -48,6 +48,12 @@ module asc_interp #(
     input            ofifo_flush1,
     input            late_toggle0,
     input            late_toggle1,
+    input            skip_mark0,
+    input            skip_mark1,
+    input  [8:0]     skip_lines0,
+    input  [8:0]     skip_lines1,
+    input            skip_sof0,
+    input            skip_sof1,
 
     output           line_mult_done0,
     output           line_mult_done1,
@@ -620,15 +626,56 @@ module asc_interp #(
     wire       out_sof = rounded_sof & rounded_first & ~rounded_luma & ~start_waiting[rounded_channel];
     wire       out_sol = out_sof ? start_f[rounded_channel] : rounded_first & ~rounded_luma;
 
+    // a line start below 64 would read as a skip entry, and the formatter clips chroma to 64 in any case
+    wire       low_start = rounded_first & ~rounded_luma & (limited < 10'd64);
+
+    // Skip entries take a free output slot of a channel with no sample in flight. The first one carries
+    // the start of field when the skip takes line 0.
+    wire [1:0] mark_go;
+    reg  [8:0] mark_left [0:1];
+    reg  [1:0] mark_sof;
+    wire [8:0] mark_lines [0:1];
+    wire [1:0] mark_req = {skip_mark1, skip_mark0};
+    wire [1:0] mark_sof_req = {skip_sof1, skip_sof0};
+    wire       mark_channel = mark_go[1];
+    wire [5:0] mark_count = (mark_left[mark_channel] > 9'd63) ? 6'd63 : mark_left[mark_channel][5:0];
+    wire       mark_field = mark_sof[mark_channel];
+
+    assign mark_lines[0] = skip_lines0;
+    assign mark_lines[1] = skip_lines1;
+
     always @(posedge core_clk) begin
-        out_data <= {out_sof, out_sol, limited};
+        if (!rounded_valid && (mark_go != 2'b00))
+            out_data <= {mark_field, mark_field ? start_f[mark_channel] : 1'b1, 4'd0, mark_count};
+        else
+            out_data <= {out_sof, out_sol, low_start ? 10'd64 : limited};
     end
 
     always @(posedge core_clk or negedge core_rst_n) begin
         if (!core_rst_n)
             out_write <= 2'b00;
+        else if (!rounded_valid)
+            out_write <= mark_go;
         else
             out_write <= {rounded_valid & rounded_channel, rounded_valid & ~rounded_channel};
+    end
+
+    always @(posedge core_clk or negedge core_rst_n) begin
+        if (!core_rst_n) begin
+            mark_left[0] <= 9'd0;
+            mark_left[1] <= 9'd0;
+            mark_sof     <= 2'b00;
+        end else begin
+            for (n = 0; n < 2; n = n + 1) begin
+                if (mark_req[n]) begin
+                    mark_left[n] <= mark_lines[n];
+                    mark_sof[n]  <= mark_sof_req[n];
+                end else if (mark_go[n] && !rounded_valid) begin
+                    mark_left[n] <= mark_left[n] - {3'd0, mark_count};
+                    mark_sof[n]  <= 1'b0;
+                end
+            end
+        end
     end
 
     // the rest of a line whose start the formatter has discarded stays out of the fifo, so that its pass
@@ -667,7 +714,7 @@ module asc_interp #(
         for (i = 0; i < 2; i = i + 1) begin : credit
             reg  [5:0] count;
             reg        ok;
-            wire [5:0] count_issued = count + {4'd0, issue[i], 1'b0};
+            wire [5:0] count_issued = count + {4'd0, issue[i], 1'b0} + {5'd0, mark_go[i] & ~rounded_valid};
             wire [5:0] count_next = count_issued - {5'd0, out_write[i]};
 
             // the free count may show a write one cycle after the count of samples in flight does,
@@ -693,6 +740,11 @@ module asc_interp #(
             end
         end
     endgenerate
+
+    // channel 0 goes first when both have skip entries waiting
+    assign mark_go[0] = (mark_left[0] != 9'd0) && (credit[0].count == 6'd0) && !issue[0] && credit[0].ok;
+    assign mark_go[1] = (mark_left[1] != 9'd0) && (credit[1].count == 6'd0) && !issue[1] && credit[1].ok &&
+                        !mark_go[0];
 
     assign credit_ok0 = credit[0].ok;
     assign credit_ok1 = credit[1].ok;

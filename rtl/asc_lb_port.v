@@ -20,6 +20,8 @@ module asc_lb_port #(
 
     input             ring_reserve,
     output reg        ring_room,
+    input             flush,
+    output            ring_clear,
 
     input             head_mine,
     input             head_motion,
@@ -93,7 +95,8 @@ module asc_lb_port #(
     wire [5:0] chunk_offset = {fetch_line, group};
     wire       word_written = written > {3'b000, chunk_offset};
     wire [7:0] read_offset = chunk_base[7:0] + {2'b00, chunk_offset};
-    wire       ring_want = fetch_open && word_written;
+    wire       ring_want = fetch_open && word_written && !flush;
+    wire       landed = (written == ring_used);
     wire       chunk_end = (group == 4'd15);
     wire       group_end = (fetch_line == n - 2'd1);
 
@@ -296,6 +299,14 @@ module asc_lb_port #(
                 if (open_group)
                     fetch_open <= 1'b1;
             end
+
+            // a skip empties the ring once every reserved word has landed
+            if (flush && landed) begin
+                fetch_open <= 1'b0;
+                fetch_line <= 2'd0;
+                group      <= 4'd0;
+                chunk_base <= write_ptr;
+            end
         end
     end
 
@@ -303,13 +314,15 @@ module asc_lb_port #(
     wire       ring_free = take_ring && group_end && chunk_end;
     wire [8:0] used_next = ring_used + (ring_reserve ? 9'd16 : 9'd0) - (ring_free ? {3'b000, n, 4'b0000} : 9'd0);
 
+    assign ring_clear = (ring_used == 9'd0);
+
     always @(posedge core_clk or negedge core_rst_n) begin
         if (!core_rst_n) begin
             ring_used <= 9'd0;
             ring_room <= 1'b0;
             write_ptr <= 9'd0;
         end else begin
-            ring_used <= used_next;
+            ring_used <= (flush && landed) ? (ring_reserve ? 9'd16 : 9'd0) : used_next;
             ring_room <= (used_next <= 9'd240);
             if (take_write && !head_motion)
                 write_ptr <= write_ptr + 9'd1;

@@ -67,7 +67,12 @@ module asc_line_store (
     input          credit_ok0,
     input          credit_ok1,
     output         issue0,
-    output         issue1
+    output         issue1,
+
+    input          skip_flush0,
+    input          skip_flush1,
+    output         ring_clear0,
+    output         ring_clear1
 );
 
     localparam DEPTH = 4;
@@ -81,10 +86,12 @@ module asc_line_store (
     wire [15:0] pass_n        = {pass_n1, pass_n0};
     wire [1:0]  pass_abort    = {pass_abort1, pass_abort0};
     wire [1:0]  credit_ok     = {credit_ok1, credit_ok0};
+    wire [1:0]  skip_flush    = {skip_flush1, skip_flush0};
     wire [7:0]  ring_reserve  = {ring_reserve7, ring_reserve6, ring_reserve5, ring_reserve4,
                                  ring_reserve3, ring_reserve2, ring_reserve1, ring_reserve0};
 
     wire [7:0]   ring_room;
+    wire [7:0]   ring_clear;
     wire [7:0]   fill_ready;
     wire [7:0]   motion_ready;
     wire [7:0]   write_take;
@@ -240,14 +247,17 @@ module asc_line_store (
             wire decide = (frame == (c == 0 ? 2'd3 : 2'd1));
             wire ready_fill = (phase != 2'd0) || (&fill_ready[4*c+3:4*c]);
             wire ready_motion = (pixel[3:0] != 4'd0) || (&motion_ready[4*c+3:4*c]);
-            wire go = running && decide && !start[c] && (prime || cut || credit_ok[c]) &&
-                      ready_fill && ready_motion;
+            // A skip ends the pass at once. After the cut, its closing column goes out without fill data and
+            // nothing more is read from the rings, which the ports then empty.
+            wire kill_go = running && decide && !start[c] && skip_flush[c] && (prime || (cut && close));
+            wire go = (running && decide && !start[c] && (prime || cut || credit_ok[c]) &&
+                       ready_fill && ready_motion) || kill_go;
             wire show = !prime && (!cut || close);
 
             // An abort cuts a pass that still has pixels to issue. The next pixel closes the line in
             // the interpolator as a black last column, and the rest only drain the rings, so that the
             // windows and ring pointers stay in step for the next priming pass.
-            wire cut_now = pass_abort[c] && !prime && !cut &&
+            wire cut_now = (pass_abort[c] || skip_flush[c]) && !prime && !cut &&
                            (pending || (running && !(go && left == 10'd1)));
 
             // pass parameters
@@ -308,7 +318,7 @@ module asc_line_store (
                         pixel   <= 10'd0;
                         phase   <= 2'd0;
                     end else if (go) begin
-                        running <= (left != 10'd1);
+                        running <= (left != 10'd1) && !kill_go;
                         pixel   <= pixel + 10'd1;
                         left    <= left - 10'd1;
                         phase   <= (phase == 2'd2) ? 2'd0 : phase + 2'd1;
@@ -374,7 +384,7 @@ module asc_line_store (
                         open_group[c]            <= (phase == 2'd1) && (left >= 10'd3);
                         open_motion[c]           <= (pixel[3:0] == 4'd15) && (left >= 10'd2);
                         first                    <= (pixel == 10'd0);
-                        last                     <= (left == 10'd1);
+                        last                     <= (left == 10'd1) || kill_go;
                         shown                    <= show;
                         closing                  <= close;
                     end
@@ -394,7 +404,7 @@ module asc_line_store (
                     col_valid[c] <= go_d4 && shown;
                     col_first[c] <= go_d4 && shown && first;
                     col_last[c]  <= go_d4 && shown && (last || closing);
-                    col_sof[c]   <= go_d4 && shown && first && sof && !closing;
+                    col_sof[c]   <= go_d4 && shown && first && sof && (!closing || skip_flush[c]);
                     col_black[c] <= go_d4 && (black || closing);
                     pass_done[c] <= go_d4 && last;
                 end
@@ -420,6 +430,8 @@ module asc_line_store (
         .motion_ready (motion_ready[0]),
         .ring_reserve (ring_reserve[0]),
         .ring_room    (ring_room[0]),
+        .flush        (skip_flush[0]),
+        .ring_clear   (ring_clear[0]),
         .head_mine    (head_mine[0]),
         .head_motion  (head_motion),
         .head_index   (head_index),
@@ -447,6 +459,8 @@ module asc_line_store (
         .motion_ready (motion_ready[1]),
         .ring_reserve (ring_reserve[1]),
         .ring_room    (ring_room[1]),
+        .flush        (skip_flush[0]),
+        .ring_clear   (ring_clear[1]),
         .head_mine    (head_mine[1]),
         .head_motion  (head_motion),
         .head_index   (head_index),
@@ -474,6 +488,8 @@ module asc_line_store (
         .motion_ready (motion_ready[2]),
         .ring_reserve (ring_reserve[2]),
         .ring_room    (ring_room[2]),
+        .flush        (skip_flush[0]),
+        .ring_clear   (ring_clear[2]),
         .head_mine    (head_mine[2]),
         .head_motion  (head_motion),
         .head_index   (head_index),
@@ -501,6 +517,8 @@ module asc_line_store (
         .motion_ready (motion_ready[3]),
         .ring_reserve (ring_reserve[3]),
         .ring_room    (ring_room[3]),
+        .flush        (skip_flush[0]),
+        .ring_clear   (ring_clear[3]),
         .head_mine    (head_mine[3]),
         .head_motion  (head_motion),
         .head_index   (head_index),
@@ -528,6 +546,8 @@ module asc_line_store (
         .motion_ready (motion_ready[4]),
         .ring_reserve (ring_reserve[4]),
         .ring_room    (ring_room[4]),
+        .flush        (skip_flush[1]),
+        .ring_clear   (ring_clear[4]),
         .head_mine    (head_mine[4]),
         .head_motion  (head_motion),
         .head_index   (head_index),
@@ -555,6 +575,8 @@ module asc_line_store (
         .motion_ready (motion_ready[5]),
         .ring_reserve (ring_reserve[5]),
         .ring_room    (ring_room[5]),
+        .flush        (skip_flush[1]),
+        .ring_clear   (ring_clear[5]),
         .head_mine    (head_mine[5]),
         .head_motion  (head_motion),
         .head_index   (head_index),
@@ -582,6 +604,8 @@ module asc_line_store (
         .motion_ready (motion_ready[6]),
         .ring_reserve (ring_reserve[6]),
         .ring_room    (ring_room[6]),
+        .flush        (skip_flush[1]),
+        .ring_clear   (ring_clear[6]),
         .head_mine    (head_mine[6]),
         .head_motion  (head_motion),
         .head_index   (head_index),
@@ -609,6 +633,8 @@ module asc_line_store (
         .motion_ready (motion_ready[7]),
         .ring_reserve (ring_reserve[7]),
         .ring_room    (ring_room[7]),
+        .flush        (skip_flush[1]),
+        .ring_clear   (ring_clear[7]),
         .head_mine    (head_mine[7]),
         .head_motion  (head_motion),
         .head_index   (head_index),
@@ -628,6 +654,9 @@ module asc_line_store (
     assign ring_room5 = ring_room[5];
     assign ring_room6 = ring_room[6];
     assign ring_room7 = ring_room[7];
+
+    assign ring_clear0 = &ring_clear[3:0];
+    assign ring_clear1 = &ring_clear[7:4];
 
     assign pass_done0 = pass_done[0];
     assign pass_done1 = pass_done[1];

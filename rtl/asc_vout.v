@@ -19,6 +19,7 @@ module asc_vout (
     output reg        field_toggle,
     output reg        field_f,
     output reg        late_toggle,
+    output reg        line_toggle,
     output reg        underflow_toggle
 );
 
@@ -101,6 +102,7 @@ module asc_vout (
     // fifo head: j is the line of the head entry
     wire        head_sof;
     wire        head_sol;
+    wire        head_skip;
     wire [9:0]  head_sample;
     reg  [8:0]  last_line;
     reg         have_field;
@@ -122,12 +124,18 @@ module asc_vout (
     assign head_sol = fifo_rd_data[10] | head_sof;
     assign head_this_field = fifo_rd_data[10] == raster_f;
     assign head_sample = fifo_rd_data[9:0];
-    assign head_line = head_sof ? 9'd0 : head_sol ? last_line + 9'd1 : last_line;
-    assign head_stale = head_sof ? (next_line != 9'd0) || !head_this_field
-                                 : (!have_field || (head_line < next_line));
+
+    // A line or field start below 64 is a skip entry from core. It stands for that many lines that core never
+    // produced, from line 0 if it starts the field, and is never shown.
+    assign head_skip = head_sol && (fifo_rd_data[9:6] == 4'd0);
+    assign head_line = head_sof ? (head_skip ? {3'd0, fifo_rd_data[5:0]} - 9'd1 : 9'd0) :
+                       head_skip ? last_line + {3'd0, fifo_rd_data[5:0]} :
+                       head_sol ? last_line + 9'd1 : last_line;
+    assign head_stale = head_skip || (head_sof ? (next_line != 9'd0) || !head_this_field
+                                               : (!have_field || (head_line < next_line)));
 
     assign show_decide = (segment == SEG_SAV) && (count == 11'd3) && !line_blank;
-    assign head_starts_line = !fifo_empty && head_sol && (head_sof || have_field)
+    assign head_starts_line = !fifo_empty && head_sol && !head_skip && (head_sof || have_field)
                            && (head_line == active_line);
     assign sample_ok = !fifo_empty && ((count == 11'd0) || (!head_sol && !head_sof));
     assign sample_pop = show && (segment == SEG_ACTIVE) && sample_ok;
@@ -168,8 +176,17 @@ module asc_vout (
     always @(posedge clk or negedge field_rst_n) begin
         if (!field_rst_n) begin
             late_toggle <= 1'b0;
-        end else if ((discard && head_sol) || (show && (segment == SEG_ACTIVE) && fifo_empty)) begin
+        end else if ((discard && head_sol && !head_skip) || (show && (segment == SEG_ACTIVE) && fifo_empty)) begin
             late_toggle <= !late_toggle;
+        end
+    end
+
+    // SAV of every active line, counted in core
+    always @(posedge clk or negedge field_rst_n) begin
+        if (!field_rst_n) begin
+            line_toggle <= 1'b0;
+        end else if (show_decide) begin
+            line_toggle <= !line_toggle;
         end
     end
 

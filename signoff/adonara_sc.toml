@@ -135,6 +135,11 @@ reason = "late-line toggle of each formatter, seen in core"
 
 [[crossing]]
 scheme = "synchroniser"
+from = ["u_vout*.line_toggle"]
+reason = "active-line SAV toggle of each formatter, counted in core"
+
+[[crossing]]
+scheme = "synchroniser"
 from = ["u_field_ctrl.ch_enable*"]
 reason = "channel enables held in core"
 

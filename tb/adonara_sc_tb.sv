@@ -878,7 +878,11 @@ module adonara_sc_tb;
     logic [127:0] beat;
     bit reached;
     bit written;
+    bit written_any [int];
+    bit written_all [int];
     int last;
+    int skip_from;
+    int skip_to;
     realtime since;
 
     base = channel_param(c, C_MO_BASE);
@@ -891,14 +895,33 @@ module adonara_sc_tb;
     last = -1;
     for (int l = 0; l < channel_param(c, C_OUT_LINES); l++) begin
       written = 1;
+      written_any[l] = 0;
       for (int b = 0; b < motion_beats(c); b++)
         if (store.write_time(base + l * 512 + b * 16) < since)
           written = 0;
+        else
+          written_any[l] = 1;
+      written_all[l] = written;
       if (written)
         last = l;
     end
+
+    // Lines that core skipped after a stall were neither shown nor given a motion beat, where a write stall
+    // far beyond the limit can drop the beats of a line that was shown. The line whose pass the skip cut is
+    // not written in full. Core keeps one range of skipped lines a field, from the first skip to the end of
+    // the last.
+    skip_from = -1;
+    skip_to = -1;
+    for (int l = 0; l < last; l++)
+      if (!written_any[l] && (k == 0 || sink_shown(c, k - 1, l) != 2 * channel_param(c, C_LINE_PIXELS))) begin
+        if (skip_from < 0)
+          skip_from = l;
+        skip_to = l;
+      end
+    if (skip_from > 0 && !written_all[skip_from - 1])
+      skip_from--;
     for (int l = 0; l < channel_param(c, C_OUT_LINES); l++) begin
-      reached = l <= last;
+      reached = l <= last && !(skip_from >= 0 && l >= skip_from && l <= skip_to);
       for (int p = 0; p < channel_param(c, C_LINE_PIXELS); p++) begin
         address = base + l * 512 + (p / 32) * 16;
         beat = store.peek(address);
@@ -3046,29 +3069,25 @@ module adonara_sc_tb;
     report_channel(1);
   endtask
 
-  // an RVALID stall of one line period from the SAV of line 2 of channel 0, at 1.0 us read latency. The port
-  // then returns four reads every 1.08 us, two of them to each channel while both read. A late line needs its
-  // motion read and one fill burst per new window line and 48-pixel chunk, and its pass ends 48 x 40 ns after
-  // its last chunk, or LINE_PIXELS x 40 ns after its start if that is later. A line must be in place if its
-  // motion read and first chunk can arrive, and the late lines before it can be passed, by its SAV. A field
-  // that started during the stall counts from the end of its priming.
+  // RVALID stalls at 1.0 us read latency: one line period from the SAV of line 2 of channel 0, then in the next
+  // field 3.5 line periods from the SAV of line 1, which leaves more than one line late. Once a stall has ended
+  // and the priming time (LINE_PIXELS x 0.15 us + 8 us) has passed, every line of both channels must be in place.
   task automatic stall_catch_up();
+    catch_up_after_stall(2, 1.0);
+    catch_up_after_stall(1, 3.5);
+  endtask
+
+  task automatic catch_up_after_stall(int line, real periods);
     realtime sav [2][$];
     int line_of [2][$];
     int field_of [2][$];
-    bit f_of [2][$];
     bit was_active [2];
     int field [2];
     int pixels;
-    int chunks;
-    int moves;
-    int new_lines;
-    int reads;
-    realtime flowing;
-    realtime passed;
-    realtime start;
+    realtime due;
     int lost;
     int first_due;
+    int judged;
     int wrong;
     int shown;
 
@@ -3078,12 +3097,12 @@ module adonara_sc_tb;
     sink1.allow_partial_lines = 1;
     while (sink0.active_line != 0)
       @(negedge vout_clk);
-    while (!(sink0.in_active && !sink0.line_v && sink0.active_line == 2))
+    while (!(sink0.in_active && !sink0.line_v && sink0.active_line == line))
       @(negedge vout_clk);
     store.r_stall_from = $realtime;
-    store.r_stall_until = $realtime + line_time(0);
-    note("R9", $sformatf("RVALID held low for %0.1f us from the SAV of line 2 of output field %0d of channel 0",
-                         (store.r_stall_until - store.r_stall_from) / 1000.0, sink0.field));
+    store.r_stall_until = $realtime + periods * line_time(0);
+    note("R9", $sformatf("RVALID held low for %0.1f us from the SAV of line %0d of output field %0d of channel 0",
+                         (store.r_stall_until - store.r_stall_from) / 1000.0, line, sink0.field));
 
     // SAV of every active line from the stall to the end of channel 0's field
     was_active = '{1, sink1.in_active};
@@ -3097,7 +3116,6 @@ module adonara_sc_tb;
           sav[c].push_back($realtime);
           line_of[c].push_back(c == 0 ? sink0.active_line : sink1.active_line);
           field_of[c].push_back(sink_field(c));
-          f_of[c].push_back(c == 0 ? sink0.field_f : sink1.field_f);
         end
         was_active[c] = c == 0 ? sink0.in_active : sink1.in_active;
       end
@@ -3105,50 +3123,33 @@ module adonara_sc_tb;
 
     for (int c = 0; c < 2; c++) begin
       pixels = channel_param(c, C_LINE_PIXELS);
-      chunks = (pixels + 47) / 48;
-      if (sink_start(c, field[c]) > store.r_stall_from)
-        flowing = store.r_stall_until + 150.0 * pixels + 8000.0;
-      else
-        flowing = store.r_stall_until;
-      passed = flowing;
-      reads = 0;
+      due = store.r_stall_until + 150.0 * pixels + 8000.0;
       first_due = -1;
+      judged = 0;
       lost = 0;
       wrong = 0;
       foreach (sav[c][i]) begin
         shown = sink_shown(c, field[c], line_of[c][i]);
         if (field_of[c][i] != field[c] || shown == -2)
           continue;
-
-        // reads in the order in which the rings need them, two a round
-        moves = window_moves(c, f_of[c][i], line_of[c][i]);
-        new_lines = 2 * ((moves & 3) + (moves >> 2 & 3));
-        reads += 1 + new_lines;
-        start = flowing + 1080.0 * ((reads + 1) / 2);
-        if (start < passed)
-          start = passed;
-        if (first_due < 0 && sav[c][i] < start) begin
-          reads += new_lines * (chunks - 1);
-          passed = flowing + 1080.0 * ((reads + 1) / 2) + 48 * 40.0;
-          if (passed < start + 40.0 * pixels)
-            passed = start + 40.0 * pixels;
+        if (sav[c][i] < due) begin
           lost += shown != 2 * pixels;
           continue;
         end
-
         if (first_due < 0)
           first_due = line_of[c][i];
+        judged++;
         if (shown != 2 * pixels)
           wrong++;
       end
-      if (first_due < 0)
+      if (judged == 0)
         fail("R9", $sformatf("channel %0d output field %0d: no line came due after the read stall", c, field[c]));
       else if (wrong != 0)
-        fail("R9", $sformatf("channel %0d output field %0d: %0d of the lines from line %0d are not in place after the read stall, although core had time to pass the late lines before them",
-                             c, field[c], wrong, first_due));
+        fail("R9", $sformatf("channel %0d output field %0d: %0d of the %0d lines from line %0d are not in place, although their SAV came %0.1f us or more after the read stall",
+                             c, field[c], wrong, judged, first_due, (due - store.r_stall_until) / 1000.0));
       else
-        note("R9", $sformatf("channel %0d output field %0d: %0d late lines lost after the read stall, every line from line %0d in place",
-                             c, field[c], lost, first_due));
+        note("R9", $sformatf("channel %0d output field %0d: %0d late lines lost after the read stall, all %0d lines from line %0d in place",
+                             c, field[c], lost, judged, first_due));
     end
   endtask
 
