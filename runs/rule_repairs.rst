@@ -494,3 +494,95 @@ are those of each stage's stamp:
 The repaired-RTL run had 1,687,372 um2 of standard cells at the same point
 and ended with 1,722,198 um2. The same growth would give about 1,731,000
 um2 and 52.4% on the larger core, within 2,000 um2 of 52.5%.
+
+Third set of repairs
+--------------------
+
+Runs at the block's ports on the RTL of ``83307b3`` found two more rule
+breaks. Both mends are in the RTL of the next layout, and each test is a
+phase of an existing run. The "before" lines come from the bench of the
+mend's commit built with the RTL of ``83307b3``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - break
+     - cause
+     - mend
+     - test (run)
+   * - after a long R stall, lines whose SAV came well after the stall were
+       still lost while core passed the late lines (channel 0 lost lines 3
+       to 8 at 720 pixels after a stall of two line periods)
+     - field control passed every late line in order, and each late line
+       read its new window lines of every macro before the next line could
+       start
+     - the formatter toggles a line signal at every active SAV
+       (``u_sync_line``, a declared crossing), and field control counts the
+       lines due and measures the line period. Once the line after core's
+       next line is due, core drops the pending line and its unissued
+       bursts, cuts the running pass, and when data flows again primes the
+       first line whose SAV is at least the priming time less 2 us away. A
+       skip entry in the output FIFO moves the formatter's line count on.
+       Skipped lines and the cut line count as unreached (one range a
+       field), so they read m_prev 0 in the next field. About 320 flops
+     - ``stall_catch_up`` (disable), now judging the rule itself: every
+       line whose SAV comes the priming time or more after a stall is in
+       place; a second stall of 3.5 line periods at 144 pixels
+   * - with four or more input fields between two output field starts, an
+       input field that started during the slot scan overwrote the newest
+       complete field
+     - the last set stayed locked through ``SEQ_SCAN`` and ``SEQ_SETUP``,
+       so all eight slots were locked when the new set shared none of the
+       last set's slots, and the search fell back to the newest field's
+       slot
+     - the last set is released once the scan has found the four fields of
+       the new set
+     - ``found_set_races`` (conv625)
+
+Lines printed by each test before and after its mend:
+
+::
+
+   stall_catch_up     before  R9 error: channel 0 output field 40: 3 of the 3 lines from line 7 are not in place, although their SAV came 29.6 us or more after the read stall
+                              R9 error: channel 1 output field 34: 3 of the 3 lines from line 3 are not in place, although their SAV came 29.6 us or more after the read stall
+                      after   R9 channel 0 output field 40: 5 late lines lost after the read stall, all 3 lines from line 7 in place
+                              R9 channel 1 output field 34: 3 late lines lost after the read stall, all 3 lines from line 3 in place
+   found_set_races    before  R9 error: channel 0 input field 58, first pair -97 ns from an output field start, went to slot 3 over field 57, F0 of the set in slots 3 2 1 4
+                              R9 error: channel 0 output field 36: FIELD_STATUS 11141516, phase 7, set valid 1; F0 is input field 56, which ended 25.80 us before the field start, where field 57 is the newest one ended by then and the phase is 0 to 0
+                      after   R9 channel 0 input field 58, first pair -97 ns from an output field start, went to slot 5 past the set in slots 3 2 1 4, field 53 at -134 ns to slot 3 of its set
+                              R9 channel 0 output field 36: F0 is input field 57, ended 6.25 us before the field start, phase 2
+
+The specification and the integration notes again say that a long stall
+costs only the lines that it covers, with those whose SAV comes within the
+priming time after it, and that every later line appears in its place. The
+bench's motion model takes lines that were neither shown nor given a motion
+beat, with a partly written line just before them, as one unreached range;
+the stalls run's stall of 34.1 us at a field start of channel 1 makes core
+skip lines 0 to 3 there, and the next field is compared in full, motion
+included.
+
+The found_set_races phase shifts one input field a field later by one input
+sample at a time, from about 200 ns before an output field start, and fails
+unless it sees a field land after the fourth find (a field outside the new
+set right after one that went into it) within eight tries. It reaches the
+case because the part of the scan after the fourth find (about 50 ns) is
+longer than one input sample (37 ns). It sets a write latency of 2 core
+cycles, since its judge of the chosen set assumes a field's end stamp
+within 1 us of its last sample.
+
+Left open:
+
+- A second skip in one field widens the unreached range over the lines
+  between the two skips, and those lines read m_prev 0 in the next field
+  although they were reached. The specification's Motion section states it.
+- Core aims at the priming time less 2 us, from when data flows again. With
+  a read latency above the integration notes' 1.0 us, priming can outlast
+  that, and core may skip again after each line that it skips to. Not run.
+- Case A of the report (720 pixels) was not simulated; the phase runs the
+  case at 144 pixels.
+- The crossing of ``u_sync_line`` is judged by sign-off's crossings check on
+  the layout, which had not run on this RTL when this record was written.
+
+With both phases the disable run ends at 4,345.9 us (154.1 us later) and
+conv625 at 1,882.5 us (679 us later). The twelve runs took 104 to 106 s of
+wall time in all on the shared machine, against 40 s.

@@ -1,0 +1,62 @@
+Wider die
+=========
+
+The layout of the second set of repairs (code of ``83307b3``, core of
+2,426.88 x 2,426.76 um) finished with 1,731,435 um2 of standard cells, and
+the floorplan check on its final database failed:
+
+::
+
+   core 2426.88 x 2426.76 um, aspect 1.000, cells 1731435 um2, macros with halos 2594341 um2, utilization 52.5%
+   FAIL utilization 52.5%, more than 0.5 points from 52.0%
+
+The figure is 52.545%, over the half point by about 1,500 um2 of cells. The
+macros with their halos cover 6,008 um2 more than on the earlier core of
+2,423.04 x 2,419.20 um, because the east tower stood against that core's
+edge, where its halo was clipped, and now stands 0.32 um inside it. The
+standard cells grew 0.5% over the repaired-RTL run's 1,722,198 um2, as
+projected from the global route.
+
+The die had 8,500 um2 left within the outline's 5,935,000 um2. One more row
+up (3.78 um) would pass the outline by 723 um2. Seven more sites across
+(3.36 um) give a die of 2,437.92 x 2,434.32 um (5,934,677 um2) and a core of
+2,430.24 x 2,426.76 um. The east tower moves with the core's east edge, so
+the new area lies in the centre band, and the same cells give 52.42%. Area
+recovery on the routed database was tried as well, in memory on the
+route-fix database with its extracted parasitics: ``repair_timing
+-recover_power 100 -setup_margin 0.3`` resized 1,880 cells in 216 s and took
+11,242 um2 off (0.65%), setup slack went from +0.235 to +0.123 ns, and 134
+pins broke their slew limits, among them macro inputs at up to 0.77 ns
+against 0.6 ns and gated-clock enables, where there were none before. It
+would need a repair round and a reroute of every resized cell's nets, and it
+was dropped for the wider die.
+
+Global route trials
+-------------------
+
+Both trials ran the code of ``83307b3`` on the wider die at 8 threads,
+outside the release build.
+
+.. list-table::
+   :header-rows: 1
+
+   * - trial
+     - change
+     - global route
+   * - 1
+     - die 3.36 um wider, Metal3 reserve 0.25
+     - overflow 8, all in the tile column x 1,677.6 to 1,684.8 um of the
+       c1_f2 channel, 28 um inside the east tower's edge: 24 wires for 23
+       tracks in four tiles beside the macro's data pins, and three tiles
+       over the top edge of c1_f3 with a capacity of 0 or 6
+   * - 2
+     - Metal3 reserve 0.2, same placement
+     - overflow 0 (Metal2 50.5%, Metal3 41.6%, Metal4 18.0%, Metal5 10.1%);
+       after the route repair setup +0.036 ns and hold +0.080 ns on the
+       estimate
+
+The same tile column had overflowed by 1 at a reserve of 0.3 on the last
+core, so the channel's wires beside the data pins, not the tower's place
+against the tiles, set the limit there. At placement the trial had
+1,661,716 um2 of standard cells after the tree, against 1,675,285 um2 in
+the layout of ``83307b3``.
