@@ -41,3 +41,6 @@ core_trial_2,2026-12-25,0d491eb with the towers in their rows (RTL of 19c95c0; 8
 core_trial_3,2026-12-25,033c3fd (RTL of 19c95c0; 8 threads; Metal3 reserve 0.25),global_route,-0.295,,-0.067,0,,
 rel18_83307b3,2026-12-25,83307b3 (RTL of the second set; larger core; not finished),detail_route (global route estimate after repair),0.046,,0.080,0,0,
 rel18_83307b3,2026-12-25,83307b3 (RTL of the second set; larger core; not finished),eco_clock (first extraction),-0.030,,-0.055,0,0,
+rel18_83307b3,2026-12-25,83307b3 (RTL of the second set; larger core),final,0.235,0.000,0.067,0,0,1731435
+wide_die_trial_1,2026-12-25,83307b3 with the die 3.36 um wider (8 threads),global_route,,,,8,,
+wide_die_trial_2,2026-12-25,83307b3 with the die 3.36 um wider and a Metal3 reserve of 0.2 (8 threads),global_route (estimate after repair),0.036,,0.080,0,,
