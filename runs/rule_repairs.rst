@@ -458,12 +458,13 @@ output lines is not explained, though a motion read that overtook its write
 Layout of the second set
 ------------------------
 
-``make signoff`` at 12 threads of the code of ``83307b3`` (the RTL of all
-repairs, the larger core, the Metal3 reserve of 0.25 and the late clock
-step), from a fresh clone with an empty ``build/``, started at 02:13. Later
-commits change the bench and the records only, so every stage keeps its
-fingerprint. The run had not finished when this record was written. Times
-are those of each stage's stamp:
+``make signoff`` at 12 threads of the code of ``83307b3`` (the RTL of the
+first two sets of repairs, the larger core, the Metal3 reserve of 0.25 and
+the late clock step), from a fresh clone with an empty ``build/``, started at
+02:13 and ran to the views at 06:49. The own checks and the full sign-off
+run followed in the next session on the same build (stamps are
+content-hashed, so no stage was redone). Times are those of each stage's
+stamp:
 
 .. list-table::
    :header-rows: 1
@@ -489,11 +490,51 @@ are those of each stage's stamp:
        2.502 ns; 8 far flops behind a buffer; incremental route to 0
        violations, antenna rounds 4 and 0 nets (04:48)
    * - data round
-     - started at 04:48, running when this record was written
+     - 937 hold cells, 1,132 cells added in all, 4,490 nets rerouted;
+       detailed route 0 violations after the antenna rounds (05:40)
+   * - slew ECO
+     - ``test_mode`` buffered at its pin (2.450 ns of slew before), no slow
+       clock sink; 2 nets rerouted, 0 violations (06:01)
+   * - route fix
+     - late clock step: 0 core_clk sinks over their limit, nothing changed;
+       0 violations in the last report, nothing to reroute (06:21)
+   * - final, views
+     - setup +0.235 ns, hold +0.067 ns (func); 1,731,435 um2 of standard
+       cells (06:36, 06:49)
 
-The repaired-RTL run had 1,687,372 um2 of standard cells at the same point
-and ended with 1,722,198 um2. The same growth would give about 1,731,000
-um2 and 52.4% on the larger core, within 2,000 um2 of 52.5%.
+The full sign-off run (``signoff run -j 8 --record``) on that database:
+
+::
+
+   PASS  slack        36 of 36 items passed, 1113 s
+   PASS  mutants      2 of 2 items passed, 4225 s
+   PASS  drc          3 of 3 items passed, 7677 s
+   SIGNOFF PASS adonara_sc: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+Its figures: setup +0.235 / +2.780 / +3.904 ns (func, slow, typical and
+fast), +1.515 / +5.036 / +6.958 ns (shift); hold +0.280 / +0.148 /
++0.064 ns (func), +0.246 / +0.134 / +0.064 ns (shift); clock-pin slew
+133.8 ps at the typical corner; IR drop 0.077% on VSS, 0.060% on VDD; DRC 0
+violations; mutants 26 of 30 (survivors 0, 11, 24, 27) and 19 of 20 in
+control logic (survivor 95); coverage 99.0% of lines and 98.1% of branches;
+power 43.6 mW on the workload. ``runs/signoff.csv`` holds the figures that
+the run recorded.
+
+The own checks on the same database (``make own-checks``) failed the
+floorplan check alone:
+
+::
+
+   core 2426.88 x 2426.76 um, aspect 1.000, cells 1731435 um2, macros with halos 2594341 um2, utilization 52.5%
+   FAIL utilization 52.5%, more than 0.5 points from 52.0%
+   core_clk insertion with the late derate, every sink  at most 3.0 ns   2.962 ns               met
+   skew among unscheduled sinks, core_clk               at most 0.6 ns   0.514 ns               met
+   hold buffers: 3347 cells, 54655 um2, 3.16% of 1731435 um2 of standard cells (limit 8%)
+   FLUSH PASS 12 chains, 3532 shift cycles
+
+The model check, the four-state runs and every self-test passed.
+``runs/wider_die.rst`` follows the utilization miss. The picture
+``runs/second_set_routed.png`` is the final DEF of this run.
 
 Third set of repairs
 --------------------
