@@ -57,7 +57,7 @@ module asc_lb_port #(
     reg         fetch_open;
     reg  [1:0]  fetch_line;
     reg  [3:0]  group;
-    reg  [8:0]  chunk_base;
+    reg  [4:0]  chunk_base;
     reg  [8:0]  write_ptr;
     reg  [8:0]  ring_used;
 
@@ -91,12 +91,15 @@ module asc_lb_port #(
     wire [5:0]  motion_count;
 
     // ring read position
-    wire [8:0] written = write_ptr - chunk_base;
+    // Chunks start on 16-word boundaries, also after a flush, which waits until every reserved chunk has
+    // landed. chunk_base keeps only the chunk number, and landed compares chunks because written never
+    // passes ring_used.
+    wire [8:0] written = {write_ptr[8:4] - chunk_base, write_ptr[3:0]};
     wire [5:0] chunk_offset = {fetch_line, group};
     wire       word_written = written > {3'b000, chunk_offset};
-    wire [7:0] read_offset = chunk_base[7:0] + {2'b00, chunk_offset};
+    wire [7:0] read_offset = {chunk_base[3:0] + {2'b00, fetch_line}, group};
     wire       ring_want = fetch_open && word_written && !flush;
-    wire       landed = (written == ring_used);
+    wire       landed = (written[8:4] == ring_used[8:4]);
     wire       chunk_end = (group == 4'd15);
     wire       group_end = (fetch_line == n - 2'd1);
 
@@ -275,7 +278,7 @@ module asc_lb_port #(
             fetch_open <= 1'b0;
             fetch_line <= 2'd0;
             group      <= 4'd0;
-            chunk_base <= 9'd0;
+            chunk_base <= 5'd0;
             fill_ready <= 1'b0;
         end else begin
             if (start) begin
@@ -289,7 +292,7 @@ module asc_lb_port #(
                     fill_ready <= 1'b1;
                     group      <= group + 4'd1;
                     if (chunk_end)
-                        chunk_base <= chunk_base + {3'b000, n, 4'b0000};
+                        chunk_base <= chunk_base + {3'b000, n};
                 end else begin
                     fetch_line <= fetch_line + 2'd1;
                 end
@@ -305,7 +308,7 @@ module asc_lb_port #(
                 fetch_open <= 1'b0;
                 fetch_line <= 2'd0;
                 group      <= 4'd0;
-                chunk_base <= write_ptr;
+                chunk_base <= write_ptr[8:4];
             end
         end
     end
@@ -328,6 +331,7 @@ module asc_lb_port #(
                 write_ptr <= write_ptr + 9'd1;
             assert (!(ring_reserve && ring_used > 9'd240));
             assert (!(take_write && !head_motion && written >= ring_used));
+            assert (!(flush && landed && written != ring_used));
         end
     end
 
