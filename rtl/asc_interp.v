@@ -714,7 +714,8 @@ module asc_interp #(
         for (i = 0; i < 2; i = i + 1) begin : credit
             reg  [5:0] count;
             reg        ok;
-            wire [5:0] count_issued = count + {4'd0, issue[i], 1'b0} + {5'd0, mark_go[i] & ~rounded_valid};
+            // a skip entry only goes in a cycle without an issue, so both share one increment
+            wire [5:0] count_issued = count + {4'd0, issue[i], mark_go[i] & ~rounded_valid};
             wire [5:0] count_next = count_issued - {5'd0, out_write[i]};
 
             // the free count may show a write one cycle after the count of samples in flight does,
