@@ -128,9 +128,8 @@ module asc_vout (
     // A line or field start below 64 is a skip entry from core. It stands for that many lines that core never
     // produced, from line 0 if it starts the field, and is never shown.
     assign head_skip = head_sol && (fifo_rd_data[9:6] == 4'd0);
-    assign head_line = head_sof ? (head_skip ? {3'd0, fifo_rd_data[5:0]} - 9'd1 : 9'd0) :
-                       head_skip ? last_line + {3'd0, fifo_rd_data[5:0]} :
-                       head_sol ? last_line + 9'd1 : last_line;
+    // a field start counts from line -1, so one adder serves every entry
+    assign head_line = (head_sof ? 9'h1ff : last_line) + (head_skip ? {3'd0, fifo_rd_data[5:0]} : {8'd0, head_sol});
     assign head_stale = head_skip || (head_sof ? (next_line != 9'd0) || !head_this_field
                                                : (!have_field || (head_line < next_line)));
 
