@@ -467,7 +467,7 @@ module asc_field_ctrl (
             reg        cf_stale;
             reg        mo_stale;
             reg [8:0]  due_seen;
-            reg [15:0] lead;
+            reg [14:0] lead;
             reg        skip_mark_q;
             reg [8:0]  skip_lines_q;
             reg        skip_sof_q;
@@ -529,22 +529,23 @@ module asc_field_ctrl (
             // line due at the output, counted from the SAVs of the field's active lines
             reg        line_q;
             reg [8:0]  due;
-            reg [14:0] since;
-            reg [14:0] line_period;
+            // 14 bits hold the longest line, about 12,940 cycles at 720 pixels and 2,046 blanking samples
+            reg [13:0] since;
+            reg [13:0] line_period;
             wire       line_edge = line_toggle[c] ^ line_q;
 
             always @(posedge core_clk or negedge core_rst_n) begin
                 if (!core_rst_n) begin
                     line_q <= 1'b0;
                     due    <= 9'd0;
-                    since  <= 15'd0;
-                    line_period <= 15'd0;
+                    since  <= 14'd0;
+                    line_period <= 14'd0;
                 end else begin
                     line_q <= line_toggle[c];
                     if (line_edge)
-                        since <= 15'd0;
-                    else if (since != 15'h7fff)
-                        since <= since + 15'd1;
+                        since <= 14'd0;
+                    else if (since != 14'h3fff)
+                        since <= since + 14'd1;
                     if (toggle_edge) begin
                         due <= 9'd0;
                     end else if (line_edge) begin
@@ -563,8 +564,9 @@ module asc_field_ctrl (
             wire [9:0]  late_line = {1'b0, next_pass} + (sof_due ? 10'd1 : 10'd2);
             wire [13:0] prime_time = {sh_pixels, 4'd0} - {4'd0, sh_pixels} + 14'd600;
             wire        skip_start = (seq_state == SEQ_RUN) && (skip_state == SKIP_IDLE) && !ending && !restart &&
-                                     !black && plan_more && (line_period != 15'd0) && ({1'b0, due} >= late_line);
+                                     !black && plan_more && (line_period != 14'd0) && ({1'b0, due} >= late_line);
             wire        skip_active = skip_start || (skip_state != SKIP_IDLE);
+            wire [14:0] lead_start = {1'b0, line_period} - {1'b0, since};
 
             // next input slot, clear of the last set until the scan has found the next one
             wire [7:0] locked_slots = found[2] ? found_mask : (set_mask | found_mask);
@@ -975,7 +977,7 @@ module asc_field_ctrl (
                     cf_stale      <= 1'b0;
                     mo_stale      <= 1'b0;
                     due_seen      <= 9'd0;
-                    lead          <= 16'd0;
+                    lead          <= 15'd0;
                     skip_mark_q   <= 1'b0;
                     skip_lines_q  <= 9'd0;
                     skip_sof_q    <= 1'b0;
@@ -1270,7 +1272,7 @@ module asc_field_ctrl (
                             end else if (!pass_busy && ring_clear[c] && (fj_ready[4 * c +: 4] == 4'hf) && rd_flowing) begin
                                 skip_state <= ending ? SKIP_IDLE : SKIP_STEP;
                                 due_seen   <= due;
-                                lead       <= (since < line_period) ? {1'b0, line_period - since} : 16'd0;
+                                lead       <= lead_start[14] ? 15'd0 : lead_start;
                             end
                         end
 
@@ -1280,7 +1282,7 @@ module asc_field_ctrl (
                             end else if ({1'b0, plan_line} >= {1'b0, sh_out_lines}) begin
                                 plan_more  <= 1'b0;
                                 skip_state <= SKIP_IDLE;
-                            end else if (plan_line < due_seen || lead < {2'b00, prime_time}) begin
+                            end else if (plan_line < due_seen || lead < {1'b0, prime_time}) begin
                                 plan_line <= plan_line + 9'd1;
                                 ypos      <= ypos + {9'd0, sh_vstep, 1'b0};
                                 if (plan_line >= due_seen)
