@@ -632,16 +632,16 @@ its scan_out pin.
      - flops each
    * - 0 to 7
      - core_clk
-     - 1,710 or 1,711
+     - 1,771 or 1,772
    * - 8
      - cfg_clk
-     - 578
+     - 571
    * - 9, 10
      - vin0_clk, vin1_clk
-     - 478
+     - 480
    * - 11
      - vout_clk
-     - 172
+     - 176
 
 A flush simulation shifts a pattern through every chain of a netlist in shift
 mode, with every clock port at 25 MHz, and expects each chain's pattern (0011

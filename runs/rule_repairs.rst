@@ -565,7 +565,8 @@ mend's commit built with the RTL of ``83307b3``.
        first line whose SAV is at least the priming time less 2 us away. A
        skip entry in the output FIFO moves the formatter's line count on.
        Skipped lines and the cut line count as unreached (one range a
-       field), so they read m_prev 0 in the next field. About 320 flops
+       field), so they read m_prev 0 in the next field. 305 flops once
+       made cheaper (``runs/wider_die.rst``)
      - ``stall_catch_up`` (disable), now judging the rule itself: every
        line whose SAV comes the priming time or more after a stall is in
        place; a second stall of 3.5 line periods at 144 pixels

@@ -60,3 +60,66 @@ core, so the channel's wires beside the data pins, not the tower's place
 against the tiles, set the limit there. At placement the trial had
 1,661,716 um2 of standard cells after the tree, against 1,675,285 um2 in
 the layout of ``83307b3``.
+
+Main's RTL on the wider die
+---------------------------
+
+The third set of repairs added 343 flops and 50,625 um2 at synthesis
+(68,327 cells, 1,238,373 um2). CI's dry run of ``e7895a0`` failed on it, in
+the floorplan check of the placed design:
+
+::
+
+   core 2430.24 x 2426.76 um, aspect 1.001, cells 1561039 um2, macros with halos 2594341 um2, utilization 47.3%
+   FAIL utilization 47.3%, more than 4.0 points from 43.2%
+
+The placed design had 57,847 um2 more than the second set's on the same
+floorplan (1,503,192 um2, 45.5%). A synthesis of each module with its
+hierarchy kept put 64% of the growth in field control (the skip's line
+timing, its lead arithmetic and the unreached range), 20% in the eight
+line-buffer ports (a flush loaded the full write pointer into the chunk
+base, so its low bits became flops) and 12% in the interpolator (the skip
+entry's credit as a third operand of the credit count). Four changes keep
+the skip's behaviour and make it cheaper: the chunk base is a chunk number,
+the skip entry's credit joins the issue increment, the formatter finds the
+head entry's line with one adder, and the line timing is sized to the
+longest output line the registers allow (14 bits, lead 15). Every bench
+run's log is the same as before them.
+
+The line-buffer port gets an assertion that, at every completed flush, the
+chunk compare agrees with the full word compare. On a copy with ``landed``
+forced to 1 it fires in the disable and stalls runs:
+
+::
+
+   [4263975000] %Error: asc_lb_port.v:334: Assertion failed in adonara_sc_tb.dut.u_line_store.u_lbp_c0_f0: 'assert' failed.
+   [750905000] %Error: asc_lb_port.v:334: Assertion failed in adonara_sc_tb.dut.u_line_store.u_lbp_c1_f2: 'assert' failed.
+
+A copy whose chunk compare used bits 8:5 only passed the disable run
+without firing it, so the bench does not reach that damage.
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - synthesis
+     - placed (12 threads)
+   * - ``83307b3``
+     - 64,046 cells, 1,187,748 um2
+     - 1,503,192 um2, 45.5%
+   * - third set, ``1f3572b``
+     - 68,327 cells, 1,238,373 um2
+     - 1,561,039 um2, 47.3%, check fails
+   * - third set, cheaper skip, ``5b9287c``
+     - 66,661 cells, 1,224,321 um2
+     - 1,548,999 um2, 46.9%, check passes
+
+With the second-set run's growth from placement to the final stage (15.2%),
+the routed design would read about 54%. The layout of ``83307b3``'s cells
+alone fits the target on this die by arithmetic; the third set's cells do
+not, and the outline cannot grow further.
+
+The run of ``1f3572b`` (12 threads, stopped in detailed routing for the
+cheaper skip) reached global route with 0 overflow, setup +0.008 ns and
+hold +0.080 ns on the estimate after the route repair, and the shift-mode
+hold stage added 147 hold buffers.

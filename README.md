@@ -10,47 +10,39 @@ vertical-temporal sum and a 3-tap vertical-only sum blended by a recursive
 motion value. Two formatters drive the 10-bit BT.656 outputs, and an
 AXI4-Lite port sets the raster and the coefficient sets.
 
-![routed layout](runs/repaired_rtl_routed.png)
+![routed layout](runs/second_set_routed.png)
 
-The picture is the last routed design, the final DEF of the repaired RTL's
-run (RTL of `19c95c0`, flow of `3f1c4ee`), drawn by `make routed-picture`: the two macro towers with Metal5
-(green) along the line-buffer channels, the centre band with its Metal4
-(orange), and the field-store port and video front ends in the south band.
+The picture is the last routed design, the final DEF of the second-set run
+(code of `83307b3`), drawn by `make routed-picture`: the two macro towers
+with Metal5 (green) along the line-buffer channels, the centre band with
+its Metal4 (orange), and the field-store port and video front ends in the
+south band.
 
 **Sign-off: main is not signed off, and main's layout is not finished.**
-Main's RTL takes a second set of repairs, for four more rule breaks found at
-the ports (a late line 0 in the next field and merged field starts, a slot
-scan race, a motion read that overtook its write, and the catch-up after a
-long R stall; `runs/rule_repairs.rst`, section "Second set of repairs"). The
-flow gives the core 2,426.88 x 2,426.76 um in the same die of 2,434.56 x
-2,434.32 um, keeps the towers in their rows, keeps 0.25 of Metal3's tracks
-in every global route, and moves late core_clk sinks forward in the
-route-fix stage (`flow/late_clock.tcl`, `runs/late_clock_sinks.rst`). A
-`make signoff` of this code at 12 threads from an empty `build/` had reached
-the data round (global route 0 overflow, detailed route and clock trim 0
-violations, first extraction -0.030 ns setup and -0.055 ns hold;
-`runs/rule_repairs.rst`, section "Layout of the second set") when these
-records were written; none of the table's figures come
-from it.
+Main's RTL takes a third set of repairs (`runs/rule_repairs.rst`, section
+"Third set of repairs"): after a long R stall core skips the late lines and
+primes the first line that it can still show, and the last field set is
+released once the slot scan has found the new one. They add 305 flops and
+36,573 um2 to synthesis (66,661 cells, 1,224,321 um2), after four changes
+that keep the skip's behaviour and make its logic cheaper. The flow gives the
+die 3.36 um more across (2,437.92 x 2,434.32 um, core 2,430.24 x
+2,426.76 um) and keeps 0.20 of Metal3's tracks in every global route
+(`runs/wider_die.rst`). A `make signoff` of this code at 12 threads from an
+empty `build/` started at 11:50 and had reached STAGE19 when these records
+were written; none of the table's figures come from it.
 
-The last finished layout is that of the first set of repairs (RTL of
-`19c95c0`, flow of `3f1c4ee`, "repaired-RTL run" below), built by `make
-signoff` at 12 threads in one build from three invocations (record
-`runs/rule_repairs.rst`, section "Layout of the repaired RTL"). The full
-sign-off run on its database (`signoff run -j 8 --record`) gave SIGNOFF
-FAIL, 28 passed, among them timing in both modes at every corner (setup
-+0.573 ns, hold +0.039 ns), electrical, clocks, port budgets, placement,
-routing, antenna, grid, IR drop, DRC (0 violations) and LVS, equivalence,
-crossings, bench, gate-level simulation and coverage. The one failed check
-was `mutants`: 25 of 30 caught over all modules (83.3% against 85%), with
-mutant 24 counted as a survivor, which is equivalent to the RTL by argument
-(`runs/mutant_survivors.rst`). Two of the project's own checks failed on it
-as well: utilization 52.6% against 52.0% within 0.5 points, and the skew
-schedule (core_clk insertion 3.191 ns with the late derate against 3.0 ns,
-skew 0.667 ns against 0.6 ns). These two stand in `signoff/pending` until
-main's layout measures them. The table's figures are release 1.0's unless a
-row names the repaired-RTL run or another run. The flow and RTL of main's layout are those of `83307b3`; later commits
-change the bench, documents and records only.
+The last finished layout is that of the second set of repairs (code of
+`83307b3`, "second-set run" below), a `make signoff` at 12 threads from an
+empty `build/` in one build over two sessions (record `runs/rule_repairs.rst`,
+section "Layout of the second set"). The full sign-off run on its database
+(`signoff run -j 8 --record`) gave SIGNOFF PASS, 29 passed (not
+applicable: frozen, rebuilt, levels, faults, record). Of the project's own
+checks only the floorplan check failed: utilization 52.545% (1,731,435 um2
+of standard cells) against 52.0% within 0.5 points. The skew schedule was met
+(core_clk insertion 2.962 ns with the late derate, skew 0.514 ns). The
+table's figures are release 1.0's unless a row names the second-set run or
+another run. The RTL and flow of main are those of `5b9287c`; later commits
+change documents and records only.
 
 Release 1.0 (`afd332d`, RTL before the repairs) is signed off: its release
 run, a clean `make signoff` of 3 h 9 min 7 s, gave SIGNOFF PASS, 29 passed,
@@ -68,34 +60,34 @@ runs are in `runs/runs.csv` and `runs/closure.rst`.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| setup, extracted, both modes, every corner | met | met, slack 36 of 36: func +0.084 / +2.348 / +3.651 ns (slow, typical, fast), shift +2.105 / +5.380 / +7.112 ns; worst path `fs_arready` to the field-store port's fill buffer | release run |
-| hold, extracted, both modes, every corner | met | met: func +0.246 / +0.150 / +0.080 ns, shift +0.235 / +0.131 / +0.053 ns | release run |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 passed; not applicable: frozen, rebuilt, levels, faults, record; release bars: SIGNOFF PASS, 30 passed, release bars applied; repaired-RTL run: SIGNOFF FAIL, 28 passed, `mutants` failed (DRC 0 violations, setup +0.573 ns, hold +0.039 ns) | release run, release bars, repaired-RTL run |
+| setup, extracted, both modes, every corner | met | met, slack 36 of 36: func +0.084 / +2.348 / +3.651 ns (slow, typical, fast), shift +2.105 / +5.380 / +7.112 ns; worst path `fs_arready` to the field-store port's fill buffer; second-set run: func +0.235 / +2.780 / +3.904 ns, shift +1.515 / +5.036 / +6.958 ns | release run, second-set run |
+| hold, extracted, both modes, every corner | met | met: func +0.246 / +0.150 / +0.080 ns, shift +0.235 / +0.131 / +0.053 ns; second-set run: func +0.280 / +0.148 / +0.064 ns, shift +0.246 / +0.134 / +0.064 ns | release run, second-set run |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 passed; not applicable: frozen, rebuilt, levels, faults, record; release bars: SIGNOFF PASS, 30 passed, release bars applied; second-set run: SIGNOFF PASS, 29 passed (the own floorplan check fails, see utilization) | release run, release bars, second-set run |
 | electrical: slew, load, fanout | Liberty limits | `electrical` 19 of 19 (`test_mode` buffered at its pin by the slew ECO) | release run |
-| clock-pin slew | 150 ps at the typical corner | `clocks` 34 of 34, worst pin 133.0 ps | release run |
+| clock-pin slew | 150 ps at the typical corner | `clocks` 34 of 34, worst pin 133.0 ps; second-set run: 133.8 ps | release run, second-set run |
 | port budgets: field store 4.0 ns, AXI4-Lite 10 ns, BT.656 15/3 ns in, 17 ns out | in the SDC as the limits give them | `sdc` 24 of 24, `constrained` 19 of 19, `exceptions` 3 of 3 | release run |
-| core_clk insertion at most 3.0 ns with the 5% late derate; port registers 2.5 to 3.0 ns | met | met: latest sink 2.914 ns derated; port registers 2.582 to 2.754 ns (445 sinks); repaired-RTL run: missed, latest sink 3.191 ns derated (21 of 13,870 over 3.0 ns), port registers 2.534 to 2.947 ns with the early and late derates | own checks (skew schedule), repaired-RTL run |
-| skew at most 0.6 ns per domain among unscheduled sinks; scheduled offsets at most 0.8 ns | met | met: core_clk 0.431 ns, cfg_clk 0.217 ns, video clocks 0.081 to 0.113 ns; largest offset -0.784 ns (macros); cfg_clk mean -0.068 ns from the core mean (window 0.15 ns). Tree targets, listed not failed: 10 sinks outside their class windows (3 coefficient-store and 7 c1_f1 macro-driving flops, at most 2.900 ns derated); repaired-RTL run: core_clk 0.667 ns, missed; cfg_clk 0.219 ns, video clocks 0.068 to 0.149 ns; offset -0.776 ns; 72 sinks outside their class windows; the late clock step on a copy of that run's route-fix database (no final stage): latest sink 2.995 ns derated, skew 0.517 ns, 25 sinks outside (`runs/late_clock_sinks.rst`) | own checks (`make skew-schedule`, `runs/skew_schedule.rst`), repaired-RTL run |
-| hold buffers | under 8% of standard-cell area | 3.07%: 3,207 cells, 52,369 um2 of 1,707,280 um2; repaired-RTL run: 3.37%, 3,555 cells, 58,052 um2 of 1,722,198 um2 | own checks (`make hold-share`), repaired-RTL run |
-| utilization by the physical design's formula | 52% (51.5 to 52.5) | 52.2%: 1,707,280 um2 of cells; repaired-RTL run: 52.6%, missed; main's core gives 52.2% for the repaired-RTL run's cells by arithmetic, not measured | own checks (floorplan check), repaired-RTL run |
-| outline | rectangular, aspect at most 1.5; die at most 5,935,000 um2 | die 2,434.56 x 2,434.32 um (5,926,498 um2), core 2,423.04 x 2,419.20 um, aspect 1.002; main: same die, core 2,426.88 x 2,426.76 um, aspect 1.000 (placed on `19c95c0`'s RTL in a trial, floorplan check passes at 45.6%) | release run; outline revised at closure (`doc/releases.rst`); main not yet routed |
+| core_clk insertion at most 3.0 ns with the 5% late derate; port registers 2.5 to 3.0 ns | met | met: latest sink 2.914 ns derated; port registers 2.582 to 2.754 ns (445 sinks); second-set run: met, latest sink 2.962 ns derated | own checks (skew schedule), second-set run |
+| skew at most 0.6 ns per domain among unscheduled sinks; scheduled offsets at most 0.8 ns | met | met: core_clk 0.431 ns, cfg_clk 0.217 ns, video clocks 0.081 to 0.113 ns; largest offset -0.784 ns (macros); cfg_clk mean -0.068 ns from the core mean (window 0.15 ns). Tree targets, listed not failed: 10 sinks outside their class windows; second-set run: met, core_clk 0.514 ns, cfg_clk 0.200 ns, video clocks 0.054 to 0.146 ns, cfg_clk mean -0.086 ns from the core mean | own checks (`make skew-schedule`, `runs/skew_schedule.rst`), second-set run |
+| hold buffers | under 8% of standard-cell area | 3.07%: 3,207 cells, 52,369 um2 of 1,707,280 um2; second-set run: 3.16%, 3,347 cells, 54,655 um2 of 1,731,435 um2 | own checks (`make hold-share`), second-set run |
+| utilization by the physical design's formula | 52% (51.5 to 52.5) | 52.2%: 1,707,280 um2 of cells; second-set run: 52.5% (52.545%, 1,731,435 um2), missed; main's placed design: 46.9% (1,548,999 um2; the placed check asks 43.2% within 4 points and passes), about 54% expected when routed | own checks (floorplan check), second-set run, CI dry run |
+| outline | rectangular, aspect at most 1.5; die at most 5,935,000 um2 | die 2,434.56 x 2,434.32 um (5,926,498 um2), core 2,423.04 x 2,419.20 um, aspect 1.002; second-set run: same die, core 2,426.88 x 2,426.76 um; main: die 2,437.92 x 2,434.32 um (5,934,677 um2), core 2,430.24 x 2,426.76 um, aspect 1.001 | release run, second-set run; main's outline not yet routed |
 | pin sides | field store south, video in west, out east, AXI4-Lite north | floorplan check passes | own checks |
 | layers | Metal1 to Metal5 signals, TopMetal1 grid | `routing` 6 of 6; wire on Metal2 to Metal5 only | release run |
-| DRC, LVS | kit's decks, no waiver | `drc` 3 of 3 (0 violations; the SRAM macros are the kit's black boxes), `lvs` 11 of 11 | release run |
-| static IR drop | under 3% per rail, fed at the chip's TopMetal2 crossings | 0.066% on VDD (0.79 mV), 0.060% on VSS (0.73 mV) at the 384 feed points of `signoff/adonara_sc.power.toml` | release run |
+| DRC, LVS | kit's decks, no waiver | `drc` 3 of 3 (0 violations; the SRAM macros are the kit's black boxes), `lvs` 11 of 11; the same on the second-set run | release run, second-set run |
+| static IR drop | under 3% per rail, fed at the chip's TopMetal2 crossings | 0.066% on VDD (0.79 mV), 0.060% on VSS (0.73 mV) at the 384 feed points of `signoff/adonara_sc.power.toml`; second-set run: 0.060% on VDD, 0.077% on VSS | release run, second-set run |
 | global route, detailed route | no overflow, no violation | 0 overflow; 0 router violations after every ECO round; `antenna` passes | release run |
-| scan chains on the final netlist | every chain shifts | 12 chains, 15,381 of 15,381 flops, flush passes in 3,484 shift cycles; repaired-RTL run: 12 chains, 15,563 flops, flush passes in 3,530 shift cycles | own checks, repaired-RTL run |
+| scan chains on the final netlist | every chain shifts | 12 chains, 15,381 of 15,381 flops, flush passes in 3,484 shift cycles; second-set run: 12 chains, 15,575 flops, 3,532 shift cycles | own checks, second-set run |
 | four-state simulation | no control output unknown after reset | passes after reset and with channel 0 running (7 input fields, 480 luma samples); the self-tests fail on a removed csr_bvalid reset, a removed ctrl_written reset and a disabled channel, as they must | own checks |
 | timing models against the block | views agree with the block | slow and fast models agree at every field-store and register port; the check fails on a damaged model | own checks (`make model-check`) |
 | throughput | 54 Msamples/s or more | 54 | release run (`bench`) |
-| testbench | every run passes, all runs under 40 s | `bench` 19 of 19, RTL simulation 26.6 s; repaired-RTL run: 19 of 19, 104 s in all beside the rest of the full sign-off run (34.5 s alone on `175a665`) | release run, repaired-RTL run |
+| testbench | every run passes, all runs under 40 s | `bench` 19 of 19, RTL simulation 26.6 s; second-set run: 19 of 19, 95 s in all beside the rest of the full sign-off run; main: 19 of 19, 118 s in all in CI's dry run of `5b9287c` | release run, second-set run, main |
 | gate-level simulation | every run on both netlists | `gatesim` 24 of 24 | release run |
-| coverage | 90% of lines and branches | `coverage` 3 of 3: 98.7% of lines, 97.8% of branches | release run |
-| mutants | 85% of 30 over all modules, 70% of 20 in control logic | `mutants` 2 of 2: 90% of 30, 95% of 20; four survivors listed in `runs/mutant_survivors.rst`; repaired-RTL run: failed, 83.3% of 30 (survivor 24 added), 95% of 20 | release run, repaired-RTL run |
-| size | about 32,000 cells, at most 64,000 | 63,076 cells after synthesis (twice the plan, `runs/first_synthesis.rst`); repaired-RTL run: 63,992 cells after synthesis | release run, repaired-RTL run |
-| power (not a limit) | | 42.9 mW on the bench's workload, 22.9 mW of it in the clock | release run |
+| coverage | 90% of lines and branches | `coverage` 3 of 3: 98.7% of lines, 97.8% of branches; second-set run: 99.0%, 98.1% | release run, second-set run |
+| mutants | 85% of 30 over all modules, 70% of 20 in control logic | `mutants` 2 of 2: 90% of 30, 95% of 20; survivors listed in `runs/mutant_survivors.rst`; second-set run: 86.7% of 30 (survivors 0, 11, 24, 27), 95% of 20 (survivor 95); main: 90% of 30 (survivors 12, 23, 26), 95% of 20, in CI's dry run of `5b9287c` | release run, second-set run, CI dry run |
+| size | about 32,000 cells planned, corrected to 64,000 at the first synthesis; sign-off's bar 96,000 | 63,076 cells after synthesis (twice the plan, `runs/first_synthesis.rst`); second-set run: 64,036; main: 66,661 by `flow/synth.tcl` | release run, second-set run, main |
+| power (not a limit) | | 42.9 mW on the bench's workload, 22.9 mW of it in the clock; second-set run: 43.6 mW, 23.3 mW in the clock | release run, second-set run |
 | `make signoff` from a clean checkout | within 5 h 30 min on this machine | 3 h 9 min 7 s | release run |
-| CI | `.ci/run` passes on a clean checkout with an empty HOME, near 20 min | dry run of `9f0e1c4` (main's code and bench) passed in 36 min 56 s beside a layout run (a dry run of `7224c34`, before the mutant 29 test, failed `mutants` at 25 of 30); passed, 11 min 0 s; dry run of `3f1c4ee` passed in 30 min 53 s beside a layout run | dry run of `91480ad`; 10 min 13 s on `b849d33`, 13 min 30 s on `4749022`; on main, dry run of `4da912a` passed in 39 min 27 s beside a layout run's detailed routing at 12 threads, and of `028f78d` in 27 min 11 s |
+| CI | `.ci/run` passes on a clean checkout with an empty HOME, near 20 min | dry run of `5b9287c` (main's RTL and flow) passed in 26 min 15 s beside a layout run at 12 threads; the dry run of `e7895a0`, before the skip was made cheaper, failed the floorplan check of the placed design (47.3%) | CI dry runs |
 
 ## Status
 
@@ -129,73 +121,56 @@ Closed:
   report and the hold-buffer share, on the signed-off database
   (`doc/releases.rst`, `doc/integration.rst`).
 
-Open (the utilization and skew schedule items stand in `signoff/pending`):
+Open (the utilization item stands in `signoff/pending`):
 
-* main's layout: the `make signoff` of main's code is not finished, so
-  nothing of the second set of repairs, the larger core or the late clock
-  step has been measured on a routed design, and no sign-off run has been
-  made of main's RTL beyond the bench (`--only lock,design,bench` passes all
-  twelve runs);
-* sign-off's `mutants` failed over all modules in the repaired-RTL run's
-  full sign-off: 25 of 30 caught (83.3% against 85%), with mutant 24
-  (`late_mask` of channel 0's slot table never reset) a survivor. That
-  mutant is equivalent to the RTL by argument, and the reset_core run now
-  checks the rule that it would touch, which passes on it. In CI's dry run
-  of `3f1c4ee` and in a `--only lock,design,bench,mutants` run with the new
-  check, the same check set mutant 24 aside by rule and redrew it (26 of
-  30, 86.7%); the two kinds of run treat it differently, which was not run
-  down, so a full run may fail the check again. On main's RTL a CI dry run
-  of `7224c34` drew survivors 0, 11, 24, 27 and 29 and failed the check (25
-  of 30). Mutant 29 (a field start in the very cycle in which core takes a
-  pending one) is now caught by the reset_cfg run's `start_at_take` phase,
-  which hits that cycle with one calibrated stall end and can stop reaching
-  it after any change of core's timing; CI's dry run of `9f0e1c4` passed it with 26 of 30 (survivors 0, 11, 24, 27; 95 in control logic). A pending row with
-  nothing failing under it fails CI's run, so the item is listed here and
-  not in `signoff/pending`;
-* utilization 52.6% (1,722,198 um2 of standard cells) against 52.0% within
-  0.5 points, on the repaired-RTL run: the repairs grew synthesis from
-  63,076 to 63,992 cells in the core that was frozen at RTL freeze, and the
-  data round adds 1,179 cells. Main's core is larger within the same die
-  (margin of one row and 3.84 um); synthesis of main's RTL gives 64,046
-  cells and 1,187,748 um2 before scan (1,189,770 um2 on `19c95c0`). Not yet
-  measured on a routed design;
-* the skew schedule on the repaired-RTL run: core_clk insertion 3.191 ns
-  with the late derate against 3.0 ns (21 of 13,870 sinks over), behind the
-  slew ECO's slow-sink buffers, the c0_f0 line-buffer port's gated leaves
-  and the clock trim's pad and far-sink buffers; skew 0.667 ns among
-  unscheduled core_clk sinks against 0.6 ns, from one c1_f2 port flop at
-  2.963 ns; 72 sinks lie outside their class windows (release 1.0: 10). The
-  port registers' 2.5 ns floor with the early derate is met (2.534 ns). The
-  late clock step that main's route-fix stage runs met both figures on a
-  copy of that database (2.995 ns, 0.517 ns) with 5 ps of margin, without
-  the final stage and not in a `make` run; the step patches what the clock
-  trim and the slew ECO cause, where their split buffers hang behind a full
-  leaf;
-* the data round's incremental global route of the repaired RTL overflows
-  by 50 to 56 whatever the route reserves, and its detailed route leaves one
-  Metal5 short against VDD at the mouth of the c1_f2 channel, which its
-  antenna rounds keep (58, 47 and 45 router iterations). In the
-  repaired-RTL run the slew ECO's detailed route cleared it, for a reason
-  not read, so the route-fix stage had nothing to do there; that stage
-  removed the same short in a trial on the data round's database (16 nets
-  rerouted, 0 violations). Which changed nets crowd that mouth was not
-  found;
+* main's layout: the `make signoff` of main's code (RTL of the third set of
+  repairs, the wider die, the Metal3 reserve of 0.20) had reached STAGE19
+  when these records were written, so nothing of the third set or the wider
+  die has been measured on a routed design, and no full sign-off run has
+  been made of main's RTL. Main's RTL has passed the bench (all twelve
+  runs), coverage and mutants in CI's dry run of `5b9287c` (mutants 27 of 30,
+  survivors 12, 23 and 26, and 19 of 20 in control logic);
+* utilization: 52.545% on the second-set run against 52.0% within 0.5
+  points. Three attempts have not brought it in: the larger core within
+  the same die (measured, that run), the die 3.36 um wider, as wide as the
+  outline's 5,935,000 um2 allows (52.4% for the second set's cells by
+  arithmetic, not routed), and area recovery on the routed database (1,880
+  cells downsized, 11,242 um2 less, but 134 slew misses; dropped;
+  `runs/wider_die.rst`). Main's RTL adds the skip after a long R stall,
+  36,573 um2 at synthesis, and its placed design reads 46.9%, so about 54%
+  is expected when routed. The outline is fixed and at its limit, so the
+  target cannot be met with this RTL short of taking logic out; the item
+  stays pending;
+* third-set items (`runs/rule_repairs.rst`, section "Third set of
+  repairs"): a second skip in one field makes the lines between the two
+  skips read m_prev 0 although they were reached (the specification says
+  so); with a read latency above 1.0 us priming can outlast core's target,
+  and core may then skip again after each line that it skips to (not run);
+  case A of the report (720 pixels) was run only at 144 pixels; the crossing
+  of `u_sync_line` has not been judged by sign-off's `crossings` on a
+  layout; the found_set_races phase reaches its case because the scan's
+  last part (about 50 ns) is longer than one input sample (37 ns);
+* `mutants`: the check's verdict on mutant 24 (`late_mask` of channel 0
+  never reset; equivalent by argument, `runs/mutant_survivors.rst`) varies
+  between runs, and the second-set run's full sign-off passed with it as a
+  survivor (26 of 30); mutant 29 is caught only by the reset_cfg run's
+  `start_at_take` phase, which hits its cycle with one calibrated stall end
+  and whose first stall (3.00 us) cannot reach it;
 * repaired-RTL items left open in `runs/rule_repairs.rst`: at 720 pixels and
   5 output lines the bench read a motion value of 0 where 15 was due (a
-  motion read that overtook its write, now mended, would give it; not run
+  motion read that overtook its write, since mended, would give it; not run
   again); the vertical blanking that priming needs is derived from the read
-  tags and two probes, not proved, and a line-0 motion read may now wait for
+  tags and two probes, not proved, and a line-0 motion read may wait for
   a W stall over a field start, which that rule does not count;
 * second-set items: the late_field_start phase reaches its case only within
   about 0.1 us of stall ends, and slot_scan_race within a scan window of
   about 70 ns, so a change of core's timing can make either pass without
-  reaching its case; the catch-up after a long R stall still loses the lines
-  whose SAV comes before core has passed the late lines at the port's fill
-  rate (the specification's rule for long stalls says so now, where it said
-  that a stall costs only the lines that it covers), and skipping late lines
-  altogether was not tried; with set and found slots locked through the scan,
-  four or more input fields completed between two output field starts can
-  lock all eight slots during the scan (not tested);
+  reaching its case;
+* the data round's incremental global route overflowed by 50 to 56 on the
+  repaired-RTL run and left a Metal5 short at the mouth of the c1_f2
+  channel, which the route-fix stage removes; on the second-set run the
+  data round's detailed route ended with 0 violations, and which changed
+  nets crowd that mouth was not found;
 * mutant survivors after the repairs: mutant 3 (a motion state never reset)
   is argued only, and the argument for mutant 95 no longer holds and was not
   measured again (`runs/mutant_survivors.rst`);
@@ -207,23 +182,24 @@ Open (the utilization and skew schedule items stand in `signoff/pending`):
   hold misses, all from `csr_*` inputs, and 49 nets over a slew, capacitance
   or fanout limit, from antenna diodes and weak repeaters on long nets
   (`make first-extraction`, `runs/first_extraction.rst`); on the repaired
-  RTL's clean run it read -0.518 ns and -0.026 ns (not broken down);
+  RTL's clean run it read -0.518 ns and -0.026 ns, and on the second-set
+  run -0.030 ns and -0.055 ns after the clock trim (not broken down);
 * release 1.0's worst setup slack is +0.084 ns (func, slow, `fs_arready`
-  to the field-store port's fill buffer), a thin margin; the repaired-RTL
-  run's final stage reads +0.573 ns setup and +0.037 ns hold (fast);
+  to the field-store port's fill buffer), a thin margin; the second-set
+  run's is +0.235 ns (`u_fs_port.fill[3].busy` to its `line_index`);
 * the data round judges new and changed nets by half-perimeter estimates
   (its result is extracted again before the slew ECO); its margins
   (0.10 ns of setup and hold, 0.15 ns of setup kept by the hold repair)
   cover what its trials showed, not a bound;
 * the run time was measured on this machine only; a clean run of an
-  earlier flow took 5 h 4 min on a slower machine; the repaired-RTL run was
-  built in three invocations of `make signoff` in one build, so its total
-  time was not measured (to the clock trim 2 h 29 min, data round 1 h 31 min
-  beside other work, slew ECO to views 45 min);
-* the bench's runs took 104 s in all in the repaired-RTL run's sign-off,
-  beside its other checks, against 40 s (34.5 s alone on `175a665`), and 97
-  to 101 s on main's bench on the shared machine, where sign-off notes that
-  over 40 s makes gatesim and mutants slow; not measured alone;
+  earlier flow took 5 h 4 min on a slower machine; the second-set run took
+  4 h 36 min from an empty `build/` to the views (synthesis to views at 12
+  threads, beside other work), and its own checks and sign-off run were made
+  in a later session, so the total of `make signoff` was not measured;
+* the bench's runs took 95 s in all in the second-set run's sign-off,
+  beside its other checks, and 118 s on main's bench in CI's dry run of `5b9287c`, against 40 s;
+  sign-off notes that over 40 s makes gatesim and mutants slow; not
+  measured alone;
 * on release 1.0 four mutants survive the bench, though sign-off's `mutants` passes: two
   argued output-equivalent by reasoning only, one needs 21 ms after a core
   reset, one changes only RREADY timing within the documented bound
