@@ -28,8 +28,8 @@ that keep the skip's behaviour and make its logic cheaper. The flow gives the
 die 3.36 um more across (2,437.92 x 2,434.32 um, core 2,430.24 x
 2,426.76 um) and keeps 0.20 of Metal3's tracks in every global route
 (`runs/wider_die.rst`). A `make signoff` of this code at 12 threads from an
-empty `build/` started at 11:50 and had reached STAGE19 when these records
-were written; none of the table's figures come from it.
+empty `build/` started at 11:50 and had reached the clock tree (placed
+design 46.9%) when these records were written; none of the table's figures come from it.
 
 The last finished layout is that of the second set of repairs (code of
 `83307b3`, "second-set run" below), a `make signoff` at 12 threads from an
@@ -124,7 +124,7 @@ Closed:
 Open (the utilization item stands in `signoff/pending`):
 
 * main's layout: the `make signoff` of main's code (RTL of the third set of
-  repairs, the wider die, the Metal3 reserve of 0.20) had reached STAGE19
+  repairs, the wider die, the Metal3 reserve of 0.20) had reached the clock tree
   when these records were written, so nothing of the third set or the wider
   die has been measured on a routed design, and no full sign-off run has
   been made of main's RTL. Main's RTL has passed the bench (all twelve
