@@ -28,8 +28,10 @@ that keep the skip's behaviour and make its logic cheaper. The flow gives the
 die 3.36 um more across (2,437.92 x 2,434.32 um, core 2,430.24 x
 2,426.76 um) and keeps 0.20 of Metal3's tracks in every global route
 (`runs/wider_die.rst`). A `make signoff` of this code at 12 threads from an
-empty `build/` started at 11:50 and had reached the clock tree (placed
-design 46.9%) when these records were written; none of the table's figures come from it.
+empty `build/` started at 11:50 and had reached detailed routing (placed
+design 46.9%; global route 0 overflow, setup -0.007 ns and hold +0.080 ns
+on its estimate after the route repair; shift-mode hold repair 165
+buffers) when these records were written; none of the table's figures come from it.
 
 The last finished layout is that of the second set of repairs (code of
 `83307b3`, "second-set run" below), a `make signoff` at 12 threads from an
@@ -115,6 +117,9 @@ Closed:
   the shift-mode hold stage, and its extracted wires after the clock trim, equal those of the clean run of `de00cf7`
   byte for byte, and its final DEF equals that of the earlier build of the
   same flow continued from that run's data round (`runs/closure.rst`);
+* the layout of the second set of repairs (`83307b3`): SIGNOFF PASS, 29
+  passed, with every own check passing but the floorplan check (utilization,
+  below);
 * release 1.0: the hand-off views by `make views` (GDS, LEF abstract,
   netlist, Liberty per corner each in a session of its own, SPEF per corner,
   stand-alone SDC per mode, port clock latency tables), the skew schedule
@@ -124,7 +129,7 @@ Closed:
 Open (the utilization item stands in `signoff/pending`):
 
 * main's layout: the `make signoff` of main's code (RTL of the third set of
-  repairs, the wider die, the Metal3 reserve of 0.20) had reached the clock tree
+  repairs, the wider die, the Metal3 reserve of 0.20) had reached detailed routing
   when these records were written, so nothing of the third set or the wider
   die has been measured on a routed design, and no full sign-off run has
   been made of main's RTL. Main's RTL has passed the bench (all twelve
