@@ -28,10 +28,12 @@ that keep the skip's behaviour and make its logic cheaper. The flow gives the
 die 3.36 um more across (2,437.92 x 2,434.32 um, core 2,430.24 x
 2,426.76 um) and keeps 0.20 of Metal3's tracks in every global route
 (`runs/wider_die.rst`). A `make signoff` of this code at 12 threads from an
-empty `build/` started at 11:50 and had reached detailed routing (placed
+empty `build/` started at 11:50 and had reached the clock trim (placed
 design 46.9%; global route 0 overflow, setup -0.007 ns and hold +0.080 ns
-on its estimate after the route repair; shift-mode hold repair 165
-buffers) when these records were written; none of the table's figures come from it.
+on its estimate after the route repair; detailed route 0 violations after
+three antenna rounds; first extraction -0.947 ns setup and -0.096 ns hold,
+against -0.030 and -0.055 ns on the second-set run at that point) when
+these records were written; none of the table's figures come from it.
 
 The last finished layout is that of the second set of repairs (code of
 `83307b3`, "second-set run" below), a `make signoff` at 12 threads from an
@@ -129,7 +131,7 @@ Closed:
 Open (the utilization item stands in `signoff/pending`):
 
 * main's layout: the `make signoff` of main's code (RTL of the third set of
-  repairs, the wider die, the Metal3 reserve of 0.20) had reached detailed routing
+  repairs, the wider die, the Metal3 reserve of 0.20) had reached the clock trim
   when these records were written, so nothing of the third set or the wider
   die has been measured on a routed design, and no full sign-off run has
   been made of main's RTL. Main's RTL has passed the bench (all twelve
@@ -146,6 +148,16 @@ Open (the utilization item stands in `signoff/pending`):
   is expected when routed. The outline is fixed and at its limit, so the
   target cannot be met with this RTL short of taking logic out; the item
   stays pending;
+* main's first extraction after detailed routing reads -0.947 ns of setup,
+  against -0.030 ns on the second-set run. A study of it (`make
+  first-extraction`) lists 72 setup misses at the slow corner, the worst
+  from the core reset's last stage to the output raster registers (-0.614
+  ns on `cm_hblank1[8]`) and from `scan_en` to the formatters' line
+  registers (-0.542 ns; `scan_en` is timed as a core input in the flow
+  only); the study then stopped on a port among the electrical misses
+  (STA-0100), so its net section was not written. The data round that
+  follows repairs setup, and whether it closes this was not known at
+  landing;
 * third-set items (`runs/rule_repairs.rst`, section "Third set of
   repairs"): a second skip in one field makes the lines between the two
   skips read m_prev 0 although they were reached (the specification says
