@@ -150,9 +150,13 @@ Open (the utilization item stands in `signoff/pending`):
   stays pending;
 * main's first extraction after detailed routing reads -0.947 ns of setup,
   against -0.030 ns on the second-set run. A study of it (`make
-  first-extraction`) lists 72 setup misses at the slow corner (its worst is
-  -0.614 ns; where the clock-trim report's -0.947 ns comes from was not
-  traced), from the core reset's last stage to the output raster registers (-0.614
+  first-extraction`) lists 72 setup misses at the slow corner. The worst,
+  -0.947 ns, which `report_checks` on the same database shows and the
+  study's list leaves out for a reason not traced, runs from the c1_f1
+  line-buffer port's `n` register through a chain of five
+  `sg13g2_buf_1` placement repeaters (0.4 to 1.4 ns each) to the macro's
+  `A_DIN[3]`, the weak-repeater pattern that the data round sizes; the next
+  run from the core reset's last stage to the output raster registers (-0.614
   ns on `cm_hblank1[8]`) and from `scan_en` to the formatters' line
   registers (-0.542 ns; `scan_en` is timed as a core input in the flow
   only); the study then stopped on a port among the electrical misses
