@@ -123,3 +123,27 @@ The run of ``1f3572b`` (12 threads, stopped in detailed routing for the
 cheaper skip) reached global route with 0 overflow, setup +0.008 ns and
 hold +0.080 ns on the estimate after the route repair, and the shift-mode
 hold stage added 147 hold buffers.
+
+Main's layout
+-------------
+
+``make signoff`` of ``5b9287c`` at 12 threads from an empty ``build/``,
+started at 11:50. Lines from its stages:
+
+::
+
+   global route     Total  3279392  915874  27.93%  0 / 0 / 0; after the route repair: worst slack max -0.007, min 0.080
+   detailed route   Number of violations = 0; antenna rounds 108, 4 and 0 nets
+   clock trim       first extraction: worst slack max -0.947, min -0.096; after the trim -0.809, -0.096
+   data round       hold cells of the round: 1093; ECO: 5026 nets to reroute, 1325 cells added; extracted +0.142, +0.057
+   slew ECO         held input test_mode: 2.812 ns of slew, buffered at its pin; slow clock sinks: 7 flops on 2 nets
+   route fix        late clock sinks: 10 core_clk sinks over their limit by the estimate; route fix: 0 violations
+   final            slow max core_clk 0.205; fast min core_clk 0.000 (0 failing)
+   floorplan check  cells 1797954 um2, utilization 54.4%: FAIL, more than 0.5 points from 52.0%
+
+The worst first-extraction path ran from ``u_lbp_c1_f1.n[1]`` through five
+``sg13g2_buf_1`` placement repeaters to the c1_f1 macro's ``A_DIN[3]``; the
+data round sized it away. The views were being written when this record
+was made, and the own checks and the sign-off run were not made. The late
+clock step's estimate leaves 10 core_clk sinks late, so the skew schedule
+may miss. The picture ``runs/third_set_routed.png`` is this run's final DEF.

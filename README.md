@@ -28,12 +28,16 @@ that keep the skip's behaviour and make its logic cheaper. The flow gives the
 die 3.36 um more across (2,437.92 x 2,434.32 um, core 2,430.24 x
 2,426.76 um) and keeps 0.20 of Metal3's tracks in every global route
 (`runs/wider_die.rst`). A `make signoff` of this code at 12 threads from an
-empty `build/` started at 11:50 and had reached the clock trim (placed
-design 46.9%; global route 0 overflow, setup -0.007 ns and hold +0.080 ns
-on its estimate after the route repair; detailed route 0 violations after
-three antenna rounds; first extraction -0.947 ns setup and -0.096 ns hold,
-against -0.030 and -0.055 ns on the second-set run at that point) when
-these records were written; none of the table's figures come from it.
+empty `build/` started at 11:50 and had finished the final stage, with the
+views being written, when these records were written: placed design 46.9%,
+global route 0 overflow, detailed route 0 violations, first extraction
+-0.947 ns setup and -0.096 ns hold, then after the data round, slew ECO and
+route fix the final stage's own report read setup +0.205 ns and hold
++0.000 ns (fast corner, core_clk, no endpoint failing), and the floorplan
+check read utilization 54.4% (1,797,954 um2 of cells). Its picture is
+`runs/third_set_routed.png`. The own checks and the sign-off run have not
+been made on it, so none of the table's figures come from it except where a
+row names main's layout.
 
 The last finished layout is that of the second set of repairs (code of
 `83307b3`, "second-set run" below), a `make signoff` at 12 threads from an
@@ -73,7 +77,7 @@ runs are in `runs/runs.csv` and `runs/closure.rst`.
 | core_clk insertion at most 3.0 ns with the 5% late derate; port registers 2.5 to 3.0 ns | met | met: latest sink 2.914 ns derated; port registers 2.582 to 2.754 ns (445 sinks); second-set run: met, latest sink 2.962 ns derated | own checks (skew schedule), second-set run |
 | skew at most 0.6 ns per domain among unscheduled sinks; scheduled offsets at most 0.8 ns | met | met: core_clk 0.431 ns, cfg_clk 0.217 ns, video clocks 0.081 to 0.113 ns; largest offset -0.784 ns (macros); cfg_clk mean -0.068 ns from the core mean (window 0.15 ns). Tree targets, listed not failed: 10 sinks outside their class windows; second-set run: met, core_clk 0.514 ns, cfg_clk 0.200 ns, video clocks 0.054 to 0.146 ns, cfg_clk mean -0.086 ns from the core mean | own checks (`make skew-schedule`, `runs/skew_schedule.rst`), second-set run |
 | hold buffers | under 8% of standard-cell area | 3.07%: 3,207 cells, 52,369 um2 of 1,707,280 um2; second-set run: 3.16%, 3,347 cells, 54,655 um2 of 1,731,435 um2 | own checks (`make hold-share`), second-set run |
-| utilization by the physical design's formula | 52% (51.5 to 52.5) | 52.2%: 1,707,280 um2 of cells; second-set run: 52.5% (52.545%, 1,731,435 um2), missed; main's placed design: 46.9% (1,548,999 um2; the placed check asks 43.2% within 4 points and passes), about 54% expected when routed | own checks (floorplan check), second-set run, CI dry run |
+| utilization by the physical design's formula | 52% (51.5 to 52.5) | 52.2%: 1,707,280 um2 of cells; second-set run: 52.5% (52.545%, 1,731,435 um2), missed; main's placed design: 46.9% (1,548,999 um2; the placed check asks 43.2% within 4 points and passes); main's layout: 54.4% (1,797,954 um2), missed | own checks (floorplan check), second-set run, CI dry run, main's layout (`5b9287c`, final stage) |
 | outline | rectangular, aspect at most 1.5; die at most 5,935,000 um2 | die 2,434.56 x 2,434.32 um (5,926,498 um2), core 2,423.04 x 2,419.20 um, aspect 1.002; second-set run: same die, core 2,426.88 x 2,426.76 um; main: die 2,437.92 x 2,434.32 um (5,934,677 um2), core 2,430.24 x 2,426.76 um, aspect 1.001 | release run, second-set run; main's outline not yet routed |
 | pin sides | field store south, video in west, out east, AXI4-Lite north | floorplan check passes | own checks |
 | layers | Metal1 to Metal5 signals, TopMetal1 grid | `routing` 6 of 6; wire on Metal2 to Metal5 only | release run |
@@ -131,10 +135,10 @@ Closed:
 Open (the utilization item stands in `signoff/pending`):
 
 * main's layout: the `make signoff` of main's code (RTL of the third set of
-  repairs, the wider die, the Metal3 reserve of 0.20) had reached the clock trim
-  when these records were written, so nothing of the third set or the wider
-  die has been measured on a routed design, and no full sign-off run has
-  been made of main's RTL. Main's RTL has passed the bench (all twelve
+  repairs, the wider die, the Metal3 reserve of 0.20) had finished its final stage
+  when these records were written (setup +0.205 ns, hold +0.000 ns at the
+  fast corner by the final stage's report; utilization 54.4%); its own checks
+  and full sign-off run have not been made. Main's RTL has passed the bench (all twelve
   runs), coverage and mutants in CI's dry run of `5b9287c` (mutants 27 of 30,
   survivors 12, 23 and 26, and 19 of 20 in control logic);
 * utilization: 52.545% on the second-set run against 52.0% within 0.5
@@ -144,8 +148,8 @@ Open (the utilization item stands in `signoff/pending`):
   arithmetic, not routed), and area recovery on the routed database (1,880
   cells downsized, 11,242 um2 less, but 134 slew misses; dropped;
   `runs/wider_die.rst`). Main's RTL adds the skip after a long R stall,
-  36,573 um2 at synthesis, and its placed design reads 46.9%, so about 54%
-  is expected when routed. The outline is fixed and at its limit, so the
+  36,573 um2 at synthesis; its placed design reads 46.9% and its final
+  stage 54.4% (1,797,954 um2). The outline is fixed and at its limit, so the
   target cannot be met with this RTL short of taking logic out; the item
   stays pending;
 * main's first extraction after detailed routing reads -0.947 ns of setup,
@@ -161,8 +165,9 @@ Open (the utilization item stands in `signoff/pending`):
   registers (-0.542 ns; `scan_en` is timed as a core input in the flow
   only); the study then stopped on a port among the electrical misses
   (STA-0100), so its net section was not written. The data round that
-  follows repairs setup, and whether it closes this was not known at
-  landing;
+  follows brought the extracted result to +0.142 ns setup and +0.057 ns
+  hold, and the final stage reads +0.205 ns and +0.000 ns; the hold margin
+  at the fast corner is nil, which sign-off may read as a small miss;
 * third-set items (`runs/rule_repairs.rst`, section "Third set of
   repairs"): a second skip in one field makes the lines between the two
   skips read m_prev 0 although they were reached (the specification says
