@@ -293,6 +293,143 @@ foreach entry [late_sinks $latency] {
         incr removed
     }
 }
+
+# late branches fed nearer their gate
+# the slew ECO and the data round can leave a gated tree's far end behind a long feed: on the layout of 5b9287c
+# three c0_f0 port flops stayed 2.915 ns late behind a leaf buffer 780 um from its feed, and a c1_f0 port flop
+# 3.120 ns behind a slew buffer at the end of a 1.5 mm detour on Metal2 and Metal3, with no driver within 500 um
+# that the estimate above accepts. so the highest buffer above a late sink whose sinks are all late takes its
+# input from another buffer of the same gated tree, at any distance, with the same estimate for the new arrival
+# at its input, which moves every sink below by the same amount. of the buffers that keep every sink within its
+# limits, and the latest 50 ps below its upper limit for the error of an estimate over such a distance, the
+# latest is taken. an earlier clock costs hold on the paths that the sinks launch and setup on those
+# that they capture, so a branch moves only where both keep the whole shift, taken as it is at the slow corner,
+# plus 30 ps
+proc branch_slack {pins direction property} {
+    set worst 1e9
+    foreach pin $pins {
+        foreach other [get_pins -of_objects [$pin instance] -filter "direction == $direction"] {
+            set slack [get_property $other $property]
+            if {[string is double -strict $slack]} {
+                set worst [expr {min($worst, $slack)}]
+            }
+        }
+    }
+    return $worst
+}
+
+set latency [core_latencies]
+lassign [unscheduled_stats $latency] mean earliest
+set below [sinks_below $latency]
+set late_now {}
+foreach entry [late_sinks $latency] {
+    dict set late_now [lindex $entry 0] 1
+}
+set handled {}
+set fed 0
+foreach entry [late_sinks $latency] {
+    lassign $entry pin now
+    if {[dict exists $handled $pin]} {
+        continue
+    }
+    set branch NULL
+    foreach driver [drivers_above $pin] {
+        if {![string match sg13g2_buf_* [[$driver getMaster] getName]]} {
+            break
+        }
+        set only_late 1
+        foreach other [dict get $below [$driver getName]] {
+            if {![dict exists $late_now $other]} {
+                set only_late 0
+                break
+            }
+        }
+        if {!$only_late} {
+            break
+        }
+        set branch $driver
+    }
+    if {$branch eq "NULL"} {
+        puts [format "late clock sinks: %s at %.3f ns has no buffer above it that drives late sinks only" \
+            [get_full_name $pin] $now]
+        continue
+    }
+    set subtree [dict get $below [$branch getName]]
+    foreach other $subtree {
+        dict set handled $other 1
+    }
+    set input [$branch findITerm A]
+    set input_pin [get_pins [$branch getName]/A]
+    set arrival [lindex [dict get [nominal_latencies [list $input_pin]] $input_pin] 1]
+    set old_net [$input getNet]
+    set old_driver [driver_of $old_net]
+    set root [gating_root $branch]
+    lassign [$input getAvgXY] ok x y
+    set hold [branch_slack $subtree output slack_min]
+    set setup [branch_slack $subtree input slack_max]
+    set best NULL
+    set best_time 0.0
+    foreach buffer $clock_buffers {
+        if {$buffer eq $old_driver || $buffer eq $branch || [lsearch -exact [drivers_above_inst $buffer] $branch] >= 0} {
+            continue
+        }
+        set net [[$buffer findITerm X] getNet]
+        if {[load_count $net] >= 8 || [gating_root $buffer] ne $root} {
+            continue
+        }
+        set output [get_pins [$buffer getName]/X]
+        set slew 0.0
+        foreach load [get_pins -of_objects [get_nets -of_objects $output] -filter "direction == input"] {
+            set slew [expr {max($slew, [get_property $load slew_max])}]
+        }
+        if {$slew >= 0.10} {
+            continue
+        }
+        lassign [$buffer getLocation] buffer_x buffer_y
+        set distance [expr {(abs($buffer_x - $x) + abs($buffer_y - $y)) / double($dbu)}]
+        set estimate [expr {[lindex [dict get [nominal_latencies [list $output]] $output] 1] + 0.015 + 0.10e-6 * $distance * $distance}]
+        set shift [expr {$estimate - $arrival}]
+        if {$shift >= 0.0 || $hold < 0.030 - $shift || $setup < 0.030 - $shift || $estimate <= $best_time} {
+            continue
+        }
+        set fits 1
+        foreach other $subtree {
+            lassign [sink_limits [dict get $class $other] $mean $earliest] low high
+            set time [expr {[dict get $latency $other] + $shift}]
+            if {$time < $low || $time > $high - 0.050} {
+                set fits 0
+                break
+            }
+        }
+        if {$fits} {
+            set best $buffer
+            set best_time $estimate
+        }
+    }
+    if {$best eq "NULL"} {
+        puts [format "late clock sinks: %s (%d sinks, latest %.3f ns, hold %.3f ns and setup %.3f ns) has no feed that meets their limits" \
+            [$branch getName] [llength $subtree] $now $hold $setup]
+        continue
+    }
+    $input disconnect
+    $input connect [[$best findITerm X] getNet]
+    puts [format "late clock sinks: %s (%d sinks, latest %.3f ns) from %s to %s, input %.3f ns estimated against %.3f ns" \
+        [$branch getName] [llength $subtree] $now [$old_driver getName] [$best getName] $best_time $arrival]
+    incr fed
+    if {[load_count $old_net] == 0 && [string match sg13g2_buf_* [[$old_driver getMaster] getName]]} {
+        set index [lsearch -exact $clock_buffers $old_driver]
+        set clock_buffers [lreplace $clock_buffers $index $index]
+        odb::dbInst_destroy $old_driver
+        odb::dbNet_destroy $old_net
+        incr removed
+    }
+}
+puts "late clock sinks: $fed branches fed nearer their gate"
+
+# macro data pins
+# the later routes can lengthen a macro output's net past its 64 fF limit (the c1_f2 line buffer's A_DOUT[12]
+# read 64.3 fF on the extracted wires of 5b9287c's final stage), so the macro pins are checked once more here
+repair_macro_pins
 puts "late clock sinks: $sized size steps on clock buffers, $moved sinks moved to an earlier driver, $removed buffers removed"
 puts [format "late clock sinks: %d core_clk sinks over their limit by the estimate" [llength [late_sinks [core_latencies]]]]
 
