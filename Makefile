@@ -74,8 +74,8 @@ STREAM_GDS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.
 
 .PHONY: synth scan floorplan pdn global_place stitch place repair cts global_route shift_hold detail_route eco_clock eco eco_slew route_fix final views picture routed-picture pin-order power-sources first-extraction \
 	check-floorplan check-floorplan-selftest skew-schedule skew-schedule-selftest hold-share hold-share-selftest model-check model-check-selftest ci-selftest scan-flush scan-flush-selftest early model-test four-state \
-	four-state-selftest four-state-register-selftest four-state-channel four-state-channel-selftest own-checks signoff ci-bench ci-signoff \
-	ci-flow ci clean-flow
+	four-state-selftest four-state-register-selftest four-state-channel four-state-channel-selftest catch-up-study own-checks signoff ci-bench \
+	ci-signoff ci-flow ci clean-flow
 
 synth: $(SYNTH)
 scan: $(SCAN)
@@ -487,6 +487,29 @@ four-state-channel-selftest:
 		echo "channel run passed a design that enables no channel"; exit 1; fi
 	grep -q "^FAIL vout0_data showed 0 of" $(FOUR_STATE_SELFTEST)_channel/run/sim.log
 	@echo "channel run failed the copy that enables no channel"
+
+# case A of the third set of repairs at 720 pixels, in a run of the bench that the sign-off command does not make.
+# The bench is built with sign-off's Verilator options, with the kit's SRAM models and a functional model of its
+# clock gate in place of the models that sign-off writes from Liberty.
+BENCH_FILES := $(shell jq -r '.bench.files[]' $(DESIGN_JSON))
+STUDY_RTL ?= $(DESIGN_FILES)
+STUDY_OUT ?= build/catch_up_study
+STUDY_JOBS ?= 4
+
+catch-up-study:
+	@rm -rf $(STUDY_OUT) && mkdir -p $(STUDY_OUT)
+	verilator --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP -Wno-TIMESCALEMOD \
+		-Wno-ZERODLY -DFUNCTIONAL -DUNIT_DELAY= --Mdir $(STUDY_OUT)/obj --cc --main --exe --prefix Vbench \
+		--top-module adonara_sc_tb -o bench --x-initial unique --x-assign unique --output-groups 4 \
+		--output-split-cfuncs 1000 -Itb -Irtl -I. $(SRAM_MODELS) tb/sg13g2_slgcp_1.v $(STUDY_RTL) $(BENCH_FILES) \
+		> $(STUDY_OUT)/build.log 2>&1 || (tail -20 $(STUDY_OUT)/build.log; false)
+	$(MAKE) -s -C $(STUDY_OUT)/obj -f Vbench.mk -j $(STUDY_JOBS) OPT_FAST=-O1 OPT_GLOBAL=-O1 \
+		> $(STUDY_OUT)/compile.log 2>&1 || (tail -20 $(STUDY_OUT)/compile.log; false)
+	/usr/bin/time -f "wall %e s" $(STUDY_OUT)/obj/bench +verilator+seed+1 +test=catch_up_full +period_ns=10 > $(STUDY_OUT)/sim.log 2>&1 \
+		|| (tail -20 $(STUDY_OUT)/sim.log; false)
+	@grep -E "(^| )R[0-9]+ |^run |^wall |BENCH" $(STUDY_OUT)/sim.log
+	@! grep -q -E "BENCH FAIL|%Error|Assertion failed" $(STUDY_OUT)/sim.log
+	@grep -q "^BENCH PASS$$" $(STUDY_OUT)/sim.log
 
 early: $(PLACE)
 	signoff run signoff/$(DESIGN).toml -j 4 --early $(BUILD)/place/$(DESIGN).odb --out $(EARLY_OUT)

@@ -620,11 +620,124 @@ Left open:
 - Core aims at the priming time less 2 us, from when data flows again. With
   a read latency above the integration notes' 1.0 us, priming can outlast
   that, and core may skip again after each line that it skips to. Not run.
-- Case A of the report (720 pixels) was not simulated; the phase runs the
-  case at 144 pixels.
+- Case A of the report (720 pixels) is not one of the bench's runs. The
+  phase runs the case at 144 pixels, and ``make catch-up-study`` runs case
+  A (below).
 - The crossing of ``u_sync_line`` is judged by sign-off's crossings check on
   the layout, which had not run on this RTL when this record was written.
 
 With both phases the disable run ends at 4,345.9 us (154.1 us later) and
 conv625 at 1,882.5 us (679 us later). The twelve runs took 104 to 106 s of
 wall time in all on the shared machine, against 40 s.
+
+Case A at the full raster
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Case A is the 720-pixel case in which channel 0 of ``83307b3`` lost lines 3
+to 8 after a stall of two line periods. ``make catch-up-study`` runs it on
+the RTL of ``5b9287c``. The target builds the bench with the sign-off
+command's Verilator options, the kit's SRAM models and a functional model of
+the kit's clock gate, runs the bench's ``catch_up_full`` arm, which is not
+one of the sign-off command's twelve runs, and fails unless the run ends
+with BENCH PASS. ``STUDY_RTL`` gives other RTL files.
+
+The arm starts as the disable run does (case ``bars_moving``, every
+coefficient set loaded) and changes both rasters to those of case A:
+``LINE_PIXELS`` 720, ``OUT_LINES`` 20 and ``OUT_VBLANK0`` and
+``OUT_VBLANK1`` 2 on both channels, ``VSTEP`` 0x1301 and 0x0D80,
+``OUT_HBLANK`` 268 and 280, 26 and 19 input lines. The read latency is 93
+core cycles, so that the last beat of an 8-beat fill burst comes 1.0 us
+after its AR, as the integration notes count it. The stall_catch_up phase
+keeps 100 cycles, where the first beat comes at 1.0 us. Once both channels
+show a valid field set, RVALID is held low once in each of four
+consecutive output fields of channel 0, and each stall is judged by the
+judge of stall_catch_up: in the field in which the stall ends, every line of
+either channel whose SAV comes the priming time (116 us at 720 pixels) or
+more after the stall must be in place.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stall (channel 0)
+     - channel 1 at its start
+     - ``5b9287c`` (main)
+     - ``83307b3``
+   * - 127.1 us (2.0 line periods) from 26.7 us after the SAV of line 2
+     - line 6
+     - channel 0 cuts line 3, loses lines 4 to 6 and shows lines 7 to 19;
+       channel 1 loses 3 lines and shows lines 11 to 19
+     - channel 0 also loses line 7
+   * - 101.7 us (1.6) from 10.0 us after the SAV of line 6
+     - line 10
+     - channel 0 loses 3 lines and shows lines 10 to 19; channel 1 loses 2
+       and shows lines 14 to 19
+     - channel 0 also loses line 10
+   * - 114.4 us (1.8) from 40.0 us after the SAV of line 10
+     - line 14
+     - channel 0 loses 4 lines and shows lines 15 to 19; channel 1 loses 2
+       and shows lines 18 and 19
+     - as on main
+   * - 139.8 us (2.2) from 5.0 us after the SAV of line 3
+     - line 6
+     - channel 0 loses 4 lines and shows lines 8 to 19; channel 1 loses 4
+       and shows lines 11 to 19
+     - channel 0 also loses line 8
+
+Lines printed by the two runs, among them:
+
+::
+
+   5b9287c   R9 channel 0 output field 11: 4 late lines lost after the read stall, all 13 lines from line 7 in place
+             R9 channel 1 output field 10: 3 late lines lost after the read stall, all 9 lines from line 11 in place
+             R9 channel 0 output field 12: 3 late lines lost after the read stall, all 10 lines from line 10 in place
+             R9 channel 0 output field 13: 4 late lines lost after the read stall, all 5 lines from line 15 in place
+             R9 channel 0 output field 14: 4 late lines lost after the read stall, all 12 lines from line 8 in place
+             R2 error: channel 0 motion of field 11 line 3 pixel 512 is 0, expected 15
+             R2 error: channel 0 motion of field 12 line 6 pixel 608 is 0, expected 15
+             BENCH FAIL (6 errors)
+   83307b3   R9 error: channel 0 output field 11: 1 of the 13 lines from line 7 are not in place, although their SAV came 116.0 us or more after the read stall
+             R9 error: channel 0 output field 12: 1 of the 10 lines from line 10 are not in place, although their SAV came 116.0 us or more after the read stall
+             R9 error: channel 0 output field 14: 1 of the 12 lines from line 8 are not in place, although their SAV came 116.0 us or more after the read stall
+             BENCH FAIL (3 errors)
+
+On main every stall meets the rule on both channels. The target still
+fails on main, because the bench's motion check fails on the lines whose
+passes the skips cut (line 3 of field 11 and line 6 of field 12, each with
+two more pixels reported). A copy of the bench that prints every motion
+line showed that a cut pass writes only the motion beats that closed before
+the cut (16, 19, 19 and 13 of 23 beats in the four stall fields) and leaves
+the rest of the line as the field before wrote it. The check compares every
+line whose first beat was written in the field, so it fails wherever those
+old beats differ from the new motion (208 and 112 pixels). In field 13 the
+old beats agreed, and the motion of field 14 is not checked before the run
+ends. The specification (Motion) takes a cut line as not reached, so the
+next field reads m_prev 0 for it, and the bench's m_prev prediction already
+takes a line not written in full ahead of skipped lines as not reached.
+Every line that the next fields showed was equal to the bench's. The
+specification does not say what a cut pass writes to the motion field, and
+neither the check nor the documents were changed, so this stays open. The
+stall_catch_up phase did not show it. The disable run ends before the motion
+of its second stall field is checked, and why its first stall passes the
+check was not read.
+
+On ``83307b3`` three of the four stalls leave one line of channel 0 out of
+place after the priming time, and channel 1 meets the rule. The copy of the
+bench that prints every judged line names them: line 7 of field 11, line 10
+of field 12 and line 8 of field 14, whose SAVs came 164.0, 142.5 and
+173.0 us after their stalls. The case as first seen lost lines 7 and 8,
+164 and 228 us after the stall. The study shows line 8 of field 11 in
+place, and the cause of that difference was not read.
+
+Both runs end at 15,272.3 us of simulated time (1,527,231 core cycles).
+About 10 ms of it goes to the case's start, the raster change and the four
+input fields that each channel needs for a valid set, and the four stall
+fields take about 5.3 ms. The runs took 47.0 and 53.7 s (main, twice) and
+48.7 s (``83307b3``) of wall time on one core beside other work, and each
+Verilator build about 8 min at 4 jobs.
+
+Not covered: the judge takes only the field in which a stall ends, so the
+first lines of the next field are not judged, and the third stall judges
+only 2 lines of channel 1. The stalls are placed by channel 0's lines, and
+channel 1's lines follow from the two rasters' phase. The motion reads of
+23 beats end about 1.15 us after their AR. Each stall ran once, with one
+seed.

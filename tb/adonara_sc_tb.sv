@@ -1323,6 +1323,12 @@ module adonara_sc_tb;
         line_start();
         stall_catch_up();
       end
+      "catch_up_full": begin
+        continue_input();
+        load_all = 1;
+        run_case("bars_moving", "R9");
+        catch_up_full();
+      end
       default: begin
         fail("bench", $sformatf("no run named %s", test));
       end
@@ -3077,7 +3083,25 @@ module adonara_sc_tb;
     catch_up_after_stall(1, 3.5);
   endtask
 
-  task automatic catch_up_after_stall(int line, real periods);
+  // case A at 720 pixels, a run that sign-off does not make. The read latency puts the last beat of an 8-beat
+  // fill burst 1.0 us after its AR, and each stall lies inside active lines of both outputs.
+  task automatic catch_up_full();
+    wait_until(zero + 10_000.0);
+    while (loading)
+      @(posedge cfg_clk);
+    change_rasters(720, '{26, 19}, '{20, 20}, '{268, 280}, '{280, 268}, '{32'h1301, 32'h0d80}, 2, 93);
+    while (reference_valid[0] == raster_valid[0] || reference_valid[1] == raster_valid[1])
+      @(negedge vout_clk);
+    deadline = $realtime + 8_000_000.0;
+    catch_up_after_stall(2, 2.0, 26_700.0);
+    catch_up_after_stall(6, 1.6, 10_000.0);
+    catch_up_after_stall(10, 1.8, 40_000.0);
+    catch_up_after_stall(3, 2.2, 5_000.0);
+    report_channel(0);
+    report_channel(1);
+  endtask
+
+  task automatic catch_up_after_stall(int line, real periods, realtime into = 0.0);
     realtime sav [2][$];
     int line_of [2][$];
     int field_of [2][$];
@@ -3090,6 +3114,7 @@ module adonara_sc_tb;
     int judged;
     int wrong;
     int shown;
+    string where;
 
     sink0.allow_blank_lines = 1;
     sink0.allow_partial_lines = 1;
@@ -3099,10 +3124,17 @@ module adonara_sc_tb;
       @(negedge vout_clk);
     while (!(sink0.in_active && !sink0.line_v && sink0.active_line == line))
       @(negedge vout_clk);
+    wait_until($realtime + into);
+    where = sink1.line_v ? "blanking line" : "line";
     store.r_stall_from = $realtime;
     store.r_stall_until = $realtime + periods * line_time(0);
-    note("R9", $sformatf("RVALID held low for %0.1f us from the SAV of line %0d of output field %0d of channel 0",
-                         (store.r_stall_until - store.r_stall_from) / 1000.0, line, sink0.field));
+    if (into == 0.0)
+      note("R9", $sformatf("RVALID held low for %0.1f us from the SAV of line %0d of output field %0d of channel 0",
+                           (store.r_stall_until - store.r_stall_from) / 1000.0, line, sink0.field));
+    else
+      note("R9", $sformatf("RVALID held low for %0.1f us (%0.1f line periods) from %0.2f us, %0.1f us after the SAV of line %0d of output field %0d of channel 0, in %s %0d of output field %0d of channel 1",
+                           (store.r_stall_until - store.r_stall_from) / 1000.0, periods, $realtime / 1000.0,
+                           into / 1000.0, line, sink0.field, where, sink1.active_line, sink1.field));
 
     // SAV of every active line from the stall to the end of channel 0's field
     was_active = '{1, sink1.in_active};

@@ -279,6 +279,7 @@ floorplan check and its self-test on a damaged copy (which must fail), and
 | `make first-extraction` | a study of the first extraction after detailed routing: misses by endpoint and by net (`runs/first_extraction.rst`) |
 | `make skew-schedule`, `make hold-share`, `make model-check` | skew schedule report (`PARASITICS=` a SPEF for the routed design), hold-buffer share, timing models against the block |
 | `make scan-flush`, `make four-state`, `make four-state-channel` | chain flush on a netlist, four-state simulation of the RTL after reset, and with channel 0 running |
+| `make catch-up-study` | case A of the third set of repairs at 720 pixels (four R stalls judged as in the stall_catch_up phase), a bench run that the sign-off command does not make; fails unless the run ends with BENCH PASS (record "Repairs of rule breaks at the ports", section "Case A at the full raster") |
 | `make own-checks` | the project's own checks on the routed design, with their self-tests |
 | `make signoff` | every stage from a clean checkout, the own checks and the full sign-off run |
 | `make pin-order`, `make power-sources` | regenerate `doc/pin_order.rst` and `signoff/adonara_sc.power.toml` |
