@@ -41,7 +41,8 @@ ECO_CLOCK_HASH := $(call fingerprint,$(DETAIL_ROUTE_HASH),flow/extract.tcl flow/
 ECO_HASH := $(call fingerprint,$(ECO_CLOCK_HASH),flow/eco.tcl flow/eco_congestion.tcl)
 ECO_SLEW_HASH := $(call fingerprint,$(ECO_HASH),flow/extract.tcl flow/eco_slew.tcl flow/eco_congestion.tcl)
 ROUTE_FIX_HASH := $(call fingerprint,$(ECO_SLEW_HASH),flow/extract.tcl flow/late_clock.tcl flow/clock_schedule.tcl flow/route_fix.tcl flow/eco_route.tcl flow/eco_congestion.tcl)
-FINAL_HASH := $(call fingerprint,$(ROUTE_FIX_HASH),flow/final.tcl flow/mode_report.tcl)
+CLOCK_SLEW_HASH := $(call fingerprint,$(ROUTE_FIX_HASH),flow/extract.tcl flow/clock_slew.tcl flow/eco_route.tcl flow/eco_congestion.tcl)
+FINAL_HASH := $(call fingerprint,$(CLOCK_SLEW_HASH),flow/final.tcl flow/mode_report.tcl)
 VIEWS_HASH := $(call fingerprint,$(FINAL_HASH),flow/abstract.tcl flow/handoff_sdc.tcl flow/timing_model.tcl flow/corners.tcl)
 
 SYNTH := $(BUILD)/synth/stamp.$(SYNTH_HASH)
@@ -60,6 +61,7 @@ ECO_CLOCK := $(BUILD)/eco_clock/stamp.$(ECO_CLOCK_HASH)
 ECO := $(BUILD)/eco/stamp.$(ECO_HASH)
 ECO_SLEW := $(BUILD)/eco_slew/stamp.$(ECO_SLEW_HASH)
 ROUTE_FIX := $(BUILD)/route_fix/stamp.$(ROUTE_FIX_HASH)
+CLOCK_SLEW := $(BUILD)/clock_slew/stamp.$(CLOCK_SLEW_HASH)
 FINAL := $(BUILD)/final/stamp.$(FINAL_HASH)
 VIEWS := $(BUILD)/views/stamp.$(VIEWS_HASH)
 
@@ -72,7 +74,7 @@ STREAM_LEFS := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_st
 STREAM_GDS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
 	$(foreach macro,$(MACROS),$(SRAM_DIR)/gds/$(macro).gds)
 
-.PHONY: synth scan floorplan pdn global_place stitch place repair cts global_route shift_hold detail_route eco_clock eco eco_slew route_fix final views picture routed-picture pin-order power-sources first-extraction \
+.PHONY: synth scan floorplan pdn global_place stitch place repair cts global_route shift_hold detail_route eco_clock eco eco_slew route_fix clock_slew final views picture routed-picture pin-order power-sources first-extraction \
 	check-floorplan check-floorplan-selftest skew-schedule skew-schedule-selftest hold-share hold-share-selftest model-check model-check-selftest ci-selftest scan-flush scan-flush-selftest early model-test four-state \
 	four-state-selftest four-state-register-selftest four-state-channel four-state-channel-selftest catch-up-study own-checks signoff ci-bench \
 	ci-signoff ci-flow ci clean-flow
@@ -93,6 +95,7 @@ eco_clock: $(ECO_CLOCK)
 eco: $(ECO)
 eco_slew: $(ECO_SLEW)
 route_fix: $(ROUTE_FIX)
+clock_slew: $(CLOCK_SLEW)
 final: $(FINAL)
 views: $(VIEWS)
 
@@ -227,13 +230,23 @@ $(ROUTE_FIX): $(ECO_SLEW)
 	@grep -E "^route fix" $(@D)/route_fix.log | tail -12
 	touch $@
 
+# clock pins that the route fix left over the slew limit, on its extracted wires
+$(CLOCK_SLEW): $(ROUTE_FIX)
+	@rm -f $(@D)/stamp.* $(@D)/*.rpt && mkdir -p $(@D)
+	DB=$(BUILD)/route_fix/$(DESIGN).odb SPEF_PREFIX=$(@D)/routed \
+		$(OPENROAD) flow/extract.tcl > $(@D)/extract.log 2>&1 || (tail -20 $(@D)/extract.log; false)
+	STAGE_DIR=$(@D) ROUTED_DB=$(BUILD)/route_fix/$(DESIGN).odb SPEF_PREFIX=$(@D)/routed SDC=$(FUNC_SDC) \
+		$(OPENROAD) flow/clock_slew.tcl > $(@D)/clock_slew.log 2>&1 || (tail -20 $(@D)/clock_slew.log; false)
+	@grep -E "^clock slew: [0-9]|^ECO:|^antenna|DRT-0199" $(@D)/clock_slew.log | tail -8
+	touch $@
+
 # the layout is streamed from the final DEF by the flow's merge script, with a technology file whose LEF paths
 # count from the DEF's folder, as KLayout reads them
 # a LEF that is not found costs the vias or a macro with a warning only, so any warning but the ignored
 # placement blockages stops the stage
-$(FINAL): $(ROUTE_FIX)
+$(FINAL): $(CLOCK_SLEW)
 	@rm -f $(@D)/stamp.* && mkdir -p $(@D)
-	STAGE_DIR=$(@D) ROUTED_DB=$(BUILD)/route_fix/$(DESIGN).odb SDC=$(FUNC_SDC) \
+	STAGE_DIR=$(@D) ROUTED_DB=$(BUILD)/clock_slew/$(DESIGN).odb SDC=$(FUNC_SDC) \
 		$(OPENROAD) flow/final.tcl > $(@D)/final.log 2>&1 || (tail -20 $(@D)/final.log; false)
 	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/sg13g2.lyt \
 		--output $(@D)/$(DESIGN).lyt --lef-files $(STREAM_LEFS) --reference-dir $(@D) \
@@ -583,6 +596,6 @@ ci:
 
 clean-flow:
 	rm -rf $(BUILD)/synth $(BUILD)/scan $(BUILD)/floorplan $(BUILD)/pdn $(BUILD)/global_place $(BUILD)/stitch \
-		$(BUILD)/place $(BUILD)/repair $(BUILD)/cts $(BUILD)/global_route $(BUILD)/shift_hold $(BUILD)/detail_route $(BUILD)/eco_clock $(BUILD)/eco $(BUILD)/eco_slew $(BUILD)/route_fix $(BUILD)/final $(BUILD)/views $(BUILD)/selftest $(BUILD)/flush $(BUILD)/four_state \
+		$(BUILD)/place $(BUILD)/repair $(BUILD)/cts $(BUILD)/global_route $(BUILD)/shift_hold $(BUILD)/detail_route $(BUILD)/eco_clock $(BUILD)/eco $(BUILD)/eco_slew $(BUILD)/route_fix $(BUILD)/clock_slew $(BUILD)/final $(BUILD)/views $(BUILD)/selftest $(BUILD)/flush $(BUILD)/four_state \
 		$(BUILD)/four_state_selftest $(BUILD)/four_state_channel \
 		$(BUILD)/four_state_selftest_channel $(BUILD)/four_state_selftest_register
