@@ -17,8 +17,9 @@ global_route -start_incremental
 # the late clock step moves sinks and feeds branches on estimates, and the route fix draws their wires after the
 # slew ECO has looked at the clock pins. on the layout of 5b9287c three c0_f0 port flops that the step had moved
 # 430 um from their new leaf buffer read 0.215 ns of clock slew at the slow corner, 162 ps at the typical one
-# against sign-off's 150 ps. so each clock buffer that drives a pin over 0.18 ns at the slow corner, the slew
-# ECO's measure, goes up a size in place, which keeps its wires and makes its sinks earlier, not later
+# against sign-off's 150 ps. so each clock buffer that drives a register, clock gate or macro clock pin over
+# 0.18 ns at the slow corner, the slew ECO's measure, goes up a size in place, which keeps its wires and makes its
+# sinks earlier, not later
 proc clock_pins_over {limit} {
     set over {}
     foreach cell [get_cells -filter "ref_name =~ sg13g2_buf_*"] {
@@ -26,10 +27,10 @@ proc clock_pins_over {limit} {
         if {![sta::is_clock $output]} {
             continue
         }
-        foreach pin [get_pins -of_objects [get_nets -of_objects $output] -filter "direction == input"] {
+        foreach pin [get_pins -of_objects [get_nets -of_objects $output] -filter "direction == input && (name == CLK || name == A_CLK)"] {
             set slew [get_property $pin slew_max]
             if {[string is double -strict $slew] && $slew > $limit} {
-                lappend over [list [get_full_name $cell] [get_full_name $pin] $slew]
+                lappend over [list $cell [get_full_name $pin] $slew]
             }
         }
     }
@@ -39,12 +40,13 @@ proc clock_pins_over {limit} {
 set larger {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_8 sg13g2_buf_16}
 set sized {}
 foreach entry [clock_pins_over 0.18] {
-    lassign $entry name pin slew
+    lassign $entry cell pin slew
+    set name [get_full_name $cell]
     puts [format "clock slew: %s at %.3f ns, driven by %s" $pin $slew $name]
     if {[dict exists $sized $name]} {
         continue
     }
-    set inst [$block findInst $name]
+    set inst [sta::sta_to_db_inst $cell]
     set master [[$inst getMaster] getName]
     if {![dict exists $larger $master]} {
         puts "clock slew: $name is $master already"

@@ -273,7 +273,8 @@ floorplan check and its self-test on a damaged copy (which must fail), and
 | `make eco_clock` | on the extracted route: clock drivers, far clock sinks behind a buffer, the schedule's bypasses and pads, incremental route, and the extraction of the result |
 | `make eco` | the data round on the trimmed tree's extracted wires: weak drivers sized, electrical, setup and hold in both modes, incremental route |
 | `make eco_slew` | on the data round's extraction: an input that case analysis holds and whose loads see over 1.25 ns of slew buffered at its pin, flops over 0.18 ns of clock slew moved behind a buffer, incremental route |
-| `make route_fix` | on the slew ECO's extracted database: late core_clk sinks moved forward (clock buffers above them sized up, then a move to an earlier buffer of their gated tree) and their nets rerouted; then the nets that each violation of its last detailed-route report names, and the signal nets whose guides cross a window around it, rerouted; up to three rounds with a growing window |
+| `make route_fix` | on the slew ECO's extracted database: late core_clk sinks moved forward (clock buffers above them sized up, then a move to an earlier buffer of their gated tree, then a late branch fed from a buffer nearer its gate), macro data pins checked again, and their nets rerouted; then the nets that each violation of its last detailed-route report names, and the signal nets whose guides cross a window around it, rerouted; up to three rounds with a growing window |
+| `make clock_slew` | on the route fix's extracted database: each clock buffer that drives a pin over 0.18 ns of slew at the slow corner sized up in place, and its nets rerouted |
 | `make final` | fill, the final database with its SPEF and GDS, and a shift-mode timing report |
 | `make views` | GDS, LEF abstract, netlist, Liberty per corner, SPEF, stand-alone SDC per mode and the port clock latency tables |
 | `make first-extraction` | a study of the first extraction after detailed routing: misses by endpoint and by net (`runs/first_extraction.rst`) |
