@@ -143,7 +143,96 @@ started at 11:50. Lines from its stages:
 
 The worst first-extraction path ran from ``u_lbp_c1_f1.n[1]`` through five
 ``sg13g2_buf_1`` placement repeaters to the c1_f1 macro's ``A_DIN[3]``; the
-data round sized it away. The views were being written when this record
-was made, and the own checks and the sign-off run were not made. The late
-clock step's estimate leaves 10 core_clk sinks late, so the skew schedule
-may miss. The picture ``runs/third_set_routed.png`` is this run's final DEF.
+data round sized it away. The late clock step's estimate left 10 core_clk
+sinks late. The picture ``runs/third_set_routed.png`` is this run's final
+DEF.
+
+Late gated branches and a macro output
+--------------------------------------
+
+The own checks and the full sign-off run (``signoff run -j 8 --record``)
+were made on that database beside each other. The skew schedule missed, and
+sign-off failed on one check:
+
+::
+
+   skew schedule   core_clk insertion with the late derate, every sink  at most 3.0 ns  3.307 ns  MISSED
+                   skew among unscheduled sinks, core_clk               at most 0.6 ns  0.865 ns  MISSED
+   signoff         FAIL electrical 17 of 19: capacitance/func/slow_1p08V_125C: 1 pins over;
+                   worst u_line_store.u_lbp_c1_f2.g_macro.u_lb_c1_f2.u_mem/A_DOUT[12] 64.33 fF (at most 64)
+                   SIGNOFF FAIL adonara_sc (not signed off): 28 passed; failed: electrical
+
+The other 28 checks passed, ``slack`` 36 of 36, ``crossings`` 14 of 14
+with the new ``u_sync_line``, ``drc`` 3 of 3 and ``lvs`` 11 of 11.
+
+Two gated branches were late on the extracted wires. The c1_f0 port's
+``g_hold[0].pairs[56]`` hung behind the slew ECO's ``clock_slow47328`` at
+the end of a 1,476 um route on Metal2 and Metal3 from ``clock_far45999``
+(0.189 ns of wire and 0.378 ns of slew at the buffer's input), and reached
+3.307 ns with the late derate. Three c0_f0 port flops (``pairs[3]``,
+``pairs[23]``, ``pairs[40]``) hung behind a leaf buffer 780 um from the
+repeater ``wire42217`` (0.147 ns of wire, 0.304 ns of slew) and reached
+3.061 ns. The late clock step had sized the buffers above them and found no
+driver within 500 um for either. The macro output had 60.6 fF of wire
+between the c1_f2 macro's pin and ``rd_data[12]``, and the repair of macro
+pins had last run in the slew ECO, before the route fix.
+
+The late clock step now feeds the highest buffer above a late sink whose
+sinks are all late from another buffer of the same gated tree at any
+distance (``flow/late_clock.tcl``, with the step's own estimate and 50 ps
+under the upper limit), and runs the repair of macro pins once more before
+its reroute. The route-fix stage was run again from the slew ECO's
+database, then the final stage and the views:
+
+::
+
+   late clock sinks: clock_slow47328 (1 sinks, latest 3.120 ns) from clock_far45999 to clkbuf_0_u_line_store.u_lbp_c1_f0.g_hold\[0\].gclk, input 2.313 ns estimated against 2.895 ns
+   late clock sinks: wire42217 (9 sinks, latest 2.915 ns) from clock_split42064 to clkbuf_0_u_line_store.u_lbp_c0_f0.g_hold\[0\].gclk, input 2.255 ns estimated against 2.396 ns
+   macro pins: 8 input and 6 output buffers
+   ECO: 43 nets to reroute, 13 cells added; antenna round 1: 0 nets; route fix: 0 violations
+   final: slow max core_clk 0.205; fast min core_clk 0.000 (0 failing)
+
+.. list-table::
+   :header-rows: 1
+
+   * - skew schedule (final stage)
+     - before
+     - after
+   * - core_clk insertion, late derate
+     - 3.307 ns, missed
+     - 2.972 ns
+   * - skew among unscheduled core_clk sinks
+     - 0.865 ns, missed
+     - 0.546 ns
+   * - field-store port registers
+     - 2.520 to 2.933 ns
+     - 2.520 to 2.933 ns
+   * - largest scheduled offset
+     - -0.773 ns
+     - -0.773 ns
+
+
+A second full sign-off run on that database passed ``electrical`` (19 of
+19) and ``slack``, and failed ``clocks``:
+
+::
+
+   FAIL  clocks       32 of 34 items passed
+           fail slew/func/typ_1p20V_25C: 162.05 ps (at most 150), u_line_store.u_lbp_c0_f0.g_hold[1].pairs[3]$_DFF_P_/CLK; 3 of 15880 pins over
+
+The three flops (``g_hold[1].pairs[3]``, ``[23]`` and ``[43]`` of the
+c0_f0 port) are those that the late clock step's move to an earlier driver
+had hung on ``clkbuf_4_1__f`` of their gate, an ``sg13g2_buf_8`` 430 um
+away (0.175 pF of wire, 0.215 ns of slew at the slow corner). The same move
+was made on the layout before, whose ``clocks`` passed, so the route drawn
+after the change made the difference. The run was stopped with 21 checks
+finished, the others passing. The slew ECO looks at clock pins before the
+route fix draws the late clock step's wires, so a new stage,
+``clock_slew``, extracts the route fix's database and sizes up in place
+each clock buffer that drives a register, clock gate or macro clock pin
+over 0.18 ns at the slow corner, the slew ECO's measure:
+
+::
+
+   clock slew: clkbuf_4_1__f_u_line_store.u_lbp_c0_f0.g_hold[1].gclk sg13g2_buf_8 to sg13g2_buf_16
+   clock slew: 1 clock buffers sized up, 0 pins over 0.18 ns left

@@ -18,7 +18,7 @@ with Metal5 (green) along the line-buffer channels, the centre band with
 its Metal4 (orange), and the field-store port and video front ends in the
 south band.
 
-**Sign-off: main is not signed off, and main's layout is not finished.**
+**Sign-off: main is not signed off.**
 Main's RTL takes a third set of repairs (`runs/rule_repairs.rst`, section
 "Third set of repairs"): after a long R stall core skips the late lines and
 primes the first line that it can still show, and the last field set is
@@ -27,17 +27,29 @@ released once the slot scan has found the new one. They add 305 flops and
 that keep the skip's behaviour and make its logic cheaper. The flow gives the
 die 3.36 um more across (2,437.92 x 2,434.32 um, core 2,430.24 x
 2,426.76 um) and keeps 0.20 of Metal3's tracks in every global route
-(`runs/wider_die.rst`). A `make signoff` of this code at 12 threads from an
-empty `build/` started at 11:50 and had finished the final stage, with the
-views being written, when these records were written: placed design 46.9%,
-global route 0 overflow, detailed route 0 violations, first extraction
--0.947 ns setup and -0.096 ns hold, then after the data round, slew ECO and
-route fix the final stage's own report read setup +0.205 ns and hold
-+0.000 ns (fast corner, core_clk, no endpoint failing), and the floorplan
-check read utilization 54.4% (1,797,954 um2 of cells). Its picture is
-`runs/third_set_routed.png`. The own checks and the sign-off run have not
-been made on it, so none of the table's figures come from it except where a
-row names main's layout.
+(`runs/wider_die.rst`).
+
+Main's layout was built by `make signoff` of `5b9287c` at 12 threads from an
+empty `build/` (placed 46.9%, global route 0 overflow, detailed route 0
+violations, final stage setup +0.205 ns and hold +0.000 ns). Its own checks
+and full sign-off run failed: the skew schedule missed (core_clk insertion
+3.307 ns with the late derate, skew 0.865 ns), and sign-off failed
+`electrical` on one macro output (the c1_f2 line buffer's `A_DOUT[12]`,
+64.33 fF against 64 fF), with the other 28 checks passing, among them
+`slack`, `crossings` (which now judges `u_sync_line`), `drc` and `lvs`. The
+late clock step of the route-fix stage now feeds a late gated branch from a
+buffer nearer its gate and checks the macro pins once more; on that layout
+the skew schedule was then met (2.972 ns, 0.546 ns), and a second sign-off
+run failed `clocks` on three flops that the step had moved (162.05 ps of
+clock slew at the typical corner against 150 ps), with `electrical`,
+`slack` and the other checks that had finished passing; it was stopped. A
+new stage after the route fix, `clock_slew`, sizes up the buffer that drives
+such a pin (`runs/wider_die.rst`, section "Late gated branches and a macro
+output"). The final stage, the own checks and the full sign-off run on the
+result had not finished when these records were written, so none of the
+table's figures come from main's layout except where a row names it. The
+floorplan check reads utilization 54.4% on main's layout, a miss that
+stays pending (below).
 
 The last finished layout is that of the second set of repairs (code of
 `83307b3`, "second-set run" below), a `make signoff` at 12 threads from an
@@ -134,13 +146,18 @@ Closed:
 
 Open (the utilization item stands in `signoff/pending`):
 
-* main's layout: the `make signoff` of main's code (RTL of the third set of
-  repairs, the wider die, the Metal3 reserve of 0.20) had finished its final stage
-  when these records were written (setup +0.205 ns, hold +0.000 ns at the
-  fast corner by the final stage's report; utilization 54.4%); its own checks
-  and full sign-off run have not been made. Main's RTL has passed the bench (all twelve
-  runs), coverage and mutants in CI's dry run of `5b9287c` (mutants 27 of 30,
-  survivors 12, 23 and 26, and 19 of 20 in control logic);
+* main's layout: the final stage, own checks and full sign-off run after
+  the `clock_slew` stage had not finished when these records were written
+  (see above). Main's RTL has passed the bench (all twelve runs), coverage
+  and mutants in CI's dry run of `32b29a4` (mutants 27 of 30, survivors 12,
+  23 and 26, and 19 of 20 in control logic);
+* `make catch-up-study` (case A at 720 pixels, outside the sign-off runs)
+  fails on main: every stall meets the line rule on both channels, but the
+  bench's motion check fails on the two lines whose passes the skips cut,
+  since a cut pass writes its motion only up to the cut. The specification
+  takes a cut line as not reached and does not say what a cut pass writes
+  to the motion field (`runs/rule_repairs.rst`, section "Case A at the full
+  raster");
 * utilization: 52.545% on the second-set run against 52.0% within 0.5
   points. Three attempts have not brought it in: the larger core within
   the same die (measured, that run), the die 3.36 um wider, as wide as the
@@ -167,16 +184,17 @@ Open (the utilization item stands in `signoff/pending`):
   (STA-0100), so its net section was not written. The data round that
   follows brought the extracted result to +0.142 ns setup and +0.057 ns
   hold, and the final stage reads +0.205 ns and +0.000 ns; the hold margin
-  at the fast corner is nil, which sign-off may read as a small miss;
+  at the fast corner is nil (`scan_in[1]` to a c1_f0 port flop's scan
+  input), though sign-off's `slack` passed 36 of 36 on that database;
 * third-set items (`runs/rule_repairs.rst`, section "Third set of
   repairs"): a second skip in one field makes the lines between the two
   skips read m_prev 0 although they were reached (the specification says
   so); with a read latency above 1.0 us priming can outlast core's target,
   and core may then skip again after each line that it skips to (not run);
-  case A of the report (720 pixels) was run only at 144 pixels; the crossing
-  of `u_sync_line` has not been judged by sign-off's `crossings` on a
-  layout; the found_set_races phase reaches its case because the scan's
-  last part (about 50 ns) is longer than one input sample (37 ns);
+  the bench runs case A of the report at 144 pixels, and the 720-pixel run
+  is the study above, outside the sign-off runs; the found_set_races phase
+  reaches its case because the scan's last part (about 50 ns) is longer than
+  one input sample (37 ns);
 * `mutants`: the check's verdict on mutant 24 (`late_mask` of channel 0
   never reset; equivalent by argument, `runs/mutant_survivors.rst`) varies
   between runs, and the second-set run's full sign-off passed with it as a
