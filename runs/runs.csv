@@ -46,4 +46,6 @@ wide_die_trial_1,2026-12-25,83307b3 with the die 3.36 um wider (8 threads),globa
 wide_die_trial_2,2026-12-25,83307b3 with the die 3.36 um wider and a Metal3 reserve of 0.2 (8 threads),global_route (estimate after repair),0.036,,0.080,0,,
 main_5b9287c,2026-12-25,5b9287c (RTL of the third set; wider die; Metal3 reserve 0.2; not finished),global_route (estimate after repair),-0.007,,0.080,0,,
 main_5b9287c,2026-12-25,5b9287c (RTL of the third set; wider die; Metal3 reserve 0.2; not finished),eco_clock (first extraction),-0.947,,-0.096,0,0,
-main_5b9287c,2026-12-25,5b9287c (RTL of the third set; wider die; Metal3 reserve 0.2; own checks and sign-off not run),final,0.205,0.000,0.000,0,0,1797954
+main_5b9287c,2026-12-25,5b9287c (RTL of the third set; wider die; Metal3 reserve 0.2; skew schedule missed; sign-off failed electrical),final,0.205,0.000,0.000,0,0,1797954
+main_f3526c0,2026-12-25,f3526c0 (RTL of 5b9287c; late gated branches fed nearer their gate; macro pins checked again),final,0.205,0.000,0.000,0,0,
+main_b16e7ca,2026-12-25,b16e7ca (RTL of 5b9287c; clock_slew stage after the route fix),final,0.205,0.000,0.000,0,0,1798234

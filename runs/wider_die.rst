@@ -236,3 +236,50 @@ over 0.18 ns at the slow corner, the slew ECO's measure:
 
    clock slew: clkbuf_4_1__f_u_line_store.u_lbp_c0_f0.g_hold[1].gclk sg13g2_buf_8 to sg13g2_buf_16
    clock slew: 1 clock buffers sized up, 0 pins over 0.18 ns left
+
+The final stage then read setup +0.205 ns and hold +0.000 ns as before, and
+the own checks on its database failed the floorplan check alone
+(utilization 54.4%, 1,798,234 um2 of cells); the skew schedule was met
+(2.972 ns, 0.546 ns, 85 sinks outside their class windows, listed not
+failed), hold buffers 3.37%, the chain flush passed in 3,608 shift cycles.
+The full sign-off run on it (``signoff run -j 8 --record``):
+
+::
+
+   PASS  slack        36 of 36 items passed
+   PASS  clocks       34 of 34 items passed
+   PASS  electrical   19 of 19 items passed
+   PASS  crossings    14 of 14 items passed
+   PASS  mutants      2 of 2 items passed   (survivors 12, 23, 26; 94 in control)
+   PASS  drc          3 of 3 items passed   (0 violations; the SRAM macros are the kit's black boxes)
+   SIGNOFF PASS adonara_sc: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - worst slack, ns
+     - slow
+     - typical
+     - fast
+   * - func setup
+     - +0.205
+     - +3.079
+     - +4.030
+   * - func hold
+     - +0.201
+     - +0.071
+     - +0.008
+   * - shift setup
+     - +1.710
+     - +5.132
+     - +6.950
+   * - shift hold
+     - +0.201
+     - +0.071
+     - +0.008
+
+The worst hold path runs from ``scan_in[1]`` to the scan input of
+``u_lbp_c1_f0.g_hold[1].pairs[44]`` in both modes, 8 ps at the fast
+corner; on the layout before the two changes sign-off read the same
+figure (``hold_slack_ns`` 0.008358). The picture ``runs/main_routed.png``
+is this run's final DEF.

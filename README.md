@@ -10,104 +10,93 @@ vertical-temporal sum and a 3-tap vertical-only sum blended by a recursive
 motion value. Two formatters drive the 10-bit BT.656 outputs, and an
 AXI4-Lite port sets the raster and the coefficient sets.
 
-![routed layout](runs/second_set_routed.png)
+![routed layout](runs/main_routed.png)
 
-The picture is the last routed design, the final DEF of the second-set run
-(code of `83307b3`), drawn by `make routed-picture`: the two macro towers
-with Metal5 (green) along the line-buffer channels, the centre band with
-its Metal4 (orange), and the field-store port and video front ends in the
-south band.
+The picture is main's routed design, the final DEF of main's run (below),
+drawn by `make routed-picture`: the two macro towers with Metal5 (green)
+along the line-buffer channels, the centre band with its Metal4 (orange),
+and the field-store port and video front ends in the south band.
 
-**Sign-off: main is not signed off.**
-Main's RTL takes a third set of repairs (`runs/rule_repairs.rst`, section
-"Third set of repairs"): after a long R stall core skips the late lines and
-primes the first line that it can still show, and the last field set is
-released once the slot scan has found the new one. They add 305 flops and
-36,573 um2 to synthesis (66,661 cells, 1,224,321 um2), after four changes
-that keep the skip's behaviour and make its logic cheaper. The flow gives the
-die 3.36 um more across (2,437.92 x 2,434.32 um, core 2,430.24 x
-2,426.76 um) and keeps 0.20 of Metal3's tracks in every global route
-(`runs/wider_die.rst`).
+**Sign-off: main is signed off.** Main's layout (RTL of `5b9287c`, flow of
+`b16e7ca`; "main's run" below) gave SIGNOFF PASS, 29 passed (not
+applicable: frozen, rebuilt, levels, faults, record) in the full sign-off
+run (`signoff run -j 8 --record`). Of the project's own checks only the
+floorplan check fails: utilization 54.4% against 52.0% within 0.5 points,
+an item that stays pending (`signoff/pending`, and Open below). The README's
+figures come from main's run on the code of `b16e7ca` unless a row says
+otherwise; later commits change documents and records only.
 
-Main's layout was built by `make signoff` of `5b9287c` at 12 threads from an
-empty `build/` (placed 46.9%, global route 0 overflow, detailed route 0
-violations, final stage setup +0.205 ns and hold +0.000 ns). Its own checks
-and full sign-off run failed: the skew schedule missed (core_clk insertion
-3.307 ns with the late derate, skew 0.865 ns), and sign-off failed
-`electrical` on one macro output (the c1_f2 line buffer's `A_DOUT[12]`,
-64.33 fF against 64 fF), with the other 28 checks passing, among them
-`slack`, `crossings` (which now judges `u_sync_line`), `drc` and `lvs`. The
-late clock step of the route-fix stage now feeds a late gated branch from a
-buffer nearer its gate and checks the macro pins once more; on that layout
-the skew schedule was then met (2.972 ns, 0.546 ns), and a second sign-off
-run failed `clocks` on three flops that the step had moved (162.05 ps of
-clock slew at the typical corner against 150 ps), with `electrical`,
-`slack` and the other checks that had finished passing; it was stopped. A
-new stage after the route fix, `clock_slew`, sizes up the buffer that drives
-such a pin (`runs/wider_die.rst`, section "Late gated branches and a macro
-output"). The final stage, the own checks and the full sign-off run on the
-result had not finished when these records were written, so none of the
-table's figures come from main's layout except where a row names it. The
-floorplan check reads utilization 54.4% on main's layout, a miss that
-stays pending (below).
+Main's RTL takes three sets of repairs of rule breaks at the block's ports
+(`runs/rule_repairs.rst`). The third adds the skip after a long R stall,
+in which core skips the late lines and primes the first line that it can
+still show, and releases the last field set once the slot scan has found
+the new one (305 flops and 36,573 um2 at synthesis, 66,661 cells and
+1,224,321 um2 by `flow/synth.tcl`). The flow gives the die 3.36 um more
+across (2,437.92 x 2,434.32 um, core 2,430.24 x 2,426.76 um) and keeps 0.20
+of Metal3's tracks in every global route (`runs/wider_die.rst`).
 
-The last finished layout is that of the second set of repairs (code of
-`83307b3`, "second-set run" below), a `make signoff` at 12 threads from an
-empty `build/` in one build over two sessions (record `runs/rule_repairs.rst`,
-section "Layout of the second set"). The full sign-off run on its database
-(`signoff run -j 8 --record`) gave SIGNOFF PASS, 29 passed (not
-applicable: frozen, rebuilt, levels, faults, record). Of the project's own
-checks only the floorplan check failed: utilization 52.545% (1,731,435 um2
-of standard cells) against 52.0% within 0.5 points. The skew schedule was met
-(core_clk insertion 2.962 ns with the late derate, skew 0.514 ns). The
-table's figures are release 1.0's unless a row names the second-set run or
-another run. The RTL and flow of main are those of `5b9287c`; later commits
-change documents and records only.
+Main's run was built by `make` at 12 threads over one session: the stages
+up to the slew ECO by a `make signoff` of `5b9287c` from an empty `build/`,
+and the route fix, the `clock_slew` stage, the final stage and the views
+again after two changes. The first sign-off run on the layout of `5b9287c`
+failed `electrical` on one macro output (64.33 fF against 64 fF) and its own
+checks missed the skew schedule (core_clk insertion 3.307 ns with the late
+derate, skew 0.865 ns), so the route fix's late clock step now feeds a late
+gated branch from a buffer nearer its gate and checks the macro pins again.
+The second run on that layout failed `clocks` on three flops that the step
+had moved (162.05 ps at the typical corner against 150 ps), so a new stage
+after the route fix sizes up a clock buffer that drives such a pin
+(`runs/wider_die.rst`, section "Late gated branches and a macro output").
+The stages are content-stamped, so `make signoff` of this commit from an
+empty `build/` makes the same stages, but that clean run was not made and
+its total time was not measured.
 
 Release 1.0 (`afd332d`, RTL before the repairs) is signed off: its release
 run, a clean `make signoff` of 3 h 9 min 7 s, gave SIGNOFF PASS, 29 passed,
 with every own check passing, and `signoff run --release` gave SIGNOFF
 PASS, 30 passed (record `runs/closure.rst`, section "Release run of
-afd332d"; `doc/releases.rst`).
+afd332d"; `doc/releases.rst`). The layout of the second set of repairs
+(`83307b3`) gave SIGNOFF PASS, 29 passed, with utilization 52.545%
+(`runs/rule_repairs.rst`, section "Layout of the second set").
 
 ## Targets
 
-Figures at the slow corner (1.08 V, 125 C) unless stated. "Release run" is
-the clean `make signoff` of `afd332d` and the full sign-off run inside it
-(`signoff run -j 8 --record`); "own checks" is the `make own-checks` part of
-that run; "release bars" is `signoff run --release` on its database. Earlier
-runs are in `runs/runs.csv` and `runs/closure.rst`.
+Figures at the slow corner (1.08 V, 125 C) unless stated. "Main's run" is
+the full sign-off run on main's layout and the own checks (`make
+own-checks`) on the same database; "release run" is the clean `make
+signoff` of release 1.0 (`afd332d`). Earlier runs are in `runs/runs.csv`,
+`runs/closure.rst`, `runs/rule_repairs.rst` and `runs/wider_die.rst`.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| setup, extracted, both modes, every corner | met | met, slack 36 of 36: func +0.084 / +2.348 / +3.651 ns (slow, typical, fast), shift +2.105 / +5.380 / +7.112 ns; worst path `fs_arready` to the field-store port's fill buffer; second-set run: func +0.235 / +2.780 / +3.904 ns, shift +1.515 / +5.036 / +6.958 ns | release run, second-set run |
-| hold, extracted, both modes, every corner | met | met: func +0.246 / +0.150 / +0.080 ns, shift +0.235 / +0.131 / +0.053 ns; second-set run: func +0.280 / +0.148 / +0.064 ns, shift +0.246 / +0.134 / +0.064 ns | release run, second-set run |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 passed; not applicable: frozen, rebuilt, levels, faults, record; release bars: SIGNOFF PASS, 30 passed, release bars applied; second-set run: SIGNOFF PASS, 29 passed (the own floorplan check fails, see utilization) | release run, release bars, second-set run |
-| electrical: slew, load, fanout | Liberty limits | `electrical` 19 of 19 (`test_mode` buffered at its pin by the slew ECO) | release run |
-| clock-pin slew | 150 ps at the typical corner | `clocks` 34 of 34, worst pin 133.0 ps; second-set run: 133.8 ps | release run, second-set run |
-| port budgets: field store 4.0 ns, AXI4-Lite 10 ns, BT.656 15/3 ns in, 17 ns out | in the SDC as the limits give them | `sdc` 24 of 24, `constrained` 19 of 19, `exceptions` 3 of 3 | release run |
-| core_clk insertion at most 3.0 ns with the 5% late derate; port registers 2.5 to 3.0 ns | met | met: latest sink 2.914 ns derated; port registers 2.582 to 2.754 ns (445 sinks); second-set run: met, latest sink 2.962 ns derated | own checks (skew schedule), second-set run |
-| skew at most 0.6 ns per domain among unscheduled sinks; scheduled offsets at most 0.8 ns | met | met: core_clk 0.431 ns, cfg_clk 0.217 ns, video clocks 0.081 to 0.113 ns; largest offset -0.784 ns (macros); cfg_clk mean -0.068 ns from the core mean (window 0.15 ns). Tree targets, listed not failed: 10 sinks outside their class windows; second-set run: met, core_clk 0.514 ns, cfg_clk 0.200 ns, video clocks 0.054 to 0.146 ns, cfg_clk mean -0.086 ns from the core mean | own checks (`make skew-schedule`, `runs/skew_schedule.rst`), second-set run |
-| hold buffers | under 8% of standard-cell area | 3.07%: 3,207 cells, 52,369 um2 of 1,707,280 um2; second-set run: 3.16%, 3,347 cells, 54,655 um2 of 1,731,435 um2 | own checks (`make hold-share`), second-set run |
-| utilization by the physical design's formula | 52% (51.5 to 52.5) | 52.2%: 1,707,280 um2 of cells; second-set run: 52.5% (52.545%, 1,731,435 um2), missed; main's placed design: 46.9% (1,548,999 um2; the placed check asks 43.2% within 4 points and passes); main's layout: 54.4% (1,797,954 um2), missed | own checks (floorplan check), second-set run, CI dry run, main's layout (`5b9287c`, final stage) |
-| outline | rectangular, aspect at most 1.5; die at most 5,935,000 um2 | die 2,434.56 x 2,434.32 um (5,926,498 um2), core 2,423.04 x 2,419.20 um, aspect 1.002; second-set run: same die, core 2,426.88 x 2,426.76 um; main: die 2,437.92 x 2,434.32 um (5,934,677 um2), core 2,430.24 x 2,426.76 um, aspect 1.001 | release run, second-set run; main's outline not yet routed |
-| pin sides | field store south, video in west, out east, AXI4-Lite north | floorplan check passes | own checks |
-| layers | Metal1 to Metal5 signals, TopMetal1 grid | `routing` 6 of 6; wire on Metal2 to Metal5 only | release run |
-| DRC, LVS | kit's decks, no waiver | `drc` 3 of 3 (0 violations; the SRAM macros are the kit's black boxes), `lvs` 11 of 11; the same on the second-set run | release run, second-set run |
-| static IR drop | under 3% per rail, fed at the chip's TopMetal2 crossings | 0.066% on VDD (0.79 mV), 0.060% on VSS (0.73 mV) at the 384 feed points of `signoff/adonara_sc.power.toml`; second-set run: 0.060% on VDD, 0.077% on VSS | release run, second-set run |
-| global route, detailed route | no overflow, no violation | 0 overflow; 0 router violations after every ECO round; `antenna` passes | release run |
-| scan chains on the final netlist | every chain shifts | 12 chains, 15,381 of 15,381 flops, flush passes in 3,484 shift cycles; second-set run: 12 chains, 15,575 flops, 3,532 shift cycles | own checks, second-set run |
-| four-state simulation | no control output unknown after reset | passes after reset and with channel 0 running (7 input fields, 480 luma samples); the self-tests fail on a removed csr_bvalid reset, a removed ctrl_written reset and a disabled channel, as they must | own checks |
+| setup, extracted, both modes, every corner | met | met, `slack` 36 of 36: func +0.205 / +3.079 / +4.030 ns (slow, typical, fast), shift +1.710 / +5.132 / +6.950 ns; worst path `u_ififo0.rd_binary[2]` to the field-store port's `lines[2]` | main's run |
+| hold, extracted, both modes, every corner | met | met: func and shift +0.201 / +0.071 / +0.008 ns, worst path `scan_in[1]` to a c1_f0 port flop's scan input; release run: func +0.246 / +0.150 / +0.080 ns | main's run, release run |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 passed; not applicable: frozen, rebuilt, levels, faults, record (the own floorplan check fails, see utilization); release 1.0: SIGNOFF PASS, 29 passed, and with the release bars 30 passed | main's run, release run |
+| electrical: slew, load, fanout | Liberty limits | `electrical` 19 of 19 | main's run |
+| clock-pin slew | 150 ps at the typical corner | `clocks` 34 of 34 | main's run |
+| port budgets: field store 4.0 ns, AXI4-Lite 10 ns, BT.656 15/3 ns in, 17 ns out | in the SDC as the limits give them | `sdc` 24 of 24, `constrained` 19 of 19, `exceptions` 3 of 3 | main's run |
+| core_clk insertion at most 3.0 ns with the 5% late derate; port registers 2.5 to 3.0 ns | met | met: latest sink 2.972 ns derated; port registers 2.520 to 2.933 ns (445 sinks) | own checks (skew schedule) |
+| skew at most 0.6 ns per domain among unscheduled sinks; scheduled offsets at most 0.8 ns | met | met: core_clk 0.546 ns, cfg_clk 0.223 ns, video clocks 0.063 to 0.124 ns; largest offset -0.773 ns (macros); cfg_clk mean -0.126 ns from the core mean (window 0.15 ns). Tree targets, listed not failed: 85 sinks outside their class windows | own checks (`make skew-schedule`, `runs/skew_schedule.rst`) |
+| hold buffers | under 8% of standard-cell area | 3.37%: 3,711 cells, 60,599 um2 of 1,798,234 um2 | own checks (`make hold-share`) |
+| utilization by the physical design's formula | 52% (51.5 to 52.5) | 54.4%: 1,798,234 um2 of cells, missed (pending); placed design 46.9% (the placed check asks 43.2% within 4 points and passes); release 1.0: 52.2%; second-set run: 52.545% | own checks (floorplan check), CI dry run, release run, second-set run |
+| outline | rectangular, aspect at most 1.5; die at most 5,935,000 um2 | die 2,437.92 x 2,434.32 um (5,934,677 um2), core 2,430.24 x 2,426.76 um, aspect 1.001 | main's run |
+| pin sides | field store south, video in west, out east, AXI4-Lite north | floorplan check passes on pins and macros | own checks |
+| layers | Metal1 to Metal5 signals, TopMetal1 grid | `routing` 6 of 6; wire on Metal2 to Metal5 only | main's run |
+| DRC, LVS | kit's decks, no waiver | `drc` 3 of 3 (0 violations; the SRAM macros are the kit's black boxes), `lvs` 11 of 11 | main's run |
+| static IR drop | under 3% per rail, fed at the chip's TopMetal2 crossings | 0.07% on VDD (0.89 mV), 0.11% on VSS (1.37 mV) at the 384 feed points of `signoff/adonara_sc.power.toml` | main's run |
+| global route, detailed route | no overflow, no violation | 0 overflow; 0 router violations after every ECO round; `antenna` passes | main's run |
+| scan chains on the final netlist | every chain shifts | 12 chains, 15,880 of 15,880 flops, flush passes in 3,608 shift cycles | own checks |
+| four-state simulation | no control output unknown after reset | passes after reset and with channel 0 running; the self-tests fail on a removed csr_bvalid reset, a removed ctrl_written reset and a disabled channel, as they must | own checks |
 | timing models against the block | views agree with the block | slow and fast models agree at every field-store and register port; the check fails on a damaged model | own checks (`make model-check`) |
-| throughput | 54 Msamples/s or more | 54 | release run (`bench`) |
-| testbench | every run passes, all runs under 40 s | `bench` 19 of 19, RTL simulation 26.6 s; second-set run: 19 of 19, 95 s in all beside the rest of the full sign-off run; main: 19 of 19, 118 s in all in CI's dry run of `5b9287c` | release run, second-set run, main |
-| gate-level simulation | every run on both netlists | `gatesim` 24 of 24 | release run |
-| coverage | 90% of lines and branches | `coverage` 3 of 3: 98.7% of lines, 97.8% of branches; second-set run: 99.0%, 98.1% | release run, second-set run |
-| mutants | 85% of 30 over all modules, 70% of 20 in control logic | `mutants` 2 of 2: 90% of 30, 95% of 20; survivors listed in `runs/mutant_survivors.rst`; second-set run: 86.7% of 30 (survivors 0, 11, 24, 27), 95% of 20 (survivor 95); main: 90% of 30 (survivors 12, 23, 26), 95% of 20, in CI's dry run of `5b9287c` | release run, second-set run, CI dry run |
-| size | about 32,000 cells planned, corrected to 64,000 at the first synthesis; sign-off's bar 96,000 | 63,076 cells after synthesis (twice the plan, `runs/first_synthesis.rst`); second-set run: 64,036; main: 66,661 by `flow/synth.tcl` | release run, second-set run, main |
-| power (not a limit) | | 42.9 mW on the bench's workload, 22.9 mW of it in the clock; second-set run: 43.6 mW, 23.3 mW in the clock | release run, second-set run |
-| `make signoff` from a clean checkout | within 5 h 30 min on this machine | 3 h 9 min 7 s | release run |
-| CI | `.ci/run` passes on a clean checkout with an empty HOME, near 20 min | dry run of `5b9287c` (main's RTL and flow) passed in 26 min 15 s beside a layout run at 12 threads; the dry run of `e7895a0`, before the skip was made cheaper, failed the floorplan check of the placed design (47.3%) | CI dry runs |
+| throughput | 54 Msamples/s or more | 54 | main's run (`bench`) |
+| testbench | every run passes, all runs under 40 s | `bench` 19 of 19, 96 s in all beside the rest of the full sign-off run, missed against 40 s (release 1.0: 26.6 s) | main's run, release run |
+| gate-level simulation | every run on both netlists | `gatesim` 24 of 24 | main's run |
+| coverage | 90% of lines and branches | `coverage` 3 of 3: 99.0% of lines, 97.7% of branches | main's run |
+| mutants | 85% of 30 over all modules, 70% of 20 in control logic | `mutants` 2 of 2: 90% of 30 (survivors 12, 23, 26), 95% of 20 (survivor 94); survivors argued in `runs/mutant_survivors.rst` | main's run |
+| size | about 32,000 cells planned, corrected to 64,000 at the first synthesis; sign-off's bar 96,000 | 66,651 cells after synthesis by sign-off's count (66,661 by `flow/synth.tcl`; twice the plan, `runs/first_synthesis.rst`) | main's run |
+| power (not a limit) | | 48.4 mW on the bench's workload | main's run |
+| `make signoff` from a clean checkout | within 5 h 30 min on this machine | release 1.0: 3 h 9 min 7 s; main's layout was built in stages and not timed | release run |
+| CI | `.ci/run` passes on a clean checkout with an empty HOME, near 20 min | dry run of `32b29a4` (main's RTL, bench and flow through placement) passed in 18 min 4 s beside layout stages at 12 threads | CI dry run |
 
 ## Status
 
@@ -135,9 +124,13 @@ Closed:
   the shift-mode hold stage, and its extracted wires after the clock trim, equal those of the clean run of `de00cf7`
   byte for byte, and its final DEF equals that of the earlier build of the
   same flow continued from that run's data round (`runs/closure.rst`);
-* the layout of the second set of repairs (`83307b3`): SIGNOFF PASS, 29
+* main's layout (RTL of `5b9287c`, flow of `b16e7ca`): SIGNOFF PASS, 29
   passed, with every own check passing but the floorplan check (utilization,
-  below);
+  below); the layout of the second set of repairs (`83307b3`) passed the
+  same way;
+* the 720-pixel case of the skip after a long R stall: in `make
+  catch-up-study` every stall meets the line rule on both channels (the run
+  as a whole fails on the motion check, below);
 * release 1.0: the hand-off views by `make views` (GDS, LEF abstract,
   netlist, Liberty per corner each in a session of its own, SPEF per corner,
   stand-alone SDC per mode, port clock latency tables), the skew schedule
@@ -146,11 +139,9 @@ Closed:
 
 Open (the utilization item stands in `signoff/pending`):
 
-* main's layout: the final stage, own checks and full sign-off run after
-  the `clock_slew` stage had not finished when these records were written
-  (see above). Main's RTL has passed the bench (all twelve runs), coverage
-  and mutants in CI's dry run of `32b29a4` (mutants 27 of 30, survivors 12,
-  23 and 26, and 19 of 20 in control logic);
+* main's hold margin at the fast corner is 8 ps (`scan_in[1]` to a c1_f0
+  port flop's scan input, in both modes), and the core_clk insertion's
+  28 ps (2.972 ns against 3.0 ns with the late derate);
 * `make catch-up-study` (case A at 720 pixels, outside the sign-off runs)
   fails on main: every stall meets the line rule on both channels, but the
   bench's motion check fails on the two lines whose passes the skips cut,
@@ -158,15 +149,14 @@ Open (the utilization item stands in `signoff/pending`):
   takes a cut line as not reached and does not say what a cut pass writes
   to the motion field (`runs/rule_repairs.rst`, section "Case A at the full
   raster");
-* utilization: 52.545% on the second-set run against 52.0% within 0.5
-  points. Three attempts have not brought it in: the larger core within
+* utilization: 54.4% on main's run (1,798,234 um2 of cells) and 52.545% on
+  the second-set run, against 52.0% within 0.5 points. Three attempts have not brought it in: the larger core within
   the same die (measured, that run), the die 3.36 um wider, as wide as the
   outline's 5,935,000 um2 allows (52.4% for the second set's cells by
   arithmetic, not routed), and area recovery on the routed database (1,880
   cells downsized, 11,242 um2 less, but 134 slew misses; dropped;
   `runs/wider_die.rst`). Main's RTL adds the skip after a long R stall,
-  36,573 um2 at synthesis; its placed design reads 46.9% and its final
-  stage 54.4% (1,797,954 um2). The outline is fixed and at its limit, so the
+  36,573 um2 at synthesis; its placed design reads 46.9%. The outline is fixed and at its limit, so the
   target cannot be met with this RTL short of taking logic out; the item
   stays pending;
 * main's first extraction after detailed routing reads -0.947 ns of setup,
