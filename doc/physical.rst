@@ -482,9 +482,20 @@ clock buffer of its own gated tree within 500 um that has room under the
 fanout limit of 8 and gives its loads under 0.10 ns of slew. Of those, the
 buffer whose estimated arrival at the sink is latest within the sink's limits
 is taken, so that hold on the paths that the sink launches loses no more than
-it must. A buffer left without loads is removed, and the changed clock nets
-are routed again before the stage mends the violations that the last
-detailed route left.
+it must. A buffer left without loads is removed. Where a late sink has no
+such buffer, the highest clock buffer above it whose sinks are all late
+takes its input from another buffer of the same gated tree at any distance,
+with the same estimate and 50 ps under the upper limit, and only where the
+sinks' launched hold and captured setup keep the whole shift and 30 ps more.
+The macro data pins are checked once more, and the changed nets are routed
+again before the stage mends the violations that the last detailed route
+left.
+
+The clock-slew stage (``clock_slew``) extracts the route fix's result and
+sizes up in place each clock buffer that drives a register, clock gate or
+macro clock pin over 0.18 ns of slew at the slow corner, since the route fix
+draws the late clock step's wires after the slew ECO has judged the clock
+pins.
 
 Antennas are checked after each route and after each of up to three
 repairs. The final stage reports the shift mode beside the functional one.
