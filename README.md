@@ -137,7 +137,8 @@ Closed:
   report and the hold-buffer share, on the signed-off database
   (`doc/releases.rst`, `doc/integration.rst`).
 
-Open (the utilization item stands in `signoff/pending`):
+Open (the utilization, catch-up-study and bench-time items stand in
+`signoff/pending`):
 
 * main's hold margin at the fast corner is 8 ps (`scan_in[1]` to a c1_f0
   port flop's scan input, in both modes), and the core_clk insertion's
