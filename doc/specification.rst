@@ -432,18 +432,31 @@ line's pass waits for its fill data but not for credits, and its motion
 values are still written.
 
 The formatter also toggles a line signal at the SAV of every active line,
-and core counts these from the output field start. Core skips the late
-lines instead of passing them once the SAV of the line after its next line
-to pass has gone by, or, before it has passed line 0 of the field, once the
-SAV of line 0 has gone by. It cuts the running pass with a black last
-column, drops the pending line and every fill burst not yet issued for the
-channel, and empties the channel's fill rings when the bursts already issued
-have returned. When the port returns data again, core moves the line plan
-to the first line whose SAV comes at least the priming time
-(``LINE_PIXELS`` x 0.15 us + 8 us, see ``OUT_VBLANK1``) less 2 us later,
-primes the windows for that line as at a field start, and goes on from
-there. It does not skip again before the pass of that line has started.
-This priming pass is not counted in ``ADVANCE_COUNT``.
+and core counts these from the output field start. From the count, the
+time since the last SAV and the time between the last two SAVs, core knows
+when the SAV of each later line comes. The priming time is ``LINE_PIXELS`` x
+0.15 us + 8 us (see ``OUT_VBLANK1``), and core works with the priming time
+less 2 us, which leaves room for the reads still in flight when the port
+returns data.
+
+A read stall is a time of more than 2.56 us (256 core cycles) in which a read
+burst waits for data while the port could take a beat, and it ends with the
+next beat that the port takes. Core skips the late lines instead of passing
+them once the SAV of its next line to pass has gone by, before it has passed
+line 0 of the field or within the priming time less 2 us after the end of a
+read stall, and otherwise once the SAV of the line after its next line to
+pass has gone by.
+
+It cuts the running pass with a black last column, drops the pending line
+and every fill burst not yet issued for the channel, and empties the
+channel's fill rings when the bursts already issued have returned. When
+the port returns data again, core moves the line plan to the first line
+whose SAV comes at least the priming time less 2 us after the end of the
+read stall, or after this moment where no read stall ended within the
+priming time less 2 us before it. It primes the windows for that line as
+at a field start and goes on from there. It does not skip again before the
+pass of that line has started. This priming pass is not counted in
+``ADVANCE_COUNT``.
 
 For the lines it skips, core writes a skip entry, a start-of-line entry
 whose value (1 to 63) is the number of lines skipped, and more entries for

@@ -272,6 +272,7 @@ module adonara_sc #(
     wire         ring_clear0;
     wire         ring_clear1;
     wire         rd_flowing;
+    wire         rd_stall_end;
     wire         skip_mark0;
     wire         skip_mark1;
     wire [8:0]   skip_lines0;
@@ -796,6 +797,7 @@ module adonara_sc #(
         .ring_clear0        (ring_clear0),
         .ring_clear1        (ring_clear1),
         .rd_flowing         (rd_flowing),
+        .rd_stall_end       (rd_stall_end),
         .skip_mark0         (skip_mark0),
         .skip_mark1         (skip_mark1),
         .skip_lines0        (skip_lines0),
@@ -969,6 +971,7 @@ module adonara_sc #(
         .skip_flush0        (skip_flush0),
         .skip_flush1        (skip_flush1),
         .rd_flowing         (rd_flowing),
+        .rd_stall_end       (rd_stall_end),
         .mv_valid0          (mv_valid0),
         .mv_valid1          (mv_valid1),
         .mv_value0          (mv_value0),

@@ -167,6 +167,7 @@ module asc_field_ctrl (
     input  wire         ring_clear0,
     input  wire         ring_clear1,
     input  wire         rd_flowing,
+    input  wire         rd_stall_end,
     output wire         skip_mark0,
     output wire         skip_mark1,
     output wire [8:0]   skip_lines0,
@@ -341,6 +342,18 @@ module asc_field_ctrl (
     wire [8:0]  fj_line1_w      [0:7];
     wire [8:0]  fj_line2_w      [0:7];
     wire [3:0]  fj_chunks_w     [0:7];
+
+    // time since the port last returned data after a read stall
+    reg [13:0] after_stall;
+
+    always @(posedge core_clk or negedge core_rst_n) begin
+        if (!core_rst_n)
+            after_stall <= 14'h3fff;
+        else if (rd_stall_end)
+            after_stall <= 14'd0;
+        else if (after_stall != 14'h3fff)
+            after_stall <= after_stall + 14'd1;
+    end
 
     genvar c;
     generate
@@ -556,17 +569,21 @@ module asc_field_ctrl (
                 end
             end
 
-            // Core skips to a later line once two lines ahead of its next pass are due, or before line 0 once
-            // that line is due, but never again before the line it skipped to has started. It skips to the
-            // first line whose SAV leaves the priming time, less 2 us for the reads still in flight when the
-            // port returns data again.
+            // Core skips to a later line once two lines ahead of its next pass are due, or once that line is due
+            // before line 0 or within the priming time after a read stall, but never again before the line it
+            // skipped to has started. It skips to the first line whose SAV leaves the priming time after the
+            // stall, or after the skip where no stall ended within the priming time, less 2 us for the reads
+            // still in flight when the port returns data again.
             wire [8:0]  next_pass = pend_valid ? pend_line : plan_line;
-            wire [9:0]  late_line = {1'b0, next_pass} + (sof_due ? 10'd1 : 10'd2);
             wire [13:0] prime_time = {sh_pixels, 4'd0} - {4'd0, sh_pixels} + 14'd600;
-            wire        skip_start = (seq_state == SEQ_RUN) && (skip_state == SKIP_IDLE) && !ending && !restart &&
-                                     !black && plan_more && (line_period != 14'd0) && ({1'b0, due} >= late_line);
-            wire        skip_active = skip_start || (skip_state != SKIP_IDLE);
+            wire        recent = after_stall < prime_time;
+            wire [9:0]  late_line = {1'b0, next_pass} + ((sof_due || recent) ? 10'd1 : 10'd2);
             wire [14:0] lead_start = {1'b0, line_period} - {1'b0, since};
+
+            wire        skip_start = (seq_state == SEQ_RUN) && (skip_state == SKIP_IDLE) && !ending && !restart &&
+                                     !black && plan_more && (line_period != 14'd0) &&
+                                     ({1'b0, due} >= late_line);
+            wire        skip_active = skip_start || (skip_state != SKIP_IDLE);
 
             // next input slot, clear of the last set until the scan has found the next one
             wire [7:0] locked_slots = found[2] ? found_mask : (set_mask | found_mask);
@@ -1272,7 +1289,8 @@ module asc_field_ctrl (
                             end else if (!pass_busy && ring_clear[c] && (fj_ready[4 * c +: 4] == 4'hf) && rd_flowing) begin
                                 skip_state <= ending ? SKIP_IDLE : SKIP_STEP;
                                 due_seen   <= due;
-                                lead       <= lead_start[14] ? 15'd0 : lead_start;
+                                lead       <= (lead_start[14] ? 15'd0 : lead_start) +
+                                              (recent ? {1'b0, after_stall} : 15'd0);
                             end
                         end
 

@@ -160,6 +160,7 @@ module asc_fs_port (
     input  wire          skip_flush0,
     input  wire          skip_flush1,
     output reg           rd_flowing,
+    output reg           rd_stall_end,
     input  wire          mv_valid0,
     input  wire          mv_valid1,
     input  wire [3:0]    mv_value0,
@@ -1153,6 +1154,37 @@ module asc_fs_port (
             fs_rready <= (rb_claimed < RB_DEPTH);
             rd_flowing <= (rtag_count == 3'd0) | r_valid_q;
             assert (!(r_valid_q && rb_count == RB_DEPTH));
+        end
+    end
+
+    // read stalls, counted while a burst waits for data and the port could take a beat, so that the port's own
+    // back-pressure never counts; a stall is longer than any read latency
+    localparam [8:0] STALL_MIN = 9'd256;
+
+    reg  [2:0]   r_awaited;
+    reg          r_ready_q;
+    reg  [8:0]   r_starved;
+
+    always @(posedge core_clk or negedge core_rst_n) begin
+        if (!core_rst_n) begin
+            r_awaited    <= 3'd0;
+            r_ready_q    <= 1'b0;
+            r_starved    <= 9'd0;
+            rd_stall_end <= 1'b0;
+        end else begin
+            case ({fs_arvalid & fs_arready, r_valid_q & r_last_q})
+                2'b10:   r_awaited <= r_awaited + 3'd1;
+                2'b01:   r_awaited <= r_awaited - 3'd1;
+                default: r_awaited <= r_awaited;
+            endcase
+
+            r_ready_q <= fs_rready;
+            if (r_valid_q || r_awaited == 3'd0)
+                r_starved <= 9'd0;
+            else if (r_ready_q && r_starved != STALL_MIN)
+                r_starved <= r_starved + 9'd1;
+
+            rd_stall_end <= r_valid_q & (r_starved == STALL_MIN);
         end
     end
 

@@ -1929,6 +1929,9 @@ module adonara_sc_tb;
     store.r_stall_until = $realtime;
     note("R9", $sformatf("RVALID held low for %0.1f us from inside a fill burst",
                          (store.r_stall_until - store.r_stall_from) / 1000.0));
+
+    // a stall this long may make core skip lines, which the case does not model
+    leave_case(0, 1);
     if (line + 2 >= channel_param(1, C_OUT_LINES))
       fail("S2", $sformatf("the read stall first cut line %0d of output field %0d, too late in the field", line, field));
     wait_until(store.r_stall_until + 30_000.0);
@@ -1949,7 +1952,6 @@ module adonara_sc_tb;
       @(negedge vin0_clk);
     mark_incomplete(0, source0.field);
     mark_incomplete(1, source1.field);
-    leave_case(0, 1);
     leave_case(1, 1);
     store.w_stall_from = $realtime;
     store.w_stall_until = $realtime + 30_000.0;
