@@ -20,12 +20,13 @@ proc connection_snapshot {} {
 # crowding Metal2 slows detailed routing most, so Metal2 keeps the largest reserve. Metal3 keeps 0.2: the c1_f2
 # channel beside the macro's data pins, where the horizontal wires have no other way in, overflowed by 1 at 0.3 on
 # the core of 2,426.88 x 2,426.76 um, and by 8 at 0.25 on the core of 2,430.24 um across (24 wires for 23 tracks
-# in the tile column 28 um inside the east tower's edge). Metal4 and Metal5 keep only 0.05, because
-# the mouth of the c1_f2 channel overflowed by 283 at 0.15 there while those layers were 21% and 13% used
+# in the tile column 28 um inside the east tower's edge). Metal4 and Metal5 keep no reserve, because the mouths
+# of the east tower's channels overflowed there at 0.15 (by 283) and at 0.05 (by 9, on Metal5 in the c1_f1
+# channel) while those layers were 18 to 21% and 10 to 13% used
 proc route_reserves {} {
     set_global_routing_layer_adjustment Metal2 0.5
     set_global_routing_layer_adjustment Metal3 0.2
-    set_global_routing_layer_adjustment Metal4-Metal5 0.05
+    set_global_routing_layer_adjustment Metal4-Metal5 0.0
 }
 
 # routed parasitics
