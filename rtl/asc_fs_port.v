@@ -605,6 +605,10 @@ module asc_fs_port (
             wire        pack_close = mv_valid[c] & ((pack_count == 5'd31) | mv_last[c]);
             wire        mo_sent    = w_final & (w_src == {1'b1, c[0]});
 
+            // A beat that closes while both entries wait is dropped, so that the queue pointers stay in step.
+            // Only a W stall far beyond its limit fills the queue.
+            wire        close_take = close_q & (~beat_valid[beat_wr] | (mo_sent & (beat_rd == beat_wr)));
+
             asc_clock_gate u_pack_gate (
                 .clk     (core_clk),
                 .enable  (mv_valid[c]),
@@ -626,7 +630,7 @@ module asc_fs_port (
 
                 asc_clock_gate u_gate (
                     .clk     (core_clk),
-                    .enable  (close_q && beat_wr == e),
+                    .enable  (close_take && beat_wr == e),
                     .scan_en (scan_en),
                     .gclk    (gclk)
                 );
@@ -670,7 +674,7 @@ module asc_fs_port (
                         beat_rd             <= ~beat_rd;
                     end
 
-                    if (close_q) begin
+                    if (close_take) begin
                         beat_valid[beat_wr] <= 1'b1;
                         beat_wr             <= ~beat_wr;
                     end
