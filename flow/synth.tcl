@@ -48,8 +48,9 @@ set constr [open $out/abc.constr w]
 puts $constr "set_driving_cell sg13g2_buf_4"
 puts $constr "set_load 6.0"
 close $constr
+# &nf with area recovery maps the same logic to less area than map, and setup still closes after the placement repair
 abc -liberty $cell_lib {*}$dont_use_args -constr $out/abc.constr -D 10000 \
-    -script "+strash;dch;map -B 0.9;topo;stime -c;upsize -c;dnsize -c"
+    -script "+strash;&get -n;&dch -f;&nf -R 1000;&put;topo;stime -c;upsize -c;dnsize -c"
 
 splitnets
 opt_clean -purge
