@@ -49,3 +49,10 @@ main_5b9287c,2026-12-25,5b9287c (RTL of the third set; wider die; Metal3 reserve
 main_5b9287c,2026-12-25,5b9287c (RTL of the third set; wider die; Metal3 reserve 0.2; skew schedule missed; sign-off failed electrical),final,0.205,0.000,0.000,0,0,1797954
 main_f3526c0,2026-12-25,f3526c0 (RTL of 5b9287c; late gated branches fed nearer their gate; macro pins checked again),final,0.205,0.000,0.000,0,0,
 main_b16e7ca,2026-12-25,b16e7ca (RTL of 5b9287c; clock_slew stage after the route fix),final,0.205,0.000,0.000,0,0,1798234
+area_86a65e3,2026-12-26,86a65e3 (6 threads),cts,0.020,0.000,0.050,,,1736697
+area_86a65e3,2026-12-26,86a65e3 (4 threads from the tree stage),global_route (estimate after repair),-0.007,,0.080,0,,1757312
+area_early_leaves,2026-12-26,1329c7d tree stage on the repaired placement of area_86a65e3,cts,0.010,0.000,0.050,,,1712625
+area_small_pads,2026-12-26,b5e7726 tree stage on the repaired placement of area_86a65e3 (with the pre-tree hold repair),cts,0.020,0.000,0.050,,,1708631
+area_no_pretree_hold,2026-12-26,36da583 repair and tree stages on the placement of area_86a65e3,cts,0.010,0.000,0.050,,,1689569
+area_nf,2026-12-26,a111ca2 synthesis with the later stages of 86a65e3 (4 threads),cts,0.116,0.000,0.050,,,1662564
+area_nf_early_leaves,2026-12-26,a111ca2 synthesis with the tree stage of 1329c7d (4 threads),cts,0.124,0.000,0.049,,,1640258
