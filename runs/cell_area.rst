@@ -258,12 +258,45 @@ after the tree stage's repair), and flops that drive the macros reach
 2.891 ns, past the tree stage's 2.80 ns bound. On the placement estimate
 that netlist's tree has 72 clock pins over 0.18 ns against 139 before.
 
+The early leaves with no hold repair before the tree also ran the global
+route stage at 4 threads. The route repair put in 630 hold cells against
+498, and the stage kept 46,376 um2 of the 47,128 um2 that the tree stage
+had saved.
+
+.. list-table::
+   :header-rows: 1
+
+   * - global route stage, after the route repair
+     - flow of ``86a65e3``
+     - early leaves, no hold repair before the tree
+   * - standard cells (um2)
+     - 1,757,312
+     - 1,710,936
+   * - hold cells
+     - 2,453, 40,057 um2
+     - 1,197, 19,547 um2
+   * - clock cells (um2)
+     - 148,236
+     - 122,568
+   * - setup WNS slow, core_clk and cfg_clk (ns)
+     - -0.007, +0.116
+     - +0.169, +0.468
+   * - setup WNS slow, path delay group (ns)
+     - +0.042
+     - +0.006
+   * - hold WNS fast, core_clk and cfg_clk (ns)
+     - +0.080, +0.081
+     - +0.080, +0.081
+
+With main's growth from the global route stage to the final database
+(40,922 um2) that design would route at 53.0%.
+
 Not run
 -------
 
-No trial went past the tree stage except where noted below, and none was
-routed, extracted or put through sign-off. The ``&nf`` netlist was not
-checked for equivalence and was not simulated. The hold cells that the
-global-route repair and the ECO round add were not measured with the
-hold repair before the tree left out, and the growth after the tree stage
-is taken from main's run for every projection.
+Only that trial went past the tree stage, and none was routed in detail,
+extracted or put through sign-off. The ``&nf`` netlist was not checked for
+equivalence and was not simulated. The hold cells of the shift-mode stage
+and the ECO round were not measured for any trial, and the growth after
+the tree stage, or after the global route stage, is taken from main's run
+for every projection.
