@@ -288,13 +288,23 @@ had saved.
      - +0.080, +0.081
      - +0.080, +0.081
 
+The ``&nf`` mapping with the early leaves ran the global route stage at 2
+threads as well. Its clock trim bypassed 237 delay buffers and left 27
+sinks over their windows (31 on the flow of ``86a65e3``), and after the
+route repair the stage had 1,653,372 um2 of cells (407 hold cells in the
+route repair), setup +0.026 ns for core_clk and +0.559 ns for cfg_clk,
++0.018 ns in the path delay group and hold +0.080 ns.
+
 With main's growth from the global route stage to the final database
-(40,922 um2) that design would route at 53.0%.
+(40,922 um2) the early leaves without the pre-tree hold repair would route
+at 53.0%, and the ``&nf`` mapping with the early leaves at 51.3%, under the
+window. The ``&nf`` mapping alone, about 24,000 um2 above the latter at the
+tree stage, would come to about 52.0%.
 
 Not run
 -------
 
-Only that trial went past the tree stage, and none was routed in detail,
+Only those two trials went past the tree stage, and none was routed in detail,
 extracted or put through sign-off. The ``&nf`` netlist was not checked for
 equivalence and was not simulated. The hold cells of the shift-mode stage
 and the ECO round were not measured for any trial, and the growth after

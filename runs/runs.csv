@@ -57,3 +57,4 @@ area_no_pretree_hold,2026-12-26,36da583 repair and tree stages on the placement 
 area_nf,2026-12-26,a111ca2 synthesis with the later stages of 86a65e3 (4 threads),cts,0.116,0.000,0.050,,,1662564
 area_nf_early_leaves,2026-12-26,a111ca2 synthesis with the tree stage of 1329c7d (4 threads),cts,0.124,0.000,0.049,,,1640258
 area_no_pretree_hold,2026-12-26,36da583 from area_no_pretree_hold's tree stage (4 threads),global_route (estimate after repair),0.169,,0.080,,,1710936
+area_nf_early_leaves,2026-12-26,a111ca2 synthesis from area_nf_early_leaves's tree stage (2 threads),global_route (estimate after repair),0.026,,0.080,,,1653372
