@@ -7,7 +7,10 @@ east, with the interpolator in a centre band between them and the field-store
 port, field control and video front ends in a band along the south edge.
 Signals are routed on Metal1 to Metal5, the block grid ends on TopMetal1, and
 TopMetal2 is left to the chip. The sizes below are derived from the synthesized
-netlist.
+netlist. Synthesis maps the logic with ABC's ``&nf`` mapper and area recovery,
+which gives about 4% less cell area than ``map`` on this design, because the
+scan flops take more than half of the cell area and the utilization target
+leaves little room for the rest (``runs/cell_area.rst``).
 
 Macros
 ------
@@ -426,6 +429,12 @@ clock gate whose output wire to the root of its gated tree spans more than
 more than 0.15 ns of slew at the slow corner goes up a size, up to
 sg13g2_buf_16, since the limit of 150 ps at the typical corner is about
 0.2 ns there.
+
+Every global route keeps half of Metal2's tracks, since a crowded Metal2 slows
+detailed routing most, and a fifth of Metal3's. Metal4 and Metal5 keep no
+reserve, because the mouths of the east tower's channels, beside the macros'
+data pins, need all their horizontal tracks, while those layers are less than
+a quarter used elsewhere.
 
 The design is then routed again, and the route's estimate is written as
 SPEF. Electrical, setup and hold repair read that SPEF in a session of their
