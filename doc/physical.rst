@@ -8,7 +8,7 @@ port, field control and video front ends in a band along the south edge.
 Signals are routed on Metal1 to Metal5, the block grid ends on TopMetal1, and
 TopMetal2 is left to the chip. The sizes below are derived from the synthesized
 netlist. Synthesis maps the logic with ABC's ``&nf`` mapper and area recovery,
-which gives about 4% less cell area than ``map`` on this design, because the
+which gives about 3% less cell area than ``map`` on this design, since the
 scan flops take more than half of the cell area and the utilization target
 leaves little room for the rest (``runs/cell_area.rst``).
 
