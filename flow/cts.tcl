@@ -379,6 +379,54 @@ insert_buffer -buffer_cell sg13g2_buf_16 -net $branch_net -load_pins [get_pins -
 repair_clock_nets -max_wire_length 1000
 estimate_parasitics -placement
 
+# early leaves
+# a leaf buffer that drives only flops within 150 um, none of them later than 0.10 ns after the core mean, becomes
+# sg13g2_buf_4. the builder drives every leaf with sg13g2_buf_8, mostly four to six flops, and the early ones were
+# padded afterwards anyway. on the repaired placement of 5b9287c this turned 2,531 leaves and took 24,072 um2 off
+# the tree stage, with the latest core_clk sink at 2.820 ns against 2.815 ns
+set leaf_limit 150
+set core_times {}
+set early_latency {}
+dict for {pin entry} [sink_latencies [clock_sinks]] {
+    dict set early_latency [[[sta::sta_to_db_pin $pin] getInst] getName] [lindex $entry 1]
+    if {[lindex $entry 0] eq "core_clk"} {
+        lappend core_times [lindex $entry 1]
+    }
+}
+set early_mean [expr {[tcl::mathop::+ {*}$core_times] / [llength $core_times]}]
+set leaf_buffer [[ord::get_db] findMaster sg13g2_buf_4]
+set downsized 0
+foreach inst [$block getInsts] {
+    if {![string match clkbuf* [$inst getName]] || [[$inst getMaster] getName] ne "sg13g2_buf_8"} {
+        continue
+    }
+    set net [[$inst findITerm X] getNet]
+    set box [$net getTermBBox]
+    if {[$box dx] + [$box dy] > $leaf_limit * $dbu} {
+        continue
+    }
+    set early 1
+    set loads 0
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        incr loads
+        set name [[$iterm getInst] getName]
+        if {![string match sg13g2_sdf* [[[$iterm getInst] getMaster] getName]] || ![dict exists $early_latency $name]
+            || [dict get $early_latency $name] > $early_mean + 0.10} {
+            set early 0
+            break
+        }
+    }
+    if {$early && $loads > 0 && $loads <= 8} {
+        $inst swapMaster $leaf_buffer
+        incr downsized
+    }
+}
+puts [format "early leaves: %d sg13g2_buf_8 made sg13g2_buf_4 (core mean %.3f ns)" $downsized $early_mean]
+estimate_parasitics -placement
+
 # root delays
 # buffers go in at the head of a trunk, next to its pin, while the mean of the sinks is short of the target and
 # the latest of the bounded sinks stays within the limit
