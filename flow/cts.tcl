@@ -380,10 +380,9 @@ repair_clock_nets -max_wire_length 1000
 estimate_parasitics -placement
 
 # early leaves
-# a leaf buffer that drives only flops within 150 um, none of them later than 0.10 ns after the core mean, becomes
-# sg13g2_buf_4. the builder drives every leaf with sg13g2_buf_8, mostly four to six flops, and the early ones were
-# padded afterwards anyway. on the repaired placement of 5b9287c this turned 2,531 leaves and took 24,072 um2 off
-# the tree stage, with the latest core_clk sink at 2.820 ns against 2.815 ns
+# the builder drives every leaf with sg13g2_buf_8, mostly four to six flops. a leaf buffer that drives only flops
+# within 150 um, none of them later than the core mean, becomes sg13g2_buf_4, which delays them by about 0.04 ns
+# towards the mean and saves 9 um2
 set leaf_limit 150
 set core_times {}
 set early_latency {}
@@ -414,7 +413,7 @@ foreach inst [$block getInsts] {
         incr loads
         set name [[$iterm getInst] getName]
         if {![string match sg13g2_sdf* [[[$iterm getInst] getMaster] getName]] || ![dict exists $early_latency $name]
-            || [dict get $early_latency $name] > $early_mean + 0.10} {
+            || [dict get $early_latency $name] > $early_mean} {
             set early 0
             break
         }
