@@ -1090,6 +1090,10 @@ module adonara_sc_tb;
     return 0;
   endfunction
 
+  // core takes an output field start that comes under an R stall once the stall is over, and the set is read
+  // after that in the runs that set this
+  bit            read_after_stall;
+
   task automatic follow_channel(int c);
     int k;
     int wrong;
@@ -1107,6 +1111,8 @@ module adonara_sc_tb;
         reference_motion_pending[c] = 0;
         set_motion_prev(c, k);
         wait_until(sink_start(c, k) + params[P_STATUS_READ_NS]);
+        if (read_after_stall && sink_start(c, k) > store.r_stall_from && sink_start(c, k) < store.r_stall_until)
+          wait_until(store.r_stall_until + 5000.0);
         predict_field(c, k);
         k++;
         continue;
@@ -1310,6 +1316,7 @@ module adonara_sc_tb;
       "stalls": begin
         run_stalls();
         stall_field_start();
+        stall_skip();
         line_rate();
       end
       "errors": begin
@@ -2612,6 +2619,13 @@ module adonara_sc_tb;
 
   task automatic change_rasters(int pixels, int in_lines [2], int out_lines [2], int out_hblank [2],
                                 int in_hblank [2], logic [31:0] vstep [2], int out_vblank, int latency);
+    change_channel_rasters('{pixels, pixels}, in_lines, out_lines, out_hblank, in_hblank, vstep,
+                           '{out_vblank, out_vblank}, '{out_vblank, out_vblank}, latency);
+  endtask
+
+  task automatic change_channel_rasters(int pixels [2], int in_lines [2], int out_lines [2], int out_hblank [2],
+                                        int in_hblank [2], logic [31:0] vstep [2], int out_vblank0 [2],
+                                        int out_vblank1 [2], int latency);
     logic [31:0] value;
     int base;
     int picture;
@@ -2635,13 +2649,13 @@ module adonara_sc_tb;
     for (int c = 0; c < 2; c++) begin
       reference_motion_pending[c] = 0;
       base = 16 + 24 * c;
-      params[base + C_LINE_PIXELS] = pixels;
+      params[base + C_LINE_PIXELS] = pixels[c];
       params[base + C_IN_LINES] = in_lines[c];
       params[base + C_OUT_LINES] = out_lines[c];
       params[base + C_VSTEP] = vstep[c];
       params[base + C_OUT_HBLANK] = out_hblank[c];
-      params[base + C_OUT_VBLANK0] = out_vblank;
-      params[base + C_OUT_VBLANK1] = out_vblank;
+      params[base + C_OUT_VBLANK0] = out_vblank0[c];
+      params[base + C_OUT_VBLANK1] = out_vblank1[c];
       params[base + C_IN_HBLANK] = in_hblank[c];
       params[base + C_IN_VBLANK0] = 1;
       params[base + C_IN_VBLANK1] = 1;
@@ -2653,7 +2667,7 @@ module adonara_sc_tb;
 
     // moving pictures in place of the case's narrow ones
     for (int i = 0; i < (1 << 18); i++) begin
-      picture = i / (2 * pixels * in_lines[0]);
+      picture = i / (2 * pixels[0] * in_lines[0]);
       source0.samples[i] = 10'(64 + (i * 7 + (i / 64) * 29 + picture * 53) % 850);
       reference0.samples[i] = source0.samples[i];
       source1.samples[i] = 10'(64 + (i * 5 + (i / 48) * 31 + picture * 71) % 850);
@@ -2689,8 +2703,9 @@ module adonara_sc_tb;
     sink0.allow_partial_lines = 0;
     sink1.allow_blank_lines = 0;
     sink1.allow_partial_lines = 0;
-    note("R4", $sformatf("rasters of %0d pixels, %0d and %0d samples of horizontal blanking, at %0.2f us read latency, from output fields %0d and %0d",
-                         pixels, out_hblank[0], out_hblank[1], latency / 100.0, raster_field[0], raster_field[1]));
+    note("R4", $sformatf("rasters of %s pixels, %0d and %0d samples of horizontal blanking, at %0.2f us read latency, from output fields %0d and %0d",
+                         pixels[0] == pixels[1] ? $sformatf("%0d", pixels[0]) : $sformatf("%0d and %0d", pixels[0], pixels[1]),
+                         out_hblank[0], out_hblank[1], latency / 100.0, raster_field[0], raster_field[1]));
   endtask
 
   task automatic finish_rasters(int fields);
@@ -3103,19 +3118,115 @@ module adonara_sc_tb;
     report_channel(1);
   endtask
 
-  task automatic catch_up_after_stall(int line, real periods, realtime into = 0.0);
-    realtime sav [2][$];
-    int line_of [2][$];
-    int field_of [2][$];
-    bit was_active [2];
-    int field [2];
-    int pixels;
+  // R stalls after which core lost lines due later than the priming time. At 48 and 96 pixels and 0.1 us read
+  // latency, and then on a 48-pixel raster of both channels, RVALID is held low over an output field start of
+  // channel 0 until shortly before the SAV of its line 0. At 720 pixels and 1.0 us, a stall of 1.8 line periods
+  // inside active lines leaves core one line behind.
+  task automatic stall_skip();
+    read_after_stall = 1;
+
+    // Input lines of about 40 us keep the input field starts clear of each channel enable. Core stores an input
+    // field that starts after the enable and before the first output field start it takes, and the bench's field
+    // count leaves such a field out.
+    change_channel_rasters('{48, 96}, '{3, 3}, '{3, 3}, '{230, 112}, '{976, 880}, '{32'h094c, 32'h156e}, '{1, 2},
+                           '{3, 3}, 10);
+    wait_valid_sets();
+    stall_over_field_start(55_120.0, 5_930.0);
+
+    change_rasters(48, '{7, 7}, '{7, 7}, '{52, 52}, '{976, 976}, '{32'h1000, 32'h1000}, 4, 10);
+    wait_valid_sets();
+    stall_over_field_start(55_120.0, 5_440.0);
+
+    change_rasters(720, '{25, 21}, '{19, 22}, '{268, 280}, '{280, 268}, '{32'h1301, 32'h0d80}, 2, 93);
+    wait_valid_sets();
+    deadline = $realtime + 4_000_000.0;
+    catch_up_after_stall(4, 1.805, 11_160.0);
+    read_after_stall = 0;
+    report_channel(0);
+    report_channel(1);
+  endtask
+
+  task automatic wait_valid_sets();
+    while (reference_valid[0] == raster_valid[0] || reference_valid[1] == raster_valid[1])
+      @(negedge vout_clk);
+  endtask
+
+  function automatic int out_vblank(int c, bit f);
+    return channel_param(c, f ? C_OUT_VBLANK1 : C_OUT_VBLANK0);
+  endfunction
+
+  // active lines of channel c in its output field at the stall end whose SAV falls between two moments,
+  // predicted from the latest field start that the sink has seen
+  function automatic int lines_due(int c, realtime stall_end, realtime earliest, realtime latest);
+    realtime start;
+    realtime next_start;
+    realtime sav;
+    bit f;
+    int count;
+
+    start = sink_start(c, sink_field(c));
+    f = c == 0 ? sink0.field_f : sink1.field_f;
+    next_start = start + (out_vblank(c, f) + channel_param(c, C_OUT_LINES)) * line_time(c);
+    while (next_start <= stall_end) begin
+      start = next_start;
+      f = !f;
+      next_start = start + (out_vblank(c, f) + channel_param(c, C_OUT_LINES)) * line_time(c);
+    end
+    count = 0;
+    for (int l = 0; l < channel_param(c, C_OUT_LINES); l++) begin
+      sav = start + (out_vblank(c, f) + l) * line_time(c) + (8 + channel_param(c, C_OUT_HBLANK)) * vout_period;
+      if (sav >= earliest && sav < latest)
+        count++;
+    end
+    return count;
+  endfunction
+
+  // RVALID held low over an output field start of channel 0 with F = 0 until shortly before the SAV of its
+  // line 0. Channel 1's rasters drift against channel 0's, so the stall waits for a frame in which a line of
+  // channel 1 comes due and ends before channel 0's field does; 1 us at either end allows for the sink's view
+  // of each SAV.
+  task automatic stall_over_field_start(realtime length, realtime ahead);
+    realtime sav;
+    realtime stall_end;
+    realtime field_end;
+    realtime last_end;
     realtime due;
-    int lost;
-    int first_due;
-    int judged;
-    int wrong;
-    int shown;
+    int frames;
+
+    sink0.allow_blank_lines = 1;
+    sink0.allow_partial_lines = 1;
+    sink1.allow_blank_lines = 1;
+    sink1.allow_partial_lines = 1;
+    due = 150.0 * channel_param(1, C_LINE_PIXELS) + 8000.0;
+    frames = 0;
+    forever begin
+      while (sink0.in_active)
+        @(negedge vout_clk);
+      while (!(sink0.in_active && !sink0.line_v && !sink0.field_f
+               && sink0.active_line == channel_param(0, C_OUT_LINES) - 1))
+        @(negedge vout_clk);
+      sav = $realtime + (1 + out_vblank(0, 1) + channel_param(0, C_OUT_LINES) + out_vblank(0, 0)) * line_time(0);
+      stall_end = sav - ahead;
+      field_end = sav - (8 + channel_param(0, C_OUT_HBLANK)) * vout_period
+                  + channel_param(0, C_OUT_LINES) * line_time(0);
+      last_end = field_end - 1000.0 - 2 * channel_param(1, C_LINE_PIXELS) * vout_period;
+      if (lines_due(1, stall_end, stall_end + due + 1000.0, last_end) > 0)
+        break;
+      frames++;
+      if (frames == 64) begin
+        fail("bench", "channel 1 had no line due after a stall over a field start of channel 0 in 64 frames");
+        return;
+      end
+    end
+    wait_until(stall_end - length);
+    store.r_stall_from = $realtime;
+    store.r_stall_until = stall_end;
+    note("R9", $sformatf("RVALID held low for %0.1f us from %0.2f us, over the start of output field %0d of channel 0, to %0.1f us before the SAV of its line 0",
+                         length / 1000.0, $realtime / 1000.0, sink0.field + 1, ahead / 1000.0));
+    judge_lines_after_stall();
+  endtask
+
+  task automatic catch_up_after_stall(int line, real periods, realtime into = 0.0);
     string where;
 
     sink0.allow_blank_lines = 1;
@@ -3137,6 +3248,24 @@ module adonara_sc_tb;
       note("R9", $sformatf("RVALID held low for %0.1f us (%0.1f line periods) from %0.2f us, %0.1f us after the SAV of line %0d of output field %0d of channel 0, in %s %0d of output field %0d of channel 1",
                            (store.r_stall_until - store.r_stall_from) / 1000.0, periods, $realtime / 1000.0,
                            into / 1000.0, line, sink0.field, where, sink1.active_line, sink1.field));
+    judge_lines_after_stall();
+  endtask
+
+  // every line of either channel whose SAV comes the priming time or more after the stall, up to the end of
+  // channel 0's field in which the stall ends, must be in place
+  task automatic judge_lines_after_stall();
+    realtime sav [2][$];
+    int line_of [2][$];
+    int field_of [2][$];
+    bit was_active [2];
+    int field [2];
+    int pixels;
+    realtime due;
+    int lost;
+    int first_due;
+    int judged;
+    int wrong;
+    int shown;
 
     // SAV of every active line from the stall to the end of channel 0's field
     was_active = '{1, sink1.in_active};
