@@ -872,14 +872,16 @@ module adonara_sc_tb;
     return 0;
   endfunction
 
-  function automatic void set_motion_prev(int c, int k);
+  // lines that output field k - 1 reached, from its motion writes and the lines it showed
+  bit            line_reached [2][1024];
+  bit            line_cut [2][1024];
+
+  function automatic void infer_reached(int c, int k);
     logic [31:0] base;
-    logic [31:0] address;
-    logic [127:0] beat;
-    bit reached;
     bit written;
     bit written_any [int];
     bit written_all [int];
+    bit shown_full [int];
     int last;
     int skip_from;
     int skip_to;
@@ -902,35 +904,53 @@ module adonara_sc_tb;
         else
           written_any[l] = 1;
       written_all[l] = written;
+      shown_full[l] = k > 0 && sink_shown(c, k - 1, l) == 2 * channel_param(c, C_LINE_PIXELS);
       if (written)
         last = l;
     end
 
     // Lines that core skipped after a stall were neither shown nor given a motion beat, where a write stall
-    // far beyond the limit can drop the beats of a line that was shown. The line whose pass the skip cut is
-    // not written in full. Core keeps one range of skipped lines a field, from the first skip to the end of
-    // the last.
+    // far beyond the limit can drop the beats of a line that was shown. Core keeps one range of skipped lines
+    // a field, from the first skip to the end of the last.
     skip_from = -1;
     skip_to = -1;
     for (int l = 0; l < last; l++)
-      if (!written_any[l] && (k == 0 || sink_shown(c, k - 1, l) != 2 * channel_param(c, C_LINE_PIXELS))) begin
+      if (!written_any[l] && !shown_full[l]) begin
         if (skip_from < 0)
           skip_from = l;
         skip_to = l;
       end
     if (skip_from > 0 && !written_all[skip_from - 1])
       skip_from--;
+
+    // The line whose pass a skip cut has motion up to the cut only and is not shown in full, and the line
+    // after it has no motion beat and is not shown in full. The cut line is not reached and its motion is not
+    // compared, also where no line after the skip was written.
     for (int l = 0; l < channel_param(c, C_OUT_LINES); l++) begin
-      reached = l <= last && !(skip_from >= 0 && l >= skip_from && l <= skip_to);
+      line_reached[c][l] = l <= last && !(skip_from >= 0 && l >= skip_from && l <= skip_to);
+      line_cut[c][l] = written_any[l] && !written_all[l] && !shown_full[l] && l + 1 < channel_param(c, C_OUT_LINES)
+                       && !written_any[l + 1] && !shown_full[l + 1];
+      if (line_cut[c][l])
+        line_reached[c][l] = 0;
+    end
+  endfunction
+
+  function automatic void set_motion_prev(int c, int k);
+    logic [31:0] base;
+    logic [31:0] address;
+    logic [127:0] beat;
+
+    base = channel_param(c, C_MO_BASE);
+    infer_reached(c, k);
+    for (int l = 0; l < channel_param(c, C_OUT_LINES); l++)
       for (int p = 0; p < channel_param(c, C_LINE_PIXELS); p++) begin
         address = base + l * 512 + (p / 32) * 16;
         beat = store.peek(address);
         if (c == 0)
-          reference0.motion_prev[l][p] = reached ? beat[4 * (p % 32) +: 4] : 4'd0;
+          reference0.motion_prev[l][p] = line_reached[c][l] ? beat[4 * (p % 32) +: 4] : 4'd0;
         else
-          reference1.motion_prev[l][p] = reached ? beat[4 * (p % 32) +: 4] : 4'd0;
+          reference1.motion_prev[l][p] = line_reached[c][l] ? beat[4 * (p % 32) +: 4] : 4'd0;
       end
-    end
   endfunction
 
   // motion of the last predicted field
@@ -941,9 +961,10 @@ module adonara_sc_tb;
     int wrong;
 
     base = channel_param(c, C_MO_BASE);
+    infer_reached(c, k + 1);
     wrong = 0;
     for (int l = 0; l < channel_param(c, C_OUT_LINES); l++) begin
-      if (store.write_time(base + l * 512) < sink_start(c, k))
+      if (store.write_time(base + l * 512) < sink_start(c, k) || line_cut[c][l])
         continue;
       for (int p = 0; p < channel_param(c, C_LINE_PIXELS); p++) begin
         beat = store.peek(base + l * 512 + (p / 32) * 16);
@@ -979,6 +1000,10 @@ module adonara_sc_tb;
     return 0;
   endfunction
 
+  // output field starts that core had taken at the latest set read, and its field
+  logic [7:0]    taken_count [2];
+  int            taken_field [2];
+
   task automatic predict_field(int c, int k);
     logic [31:0] field_status;
     logic [31:0] phase_status;
@@ -992,6 +1017,8 @@ module adonara_sc_tb;
 
     host.read(channel_register(c, FIELD_STATUS), field_status, response);
     host.read(channel_register(c, PHASE_STATUS), phase_status, response);
+    taken_count[c] = phase_status[15:8];
+    taken_field[c] = k;
     valid = phase_status[4] && !channel_off[c];
     first = first_source_field(c);
     for (int i = 0; i < 4; i++) begin
@@ -1090,9 +1117,26 @@ module adonara_sc_tb;
     return 0;
   endfunction
 
-  // core takes an output field start that comes under an R stall once the stall is over, and the set is read
-  // after that in the runs that set this
+  // Core takes an output field start once it has finished the previous field, which under an R stall comes
+  // only after the stall and can come microseconds later. In the runs that set this, the bench waits until
+  // PHASE_STATUS counts the start before it reads the set.
   bit            read_after_stall;
+
+  task automatic wait_start_taken(int c, int k);
+    logic [31:0] value;
+    logic [7:0] due;
+
+    wait_until(store.r_stall_until);
+    due = 8'(taken_count[c] + k - taken_field[c]);
+    do begin
+      wait_until($realtime + 1000.0);
+      host.read_ok(channel_register(c, PHASE_STATUS), value);
+    end while (value[15:8] != due && sink_field(c) == k);
+    if (value[15:8] != due)
+      fail("R9", $sformatf("channel %0d had not taken the start of output field %0d when the next one came, PHASE_STATUS %h, %0d starts due",
+                           c, k, value, due));
+    wait_until($realtime + params[P_STATUS_READ_NS]);
+  endtask
 
   task automatic follow_channel(int c);
     int k;
@@ -1112,7 +1156,7 @@ module adonara_sc_tb;
         set_motion_prev(c, k);
         wait_until(sink_start(c, k) + params[P_STATUS_READ_NS]);
         if (read_after_stall && sink_start(c, k) > store.r_stall_from && sink_start(c, k) < store.r_stall_until)
-          wait_until(store.r_stall_until + 5000.0);
+          wait_start_taken(c, k);
         predict_field(c, k);
         k++;
         continue;
