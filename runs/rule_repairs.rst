@@ -741,3 +741,110 @@ only 2 lines of channel 1. The stalls are placed by channel 0's lines, and
 channel 1's lines follow from the two rasters' phase. The motion reads of
 23 beats end about 1.15 us after their AR. Each stall ran once, with one
 seed.
+
+Fourth set of repairs
+---------------------
+
+Runs at the block's ports on the RTL of ``5b9287c`` found lines lost after a
+long R stall although their SAV came later than the priming time after it.
+The mend is in the RTL of ``eb94128``, and a fault of the motion write queue
+that the mend made reachable in the bench is mended in ``6839003``. Both are
+in the RTL of the next layout. The test is a phase of the stalls run
+(``d7df3bc``, ``cc73d35``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - break
+     - cause
+     - mend
+     - test (run)
+   * - case A: core one line behind after a stall of 1.8 line periods at 720
+       pixels never skipped, passed each late line after its SAV and blanked
+       channel 0's line 8, whose SAV came 128.4 us after the stall. Case B: a
+       stall over a field start at 48 pixels ended 5.9 us before line 0's
+       SAV; core skipped at that SAV and aimed at the priming time after the
+       skip, so it blanked line 1, whose SAV came 18.3 us after the stall
+     - field control decided a skip only once the line after its next line
+       was due (or line 0 before line 0 was passed), and counted the skip's
+       target from the end of the drain, not from the end of the stall
+     - the field-store port marks the end of a read stall, a time of more
+       than 256 core cycles in which a burst waits for data while the port
+       could take a beat. Within the priming time less 2 us after it, core
+       skips as soon as its next line's SAV has gone by, and each skip in
+       that window aims at the priming time less 2 us after the stall's end
+     - ``stall_skip`` (stalls): case B as reported, case B at 48 pixels on
+       both channels (``OUT_HBLANK`` 52, 7 lines), and case A at 720 pixels
+       with a 93-cycle read latency, each judged on both channels
+   * - with the stall_skip phase after line_rate, channel 0 showed only blank
+       lines for the rest of the run after the stall over its field start,
+       and a motion beat of the 720-pixel raster (line 0, beat 22) was
+       written 0.8 ms after the change to 48 pixels
+     - a motion beat that closed while both entries of the channel's beat
+       queue waited overwrote the entry at the write pointer and moved the
+       pointer on, so the two pointers lost step and an entry waited unseen.
+       The stalls run's 30 us W stall filled the queue 15 times. A waiting
+       entry holds every motion read of its line, so core waited for good
+       on the motion read of a line that the stray entry named
+     - a beat that closes while the queue is full is dropped, and the
+       pointers stay in step; the integration notes already allow a W stall
+       far beyond the limit to lose a motion write
+     - stalls: the stall_skip phase with the queue's old behaviour fails on
+       "motion write burst at 01002560 addresses line 18 of 6" and on motion
+       values of reached lines (sign-off's mutant 20 of the first layout of
+       this RTL)
+
+The bench needed two changes for the phase. The motion check compared the
+line whose pass a skip cut, which the cut pass writes only up to the cut
+and the specification takes as not reached, so such a line (motion written
+in part, not shown in full, and the next line without a motion beat and not
+shown in full) now reads m_prev 0 in the next field and is left out of the
+check. A copy of the RTL that flips one bit of a reached line's motion beat
+still fails with "R2 error: channel 0 motion of field 69 line 12 pixel 192 is
+14, expected 15". The field set of a field whose start came under a stall is
+read once PHASE_STATUS counts that start, since core takes it only after its
+held pass ends. The S2 phase's 14.2 us stall inside a fill burst now makes
+channel 0 skip, which the bars_moving case does not model, so that phase
+leaves channel 0's case at the stall (5 lines lost there where 7 were).
+
+Lines printed by the phase with the RTL before the mends (``86a65e3``) and
+after them:
+
+::
+
+   before  R9 error: channel 0 output field 30: 1 of the 2 lines from line 1 are not in place, although their SAV came 15.2 us or more after the read stall
+           R9 error: channel 1 output field 27: 1 of the 1 lines from line 1 are not in place, although their SAV came 22.4 us or more after the read stall
+           R9 error: channel 0 output field 60: 1 of the 5 lines from line 2 are not in place, although their SAV came 15.2 us or more after the read stall
+           R9 error: channel 0 output field 69: 1 of the 11 lines from line 8 are not in place, although their SAV came 116.0 us or more after the read stall
+   after   R9 channel 0 output field 30: 1 late lines lost after the read stall, all 2 lines from line 1 in place
+           R9 channel 1 output field 27: 1 late lines lost after the read stall, all 1 lines from line 1 in place
+           R9 channel 0 output field 69: 3 late lines lost after the read stall, all 11 lines from line 8 in place
+           R9 channel 1 output field 65: 3 late lines lost after the read stall, all 10 lines from line 11 in place
+
+In field 69 channel 0 skipped at 13,715.93 us, 1.2 us after the stall ended
+(next line 6, 7 lines due), and channel 1 at 13,719.08 us. ``make
+catch-up-study`` now ends with BENCH PASS: its four stalls meet the rule on
+both channels, and the lines that its skips cut are no longer compared.
+
+The stalls run took 28.9 to 33.7 s of wall time alone on the study build,
+against 7.9 s before the phase; about 25 s of it is the 720-pixel case, which
+waits 8.3 ms of simulated time for valid sets. Sign-off's bench check on the
+commit of the phase read 79 s for the twelve runs.
+
+Left open:
+
+- A skip in the window after a stall is decided when the next line's SAV
+  has gone by. Where that happens late in the window, the target line can be
+  less than the priming time away, and core can lose it and the line after.
+  No run has shown it.
+- The bench's case B variant with ``OUT_HBLANK`` 58, 4 lines and vertical
+  blanking of 6 lines did not fail on the old RTL when run alone, and is not
+  in the phase.
+- The phase uses input lines of about 40 us (``in_hblank`` 976 and 880) so
+  that no input field starts between a channel enable and the first output
+  field start that core takes. Core stores such a field and counts it, where
+  the specification says that it is not stored; this difference was not
+  mended.
+- The new wait for PHASE_STATUS to count a start has not been seen to fail
+  on a bad input.
+- Each stall ran once, with one seed.
