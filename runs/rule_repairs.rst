@@ -791,8 +791,9 @@ in the RTL of the next layout. The test is a phase of the stalls run
        far beyond the limit to lose a motion write
      - stalls: the stall_skip phase with the queue's old behaviour fails on
        "motion write burst at 01002560 addresses line 18 of 6" and on motion
-       values of reached lines (sign-off's mutant 20 of the first layout of
-       this RTL)
+       values of reached lines; the same change was mutant 20 of a sign-off
+       mutants run on ``6839003`` with the bench before the phase, and
+       survived there
 
 The bench needed two changes for the phase. The motion check compared the
 line whose pass a skip cut, which the cut pass writes only up to the cut
