@@ -42,7 +42,8 @@ ECO_HASH := $(call fingerprint,$(ECO_CLOCK_HASH),flow/eco.tcl flow/eco_congestio
 ECO_SLEW_HASH := $(call fingerprint,$(ECO_HASH),flow/extract.tcl flow/eco_slew.tcl flow/eco_congestion.tcl)
 ROUTE_FIX_HASH := $(call fingerprint,$(ECO_SLEW_HASH),flow/extract.tcl flow/late_clock.tcl flow/clock_schedule.tcl flow/route_fix.tcl flow/eco_route.tcl flow/eco_congestion.tcl)
 CLOCK_SLEW_HASH := $(call fingerprint,$(ROUTE_FIX_HASH),flow/extract.tcl flow/clock_slew.tcl flow/eco_route.tcl flow/eco_congestion.tcl)
-FINAL_HASH := $(call fingerprint,$(CLOCK_SLEW_HASH),flow/final.tcl flow/mode_report.tcl)
+SETUP_FIX_HASH := $(call fingerprint,$(CLOCK_SLEW_HASH),flow/extract.tcl flow/setup_fix.tcl flow/eco_route.tcl flow/eco_congestion.tcl)
+FINAL_HASH := $(call fingerprint,$(SETUP_FIX_HASH),flow/final.tcl flow/mode_report.tcl)
 VIEWS_HASH := $(call fingerprint,$(FINAL_HASH),flow/abstract.tcl flow/handoff_sdc.tcl flow/timing_model.tcl flow/corners.tcl)
 
 SYNTH := $(BUILD)/synth/stamp.$(SYNTH_HASH)
@@ -62,6 +63,7 @@ ECO := $(BUILD)/eco/stamp.$(ECO_HASH)
 ECO_SLEW := $(BUILD)/eco_slew/stamp.$(ECO_SLEW_HASH)
 ROUTE_FIX := $(BUILD)/route_fix/stamp.$(ROUTE_FIX_HASH)
 CLOCK_SLEW := $(BUILD)/clock_slew/stamp.$(CLOCK_SLEW_HASH)
+SETUP_FIX := $(BUILD)/setup_fix/stamp.$(SETUP_FIX_HASH)
 FINAL := $(BUILD)/final/stamp.$(FINAL_HASH)
 VIEWS := $(BUILD)/views/stamp.$(VIEWS_HASH)
 
@@ -74,7 +76,7 @@ STREAM_LEFS := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_st
 STREAM_GDS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
 	$(foreach macro,$(MACROS),$(SRAM_DIR)/gds/$(macro).gds)
 
-.PHONY: synth scan floorplan pdn global_place stitch place repair cts global_route shift_hold detail_route eco_clock eco eco_slew route_fix clock_slew final views picture routed-picture pin-order power-sources first-extraction \
+.PHONY: synth scan floorplan pdn global_place stitch place repair cts global_route shift_hold detail_route eco_clock eco eco_slew route_fix clock_slew setup_fix final views picture routed-picture pin-order power-sources first-extraction \
 	check-floorplan check-floorplan-selftest skew-schedule skew-schedule-selftest hold-share hold-share-selftest model-check model-check-selftest ci-selftest scan-flush scan-flush-selftest early model-test four-state \
 	four-state-selftest four-state-register-selftest four-state-channel four-state-channel-selftest catch-up-study own-checks signoff ci-bench \
 	ci-signoff ci-flow ci clean-flow
@@ -96,6 +98,7 @@ eco: $(ECO)
 eco_slew: $(ECO_SLEW)
 route_fix: $(ROUTE_FIX)
 clock_slew: $(CLOCK_SLEW)
+setup_fix: $(SETUP_FIX)
 final: $(FINAL)
 views: $(VIEWS)
 
@@ -244,9 +247,18 @@ $(CLOCK_SLEW): $(ROUTE_FIX)
 # count from the DEF's folder, as KLayout reads them
 # a LEF that is not found costs the vias or a macro with a warning only, so any warning but the ignored
 # placement blockages stops the stage
-$(FINAL): $(CLOCK_SLEW)
+$(SETUP_FIX): $(CLOCK_SLEW)
+	@rm -f $(@D)/stamp.* $(@D)/*.rpt && mkdir -p $(@D)
+	DB=$(BUILD)/clock_slew/$(DESIGN).odb SPEF_PREFIX=$(@D)/routed \
+		$(OPENROAD) flow/extract.tcl > $(@D)/extract.log 2>&1 || (tail -20 $(@D)/extract.log; false)
+	STAGE_DIR=$(@D) ROUTED_DB=$(BUILD)/clock_slew/$(DESIGN).odb SPEF_PREFIX=$(@D)/routed SDC=$(FUNC_SDC) \
+		$(OPENROAD) flow/setup_fix.tcl > $(@D)/setup_fix.log 2>&1 || (tail -20 $(@D)/setup_fix.log; false)
+	@grep -E "^worst slack|^ECO:|^antenna|DRT-0199" $(@D)/setup_fix.log | tail -10
+	touch $@
+
+$(FINAL): $(SETUP_FIX)
 	@rm -f $(@D)/stamp.* && mkdir -p $(@D)
-	STAGE_DIR=$(@D) ROUTED_DB=$(BUILD)/clock_slew/$(DESIGN).odb SDC=$(FUNC_SDC) \
+	STAGE_DIR=$(@D) ROUTED_DB=$(BUILD)/setup_fix/$(DESIGN).odb SDC=$(FUNC_SDC) \
 		$(OPENROAD) flow/final.tcl > $(@D)/final.log 2>&1 || (tail -20 $(@D)/final.log; false)
 	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/sg13g2.lyt \
 		--output $(@D)/$(DESIGN).lyt --lef-files $(STREAM_LEFS) --reference-dir $(@D) \
@@ -596,6 +608,6 @@ ci:
 
 clean-flow:
 	rm -rf $(BUILD)/synth $(BUILD)/scan $(BUILD)/floorplan $(BUILD)/pdn $(BUILD)/global_place $(BUILD)/stitch \
-		$(BUILD)/place $(BUILD)/repair $(BUILD)/cts $(BUILD)/global_route $(BUILD)/shift_hold $(BUILD)/detail_route $(BUILD)/eco_clock $(BUILD)/eco $(BUILD)/eco_slew $(BUILD)/route_fix $(BUILD)/clock_slew $(BUILD)/final $(BUILD)/views $(BUILD)/selftest $(BUILD)/flush $(BUILD)/four_state \
+		$(BUILD)/place $(BUILD)/repair $(BUILD)/cts $(BUILD)/global_route $(BUILD)/shift_hold $(BUILD)/detail_route $(BUILD)/eco_clock $(BUILD)/eco $(BUILD)/eco_slew $(BUILD)/route_fix $(BUILD)/clock_slew $(BUILD)/setup_fix $(BUILD)/final $(BUILD)/views $(BUILD)/selftest $(BUILD)/flush $(BUILD)/four_state \
 		$(BUILD)/four_state_selftest $(BUILD)/four_state_channel \
 		$(BUILD)/four_state_selftest_channel $(BUILD)/four_state_selftest_register
