@@ -506,6 +506,14 @@ macro clock pin over 0.18 ns of slew at the slow corner, since the route fix
 draws the late clock step's wires after the slew ECO has judged the clock
 pins.
 
+The setup-fix stage (``setup_fix``) extracts the clock-slew stage's result
+and repairs the setup misses that remain on the extracted wires by sizing
+cells and swapping pins in place, with no buffer added or removed, so that
+every net keeps its wires. The data round judges the nets that it changes by
+estimates, and its extraction can read a few tenths of a nanosecond worse.
+Hold is then repaired to the data round's 0.10 ns margin, and the changed
+nets are routed again.
+
 Antennas are checked after each route and after each of up to three
 repairs. The final stage reports the shift mode beside the functional one.
 On the release run the clock trim bypassed 19 delay buffers, put 44 pads on 44 nets
