@@ -11,6 +11,78 @@ open_routed_design $::env(SPEF_PREFIX)
 set before [connection_snapshot]
 set cells_before [llength [[ord::get_db_block] getInsts]]
 global_route -start_incremental
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# clock nets over the fanout limit
+# antenna diodes count as loads. on the layout of e99c261 clkbuf_leaf_441_core_clk_regs drove two flops beside
+# it and two 470 to 600 um east, whose wire took eight diodes, 12 loads against 8. the sinks more than 150 um
+# from the driver of such a net move to a new buffer of the driver's kind beside them, fed from the driver's
+# input net, and the net's diodes are removed, so that the reroute repairs antennas on the shorter wires
+proc net_loads {net} {
+    set loads 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            incr loads
+        }
+    }
+    return $loads
+}
+set clock_moves 0
+foreach driver [$block getInsts] {
+    set output [$driver findITerm X]
+    if {![string match sg13g2_buf_* [[$driver getMaster] getName]] || $output eq "NULL"} {
+        continue
+    }
+    set net [$output getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "CLOCK" || [net_loads $net] <= 8} {
+        continue
+    }
+    lassign [$driver getLocation] driver_x driver_y
+    set diodes {}
+    set far {}
+    foreach iterm [$net getITerms] {
+        set sink [$iterm getInst]
+        if {[[$sink getMaster] getName] eq "sg13g2_antennanp"} {
+            lappend diodes $sink
+        } elseif {[$iterm isInputSignal]} {
+            lassign [$sink getLocation] x y
+            if {abs($x - $driver_x) + abs($y - $driver_y) > 150 * $dbu} {
+                lappend far $iterm
+            }
+        }
+    }
+    if {[llength $far] == 0} {
+        puts "clock fanout: [$net getName] has [net_loads $net] loads and no far sink"
+        continue
+    }
+    set sum_x 0
+    set sum_y 0
+    foreach iterm $far {
+        lassign [[$iterm getInst] getLocation] x y
+        incr sum_x $x
+        incr sum_y $y
+    }
+    set name "clock_far_[$driver getName]"
+    set buffer [odb::dbInst_create $block [$driver getMaster] $name]
+    $buffer setLocation [expr {$sum_x / [llength $far]}] [expr {$sum_y / [llength $far]}]
+    $buffer setPlacementStatus PLACED
+    set far_net [odb::dbNet_create $block "${name}_net"]
+    $far_net setSigType CLOCK
+    [$buffer findITerm A] connect [[$driver findITerm A] getNet]
+    [$buffer findITerm X] connect $far_net
+    foreach iterm $far {
+        $iterm disconnect
+        $iterm connect $far_net
+        incr clock_moves
+    }
+    foreach diode $diodes {
+        odb::dbInst_destroy $diode
+    }
+    puts "clock fanout: [llength $far] sinks of [$driver getName] to $name, [llength $diodes] diodes removed"
+}
+global_connect
+puts "clock fanout: $clock_moves sinks moved"
 
 # slew and capacitance on the extracted wires
 # on the layout of e99c261 a sg13g2_nand2_1 drove a net of 1.0 by 1.3 mm with eight antenna diodes on it at
