@@ -58,3 +58,7 @@ area_nf,2026-12-26,a111ca2 synthesis with the later stages of 86a65e3 (4 threads
 area_nf_early_leaves,2026-12-26,a111ca2 synthesis with the tree stage of 1329c7d (4 threads),cts,0.124,0.000,0.049,,,1640258
 area_no_pretree_hold,2026-12-26,36da583 from area_no_pretree_hold's tree stage (4 threads),global_route (estimate after repair),0.169,,0.080,,,1710936
 area_nf_early_leaves,2026-12-26,a111ca2 synthesis from area_nf_early_leaves's tree stage (2 threads),global_route (estimate after repair),0.026,,0.080,,,1653372
+main_96c522b,2026-12-26,96c522b (RTL of 6839003; &nf synthesis; stopped after the global route stage for the early leaves),global_route (estimate after repair),-0.008,,0.080,0,,1689359
+main_00887fb,2026-12-26,e99c261 to 00887fb (early leaves at the core mean; Metal4 and Metal5 without reserve),global_route (estimate after repair),0.023,,0.080,0,,1673808
+main_00887fb,2026-12-26,00887fb (data round extracted before the setup fix),eco (extracted),-0.171,,0.071,0,0,
+main_00887fb,2026-12-26,00887fb (setup fix; electrical misses on two nets in the flow report; skew schedule missed),final,0.148,0.000,0.072,0,0,1710647
