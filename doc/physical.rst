@@ -506,9 +506,12 @@ macro clock pin over 0.18 ns of slew at the slow corner, since the route fix
 draws the late clock step's wires after the slew ECO has judged the clock
 pins.
 
-The setup-fix stage (``setup_fix``) extracts the clock-slew stage's result
-and repairs the setup misses that remain on the extracted wires by sizing
-cells and swapping pins in place, with no buffer added or removed, so that
+The setup-fix stage (``setup_fix``) extracts the clock-slew stage's result.
+A clock net over the fanout limit, which antenna diodes count towards, gives
+its sinks more than 150 um from the driver to a new buffer of the driver's
+kind beside them and loses its diodes. Slew and capacitance are repaired,
+and then the setup misses that remain on the extracted wires, by sizing
+cells in place with no buffer added or removed and no pins swapped, so that
 every net keeps its wires. The data round judges the nets that it changes by
 estimates, and its extraction can read a few tenths of a nanosecond worse.
 Hold is then repaired to the data round's 0.10 ns margin, and the changed
