@@ -23,10 +23,12 @@ empty `build/`; the stages from the tree stage on, and again from the
 setup-fix stage on, were run a second time after changes to their scripts.
 Utilization is met (51.8%). The project's own skew schedule check fails
 (core_clk insertion 3.224 ns with the late derate against 3.0 ns, on six
-c1_f2 port flops), and the final stage's report shows two electrical misses
-(Open, below). The full sign-off run on this layout was started and then
-stopped before it finished, at the end of the working session; the checks
-that it had completed are in the table. The last finished sign-off run is
+c1_f2 port flops). The full sign-off run on this layout was started and then
+stopped before it finished, at the end of the working session. By then it
+had passed 11 checks, among them `slack` 36 of 36, `crossings`, `equiv` and
+`antenna`, and failed `electrical` on the slew of one net that case analysis
+holds constant (Open, below); the checks that it had completed are in the
+table. The last finished sign-off run is
 that of main's previous layout (RTL of `5b9287c`, flow of `b16e7ca`):
 SIGNOFF PASS, 29 passed, with the own floorplan check failing on
 utilization (54.4%) (`runs/wider_die.rst`). The README's figures come from
@@ -57,10 +59,10 @@ empty HOME. A figure from an earlier layout names it. Runs are listed in
 
 | target | specification | measured | run |
 |---|---|---|---|
-| setup, extracted, both modes, every corner | met | flow report: func +0.148 ns (slow; worst `sh_line_pixels0` to `pass_pixels0` through the skip decision), shift +20.995 ns (slow, cfg_clk), fast corner +3.744 ns; `slack` not reached before the run was stopped | flow report, partial sign-off |
-| hold, extracted, both modes, every corner | met | flow report: func +0.072 ns, shift +0.096 ns (fast, core_clk), slow corner +0.245 ns | flow report |
-| sign-off | SIGNOFF PASS | not signed off: the full sign-off run on main's layout was stopped before it finished; it had passed 4 checks (lock, design, size, structure) | partial sign-off |
-| electrical: slew, load, fanout | Liberty limits | missed in the flow report: one net at 4.67 ns of slew against 2.51 ns (`_14840_`, a sg13g2_nand2_1 of the held `test_mode` with eight antenna diodes, constant under case analysis in every mode) and one net with 9 loads against 8 (`place21685`, eight gates and an antenna diode); `electrical` not reached before the run was stopped | flow report, partial sign-off |
+| setup, extracted, both modes, every corner | met | met, `slack` 36 of 36: func +0.148 / +2.398 / +3.644 ns (slow, typical, fast), shift +1.685 / +4.888 / +6.762 ns; worst path `sh_line_pixels0` to `pass_pixels0` through the skip decision | partial sign-off |
+| hold, extracted, both modes, every corner | met | met: func and shift +0.246 / +0.160 / +0.064 ns (slow, typical, fast) | partial sign-off |
+| sign-off | SIGNOFF PASS | not signed off: the full sign-off run on main's layout was stopped before it finished; it had passed 11 checks (lock, design, size, structure, equiv, antenna, crossings, parasitics, corners, slack, grid) and failed electrical | partial sign-off |
+| electrical: slew, load, fanout | Liberty limits | missed, `electrical` 15 of 19: slew on the 15 pins of one net, 4.675 ns at the slow corner and 2.782 ns at the typical one against 2.507 ns, in both modes (`_14840_`, a sg13g2_nand2_1 of the held `test_mode` with loads 1 mm apart and eight antenna diodes, constant under case analysis; pending). Sign-off counts antenna diodes as capacitance, not fanout, so the flow report's net with 9 loads (`place21685`, one a diode) is not a miss there | partial sign-off, flow report |
 | clock-pin slew | 150 ps at the typical corner | `clocks` not reached before the run was stopped | partial sign-off |
 | port budgets: field store 4.0 ns, AXI4-Lite 10 ns, BT.656 15/3 ns in, 17 ns out | in the SDC as the limits give them | `sdc` not reached before the run was stopped, `constrained` not reached before the run was stopped, `exceptions` not reached before the run was stopped; the CI dry run's early run passes sdc 24 of 24, constrained 19 of 19, exceptions 3 of 3 | partial sign-off, CI dry run (early run) |
 | core_clk insertion at most 3.0 ns with the 5% late derate; port registers 2.5 to 3.0 ns | met | missed: 3.224 ns with the late derate on six c1_f2 port flops (`rd_data[51]` to `rd_data[59]`, 3.070 ns at the slow corner); the other port registers 2.544 to 2.962 ns (pending) | own checks (skew schedule) |
@@ -73,9 +75,9 @@ empty HOME. A figure from an earlier layout names it. Runs are listed in
 | DRC, LVS | kit's decks, no waiver | `drc` not reached before the run was stopped, `lvs` not reached before the run was stopped | partial sign-off |
 | static IR drop | under 3% per rail, fed at the chip's TopMetal2 crossings | `ir` not reached before the run was stopped | partial sign-off |
 | global route, detailed route | no overflow, no violation | 0 overflow (Metal4 and Metal5 without reserve); 0 router violations after detailed routing and after every ECO round | flow |
-| scan chains on the final netlist | every chain shifts | not run on main's layout before the session ended | own checks |
+| scan chains on the final netlist | every chain shifts | 12 chains, 15,908 scan flops, flush passes in 3,616 shift cycles (the self-test on a damaged netlist was not run on this layout) | own checks |
 | four-state simulation | no control output unknown after reset | passes after reset and with channel 0 running; the self-tests fail on a removed csr_bvalid reset, a removed ctrl_written reset and a disabled channel, as they must | CI dry run of `1465168` (main's RTL) |
-| timing models against the block | views agree with the block | not run on main's layout before the session ended | own checks (`make model-check`) |
+| timing models against the block | views agree with the block | slow and fast models agree with the block at every field-store and register port (the self-test on a damaged model was not run on this layout) | own checks (`make model-check`) |
 | testbench | every run passes, all runs under 40 s | `bench` 19 of 19; the twelve runs took 66 s in all in CI's bench check and 79 s alone, missed against 40 s (pending) | CI dry run of `1465168`, sign-off bench check of the stall_skip commit |
 | gate-level simulation | every run on both netlists | `gatesim` not reached before the run was stopped | partial sign-off |
 | coverage | 90% of lines and branches | `coverage` 3 of 3 | CI dry run of `1465168` |
@@ -118,13 +120,14 @@ Closed:
 Open (the items of `signoff/pending` among them):
 
 * sign-off of main's layout: the full sign-off run was stopped before it
-  finished (partial sign-off above), so main's code is not signed off; the
-  flow report shows two electrical misses, which the setup-fix stage does
-  not reach: the net of a sg13g2_nand2_1 whose input is the held
-  `test_mode`, with loads 1 mm apart and eight antenna diodes (4.67 ns of
-  slew; the electrical repair leaves nets that case analysis holds
-  constant), and a buffer net that the setup-fix stage's antenna round gave
-  a ninth load (a diode);
+  finished (partial sign-off above), so main's code is not signed off; it
+  had failed `electrical` on the slew of one net (pending): a
+  sg13g2_nand2_1 whose input is the held `test_mode` drives loads 1 mm
+  apart with eight antenna diodes at 4.675 ns, and the electrical repair
+  leaves nets that case analysis holds constant. The own skew schedule
+  check fails on six c1_f2 port flops at 3.224 ns with the late derate
+  (pending). DRC, LVS, IR drop, routing, clocks, gate-level simulation,
+  coverage and mutants on this layout had not been reached;
 * the flow needs four scripted rounds after detailed routing (clock trim,
   data round, slew ECO, route fix) and now a setup-fix stage: the data
   round's extraction read -0.171 ns of setup where its own estimate read
