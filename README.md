@@ -76,15 +76,15 @@ empty HOME. A figure from an earlier layout names it. Runs are listed in
 | static IR drop | under 3% per rail, fed at the chip's TopMetal2 crossings | `ir` not reached before the run was stopped | partial sign-off |
 | global route, detailed route | no overflow, no violation | 0 overflow (Metal4 and Metal5 without reserve); 0 router violations after detailed routing and after every ECO round | flow |
 | scan chains on the final netlist | every chain shifts | 12 chains, 15,908 scan flops, flush passes in 3,616 shift cycles (the self-test on a damaged netlist was not run on this layout) | own checks |
-| four-state simulation | no control output unknown after reset | passes after reset and with channel 0 running; the self-tests fail on a removed csr_bvalid reset, a removed ctrl_written reset and a disabled channel, as they must | CI dry run of `1465168` (main's RTL) |
+| four-state simulation | no control output unknown after reset | passes after reset and with channel 0 running; the self-tests fail on a removed csr_bvalid reset, a removed ctrl_written reset and a disabled channel, as they must | CI dry run of `00887fb` |
 | timing models against the block | views agree with the block | slow and fast models agree with the block at every field-store and register port (the self-test on a damaged model was not run on this layout) | own checks (`make model-check`) |
-| testbench | every run passes, all runs under 40 s | `bench` 19 of 19; the twelve runs took 66 s in all in CI's bench check and 79 s alone, missed against 40 s (pending) | CI dry run of `1465168`, sign-off bench check of the stall_skip commit |
+| testbench | every run passes, all runs under 40 s | `bench` 19 of 19; the twelve runs took 77 s in all in CI's bench check, missed against 40 s (pending) | CI dry run of `00887fb` |
 | gate-level simulation | every run on both netlists | `gatesim` not reached before the run was stopped | partial sign-off |
-| coverage | 90% of lines and branches | `coverage` 3 of 3 | CI dry run of `1465168` |
-| mutants | 85% of 30 over all modules, 70% of 20 in control logic | `mutants` 2 of 2: survivors 12, 24, 26 of 30 and 94 of 20 (`runs/mutant_survivors.rst`); the queue mutant 20, a survivor with the bench before the stall_skip phase, is killed | CI dry run of `1465168` |
+| coverage | 90% of lines and branches | `coverage` 3 of 3 | CI dry run of `00887fb` |
+| mutants | 85% of 30 over all modules, 70% of 20 in control logic | `mutants` 2 of 2: survivors 12, 24, 26 of 30 and 94 of 20 (`runs/mutant_survivors.rst`); the queue mutant 20, a survivor with the bench before the stall_skip phase, is killed | CI dry run of `00887fb` |
 | size | about 32,000 cells planned, corrected to 64,000 at the first synthesis; sign-off's bar 96,000 | 50,178 cells and 1,185,585 um2 by `flow/synth.tcl`; `size` 2 of 2 | flow, partial sign-off |
 | `make signoff` from a clean checkout | within 5 h 30 min on this machine | main's layout: synthesis to views in about 3 h 30 min at 12 threads beside other work, with the stages from the tree stage and from the setup-fix stage rerun after changes; not timed as one run; release 1.0: 3 h 9 min 7 s | main's layout, release run |
-| CI | `.ci/run` passes on a clean checkout with an empty HOME, near 20 min | dry run of `1465168` (main's RTL and bench; flow through placement of the same scripts) passed in 23 min 8 s beside the layout at 12 threads | CI dry run |
+| CI | `.ci/run` passes on a clean checkout with an empty HOME, near 20 min | dry run of `00887fb` passed in 22 min 57 s beside the sign-off run and the views (bench, coverage and mutants; flow through placement, floorplan check and its self-test, early run) | CI dry run |
 
 ## Status
 
@@ -135,7 +135,7 @@ Open (the items of `signoff/pending` among them):
   skip decision (35 cells), and the setup-fix stage closed them by sizing
   (+0.148 ns);
 * thin margins: hold +0.072 ns at the fast corner (flow report);
-* the bench's twelve runs take 66 to 79 s against 40 s (`signoff/pending`);
+* the bench's twelve runs take 77 s against 40 s (`signoff/pending`);
   the 720-pixel case of the stall_skip phase takes about 25 s of it;
 * a skip in the window after a stall is decided when the next line's SAV
   has gone by; where that happens late in the window the target line can be
