@@ -25,10 +25,10 @@ Utilization is met (51.8%). The project's own skew schedule check fails
 (core_clk insertion 3.224 ns with the late derate against 3.0 ns, on six
 c1_f2 port flops). The full sign-off run on this layout was started and then
 stopped before it finished, at the end of the working session. By then it
-had passed 11 checks, among them `slack` 36 of 36, `crossings`, `equiv` and
-`antenna`, and failed `electrical` on the slew of one net that case analysis
-holds constant (Open, below); the checks that it had completed are in the
-table. The last finished sign-off run is
+had passed 21 checks, among them `slack` 36 of 36, `lvs`, `routing`,
+`crossings`, `equiv` and `antenna`, and failed `electrical` on the slew of
+one net that case analysis holds constant and `clocks` on six c1_f2 port
+flops (Open, below); the checks that it had completed are in the table. The last finished sign-off run is
 that of main's previous layout (RTL of `5b9287c`, flow of `b16e7ca`):
 SIGNOFF PASS, 29 passed, with the own floorplan check failing on
 utilization (54.4%) (`runs/wider_die.rst`). The README's figures come from
@@ -61,18 +61,18 @@ empty HOME. A figure from an earlier layout names it. Runs are listed in
 |---|---|---|---|
 | setup, extracted, both modes, every corner | met | met, `slack` 36 of 36: func +0.148 / +2.398 / +3.644 ns (slow, typical, fast), shift +1.685 / +4.888 / +6.762 ns; worst path `sh_line_pixels0` to `pass_pixels0` through the skip decision | partial sign-off |
 | hold, extracted, both modes, every corner | met | met: func and shift +0.246 / +0.160 / +0.064 ns (slow, typical, fast) | partial sign-off |
-| sign-off | SIGNOFF PASS | not signed off: the full sign-off run on main's layout was stopped before it finished; it had passed 11 checks (lock, design, size, structure, equiv, antenna, crossings, parasitics, corners, slack, grid) and failed electrical | partial sign-off |
+| sign-off | SIGNOFF PASS | not signed off: the full sign-off run on main's layout was stopped before it finished; it had passed 21 checks (lock, design, size, structure, equiv, antenna, crossings, parasitics, corners, slack, grid, bench, routing, exceptions, constrained, sdc, placement, lvs, macros, coverage, power) and failed electrical, clocks | partial sign-off |
 | electrical: slew, load, fanout | Liberty limits | missed, `electrical` 15 of 19: slew on the 15 pins of one net, 4.675 ns at the slow corner and 2.782 ns at the typical one against 2.507 ns, in both modes (`_14840_`, a sg13g2_nand2_1 of the held `test_mode` with loads 1 mm apart and eight antenna diodes, constant under case analysis; pending). Sign-off counts antenna diodes as capacitance, not fanout, so the flow report's net with 9 loads (`place21685`, one a diode) is not a miss there | partial sign-off, flow report |
-| clock-pin slew | 150 ps at the typical corner | `clocks` not reached before the run was stopped | partial sign-off |
-| port budgets: field store 4.0 ns, AXI4-Lite 10 ns, BT.656 15/3 ns in, 17 ns out | in the SDC as the limits give them | `sdc` not reached before the run was stopped, `constrained` not reached before the run was stopped, `exceptions` not reached before the run was stopped; the CI dry run's early run passes sdc 24 of 24, constrained 19 of 19, exceptions 3 of 3 | partial sign-off, CI dry run (early run) |
+| clock-pin slew | 150 ps at the typical corner | missed, `clocks` 32 of 34: 465.91 ps on six c1_f2 port flops' clock pins (`rd_data[51]` to `rd_data[59]`), both modes (pending) | partial sign-off |
+| port budgets: field store 4.0 ns, AXI4-Lite 10 ns, BT.656 15/3 ns in, 17 ns out | in the SDC as the limits give them | `sdc` 24 of 24 items passed, `constrained` 19 of 19 items passed, `exceptions` 3 of 3 items passed; the CI dry run's early run passes sdc 24 of 24, constrained 19 of 19, exceptions 3 of 3 | partial sign-off, CI dry run (early run) |
 | core_clk insertion at most 3.0 ns with the 5% late derate; port registers 2.5 to 3.0 ns | met | missed: 3.224 ns with the late derate on six c1_f2 port flops (`rd_data[51]` to `rd_data[59]`, 3.070 ns at the slow corner); the other port registers 2.544 to 2.962 ns (pending) | own checks (skew schedule) |
 | skew at most 0.6 ns per domain among unscheduled sinks; scheduled offsets at most 0.8 ns | met | met: core_clk 0.447 ns, cfg_clk 0.261 ns, video clocks 0.113 to 0.189 ns; largest offset -0.762 ns (macros); cfg_clk mean -0.067 ns from the core mean (window 0.15 ns); 18 sinks outside their class windows, listed not failed | own checks (`make skew-schedule`) |
 | hold buffers | under 8% of standard-cell area | 3.45%: 3,610 cells, 58,950 um2 of 1,710,647 um2 | own checks (`make hold-share`) |
 | utilization by the physical design's formula | 52% (51.5 to 52.5) | met: 51.8%, 1,710,647 um2 of cells; placed design 45.5% (the placed check asks 43.2% within 4 points and passes) | own checks (floorplan check), CI dry run |
 | outline | rectangular, aspect at most 1.5; die at most 5,935,000 um2 | die 2,437.92 x 2,434.32 um (5,934,677 um2), core 2,430.24 x 2,426.76 um, aspect 1.001 | own checks (floorplan check) |
 | pin sides | field store south, video in west, out east, AXI4-Lite north | floorplan check passes on pins, macros and the 12 chains (15,908 scan flops) | own checks |
-| layers | Metal1 to Metal5 signals, TopMetal1 grid | `routing` not reached before the run was stopped | partial sign-off |
-| DRC, LVS | kit's decks, no waiver | `drc` not reached before the run was stopped, `lvs` not reached before the run was stopped | partial sign-off |
+| layers | Metal1 to Metal5 signals, TopMetal1 grid | `routing` 6 of 6 items passed | partial sign-off |
+| DRC, LVS | kit's decks, no waiver | `drc` not reached before the run was stopped, `lvs` 11 of 11 items passed | partial sign-off |
 | static IR drop | under 3% per rail, fed at the chip's TopMetal2 crossings | `ir` not reached before the run was stopped | partial sign-off |
 | global route, detailed route | no overflow, no violation | 0 overflow (Metal4 and Metal5 without reserve); 0 router violations after detailed routing and after every ECO round | flow |
 | scan chains on the final netlist | every chain shifts | 12 chains, 15,908 scan flops, flush passes in 3,616 shift cycles (the self-test on a damaged netlist was not run on this layout) | own checks |
@@ -124,10 +124,12 @@ Open (the items of `signoff/pending` among them):
   had failed `electrical` on the slew of one net (pending): a
   sg13g2_nand2_1 whose input is the held `test_mode` drives loads 1 mm
   apart with eight antenna diodes at 4.675 ns, and the electrical repair
-  leaves nets that case analysis holds constant. The own skew schedule
-  check fails on six c1_f2 port flops at 3.224 ns with the late derate
-  (pending). DRC, LVS, IR drop, routing, clocks, gate-level simulation,
-  coverage and mutants on this layout had not been reached;
+  leaves nets that case analysis holds constant. It also failed `clocks`
+  on six c1_f2 port flops (`rd_data[51]` to `rd_data[59]`, 465.91 ps of
+  clock slew at the typical corner against 150 ps, pending), the same six
+  that miss the own skew schedule check at 3.224 ns with the late derate
+  (pending); their clock net was not traced. DRC, IR drop, gate-level
+  simulation and mutants on this layout had not been reached;
 * the flow needs four scripted rounds after detailed routing (clock trim,
   data round, slew ECO, route fix) and now a setup-fix stage: the data
   round's extraction read -0.171 ns of setup where its own estimate read
